@@ -1,0 +1,446 @@
+Natore-CDLR interface
+=====================
+
+This document specifies what is seen at the ports and registers of ``cdlr``.
+A testbench can be written from it alone. The processing itself is specified
+in the block specification (``plan.rst``), which this document refers to for
+the segment geometry.
+
+Scope of this revision
+----------------------
+
+This revision of the block processes vertical-edge segments that lie inside
+one tile row. Tile grids of 1 to 8 columns and one row are supported. A commit
+of a grid with more than one tile row is refused with PSLVERR, and a flit of a
+horizontal-edge segment is dropped with the ``FLIT_ERR`` interrupt. Horizontal
+edges and tile-grid crossings are specified in the block specification and
+are not built yet.
+
+Ports
+-----
+
+Every port is synchronous to the clock named in the table. All inputs are
+sampled at the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released synchronously inside
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``lnk_valid``
+     - in
+     - 1
+     - clk
+     - border link flit valid
+   * - ``lnk_ready``
+     - out
+     - 1
+     - clk
+     - border link ready
+   * - ``lnk_data``
+     - in
+     - 192
+     - clk
+     - flit: header in [191:160], payload in [159:0]
+   * - ``tdn_valid``
+     - in
+     - 1
+     - clk
+     - tile-done event valid
+   * - ``tdn_ready``
+     - out
+     - 1
+     - clk
+     - tile-done ready
+   * - ``tdn_data``
+     - in
+     - 8
+     - clk
+     - {stream[1:0], tile row[2:0], tile column[2:0]}
+   * - ``axi_aw*``
+     - out/in
+     -
+     - clk
+     - ``axi_awvalid``, ``axi_awready`` (in), ``axi_awaddr[39:0]``, ``axi_awlen[7:0]``, ``axi_awcache[3:0]``, ``axi_awprot[2:0]``
+   * - ``axi_w*``
+     - out/in
+     -
+     - clk
+     - ``axi_wvalid``, ``axi_wready`` (in), ``axi_wdata[127:0]``, ``axi_wstrb[15:0]``, ``axi_wlast``
+   * - ``axi_b*``
+     - in/out
+     -
+     - clk
+     - ``axi_bvalid`` (in), ``axi_bready`` (out), ``axi_bresp[1:0]`` (in)
+   * - ``apb_*``
+     - in/out
+     -
+     - pclk
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]`` (out), ``apb_pready`` (out), ``apb_pslverr`` (out)
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - level interrupt, ``IRQ_STATUS & IRQ_ENABLE`` not zero
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - scan chain outputs, driven low by the RTL until the chains are stitched
+
+Samples
+-------
+
+Every sample is carried as a 10-bit unsigned value. For 8-bit content the
+upper two bits are zero. Samples are packed little end first: sample ``i`` of
+a word occupies bits ``[10*i+9 : 10*i]``.
+
+Border link
+-----------
+
+A flit is transferred in a cycle where ``lnk_valid`` and ``lnk_ready`` are both
+high. ``lnk_ready`` depends only on state inside the block, never on
+``lnk_data`` or ``lnk_valid`` of the same cycle. It is low while the core is in
+reset.
+
+Each flit writes one word of one of the segment memories.
+
+.. list-table:: Flit header, ``lnk_data[191:160]``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:29
+     - kind
+     - 0 luma band word, 1 U band word, 2 V band word, 3 interior word, 4 boundary word, 5 parameter word, 6 and 7 invalid
+   * - 28:27
+     - stream
+     - stream context 0 to 3
+   * - 26
+     - orient
+     - 0 vertical edge, 1 horizontal edge
+   * - 25:23
+     - edge
+     - vertical edge ``e`` lies between tile columns ``e`` and ``e+1``
+   * - 22:16
+     - stripe
+     - restoration stripe index ``k`` (0 to 127)
+   * - 15
+     - last
+     - last flit of the segment
+   * - 14:8
+     - reserved
+     - sent as 0, ignored
+   * - 7:0
+     - addr
+     - word address inside the segment's region of the memory that ``kind`` selects
+
+The payload is ``lnk_data[159:0]``. A band word uses samples 0 to 11, an
+interior or boundary word samples 0 to 5, and a parameter word the bits
+``[63:0]``. Unused payload bits are ignored.
+
+Segment layout in the flits
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Notation for a vertical-edge segment of stripe ``k`` at luma column ``X``
+(the first column of tile column ``e+1``): ``Ys = max(0, 64k-8)``,
+``Ye = min(64k+56, H)`` with ``H`` the frame height, ``Hs = Ye - Ys`` lines.
+Chroma uses ``Xc = X/2``, ``Ysc = Ys/2`` and ``Hsc = Hs/2``. The frame height
+must be a multiple of 8 and the frame width a multiple of 64. Tile columns
+are at least 64 luma samples wide.
+
+.. list-table:: Words of one vertical-edge segment
+   :header-rows: 1
+
+   * - kind
+     - addr
+     - contents
+   * - luma band
+     - ``2r + h``, ``r`` = 0 to ``Hs+3``, ``h`` = 0 or 1
+     - deblocked row ``Ys-2+r``; word ``h=0`` holds columns ``X-10`` to ``X+1``, word ``h=1`` columns ``X+2`` to ``X+9`` in samples 0 to 7
+   * - U band, V band
+     - ``r`` = 0 to ``Hsc+3``
+     - deblocked chroma row ``Ysc-2+r``, columns ``Xc-6`` to ``Xc+5``
+   * - interior
+     - luma ``2i + h``, ``i`` = 0 to ``Hs-1``; U ``128 + 2i + h``; V ``192 + 2i + h``, ``i`` = 0 to ``Hsc-1``
+     - CDEF output (from the tile cores) of row ``Ys+i`` (chroma ``Ysc+i``); ``h=0``: luma columns ``X-14`` to ``X-9``, chroma ``Xc-10`` to ``Xc-5``; ``h=1``: luma ``X+8`` to ``X+13``, chroma ``Xc+4`` to ``Xc+9``
+   * - boundary
+     - luma ``5j + w``; U ``20 + 4j + w``; V ``36 + 4j + w``
+     - deblocked stripe-boundary row ``j`` (0 and 1: the two rows above the stripe, ``StripeStartY-2`` and ``-1``; 2 and 3: the two rows below, ``StripeEndY+1`` and ``+2``); word ``w`` holds six columns starting at luma ``X-14+6w`` (``w`` = 0 to 4) or chroma ``Xc-10+6w`` (``w`` = 0 to 3)
+   * - parameter
+     - 0
+     - CDEF word (below)
+   * - parameter
+     - ``1 + 2p + s``
+     - restoration unit of plane ``p`` (0 Y, 1 U, 2 V) on side ``s`` (0 left of the edge, 1 right)
+
+Rows outside the frame, boundary rows that the stripe does not use (the rows
+above stripe 0, the rows below the last stripe), and unused samples are sent
+as zero. The block never uses them.
+
+.. list-table:: CDEF parameter word, 4 bits for each luma 8x8 block ``b = 2*br + bc``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``4b+2 : 4b``
+     - idx
+     - ``cdef_idx`` of the 64x64 filter block that holds the 8x8 block
+   * - ``4b+3``
+     - apply
+     - 1 when the block is filtered; 0 when its skip condition holds or ``cdef_idx`` is -1
+
+``br`` counts 8x8 block rows from ``Ys`` (0 to ``Hs/8-1``), ``bc`` is 0 for
+luma columns ``X-8`` to ``X-1`` and 1 for ``X`` to ``X+7``. The chroma 4x4 block
+co-located with a luma 8x8 block uses its fields.
+
+.. list-table:: Restoration-unit parameter word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - type
+     - 0 none (output is the CDEF sample), 1 Wiener, 2 self-guided, 3 none
+   * - 7:4
+     - set
+     - self-guided parameter set ``lr_sgr_set`` (self-guided only)
+   * - 15:8, 23:16, 31:24
+     - h0, h1, h2
+     - Wiener horizontal taps 0 to 2, signed; for self-guided, bits 23:16 and 31:24 hold ``LrSgrXqd[0]`` and ``LrSgrXqd[1]``, signed
+   * - 39:32, 47:40, 55:48
+     - v0, v1, v2
+     - Wiener vertical taps 0 to 2, signed
+
+Segment order and errors
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The segment identity is {stream, orient, edge, stripe}. A segment opens with
+its first accepted flit and closes with the flit that has ``last`` set. Until
+it closes, every flit must carry the same identity.
+
+A flit is dropped, and sets ``FLIT_ERR`` in ``IRQ_STATUS``, when:
+
+* its kind is 6 or 7,
+* it opens a segment of a stream that is not active (no frame committed and
+  not yet complete),
+* it opens a segment with ``orient`` = 1, an edge at or beyond the last tile
+  column, or a stripe at or beyond the stripe count of the frame,
+* it carries another identity while a segment is open (the open segment
+  stays open and waits for its own flits).
+
+The block holds two segment slots. A slot is taken when a segment opens and
+is freed when the sequencer has read it for the last time. While both slots
+are taken and no segment is open, ``lnk_ready`` is low.
+
+Sender contract
+^^^^^^^^^^^^^^^
+
+These rules keep every buffered segment releasable without further link
+traffic (design review R1 and R4).
+
+* All flits of one segment, from every tile it reads, are sent back to back,
+  and only after those tiles have finished decoding.
+* Tile-done events are sent on their own port and never wait for the link. An
+  event may reach the block after the data of the segments that need it.
+* A stream sends no tile-done event or flit of frame N+1 before ``STATUS``
+  shows that its frame N+1 commit has taken effect. The commit itself is
+  refused while frame N of that stream is incomplete.
+* Every word of the table above is sent once for each segment. A missing word
+  leaves the output of that segment undefined; no other segment is affected.
+
+Tile-done port
+--------------
+
+``tdn_ready`` is high whenever the core is out of reset. An event
+{stream, row, column} marks that tile of the stream's current frame done. It
+is dropped, and sets ``TDN_ERR``, when the stream is not active, the tile lies
+outside the committed grid, or the tile is already marked done.
+
+A segment is released once both tiles beside its edge are done. A frame is
+complete when every tile of its grid is done, every segment of the frame has
+been written, and the write response of every burst of the frame has been
+received. A 1x1 grid has no segments and completes on its tile-done event. On
+completion the stream becomes inactive, its frame counter increments and
+``DONE[s]`` is set in ``IRQ_STATUS``.
+
+AXI4 write master
+-----------------
+
+Every burst is INCR with 16-byte beats and ID 0. ``axi_awcache`` is ``4'b0011``
+and ``axi_awprot`` is ``3'b000``. At most 16 bursts are outstanding (address
+accepted, response not yet received). W beats follow the order of the
+addresses, and ``axi_wvalid`` may be raised before the burst's address is
+accepted. Every output of the master comes from a register.
+
+Each output line is written by its own burst. For a vertical-edge segment a
+line is one frame row of the restoration band: luma columns ``X-11`` to
+``X+10``, chroma columns ``Xc-7`` to ``Xc+6``. The sample at ``(x, y)`` of plane
+``p`` lies at ``BASE_p + y*STRIDE_p + x*bps`` with ``bps`` = 1 for 8-bit and 2 for
+10-bit content (little endian, value in bits 9:0, bits 15:10 zero). A burst
+covers the 16-byte beats that the line touches, with ``axi_wstrb`` set exactly
+on the line's bytes. A line that crosses a 4 KB boundary is split into two
+bursts there. ``axi_bresp`` other than OKAY sets ``AXI_ERR``; the frame still
+completes.
+
+Bursts of different segments and lines may be issued in any order; no two
+bursts of one frame write the same byte.
+
+APB3 registers
+--------------
+
+Transfers take no wait states; ``apb_pready`` is high whenever the APB logic is
+out of reset and low while ``presetn`` holds it in reset. Reads of undefined
+addresses return 0. ``apb_pslverr`` is raised only by the cases that the table
+names.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x43444C52
+   * - 0x004
+     - STATUS
+     - RO
+     - [0] core in reset; [7:4] stream active (committed, frame not complete), one bit for each stream; [8] commit in flight
+   * - 0x008
+     - IRQ_STATUS
+     - RW1C
+     - [3:0] DONE for each stream; [8] FLIT_ERR; [9] TDN_ERR; [10] AXI_ERR
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - same bits as IRQ_STATUS
+   * - 0x010
+     - COMMIT
+     - WO
+     - [1:0] stream; copies that stream's context registers into the core and makes the stream active
+   * - 0x014
+     - FRAME_COUNT
+     - RO
+     - 8-bit count of completed frames for stream ``s`` in bits ``[8s+7:8s]``
+   * - 0x018
+     - LATENCY
+     - RO
+     - [7:0] CDEF-only, [15:8] Wiener, [23:16] self-guided latency in clk cycles; [26:24] valid for each
+   * - 0x01C
+     - LATENCY_ARM
+     - WO
+     - any write clears LATENCY and arms the lane-0 monitor
+
+A write to COMMIT gets PSLVERR, and changes nothing, when the core is in
+reset, a commit is in flight, the stream is active, or the context asks for
+more than one tile row. The commit takes effect in the core two to four
+``pclk`` cycles later, when ``STATUS[8]`` falls and ``STATUS[4+s]`` rises.
+
+.. list-table:: Stream context registers, base ``0x100 + 0x80*s``
+   :header-rows: 1
+
+   * - offset
+     - name
+     - fields
+   * - 0x00
+     - FRAME_SIZE
+     - [15:0] luma width, [31:16] luma height
+   * - 0x04
+     - FORMAT
+     - [0] 10-bit; [6:4] tile columns - 1; [10:8] tile rows - 1; [13:12] ``cdef_damping_minus_3``
+   * - 0x08
+     - TILE_COL_A
+     - start of tile columns 1 to 4 in 64-sample units, 8 bits each, column 1 in [7:0]
+   * - 0x0C
+     - TILE_COL_B
+     - tile columns 5 to 7
+   * - 0x10
+     - TILE_ROW_A
+     - start of tile rows 1 to 4
+   * - 0x14
+     - TILE_ROW_B
+     - tile rows 5 to 7
+   * - 0x18 to 0x24
+     - CDEF_STR0 to 3
+     - CDEF strength entries ``2j`` in [15:0] and ``2j+1`` in [31:16]; an entry holds [3:0] ``cdef_y_pri_strength``, [5:4] ``cdef_y_sec_strength`` as coded (3 means 4), [9:6] ``cdef_uv_pri_strength``, [11:10] ``cdef_uv_sec_strength`` as coded
+   * - 0x28, 0x2C
+     - Y_BASE
+     - luma frame-buffer base, bits [31:0] then [39:32]
+   * - 0x30, 0x34
+     - U_BASE
+     - U base
+   * - 0x38, 0x3C
+     - V_BASE
+     - V base
+   * - 0x40
+     - STRIDE
+     - [15:0] luma stride, [31:16] chroma stride, in bytes
+
+All context registers are read/write and reset to 0. Bases and strides must
+be multiples of 16. Writes to a context only reach the core at its next
+commit, so software may set up frame N+1 while frame N runs. Two writes to one
+register keep the second value.
+
+Resets
+------
+
+Both resets are asserted asynchronously and act through reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - own domain
+     - other domain and ports
+   * - ``presetn`` alone
+     - APB registers, IRQ_STATUS and IRQ_ENABLE return to reset values; ``apb_pready`` is low
+     - the core keeps its committed contexts and finishes its frames; completions during the reset are counted in the core and seen in ``FRAME_COUNT`` afterwards, but their DONE interrupt bits are lost; the commit handshake realigns without a commit
+   * - ``rst_n`` alone
+     - the AXI master first finishes the W beats that it owes (with zero strobes) and takes every outstanding B response; then the whole core resets and stays in reset for 64 clk cycles after ``rst_n`` rises; every stream becomes inactive and both slots are freed
+     - ``lnk_ready`` and ``tdn_ready`` are low; ``STATUS[0]`` is 1; COMMIT gets PSLVERR; the context registers keep their values and must be committed again
+   * - both
+     - full reset, including the AXI master without draining
+     - required at power-up and whenever the AXI fabric is reset
+
+The 64-cycle stretch makes a short ``rst_n`` pulse visible to the ``pclk``
+domain, which runs at least 10 times slower, so that the handshake realigns
+(second review, case 5).
