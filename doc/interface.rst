@@ -39,7 +39,7 @@ sampled at the rising edge.
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously, released synchronously inside
+     - core reset, active low, asynchronous at the pin and synchronized on both edges; held low for at least four clk cycles with clk running
    * - ``pclk``
      - in
      - 1
@@ -49,7 +49,7 @@ sampled at the rising edge.
      - in
      - 1
      - async
-     - APB reset, active low
+     - APB reset, active low, asynchronous at the pin and synchronized on both edges; held low for at least four pclk cycles with pclk running
    * - ``lnk_valid``
      - in
      - 1
@@ -364,7 +364,7 @@ names.
    * - 0x018
      - LATENCY
      - RO
-     - [7:0] CDEF-only, [15:8] Wiener, [23:16] self-guided latency in clk cycles; [26:24] valid for each
+     - [7:0] CDEF-only, [15:8] Wiener, [23:16] self-guided latency ``D`` in clk cycles, as the block specification defines it (section Lane pipeline and latency); [26:24] valid for each
    * - 0x01C
      - LATENCY_ARM
      - WO
@@ -372,8 +372,9 @@ names.
 
 A write to COMMIT gets PSLVERR, and changes nothing, when the core is in
 reset, a commit is in flight, the stream is active, or the context asks for
-more than one tile row. The commit takes effect in the core two to four
-``pclk`` cycles later, when ``STATUS[8]`` falls and ``STATUS[4+s]`` rises.
+more than one tile row. The commit takes effect in the core within eight
+``pclk`` cycles. Software polls ``STATUS`` until ``STATUS[8]`` has fallen and
+``STATUS[4+s]`` has risen.
 
 .. list-table:: Stream context registers, base ``0x100 + 0x80*s``
    :header-rows: 1
@@ -441,6 +442,13 @@ Both resets are asserted asynchronously and act through reset synchronizers.
      - full reset, including the AXI master without draining
      - required at power-up and whenever the AXI fabric is reset
 
-The 64-cycle stretch makes a short ``rst_n`` pulse visible to the ``pclk``
-domain, which runs at least 10 times slower, so that the handshake realigns
-(second review, case 5).
+The core counts as in reset from the first clk edge that sees ``rst_n`` low,
+through the drain, until 64 cycles after ``rst_n`` rises. During the drain an
+address already offered (``axi_awvalid`` high) is held until accepted, and
+every burst whose address or first W beat has been offered is completed with
+zero strobes.
+
+The 64-cycle stretch lasts 64 ns, more than three periods of the 100 MHz
+``pclk``, so at least one status word carries the core reset and the commit
+handshake realigns (design review, S5). A ``pclk`` slower than about 47 MHz
+would need a longer stretch.

@@ -68,4 +68,11 @@ package cdlr_pkg;
     logic seg_last;        // last line of the segment
   } line_desc_t;
 
+  // LANE LATENCIES
+  localparam int CDEF_LAT = 4;
+  localparam int WIENER_LAT = 5;
+  localparam int BOX_LAT = 7;
+  localparam int COMBINE_LAT = 4;
+  localparam int DIR_II = 58;
+
 endpackage

@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reviewers who had no
+part in writing it and who received only the requirements and the plan. They
+worked concrete cases through it step by step and reported only faults that
+they could show with a failing case. Rows R1 to R12 come from that review and
+rows S1 to S6 from a second review of the revised plan. The block
+specification carries every fix, and later changes to the architecture are
+reviewed the same way before they are built.
+
+A covering run marked planned has not been made yet. Testbench runs are those
+of :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 35 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 1x2 grid whose left core finishes first and sends the left halves of
+       three segments. The first two take both slots half-filled, the third
+       stalls the link, and the right halves never arrive, so nothing is
+       released.
+     - serious
+     - The sender contract requires a segment's flits back to back once its
+       tiles have finished, and tile-done events never wait on the link. A flit of
+       another segment while one is open is dropped with FLIT_ERR.
+     - ``late_tdn``, ``errors``, planned
+   * - R2
+     - Vertical edge with 64-sample restoration units. The two lanes of one
+       clock take columns ``X-1`` and ``X``, which lie in different units
+       (Wiener and self-guided) and different CDEF filter blocks. A single
+       broadcast parameter set gives a wrong sample on every line.
+     - serious
+     - Each window position carries its side, unit type and CDEF block
+       fields. The parameter registers hold both sides' unit sets for each
+       plane, and each lane selects at the stage of use. Cloning applies to
+       each set.
+     - ``basic8``, ``basic10``, planned
+   * - R3
+     - ``presetn`` alone in mid-frame resets the request toggle, which the
+       core takes as a commit of reset values. ``rst_n`` alone during a commit
+       loses the acknowledge, so APB reports parameters that the core never
+       loaded.
+     - serious
+     - The APB reset state reaches the core, which ignores the request while
+       either side is in reset and stays aligned with it. The core reset
+       state reaches APB in the status word. STATUS shows the core in reset,
+       and COMMIT then gets PSLVERR.
+     - ``rst_apb``, ``rst_core``, planned
+   * - R4
+     - 1x2 grid. Tile (0,0) of frame N+1 reports done while tile (0,1) of
+       frame N is still decoding. Its bit is already set, so the event is lost
+       when the map clears and frame N+1 never completes.
+     - serious
+     - The sender contract allows no event or flit of frame N+1 before STATUS
+       shows its commit (S3). Duplicate and out-of-grid events are dropped with TDN_ERR.
+     - ``streams``, ``errors``, planned
+   * - R5
+     - Horizontal segment. Two interior words for each of 70 luma and 2 x 38
+       chroma columns make 292 words, more than the 256 of ``u_intr``.
+     - serious
+     - The context columns' interior words go to the segment's half of
+       ``u_bnd``, which a horizontal segment does not otherwise use. Not built
+       in this revision.
+     - model vectors of horizontal segments and the memory address-range
+       assertion, planned
+   * - R6
+     - Crossing segment. Chroma restoration reads chroma CDEF blocks out to 12
+       samples from the edge, whose co-located luma blocks lie 17 to 24 luma
+       samples out, beyond the luma window. They have no direction, so chroma
+       is not bit-exact.
+     - serious
+     - The crossing segment receives and direction-searches the luma blocks
+       co-located with its chroma CDEF blocks. Not built in this revision.
+     - model vectors at crossings, 8-bit and 10-bit, planned
+   * - R7
+     - A stage budget of 850 ps leaves out the 5% derate (about 45 ps) and
+       the skew. Stages filled to it miss SS by 50 to 130 ps, which stage
+       balance makes likely.
+     - serious
+     - About 730 ps of logic a stage, and the self-guided stage count redone
+       at that figure.
+     - placed run P1 at SS with scan, ICGs, OCV and uncertainty, and the
+       stage-balance report, planned
+   * - R8
+     - ``rst_n`` alone with 16 bursts outstanding and one half sent.
+       ``axi_wvalid`` falls before ``axi_wlast``, and the 16 responses are
+       lost or counted against new bursts.
+     - moderate
+     - The AXI master finishes the W beats it owes with zero strobes and
+       takes every outstanding B response before it resets.
+     - ``rst_core`` with the bench's AXI protocol monitor, planned
+   * - R9
+     - At 0.13 um² a cell, 15,000 scan flops would take 84% of the cell area
+       and leave 0.029 um² for each other cell. The 210 x 131 um outline
+       would start at 60%.
+     - moderate
+     - Core area from the flop count, about 31,300 um² (223 x 140 um), until
+       the first synthesis replaces it.
+     - cell and flop counts of the first synthesis, utilization in the CI
+       floorplan check, planned
+   * - R10
+     - The fakeram signal pins lie on the west face with clock and control at
+       the north end. R0 faces them into the link strip, and MY puts the
+       clock pin 84 um further north, about 65 ps of insertion.
+     - moderate
+     - R180 only, so pins face east with clock and control at the south end
+       beside the sequencer. The floorplan check accepts no other
+       orientation.
+     - CI floorplan check and the clock report, planned
+   * - R11
+     - SRAM clock pins (25 fF each) hung on the tree after CTS shift that leaf
+       by about 33 ps and are not balanced.
+     - moderate
+     - SRAM clock pins are balanced sinks of the tree and are counted by the
+       skew script.
+     - clock report at SS with SRAM pins, planned
+   * - R12
+     - Crossing rows need CDEF at every position of a line 32 or more samples
+       wide, so their lead-in and left context find no spare clock and the
+       claim of no bubble fails there.
+     - moderate
+     - A crossing segment may stall for a stated, bounded number of clocks.
+       Luma line buffers hold 36 samples on crossing rows, and the sustained
+       workload includes crossings. Crossings are not built in this
+       revision, and the bound is not derived yet.
+     - ``workload`` without crossings, planned; with crossings, planned
+   * - S1
+     - Two consecutive segments of different streams meet in the pipeline at
+       the segment change, and one CDEF strength table cannot serve both.
+     - serious
+     - One parameter context for each slot, and each window position carries
+       its slot.
+     - ``streams``, planned
+   * - S2
+     - Self-guided filtering needs 26 box positions per luma line (the 24
+       around the outputs and the two beside the edge once more). At two
+       lanes that is 13 clocks against the line's 11.
+     - serious
+     - ``LANES+1`` box units per pass, with both sides' A and B beside the
+       edge.
+     - ``workload``, ``basic8``, ``basic10``, planned
+   * - S3
+     - Tile-done events of frame N+1 arrive before its parameters are
+       committed, so they are counted against frame N or lost.
+     - serious
+     - The sender sends a frame's events and flits only after STATUS shows its
+       commit. A commit is refused while the stream's previous frame is
+       incomplete, and an early event is dropped with TDN_ERR.
+     - ``streams``, ``errors``, planned
+   * - S4
+     - At power-up the AXI master's counters are unknown, so a drain before
+       the reset can wait for responses that never come.
+     - serious
+     - Both resets low is a full reset that clears the AXI master without
+       draining. It is required at power-up and whenever the AXI fabric is
+       reset.
+     - power-up of each bench run and the four-state reset simulation,
+       planned
+   * - S5
+     - A core reset shorter than the pclk side's synchronizer does not show in
+       the pclk domain, and the commit handshake stays misaligned.
+     - serious
+     - The core reset is held 64 clk cycles after ``rst_n`` rises, more than
+       three pclk periods.
+     - ``rst_core`` with a short ``rst_n`` pulse, planned
+   * - S6
+     - A frame counted complete when its last burst is issued raises DONE
+       before the write responses, so software can read the frame buffer
+       before the data has landed.
+     - serious
+     - A frame is complete when every tile is done, every segment written and
+       every burst's B response received. A 1x1 grid completes on its
+       tile-done event.
+     - ``basic8``, ``basic10`` (every byte written before completion),
+       ``errors`` (1x1 grid), planned

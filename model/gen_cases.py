@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from frames import Frame  # noqa: E402
+import segments  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+
+# CASES
+# A case is a seed and its frames. A unit size, chroma shift, cdef_bits or
+# damping left out is drawn from the frame's seed.
+CASES = {
+    "basic8": (0xB8, [
+        dict(stream=0, width=256, height=128, bitdepth=8, tile_starts=[0, 64, 128, 192],
+             luma_unit_size=64, chroma_shift=1, cdef_bits=3),
+    ]),
+    "basic10": (0xB10, [
+        dict(stream=0, width=256, height=128, bitdepth=10, tile_starts=[0, 64, 128, 192],
+             luma_unit_size=64, chroma_shift=0, cdef_bits=2),
+    ]),
+    "streams": (0x5743, [
+        dict(stream=0, width=128, height=96, bitdepth=8, tile_starts=[0, 64],
+             luma_unit_size=64, chroma_shift=1, cdef_bits=3, damping=3),
+        dict(stream=1, width=256, height=64, bitdepth=10, tile_starts=[0, 64, 192],
+             luma_unit_size=128, chroma_shift=1, cdef_bits=1, damping=4),
+        dict(stream=2, width=256, height=136, bitdepth=8, tile_starts=[0, 64, 128, 192],
+             cdef_bits=2, damping=5),
+        dict(stream=3, width=320, height=72, bitdepth=10, tile_starts=[0, 192],
+             luma_unit_size=64, chroma_shift=0, cdef_bits=2, damping=6),
+        dict(stream=0, width=192, height=120, bitdepth=10, tile_starts=[0, 64, 128],
+             luma_unit_size=256, chroma_shift=1),
+    ]),
+    "latency": (0x1A7, [
+        dict(stream=0, width=128, height=64, bitdepth=8, tile_starts=[0, 64], units_mode="none",
+             luma_unit_size=64, chroma_shift=1),
+        dict(stream=1, width=128, height=64, bitdepth=8, tile_starts=[0, 64], units_mode="wiener",
+             luma_unit_size=64, chroma_shift=1),
+        dict(stream=2, width=128, height=64, bitdepth=8, tile_starts=[0, 64], units_mode="sgr",
+             luma_unit_size=64, chroma_shift=1),
+    ]),
+    "errors": (0xE44, [
+        dict(stream=0, width=64, height=64, bitdepth=8, tile_starts=[0]),
+        dict(stream=1, width=128, height=64, bitdepth=10, tile_starts=[0, 64],
+             luma_unit_size=64, chroma_shift=1),
+    ]),
+    "workload": (0x3011, [
+        dict(stream=0, width=512, height=192, bitdepth=8, tile_starts=[64 * i for i in range(8)],
+             luma_unit_size=64, chroma_shift=1, cdef_bits=3),
+    ]),
+}
+
+# CONTEXT REGISTERS
+FRAME_SIZE = 0x00
+FORMAT = 0x04
+TILE_COL_A = 0x08
+TILE_COL_B = 0x0C
+TILE_ROW_A = 0x10
+TILE_ROW_B = 0x14
+CDEF_STR0 = 0x18
+Y_BASE = 0x28
+U_BASE = 0x30
+V_BASE = 0x38
+STRIDE = 0x40
+
+
+def context_writes(frame):
+    base = 0x100 + 0x80 * frame.stream
+    tile_units = [start // 64 for start in frame.tile_starts[1:]] + [0] * 7
+    col_a = sum(tile_units[i] << (8 * i) for i in range(4))
+    col_b = sum(tile_units[4 + i] << (8 * i) for i in range(3))
+    fmt = (int(frame.bitdepth == 10) | ((len(frame.tile_starts) - 1) << 4)
+           | ((frame.damping - 3) << 12))
+    entries = [y_pri | (y_sec << 4) | (uv_pri << 6) | (uv_sec << 10)
+               for y_pri, y_sec, uv_pri, uv_sec in frame.strengths]
+    writes = [
+        (FRAME_SIZE, frame.width | (frame.height << 16)),
+        (FORMAT, fmt),
+        (TILE_COL_A, col_a),
+        (TILE_COL_B, col_b),
+        (TILE_ROW_A, 0),
+        (TILE_ROW_B, 0),
+    ]
+    for j in range(4):
+        writes.append((CDEF_STR0 + 4 * j, entries[2 * j] | (entries[2 * j + 1] << 16)))
+    for offset, address in ((Y_BASE, frame.bases[0]), (U_BASE, frame.bases[1]), (V_BASE, frame.bases[2])):
+        writes.append((offset, address & 0xFFFFFFFF))
+        writes.append((offset + 4, address >> 32))
+    writes.append((STRIDE, frame.strides[0] | (frame.strides[1] << 16)))
+    return [(base + offset, data) for offset, data in writes]
+
+
+def tile_events(frame):
+    return [(frame.stream << 6) | column for column in range(len(frame.tile_starts))]
+
+
+def build_case(name):
+    seed, frame_specs = CASES[name]
+    frames = []
+    for n, spec in enumerate(frame_specs):
+        frames.append(Frame(seed + n, serial=n, **spec))
+    return seed, frames
+
+
+def write_case(out_dir, name):
+    seed, frames = build_case(name)
+    folder = os.path.join(out_dir, name)
+    os.makedirs(folder, exist_ok=True)
+    files = {key: [] for key in ("meta", "apb", "flit", "tdn", "exp")}
+    files["meta"].append(f"{len(frames):08x}")
+    for frame in frames:
+        apb = [f"{address:03x}{data:08x}" for address, data in context_writes(frame)]
+        flits = [f"{flit:048x}" for segment in segments.segments(frame) for flit in segments.segment_flits(segment)]
+        tdn = [f"{event:02x}" for event in tile_events(frame)]
+        exp = [f"{address:010x}{data:032x}{mask:04x}" for address, data, mask in segments.expected_lines(frame)]
+        files["meta"] += [f"{len(apb):08x}", f"{len(flits):08x}", f"{len(tdn):08x}",
+                          f"{len(exp):08x}", f"{frame.stream:08x}"]
+        files["apb"] += apb
+        files["flit"] += flits
+        files["tdn"] += tdn
+        files["exp"] += exp
+
+    for key, lines in files.items():
+        first = f"// generated by {GENERATOR}, case {name}"
+        if key == "meta":
+            first += f", seed {seed:#x}"
+        with open(os.path.join(folder, f"{key}.hex"), "w") as handle:
+            handle.write("\n".join([first] + lines) + "\n")
+    return frames
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors of every case.")
+    parser.add_argument("--out", required=True, help="folder of the cases, normally tests/cases")
+    parser.add_argument("--case", action="append", choices=sorted(CASES), help="only this case")
+    args = parser.parse_args()
+    for name in args.case or list(CASES):
+        start = time.time()
+        frames = write_case(args.out, name)
+        segment_count = sum(len(segments.segments(frame)) for frame in frames)
+        print(f"{name}: {len(frames)} frames, {segment_count} segments, {time.time() - start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
