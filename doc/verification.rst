@@ -5,15 +5,18 @@ The reference model (``model/``) runs CDEF and loop restoration on whole
 frames as the AV1 specification defines them, cuts the segments out of each
 frame, and writes the testbench's vectors into ``tests/cases/``. The
 self-checking top-level testbench (``tb/``) drives the ports of ``cdlr`` from
-those vectors and compares the frame buffer that its AXI4 slave builds with
-the model's expected bytes.
+those vectors and compares every byte that the block writes over AXI4 with
+the model's expected bytes. The bench is written from the interface
+specification alone. It sees the design only at its ports and reads ``LANES``
+from ``cdlr_pkg``.
 
 Vector files
 ------------
 
 Each case is a folder ``tests/cases/NAME/`` with these files, read by
 ``$readmemh``. Frames follow each other in the order of ``meta.hex``, and each
-file holds the frames' entries one after the other.
+file holds the frames' entries one after the other. A ``//`` comment line may
+open a file.
 
 .. list-table::
    :header-rows: 1
@@ -31,31 +34,308 @@ file holds the frames' entries one after the other.
    * - ``exp.hex``
      - 184 bits: {address[39:0], data[127:0], mask[15:0]}, one 16-byte-aligned line of the frame buffer and the bytes that the block must write there
 
+In ``exp.hex`` the byte at ``address + b`` is ``data[8b+7:8b]`` and is
+expected when ``mask[b]`` is set, as on the AXI4 write data lanes. No two
+frames that can run at the same time expect the same line.
+
 Every byte that a frame's bursts write must lie under a mask bit of that
 frame's expected lines and carry the expected value, and every masked byte
 must be written exactly once before the frame completes.
 
+The bench holds at most 64 frames, 4,095 APB writes, 131,071 flits, 4,095
+tile-done events and 65,535 expected lines in one case. Each file must end
+exactly where ``meta.hex`` says, and a case that breaks this fails at load.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/cdlr_tb.sv``
+     - clocks and resets, the link and tile-done drivers, the frame scheduler, the runs
+   * - ``tb/tb_apb_master.sv``
+     - APB3 master, one transfer at a time, waits on ``apb_pready`` for at most 64 cycles
+   * - ``tb/tb_axi_slave.sv``
+     - AXI4 write slave with set ``awready`` and ``wready`` rates and B latency, and the expected-line table
+   * - ``tb/tb_axi_monitor.sv``
+     - AXI4 write protocol checker
+
+``clk`` runs at the period given by ``+period_ns`` and ``pclk`` at 10 ns,
+with its edges 3.37 ns after those of a 1 ns ``clk`` so that the two never
+meet. Every input changes a quarter ``clk`` period after the rising edge (APB
+inputs 1 ns after the ``pclk`` edge), and every output is sampled at the edge.
+Driving inputs with non-blocking assignments at the edge is avoided because
+Verilator then lets the design see them at that same edge.
+
+At power-up both resets are held low for 20 ``pclk`` cycles. The bench then
+polls ``STATUS`` until bit 0 clears, checks ``ID`` and writes ``IRQ_ENABLE``
+with ``0x70F``.
+
+Frame sequence
+--------------
+
+A frame runs as follows in every run:
+
+#. The frame's context writes from ``apb.hex``. For a stream whose previous
+   frame is still running, they are made while it runs.
+#. ``FRAME_COUNT`` is read, and the frame's expected lines are armed in the
+   slave.
+#. ``COMMIT`` with the stream, which must not get PSLVERR. Within 10
+   ``STATUS`` reads, bit 8 must be clear and bit ``4+s`` set.
+#. Only then are the frame's flits offered on the link and its events on the
+   tile-done port. Segments of different streams are interleaved at segment
+   boundaries (after a flit with ``last``), round robin.
+#. ``IRQ_STATUS`` is polled. When ``DONE[s]`` is set, ``irq`` must be high one
+   ``pclk`` cycle later, every flit and event of the frame must have been
+   taken, ``DONE[s]`` is cleared, ``FRAME_COUNT`` for the stream must have
+   grown by exactly one and ``STATUS[4+s]`` must be clear.
+#. Every masked byte of the frame must have been written, and the lines are
+   disarmed.
+
+Frames of one stream run in the order of ``meta.hex``. Frames of different
+streams run side by side.
+
+Checks on every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - AW and W handshake
+     - valid held until ready, payload stable while valid and not ready
+   * - burst shape
+     - ``axi_wlast`` on beat ``awlen+1`` of each burst and on no other, counted in address order even when data leads the address
+   * - 4 KB
+     - no burst crosses a 4 KB boundary
+   * - outstanding bursts
+     - at most 16 (address accepted, response not yet taken)
+   * - fixed fields
+     - ``axi_awcache`` is ``0011`` and ``axi_awprot`` is ``000`` on every address
+   * - written bytes
+     - strobes only on masked bytes of armed lines, each byte once, with the expected value
+   * - end of run
+     - every address has its data burst and its response, no frame is left running
+   * - interrupts
+     - no ``FLIT_ERR`` or ``TDN_ERR`` on good traffic, ``AXI_ERR`` only where a response was SLVERR
+   * - watchdog
+     - a run fails after 20,000 ``clk`` cycles without a transfer on any port, or after 3,000,000 cycles
+
+A failure is reported with ``$error`` and the run ends with ``BENCH FAIL``.
+Verilator stops at the first ``$error``. A run that passes ends with
+``BENCH PASS``.
+
 Runs
 ----
 
-The bench has at most twelve runs, together under 40 seconds.
+The bench has eleven runs, selected by ``+test=NAME``. ``+case=NAME`` and
+``+seed=N`` override a run's case and random seed, for debugging only. The
+AXI slave answers each burst after a B latency drawn from the stated range,
+counted from the later of its address and its last data beat.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - what it shows
+     - case
+     - link
+     - tile-done events
+     - AXI slave (ready rates, B latency)
    * - ``workload``
-     - sustained throughput: the link always offers data, the AXI slave answers every burst after a fixed B latency; prints ``FIGURE lanes``, ``FIGURE out_pixels`` and ``FIGURE busy_cycles``
-   * - ``basic8``, ``basic10``
-     - bit-exact output for 8-bit and 10-bit frames with all three unit types and random CDEF strengths
+     - workload
+     - next flit always offered
+     - all at commit
+     - 100%, 100%, 24 cycles
+   * - ``basic8``
+     - basic8
+     - 10% gaps of 1 to 4 cycles
+     - random gaps up to 300 cycles
+     - 80%, 80%, 10 to 60
+   * - ``basic10``
+     - basic10
+     - as basic8
+     - as basic8
+     - as basic8
    * - ``streams``
-     - four streams with different parameters interleaved segment by segment, and back-to-back frames on one stream
+     - streams
+     - next flit always offered
+     - random gaps up to 200 cycles
+     - 90%, 90%, 20 to 40
    * - ``latency``
-     - isolated segments of each unit type; prints ``FIGURE latency_cdef``, ``latency_wiener`` and ``latency_sgr`` from the LATENCY register, and checks that the three take equal time from release to their first W beat
+     - latency
+     - next flit always offered
+     - after the last flit and 400 more cycles
+     - 100%, 100%, 24
    * - ``late_tdn``
-     - tile-done events held back until both slots are full (design review R1)
+     - basic8
+     - next flit always offered
+     - held until the link has stalled for 200 cycles
+     - 100%, 100%, 24
    * - ``errors``
-     - dropped flits and events, refused commits, and a 1x1 grid
-   * - ``rst_core``, ``rst_apb``
-     - each reset alone in mid-traffic, with an access in the first cycle after the reset ends
+     - errors
+     - injected flits, then the frame
+     - injected events, then all at commit
+     - 100%, 100%, 24
+   * - ``rst_core``
+     - basic8
+     - next flit always offered
+     - all at commit
+     - 70%, 60%, 80 to 120
+   * - ``rst_apb``
+     - basic10
+     - next flit always offered
+     - all at commit
+     - 100%, 100%, 24
+   * - ``axi_bp``
+     - streams
+     - 20% gaps of 1 to 8 cycles
+     - random gaps up to 100 cycles
+     - 30%, 40%, 100 to 250, the eighth burst SLVERR
+   * - ``gaps``
+     - basic10
+     - 50% gaps of 1 to 12 cycles
+     - random gaps up to 1,500 cycles
+     - 100%, 100%, 1 to 4
+
+Tile-done events never wait on the link in any run, as the sender contract
+requires.
+
+workload
+^^^^^^^^
+
+The sustained workload measures throughput and gives the activity for power.
+It prints these figures after the frames have been checked:
+
+* ``FIGURE lanes N``, ``LANES`` as built,
+* ``FIGURE out_pixels N``, the masked bytes of the workload divided by the
+  bytes per sample (1 for 8-bit, 2 for 10-bit),
+* ``FIGURE busy_cycles N``, the ``clk`` cycles from the first W beat to the
+  last, both included.
+
+latency
+^^^^^^^
+
+The latency case holds exactly three frames of the same geometry, each of one
+unit type on both sides of its edge and in every plane, in this order:
+CDEF-only, Wiener, self-guided. Their segments must fit the two slots, so that
+every flit is taken before any event is sent. The bench writes
+``LATENCY_ARM``, runs the frames one at a time, then reads ``LATENCY`` and
+prints ``FIGURE latency_cdef``, ``latency_wiener`` and ``latency_sgr`` from
+its fields. A missing valid bit fails the run.
+
+At the ports, release is the cycle after the later of the last tile-done
+event and the last flit taken. The time from release to the first cycle with
+``axi_wvalid`` high must be equal for the three frames.
+
+late_tdn
+^^^^^^^^
+
+Each frame's events are held until ``lnk_valid`` has been high with
+``lnk_ready`` low for 200 cycles, that is until both slots hold segments that
+wait for their tiles (design review R1). If the link never stalls, the events
+go 200 cycles after the frame's last flit. The run fails unless at least one
+frame was held by a stall, and every frame must complete.
+
+errors
+^^^^^^
+
+The case holds good frames only, one of them a 1x1 grid frame that has no
+flits and one event. The bench injects the errors itself into the first
+frame with link data (stream ``s``, and ``o = s+1`` a stream that is not
+active). After each injection ``IRQ_STATUS`` must show the expected error bit
+and no other, ``irq`` must be high, and the bit must clear on a write of one.
+
+#. A flit of stream ``o``, then an event of stream ``o``, before any commit.
+#. ``COMMIT`` of stream ``o`` with a two-row grid, which must get PSLVERR and
+   leave ``STATUS`` unchanged.
+#. The frame's commit, then a second ``COMMIT`` of stream ``s``, which must
+   get PSLVERR and leave the stream active.
+#. With no segment open: flits of kind 6 and 7, a horizontal-edge flit, a
+   flit at the last tile column's edge and a flit beyond the last stripe.
+#. The frame's events, then a duplicate of the first and an event outside the
+   grid.
+#. The first flit of the first segment, a flit of another stripe of the same
+   stream, then the rest of that segment.
+#. The rest of the frame as good traffic, which must complete bit-exact,
+   then the other frames of the case, the 1x1 grid frame among them.
+
+rst_core
+^^^^^^^^
+
+The first frame runs until at least two bursts are outstanding and a burst
+has sent some of its beats. ``rst_n`` then falls, alone, for about 390
+cycles, and the bench stops the frame's traffic. We check:
+
+* from 4 cycles after ``rst_n`` falls, a W beat carries strobes only if it
+  was already offered then, and a new address is offered only for a data
+  burst that has already started,
+* ``lnk_ready`` and ``tdn_ready`` are low from 4 cycles after ``rst_n`` falls
+  until 60 cycles after it rises, and rise together 64 to 80 cycles after it
+  rises,
+* in the middle of the reset ``STATUS[0]`` is set, ``COMMIT`` of any stream
+  gets PSLVERR, and every address has its data and its response,
+* a flit and an event offered through the reset are taken in the first cycle
+  after it and both set their error bits, because no stream is active,
+* the context registers kept their values, so the frame is committed again
+  without rewriting them and must complete bit-exact.
+
+rst_apb
+^^^^^^^
+
+Once the first frame has written 8 beats, ``presetn`` falls alone for 9
+``pclk`` cycles. From the third cycle on, ``apb_pready`` and ``irq`` must be
+low. ``presetn`` rises 1 ns after a ``pclk`` edge and a read of
+``IRQ_ENABLE`` starts in that same cycle, with wait states allowed. We check:
+
+* ``IRQ_ENABLE`` and every context register of the stream read 0,
+* ``STATUS`` shows no commit in flight and no other stream active,
+* the core finishes the frame bit-exact, and ``FRAME_COUNT`` grows by one
+  for that stream only,
+* 60 ``pclk`` cycles later no stream is active and no frame was counted,
+  which rules out a commit that nobody made,
+* a new frame, with its context written again, completes as usual.
+
+Four-state check
+----------------
+
+``tests/xcheck/run.sh`` builds the bench with Icarus from the file lists of
+``design.json`` and the simulation models in ``sim/``, and runs it with
+``+xcheck``. From the release of both resets on, ``lnk_ready``,
+``tdn_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` must be
+known at every ``clk`` edge, and ``apb_pready``, ``apb_pslverr`` and ``irq``
+at every ``pclk`` edge. The run reads ``STATUS``, commits a 1x1 grid frame on
+stream 0, sends its event and expects ``DONE[0]`` with ``irq`` high. The
+script fails on a missing tool or file, a build error, an error line, a
+time-out of 300 s, or a last line other than ``BENCH PASS``.
+
+Coverage intent
+---------------
+
+The runs together aim at these cases, beyond the lines and branches that
+sign-off counts:
+
+* 8-bit and 10-bit content, all three unit types on either side of an edge,
+  and the first, middle and last stripe of a frame,
+* one to seven edges in a grid, and a 1x1 grid,
+* two to four streams in flight, and back-to-back frames on one stream,
+* both slots full with the link stalled, with events before, among and
+  after the segment data,
+* AXI4 back-pressure on AW and W, 16 bursts outstanding, data ahead of its
+  address, a SLVERR response, and a B latency from 1 to 250 cycles,
+* every flit and event error that the interface names, and every refused
+  commit,
+* each reset alone in mid-traffic, and an access in the first cycle after it.
+
+Status
+------
+
+The bench builds with Verilator 5.046 and Icarus 13. Until the top level
+``rtl/cdlr.sv`` is integrated, it has run only against stand-ins kept in the
+build tree: a port list for compilation and a behavioural model that replays
+the expected lines. Against the behavioural model all eleven runs pass in
+under 2 s together, and each check above that the model could break was seen
+to fail. No run has yet been made on the RTL or a netlist.
