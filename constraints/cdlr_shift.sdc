@@ -1,0 +1,76 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {clk pclk}]
+}
+
+# MODE
+# Scan shift: every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The fakeram views are typical only, so they carry twice the OCV derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# CORE CLOCK PORTS
+set core_edge [at_mean_arrival clk]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 14} {incr chain} {
+    lappend core_scan_in scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+}
+set core_inputs [get_ports [concat {lnk_valid lnk_data* tdn_valid tdn_data*}\
+    {axi_awready axi_wready axi_bvalid axi_bresp*} $core_scan_in]]
+set core_outputs [get_ports [concat {lnk_ready tdn_ready}\
+    {axi_awvalid axi_awaddr* axi_awlen* axi_awcache* axi_awprot*}\
+    {axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready} $core_scan_out]]
+set_input_delay {*}$core_edge -max 4000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 4000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# APB CLOCK PORTS
+set apb_edge [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[14] scan_in[15]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out[14] scan_out[15]}]
+set_input_delay {*}$apb_edge -max 4000 $apb_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_inputs
+set_output_delay {*}$apb_edge -max 4000 $apb_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_outputs
+
+# ASYNCHRONOUS INPUTS
+# rst_n and presetn reach only two-flop synchronizers. Each is referred to its
+# own domain's clock, and the bound below replaces the edge it would be timed to.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$apb_edge 0 [get_ports presetn]
+# Both reset pins are bounded to one core clock period instead of a clock edge.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold is not checked on the reset pins because the synchronizer resolves either sampling.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CLOCK CROSSINGS
+# The two domains stay asynchronous in shift, since every chain lies inside
+# one domain. Crossing paths keep the functional bound of one core clock
+# period without clock latency.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Same bound from the APB side.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold is not checked across the crossing, because the receiving flop samples either value safely.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Same from the APB side.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

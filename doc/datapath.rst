@@ -1,0 +1,392 @@
+Datapath
+========
+
+The datapath turns a released segment slot into restored output lines. It is
+made of the direction search (``cdlr_dir_search``), the sequencer
+(``cdlr_seq``) with its parameter registers (``cdlr_param_regs``), and
+``LANES`` pixel lanes (``cdlr_lane``, instances ``u_seq/g_lane[*].u_lane``).
+The sequencer runs three fronts, each on its own clock-by-clock schedule:
+
+* The CDEF front reads the deblocked band and the interior words, issues
+  CDEF windows to the lanes' CDEF parts, and writes the CDEF rows into the
+  restoration line buffer.
+* The box front reads five rows of that buffer at a time and computes the
+  self-guided A and B of one box line for both passes into the A/B line
+  arrays.
+* The output front reads seven rows of the buffer for the lanes' restoration
+  windows and hands each lane its A/B neighbourhood ``AB_LAT`` clocks later.
+
+A job is one plane of a running slot. Every front walks the jobs in slot
+start order (Y, U, V of a segment, then the next segment) and keeps its own
+position, so the CDEF and box fronts run ahead into the next plane and the
+next segment while the output front drains the current one.
+
+This revision supports ``LANES`` = 2 only. An assertion in ``cdlr_seq`` fails
+at any other value.
+
+Slots and jobs
+--------------
+
+A slot starts when ``slot_full``, ``dir_done`` and ``slot_released`` are all
+high and the sequencer holds nothing of that slot. If both slots qualify,
+``older_slot`` goes first. At the start the sequencer copies the slot's
+descriptor into its own register, because ``slot_desc`` changes as soon as
+the link refills a freed slot, and loads the parameter context (below). The
+slot then runs.
+
+``slot_free`` is a one-cycle pulse once the CDEF front and the boundary-row
+loader have finished all three planes of the slot. These two are the only
+readers of a running slot's memories. The slot returns to idle, and may start
+again, only after the output front has issued the last line of its V plane,
+because the lanes read the slot's parameter context until then.
+
+Direction search
+----------------
+
+For a full slot that has not been searched, ``cdlr_dir_search`` reads the
+luma 8x8 blocks of band rows 2 to ``Hs+1`` and band columns 2 to 17 from the
+slot's luma memory, block ``b = 2*br + bc`` in order, and runs
+``cdlr_dir_core`` on each. A block with ``bc`` = 0 takes 8 reads (word ``h`` =
+0), one with ``bc`` = 1 takes 16. It stores ``{var_log, var_nonzero, dir}``
+for each block in ``dir_result[slot][b]`` and raises ``dir_done[slot]`` after
+the last block. ``slot_free`` clears it. The older full slot is searched
+first.
+
+Reads of the next block overlap the core's run. The core reads block row
+``r`` in the ``r``-th clock after ``start`` (one row a clock), and the refill
+of row ``r`` lands at least two clocks later. Holding the whole block until
+``done`` instead would cost about 12 clocks a block, and a segment's 16
+blocks would then take longer than its 1,152 output clocks.
+
+Parameter registers
+-------------------
+
+``cdlr_param_regs`` holds one context for each slot, loaded at the slot
+start. The stream's strength table, damping and bit depth come from ``ctx``.
+The CDEF word and the six restoration-unit words are read from ``u_prm`` at
+``128*slot + w``, ``w`` = 0 to 6, one a clock. The slot runs 10 clocks after
+the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits a slot
+     - contents
+   * - ``prm_cdef_str``
+     - 8 x 12
+     - strength table entries as coded
+   * - ``prm_damping``, ``prm_bd10``
+     - 2, 1
+     - ``cdef_damping_minus_3``, 10-bit content
+   * - ``prm_cdef_blocks``
+     - 64
+     - CDEF word (apply and index of each luma 8x8 block)
+   * - ``prm_unit_type``
+     - 3 x 2 x 2
+     - unit type of each plane and side
+   * - ``prm_sgr_set``
+     - 3 x 2 x 4
+     - self-guided set of each plane and side
+   * - ``prm_wiener_h``, ``prm_wiener_v``
+     - 3 x 2 x 24 each
+     - Wiener taps; ``prm_wiener_h`` bits 15:8 and 23:16 carry ``LrSgrXqd[0]`` and ``LrSgrXqd[1]``
+
+Every ``prm_*`` register is a plain flop, written only at its slot's start.
+
+CDEF front
+----------
+
+The front keeps five deblocked band rows (20 samples each) and one staging
+row that the next band row is fetched into (two reads for luma, one for
+chroma). At the start of a job it fetches and pushes band rows 0 to 4. Then,
+for each CDEF row ``i`` of the job, it issues ``LANES`` windows a clock, 8
+clocks for luma and 4 for chroma, and pushes the next band row when the line
+ends. Lane ``l`` in clock ``p`` filters band column ``2p+l+2``.
+
+* A window row is unavailable when its frame row lies outside the plane. All
+  columns are available, because tile columns are at least 64 wide.
+* Each position takes the fields of its own 8x8 block (4x4 in chroma): apply
+  and index from the CDEF word, the strength entry, and direction and
+  variance from ``dir_result``.
+* The two interior words of row ``i`` are read in the first two clocks of its
+  line and written to columns 0 to 5 and 22 to 27 (chroma 14 to 19) of the
+  row in the line buffer.
+* A CDEF result is written to the line buffer ``CDEF_LAT+1`` clocks after its
+  issue, at column ``2p+l+6``. The row counts as complete when its last result
+  is written.
+
+A row may start only if it lands in line buffer row 10 or lower. A line takes
+9 clocks for luma and 5 for chroma, including the start clock.
+
+Restoration line buffer
+-----------------------
+
+The line buffer holds 11 rows of 28 samples (chroma uses 20). Every CDEF row
+of every job gets a stream index, counted across jobs. Row 3 of the buffer
+holds the output front's current line, and the whole buffer shifts up by one
+row when an output line ends, so a CDEF row with stream index ``s`` sits in
+row ``s - out_stream + 3``. Writes give the row number before the shift, and
+the buffer moves them with it.
+
+Four boundary registers of 28 samples hold the top pair (``j`` = 0, 1) and
+the bottom pair (``j`` = 2, 3) of stripe-boundary rows, five ``u_bnd`` words
+a row for luma and four for chroma.
+
+* The top pair of a job is loaded once the output front has reached that job,
+  or has passed line 2 of the job before it.
+* The bottom pair of a job is loaded once the output front has reached that
+  job.
+* The first stripe has no top pair and the last no bottom pair. Those rows
+  come from the clamped CDEF row instead.
+
+Both read taps apply the rules of ``get_source_sample``. Window row ``k`` of
+output line ``y`` is plane row ``v = y - 3 + k``. A row inside the stripe
+comes from the line buffer. Above the stripe, ``v = -1`` takes ``j`` = 1 and
+``v <= -2`` takes ``j`` = 0, or the first stripe takes CDEF row 0. Below it,
+``v = H`` takes ``j`` = 2 and ``v > H`` takes ``j`` = 3, or the last stripe takes
+CDEF row ``H-1``.
+
+Box front
+---------
+
+The box front computes box lines ``-1`` to ``H`` of every job (``H+2`` lines),
+pass 1 for every line and pass 0 for odd lines. A line has 26 entries for
+luma and 18 for chroma, three a clock, so it takes 9 or 6 clocks.
+
+.. list-table:: Box entries of a line (``s`` = 13 for luma, 9 for chroma)
+   :header-rows: 1
+
+   * - entry ``e``
+     - restoration input column
+     - side
+   * - 0 to ``s-2``
+     - ``e+2``
+     - left
+   * - ``s-1``
+     - ``s`` (the column left of the edge)
+     - right
+   * - ``s``
+     - ``s+1`` (the column right of the edge)
+     - left
+   * - ``s+1``
+     - ``s+1``
+     - right
+   * - ``s+2`` to end
+     - ``e``
+     - right
+
+Box unit ``u`` of each pass takes entry ``3g+u`` in clock ``g`` of the line.
+Its window is read from the line buffer through the box tap, with the rows of
+``get_source_sample``, and its set is that of the entry's side. Results are
+written ``BOX_LAT+1`` clocks after the issue.
+
+A/B arrays: pass 1 has five line arrays and pass 0 three, each of 26 entries
+of ``{B[17:0], A[8:0]}``. Box line ``g`` (counted across jobs) goes to pass-1
+array ``g mod 5``, odd line ``o`` to pass-0 array ``o mod 3``. Five lines cover
+the three that an output line reads and the next job's lines ``-1`` and ``0``,
+which must be ready before that job's first output line.
+
+A box line starts when:
+
+* its rows up to ``min(b+2, H-1)`` are complete,
+* its boundary rows are loaded,
+* its pass-1 array, and for an odd line its pass-0 array, is no longer read
+  by the output front. The output front still reads pass-1 lines from
+  ``y-1`` of its next line, and pass-0 lines from the odd line at or above
+  it.
+
+Output front
+------------
+
+An output line ``y`` of a job starts when rows up to ``min(y+3, H-1)`` are
+complete, its boundary rows are loaded, box line ``y+1`` has started, and
+``line_ready`` is high. Its first clock issues window 0 and asserts
+``line_push`` with ``line_desc``, so lines follow each other without a gap. A
+luma line takes 11 clocks and a chroma line 7. In clock ``t`` lane ``l`` takes
+output position ``o = 2t + l``, which lies on the right of the edge from
+``o`` = 11 (chroma 7). Its restoration window is columns ``o`` to ``o+6`` of
+the seven window rows, and its unit type, taps, set and bit depth are those
+of its side.
+
+The A/B neighbourhood is read ``AB_LAT`` = ``BOX_LAT+3`` = 10 clocks after the
+issue. By then the box result of every entry that the output needs has been
+written, because box line ``y+1`` started no later than the output line and
+the box front writes entries at least as fast as the output reads them.
+Lane 0 reads entries ``b``, ``b+1``, ``b+2`` and lane 1 entries ``b+1`` to
+``b+3``, with ``b = 2t`` before the edge clock and ``2t+2`` after it. In the
+edge clock (``t`` = 5 for luma, 3 for chroma) lane 0 reads ``b``, ``b+1``,
+``b+3`` and lane 1 ``b+2``, ``b+4``, ``b+5``.
+
+Lane and latency
+----------------
+
+.. list-table:: Lane timing, clock 0 is the line-buffer read (issue)
+   :header-rows: 1
+
+   * - clock
+     - event
+   * - 0
+     - restoration window read and issued
+   * - 1
+     - window registers (``s00_*``) hold it
+   * - 6
+     - Wiener sample (``WIENER_LAT`` = 5), then padded
+   * - 10
+     - A/B neighbourhood presented by the sequencer
+   * - 11
+     - combination inputs registered
+   * - 15
+     - combination sample (``COMBINE_LAT`` = 4)
+   * - 16
+     - output register and ``lane_valid``
+
+``D`` is 16 for CDEF-only, Wiener and self-guided units
+(``D = BOX_LAT + COMBINE_LAT + 5``). A CDEF-only unit passes the window
+centre. The CDEF part of the lane is independent: window registers at clock
+1, sample at clock ``1 + CDEF_LAT``.
+
+After ``lat_arm``, lane 0 tags the first issued window of each unit type and
+captures the clocks from its issue to its output register, 16 for all three
+in simulation.
+
+Each lane and each unit has its own ICG. The lane's gate is open while any
+slot runs and for ``D+3`` clocks after its last issue. The sequencer's gate
+stays open for ``AB_LAT+BOX_LAT+4`` clocks after its last slot goes idle, so
+the last A/B reads and box results drain.
+
+Stalls and throughput
+---------------------
+
+The output front is the only front whose idle clocks cost throughput. It
+waits for CDEF rows, boundary rows, a started box line, ``line_ready``, or a
+running job. Back-pressure stops the output front at a line boundary only.
+The CDEF front (9 or 5 clocks a line against 11 or 7) and the box front (9 or
+6 clocks a box line) run ahead on their spare clocks. The box front has only
+one spare clock on a chroma line, so the next segment's luma lead-in may cost
+a few output clocks.
+
+.. list-table:: Measured in the datapath testbench (segments released at once, output always ready)
+   :header-rows: 1
+
+   * - case
+     - output clocks
+     - clocks from first to last output
+     - share
+   * - basic8
+     - 6,912
+     - 7,085
+     - 97.6%
+   * - workload
+     - 24,192
+     - 24,723
+     - 97.9%
+
+On ``workload`` the output front waited 262 clocks for CDEF rows, 187 for
+the box front, 69 for boundary rows and 14 for a running job. These figures
+leave out the link, the scoreboard and the output unit.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - size
+     - flops
+   * - deblocked window and staging row
+     - 6 x 20 samples
+     - 1,200
+   * - restoration line buffer
+     - 11 x 28 samples
+     - 3,080
+   * - boundary registers
+     - 4 x 28 samples
+     - 1,120
+   * - A/B arrays
+     - 8 x 26 x 27 bits
+     - 5,616
+   * - box unit window registers
+     - 3 x 25 samples
+     - 750
+   * - direction search block and results
+     - 64 samples, 2 x 16 x 8 bits
+     - 896
+   * - parameter registers
+     - 2 slots
+     - 1,062
+
+Memory reads
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - reader
+     - address
+   * - ``u_band_y0``, ``u_band_y1``
+     - direction search, then CDEF front
+     - ``2r + h``, ``r`` up to ``Hs+3``
+   * - ``u_band_u``, ``u_band_v``
+     - CDEF front
+     - ``128*slot + r``, ``r`` up to ``Hsc+3``
+   * - ``u_intr0``, ``u_intr1``
+     - CDEF front
+     - luma ``2i + h``, U ``128 + 2i + h``, V ``192 + 2i + h``
+   * - ``u_prm``
+     - slot start
+     - ``128*slot + w``, ``w`` = 0 to 6
+   * - ``u_bnd``
+     - boundary-row loader
+     - ``64*slot`` plus ``5j + w`` (luma), ``20 + 4j + w`` (U) or ``36 + 4j + w`` (V)
+
+Immediate assertions check that every read stays in these ranges and that
+only a slot's owner reads it: the direction search a full, unsearched slot,
+the sequencer a running slot that has not been freed.
+
+Verification
+------------
+
+The datapath testbench decodes a case's flits into per-segment memory
+images, drives ``cdlr_seq`` and ``cdlr_dir_search`` through the slot
+signals with memories that return read data for one cycle only, and compares
+every output line with the samples that the case's ``exp.hex`` puts in the
+frame buffer. ``make unit-datapath`` runs every case twice, once with the
+output always ready and once with ``line_ready`` high 60% of the time and
+release delayed by 300 clocks. A last run changes one expected sample and
+must fail.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - case
+     - lines
+     - bit-exact
+   * - basic8
+     - 768
+     - all
+   * - basic10
+     - 768
+     - all
+   * - streams
+     - 1,888
+     - all
+   * - latency
+     - 384
+     - all
+   * - workload
+     - 2,688
+     - all
+
+Decisions
+---------
+
+* ``line_push`` is asserted in the clock that issues the line's first
+  window, 16 clocks before its first sample.
+* The sequencer holds each slot's descriptor from its start to the end of
+  its output, and a slot starts again only after its output front is done.
+* A younger released slot may start while the older one waits for its
+  tiles, so that one slow segment does not hold up the other.
+* Pass-0 box results are computed for odd box lines only.

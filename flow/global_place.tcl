@@ -1,0 +1,12 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(IN_DB)
+read_sdc $::env(SDC_FUNC)
+source [file dirname [info script]]/parasitics.tcl
+set_dont_use $dont_use_cells
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# New cells join the supply nets.
+global_connect
+
+write_db $::env(OUT_DB)

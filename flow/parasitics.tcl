@@ -1,0 +1,7 @@
+source $platform/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

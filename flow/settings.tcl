@@ -1,0 +1,27 @@
+# RUN
+set threads 8
+
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect 1.6
+set core_margin_y 2.16
+set macro_west_offset 12.0
+set macro_channel 10.0
+set macro_orientation R180
+set macro_halo 1.08
+set channel_density 50
+set macro_south_strip 4.32
+set tap_distance 25
+set pin_layers {M4 M5}
+
+# POWER
+set supply_layers {M8 M9}
+set supply_pin_layer M9
+
+# ROUTING
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# PLACEMENT
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

@@ -1,0 +1,100 @@
+yosys -import
+package require json
+
+set out_dir $::env(SYNTH_DIR)
+set lib_dir $::env(LIB_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out_dir
+
+set fd [open $::env(DESIGN_JSON)]
+set design [json::json2dict [read $fd]]
+close $fd
+set top [dict get $design top]
+
+# LIBRARIES
+# Mapping uses the LVT cells at the slow corner only. SLVT cells are left to
+# timing repair in placement, where their share is counted against its bound.
+set cell_libs {}
+foreach group {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SEQ_LVT_SS_nldm_220123 SIMPLE_LVT_SS_nldm_211120} {
+    lappend cell_libs $lib_dir/asap7sc7p5t_$group.lib
+}
+set seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+foreach lib $cell_libs {
+    read_liberty -lib $lib
+}
+foreach macro [dict get $design macros] {
+    read_liberty -lib $platform/lib/NLDM/$macro.lib
+}
+
+# Cells barred from mapping. The xp and x1p sizes are the platform's own
+# congestion list. Flops without a scan twin are barred, so that every
+# register maps to DFFHQNx1 and swaps to SDFHx1 after the floorplan.
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF* ICG* DHL* DLL*
+    DFFHQx4* DFFLQx4* DFFHQNx2* DFFHQNx3* DFFLQN* DFFASRHQNx1*
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# READ
+read_slang --keep-hierarchy --ignore-assertions --top $top {*}[dict get $design files]
+hierarchy -check -top $top
+
+# The lane stays a module of its own, so that its cells keep their names and
+# equal registers of different lanes are never merged.
+setattr -mod -set keep_hierarchy 1 cdlr_lane*
+
+# COARSE
+synth -top $top -flatten -booth -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+select -assert-none t:\$dlatch* t:\$adlatch* t:\$dlatchsr* t:\$sr
+synth -top $top -flatten -booth -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+
+# Flops take the name of the register that they drive, before mapping adds
+# the output inverter of DFFHQN and hides that net.
+yosys rename -wire -suffix _reg t:\$_*DFF*
+opt -purge
+select -assert-none t:\$_DLATCH* t:\$_SR_*
+
+# MAP
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+
+set constr [open $out_dir/abc.constr w]
+puts $constr "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constr "set_load 3.898"
+close $constr
+
+set liberty_args {}
+foreach lib $cell_libs {
+    lappend liberty_args -liberty $lib
+}
+# Delay mapping without the default script's fraig, scorr and dc2 passes,
+# which took most of the run time at this size for the same area and depth.
+set script [open $out_dir/abc.script w]
+puts $script "strash\n&get -n\n&dch -f\n&nf -D 800\n&put\nbuffer -p\nupsize -D 800\ndnsize -D 800\nstime -p"
+close $script
+abc -script $out_dir/abc.script -D 800 {*}$liberty_args {*}$dont_use_args -constr $out_dir/abc.constr
+
+# Undriven bits are listed for the RTL's owners and then tied low.
+tee -q -o $out_dir/undriven.rpt check
+setundef -undriven -zero
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+opt_clean -purge
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+# REPORTS
+select -assert-none t:DHL* t:DLL* t:DFFHQx4* t:\$*
+foreach macro [dict get $design macros] {
+    lappend liberty_args -liberty $platform/lib/NLDM/$macro.lib
+}
+tee -q -o $out_dir/cells.rpt stat {*}$liberty_args
+tee -q -o $out_dir/cells.json stat -json {*}$liberty_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$top.v

@@ -1,0 +1,244 @@
+// AXI4 write master with up to 16 outstanding bursts and a drain for core reset.
+module cdlr_axi_wr (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic drain_req,
+  output logic drain_done,
+
+  // bursts and beats from the output unit
+  input  logic brst_valid,
+  output logic brst_ready,
+  input  logic [39:0] brst_addr,
+  input  logic [7:0] brst_len,          // beats - 1
+  input  logic [1:0] brst_stream,
+  input  logic beat_valid,
+  output logic beat_ready,
+  input  logic [127:0] beat_data,
+  input  logic [15:0] beat_strb,
+
+  // AXI4 write channels
+  output logic axi_awvalid,
+  input  logic axi_awready,
+  output logic [39:0] axi_awaddr,
+  output logic [7:0] axi_awlen,
+  output logic [3:0] axi_awcache,
+  output logic [2:0] axi_awprot,
+  output logic axi_wvalid,
+  input  logic axi_wready,
+  output logic [127:0] axi_wdata,
+  output logic [15:0] axi_wstrb,
+  output logic axi_wlast,
+  input  logic axi_bvalid,
+  output logic axi_bready,
+  input  logic [1:0] axi_bresp,
+
+  output logic [3:0] outstanding,
+  output logic axi_err
+);
+
+  localparam int MAX_OUTSTANDING = 16;
+
+  assign axi_awcache = 4'b0011;
+  assign axi_awprot = 3'b000;
+
+  // ACTIVITY
+  // Handshakes with the output unit wait for the registered enable of the
+  // gated data registers, so no beat is taken while they are stopped.
+  logic active;
+  logic gclk;
+  logic [4:0] owed_bursts;
+  logic aw_skid_valid;
+  logic w_skid_valid;
+
+  always_ff @(posedge clk) begin
+    active <= rst || brst_valid || beat_valid || drain_req || owed_bursts != 0 || aw_skid_valid || w_skid_valid;
+  end
+
+  cdlr_icg u_icg (
+    .clk    (clk),
+    .en     (active),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // ADDRESS CHANNEL
+  // AW and W each have an output register and a skid register, so the
+  // ready inputs only steer these registers and the unit's own ready
+  // signals come from flops.
+  logic [4:0] open_bursts;
+  logic take_burst;
+  logic [39:0] aw_skid_addr;
+  logic [7:0] aw_skid_len;
+  logic aw_move;
+
+  assign brst_ready = active && !rst && !drain_req && !aw_skid_valid && open_bursts < 5'(MAX_OUTSTANDING);
+  assign take_burst = brst_valid && brst_ready;
+  assign aw_move = !axi_awvalid || axi_awready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_awvalid <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else if (aw_move) begin
+      axi_awvalid <= aw_skid_valid || take_burst;
+      aw_skid_valid <= 1'b0;
+    end else if (take_burst) begin
+      aw_skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (aw_move) begin
+      axi_awaddr <= aw_skid_valid ? aw_skid_addr : brst_addr;
+      axi_awlen <= aw_skid_valid ? aw_skid_len : brst_len;
+    end else if (take_burst) begin
+      aw_skid_addr <= brst_addr;
+      aw_skid_len <= brst_len;
+    end
+  end
+
+  // BURST LENGTHS OWED ON W
+  logic [15:0][7:0] length_fifo;
+  logic [3:0] length_write;
+  logic [3:0] length_read;
+  logic [7:0] beat_index;
+  logic [127:0] w_skid_data;
+  logic [15:0] w_skid_strb;
+  logic w_skid_last;
+  logic w_move;
+  logic send_beat;
+  logic send_last;
+  logic drain_beat;
+
+  assign beat_ready = active && !rst && !drain_req && owed_bursts != 0 && !w_skid_valid;
+  assign drain_beat = drain_req && !rst && owed_bursts != 0 && !w_skid_valid;
+  assign send_beat = (beat_valid && beat_ready) || drain_beat;
+  assign send_last = beat_index == length_fifo[length_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      length_write <= '0;
+      length_read <= '0;
+      owed_bursts <= '0;
+      beat_index <= '0;
+    end else begin
+      if (take_burst) begin
+        length_write <= length_write + 4'd1;
+      end
+      if (send_beat && send_last) begin
+        length_read <= length_read + 4'd1;
+        beat_index <= '0;
+      end else if (send_beat) begin
+        beat_index <= beat_index + 8'd1;
+      end
+      owed_bursts <= owed_bursts + 5'(take_burst) - 5'(send_beat && send_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_burst) begin
+      length_fifo[length_write] <= brst_len;
+    end
+  end
+
+  // WRITE CHANNEL
+  // Drain beats carry zero strobes, so the bursts that the address channel
+  // already promised complete without writing memory.
+  logic [127:0] send_data;
+  logic [15:0] send_strb;
+
+  assign w_move = !axi_wvalid || axi_wready;
+  assign send_data = drain_req ? 128'd0 : beat_data;
+  assign send_strb = drain_req ? 16'd0 : beat_strb;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_wvalid <= 1'b0;
+      w_skid_valid <= 1'b0;
+    end else if (w_move) begin
+      axi_wvalid <= w_skid_valid || send_beat;
+      w_skid_valid <= 1'b0;
+    end else if (send_beat) begin
+      w_skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (w_move) begin
+      axi_wdata <= w_skid_valid ? w_skid_data : send_data;
+      axi_wstrb <= w_skid_valid ? w_skid_strb : send_strb;
+      axi_wlast <= w_skid_valid ? w_skid_last : send_last;
+    end else if (send_beat) begin
+      w_skid_data <= send_data;
+      w_skid_strb <= send_strb;
+      w_skid_last <= send_last;
+    end
+  end
+
+  // RESPONSES
+  // The response is registered before it is counted.
+  logic [15:0][1:0] stream_fifo;
+  logic [3:0] stream_write;
+  logic [3:0] stream_read;
+  logic [3:0][4:0] stream_count;
+  logic response_valid;
+  logic [1:0] response_code;
+  logic take_response;
+  logic [1:0] response_stream;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= axi_bvalid && axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_code <= axi_bresp;
+  end
+
+  assign take_response = response_valid && open_bursts != 0;
+  assign response_stream = stream_fifo[stream_read];
+
+  always_ff @(posedge clk) begin
+    if (take_burst) begin
+      stream_fifo[stream_write] <= brst_stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_bready <= 1'b0;
+      axi_err <= 1'b0;
+      stream_write <= '0;
+      stream_read <= '0;
+      open_bursts <= '0;
+      stream_count <= '0;
+      outstanding <= '0;
+      drain_done <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+      axi_err <= take_response && response_code != 2'b00;
+      if (take_burst) begin
+        stream_write <= stream_write + 4'd1;
+      end
+      if (take_response) begin
+        stream_read <= stream_read + 4'd1;
+      end
+      open_bursts <= open_bursts + 5'(take_burst) - 5'(take_response);
+      for (int s = 0; s < 4; s++) begin
+        logic [4:0] count_next;
+        count_next = stream_count[s]
+                   + 5'(take_burst && brst_stream == 2'(s))
+                   - 5'(take_response && response_stream == 2'(s));
+        stream_count[s] <= count_next;
+        outstanding[s] <= count_next != 0;
+      end
+      drain_done <= drain_req && open_bursts == 0 && owed_bursts == 0 && !response_valid
+                 && !axi_awvalid && !axi_wvalid && !take_burst;
+    end
+  end
+
+endmodule

@@ -1,0 +1,215 @@
+// CDEF direction search of the luma 8x8 blocks of each assembled segment.
+module cdlr_dir_search
+  import cdlr_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+  input  logic [1:0]              slot_full,
+  input  seg_desc_t [1:0]         slot_desc,
+  input  logic                    older_slot,
+  input  ctx_t [3:0]              ctx,
+  input  logic [1:0]              slot_free,
+  output logic [1:0]              dir_rd_en,
+  output logic [7:0]              dir_rd_addr,
+  input  logic [3:0][127:0]       mem_rdata_wide,
+  output logic [1:0]              dir_done,
+  output logic [1:0][15:0][7:0]   dir_result     // {var_log, var_nonzero, dir}
+);
+
+  typedef enum logic [1:0] {IDLE, READ, LAUNCH, DRAIN} state_t;
+
+  state_t            state;
+  logic              slot;
+  logic [3:0]        block_index;
+  logic [3:0]        block_count;
+  logic [2:0]        read_row;
+  logic              read_half;
+  logic              capture_valid;
+  logic [2:0]        capture_row;
+  logic              capture_half;
+  logic [63:0][9:0]  block;
+  logic              core_start;
+  logic              core_busy;
+  logic [3:0]        core_block;
+  logic              core_done;
+  logic [2:0]        core_dir;
+  logic              core_var_nonzero;
+  logic [3:0]        core_var_log;
+  logic [1:0]        candidate;
+  logic              pick;
+  logic              bd10;
+  logic [127:0]      rdata;
+  logic              gclk;
+  logic              clock_en;
+
+  // SLOT CHOICE
+  assign candidate = slot_full & ~dir_done;
+  assign pick = (candidate == 2'b11) ? older_slot : candidate[1];
+  assign bd10 = ctx[slot_desc[slot].stream].bd10;
+
+  logic [12:0] unused_col;
+  logic [12:0] unused_row;
+  logic [12:0] unused_height;
+  logic        unused_first;
+  logic        unused_last;
+  logic [6:0]  pick_lines;
+
+  cdlr_seq_geom u_geom (
+    .desc        (slot_desc[pick]),
+    .ctx         (ctx[slot_desc[pick].stream]),
+    .plane       (2'd0),
+    .edge_col    (unused_col),
+    .first_row   (unused_row),
+    .lines       (pick_lines),
+    .plane_height(unused_height),
+    .first_stripe(unused_first),
+    .last_stripe (unused_last)
+  );
+
+  // CLOCK GATE
+  always_ff @(posedge clk) begin
+    clock_en <= rst | (state != IDLE) | (|candidate) | core_busy | capture_valid;
+  end
+
+  cdlr_icg u_icg (
+    .clk    (clk),
+    .en     (clock_en),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // DONE FLAGS
+  // Kept on the free-running clock so that a slot_free pulse is never lost while the unit sleeps.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dir_done <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (slot_free[s]) begin
+          dir_done[s] <= 1'b0;
+        end
+      end
+      if (state == DRAIN && !core_busy && !core_start) begin
+        dir_done[slot] <= 1'b1;
+      end
+    end
+  end
+
+  // READ SEQUENCE
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      state <= IDLE;
+      capture_valid <= 1'b0;
+      core_start <= 1'b0;
+    end else begin
+      core_start <= 1'b0;
+      capture_valid <= (state == READ);
+      capture_row <= read_row;
+      capture_half <= read_half;
+      case (state)
+        IDLE: begin
+          if (|candidate) begin
+            state <= READ;
+            slot <= pick;
+            block_index <= 4'd0;
+            block_count <= pick_lines[6:3] * 4'd2 - 4'd1;
+            read_row <= 3'd0;
+            read_half <= 1'b0;
+          end
+        end
+        READ: begin
+          if (block_index[0] && !read_half) begin
+            read_half <= 1'b1;
+          end else begin
+            read_half <= 1'b0;
+            read_row <= read_row + 3'd1;
+            if (read_row == 3'd7) begin
+              state <= LAUNCH;
+            end
+          end
+        end
+        LAUNCH: begin
+          if (!core_busy && !core_start && !capture_valid) begin
+            core_start <= 1'b1;
+            core_block <= block_index;
+            if (block_index == block_count) begin
+              state <= DRAIN;
+            end else begin
+              block_index <= block_index + 4'd1;
+              state <= READ;
+            end
+          end
+        end
+        DRAIN: begin
+          if (!core_busy && !core_start) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  always_comb begin
+    dir_rd_en = 2'b00;
+    dir_rd_en[slot] = (state == READ);
+    dir_rd_addr = {1'b0, block_index[3:1], read_row, 1'b0} + 8'd4 + {7'd0, read_half};
+  end
+
+  // BLOCK ASSEMBLY
+  // Column 0 of a block lies at band column 2 (bc 0) or 10 (bc 1); band columns 12 to 19 sit in the second word.
+  assign rdata = mem_rdata_wide[{1'b0, slot}];
+
+  always_ff @(posedge gclk) begin
+    if (capture_valid) begin
+      for (int j = 0; j < 8; j++) begin
+        if (!block_index[0]) begin
+          block[8 * capture_row + j] <= rdata[10 * (j + 2) +: 10];
+        end else if (!capture_half && j < 2) begin
+          block[8 * capture_row + j] <= rdata[10 * (j + 10) +: 10];
+        end else if (capture_half && j >= 2) begin
+          block[8 * capture_row + j] <= rdata[10 * (j - 2) +: 10];
+        end
+      end
+    end
+  end
+
+  // DIRECTION CORE
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      core_busy <= 1'b0;
+    end else if (core_start) begin
+      core_busy <= 1'b1;
+    end else if (core_done) begin
+      core_busy <= 1'b0;
+    end
+  end
+
+  cdlr_dir_core u_dir_core (
+    .clk        (gclk),
+    .rst        (rst),
+    .start      (core_start),
+    .block      (block),
+    .bd10       (bd10),
+    .done       (core_done),
+    .dir        (core_dir),
+    .var_nonzero(core_var_nonzero),
+    .var_log    (core_var_log)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (core_done) begin
+      dir_result[slot][core_block] <= {core_var_log, core_var_nonzero, core_dir};
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst && state == READ) begin
+      a_owner: assert (slot_full[slot] && !dir_done[slot]);
+      a_range: assert (dir_rd_addr <= 8'd131);
+    end
+  end
+
+endmodule

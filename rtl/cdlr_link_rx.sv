@@ -1,0 +1,367 @@
+// Border link ingress: flit checks, segment slots and the write side of the segment memories.
+module cdlr_link_rx
+  import cdlr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  ctx_t [3:0] ctx,
+  input  logic [3:0] stream_active,
+
+  // border link
+  input  logic lnk_valid,
+  output logic lnk_ready,
+  input  logic [191:0] lnk_data,
+
+  // segment slots
+  output logic [1:0] slot_full,
+  output seg_desc_t [1:0] slot_desc,
+  output logic older_slot,
+  input  logic [1:0] slot_free,
+  output logic flit_err,
+
+  // readers
+  input  logic [MEMS-1:0] seq_rd_en,
+  input  logic [MEMS-1:0][7:0] seq_rd_addr,
+  input  logic [1:0] dir_rd_en,
+  input  logic [7:0] dir_rd_addr,
+
+  // memory ports
+  output logic [MEMS-1:0] mem_ce,
+  output logic [MEMS-1:0] mem_we,
+  output logic [MEMS-1:0][7:0] mem_addr,
+  output logic [3:0][127:0] mem_wdata_wide,
+  output logic [3:0][63:0] mem_wdata_narrow
+);
+
+  localparam int DEPTH = 4;
+
+  typedef enum logic [1:0] {
+    FREE,
+    FILLING,
+    FULL
+  } slot_t;
+
+  // ACTIVITY
+  logic active;
+  logic active_next;
+  logic gclk;
+  logic [2:0] fifo_count;
+  logic input_valid;
+  logic head_valid;
+  logic [1:0] write_count;
+
+  assign active_next = rst || lnk_valid || input_valid || fifo_count != 0 || head_valid || write_count != 0;
+
+  always_ff @(posedge clk) begin
+    active <= active_next;
+  end
+
+  cdlr_icg u_icg (
+    .clk    (clk),
+    .en     (active),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // INPUT REGISTER AND FIFO
+  // A flit is registered before it reaches the FIFO, so lnk_data and
+  // lnk_valid drive nothing but flops. lnk_ready is a register that counts
+  // the flit that may arrive while it is high, and it is raised only with the
+  // gated clock running, so no flit is taken into stopped storage. Reserved
+  // header bits and unused payload samples are not stored.
+  localparam int FLIT_W = 17 + 8 + 120;
+
+  logic [FLIT_W-1:0] input_flit;
+  logic [DEPTH-1:0][FLIT_W-1:0] fifo;
+  logic [1:0] fifo_write;
+  logic [1:0] fifo_read;
+  logic pop;
+  logic head_load;
+  logic [2:0] count_next;
+  logic stall_next;
+
+  assign count_next = fifo_count + 3'(input_valid) - 3'(head_load);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+      lnk_ready <= 1'b0;
+    end else begin
+      input_valid <= lnk_valid && lnk_ready;
+      if (input_valid) begin
+        fifo_write <= fifo_write + 2'd1;
+      end
+      if (head_load) begin
+        fifo_read <= fifo_read + 2'd1;
+      end
+      fifo_count <= count_next;
+      lnk_ready <= count_next + 3'(lnk_ready) < 3'(DEPTH) && !stall_next && active_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    input_flit <= {lnk_data[191:175], lnk_data[167:160], lnk_data[119:0]};
+    if (input_valid) begin
+      fifo[fifo_write] <= input_flit;
+    end
+  end
+
+  // Stripe counts are registered from the stable contexts to keep the
+  // height adder out of the decode path.
+  logic [3:0][10:0] stripe_count;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      stripe_count[s] <= 11'((17'(ctx[s].height) + 17'd71) >> 6);
+    end
+  end
+
+  // FLIT DECODE
+  // The FIFO head is copied into its own register, so the checks start from
+  // flops and not from the FIFO read multiplexer.
+  logic [FLIT_W-1:0] head;
+  logic [2:0] kind;
+  seg_desc_t identity;
+  logic last;
+  logic [7:0] word;
+  logic [119:0] payload;
+
+  assign head_load = fifo_count != 0 && (!head_valid || pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  // The edge and stripe limits of a segment that this flit would open are
+  // checked on the way into the head register.
+  logic [FLIT_W-1:0] next_head;
+  seg_desc_t next_identity;
+  logic head_bad_geometry;
+
+  assign next_head = fifo[fifo_read];
+  assign next_identity = next_head[141:129];
+
+  always_ff @(posedge gclk) begin
+    if (head_load) begin
+      head <= next_head;
+      head_bad_geometry <= next_identity.orient
+                        || next_identity.edge_index >= ctx[next_identity.stream].tile_cols_m1
+                        || 11'(next_identity.stripe) >= stripe_count[next_identity.stream];
+    end
+  end
+
+  assign kind = head[144:142];
+  assign identity = head[141:129];
+  assign last = head[128];
+  assign word = head[127:120];
+  assign payload = head[119:0];
+
+  // SEGMENT STATE
+  slot_t [1:0] slot_state;
+  logic open;
+  logic open_slot;
+  seg_desc_t open_desc;
+  logic bad_kind;
+  logic bad_open;
+  logic bad_identity;
+  logic drop;
+  logic need_slot;
+  logic free_slot_found;
+  logic free_slot;
+  logic write_free;
+  logic accept;
+  logic target_slot;
+
+  assign bad_kind = kind[2:1] == 2'b11;
+  assign bad_open = !stream_active[identity.stream] || head_bad_geometry;
+  assign bad_identity = identity != open_desc;
+  assign drop = head_valid && (bad_kind || (open ? bad_identity : bad_open));
+  assign need_slot = !open;
+  assign free_slot_found = slot_state[0] == FREE || slot_state[1] == FREE;
+  assign free_slot = slot_state[0] != FREE;
+  assign accept = head_valid && !drop && write_free && (!need_slot || free_slot_found);
+  assign pop = drop || accept;
+  assign target_slot = open ? open_slot : free_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open <= 1'b0;
+      flit_err <= 1'b0;
+    end else begin
+      flit_err <= drop;
+      if (accept) begin
+        open <= !last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && need_slot) begin
+      open_slot <= free_slot;
+      open_desc <= identity;
+    end
+  end
+
+  // WRITE BUFFER
+  // Two entries, so that a write held back by a reader does not stop the
+  // decode in the same cycle. Entry 0 is the one offered to its memory.
+  typedef struct packed {
+    logic [2:0] mem;
+    logic [7:0] addr;
+    logic [127:0] data;
+    logic close;
+    logic slot;
+  } write_t;
+
+  write_t [1:0] write_entry;
+  write_t accept_entry;
+  logic [MEMS-1:0] read_now;
+  logic write_valid;
+  logic write_done;
+  logic [2:0] write_mem;
+
+  always_comb begin
+    accept_entry.close = last;
+    accept_entry.slot = target_slot;
+    case (kind)
+      KIND_Y: begin
+        accept_entry.mem = target_slot ? 3'(MEM_Y1) : 3'(MEM_Y0);
+        accept_entry.addr = word;
+      end
+      KIND_U: begin
+        accept_entry.mem = 3'(MEM_U);
+        accept_entry.addr = {target_slot, word[6:0]};
+      end
+      KIND_V: begin
+        accept_entry.mem = 3'(MEM_V);
+        accept_entry.addr = {target_slot, word[6:0]};
+      end
+      KIND_INTR: begin
+        accept_entry.mem = target_slot ? 3'(MEM_INTR1) : 3'(MEM_INTR0);
+        accept_entry.addr = word;
+      end
+      KIND_BND: begin
+        accept_entry.mem = 3'(MEM_BND);
+        accept_entry.addr = {1'b0, target_slot, word[5:0]};
+      end
+      default: begin
+        accept_entry.mem = 3'(MEM_PRM);
+        accept_entry.addr = {target_slot, word[6:0]};
+      end
+    endcase
+    case (kind)
+      KIND_Y, KIND_U, KIND_V: accept_entry.data = {8'd0, payload};
+      KIND_INTR, KIND_BND: accept_entry.data = {68'd0, payload[59:0]};
+      default: accept_entry.data = {64'd0, payload[63:0]};
+    endcase
+  end
+
+  assign write_valid = write_count != 0;
+  assign write_mem = write_entry[0].mem;
+  assign write_done = write_valid && !read_now[write_mem];
+  assign write_free = write_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 2'(accept) - 2'(write_done);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (write_done) begin
+      write_entry[0] <= write_entry[1];
+    end
+    if (accept) begin
+      write_entry[write_count - 2'(write_done)] <= accept_entry;
+    end
+  end
+
+  // SLOTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_state <= {FREE, FREE};
+      older_slot <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (accept && need_slot && free_slot == 1'(i)) begin
+          slot_state[i] <= FILLING;
+        end else if (write_done && write_entry[0].close && write_entry[0].slot == 1'(i)) begin
+          slot_state[i] <= FULL;
+        end else if (slot_free[i]) begin
+          slot_state[i] <= FREE;
+        end
+      end
+      if (write_done && write_entry[0].close) begin
+        older_slot <= slot_state[!write_entry[0].slot] == FULL ? !write_entry[0].slot : write_entry[0].slot;
+      end else if (slot_free[older_slot]) begin
+        older_slot <= !older_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && need_slot) begin
+      slot_desc[free_slot] <= identity;
+    end
+  end
+
+  assign slot_full[0] = slot_state[0] == FULL;
+  assign slot_full[1] = slot_state[1] == FULL;
+
+  // A segment that closes in this cycle leaves both slots taken and none
+  // open, so the link stops after it.
+  logic both_taken_next;
+  logic open_next;
+
+  assign open_next = accept ? !last : open;
+  assign both_taken_next = (slot_state[0] != FREE || (accept && need_slot)) && slot_state[1] != FREE
+                        && !(|slot_free);
+  assign stall_next = both_taken_next && !open_next;
+
+  // MEMORY PORTS
+  // Readers always win. A write to a memory that is read in this cycle waits
+  // in the write register.
+  always_comb begin
+    for (int m = 0; m < MEMS; m++) begin
+      read_now[m] = seq_rd_en[m];
+      mem_addr[m] = seq_rd_addr[m];
+    end
+    if (dir_rd_en[0] && !seq_rd_en[MEM_Y0]) begin
+      read_now[MEM_Y0] = 1'b1;
+      mem_addr[MEM_Y0] = dir_rd_addr;
+    end
+    if (dir_rd_en[1] && !seq_rd_en[MEM_Y1]) begin
+      read_now[MEM_Y1] = 1'b1;
+      mem_addr[MEM_Y1] = dir_rd_addr;
+    end
+    for (int m = 0; m < MEMS; m++) begin
+      mem_ce[m] = read_now[m] || (write_valid && write_mem == 3'(m));
+      mem_we[m] = !read_now[m] && write_valid && write_mem == 3'(m);
+      if (!read_now[m]) begin
+        mem_addr[m] = write_entry[0].addr;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      mem_wdata_wide[i] = write_entry[0].data;
+      mem_wdata_narrow[i] = write_entry[0].data[63:0];
+    end
+  end
+
+  // Both readers on one luma memory in one cycle is outside the plan.
+  always_comb begin
+    assert (!(seq_rd_en[MEM_Y0] && dir_rd_en[0]) && !(seq_rd_en[MEM_Y1] && dir_rd_en[1]));
+  end
+
+endmodule

@@ -1,0 +1,484 @@
+// Output line assembly, byte packing and burst formation for the AXI master.
+module cdlr_out
+  import cdlr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  ctx_t [3:0] ctx,
+
+  // lines and samples
+  input  logic line_push,
+  input  line_desc_t line_desc,
+  output logic line_ready,
+  input  logic [LANES-1:0] lane_valid,
+  input  logic [LANES-1:0][9:0] lane_sample,
+
+  // bursts and beats to the AXI master
+  output logic brst_valid,
+  input  logic brst_ready,
+  output logic [39:0] brst_addr,
+  output logic [7:0] brst_len,
+  output logic [1:0] brst_stream,
+  output logic beat_valid,
+  input  logic beat_ready,
+  output logic [127:0] beat_data,
+  output logic [15:0] beat_strb,
+
+  output logic seg_written,
+  output logic [1:0] seg_stream
+);
+
+  localparam int LINES = 4;
+  localparam int LINE_MAX = 22;
+
+  // LINE DESCRIPTORS
+  line_desc_t [LINES-1:0] desc_fifo;
+  logic [1:0] push_index;
+  logic [1:0] fill_index;
+  logic [1:0] take_index;
+  logic [2:0] held;
+  logic take_line;
+  logic [4:0] fill_count;
+  logic [5:0] fill_length;
+  logic [$clog2(LANES+1)-1:0] valid_lanes;
+  logic fill_done;
+
+  always_comb begin
+    valid_lanes = '0;
+    for (int l = 0; l < LANES; l++) begin
+      valid_lanes = valid_lanes + $bits(valid_lanes)'(lane_valid[l]);
+    end
+  end
+
+  assign fill_length = desc_fifo[fill_index].count;
+  assign fill_done = |lane_valid && 6'(fill_count) + 6'(valid_lanes) >= fill_length;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_index <= '0;
+      fill_index <= '0;
+      fill_count <= '0;
+      held <= '0;
+      line_ready <= 1'b0;
+    end else begin
+      if (line_push) begin
+        push_index <= push_index + 2'd1;
+      end
+      if (fill_done) begin
+        fill_index <= fill_index + 2'd1;
+        fill_count <= '0;
+      end else if (|lane_valid) begin
+        fill_count <= fill_count + 5'(valid_lanes);
+      end
+      held <= held + 3'(line_push) - 3'(take_line);
+      line_ready <= held + 3'(line_push) - 3'(take_line) < 3'(LINES);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_push) begin
+      desc_fifo[push_index] <= line_desc;
+    end
+  end
+
+  // A line holds at most 22 samples, the luma restoration band
+  always_comb begin
+    assert (!line_push || (line_desc.count != 0 && line_desc.count <= 6'(LINE_MAX)));
+  end
+
+  // ACTIVITY
+  logic active;
+  logic gclk;
+  logic prep_busy;
+  logic issue_busy;
+
+  always_ff @(posedge clk) begin
+    active <= rst || line_push || |lane_valid || held != 0 || prep_busy || issue_busy;
+  end
+
+  cdlr_icg u_icg (
+    .clk    (clk),
+    .en     (active),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // SAMPLE STORE
+  logic [9:0] line_store [LINES][LINE_MAX];
+  logic [LINES-1:0] line_complete;
+
+  always_ff @(posedge gclk) begin
+    for (int p = 0; p < LINE_MAX; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_valid[l] && 32'(fill_count) + l == p) begin
+          line_store[fill_index][p] <= lane_sample[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      line_complete <= '0;
+    end else begin
+      for (int i = 0; i < LINES; i++) begin
+        if (fill_done && fill_index == 2'(i)) begin
+          line_complete[i] <= 1'b1;
+        end else if (take_line && take_index == 2'(i)) begin
+          line_complete[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ADDRESS PIPELINE
+  // Each line's frame-buffer address is formed while its samples arrive. The
+  // fifteen terms (thirteen partial products of row and stride, the base and
+  // the column offset) are reduced in carry-save form in one stage, and the
+  // carry-propagate add takes four 10-bit stages, because a 40-bit ripple
+  // add does not fit one cycle at the slow corner.
+  typedef logic [1:0][39:0] pair_t;
+
+  function automatic pair_t csa(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    pair_t result;
+    result[0] = a ^ b ^ c;
+    result[1] = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
+    return result;
+  endfunction
+
+  logic [1:0] address_index;
+  logic address_start;
+  logic [1:0] start_stream;
+  logic [1:0] start_plane;
+  logic [12:0] start_row;
+  logic [12:0] start_col;
+  logic start_bd10;
+  logic [39:0] start_base;
+  logic [15:0] start_stride;
+  logic [14:0][39:0] term;
+  pair_t [4:0] level1;
+  pair_t [3:0] level2;
+  pair_t [1:0] level3;
+  pair_t level4;
+  pair_t level5;
+  pair_t level6;
+
+  assign address_start = address_index != push_index;
+  assign start_stream = desc_fifo[address_index].stream;
+  assign start_plane = desc_fifo[address_index].plane;
+  assign start_row = desc_fifo[address_index].row;
+  assign start_col = desc_fifo[address_index].col;
+  assign start_bd10 = ctx[start_stream].bd10;
+
+  always_comb begin
+    case (start_plane)
+      2'd0: begin
+        start_base = ctx[start_stream].y_base;
+        start_stride = ctx[start_stream].y_stride;
+      end
+      2'd1: begin
+        start_base = ctx[start_stream].u_base;
+        start_stride = ctx[start_stream].uv_stride;
+      end
+      default: begin
+        start_base = ctx[start_stream].v_base;
+        start_stride = ctx[start_stream].uv_stride;
+      end
+    endcase
+  end
+
+  // Operands are registered before the tree to keep the context selection
+  // out of the adder stage.
+  logic select_valid;
+  logic [1:0] select_index;
+  logic [12:0] select_row;
+  logic [15:0] select_stride;
+  logic [39:0] select_base;
+  logic [13:0] select_offset;
+
+  always_ff @(posedge gclk) begin
+    select_index <= address_index;
+    select_row <= start_row;
+    select_stride <= start_stride;
+    select_base <= start_base;
+    select_offset <= start_bd10 ? {start_col, 1'b0} : {1'b0, start_col};
+  end
+
+  always_comb begin
+    for (int i = 0; i < 13; i++) begin
+      term[i] = select_row[i] ? 40'(select_stride) << i : 40'd0;
+    end
+    term[13] = select_base;
+    term[14] = 40'(select_offset);
+  end
+
+  // CARRY-SAVE TREE
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      level1[i] = csa(term[3*i], term[3*i+1], term[3*i+2]);
+    end
+    level2[0] = csa(level1[0][0], level1[0][1], level1[1][0]);
+    level2[1] = csa(level1[1][1], level1[2][0], level1[2][1]);
+    level2[2] = csa(level1[3][0], level1[3][1], level1[4][0]);
+    level2[3] = {40'd0, level1[4][1]};
+    level3[0] = csa(level2[0][0], level2[0][1], level2[1][0]);
+    level3[1] = csa(level2[1][1], level2[2][0], level2[2][1]);
+    level4 = csa(level3[0][0], level3[0][1], level3[1][0]);
+    level5 = csa(level4[0], level4[1], level3[1][1]);
+    level6 = csa(level5[0], level5[1], level2[3][0]);
+  end
+
+  // Carry-propagate stages
+  logic [3:0] stage_valid;
+  logic [1:0] stage_index [4];
+  logic [3:0] stage_carry;
+  logic [39:0] stage_sum [4];
+  logic [39:0] stage_second [4];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      address_index <= '0;
+      select_valid <= 1'b0;
+      stage_valid <= '0;
+    end else begin
+      if (address_start) begin
+        address_index <= address_index + 2'd1;
+      end
+      select_valid <= address_start;
+      stage_valid <= {stage_valid[2:0], select_valid};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    stage_index[0] <= select_index;
+    stage_sum[0] <= level6[0];
+    stage_second[0] <= level6[1];
+    stage_carry[0] <= 1'b0;
+    for (int k = 1; k < 4; k++) begin
+      logic [10:0] part;
+      part = 11'(stage_sum[k-1][10*(k-1) +: 10]) + 11'(stage_second[k-1][10*(k-1) +: 10])
+           + 11'(stage_carry[k-1]);
+      stage_index[k] <= stage_index[k-1];
+      stage_sum[k] <= stage_sum[k-1];
+      stage_sum[k][10*(k-1) +: 10] <= part[9:0];
+      stage_second[k] <= stage_second[k-1];
+      stage_carry[k] <= part[10];
+    end
+  end
+
+  logic [39:0] line_addr [LINES];
+  logic [LINES-1:0] line_bd10;
+  logic [LINES-1:0] addr_ready;
+  logic [9:0] top_part;
+
+  assign top_part = stage_sum[3][39:30] + stage_second[3][39:30] + 10'(stage_carry[3]);
+
+  always_ff @(posedge gclk) begin
+    if (stage_valid[3]) begin
+      line_addr[stage_index[3]] <= {top_part, stage_sum[3][29:0]};
+    end
+    if (address_start) begin
+      line_bd10[address_index] <= start_bd10;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      addr_ready <= '0;
+    end else begin
+      for (int i = 0; i < LINES; i++) begin
+        if (stage_valid[3] && stage_index[3] == 2'(i)) begin
+          addr_ready[i] <= 1'b1;
+        end else if (take_line && take_index == 2'(i)) begin
+          addr_ready[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // BYTE PACKING
+  // A line leaves its buffer when its samples and its address are both in
+  // and the issue registers are free.
+  logic [9:0] take_samples [LINE_MAX];
+  logic take_bd10;
+  logic [39:0] take_addr;
+  logic [5:0] take_bytes;
+  logic [63:0][7:0] line_bytes;
+  logic [63:0] line_mask;
+  logic issue_accept;
+  logic [1:0] bursts_sent;
+  logic take_burst;
+  logic take_beat;
+
+  always_comb begin
+    for (int p = 0; p < LINE_MAX; p++) begin
+      take_samples[p] = line_store[take_index][p];
+    end
+  end
+
+  assign take_addr = line_addr[take_index];
+  assign take_bytes = take_bd10 ? {desc_fifo[take_index].count[4:0], 1'b0} : desc_fifo[take_index].count;
+  assign take_line = line_complete[take_index] && addr_ready[take_index] && issue_accept;
+  assign prep_busy = |stage_valid || select_valid || address_start;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      take_index <= '0;
+    end else if (take_line) begin
+      take_index <= take_index + 2'd1;
+    end
+  end
+
+  // The byte offset and bit depth of the next line to take drive every byte
+  // lane of the packer, so they come from their own registers, loaded from
+  // the line that will be at the head in the next cycle.
+  logic [1:0] head_index;
+  logic [3:0] head_offset;
+
+  assign head_index = take_line ? take_index + 2'd1 : take_index;
+
+  always_ff @(posedge gclk) begin
+    if (stage_valid[3] && stage_index[3] == head_index) begin
+      head_offset <= stage_sum[3][3:0];
+    end else begin
+      head_offset <= line_addr[head_index][3:0];
+    end
+    if (address_start && address_index == head_index) begin
+      take_bd10 <= start_bd10;
+    end else begin
+      take_bd10 <= line_bd10[head_index];
+    end
+  end
+
+  always_comb begin
+    line_bytes = '0;
+    for (int i = 0; i < LINE_MAX; i++) begin
+      if (take_bd10) begin
+        line_bytes[2*i] = take_samples[i][7:0];
+        line_bytes[2*i+1] = {6'd0, take_samples[i][9:8]};
+      end else begin
+        line_bytes[i] = take_samples[i][7:0];
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      line_mask[i] = 6'(i) < take_bytes;
+    end
+  end
+
+  // ISSUE
+  logic [511:0] issue_bytes;
+  logic [63:0] issue_mask;
+  logic [39:0] issue_addr;
+  logic [2:0] issue_beats;
+  logic [2:0] first_beats;
+  logic [1:0] beat_index;
+  logic [2:0] beats_sent;
+  logic split;
+  logic bursts_done;
+  logic beats_done;
+  logic issue_last;
+  logic [1:0] issue_stream;
+  logic [2:0] line_beats;
+  logic [8:0] page_room;
+
+  assign line_beats = 3'((7'(take_addr[3:0]) + 7'(take_bytes) + 7'd15) >> 4);
+  assign page_room = 9'd256 - 9'(take_addr[11:4]);
+
+  // The issue registers are free in the next cycle when the line in them
+  // finishes its last burst and beat in this one. Registering that keeps the
+  // handshakes with the AXI master off the enables of the issue registers.
+  logic issue_open;
+  logic [1:0] bursts_after;
+  logic [2:0] beats_after;
+
+  assign bursts_after = bursts_sent + 2'(take_burst);
+  assign beats_after = beats_sent + 3'(take_beat);
+  assign issue_accept = issue_open;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      issue_open <= 1'b1;
+    end else if (take_line) begin
+      issue_open <= 1'b0;
+    end else begin
+      issue_open <= !issue_busy || (bursts_after == (split ? 2'd2 : 2'd1) && beats_after == issue_beats);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      issue_busy <= 1'b0;
+    end else if (take_line) begin
+      issue_busy <= 1'b1;
+    end else if (issue_busy && bursts_done && beats_done) begin
+      issue_busy <= 1'b0;
+    end
+  end
+
+  // The issue registers load whenever they are free, whether a line is
+  // taken or not, which keeps the take decision off their enables.
+  always_ff @(posedge gclk) begin
+    if (issue_accept) begin
+      issue_bytes <= line_bytes << (8 * head_offset);
+      issue_mask <= line_mask << head_offset;
+      issue_addr <= {take_addr[39:4], 4'd0};
+      issue_beats <= line_beats;
+      split <= 9'(line_beats) > page_room;
+      first_beats <= 9'(line_beats) > page_room ? page_room[2:0] : line_beats;
+      issue_last <= desc_fifo[take_index].seg_last;
+      issue_stream <= desc_fifo[take_index].stream;
+    end
+  end
+
+  // BURSTS
+  // A line that crosses a 4 KB page goes out as two bursts, the second one
+  // starting on the page boundary.
+  logic final_burst;
+
+  assign bursts_done = bursts_sent == (split ? 2'd2 : 2'd1);
+  assign final_burst = bursts_sent == (split ? 2'd1 : 2'd0);
+  assign brst_valid = issue_busy && !bursts_done;
+  assign brst_addr = bursts_sent[0] ? {issue_addr[39:12] + 28'd1, 12'd0} : issue_addr;
+  assign brst_len = bursts_sent[0] ? {5'd0, issue_beats - first_beats - 3'd1} : {5'd0, first_beats - 3'd1};
+  assign brst_stream = issue_stream;
+  assign take_burst = brst_valid && brst_ready;
+
+  always_ff @(posedge gclk) begin
+    if (rst || take_line) begin
+      bursts_sent <= '0;
+    end else if (take_burst) begin
+      bursts_sent <= bursts_sent + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seg_written <= 1'b0;
+    end else begin
+      seg_written <= take_burst && issue_last && final_burst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seg_stream <= issue_stream;
+  end
+
+  // BEATS
+  assign beats_done = beats_sent == issue_beats;
+  assign beat_valid = issue_busy && !beats_done;
+  assign beat_data = issue_bytes[128*beat_index +: 128];
+  assign beat_strb = issue_mask[16*beat_index +: 16];
+  assign take_beat = beat_valid && beat_ready;
+
+  always_ff @(posedge gclk) begin
+    if (rst || take_line) begin
+      beat_index <= '0;
+      beats_sent <= '0;
+    end else if (take_beat) begin
+      beat_index <= beat_index + 2'd1;
+      beats_sent <= beats_sent + 3'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,92 @@
+// Frame and segment parameters of the two slots, read by the fronts and the lanes.
+module cdlr_param_regs
+  import cdlr_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst,
+  input  logic                           scan_en,
+  input  logic                           load,          // slot start
+  input  logic                           load_slot,
+  input  ctx_t                           load_ctx,
+  input  logic                           word_valid,    // u_prm read data of load_slot
+  input  logic [2:0]                     word_index,
+  input  logic [63:0]                    word,
+  output logic [1:0][7:0][11:0]          prm_cdef_str,
+  output logic [1:0][1:0]                prm_damping,
+  output logic [1:0]                     prm_bd10,
+  output logic [1:0][63:0]               prm_cdef_blocks,
+  output logic [1:0][2:0][1:0][1:0]      prm_unit_type,   // [slot][plane][side]
+  output logic [1:0][2:0][1:0][3:0]      prm_sgr_set,
+  output logic [1:0][2:0][1:0][23:0]     prm_wiener_h,
+  output logic [1:0][2:0][1:0][23:0]     prm_wiener_v
+);
+
+  logic       gclk;
+  logic       clock_en;
+  logic [1:0] unit_plane;
+  logic       unit_side;
+
+  always_ff @(posedge clk) begin
+    clock_en <= rst | load | word_valid;
+  end
+
+  cdlr_icg u_icg (
+    .clk    (clk),
+    .en     (clock_en),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // Load and word_valid arrive one cycle before the registers change: the gate opens on the registered copy.
+  logic            load_q;
+  logic            load_slot_q;
+  logic [7:0][11:0] load_str_q;
+  logic [1:0]      load_damping_q;
+  logic            load_bd10_q;
+  logic [2:0]      unit_word;
+  logic       word_valid_q;
+  logic [2:0] word_index_q;
+  logic [63:0] word_q;
+
+  always_ff @(posedge clk) begin
+    load_q <= load & ~rst;
+    word_valid_q <= word_valid & ~rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      load_slot_q <= load_slot;
+      load_str_q <= load_ctx.cdef_str;
+      load_damping_q <= load_ctx.damping_m3;
+      load_bd10_q <= load_ctx.bd10;
+    end
+    if (word_valid) begin
+      word_index_q <= word_index;
+      word_q <= word;
+    end
+  end
+
+  assign unit_word = word_index_q - 3'd1;
+  assign unit_plane = unit_word[2:1];
+  assign unit_side = unit_word[0];
+
+  // CONTEXT REGISTERS
+  always_ff @(posedge gclk) begin
+    if (load_q) begin
+      prm_cdef_str[load_slot_q] <= load_str_q;
+      prm_damping[load_slot_q] <= load_damping_q;
+      prm_bd10[load_slot_q] <= load_bd10_q;
+    end
+    if (word_valid_q) begin
+      if (word_index_q == 3'd0) begin
+        prm_cdef_blocks[load_slot_q] <= word_q;
+      end else begin
+        prm_unit_type[load_slot_q][unit_plane][unit_side] <= word_q[1:0];
+        prm_sgr_set[load_slot_q][unit_plane][unit_side] <= word_q[7:4];
+        prm_wiener_h[load_slot_q][unit_plane][unit_side] <= word_q[31:8];
+        prm_wiener_v[load_slot_q][unit_plane][unit_side] <= word_q[55:32];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,203 @@
+// Tile-done scoreboard: done maps, segment release and frame completion.
+module cdlr_scoreboard
+  import cdlr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  ctx_t [3:0] ctx,
+  input  logic commit_pulse,
+  input  logic [1:0] commit_stream,
+
+  // tile-done port
+  input  logic tdn_valid,
+  output logic tdn_ready,
+  input  logic [7:0] tdn_data,
+
+  // segments and bursts
+  input  logic [1:0] slot_full,
+  input  seg_desc_t [1:0] slot_desc,
+  output logic [1:0] slot_released,
+  input  logic seg_written,
+  input  logic [1:0] seg_stream,
+  input  logic [3:0] outstanding,
+
+  output logic [3:0] stream_active,
+  output logic frame_done,
+  output logic [1:0] frame_stream,
+  output logic tdn_err
+);
+
+  // INPUT REGISTERS
+  logic event_valid;
+  logic [7:0] event_data;
+  logic commit_seen;
+  logic [1:0] commit_seen_stream;
+  logic segment_seen;
+  logic [1:0] segment_seen_stream;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tdn_ready <= 1'b0;
+      event_valid <= 1'b0;
+      commit_seen <= 1'b0;
+      segment_seen <= 1'b0;
+    end else begin
+      tdn_ready <= 1'b1;
+      event_valid <= tdn_valid && tdn_ready;
+      commit_seen <= commit_pulse;
+      segment_seen <= seg_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_data <= tdn_data;
+    commit_seen_stream <= commit_stream;
+    segment_seen_stream <= seg_stream;
+  end
+
+  // ACTIVITY
+  logic active;
+  logic gclk;
+
+  always_ff @(posedge clk) begin
+    active <= rst || (tdn_valid && tdn_ready) || commit_pulse || seg_written || |stream_active;
+  end
+
+  cdlr_icg u_icg (
+    .clk    (clk),
+    .en     (active),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // FRAME SETUP
+  logic [63:0] done_map [4];
+  logic [63:0] grid_mask [4];
+  logic [3:0][9:0] segment_target;
+  logic [3:0][9:0] segment_count;
+  logic [3:0][2:0] cols_m1;
+  logic [3:0][2:0] rows_m1;
+  ctx_t commit_ctx;
+  logic [10:0] stripes;
+
+  assign commit_ctx = ctx[commit_seen_stream];
+  assign stripes = 11'((17'(commit_ctx.height) + 17'd71) >> 6);
+
+  always_ff @(posedge gclk) begin
+    if (commit_seen) begin
+      cols_m1[commit_seen_stream] <= commit_ctx.tile_cols_m1;
+      rows_m1[commit_seen_stream] <= commit_ctx.tile_rows_m1;
+      segment_target[commit_seen_stream] <= 10'(commit_ctx.tile_cols_m1 * stripes);
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 8; c++) begin
+          grid_mask[commit_seen_stream][8*r+c] <= r <= int'(commit_ctx.tile_rows_m1)
+                                                && c <= int'(commit_ctx.tile_cols_m1);
+        end
+      end
+    end
+  end
+
+  // TILE-DONE EVENTS
+  logic [1:0] event_stream;
+  logic [5:0] event_tile;
+  logic event_bad;
+  logic event_take;
+
+  assign event_stream = event_data[7:6];
+  assign event_tile = event_data[5:0];
+  assign event_bad = !stream_active[event_stream]
+                  || event_data[5:3] > rows_m1[event_stream]
+                  || event_data[2:0] > cols_m1[event_stream]
+                  || done_map[event_stream][event_tile];
+  assign event_take = event_valid && !event_bad;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      tdn_err <= 1'b0;
+    end else begin
+      tdn_err <= event_valid && event_bad;
+    end
+  end
+
+  // A commit clears the stream's map and count. The sender contract keeps
+  // events and segments of the new frame behind it.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        done_map[s] <= '0;
+      end
+      segment_count <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (commit_seen && commit_seen_stream == 2'(s)) begin
+          done_map[s] <= '0;
+          segment_count[s] <= '0;
+        end else begin
+          if (event_take && event_stream == 2'(s)) begin
+            done_map[s][event_tile] <= 1'b1;
+          end
+          if (segment_seen && segment_seen_stream == 2'(s)) begin
+            segment_count[s] <= segment_count[s] + 10'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // SEGMENT RELEASE
+  // This revision has one tile row, so the tiles beside edge e are (0, e)
+  // and (0, e + 1).
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      slot_released <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        slot_released[i] <= slot_full[i]
+                         && done_map[slot_desc[i].stream][{3'd0, slot_desc[i].edge_index}]
+                         && done_map[slot_desc[i].stream][{3'd0, slot_desc[i].edge_index} + 6'd1];
+      end
+    end
+  end
+
+  // FRAME COMPLETION
+  logic [3:0] complete;
+  logic [1:0] complete_stream;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      complete[s] = stream_active[s]
+                 && (done_map[s] & grid_mask[s]) == grid_mask[s]
+                 && segment_count[s] == segment_target[s]
+                 && !outstanding[s]
+                 && !(commit_seen && commit_seen_stream == 2'(s));
+    end
+    complete_stream = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      if (complete[s]) begin
+        complete_stream = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stream_active <= '0;
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= |complete;
+      for (int s = 0; s < 4; s++) begin
+        if (commit_seen && commit_seen_stream == 2'(s)) begin
+          stream_active[s] <= 1'b1;
+        end else if (|complete && complete_stream == 2'(s)) begin
+          stream_active[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    frame_stream <= complete_stream;
+  end
+
+endmodule

@@ -1,0 +1,816 @@
+// Sequencer: slot start, the CDEF, box and output fronts, boundary rows and the pixel lanes.
+module cdlr_seq
+  import cdlr_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            scan_en,
+
+  // MEMORY READS
+  output logic [MEMS-1:0]                 seq_rd_en,
+  output logic [MEMS-1:0][7:0]            seq_rd_addr,
+  input  logic [3:0][127:0]               mem_rdata_wide,
+  input  logic [3:0][63:0]                mem_rdata_narrow,
+
+  // SLOTS
+  input  logic [1:0]                      slot_full,
+  input  seg_desc_t [1:0]                 slot_desc,
+  input  logic                            older_slot,
+  input  logic [1:0]                      slot_released,
+  input  logic [1:0]                      dir_done,
+  input  logic [1:0][15:0][7:0]           dir_result,
+  output logic [1:0]                      slot_free,
+  input  ctx_t [3:0]                      ctx,
+
+  // OUTPUT UNIT
+  output logic                            line_push,
+  output line_desc_t                      line_desc,
+  input  logic                            line_ready,
+  output logic [LANES-1:0]                lane_valid,
+  output logic [LANES-1:0][SAMPLE_W-1:0]  lane_sample,
+
+  // LATENCY MONITOR
+  input  logic                            lat_arm,
+  output logic [23:0]                     latency,
+  output logic [2:0]                      latency_valid
+);
+
+  localparam int ROWS = 11;
+  localparam int AB_LAT = BOX_LAT + 3;
+  localparam int CDEF_F = 0;
+  localparam int BOX_F = 1;
+  localparam int OUT_F = 2;
+  localparam int BND_F = 3;
+
+  typedef enum logic [1:0] {SLOT_IDLE, SLOT_LOAD, SLOT_RUN} slot_state_t;
+
+  logic gclk;
+  logic clock_en;
+
+  // SLOT START
+  slot_state_t [1:0] slot_state;
+  logic [1:0][1:0]   slot_order;         // start order number
+  logic [1:0]        order_next;
+  logic [1:0]        eligible;
+  logic              pick;
+  logic              loading;
+  logic              load_slot;
+  logic [3:0]        load_step;
+  logic [1:0]        reads_cdef;
+  logic [1:0]        reads_bnd;
+  logic [1:0]        freed;
+  logic [1:0]        out_done;
+  logic              param_load;
+  seg_desc_t [1:0]   run_desc;           // slot_desc changes when the link refills a freed slot
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      eligible[s] = slot_state[s] == SLOT_IDLE && slot_full[s] && dir_done[s] && slot_released[s];
+    end
+  end
+
+  assign pick = (eligible == 2'b11) ? older_slot : eligible[1];
+  assign param_load = !loading && (|eligible);
+
+  // The gate stays open until the A/B requests and box results of the last line have drained.
+  logic [5:0] drain;
+
+  always_ff @(posedge clk) begin
+    if (rst || loading || slot_state[0] != SLOT_IDLE || slot_state[1] != SLOT_IDLE) begin
+      drain <= 6'(AB_LAT + BOX_LAT + 4);
+    end else if (drain != 6'd0) begin
+      drain <= drain - 6'd1;
+    end
+    clock_en <= rst | (|eligible) | loading | (slot_state[0] != SLOT_IDLE) | (slot_state[1] != SLOT_IDLE) | (drain != 6'd0);
+  end
+
+  cdlr_icg u_icg (
+    .clk    (clk),
+    .en     (clock_en),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      slot_state <= {SLOT_IDLE, SLOT_IDLE};
+      order_next <= 2'd0;
+      loading <= 1'b0;
+      load_step <= 4'd0;
+      freed <= 2'b00;
+      slot_free <= 2'b00;
+    end else begin
+      slot_free <= 2'b00;
+      if (param_load) begin
+        loading <= 1'b1;
+        load_slot <= pick;
+        load_step <= 4'd0;
+        slot_state[pick] <= SLOT_LOAD;
+        slot_order[pick] <= order_next;
+        run_desc[pick] <= slot_desc[pick];
+        order_next <= order_next + 2'd1;
+      end else if (loading) begin
+        load_step <= load_step + 4'd1;
+        if (load_step == 4'd9) begin
+          loading <= 1'b0;
+          slot_state[load_slot] <= SLOT_RUN;
+        end
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (slot_state[s] == SLOT_RUN && reads_cdef[s] && reads_bnd[s] && !freed[s]) begin
+          slot_free[s] <= 1'b1;
+          freed[s] <= 1'b1;
+        end
+        if (slot_state[s] == SLOT_RUN && out_done[s] && freed[s]) begin
+          slot_state[s] <= SLOT_IDLE;
+          freed[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // PARAMETER REGISTERS
+  logic [1:0][7:0][11:0]      prm_cdef_str;
+  logic [1:0][1:0]            prm_damping;
+  logic [1:0]                 prm_bd10;
+  logic [1:0][63:0]           prm_cdef_blocks;
+  logic [1:0][2:0][1:0][1:0]  prm_unit_type;
+  logic [1:0][2:0][1:0][3:0]  prm_sgr_set;
+  logic [1:0][2:0][1:0][23:0] prm_wiener_h;
+  logic [1:0][2:0][1:0][23:0] prm_wiener_v;
+  logic                       prm_word_valid;
+  logic [2:0]                 prm_word_index;
+  logic                       prm_read;
+
+  assign prm_read = loading && load_step < 4'd7;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      prm_word_valid <= 1'b0;
+    end else begin
+      prm_word_valid <= prm_read;
+    end
+    prm_word_index <= load_step[2:0];
+  end
+
+  cdlr_param_regs u_param_regs (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .load           (param_load),
+    .load_slot      (pick),
+    .load_ctx       (ctx[slot_desc[pick].stream]),
+    .word_valid     (prm_word_valid),
+    .word_index     (prm_word_index),
+    .word           (mem_rdata_narrow[MEM_PRM - 4]),
+    .prm_cdef_str   (prm_cdef_str),
+    .prm_damping    (prm_damping),
+    .prm_bd10       (prm_bd10),
+    .prm_cdef_blocks(prm_cdef_blocks),
+    .prm_unit_type  (prm_unit_type),
+    .prm_sgr_set    (prm_sgr_set),
+    .prm_wiener_h   (prm_wiener_h),
+    .prm_wiener_v   (prm_wiener_v)
+  );
+
+  // JOBS
+  // A job is one plane of a running slot. Each front walks the jobs in start order on its own.
+  logic [3:0][1:0]  front_order;
+  logic [3:0][1:0]  front_plane;
+  logic [3:0][2:0]  front_job;
+  logic [3:0]       front_valid;
+  logic [3:0]       front_slot;
+  logic [3:0]       front_next;
+  logic [3:0][12:0] front_edge_col;
+  logic [3:0][12:0] front_first_row;
+  logic [3:0][6:0]  front_lines;
+  logic [3:0][12:0] front_plane_height;
+  logic [3:0]       front_first_stripe;
+  logic [3:0]       front_last_stripe;
+
+  for (genvar f = 0; f < 4; f++) begin : g_front
+    always_comb begin
+      front_valid[f] = 1'b0;
+      front_slot[f] = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (slot_state[s] == SLOT_RUN && slot_order[s] == front_order[f]) begin
+          front_valid[f] = 1'b1;
+          front_slot[f] = 1'(s);
+        end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        front_order[f] <= 2'd0;
+        front_plane[f] <= 2'd0;
+        front_job[f] <= 3'd0;
+      end else if (front_next[f]) begin
+        front_job[f] <= front_job[f] + 3'd1;
+        if (front_plane[f] == 2'd2) begin
+          front_plane[f] <= 2'd0;
+          front_order[f] <= front_order[f] + 2'd1;
+        end else begin
+          front_plane[f] <= front_plane[f] + 2'd1;
+        end
+      end
+    end
+
+    cdlr_seq_geom u_geom (
+      .desc        (run_desc[front_slot[f]]),
+      .ctx         (ctx[run_desc[front_slot[f]].stream]),
+      .plane       (front_plane[f]),
+      .edge_col    (front_edge_col[f]),
+      .first_row   (front_first_row[f]),
+      .lines       (front_lines[f]),
+      .plane_height(front_plane_height[f]),
+      .first_stripe(front_first_stripe[f]),
+      .last_stripe (front_last_stripe[f])
+    );
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      reads_cdef <= 2'b00;
+      reads_bnd <= 2'b00;
+      out_done <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (param_load && pick == 1'(s)) begin
+          reads_cdef[s] <= 1'b0;
+          reads_bnd[s] <= 1'b0;
+          out_done[s] <= 1'b0;
+        end
+      end
+      if (front_next[CDEF_F] && front_plane[CDEF_F] == 2'd2) begin
+        reads_cdef[front_slot[CDEF_F]] <= 1'b1;
+      end
+      if (front_next[BND_F] && front_plane[BND_F] == 2'd2) begin
+        reads_bnd[front_slot[BND_F]] <= 1'b1;
+      end
+      if (front_next[OUT_F] && front_plane[OUT_F] == 2'd2) begin
+        out_done[front_slot[OUT_F]] <= 1'b1;
+      end
+    end
+  end
+
+  // LINE BUFFER
+  logic                           rlb_shift;
+  logic [5:0]                     out_stream;
+  logic [5:0]                     rows_done;
+  logic [LANES-1:0]               wr_cdef_we;
+  logic [3:0]                     wr_cdef_row;
+  logic [LANES-1:0][4:0]          wr_cdef_col;
+  logic [LANES-1:0][SAMPLE_W-1:0] wr_cdef_data;
+  logic                           wr_intr_we;
+  logic [3:0]                     wr_intr_row;
+  logic [4:0]                     wr_intr_col;
+  logic [5:0][SAMPLE_W-1:0]       wr_intr_data;
+  logic                           bnd_we;
+  logic [1:0]                     bnd_row;
+  logic [2:0]                     bnd_word;
+  logic [5:0][SAMPLE_W-1:0]       bnd_data;
+  logic [10:0]                    out_offset;
+  logic [6:0][10:0]               out_source;
+  logic [6:0][LANES+5:0][SAMPLE_W-1:0] out_window;
+  logic [10:0]                    box_offset;
+  logic [4:0][ROWS+1:0]           box_source;
+  logic [4:0][6:0][SAMPLE_W-1:0]  box_window;
+
+  cdlr_seq_rlb #(.ROWS(ROWS)) u_rlb (
+    .clk       (gclk),
+    .shift     (rlb_shift),
+    .cdef_we   (wr_cdef_we),
+    .cdef_row  (wr_cdef_row),
+    .cdef_col  (wr_cdef_col),
+    .cdef_data (wr_cdef_data),
+    .intr_we   (wr_intr_we),
+    .intr_row  (wr_intr_row),
+    .intr_col  (wr_intr_col),
+    .intr_data (wr_intr_data),
+    .bnd_we    (bnd_we),
+    .bnd_row   (bnd_row),
+    .bnd_word  (bnd_word),
+    .bnd_data  (bnd_data),
+    .out_offset(out_offset),
+    .out_source(out_source),
+    .out_window(out_window),
+    .box_offset(box_offset),
+    .box_source(box_source),
+    .box_window(box_window)
+  );
+
+  // CDEF FRONT
+  logic                                band_rd_en;
+  logic [2:0]                          band_rd_mem;
+  logic [7:0]                          band_rd_addr;
+  logic [1:0]                          band_mem_q;
+  logic                                intr_rd_en;
+  logic [7:0]                          intr_rd_addr;
+  logic                                cdef_load;
+  logic [LANES-1:0][24:0][SAMPLE_W-1:0] cdef_window;
+  logic [24:0]                         cdef_avail;
+  logic [LANES-1:0]                    cdef_apply;
+  logic                                cdef_luma;
+  logic                                cdef_bd10;
+  logic [1:0]                          cdef_damping_m3;
+  logic [LANES-1:0][3:0]               cdef_pri_raw;
+  logic [LANES-1:0][1:0]               cdef_sec_raw;
+  logic [LANES-1:0][2:0]               cdef_dir;
+  logic [LANES-1:0]                    cdef_var_nonzero;
+  logic [LANES-1:0][3:0]               cdef_var_log;
+  logic [LANES-1:0][SAMPLE_W-1:0]      cdef_sample;
+  logic                                cdef_slot;
+
+  assign cdef_slot = front_slot[CDEF_F];
+
+  always_ff @(posedge gclk) begin
+    band_mem_q <= band_rd_mem[1:0];
+  end
+
+  cdlr_seq_cdef #(.ROWS(ROWS)) u_cdef_front (
+    .clk             (gclk),
+    .rst             (rst),
+    .job_valid       (front_valid[CDEF_F]),
+    .job_slot        (cdef_slot),
+    .job_plane       (front_plane[CDEF_F]),
+    .job_lines       (front_lines[CDEF_F]),
+    .job_first_row   (front_first_row[CDEF_F]),
+    .job_plane_height(front_plane_height[CDEF_F]),
+    .job_bd10        (prm_bd10[cdef_slot]),
+    .job_damping_m3  (prm_damping[cdef_slot]),
+    .job_cdef_str    (prm_cdef_str[cdef_slot]),
+    .job_cdef_blocks (prm_cdef_blocks[cdef_slot]),
+    .job_dir         (dir_result[cdef_slot]),
+    .job_next        (front_next[CDEF_F]),
+    .out_stream      (out_stream),
+    .rows_done       (rows_done),
+    .band_rd_en      (band_rd_en),
+    .band_rd_mem     (band_rd_mem),
+    .band_rd_addr    (band_rd_addr),
+    .band_rdata      (mem_rdata_wide[band_mem_q]),
+    .intr_rd_en      (intr_rd_en),
+    .intr_rd_addr    (intr_rd_addr),
+    .intr_rdata      (mem_rdata_narrow[cdef_slot]),
+    .cdef_load       (cdef_load),
+    .cdef_window     (cdef_window),
+    .cdef_avail      (cdef_avail),
+    .cdef_apply      (cdef_apply),
+    .cdef_luma       (cdef_luma),
+    .cdef_bd10       (cdef_bd10),
+    .cdef_damping_m3 (cdef_damping_m3),
+    .cdef_pri_raw    (cdef_pri_raw),
+    .cdef_sec_raw    (cdef_sec_raw),
+    .cdef_dir        (cdef_dir),
+    .cdef_var_nonzero(cdef_var_nonzero),
+    .cdef_var_log    (cdef_var_log),
+    .cdef_sample     (cdef_sample),
+    .wr_cdef_we      (wr_cdef_we),
+    .wr_cdef_row     (wr_cdef_row),
+    .wr_cdef_col     (wr_cdef_col),
+    .wr_cdef_data    (wr_cdef_data),
+    .wr_intr_we      (wr_intr_we),
+    .wr_intr_row     (wr_intr_row),
+    .wr_intr_col     (wr_intr_col),
+    .wr_intr_data    (wr_intr_data)
+  );
+
+  // BOUNDARY ROW LOADER
+  // Top rows of a job load once the output has left the first three lines of the job before;
+  // bottom rows once the output has reached the job itself.
+  typedef enum logic [1:0] {BND_TOP, BND_BOTTOM, BND_NEXT} bnd_state_t;
+
+  bnd_state_t bnd_state;
+  logic       bnd_active;
+  logic [3:0] bnd_count;
+  logic [2:0] bnd_words;
+  logic       bnd_reading;
+  logic [2:0] top_job;
+  logic       top_valid;
+  logic [2:0] bottom_job;
+  logic       bottom_valid;
+  logic [6:0] out_line;
+  logic       top_free;
+  logic       bottom_free;
+  logic       bnd_row_index;
+  logic [2:0] bnd_word_index;
+  logic [5:0] bnd_base;
+  logic [7:0] bnd_addr;
+
+  assign bnd_words = (front_plane[BND_F] == 2'd0) ? 3'd5 : 3'd4;
+  assign top_free = (front_job[OUT_F] == front_job[BND_F])
+                 || (front_job[OUT_F] + 3'd1 == front_job[BND_F] && out_line >= 7'd3);
+  assign bottom_free = (front_job[OUT_F] == front_job[BND_F]) && front_valid[OUT_F];
+  assign bnd_row_index = (bnd_count >= {1'b0, bnd_words});
+  assign bnd_word_index = bnd_row_index ? bnd_count[2:0] - bnd_words : bnd_count[2:0];
+  assign bnd_base = (front_plane[BND_F] == 2'd0) ? 6'd0 : (front_plane[BND_F] == 2'd1) ? 6'd20 : 6'd36;
+  assign bnd_addr = {1'b0, front_slot[BND_F], bnd_base}
+                  + ((bnd_state == BND_BOTTOM) ? {4'd0, bnd_words, 1'b0} : 8'd0)
+                  + (bnd_row_index ? {5'd0, bnd_words} : 8'd0) + {5'd0, bnd_word_index};
+  assign bnd_reading = bnd_active && bnd_state != BND_NEXT;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      bnd_state <= BND_TOP;
+      bnd_active <= 1'b0;
+      bnd_count <= 4'd0;
+      top_valid <= 1'b0;
+      bottom_valid <= 1'b0;
+      front_next[BND_F] <= 1'b0;
+    end else begin
+      front_next[BND_F] <= 1'b0;
+      if (!front_valid[BND_F] || front_next[BND_F]) begin
+        bnd_active <= 1'b0;
+      end else if (!bnd_active) begin
+        case (bnd_state)
+          BND_TOP: begin
+            if (front_first_stripe[BND_F]) begin
+              bnd_state <= BND_BOTTOM;
+            end else if (top_free) begin
+              bnd_active <= 1'b1;
+              bnd_count <= 4'd0;
+              top_valid <= 1'b0;
+            end
+          end
+          BND_BOTTOM: begin
+            if (front_last_stripe[BND_F]) begin
+              bnd_state <= BND_NEXT;
+            end else if (bottom_free) begin
+              bnd_active <= 1'b1;
+              bnd_count <= 4'd0;
+              bottom_valid <= 1'b0;
+            end
+          end
+          default: begin
+            bnd_state <= BND_TOP;
+            front_next[BND_F] <= 1'b1;
+          end
+        endcase
+      end else begin
+        bnd_count <= bnd_count + 4'd1;
+        if (bnd_count == {bnd_words, 1'b0} - 4'd1) begin
+          bnd_active <= 1'b0;
+          if (bnd_state == BND_TOP) begin
+            top_valid <= 1'b1;
+            top_job <= front_job[BND_F];
+            bnd_state <= BND_BOTTOM;
+          end else begin
+            bottom_valid <= 1'b1;
+            bottom_job <= front_job[BND_F];
+            bnd_state <= BND_NEXT;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      bnd_we <= 1'b0;
+    end else begin
+      bnd_we <= bnd_reading;
+    end
+    bnd_row <= {bnd_state == BND_BOTTOM, bnd_row_index};
+    bnd_word <= bnd_word_index;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      bnd_data[k] = mem_rdata_narrow[MEM_BND - 4][10 * k +: 10];
+    end
+  end
+
+  // BOX FRONT
+  logic [7:0]  free_line;
+  logic [7:0]  free_odd;
+  logic [7:0]  started_line;
+  logic [11:0] rd_base;
+  logic        rd_edge;
+  logic [2:0][4:0] rd_line1;
+  logic [2:0][2:0] rd_line0;
+  logic [LANES-1:0][8:0][8:0]  rd_a0;
+  logic [LANES-1:0][8:0][17:0] rd_b0;
+  logic [LANES-1:0][8:0][8:0]  rd_a1;
+  logic [LANES-1:0][8:0][17:0] rd_b1;
+  logic [5:0]  box_stream;
+  logic        box_slot;
+  logic [1:0]  box_plane;
+
+  assign box_slot = front_slot[BOX_F];
+  assign box_plane = front_plane[BOX_F];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      box_stream <= 6'd0;
+    end else if (front_next[BOX_F]) begin
+      box_stream <= box_stream + 6'(front_lines[BOX_F]);
+    end
+  end
+
+  cdlr_seq_box #(.ROWS(ROWS)) u_box_front (
+    .clk             (gclk),
+    .rst             (rst),
+    .job_valid       (front_valid[BOX_F]),
+    .job_chroma      (box_plane != 2'd0),
+    .job_lines       (front_lines[BOX_F]),
+    .job_first_stripe(front_first_stripe[BOX_F]),
+    .job_last_stripe (front_last_stripe[BOX_F]),
+    .job_stream      (box_stream),
+    .job_set         (prm_sgr_set[box_slot][box_plane]),
+    .job_bd10        (prm_bd10[box_slot]),
+    .job_top_ready   (top_valid && top_job == front_job[BOX_F]),
+    .job_bottom_ready(bottom_valid && bottom_job == front_job[BOX_F]),
+    .job_next        (front_next[BOX_F]),
+    .rows_done       (rows_done),
+    .out_stream      (out_stream),
+    .free_line       (free_line),
+    .free_odd        (free_odd),
+    .started_line    (started_line),
+    .box_offset      (box_offset),
+    .box_source      (box_source),
+    .box_window      (box_window),
+    .rd_base         (rd_base),
+    .rd_edge         (rd_edge),
+    .rd_line1        (rd_line1),
+    .rd_line0        (rd_line0),
+    .rd_a0           (rd_a0),
+    .rd_b0           (rd_b0),
+    .rd_a1           (rd_a1),
+    .rd_b1           (rd_b1)
+  );
+
+  // OUTPUT FRONT
+  logic        out_busy;            // in a line, past its first clock
+  logic        out_issue;
+  logic [3:0]  out_clock;
+  logic [3:0]  out_clocks;
+  logic        out_chroma;
+  logic        out_slot;
+  logic [1:0]  out_plane;
+  logic [6:0]  out_lines;
+  logic [5:0]  out_job_stream;
+  logic [7:0]  line_base;           // pass-1 line index of box line -1 of the job
+  logic [7:0]  odd_base;
+  logic [2:0]  line_array;          // array of box line out_line-1
+  logic [1:0]  odd_array;           // array of pass-0 line free_odd
+  logic        out_start;
+  logic        out_rows_ready;
+  logic        out_bnd_ready;
+  logic        out_box_ready;
+  logic        out_last_clock;
+  logic [5:0]  last_needed;
+
+  assign out_slot = front_slot[OUT_F];
+  assign out_plane = front_plane[OUT_F];
+  assign out_chroma = (out_plane != 2'd0);
+  assign out_lines = front_lines[OUT_F];
+  assign out_clocks = out_chroma ? 4'd7 : 4'd11;
+  assign out_stream = out_job_stream + 6'(out_line);
+  assign free_line = line_base + {1'b0, out_line};
+  assign free_odd = odd_base + {2'b00, out_line[6:1]} + {7'd0, out_line[0]};
+
+  assign last_needed = (out_line + 7'd3 < out_lines) ? 6'(out_line + 7'd3) : 6'(out_lines - 7'd1);
+  assign out_rows_ready = 6'(rows_done - out_job_stream - last_needed - 6'd1) < 6'd32;
+  assign out_bnd_ready = (front_first_stripe[OUT_F] || out_line > 7'd2 || (top_valid && top_job == front_job[OUT_F]))
+                      && (front_last_stripe[OUT_F] || out_line + 7'd3 < out_lines || (bottom_valid && bottom_job == front_job[OUT_F]));
+  assign out_box_ready = 8'(started_line - free_line - 8'd3) < 8'd128;
+  // The start clock issues window 0 itself, so lines follow each other without a gap.
+  assign out_start = front_valid[OUT_F] && !out_busy && !front_next[OUT_F] && out_rows_ready && out_bnd_ready && out_box_ready && line_ready;
+  assign out_issue = out_start || out_busy;
+  assign out_last_clock = out_busy && out_clock == out_clocks - 4'd1;
+  assign rlb_shift = out_last_clock;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      out_busy <= 1'b0;
+      out_clock <= 4'd0;
+      out_line <= 7'd0;
+      out_job_stream <= 6'd0;
+      line_base <= 8'd0;
+      odd_base <= 8'd0;
+      line_array <= 3'd0;
+      odd_array <= 2'd0;
+      front_next[OUT_F] <= 1'b0;
+    end else begin
+      front_next[OUT_F] <= 1'b0;
+      if (out_start) begin
+        out_busy <= 1'b1;
+        out_clock <= 4'd1;
+      end else if (out_last_clock) begin
+        out_busy <= 1'b0;
+        out_clock <= 4'd0;
+        if (out_line == out_lines - 7'd1) begin
+          out_line <= 7'd0;
+          out_job_stream <= out_job_stream + 6'(out_lines);
+          line_base <= line_base + 8'(out_lines) + 8'd2;
+          odd_base <= odd_base + 8'(out_lines[6:1]) + 8'd1;
+          line_array <= (line_array >= 3'd2) ? line_array - 3'd2 : line_array + 3'd3;
+          odd_array <= (odd_array == 2'd2) ? 2'd0 : odd_array + 2'd1;
+          front_next[OUT_F] <= 1'b1;
+        end else begin
+          out_line <= out_line + 7'd1;
+          line_array <= (line_array == 3'd4) ? 3'd0 : line_array + 3'd1;
+          if (!out_line[0]) begin
+            odd_array <= (odd_array == 2'd2) ? 2'd0 : odd_array + 2'd1;
+          end
+        end
+      end else if (out_busy) begin
+        out_clock <= out_clock + 4'd1;
+      end
+    end
+  end
+
+  assign line_push = out_start;
+
+  always_comb begin
+    line_desc.stream = run_desc[out_slot].stream;
+    line_desc.plane = out_plane;
+    line_desc.row = front_first_row[OUT_F] + {6'd0, out_line};
+    line_desc.col = front_edge_col[OUT_F] - (out_chroma ? 13'd7 : 13'd11);
+    line_desc.count = out_chroma ? 6'd14 : 6'd22;
+    line_desc.seg_last = (out_plane == 2'd2) && (out_line == out_lines - 7'd1);
+  end
+
+  // Window rows follow get_source_sample: line buffer rows inside the stripe, boundary rows or the clamped edge row outside it.
+  always_comb begin
+    out_offset = '0;
+    for (int k = 0; k < 11; k++) begin
+      out_offset[k] = (out_clock == 4'(k));
+    end
+    for (int r = 0; r < 7; r++) begin
+      logic signed [8:0] row;
+      row = $signed({2'b00, out_line}) - 9'sd3 + 9'(r);
+      out_source[r] = '0;
+      if (row < 0) begin
+        if (front_first_stripe[OUT_F]) begin
+          out_source[r][3 - out_line] = 1'b1;
+        end else begin
+          out_source[r][(row == -9'sd1) ? 8 : 7] = 1'b1;
+        end
+      end else if (row >= $signed({2'b00, out_lines})) begin
+        if (front_last_stripe[OUT_F]) begin
+          out_source[r][3 + out_lines - 1 - out_line] = 1'b1;
+        end else begin
+          out_source[r][(row == $signed({2'b00, out_lines})) ? 9 : 10] = 1'b1;
+        end
+      end else begin
+        out_source[r][r] = 1'b1;
+      end
+    end
+  end
+
+  // A/B READ REQUEST, DELAYED TO THE COMBINE STAGE
+  logic [AB_LAT-1:0][3:0] req_clock;
+  logic [AB_LAT-1:0]      req_chroma;
+  logic [AB_LAT-1:0][2:0] req_line_array;
+  logic [AB_LAT-1:0][1:0] req_odd_array;
+  logic [AB_LAT-1:0]      req_row_odd;
+
+  always_ff @(posedge gclk) begin
+    req_clock[0] <= out_clock;
+    req_chroma[0] <= out_chroma;
+    req_line_array[0] <= line_array;
+    req_odd_array[0] <= odd_array;
+    req_row_odd[0] <= out_line[0];
+    for (int k = 1; k < AB_LAT; k++) begin
+      req_clock[k] <= req_clock[k - 1];
+      req_chroma[k] <= req_chroma[k - 1];
+      req_line_array[k] <= req_line_array[k - 1];
+      req_odd_array[k] <= req_odd_array[k - 1];
+      req_row_odd[k] <= req_row_odd[k - 1];
+    end
+  end
+
+  always_comb begin
+    logic [3:0] clock;
+    logic [3:0] edge_clock;
+    logic [4:0] base;
+    logic [2:0] array;
+    logic [1:0] odd;
+    clock = req_clock[AB_LAT-1];
+    edge_clock = req_chroma[AB_LAT-1] ? 4'd3 : 4'd5;
+    base = {clock, 1'b0} + ((clock > edge_clock) ? 5'd2 : 5'd0);
+    rd_edge = (clock == edge_clock);
+    rd_base = '0;
+    for (int k = 0; k < 12; k++) begin
+      rd_base[k] = (base == 5'(2 * k));
+    end
+    for (int r = 0; r < 3; r++) begin
+      array = req_line_array[AB_LAT-1] + 3'(r);
+      if (array >= 3'd5) begin
+        array = array - 3'd5;
+      end
+      rd_line1[r] = 5'b00001 << array;
+    end
+    odd = req_odd_array[AB_LAT-1];
+    rd_line0 = '0;
+    if (req_row_odd[AB_LAT-1]) begin
+      rd_line0[1] = 3'b001 << odd;
+    end else begin
+      rd_line0[0] = 3'b001 << odd;
+      rd_line0[2] = 3'b001 << ((odd == 2'd2) ? 2'd0 : odd + 2'd1);
+    end
+  end
+
+  // LANES
+  logic [LANES-1:0][23:0] lane_latency;
+  logic [LANES-1:0][2:0]  lane_latency_valid;
+  logic                   lane_wake;
+
+  always_ff @(posedge clk) begin
+    lane_wake <= (slot_state[0] == SLOT_RUN) || (slot_state[1] == SLOT_RUN);
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [4:0] position;
+    logic       side;
+    logic [48:0][SAMPLE_W-1:0] window;
+
+    assign position = {out_clock, 1'b0} + 5'(l);
+    assign side = position >= (out_chroma ? 5'd7 : 5'd11);
+
+    always_comb begin
+      for (int r = 0; r < 7; r++) begin
+        for (int c = 0; c < 7; c++) begin
+          window[7 * r + c] = out_window[r][l + c];
+        end
+      end
+    end
+
+    cdlr_lane #(.AB_LAT(AB_LAT), .MONITOR(l == 0)) u_lane (
+      .clk             (clk),
+      .rst             (rst),
+      .scan_en         (scan_en),
+      .wake            (lane_wake),
+      .cdef_load       (cdef_load),
+      .cdef_window     (cdef_window[l]),
+      .cdef_avail      (cdef_avail),
+      .cdef_apply      (cdef_apply[l]),
+      .cdef_luma       (cdef_luma),
+      .cdef_bd10       (cdef_bd10),
+      .cdef_damping_m3 (cdef_damping_m3),
+      .cdef_pri_raw    (cdef_pri_raw[l]),
+      .cdef_sec_raw    (cdef_sec_raw[l]),
+      .cdef_dir        (cdef_dir[l]),
+      .cdef_var_nonzero(cdef_var_nonzero[l]),
+      .cdef_var_log    (cdef_var_log[l]),
+      .cdef_sample     (cdef_sample[l]),
+      .rst_load        (out_issue),
+      .rst_window      (window),
+      .rst_type        (prm_unit_type[out_slot][out_plane][side]),
+      .rst_hcoef       (prm_wiener_h[out_slot][out_plane][side]),
+      .rst_vcoef       (prm_wiener_v[out_slot][out_plane][side]),
+      .rst_set         (prm_sgr_set[out_slot][out_plane][side]),
+      .rst_bd10        (prm_bd10[out_slot]),
+      .rst_row_odd     (out_line[0]),
+      .ab_a0           (rd_a0[l]),
+      .ab_b0           (rd_b0[l]),
+      .ab_a1           (rd_a1[l]),
+      .ab_b1           (rd_b1[l]),
+      .out_valid       (lane_valid[l]),
+      .out_sample      (lane_sample[l]),
+      .lat_arm         (lat_arm),
+      .latency         (lane_latency[l]),
+      .latency_valid   (lane_latency_valid[l])
+    );
+  end
+
+  assign latency = lane_latency[0];
+  assign latency_valid = lane_latency_valid[0];
+
+  // MEMORY READ PORTS
+  always_comb begin
+    seq_rd_en = '0;
+    seq_rd_addr = '0;
+    seq_rd_en[band_rd_mem] = band_rd_en;
+    seq_rd_addr[band_rd_mem] = band_rd_addr;
+    seq_rd_en[MEM_INTR0 + int'(cdef_slot)] = intr_rd_en;
+    seq_rd_addr[MEM_INTR0 + int'(cdef_slot)] = intr_rd_addr;
+    seq_rd_en[MEM_PRM] = prm_read;
+    seq_rd_addr[MEM_PRM] = {load_slot, 4'd0, load_step[2:0]};
+    seq_rd_en[MEM_BND] = bnd_reading;
+    seq_rd_addr[MEM_BND] = bnd_addr;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (band_rd_en) begin
+        a_band_owner: assert (front_valid[CDEF_F] && slot_state[cdef_slot] == SLOT_RUN && !freed[cdef_slot]);
+        a_band_range: assert (band_rd_mem <= 3'(MEM_V) && (band_rd_mem >= 3'(MEM_U) ? band_rd_addr[6:0] <= 7'd35 : band_rd_addr <= 8'd135));
+      end
+      if (intr_rd_en) begin
+        a_intr_owner: assert (slot_state[cdef_slot] == SLOT_RUN && !freed[cdef_slot]);
+      end
+      if (prm_read) begin
+        a_prm_owner: assert (slot_state[load_slot] == SLOT_LOAD);
+      end
+      if (bnd_reading) begin
+        a_bnd_owner: assert (front_valid[BND_F] && !freed[front_slot[BND_F]]);
+        a_bnd_range: assert (bnd_addr[5:0] <= 6'd51 && bnd_addr[7:6] == {1'b0, front_slot[BND_F]});
+      end
+      a_lanes: assert (LANES == 2);
+    end
+  end
+
+endmodule

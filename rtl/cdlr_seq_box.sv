@@ -1,0 +1,358 @@
+// Self-guided box front: A and B of both passes, one box line at a time, into the A/B line arrays.
+module cdlr_seq_box
+  import cdlr_pkg::*;
+#(
+  parameter int ROWS = 11
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+
+  // JOB
+  input  logic                         job_valid,
+  input  logic                         job_chroma,
+  input  logic [6:0]                   job_lines,
+  input  logic                         job_first_stripe,
+  input  logic                         job_last_stripe,
+  input  logic [5:0]                   job_stream,      // line buffer stream index of CDEF row 0
+  input  logic [1:0][3:0]              job_set,         // left, right
+  input  logic                         job_bd10,
+  input  logic                         job_top_ready,
+  input  logic                         job_bottom_ready,
+  output logic                         job_next,
+
+  // PROGRESS OF THE OTHER FRONTS
+  input  logic [5:0]                   rows_done,       // stream index of the first incomplete CDEF row
+  input  logic [5:0]                   out_stream,      // stream index of line buffer row 3
+  input  logic [7:0]                   free_line,       // oldest pass-1 line the output still needs
+  input  logic [7:0]                   free_odd,        // oldest pass-0 line the output still needs
+  output logic [7:0]                   started_line,    // pass-1 lines below this index have started
+
+  // WINDOW TAP
+  output logic [10:0]                  box_offset,
+  output logic [4:0][ROWS+1:0]         box_source,
+  input  logic [4:0][6:0][SAMPLE_W-1:0] box_window,
+
+  // A/B READ FOR THE LANES
+  input  logic [11:0]                  rd_base,         // one-hot, base entry 2k
+  input  logic                         rd_edge,
+  input  logic [2:0][4:0]              rd_line1,        // one-hot pass-1 array of rows 0..2
+  input  logic [2:0][2:0]              rd_line0,        // one-hot pass-0 array of rows 0..2
+  output logic [LANES-1:0][8:0][8:0]   rd_a0,
+  output logic [LANES-1:0][8:0][17:0]  rd_b0,
+  output logic [LANES-1:0][8:0][8:0]   rd_a1,
+  output logic [LANES-1:0][8:0][17:0]  rd_b1
+);
+
+  localparam int UNITS = BOX_UNITS;
+  localparam int ENTRIES = 26;
+  localparam int TAG_LAT = BOX_LAT + 1;
+  localparam logic [10:0][4:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};
+
+  // POSITION MAP
+  // Entry order runs left to right with the two edge positions repeated for the right unit:
+  // entry s-1 is column s on the right, entry s+1 column s+1 on the right (s = 13 luma, 9 chroma).
+  function automatic logic [4:0] entry_col(input logic [4:0] entry, input logic chroma);
+    logic [4:0] split;
+    split = chroma ? 5'd9 : 5'd13;
+    if (entry <= split - 5'd2) begin
+      entry_col = entry + 5'd2;
+    end else if (entry == split - 5'd1) begin
+      entry_col = split;
+    end else if (entry == split) begin
+      entry_col = split + 5'd1;
+    end else if (entry == split + 5'd1) begin
+      entry_col = split + 5'd1;
+    end else begin
+      entry_col = entry;
+    end
+  endfunction
+
+  function automatic logic entry_right(input logic [4:0] entry, input logic chroma);
+    logic [4:0] split;
+    split = chroma ? 5'd9 : 5'd13;
+    entry_right = (entry == split - 5'd1) || (entry >= split + 5'd1);
+  endfunction
+
+  // LINE CONTROL
+  logic        busy;
+  logic signed [7:0] line;           // box line -1 .. H
+  logic [3:0]  group;
+  logic [3:0]  groups;
+  logic [4:0]  entries;
+  logic [7:0]  line_index;           // pass-1 line counter across jobs
+  logic [7:0]  odd_index;            // pass-0 line counter across jobs
+  logic [2:0]  line_array;
+  logic [1:0]  odd_array;
+  logic        line_odd;
+  logic        start;
+  logic        rows_ready;
+  logic        bnd_ready;
+  logic        arrays_free;
+  logic signed [7:0] last_row;
+  logic [5:0]  last_stream;
+  logic signed [7:0] lines_signed;
+
+  assign entries = job_chroma ? 5'd18 : 5'd26;
+  assign groups = job_chroma ? 4'd6 : 4'd9;
+  assign lines_signed = {1'b0, job_lines};
+  assign line_odd = line[0];
+
+  assign last_row = (line + 8'sd2 < lines_signed) ? line + 8'sd2 : lines_signed - 8'sd1;
+  assign last_stream = job_stream + last_row[5:0];
+  assign rows_ready = 6'(rows_done - last_stream - 6'd1) < 6'd32;
+  assign bnd_ready = (job_first_stripe || line > 8'sd1 || job_top_ready)
+                   && (job_last_stripe || line < lines_signed - 8'sd2 || job_bottom_ready);
+  assign arrays_free = (8'(line_index - free_line) < 8'd5) && (!line_odd || 8'(odd_index - free_odd) < 8'd3);
+  assign start = job_valid && !busy && !job_next && rows_ready && bnd_ready && arrays_free;
+  assign started_line = line_index + {7'd0, busy | start};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      line <= -8'sd1;
+      group <= 4'd0;
+      line_index <= 8'd0;
+      odd_index <= 8'd0;
+      line_array <= 3'd0;
+      odd_array <= 2'd0;
+      job_next <= 1'b0;
+    end else begin
+      job_next <= 1'b0;
+      if (start) begin
+        busy <= 1'b1;
+        group <= 4'd1;
+      end else if (busy) begin
+        group <= group + 4'd1;
+      end
+      if ((start && groups == 4'd1) || (busy && group == groups - 4'd1)) begin
+        busy <= 1'b0;
+        line_index <= line_index + 8'd1;
+        line_array <= (line_array == 3'd4) ? 3'd0 : line_array + 3'd1;
+        if (line_odd) begin
+          odd_index <= odd_index + 8'd1;
+          odd_array <= (odd_array == 2'd2) ? 2'd0 : odd_array + 2'd1;
+        end
+        if (line == lines_signed) begin
+          line <= -8'sd1;
+          job_next <= 1'b1;
+        end else begin
+          line <= line + 8'sd1;
+        end
+      end
+    end
+  end
+
+  // WINDOW SOURCES
+  logic [3:0]  issue_group;
+  logic [4:0]  base_entry;
+  logic [4:0]  base_col;
+
+  assign issue_group = start ? 4'd0 : group;
+  assign base_entry = 5'(3 * issue_group);
+  assign base_col = entry_col(base_entry, job_chroma);
+
+  always_comb begin
+    box_offset = '0;
+    for (int k = 0; k < 11; k++) begin
+      if (BOX_OFFSETS[k] == base_col - 5'd2) begin
+        box_offset[k] = 1'b1;
+      end
+    end
+  end
+
+  // Rows of a box line are its get_source_sample rows: CDEF rows inside the stripe, boundary rows or the clamped edge row outside.
+  always_comb begin
+    for (int r = 0; r < 5; r++) begin
+      logic signed [7:0] row;
+      logic signed [7:0] clamped;
+      logic [5:0] physical;
+      row = line - 8'sd2 + 8'(r);
+      clamped = (row < 0) ? 8'sd0 : (row >= lines_signed) ? lines_signed - 8'sd1 : row;
+      physical = 6'(job_stream + clamped[5:0] - out_stream + 6'd3);
+      box_source[r] = '0;
+      if (row < 0 && !job_first_stripe) begin
+        box_source[r][ROWS - 2 + ((row == -8'sd1) ? 1 : 0)] = 1'b1;
+      end else if (row >= lines_signed && !job_last_stripe) begin
+        box_source[r][ROWS + ((row == lines_signed) ? 0 : 1)] = 1'b1;
+      end else begin
+        for (int s = 0; s < ROWS - 2; s++) begin
+          if (physical == 6'(s + 2)) begin
+            box_source[r][s] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // BOX UNIT WINDOW REGISTERS
+  logic [UNITS-1:0][24:0][SAMPLE_W-1:0] s00_window;
+  logic [UNITS-1:0][3:0]                s00_set;
+  logic                                 s00_bd10;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < UNITS; u++) begin
+      logic [4:0] entry;
+      logic [4:0] shift;
+      entry = base_entry + 5'(u);
+      shift = entry_col(entry, job_chroma) - base_col;
+      for (int i = 0; i < 5; i++) begin
+        for (int j = 0; j < 5; j++) begin
+          s00_window[u][5 * i + j] <= box_window[i][int'(shift) + j];
+        end
+      end
+      s00_set[u] <= job_set[entry_right(entry, job_chroma)];
+    end
+    s00_bd10 <= job_bd10;
+  end
+
+  // TAGS
+  logic [TAG_LAT-1:0][UNITS-1:0] tag_valid;
+  logic [TAG_LAT-1:0]            tag_odd;
+  logic [TAG_LAT-1:0][4:0]       tag_entry;
+  logic [TAG_LAT-1:0][2:0]       tag_array;
+  logic [TAG_LAT-1:0][1:0]       tag_odd_array;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= '0;
+    end else begin
+      for (int u = 0; u < UNITS; u++) begin
+        tag_valid[0][u] <= (start || busy) && (base_entry + 5'(u) < entries);
+      end
+      for (int k = 1; k < TAG_LAT; k++) begin
+        tag_valid[k] <= tag_valid[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_odd[0] <= line_odd;
+    tag_entry[0] <= base_entry;
+    tag_array[0] <= line_array;
+    tag_odd_array[0] <= odd_array;
+    for (int k = 1; k < TAG_LAT; k++) begin
+      tag_odd[k] <= tag_odd[k - 1];
+      tag_entry[k] <= tag_entry[k - 1];
+      tag_array[k] <= tag_array[k - 1];
+      tag_odd_array[k] <= tag_odd_array[k - 1];
+    end
+  end
+
+  // BOX UNITS
+  logic [UNITS-1:0][8:0]  unit_a1;
+  logic [UNITS-1:0][17:0] unit_b1;
+  logic [UNITS-1:0][8:0]  unit_a0;
+  logic [UNITS-1:0][17:0] unit_b0;
+  logic [UNITS-1:0]       unit_zero1;
+  logic [UNITS-1:0]       unit_zero0;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    cdlr_sgr_box u_box1 (
+      .clk        (clk),
+      .window     (s00_window[u]),
+      .pass       (1'b1),
+      .set        (s00_set[u]),
+      .bd10       (s00_bd10),
+      .a          (unit_a1[u]),
+      .b          (unit_b1[u]),
+      .radius_zero(unit_zero1[u])
+    );
+
+    cdlr_sgr_box u_box0 (
+      .clk        (clk),
+      .window     (s00_window[u]),
+      .pass       (1'b0),
+      .set        (s00_set[u]),
+      .bd10       (s00_bd10),
+      .a          (unit_a0[u]),
+      .b          (unit_b0[u]),
+      .radius_zero(unit_zero0[u])
+    );
+  end
+
+  // A/B LINE ARRAYS
+  // Five pass-1 lines cover the three that an output line reads and the two lead-in lines of the next plane.
+  logic [4:0][ENTRIES-1:0][26:0] line1;
+  logic [2:0][ENTRIES-1:0][26:0] line0;
+
+  // Entry e always comes from unit e mod 3, so each entry has one data source.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (tag_valid[TAG_LAT-1][e % UNITS] && tag_entry[TAG_LAT-1] == 5'(e - e % UNITS)) begin
+        for (int a = 0; a < 5; a++) begin
+          if (tag_array[TAG_LAT-1] == 3'(a)) begin
+            line1[a][e] <= {unit_b1[e % UNITS], unit_a1[e % UNITS]};
+          end
+        end
+        for (int a = 0; a < 3; a++) begin
+          if (tag_odd[TAG_LAT-1] && tag_odd_array[TAG_LAT-1] == 2'(a)) begin
+            line0[a][e] <= {unit_b0[e % UNITS], unit_a0[e % UNITS]};
+          end
+        end
+      end
+    end
+  end
+
+  // A/B READ
+  // Six entries from the base are cut out of every array once, then each neighbourhood row picks its array.
+  logic [4:0][5:0][26:0] column1;
+  logic [2:0][5:0][26:0] column0;
+  logic [2:0][5:0][26:0] window1;
+  logic [2:0][5:0][26:0] window0;
+
+  always_comb begin
+    for (int e = 0; e < 6; e++) begin
+      for (int a = 0; a < 5; a++) begin
+        column1[a][e] = '0;
+        for (int k = 0; k < 12; k++) begin
+          if (rd_base[k] && 2 * k + e < ENTRIES) begin
+            column1[a][e] = column1[a][e] | line1[a][2 * k + e];
+          end
+        end
+      end
+      for (int a = 0; a < 3; a++) begin
+        column0[a][e] = '0;
+        for (int k = 0; k < 12; k++) begin
+          if (rd_base[k] && 2 * k + e < ENTRIES) begin
+            column0[a][e] = column0[a][e] | line0[a][2 * k + e];
+          end
+        end
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      window1[r] = '0;
+      window0[r] = '0;
+      for (int a = 0; a < 5; a++) begin
+        if (rd_line1[r][a]) begin
+          window1[r] = window1[r] | column1[a];
+        end
+      end
+      for (int a = 0; a < 3; a++) begin
+        if (rd_line0[r][a]) begin
+          window0[r] = window0[r] | column0[a];
+        end
+      end
+    end
+  end
+
+  // At the edge clock lane 0 takes entries 0, 1, 3 (left) and lane 1 entries 2, 4, 5 (right).
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int r = 0; r < 3; r++) begin
+        for (int c = 0; c < 3; c++) begin
+          int e;
+          if (!rd_edge) begin
+            e = l + c;
+          end else if (l == 0) begin
+            e = (c == 2) ? 3 : c;
+          end else begin
+            e = (c == 0) ? 2 : c + 3;
+          end
+          {rd_b1[l][3 * r + c], rd_a1[l][3 * r + c]} = window1[r][e];
+          {rd_b0[l][3 * r + c], rd_a0[l][3 * r + c]} = window0[r][e];
+        end
+      end
+    end
+  end
+
+endmodule

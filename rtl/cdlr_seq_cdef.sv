@@ -1,0 +1,316 @@
+// CDEF front: deblocked line buffer, CDEF windows for the lanes and write-back into the restoration line buffer.
+module cdlr_seq_cdef
+  import cdlr_pkg::*;
+#(
+  parameter int ROWS = 11
+) (
+  input  logic                               clk,
+  input  logic                               rst,
+
+  // JOB
+  input  logic                               job_valid,
+  input  logic                               job_slot,
+  input  logic [1:0]                         job_plane,
+  input  logic [6:0]                         job_lines,
+  input  logic [12:0]                        job_first_row,
+  input  logic [12:0]                        job_plane_height,
+  input  logic                               job_bd10,
+  input  logic [1:0]                         job_damping_m3,
+  input  logic [7:0][11:0]                   job_cdef_str,
+  input  logic [63:0]                        job_cdef_blocks,
+  input  logic [15:0][7:0]                   job_dir,          // {var_log, var_nonzero, dir}
+  output logic                               job_next,
+
+  // LINE BUFFER STATE
+  input  logic [5:0]                         out_stream,
+  output logic [5:0]                         rows_done,
+
+  // MEMORY READS
+  output logic                               band_rd_en,
+  output logic [2:0]                         band_rd_mem,      // MEM_Y0 .. MEM_V
+  output logic [7:0]                         band_rd_addr,
+  input  logic [127:0]                       band_rdata,
+  output logic                               intr_rd_en,
+  output logic [7:0]                         intr_rd_addr,
+  input  logic [63:0]                        intr_rdata,
+
+  // LANE CDEF PARTS
+  output logic                               cdef_load,
+  output logic [LANES-1:0][24:0][SAMPLE_W-1:0] cdef_window,
+  output logic [24:0]                        cdef_avail,
+  output logic [LANES-1:0]                   cdef_apply,
+  output logic                               cdef_luma,
+  output logic                               cdef_bd10,
+  output logic [1:0]                         cdef_damping_m3,
+  output logic [LANES-1:0][3:0]              cdef_pri_raw,
+  output logic [LANES-1:0][1:0]              cdef_sec_raw,
+  output logic [LANES-1:0][2:0]              cdef_dir,
+  output logic [LANES-1:0]                   cdef_var_nonzero,
+  output logic [LANES-1:0][3:0]              cdef_var_log,
+  input  logic [LANES-1:0][SAMPLE_W-1:0]     cdef_sample,
+
+  // LINE BUFFER WRITES
+  output logic [LANES-1:0]                   wr_cdef_we,
+  output logic [3:0]                         wr_cdef_row,
+  output logic [LANES-1:0][4:0]              wr_cdef_col,
+  output logic [LANES-1:0][SAMPLE_W-1:0]     wr_cdef_data,
+  output logic                               wr_intr_we,
+  output logic [3:0]                         wr_intr_row,
+  output logic [4:0]                         wr_intr_col,
+  output logic [5:0][SAMPLE_W-1:0]           wr_intr_data
+);
+
+  localparam int TAG_LAT = CDEF_LAT + 1;
+
+  logic       chroma;
+  logic [3:0] pairs;                 // LANES-wide positions in a CDEF line
+
+  assign chroma = (job_plane != 2'd0);
+  assign pairs = chroma ? 4'(8 / LANES) : 4'(16 / LANES);
+
+  // BAND ROW FETCH
+  // A band row is fetched into the staging row and pushed into the five-row window when the line before it ends.
+  logic [19:0][SAMPLE_W-1:0] staged;
+  logic                      staged_full;
+  logic [6:0]                fetch_row;        // next band row to fetch
+  logic                      fetch_half;
+  logic                      fetch_active;
+  logic                      capture;
+  logic                      capture_half;
+  logic                      push;
+  logic [2:0]                pushed;           // rows pushed for the job, up to 5
+  logic [4:0][19:0][SAMPLE_W-1:0] band;
+
+  always_ff @(posedge clk) begin
+    if (rst || !job_valid) begin
+      fetch_row <= 7'd0;
+      fetch_half <= 1'b0;
+      fetch_active <= 1'b0;
+      capture <= 1'b0;
+      staged_full <= 1'b0;
+    end else begin
+      capture <= band_rd_en;
+      capture_half <= fetch_half;
+      if (!fetch_active && !capture && (!staged_full || push) && fetch_row <= job_lines + 7'd3 && !job_next) begin
+        fetch_active <= 1'b1;
+      end else if (fetch_active) begin
+        if (!chroma && !fetch_half) begin
+          fetch_half <= 1'b1;
+        end else begin
+          fetch_half <= 1'b0;
+          fetch_active <= 1'b0;
+          fetch_row <= fetch_row + 7'd1;
+        end
+      end
+      if (capture && (chroma || capture_half)) begin
+        staged_full <= 1'b1;
+      end else if (push) begin
+        staged_full <= 1'b0;
+      end
+      if (job_next) begin
+        fetch_row <= 7'd0;
+      end
+    end
+  end
+
+  assign band_rd_en = fetch_active;
+  assign band_rd_mem = chroma ? 3'(MEM_U + int'(job_plane) - 1) : 3'(MEM_Y0 + int'(job_slot));
+  assign band_rd_addr = chroma ? {job_slot, fetch_row} : {fetch_row, fetch_half};
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      if (!capture_half) begin
+        for (int k = 0; k < 12; k++) begin
+          staged[k] <= band_rdata[10 * k +: 10];
+        end
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          staged[12 + k] <= band_rdata[10 * k +: 10];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      for (int r = 0; r < 4; r++) begin
+        band[r] <= band[r + 1];
+      end
+      band[4] <= staged;
+    end
+  end
+
+  // LINE ISSUE
+  logic       issuing;
+  logic [3:0] pair;
+  logic [6:0] line;                  // CDEF row of the job
+  logic [5:0] stream;                // line buffer stream index of that row
+  logic [5:0] ahead;
+  logic       line_start;
+  logic       line_end;
+
+  assign ahead = stream - out_stream;
+  assign line_start = job_valid && !issuing && pushed == 3'd5 && !job_next && ahead < 6'(ROWS - 3);
+  assign line_end = issuing && pair == pairs - 4'd1;
+  assign push = staged_full && (pushed != 3'd5 || line_end);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issuing <= 1'b0;
+      pair <= 4'd0;
+      line <= 7'd0;
+      stream <= 6'd0;
+      pushed <= 3'd0;
+      job_next <= 1'b0;
+    end else begin
+      job_next <= 1'b0;
+      if (push && pushed != 3'd5) begin
+        pushed <= pushed + 3'd1;
+      end
+      if (line_start) begin
+        issuing <= 1'b1;
+        pair <= 4'd0;
+      end else if (line_end) begin
+        issuing <= 1'b0;
+        stream <= stream + 6'd1;
+        if (line == job_lines - 7'd1) begin
+          line <= 7'd0;
+          pushed <= 3'd0;
+          job_next <= 1'b1;
+        end else begin
+          line <= line + 7'd1;
+        end
+      end else if (issuing) begin
+        pair <= pair + 4'd1;
+      end
+    end
+  end
+
+  // CDEF WINDOWS
+  logic [4:0][LANES+3:0][SAMPLE_W-1:0] slab;
+  logic [4:0] row_avail;
+  logic [2:0] block_row;
+
+  always_comb begin
+    for (int r = 0; r < 5; r++) begin
+      logic [13:0] frame_row;
+      frame_row = {1'b0, job_first_row} + {7'd0, line} + 14'(r) - 14'd2;
+      row_avail[r] = !frame_row[13] && frame_row[12:0] < job_plane_height;
+      for (int j = 0; j < LANES + 4; j++) begin
+        slab[r][j] = '0;
+        for (int p = 0; p < 16 / LANES; p++) begin
+          if (pair == 4'(p) && LANES * p + j < 20) begin
+            slab[r][j] = band[r][LANES * p + j];
+          end
+        end
+      end
+    end
+    block_row = chroma ? line[4:2] : line[5:3];
+  end
+
+  assign cdef_load = issuing;
+  assign cdef_luma = !chroma;
+  assign cdef_bd10 = job_bd10;
+  assign cdef_damping_m3 = job_damping_m3;
+
+  always_comb begin
+    for (int r = 0; r < 5; r++) begin
+      for (int c = 0; c < 5; c++) begin
+        cdef_avail[5 * r + c] = row_avail[r];
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      logic [4:0] column;
+      logic [3:0] block;
+      logic [3:0] nibble;
+      logic [11:0] strength;
+      column = 5'(LANES * int'(pair) + l + 2);
+      block = {block_row, chroma ? (column >= 5'd6) : (column >= 5'd10)};
+      nibble = job_cdef_blocks[4 * block +: 4];
+      strength = job_cdef_str[nibble[2:0]];
+      for (int r = 0; r < 5; r++) begin
+        for (int c = 0; c < 5; c++) begin
+          cdef_window[l][5 * r + c] = slab[r][l + c];
+        end
+      end
+      cdef_apply[l] = nibble[3];
+      cdef_pri_raw[l] = chroma ? strength[9:6] : strength[3:0];
+      cdef_sec_raw[l] = chroma ? strength[11:10] : strength[5:4];
+      cdef_dir[l] = job_dir[block][2:0];
+      cdef_var_nonzero[l] = job_dir[block][3];
+      cdef_var_log[l] = job_dir[block][7:4];
+    end
+  end
+
+  // INTERIOR WORDS
+  logic       intr_capture;
+  logic       intr_half;
+  logic [5:0] intr_stream;
+
+  assign intr_rd_en = issuing && pair < 4'd2;
+  assign intr_rd_addr = (chroma ? {1'b1, job_plane[1], 6'd0} : 8'd0) + {line, 1'b0} + {7'd0, pair[0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      intr_capture <= 1'b0;
+    end else begin
+      intr_capture <= intr_rd_en;
+    end
+    intr_half <= pair[0];
+    intr_stream <= stream;
+  end
+
+  assign wr_intr_we = intr_capture;
+  assign wr_intr_row = 4'(intr_stream - out_stream + 6'd3);
+  assign wr_intr_col = intr_half ? (chroma ? 5'd14 : 5'd22) : 5'd0;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      wr_intr_data[k] = intr_rdata[10 * k +: 10];
+    end
+  end
+
+  // WRITE-BACK TAGS
+  logic [TAG_LAT-1:0]       tag_valid;
+  logic [TAG_LAT-1:0]       tag_last;
+  logic [TAG_LAT-1:0][5:0]  tag_stream;
+  logic [TAG_LAT-1:0][4:0]  tag_col;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= '0;
+      tag_last <= '0;
+      rows_done <= 6'd0;
+    end else begin
+      tag_valid[0] <= issuing;
+      tag_last[0] <= line_end;
+      for (int k = 1; k < TAG_LAT; k++) begin
+        tag_valid[k] <= tag_valid[k - 1];
+        tag_last[k] <= tag_last[k - 1];
+      end
+      if (tag_valid[TAG_LAT-1] && tag_last[TAG_LAT-1]) begin
+        rows_done <= rows_done + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_stream[0] <= stream;
+    tag_col[0] <= 5'(LANES * int'(pair) + 6);
+    for (int k = 1; k < TAG_LAT; k++) begin
+      tag_stream[k] <= tag_stream[k - 1];
+      tag_col[k] <= tag_col[k - 1];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      wr_cdef_we[l] = tag_valid[TAG_LAT-1];
+      wr_cdef_col[l] = tag_col[TAG_LAT-1] + 5'(l);
+      wr_cdef_data[l] = cdef_sample[l];
+    end
+  end
+
+  assign wr_cdef_row = 4'(tag_stream[TAG_LAT-1] - out_stream + 6'd3);
+
+endmodule

@@ -1,0 +1,148 @@
+// Restoration input line buffer, stripe-boundary rows and the window taps of the output and box fronts.
+module cdlr_seq_rlb
+  import cdlr_pkg::*;
+#(
+  parameter int ROWS = 11,
+  parameter int OUT_COLS = LANES + 6
+) (
+  input  logic                              clk,
+
+  // ROW SHIFT, ONE PER OUTPUT LINE
+  input  logic                              shift,
+
+  // CDEF RESULTS AND INTERIOR WORDS
+  input  logic [LANES-1:0]                  cdef_we,
+  input  logic [3:0]                        cdef_row,
+  input  logic [LANES-1:0][4:0]             cdef_col,
+  input  logic [LANES-1:0][SAMPLE_W-1:0]    cdef_data,
+  input  logic                              intr_we,
+  input  logic [3:0]                        intr_row,
+  input  logic [4:0]                        intr_col,
+  input  logic [5:0][SAMPLE_W-1:0]          intr_data,
+
+  // BOUNDARY WORDS
+  input  logic                              bnd_we,
+  input  logic [1:0]                        bnd_row,
+  input  logic [2:0]                        bnd_word,
+  input  logic [5:0][SAMPLE_W-1:0]          bnd_data,
+
+  // OUTPUT WINDOW: rows 0..6 from sources {rows 0..6, boundary rows 0..3}
+  input  logic [10:0]                       out_offset,     // one-hot, offset 2k
+  input  logic [6:0][10:0]                  out_source,     // one-hot per window row
+  output logic [6:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_window,
+
+  // BOX WINDOW: rows 0..4 from sources {rows 2..ROWS-1, boundary rows 0..3}
+  input  logic [10:0]                       box_offset,     // one-hot over BOX_OFFSETS
+  input  logic [4:0][ROWS+1:0]              box_source,
+  output logic [4:0][6:0][SAMPLE_W-1:0]     box_window
+);
+
+  localparam int WIDTH = 28;
+  localparam int BOX_SOURCES = ROWS + 2;
+  localparam logic [10:0][4:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};
+
+  logic [ROWS-1:0][WIDTH-1:0][SAMPLE_W-1:0] line_row;
+  logic [3:0][WIDTH-1:0][SAMPLE_W-1:0]      bnd_line;
+
+  // WRITE SELECTS
+  // Every column has one possible source for each kind of write, so the data need no multiplexer:
+  // CDEF results of lane (c-6) mod LANES, interior sample c mod 6 at columns 0-5, 14-19 and 22-27,
+  // boundary sample c mod 6 of word c/6.
+  logic [WIDTH-1:0] intr_column;
+  logic [WIDTH-1:0] cdef_column;
+  logic [ROWS-1:0]  intr_target;
+  logic [ROWS-1:0]  cdef_target;
+
+  always_comb begin
+    for (int c = 0; c < WIDTH; c++) begin
+      intr_column[c] = (intr_col == 5'd0 && c < 6)
+                    || (intr_col == 5'd14 && c >= 14 && c < 20)
+                    || (intr_col == 5'd22 && c >= 22);
+      cdef_column[c] = 1'b0;
+      if (c >= 6) begin
+        cdef_column[c] = cdef_we[(c - 6) % LANES] && cdef_col[(c - 6) % LANES] == 5'(c);
+      end
+    end
+    for (int p = 0; p < ROWS; p++) begin
+      intr_target[p] = intr_we && intr_row == 4'(p) + {3'd0, shift};
+      cdef_target[p] = cdef_row == 4'(p) + {3'd0, shift};
+    end
+  end
+
+  // LINE ROWS
+  // Writes address rows as they stand before a shift in the same clock, so the target moves up with it.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < ROWS; p++) begin
+      for (int c = 0; c < WIDTH; c++) begin
+        if (intr_target[p] && intr_column[c]) begin
+          line_row[p][c] <= intr_data[(c >= 22) ? c - 22 : (c >= 14) ? c - 14 : c];
+        end else if (cdef_target[p] && cdef_column[c]) begin
+          line_row[p][c] <= cdef_data[(c - 6) % LANES];
+        end else if (shift && p < ROWS - 1) begin
+          line_row[p][c] <= line_row[p + 1][c];
+        end
+      end
+    end
+  end
+
+  // BOUNDARY ROWS
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < WIDTH; c++) begin
+        if (bnd_we && bnd_row == 2'(r) && bnd_word == 3'(c / 6)) begin
+          bnd_line[r][c] <= bnd_data[c % 6];
+        end
+      end
+    end
+  end
+
+  // OUTPUT WINDOW TAP
+  logic [10:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_column;
+
+  always_comb begin
+    for (int s = 0; s < 11; s++) begin
+      for (int j = 0; j < OUT_COLS; j++) begin
+        out_column[s][j] = '0;
+        for (int k = 0; k < 11; k++) begin
+          if (out_offset[k] && 2 * k + j < WIDTH) begin
+            out_column[s][j] = out_column[s][j] | (s < 7 ? line_row[s][2 * k + j] : bnd_line[s - 7][2 * k + j]);
+          end
+        end
+      end
+    end
+    for (int r = 0; r < 7; r++) begin
+      out_window[r] = '0;
+      for (int s = 0; s < 11; s++) begin
+        if (out_source[r][s]) begin
+          out_window[r] = out_window[r] | out_column[s];
+        end
+      end
+    end
+  end
+
+  // BOX WINDOW TAP
+  logic [BOX_SOURCES-1:0][6:0][SAMPLE_W-1:0] box_column;
+
+  always_comb begin
+    for (int s = 0; s < BOX_SOURCES; s++) begin
+      for (int j = 0; j < 7; j++) begin
+        box_column[s][j] = '0;
+        for (int k = 0; k < 11; k++) begin
+          if (box_offset[k] && int'(BOX_OFFSETS[k]) + j < WIDTH) begin
+            box_column[s][j] = box_column[s][j]
+              | (s < ROWS - 2 ? line_row[s + 2][int'(BOX_OFFSETS[k]) + j] : bnd_line[s - ROWS + 2][int'(BOX_OFFSETS[k]) + j]);
+          end
+        end
+      end
+    end
+    for (int r = 0; r < 5; r++) begin
+      box_window[r] = '0;
+      for (int s = 0; s < BOX_SOURCES; s++) begin
+        if (box_source[r][s]) begin
+          box_window[r] = box_window[r] | box_column[s];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,20 @@
+// Single-port 128-word by 64-bit SRAM, mapped to the fakeram7_128x64 macro.
+module cdlr_sram_128x64 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [6:0]   addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  fakeram7_128x64 u_macro (
+    .clk    (clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule

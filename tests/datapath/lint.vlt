@@ -1,0 +1,16 @@
+`verilator_config
+lint_off -rule UNUSEDPARAM -file "*/cdlr_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_pkg.sv"
+// Whole descriptors and contexts enter the geometry; only their geometry fields are read.
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq_geom.sv" -match "*'desc'*"
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq_geom.sv" -match "*'ctx'*"
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_param_regs.sv" -match "*'load_ctx'*"
+// Segment heights are multiples of 8, so the low bits of the luma line count carry nothing.
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_dir_search.sv" -match "*'pick_lines'*"
+// Box rows are clamped to 0..63 before they index the line buffer; the sign and bit 6 are spent.
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq_box.sv" -match "*'last_row'*"
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq_box.sv" -match "*'clamped'*"
+// The combination decides unused passes from the set, so radius_zero of the box units is not needed.
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq_box.sv" -match "*'unit_zero*"
+// Only lane 0 carries the latency monitor; the other lanes' monitor outputs are constant zero.
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq.sv" -match "*'lane_latency*"
