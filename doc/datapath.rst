@@ -251,7 +251,7 @@ captures the clocks from its issue to its output register, 16 for all three
 in simulation.
 
 Each lane and each unit has its own ICG. The lane's gate is open while any
-slot runs and for ``D+3`` clocks after its last issue. The sequencer's gate
+slot runs and for 17 clocks after its last issue. The sequencer's gate
 stays open for ``AB_LAT+BOX_LAT+4`` clocks after its last slot goes idle, so
 the last A/B reads and box results drain.
 
@@ -317,6 +317,55 @@ Storage
      - 2 slots
      - 1,062
 
+Cell count
+----------
+
+``make -f tests/datapath/datapath.mk cells-datapath`` maps the units to the
+ASAP7 LVT cells at the slow corner, as synthesis does, with the arithmetic
+leaves (CDEF filter, Wiener, box, combination, direction core) left as black
+boxes. The leaves are counted in their own reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - box front (``cdlr_seq_box``)
+     - 37,735
+     - 6,526
+   * - restoration line buffer and taps (``cdlr_seq_rlb``)
+     - 37,536
+     - 4,200
+   * - sequencer control, output front, boundary loader (``cdlr_seq``)
+     - 14,139
+     - 270
+   * - lanes without their leaves (2)
+     - 7,765
+     - 3,777
+   * - CDEF front (``cdlr_seq_cdef``)
+     - 6,232
+     - 1,292
+   * - parameter registers
+     - 4,431
+     - 1,144
+   * - geometry and clock gates of the sequencer
+     - 752
+     - 0
+   * - direction search without its core
+     - 6,462
+     - 924
+   * - total
+     - 115,052
+     - 18,133
+
+This is more than twice the block's whole plan of about 50,000 cells and
+15,000 flops, before the leaves. A run with the leaves mapped gave 18,163
+cells for each of the six box units and 15,545 for each Wiener filter. The
+largest items of our own are the A/B arrays (5,616 flops) with their column
+reads, and the two column taps of the line buffer. Shift structures in place
+of the column taps, and fewer A/B lines, are the next steps.
+
 Memory reads
 ------------
 
@@ -356,7 +405,10 @@ every output line with the samples that the case's ``exp.hex`` puts in the
 frame buffer. ``make unit-datapath`` runs every case twice, once with the
 output always ready and once with ``line_ready`` high 60% of the time and
 release delayed by 300 clocks. A last run changes one expected sample and
-must fail.
+must fail. When a lane disagrees, ``make debug-datapath CASE=name`` dumps
+every restoration window and A/B neighbourhood that the lanes receive and
+compares them with the segment model, which tells a window fault from a box
+fault.
 
 .. list-table:: Results
    :header-rows: 1
@@ -383,6 +435,8 @@ must fail.
 Decisions
 ---------
 
+* ``cdlr_param_regs`` is instantiated inside ``cdlr_seq``
+  (``u_seq/u_param_regs``), which loads it at the slot start.
 * ``line_push`` is asserted in the clock that issues the line's first
   window, 16 clocks before its first sample.
 * The sequencer holds each slot's descriptor from its start to the end of

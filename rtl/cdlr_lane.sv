@@ -276,7 +276,7 @@ module cdlr_lane
   end
 
   // LATENCY MONITOR
-  // Counts from the issue clock, so the figure equals D as the block specification defines it.
+  // Counts from the issue clock, the line-buffer read of the window, to the output register.
   logic [2:0]      counting;
   logic [2:0][7:0] count;
 
