@@ -11,8 +11,9 @@ top-level testbench can rely on beyond the interface specification.
 Every unit has its own clock gate (``cdlr_icg``, test enable on ``scan_en``).
 The enable is a register on the ungated clock, set by any request that
 reaches the unit, so a unit's own ready signal is high only while its gated
-clock runs. Reset logic, synchronizers and the handshakes of the crossing
-stay on the ungated clocks.
+clock runs. Reset logic, synchronizers, the handshakes of the crossing, and
+every pulse and valid bit that leaves a unit stay on the ungated clocks, so
+that none is held high when a gated clock stops.
 
 Resets
 ------
@@ -143,8 +144,10 @@ the write of the ``last`` flit has reached the memory. It returns to FREE on
 Scoreboard
 ----------
 
-Tile-done events are registered before they are checked, and
-``tdn_ready`` is high whenever ``core_rst`` is low. ``slot_released[i]`` is
+A tile-done event is registered, checked in the next cycle and marked in
+the map in the cycle after. The check treats the event being marked as
+done, so a duplicate right behind it is caught. ``tdn_ready`` is high
+whenever ``core_rst`` is low. ``slot_released[i]`` is
 a register, high while slot ``i`` is full and tiles ``(0, e)`` and
 ``(0, e+1)`` of its stream are done. The completion rule of the interface
 is evaluated in every cycle. When two streams complete in one cycle the
@@ -233,10 +236,11 @@ Unit tests
 
 ``make unit-control`` lints every unit with ``verilator --lint-only -Wall``,
 reads them with ``read_slang`` against the kit's Liberty views, and runs
-three self-checking testbenches on Verilator. ``tb_ctrl`` and ``tb_ingress``
-also run on Icarus, where the memory models' X outputs are visible. The AXI
-testbench keeps its memory image in associative arrays, which Icarus does not
-support.
+three self-checking testbenches on Verilator. ``control-sim4`` runs
+``tb_ctrl`` and ``tb_ingress`` on Icarus, where the memory models' X outputs
+are visible. It fails at present, because Icarus 13 does not accept the
+packed array parameter ``OUT_SOURCES`` in ``cdlr_pkg``. The AXI testbench
+keeps its memory image in associative arrays, which Icarus does not support.
 
 .. list-table::
    :header-rows: 1

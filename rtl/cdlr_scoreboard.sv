@@ -61,7 +61,7 @@ module cdlr_scoreboard
   logic gclk;
 
   always_ff @(posedge clk) begin
-    active <= rst || (tdn_valid && tdn_ready) || commit_pulse || seg_written || |stream_active;
+    active <= rst || (tdn_valid && tdn_ready) || event_valid || commit_pulse || seg_written || |stream_active;
   end
 
   cdlr_icg u_icg (
@@ -99,9 +99,16 @@ module cdlr_scoreboard
   end
 
   // TILE-DONE EVENTS
+  // An event is checked in the cycle after its input register and marked in
+  // the next one. The check also treats the event in the marking cycle as
+  // done, so a duplicate right behind it is caught.
   logic [1:0] event_stream;
   logic [5:0] event_tile;
   logic event_bad;
+  logic mark_valid;
+  logic mark_bad;
+  logic [1:0] mark_stream;
+  logic [5:0] mark_tile;
   logic event_take;
 
   assign event_stream = event_data[7:6];
@@ -109,15 +116,26 @@ module cdlr_scoreboard
   assign event_bad = !stream_active[event_stream]
                   || event_data[5:3] > rows_m1[event_stream]
                   || event_data[2:0] > cols_m1[event_stream]
-                  || done_map[event_stream][event_tile];
-  assign event_take = event_valid && !event_bad;
+                  || done_map[event_stream][event_tile]
+                  || (mark_valid && !mark_bad && {mark_stream, mark_tile} == event_data);
+  assign event_take = mark_valid && !mark_bad;
 
-  always_ff @(posedge gclk) begin
+  // Pulses and valid bits run on the ungated clock, so that none is left
+  // high when the gated clock stops behind it.
+  always_ff @(posedge clk) begin
     if (rst) begin
+      mark_valid <= 1'b0;
       tdn_err <= 1'b0;
     end else begin
-      tdn_err <= event_valid && event_bad;
+      mark_valid <= event_valid;
+      tdn_err <= mark_valid && mark_bad;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    mark_bad <= event_bad;
+    mark_stream <= event_stream;
+    mark_tile <= event_tile;
   end
 
   // A commit clears the stream's map and count. The sender contract keeps
@@ -134,8 +152,8 @@ module cdlr_scoreboard
           done_map[s] <= '0;
           segment_count[s] <= '0;
         end else begin
-          if (event_take && event_stream == 2'(s)) begin
-            done_map[s][event_tile] <= 1'b1;
+          if (event_take && mark_stream == 2'(s)) begin
+            done_map[s][mark_tile] <= 1'b1;
           end
           if (segment_seen && segment_seen_stream == 2'(s)) begin
             segment_count[s] <= segment_count[s] + 10'd1;
@@ -148,7 +166,7 @@ module cdlr_scoreboard
   // SEGMENT RELEASE
   // This revision has one tile row, so the tiles beside edge e are (0, e)
   // and (0, e + 1).
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       slot_released <= '0;
     end else begin
@@ -180,12 +198,18 @@ module cdlr_scoreboard
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      stream_active <= '0;
       frame_done <= 1'b0;
     end else begin
       frame_done <= |complete;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stream_active <= '0;
+    end else begin
       for (int s = 0; s < 4; s++) begin
         if (commit_seen && commit_seen_stream == 2'(s)) begin
           stream_active[s] <= 1'b1;
@@ -196,7 +220,7 @@ module cdlr_scoreboard
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     frame_stream <= complete_stream;
   end
 

@@ -310,16 +310,16 @@ module tb_ingress;
 
     // Release needs both tiles beside the edge
     tile_done(0, 0, 0);
-    repeat (3) @(posedge clk);
+    repeat (5) @(posedge clk);
     if (slot_released != 2'b00) fail("released before both tiles are done");
     tile_done(0, 0, 1);
-    repeat (3) @(posedge clk);
+    repeat (5) @(posedge clk);
     if (slot_released != 2'b01) fail("slot 0 released after tiles 0 and 1");
     tile_done(0, 0, 1);
     tile_done(0, 0, 3);
     tile_done(0, 1, 0);
     tile_done(2, 0, 0);
-    repeat (3) @(posedge clk);
+    repeat (5) @(posedge clk);
     #1;
     expect_count(tdn_errs, 4, "tile-done errors");
 
@@ -338,7 +338,20 @@ module tb_ingress;
     if (read_checks < 100) fail($sformatf("only %0d reads checked", read_checks));
 
     // Frame completion: all tiles, all six segments, no outstanding burst
-    tile_done(0, 0, 2);
+    // The last tile arrives twice back to back; the second is a duplicate
+    #1;
+    tdn_valid = 1;
+    tdn_data = {2'd0, 3'd0, 3'd2};
+    @(negedge clk);
+    while (!tdn_ready) begin
+      @(negedge clk);
+    end
+    repeat (2) @(posedge clk);
+    #1;
+    tdn_valid = 0;
+    repeat (5) @(posedge clk);
+    #1;
+    expect_count(tdn_errs, 5, "tile-done errors after a back-to-back duplicate");
     for (int n = 0; n < 5; n++) begin
       pulse_segment(0);
     end
@@ -361,6 +374,13 @@ module tb_ingress;
     repeat (5) @(posedge clk);
     #1;
     expect_count(frames[1], 1, "frames of stream 1");
+
+    // With no stream active the gated clock stops behind a bad event, which
+    // must still give exactly one error pulse
+    tile_done(3, 0, 0);
+    repeat (30) @(posedge clk);
+    #1;
+    expect_count(tdn_errs, 6, "tile-done errors with every stream inactive");
 
     // Reset in mid-segment, then a flit in the first cycles after it
     free_slot(0);
