@@ -169,6 +169,10 @@ Each flit writes one word of one of the segment memories.
      - addr
      - word address inside the segment's region of the memory that ``kind`` selects
 
+Word addresses are confined to the segment's region: U, V and parameter
+words use ``addr[6:0]``, boundary words ``addr[5:0]``. ``lnk_ready`` can stay
+low for one cycle when flits resume after the link has been idle.
+
 The payload is ``lnk_data[159:0]``. A band word uses samples 0 to 11, an
 interior or boundary word samples 0 to 5, and a parameter word the bits
 ``[63:0]``. Unused payload bits are ignored.
@@ -372,9 +376,9 @@ names.
 
 A write to COMMIT gets PSLVERR, and changes nothing, when the core is in
 reset, a commit is in flight, the stream is active, or the context asks for
-more than one tile row. The commit takes effect in the core within eight
-``pclk`` cycles. Software polls ``STATUS`` until ``STATUS[8]`` has fallen and
-``STATUS[4+s]`` has risen.
+more than one tile row. The commit reaches the core within one ``pclk``
+cycle. ``STATUS[8]`` falls and ``STATUS[4+s]`` rises together within eight
+``pclk`` cycles of the write, and software polls ``STATUS`` for that.
 
 .. list-table:: Stream context registers, base ``0x100 + 0x80*s``
    :header-rows: 1
@@ -434,10 +438,10 @@ Both resets are asserted asynchronously and act through reset synchronizers.
      - other domain and ports
    * - ``presetn`` alone
      - APB registers, IRQ_STATUS and IRQ_ENABLE return to reset values; ``apb_pready`` is low
-     - the core keeps its committed contexts and finishes its frames; completions during the reset are counted in the core and seen in ``FRAME_COUNT`` afterwards, but their DONE interrupt bits are lost; the commit handshake realigns without a commit
+     - the core keeps its committed contexts and finishes its frames; completions during the reset are counted in the core and seen in ``FRAME_COUNT`` afterwards, but their DONE interrupt bits are lost; the commit handshake realigns without a commit, and a commit in flight may or may not take effect (STATUS shows which); until the first status word after the reset (about three ``pclk`` cycles) STATUS, FRAME_COUNT and LATENCY read 0, ``STATUS[8]`` reads 1 and a COMMIT gets PSLVERR
    * - ``rst_n`` alone
      - the AXI master first finishes the W beats that it owes (with zero strobes) and takes every outstanding B response; then the whole core resets and stays in reset for 64 clk cycles after ``rst_n`` rises; every stream becomes inactive and both slots are freed
-     - ``lnk_ready`` and ``tdn_ready`` are low; ``STATUS[0]`` is 1; COMMIT gets PSLVERR; the context registers keep their values and must be committed again
+     - ``lnk_ready`` and ``tdn_ready`` fall within four clk cycles of ``rst_n`` falling, at the start of the drain, and a transfer accepted in the first cycle of the reset is discarded; a commit in flight is dropped; ``STATUS[0]`` is 1; COMMIT gets PSLVERR; the context registers keep their values and must be committed again
    * - both
      - full reset, including the AXI master without draining
      - required at power-up and whenever the AXI fabric is reset
