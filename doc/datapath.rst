@@ -21,8 +21,10 @@ start order (Y, U, V of a segment, then the next segment) and keeps its own
 position, so the CDEF and box fronts run ahead into the next plane and the
 next segment while the output front drains the current one.
 
-This revision supports ``LANES`` = 2 only. An assertion in ``cdlr_seq`` fails
-at any other value.
+The datapath supports ``LANES`` = 1 and 2, with ``BOX_UNITS`` = ``LANES`` + 1
+box units a pass. Lines of 22 and 14 samples do not divide by 3 or 4 lanes, so
+an assertion in ``cdlr_seq`` fails at those values. At either value a lane
+produces one output sample a clock and ``D`` is the same.
 
 Slots and jobs
 --------------
@@ -100,9 +102,10 @@ CDEF front
 The front keeps five deblocked band rows (20 samples each) and one staging
 row that the next band row is fetched into (two reads for luma, one for
 chroma). At the start of a job it fetches and pushes band rows 0 to 4. Then,
-for each CDEF row ``i`` of the job, it issues ``LANES`` windows a clock, 8
-clocks for luma and 4 for chroma, and pushes the next band row when the line
-ends. Lane ``l`` in clock ``p`` filters band column ``2p+l+2``.
+for each CDEF row ``i`` of the job, it issues ``LANES`` windows a clock,
+``16/LANES`` clocks for luma and ``8/LANES`` for chroma, and pushes the next
+band row when the line ends. Lane ``l`` in clock ``p`` filters band column
+``LANES*p+l+2``.
 
 * A window row is unavailable when its frame row lies outside the plane. All
   columns are available, because tile columns are at least 64 wide.
@@ -113,11 +116,12 @@ ends. Lane ``l`` in clock ``p`` filters band column ``2p+l+2``.
   line and written to columns 0 to 5 and 22 to 27 (chroma 14 to 19) of the
   row in the line buffer.
 * A CDEF result is written to the line buffer ``CDEF_LAT+1`` clocks after its
-  issue, at column ``2p+l+6``. The row counts as complete when its last result
-  is written.
+  issue, at column ``LANES*p+l+6``. The row counts as complete when its last
+  result is written.
 
 A row may start only if it lands in line buffer row 10 or lower. A line takes
-9 clocks for luma and 5 for chroma, including the start clock.
+9 clocks for luma and 5 for chroma at ``LANES`` = 2, and 17 and 9 at
+``LANES`` = 1, including the start clock.
 
 Restoration line buffer
 -----------------------
@@ -152,7 +156,10 @@ Box front
 
 The box front computes box lines ``-1`` to ``H`` of every job (``H+2`` lines),
 pass 1 for every line and pass 0 for odd lines. A line has 26 entries for
-luma and 18 for chroma, three a clock, so it takes 9 or 6 clocks.
+luma and 18 for chroma in groups of three that share one tap offset. With
+three units a pass (``LANES`` = 2) a group takes one clock, so a line takes 9
+or 6 clocks. With two units (``LANES`` = 1) a group takes two clocks and a
+line 18 or 12, against an output line of 22 or 14 clocks.
 
 .. list-table:: Box entries of a line (``s`` = 13 for luma, 9 for chroma)
    :header-rows: 1
@@ -176,7 +183,8 @@ luma and 18 for chroma, three a clock, so it takes 9 or 6 clocks.
      - ``e``
      - right
 
-Box unit ``u`` of each pass takes entry ``3g+u`` in clock ``g`` of the line.
+At ``LANES`` = 2, box unit ``u`` of each pass takes entry ``3g+u`` in clock
+``g`` of the line.
 Its window is read from the line buffer through the box tap, with the rows of
 ``get_source_sample``, and its set is that of the entry's side. Results are
 written ``BOX_LAT+1`` clocks after the issue.
@@ -203,20 +211,70 @@ An output line ``y`` of a job starts when rows up to ``min(y+3, H-1)`` are
 complete, its boundary rows are loaded, box line ``y+1`` has started, and
 ``line_ready`` is high. Its first clock issues window 0 and asserts
 ``line_push`` with ``line_desc``, so lines follow each other without a gap. A
-luma line takes 11 clocks and a chroma line 7. In clock ``t`` lane ``l`` takes
-output position ``o = 2t + l``, which lies on the right of the edge from
-``o`` = 11 (chroma 7). Its restoration window is columns ``o`` to ``o+6`` of
-the seven window rows, and its unit type, taps, set and bit depth are those
-of its side.
+luma line takes ``22/LANES`` clocks and a chroma line ``14/LANES``. In clock
+``t`` lane ``l`` takes output position ``o = LANES*t + l``, which lies on the
+right of the edge from ``o`` = 11 (chroma 7). Its restoration window is
+columns ``o`` to ``o+6`` of the seven window rows, and its unit type, taps,
+set and bit depth are those of its side.
+
+The output tap reads eight columns from the even offset ``2*floor(o/2)``
+at both lane counts. A single lane takes columns 1 to 7 of them at odd
+positions, which costs 49 two-way selectors where a tap of 22 offsets would
+double the tap.
 
 The A/B neighbourhood is read ``AB_LAT`` = ``BOX_LAT+3`` = 10 clocks after the
 issue. By then the box result of every entry that the output needs has been
 written, because box line ``y+1`` started no later than the output line and
 the box front writes entries at least as fast as the output reads them.
-Lane 0 reads entries ``b``, ``b+1``, ``b+2`` and lane 1 entries ``b+1`` to
-``b+3``, with ``b = 2t`` before the edge clock and ``2t+2`` after it. In the
-edge clock (``t`` = 5 for luma, 3 for chroma) lane 0 reads ``b``, ``b+1``,
-``b+3`` and lane 1 ``b+2``, ``b+4``, ``b+5``.
+At ``LANES`` = 2, lane 0 reads entries ``b``, ``b+1``, ``b+2`` and lane 1
+entries ``b+1`` to ``b+3``, with ``b = 2t`` before the edge clock and
+``2t+2`` after it. In the edge clock (``t`` = 5 for luma, 3 for chroma) lane
+0 reads ``b``, ``b+1``, ``b+3`` and lane 1 ``b+2``, ``b+4``, ``b+5``.
+
+At ``LANES`` = 1 the box front presents only its lane-0 read (entries ``b``
+to ``b+2`` from an even base, or ``b``, ``b+1``, ``b+3`` with ``rd_edge``).
+The sequencer keeps the read of the clock before (``p0`` to ``p2``, 486
+flops) and builds the neighbourhood from the two reads. ``E`` is the edge
+position (10 for luma, 6 for chroma) and ``c0`` to ``c2`` the read of the
+clock.
+
+.. list-table:: A/B reads at ``LANES`` = 1
+   :header-rows: 1
+
+   * - position ``o``
+     - entries needed
+     - read
+     - columns
+   * - even, ``o < E``
+     - ``o`` to ``o+2``
+     - base ``o``
+     - ``c0 c1 c2``
+   * - odd, ``o < E``
+     - ``o`` to ``o+2``
+     - base ``o+1``
+     - ``p1 c0 c1``
+   * - ``E``
+     - ``E``, ``E+1``, ``E+3``
+     - base ``E+2``
+     - ``p0 p1 c1``
+   * - ``E+1``
+     - ``E+2``, ``E+4``, ``E+5``
+     - base ``E+4``
+     - ``p0 c0 c1``
+   * - even, ``o > E+1``
+     - ``o+2`` to ``o+4``
+     - base ``o+2``
+     - ``c0 c1 c2``
+   * - odd, ``E+1 < o <`` last
+     - ``o+2`` to ``o+4``
+     - base ``o+3``
+     - ``p1 c0 c1``
+   * - last (21 luma, 13 chroma)
+     - ``o+2`` to ``o+4``
+     - base ``o+1`` with ``rd_edge``
+     - ``c1 p2 c2``
+
+The last position cannot use base ``o+3``, because ``rd_base`` ends at base 22.
 
 Lane and latency
 ----------------
@@ -242,8 +300,17 @@ Lane and latency
      - output register and ``lane_valid``
 
 ``D`` is 16 for CDEF-only, Wiener and self-guided units
-(``D = BOX_LAT + COMBINE_LAT + 5``). A CDEF-only unit passes the window
-centre. The CDEF part of the lane is independent: window registers at clock
+(``D = BOX_LAT + COMBINE_LAT + 5``) at both lane counts. A CDEF-only unit
+passes the window centre.
+
+Every register of the restoration pipeline carries its stage number, counted
+from the window registers (``s00_*``): ``s01_flag`` to ``s14_flag`` (valid
+and monitor tag), ``s01_sel`` to ``s14_sel`` (centre, unit type, and up to
+stage 10 the set, ``LrSgrXqd``, bit depth and row parity), ``s06_wiener`` to
+``s14_wiener`` (the padded Wiener sample) and ``s10_a0`` to ``s10_b1`` (the
+A/B neighbourhood). The output register is stage 15. The names are written
+out, so an assertion in ``cdlr_lane`` fails if a latency of the package no
+longer matches them. The CDEF part of the lane is independent: window registers at clock
 1, sample at clock ``1 + CDEF_LAT``.
 
 After ``lat_arm``, lane 0 tags the first issued window of each unit type and
@@ -281,6 +348,16 @@ a few output clocks.
      - 24,192
      - 24,723
      - 97.9%
+   * - basic8, ``LANES`` = 1
+     - 13,824
+     - 14,010
+     - 98.7%
+
+The top-level testbench's ``workload`` run gives 48,384 output samples in
+48,912 busy clocks at ``LANES`` = 1, a lane efficiency of 0.989, and 28,385
+clocks at ``LANES`` = 2 (0.852). At two lanes the direction search of the next
+segment (16 blocks at ``DIR_II`` = 58 clocks) and the link fill take longer
+than a segment's output, which stays open.
 
 On ``workload`` the output front waited 262 clocks for CDEF rows, 187 for
 the box front, 69 for boundary rows and 14 for a running job. These figures
@@ -310,6 +387,9 @@ Storage
    * - box unit window registers
      - 3 x 25 samples
      - 750
+   * - previous A/B read (``LANES`` = 1 only)
+     - 2 passes x 3 x 3 x 27 bits
+     - 486
    * - direction search block and results
      - 64 samples, 2 x 16 x 8 bits
      - 896
@@ -323,48 +403,63 @@ Cell count
 ``make -f tests/datapath/datapath.mk cells-datapath`` maps the units to the
 ASAP7 LVT cells at the slow corner, as synthesis does, with the arithmetic
 leaves (CDEF filter, Wiener, box, combination, direction core) left as black
-boxes. The leaves are counted in their own reports.
+boxes. The leaves are counted in their own reports. ``LANES`` = 1 was counted
+with a copy of ``cdlr_pkg`` in which only ``LANES`` differs. The box front
+figures include a rework of ``cdlr_seq_box`` that was in progress at the time
+and are not ours to compare.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
-     - flops
-   * - box front (``cdlr_seq_box``)
-     - 37,735
-     - 6,526
+     - before, ``LANES`` = 2
+     - after, ``LANES`` = 2
+     - after, ``LANES`` = 1
    * - restoration line buffer and taps (``cdlr_seq_rlb``)
      - 37,536
-     - 4,200
+     - 35,951
+     - 35,792
+   * - box front (``cdlr_seq_box``)
+     - 37,735
+     - 26,888
+     - 27,583
    * - sequencer control, output front, boundary loader (``cdlr_seq``)
      - 14,139
-     - 270
-   * - lanes without their leaves (2)
-     - 7,765
-     - 3,777
+     - 14,148
+     - 16,844
+   * - lanes without their leaves
+     - 7,765 (2)
+     - 7,764 (2)
+     - 4,061 (1)
    * - CDEF front (``cdlr_seq_cdef``)
      - 6,232
-     - 1,292
+     - 6,181
+     - 7,114
    * - parameter registers
      - 4,431
-     - 1,144
+     - 4,431
+     - 4,431
    * - geometry and clock gates of the sequencer
      - 752
-     - 0
+     - 752
+     - 751
    * - direction search without its core
      - 6,462
-     - 924
+     - 6,462
+     - 6,462
    * - total
      - 115,052
-     - 18,133
+     - 102,577
+     - 103,038
 
-This is more than twice the block's whole plan of about 50,000 cells and
-15,000 flops, before the leaves. A run with the leaves mapped gave 18,163
-cells for each of the six box units and 15,545 for each Wiener filter. The
-largest items of our own are the A/B arrays (5,616 flops) with their column
-reads, and the two column taps of the line buffer. Shift structures in place
-of the column taps, and fewer A/B lines, are the next steps.
+The line buffer saved 1,585 cells because each output window row now takes
+only the sources that ``get_source_sample`` can give it (``OUT_SOURCES`` in
+``cdlr_pkg``, checked by an assertion in ``cdlr_seq``). At ``LANES`` = 1 the
+sequencer grows by the previous A/B read and the CDEF front by its 16-way
+window select, while one lane and one box unit a pass are saved. The line
+buffer's 3,080 row flops and its two column taps are still the largest item
+of our own. A shift structure for the output tap, whose offset only advances
+along a line, is the next step.
 
 Memory reads
 ------------
@@ -409,6 +504,10 @@ must fail. When a lane disagrees, ``make debug-datapath CASE=name`` dumps
 every restoration window and A/B neighbourhood that the lanes receive and
 compares them with the segment model, which tells a window fault from a box
 fault.
+
+Every case below passes in both runs at ``LANES`` = 1 and at ``LANES`` = 2,
+and so do the top-level testbench runs ``workload``, ``basic8``, ``basic10``,
+``streams``, ``latency``, ``late_tdn``, ``gaps`` and ``axi_bp``.
 
 .. list-table:: Results
    :header-rows: 1

@@ -90,6 +90,36 @@ end-cap cells are not counted. The core height is rounded to whole rows
 whole number of sites (0.054 um). The die adds 2.16 um above and below the
 core and 3.456 um at each side, so the die is 1.6:1 as well.
 
+The first synthesis of the whole block (LANES = 2) gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells, macros included
+     - 306,240 (38,462 of them BUFx2 from ABC)
+   * - flops
+     - 32,631
+   * - clock gates
+     - 12
+   * - cell area at the scan size
+     - 39,095 um2 + 32,631 x 0.0729 um2 = 41,468 um2
+   * - macro area (LEF outlines)
+     - 4 x 1,404.5 + 3 x 702.2 + 361.2 = 8,086 um2
+   * - core area at 53%
+     - 49,554 / 0.53 = 93,498 um2
+   * - core height
+     - sqrt(93,498 / 1.6) = 241.7 um, rounded to 895 rows = 241.65 um
+   * - core width
+     - 1.6 x 241.65 = 386.64 um
+   * - die
+     - 393.552 x 245.97 um
+
+The core is therefore 93,432 um2, and the start utilization is 53.0%. This
+is three times the plan's 31,000 um2, because the synthesized block has about
+six times the planned 50,000 cells.
+
 Macro row
 ^^^^^^^^^
 

@@ -47,10 +47,9 @@ module cdlr_lane
   output logic [2:0]                latency_valid
 );
 
-  // Stage k of the pipes below is visible k+1 clocks after the issue. The output register follows stage OUT_STAGE.
+  // Stage k is visible k+1 clocks after the issue. The output register follows stage OUT_STAGE.
   localparam int COMBINE_STAGE = AB_LAT;
   localparam int OUT_STAGE = COMBINE_STAGE + COMBINE_LAT;
-  localparam int WIENER_PAD = OUT_STAGE - WIENER_LAT;
 
   logic gclk;
   logic clock_en;
@@ -172,85 +171,159 @@ module cdlr_lane
     .sample(wiener_sample)
   );
 
-  logic [WIENER_PAD:1][SAMPLE_W-1:0] wiener_pipe;
+  // RESTORATION PIPELINE
+  // Register sNN_* holds a sample NN clocks after its window registers (s00_*); the output register is stage 15.
+  // The names are spelled out for the stage-balance report, so a change of a latency must renumber them.
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] tag;
+  } flag_t;
 
-  always_ff @(posedge gclk) begin
-    wiener_pipe[1] <= wiener_sample;
-    for (int k = 2; k <= WIENER_PAD; k++) begin
-      wiener_pipe[k] <= wiener_pipe[k - 1];
-    end
-  end
+  typedef struct packed {
+    logic [SAMPLE_W-1:0] centre;
+    logic [1:0]          rtype;
+    logic [3:0]          set;
+    logic [15:0]         xqd;
+    logic                bd10;
+    logic                row_odd;
+  } combine_sel_t;
 
-  // SELECTORS DOWN TO THE OUTPUT STAGE
-  logic [OUT_STAGE:1][SAMPLE_W-1:0] centre_pipe;
-  logic [OUT_STAGE:1][1:0]          type_pipe;
-  logic [OUT_STAGE:1]               valid_pipe;
-  logic [OUT_STAGE:1][2:0]          tag_pipe;
-  logic [COMBINE_STAGE:1][3:0]      set_pipe;
-  logic [COMBINE_STAGE:1][15:0]     xqd_pipe;
-  logic [COMBINE_STAGE:1]           bd10_pipe;
-  logic [COMBINE_STAGE:1]           row_odd_pipe;
+  typedef struct packed {
+    logic [SAMPLE_W-1:0] centre;
+    logic [1:0]          rtype;
+  } output_sel_t;
+
+  flag_t               s01_flag;
+  flag_t               s02_flag;
+  flag_t               s03_flag;
+  flag_t               s04_flag;
+  flag_t               s05_flag;
+  flag_t               s06_flag;
+  flag_t               s07_flag;
+  flag_t               s08_flag;
+  flag_t               s09_flag;
+  flag_t               s10_flag;
+  flag_t               s11_flag;
+  flag_t               s12_flag;
+  flag_t               s13_flag;
+  flag_t               s14_flag;
+
+  combine_sel_t        s01_sel;
+  combine_sel_t        s02_sel;
+  combine_sel_t        s03_sel;
+  combine_sel_t        s04_sel;
+  combine_sel_t        s05_sel;
+  combine_sel_t        s06_sel;
+  combine_sel_t        s07_sel;
+  combine_sel_t        s08_sel;
+  combine_sel_t        s09_sel;
+  combine_sel_t        s10_sel;
+  output_sel_t         s11_sel;
+  output_sel_t         s12_sel;
+  output_sel_t         s13_sel;
+  output_sel_t         s14_sel;
+
+  logic [SAMPLE_W-1:0] s06_wiener;
+  logic [SAMPLE_W-1:0] s07_wiener;
+  logic [SAMPLE_W-1:0] s08_wiener;
+  logic [SAMPLE_W-1:0] s09_wiener;
+  logic [SAMPLE_W-1:0] s10_wiener;
+  logic [SAMPLE_W-1:0] s11_wiener;
+  logic [SAMPLE_W-1:0] s12_wiener;
+  logic [SAMPLE_W-1:0] s13_wiener;
+  logic [SAMPLE_W-1:0] s14_wiener;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      valid_pipe <= '0;
-      tag_pipe <= '0;
+      s01_flag <= '0;
+      s02_flag <= '0;
+      s03_flag <= '0;
+      s04_flag <= '0;
+      s05_flag <= '0;
+      s06_flag <= '0;
+      s07_flag <= '0;
+      s08_flag <= '0;
+      s09_flag <= '0;
+      s10_flag <= '0;
+      s11_flag <= '0;
+      s12_flag <= '0;
+      s13_flag <= '0;
+      s14_flag <= '0;
     end else begin
-      valid_pipe[1] <= s00_valid;
-      tag_pipe[1] <= s00_tag;
-      for (int k = 2; k <= OUT_STAGE; k++) begin
-        valid_pipe[k] <= valid_pipe[k - 1];
-        tag_pipe[k] <= tag_pipe[k - 1];
-      end
+      s01_flag <= '{valid: s00_valid, tag: s00_tag};
+      s02_flag <= s01_flag;
+      s03_flag <= s02_flag;
+      s04_flag <= s03_flag;
+      s05_flag <= s04_flag;
+      s06_flag <= s05_flag;
+      s07_flag <= s06_flag;
+      s08_flag <= s07_flag;
+      s09_flag <= s08_flag;
+      s10_flag <= s09_flag;
+      s11_flag <= s10_flag;
+      s12_flag <= s11_flag;
+      s13_flag <= s12_flag;
+      s14_flag <= s13_flag;
     end
   end
 
   always_ff @(posedge gclk) begin
-    centre_pipe[1] <= s00_window[24];
-    type_pipe[1] <= s00_type;
-    set_pipe[1] <= s00_set;
-    xqd_pipe[1] <= {s00_hcoef[2], s00_hcoef[1]};
-    bd10_pipe[1] <= s00_bd10;
-    row_odd_pipe[1] <= s00_row_odd;
-    for (int k = 2; k <= OUT_STAGE; k++) begin
-      centre_pipe[k] <= centre_pipe[k - 1];
-      type_pipe[k] <= type_pipe[k - 1];
-    end
-    for (int k = 2; k <= COMBINE_STAGE; k++) begin
-      set_pipe[k] <= set_pipe[k - 1];
-      xqd_pipe[k] <= xqd_pipe[k - 1];
-      bd10_pipe[k] <= bd10_pipe[k - 1];
-      row_odd_pipe[k] <= row_odd_pipe[k - 1];
-    end
+    s01_sel <= '{centre: s00_window[24], rtype: s00_type, set: s00_set, xqd: {s00_hcoef[2], s00_hcoef[1]}, bd10: s00_bd10, row_odd: s00_row_odd};
+    s02_sel <= s01_sel;
+    s03_sel <= s02_sel;
+    s04_sel <= s03_sel;
+    s05_sel <= s04_sel;
+    s06_sel <= s05_sel;
+    s07_sel <= s06_sel;
+    s08_sel <= s07_sel;
+    s09_sel <= s08_sel;
+    s10_sel <= s09_sel;
+    s11_sel <= '{centre: s10_sel.centre, rtype: s10_sel.rtype};
+    s12_sel <= s11_sel;
+    s13_sel <= s12_sel;
+    s14_sel <= s13_sel;
+  end
+
+  // Wiener sample padded from stage 5
+  always_ff @(posedge gclk) begin
+    s06_wiener <= wiener_sample;
+    s07_wiener <= s06_wiener;
+    s08_wiener <= s07_wiener;
+    s09_wiener <= s08_wiener;
+    s10_wiener <= s09_wiener;
+    s11_wiener <= s10_wiener;
+    s12_wiener <= s11_wiener;
+    s13_wiener <= s12_wiener;
+    s14_wiener <= s13_wiener;
   end
 
   // SELF-GUIDED COMBINATION
-  // The sequencer presents A and B AB_LAT clocks after the issue, one clock before the selectors reach stage COMBINE_STAGE.
-  logic [8:0][8:0]  ab_a0_q;
-  logic [8:0][17:0] ab_b0_q;
-  logic [8:0][8:0]  ab_a1_q;
-  logic [8:0][17:0] ab_b1_q;
+  // The sequencer presents A and B AB_LAT clocks after the issue, so they are registered beside stage 10.
+  logic [8:0][8:0]  s10_a0;
+  logic [8:0][17:0] s10_b0;
+  logic [8:0][8:0]  s10_a1;
+  logic [8:0][17:0] s10_b1;
   logic [SAMPLE_W-1:0] combine_sample;
 
   always_ff @(posedge gclk) begin
-    ab_a0_q <= ab_a0;
-    ab_b0_q <= ab_b0;
-    ab_a1_q <= ab_a1;
-    ab_b1_q <= ab_b1;
+    s10_a0 <= ab_a0;
+    s10_b0 <= ab_b0;
+    s10_a1 <= ab_a1;
+    s10_b1 <= ab_b1;
   end
 
   cdlr_sgr_combine u_combine (
     .clk    (gclk),
-    .a0     (ab_a0_q),
-    .b0     (ab_b0_q),
-    .a1     (ab_a1_q),
-    .b1     (ab_b1_q),
-    .row_odd(row_odd_pipe[COMBINE_STAGE]),
-    .centre (centre_pipe[COMBINE_STAGE]),
-    .set    (set_pipe[COMBINE_STAGE]),
-    .xqd0   (xqd_pipe[COMBINE_STAGE][7:0]),
-    .xqd1   (xqd_pipe[COMBINE_STAGE][15:8]),
-    .bd10   (bd10_pipe[COMBINE_STAGE]),
+    .a0     (s10_a0),
+    .b0     (s10_b0),
+    .a1     (s10_a1),
+    .b1     (s10_b1),
+    .row_odd(s10_sel.row_odd),
+    .centre (s10_sel.centre),
+    .set    (s10_sel.set),
+    .xqd0   (s10_sel.xqd[7:0]),
+    .xqd1   (s10_sel.xqd[15:8]),
+    .bd10   (s10_sel.bd10),
     .sample (combine_sample)
   );
 
@@ -262,16 +335,16 @@ module cdlr_lane
       out_valid <= 1'b0;
       out_tag <= 3'd0;
     end else begin
-      out_valid <= valid_pipe[OUT_STAGE];
-      out_tag <= tag_pipe[OUT_STAGE];
+      out_valid <= s14_flag.valid;
+      out_tag <= s14_flag.tag;
     end
   end
 
   always_ff @(posedge gclk) begin
-    case (type_pipe[OUT_STAGE])
-      RT_WIENER: out_sample <= wiener_pipe[WIENER_PAD];
+    case (s14_sel.rtype)
+      RT_WIENER: out_sample <= s14_wiener;
       RT_SGR: out_sample <= combine_sample;
-      default: out_sample <= centre_pipe[OUT_STAGE];
+      default: out_sample <= s14_sel.centre;
     endcase
   end
 
@@ -307,6 +380,11 @@ module cdlr_lane
         end
       end
     end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    a_stages: assert (OUT_STAGE == 14 && WIENER_LAT == 5);
   end
 
 endmodule

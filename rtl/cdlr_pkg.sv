@@ -2,7 +2,7 @@
 package cdlr_pkg;
 
   // SIZING
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int BOX_UNITS = LANES + 1;
   localparam int STREAMS = 4;
   localparam int SAMPLE_W = 10;
@@ -74,5 +74,18 @@ package cdlr_pkg;
   localparam int BOX_LAT = 7;
   localparam int COMBINE_LAT = 4;
   localparam int DIR_II = 58;
+
+  // Sources that get_source_sample can give each output window row: its own row, the clamped edge row
+  // of the first or last stripe, and the boundary rows above (sources 7, 8) or below (9, 10) the stripe.
+  // Row r of the window owns bits [11*r +: 11]; the first entry below is row 6.
+  localparam logic [76:0] OUT_SOURCES = {
+    11'b110_0111_1000,
+    11'b110_0011_1000,
+    11'b010_0001_1000,
+    11'b000_0000_1000,
+    11'b001_0000_1100,
+    11'b001_1000_1110,
+    11'b001_1000_1111
+  };
 
 endpackage

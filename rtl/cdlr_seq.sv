@@ -37,6 +37,7 @@ module cdlr_seq
 
   localparam int ROWS = 11;
   localparam int AB_LAT = BOX_LAT + 3;
+  localparam int OUT_COLS = (LANES == 1) ? 8 : LANES + 6;   // one lane reads the two-lane tap and picks its half
   localparam int CDEF_F = 0;
   localparam int BOX_F = 1;
   localparam int OUT_F = 2;
@@ -272,12 +273,12 @@ module cdlr_seq
   logic [5:0][SAMPLE_W-1:0]       bnd_data;
   logic [10:0]                    out_offset;
   logic [6:0][10:0]               out_source;
-  logic [6:0][LANES+5:0][SAMPLE_W-1:0] out_window;
+  logic [6:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_window;
   logic [10:0]                    box_offset;
   logic [4:0][ROWS+1:0]           box_source;
   logic [4:0][6:0][SAMPLE_W-1:0]  box_window;
 
-  cdlr_seq_rlb #(.ROWS(ROWS)) u_rlb (
+  cdlr_seq_rlb #(.ROWS(ROWS), .OUT_COLS(OUT_COLS)) u_rlb (
     .clk       (gclk),
     .shift     (rlb_shift),
     .cdef_we   (wr_cdef_we),
@@ -542,8 +543,9 @@ module cdlr_seq
   // OUTPUT FRONT
   logic        out_busy;            // in a line, past its first clock
   logic        out_issue;
-  logic [3:0]  out_clock;
-  logic [3:0]  out_clocks;
+  logic [4:0]  out_clock;
+  logic [4:0]  out_clocks;
+  logic [4:0]  out_position;        // output position of lane 0
   logic        out_chroma;
   logic        out_slot;
   logic [1:0]  out_plane;
@@ -564,7 +566,8 @@ module cdlr_seq
   assign out_plane = front_plane[OUT_F];
   assign out_chroma = (out_plane != 2'd0);
   assign out_lines = front_lines[OUT_F];
-  assign out_clocks = out_chroma ? 4'd7 : 4'd11;
+  assign out_clocks = out_chroma ? 5'(14 / LANES) : 5'(22 / LANES);
+  assign out_position = 5'(LANES * int'(out_clock));
   assign out_stream = out_job_stream + 6'(out_line);
   assign free_line = line_base + {1'b0, out_line};
   assign free_odd = odd_base + {2'b00, out_line[6:1]} + {7'd0, out_line[0]};
@@ -577,13 +580,13 @@ module cdlr_seq
   // The start clock issues window 0 itself, so lines follow each other without a gap.
   assign out_start = front_valid[OUT_F] && !out_busy && !front_next[OUT_F] && out_rows_ready && out_bnd_ready && out_box_ready && line_ready;
   assign out_issue = out_start || out_busy;
-  assign out_last_clock = out_busy && out_clock == out_clocks - 4'd1;
+  assign out_last_clock = out_busy && out_clock == out_clocks - 5'd1;
   assign rlb_shift = out_last_clock;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       out_busy <= 1'b0;
-      out_clock <= 4'd0;
+      out_clock <= 5'd0;
       out_line <= 7'd0;
       out_job_stream <= 6'd0;
       line_base <= 8'd0;
@@ -595,10 +598,10 @@ module cdlr_seq
       front_next[OUT_F] <= 1'b0;
       if (out_start) begin
         out_busy <= 1'b1;
-        out_clock <= 4'd1;
+        out_clock <= 5'd1;
       end else if (out_last_clock) begin
         out_busy <= 1'b0;
-        out_clock <= 4'd0;
+        out_clock <= 5'd0;
         if (out_line == out_lines - 7'd1) begin
           out_line <= 7'd0;
           out_job_stream <= out_job_stream + 6'(out_lines);
@@ -615,7 +618,7 @@ module cdlr_seq
           end
         end
       end else if (out_busy) begin
-        out_clock <= out_clock + 4'd1;
+        out_clock <= out_clock + 5'd1;
       end
     end
   end
@@ -635,7 +638,7 @@ module cdlr_seq
   always_comb begin
     out_offset = '0;
     for (int k = 0; k < 11; k++) begin
-      out_offset[k] = (out_clock == 4'(k));
+      out_offset[k] = (out_position[4:1] == 4'(k));
     end
     for (int r = 0; r < 7; r++) begin
       logic signed [8:0] row;
@@ -660,20 +663,20 @@ module cdlr_seq
   end
 
   // A/B READ REQUEST, DELAYED TO THE COMBINE STAGE
-  logic [AB_LAT-1:0][3:0] req_clock;
+  logic [AB_LAT-1:0][4:0] req_position;
   logic [AB_LAT-1:0]      req_chroma;
   logic [AB_LAT-1:0][2:0] req_line_array;
   logic [AB_LAT-1:0][1:0] req_odd_array;
   logic [AB_LAT-1:0]      req_row_odd;
 
   always_ff @(posedge gclk) begin
-    req_clock[0] <= out_clock;
+    req_position[0] <= out_position;
     req_chroma[0] <= out_chroma;
     req_line_array[0] <= line_array;
     req_odd_array[0] <= odd_array;
     req_row_odd[0] <= out_line[0];
     for (int k = 1; k < AB_LAT; k++) begin
-      req_clock[k] <= req_clock[k - 1];
+      req_position[k] <= req_position[k - 1];
       req_chroma[k] <= req_chroma[k - 1];
       req_line_array[k] <= req_line_array[k - 1];
       req_odd_array[k] <= req_odd_array[k - 1];
@@ -681,16 +684,40 @@ module cdlr_seq
     end
   end
 
+  // One lane sees only the box front's lane-0 read, so odd and edge positions combine it with the read of the clock before.
+  typedef enum logic [2:0] {AB_DIRECT, AB_ODD, AB_EDGE_LEFT, AB_EDGE_RIGHT, AB_LAST} ab_pick_t;
+
+  ab_pick_t ab_pick;
+
   always_comb begin
-    logic [3:0] clock;
-    logic [3:0] edge_clock;
+    logic [4:0] position;
+    logic [4:0] edge_position;
     logic [4:0] base;
     logic [2:0] array;
     logic [1:0] odd;
-    clock = req_clock[AB_LAT-1];
-    edge_clock = req_chroma[AB_LAT-1] ? 4'd3 : 4'd5;
-    base = {clock, 1'b0} + ((clock > edge_clock) ? 5'd2 : 5'd0);
-    rd_edge = (clock == edge_clock);
+    position = req_position[AB_LAT-1];
+    edge_position = req_chroma[AB_LAT-1] ? 5'd6 : 5'd10;
+    ab_pick = AB_DIRECT;
+    if (LANES == 1) begin
+      rd_edge = 1'b0;
+      if (position == edge_position) begin
+        base = position + 5'd2;
+        ab_pick = AB_EDGE_LEFT;
+      end else if (position == edge_position + 5'd1) begin
+        base = position + 5'd3;
+        ab_pick = AB_EDGE_RIGHT;
+      end else if (position == (req_chroma[AB_LAT-1] ? 5'd13 : 5'd21)) begin
+        base = position + 5'd1;
+        rd_edge = 1'b1;
+        ab_pick = AB_LAST;
+      end else begin
+        base = {position[4:1], 1'b0} + ((position > edge_position) ? 5'd2 : 5'd0) + (position[0] ? 5'd2 : 5'd0);
+        ab_pick = position[0] ? AB_ODD : AB_DIRECT;
+      end
+    end else begin
+      base = position + ((position > edge_position) ? 5'd2 : 5'd0);
+      rd_edge = (position == edge_position);
+    end
     rd_base = '0;
     for (int k = 0; k < 12; k++) begin
       rd_base[k] = (base == 5'(2 * k));
@@ -712,6 +739,73 @@ module cdlr_seq
     end
   end
 
+  // A/B NEIGHBOURHOOD OF EACH LANE
+  logic [LANES-1:0][8:0][8:0]  lane_a0;
+  logic [LANES-1:0][8:0][17:0] lane_b0;
+  logic [LANES-1:0][8:0][8:0]  lane_a1;
+  logic [LANES-1:0][8:0][17:0] lane_b1;
+
+  if (LANES == 1) begin : g_ab_single
+    logic [2:0][2:0][26:0] prev0;        // [row][column] {B, A} of the previous read
+    logic [2:0][2:0][26:0] prev1;
+    logic [2:0][2:0][26:0] read0;
+    logic [2:0][2:0][26:0] read1;
+
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
+        for (int c = 0; c < 3; c++) begin
+          read0[r][c] = {rd_b0[0][3 * r + c], rd_a0[0][3 * r + c]};
+          read1[r][c] = {rd_b1[0][3 * r + c], rd_a1[0][3 * r + c]};
+        end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      prev0 <= read0;
+      prev1 <= read1;
+    end
+
+    // Column sources, from the read of this clock (c) or the clock before (p)
+    // direct c0 c1 c2, odd p1 c0 c1, edge left p0 p1 c1, edge right p0 c0 c1, last c1 p2 c2
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
+        logic [2:0][26:0] pick0;
+        logic [2:0][26:0] pick1;
+        case (ab_pick)
+          AB_ODD: begin
+            pick0 = {read0[r][1], read0[r][0], prev0[r][1]};
+            pick1 = {read1[r][1], read1[r][0], prev1[r][1]};
+          end
+          AB_EDGE_LEFT: begin
+            pick0 = {read0[r][1], prev0[r][1], prev0[r][0]};
+            pick1 = {read1[r][1], prev1[r][1], prev1[r][0]};
+          end
+          AB_EDGE_RIGHT: begin
+            pick0 = {read0[r][1], read0[r][0], prev0[r][0]};
+            pick1 = {read1[r][1], read1[r][0], prev1[r][0]};
+          end
+          AB_LAST: begin
+            pick0 = {read0[r][2], prev0[r][2], read0[r][1]};
+            pick1 = {read1[r][2], prev1[r][2], read1[r][1]};
+          end
+          default: begin
+            pick0 = read0[r];
+            pick1 = read1[r];
+          end
+        endcase
+        for (int c = 0; c < 3; c++) begin
+          {lane_b0[0][3 * r + c], lane_a0[0][3 * r + c]} = pick0[c];
+          {lane_b1[0][3 * r + c], lane_a1[0][3 * r + c]} = pick1[c];
+        end
+      end
+    end
+  end else begin : g_ab_direct
+    assign lane_a0 = rd_a0;
+    assign lane_b0 = rd_b0;
+    assign lane_a1 = rd_a1;
+    assign lane_b1 = rd_b1;
+  end
+
   // LANES
   logic [LANES-1:0][23:0] lane_latency;
   logic [LANES-1:0][2:0]  lane_latency_valid;
@@ -726,13 +820,13 @@ module cdlr_seq
     logic       side;
     logic [48:0][SAMPLE_W-1:0] window;
 
-    assign position = {out_clock, 1'b0} + 5'(l);
+    assign position = out_position + 5'(l);
     assign side = position >= (out_chroma ? 5'd7 : 5'd11);
 
     always_comb begin
       for (int r = 0; r < 7; r++) begin
         for (int c = 0; c < 7; c++) begin
-          window[7 * r + c] = out_window[r][l + c];
+          window[7 * r + c] = out_window[r][(LANES == 1 && out_position[0]) ? c + 1 : l + c];
         end
       end
     end
@@ -763,10 +857,10 @@ module cdlr_seq
       .rst_set         (prm_sgr_set[out_slot][out_plane][side]),
       .rst_bd10        (prm_bd10[out_slot]),
       .rst_row_odd     (out_line[0]),
-      .ab_a0           (rd_a0[l]),
-      .ab_b0           (rd_b0[l]),
-      .ab_a1           (rd_a1[l]),
-      .ab_b1           (rd_b1[l]),
+      .ab_a0           (lane_a0[l]),
+      .ab_b0           (lane_b0[l]),
+      .ab_a1           (lane_a1[l]),
+      .ab_b1           (lane_b1[l]),
       .out_valid       (lane_valid[l]),
       .out_sample      (lane_sample[l]),
       .lat_arm         (lat_arm),
@@ -809,7 +903,12 @@ module cdlr_seq
         a_bnd_owner: assert (front_valid[BND_F] && !freed[front_slot[BND_F]]);
         a_bnd_range: assert (bnd_addr[5:0] <= 6'd51 && bnd_addr[7:6] == {1'b0, front_slot[BND_F]});
       end
-      a_lanes: assert (LANES == 2);
+      if (out_issue) begin
+        for (int r = 0; r < 7; r++) begin
+          a_out_source: assert ((out_source[r] & ~OUT_SOURCES[11*r +: 11]) == 11'd0);
+        end
+      end
+      a_lanes: assert (LANES == 1 || LANES == 2);
     end
   end
 

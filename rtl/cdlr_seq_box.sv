@@ -44,6 +44,8 @@ module cdlr_seq_box
 );
 
   localparam int UNITS = BOX_UNITS;
+  localparam int GROUP = 3;                                 // entries a tap offset covers
+  localparam int PHASES = (GROUP + UNITS - 1) / UNITS;      // clocks a group takes
   localparam int ENTRIES = 26;
   localparam int TAG_LAT = BOX_LAT + 1;
   localparam logic [10:0][4:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};
@@ -76,8 +78,8 @@ module cdlr_seq_box
   // LINE CONTROL
   logic        busy;
   logic signed [7:0] line;           // box line -1 .. H
-  logic [3:0]  group;
-  logic [3:0]  groups;
+  logic [4:0]  step;
+  logic [4:0]  steps;
   logic [4:0]  entries;
   logic [7:0]  line_index;           // pass-1 line counter across jobs
   logic [7:0]  odd_index;            // pass-0 line counter across jobs
@@ -93,7 +95,7 @@ module cdlr_seq_box
   logic signed [7:0] lines_signed;
 
   assign entries = job_chroma ? 5'd18 : 5'd26;
-  assign groups = job_chroma ? 4'd6 : 4'd9;
+  assign steps = job_chroma ? 5'(6 * PHASES) : 5'(9 * PHASES);
   assign lines_signed = {1'b0, job_lines};
   assign line_odd = line[0];
 
@@ -110,7 +112,7 @@ module cdlr_seq_box
     if (rst) begin
       busy <= 1'b0;
       line <= -8'sd1;
-      group <= 4'd0;
+      step <= 5'd0;
       line_index <= 8'd0;
       odd_index <= 8'd0;
       line_array <= 3'd0;
@@ -120,11 +122,11 @@ module cdlr_seq_box
       job_next <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-        group <= 4'd1;
+        step <= 5'd1;
       end else if (busy) begin
-        group <= group + 4'd1;
+        step <= step + 5'd1;
       end
-      if ((start && groups == 4'd1) || (busy && group == groups - 4'd1)) begin
+      if ((start && steps == 5'd1) || (busy && step == steps - 5'd1)) begin
         busy <= 1'b0;
         line_index <= line_index + 8'd1;
         line_array <= (line_array == 3'd4) ? 3'd0 : line_array + 3'd1;
@@ -143,12 +145,19 @@ module cdlr_seq_box
   end
 
   // WINDOW SOURCES
-  logic [3:0]  issue_group;
+  // A group of three entries shares one tap offset and takes PHASES clocks.
+  logic [4:0]  issue_step;
+  logic [4:0]  issue_group;
+  logic [4:0]  issue_phase;
   logic [4:0]  base_entry;
+  logic [4:0]  issue_entry;
   logic [4:0]  base_col;
 
-  assign issue_group = start ? 4'd0 : group;
-  assign base_entry = 5'(3 * issue_group);
+  assign issue_step = start ? 5'd0 : step;
+  assign issue_group = issue_step / 5'(PHASES);
+  assign issue_phase = issue_step % 5'(PHASES);
+  assign base_entry = 5'(GROUP) * issue_group;
+  assign issue_entry = base_entry + 5'(UNITS) * issue_phase;
   assign base_col = entry_col(base_entry, job_chroma);
 
   always_comb begin
@@ -184,22 +193,18 @@ module cdlr_seq_box
     end
   end
 
-  // BOX UNIT WINDOW REGISTERS
-  logic [UNITS-1:0][24:0][SAMPLE_W-1:0] s00_window;
-  logic [UNITS-1:0][3:0]                s00_set;
-  logic                                 s00_bd10;
+  // BOX WINDOW REGISTERS
+  logic [4:0][6:0][SAMPLE_W-1:0] s00_window;
+  logic [UNITS-1:0][1:0]         s00_centre;
+  logic [UNITS-1:0][3:0]         s00_set;
+  logic                          s00_bd10;
 
   always_ff @(posedge clk) begin
+    s00_window <= box_window;
     for (int u = 0; u < UNITS; u++) begin
       logic [4:0] entry;
-      logic [4:0] shift;
-      entry = base_entry + 5'(u);
-      shift = entry_col(entry, job_chroma) - base_col;
-      for (int i = 0; i < 5; i++) begin
-        for (int j = 0; j < 5; j++) begin
-          s00_window[u][5 * i + j] <= box_window[i][int'(shift) + j];
-        end
-      end
+      entry = issue_entry + 5'(u);
+      s00_centre[u] <= 2'(entry_col(entry, job_chroma) - base_col);
       s00_set[u] <= job_set[entry_right(entry, job_chroma)];
     end
     s00_bd10 <= job_bd10;
@@ -217,7 +222,7 @@ module cdlr_seq_box
       tag_valid <= '0;
     end else begin
       for (int u = 0; u < UNITS; u++) begin
-        tag_valid[0][u] <= (start || busy) && (base_entry + 5'(u) < entries);
+        tag_valid[0][u] <= (start || busy) && (UNITS * int'(issue_phase) + u < GROUP) && (issue_entry + 5'(u) < entries);
       end
       for (int k = 1; k < TAG_LAT; k++) begin
         tag_valid[k] <= tag_valid[k - 1];
@@ -227,7 +232,7 @@ module cdlr_seq_box
 
   always_ff @(posedge clk) begin
     tag_odd[0] <= line_odd;
-    tag_entry[0] <= base_entry;
+    tag_entry[0] <= issue_entry;
     tag_array[0] <= line_array;
     tag_odd_array[0] <= odd_array;
     for (int k = 1; k < TAG_LAT; k++) begin
@@ -243,50 +248,41 @@ module cdlr_seq_box
   logic [UNITS-1:0][17:0] unit_b1;
   logic [UNITS-1:0][8:0]  unit_a0;
   logic [UNITS-1:0][17:0] unit_b0;
-  logic [UNITS-1:0]       unit_zero1;
-  logic [UNITS-1:0]       unit_zero0;
 
-  for (genvar u = 0; u < UNITS; u++) begin : g_unit
-    cdlr_sgr_box u_box1 (
-      .clk        (clk),
-      .window     (s00_window[u]),
-      .pass       (1'b1),
-      .set        (s00_set[u]),
-      .bd10       (s00_bd10),
-      .a          (unit_a1[u]),
-      .b          (unit_b1[u]),
-      .radius_zero(unit_zero1[u])
-    );
-
-    cdlr_sgr_box u_box0 (
-      .clk        (clk),
-      .window     (s00_window[u]),
-      .pass       (1'b0),
-      .set        (s00_set[u]),
-      .bd10       (s00_bd10),
-      .a          (unit_a0[u]),
-      .b          (unit_b0[u]),
-      .radius_zero(unit_zero0[u])
-    );
-  end
+  cdlr_sgr_box #(
+    .CENTRES(3),
+    .UNITS  (UNITS)
+  ) u_box (
+    .clk   (clk),
+    .window(s00_window),
+    .centre(s00_centre),
+    .set   (s00_set),
+    .bd10  (s00_bd10),
+    .a0    (unit_a0),
+    .b0    (unit_b0),
+    .a1    (unit_a1),
+    .b1    (unit_b1)
+  );
 
   // A/B LINE ARRAYS
   // Five pass-1 lines cover the three that an output line reads and the two lead-in lines of the next plane.
   logic [4:0][ENTRIES-1:0][26:0] line1;
   logic [2:0][ENTRIES-1:0][26:0] line0;
 
-  // Entry e always comes from unit e mod 3, so each entry has one data source.
+  // Entry e always comes from one unit, so each entry has one data source.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (tag_valid[TAG_LAT-1][e % UNITS] && tag_entry[TAG_LAT-1] == 5'(e - e % UNITS)) begin
+      int u;
+      u = (e % GROUP) % UNITS;
+      if (tag_valid[TAG_LAT-1][u] && tag_entry[TAG_LAT-1] == 5'(e - u)) begin
         for (int a = 0; a < 5; a++) begin
           if (tag_array[TAG_LAT-1] == 3'(a)) begin
-            line1[a][e] <= {unit_b1[e % UNITS], unit_a1[e % UNITS]};
+            line1[a][e] <= {unit_b1[u], unit_a1[u]};
           end
         end
         for (int a = 0; a < 3; a++) begin
           if (tag_odd[TAG_LAT-1] && tag_odd_array[TAG_LAT-1] == 2'(a)) begin
-            line0[a][e] <= {unit_b0[e % UNITS], unit_a0[e % UNITS]};
+            line0[a][e] <= {unit_b0[u], unit_a0[u]};
           end
         end
       end
@@ -294,42 +290,126 @@ module cdlr_seq_box
   end
 
   // A/B READ
-  // Six entries from the base are cut out of every array once, then each neighbourhood row picks its array.
-  logic [4:0][5:0][26:0] column1;
-  logic [2:0][5:0][26:0] column0;
+  // window1 and window0 hold entries b to b+5 of each neighbourhood row.
   logic [2:0][5:0][26:0] window1;
   logic [2:0][5:0][26:0] window0;
 
-  always_comb begin
-    for (int e = 0; e < 6; e++) begin
-      for (int a = 0; a < 5; a++) begin
-        column1[a][e] = '0;
-        for (int k = 0; k < 12; k++) begin
-          if (rd_base[k] && 2 * k + e < ENTRIES) begin
-            column1[a][e] = column1[a][e] | line1[a][2 * k + e];
+  if (LANES == 2) begin : g_read_pair
+    // Two lanes read b to b+3 and step b by 2, or by 4 after the edge clock.
+    // Only b+2 and b+3 need the base multiplexer. b and b+1 were read one
+    // clock earlier and are held, entries 0 and 1 of the first clock and
+    // b+4 and b+5 of the edge clock lie at fixed entries.
+    logic [4:0][1:0][26:0] next1;
+    logic [2:0][1:0][26:0] next0;
+    logic [4:0][1:0][26:0] fixed1;
+    logic [2:0][1:0][26:0] fixed0;
+    logic [2:0][1:0][26:0] next_row1;
+    logic [2:0][1:0][26:0] next_row0;
+    logic [2:0][1:0][26:0] fixed_row1;
+    logic [2:0][1:0][26:0] fixed_row0;
+    logic [2:0][1:0][26:0] held1;
+    logic [2:0][1:0][26:0] held0;
+
+    always_comb begin
+      for (int e = 0; e < 2; e++) begin
+        for (int a = 0; a < 5; a++) begin
+          next1[a][e] = '0;
+          for (int k = 0; k < 12; k++) begin
+            if (rd_base[k]) begin
+              next1[a][e] = next1[a][e] | line1[a][2 * k + 2 + e];
+            end
           end
+          fixed1[a][e] = rd_base[0] ? line1[a][e] : rd_base[5] ? line1[a][14 + e] : line1[a][10 + e];
+        end
+        for (int a = 0; a < 3; a++) begin
+          next0[a][e] = '0;
+          for (int k = 0; k < 12; k++) begin
+            if (rd_base[k]) begin
+              next0[a][e] = next0[a][e] | line0[a][2 * k + 2 + e];
+            end
+          end
+          fixed0[a][e] = rd_base[0] ? line0[a][e] : rd_base[5] ? line0[a][14 + e] : line0[a][10 + e];
         end
       end
-      for (int a = 0; a < 3; a++) begin
-        column0[a][e] = '0;
-        for (int k = 0; k < 12; k++) begin
-          if (rd_base[k] && 2 * k + e < ENTRIES) begin
-            column0[a][e] = column0[a][e] | line0[a][2 * k + e];
+      for (int r = 0; r < 3; r++) begin
+        next_row1[r] = '0;
+        fixed_row1[r] = '0;
+        next_row0[r] = '0;
+        fixed_row0[r] = '0;
+        for (int a = 0; a < 5; a++) begin
+          if (rd_line1[r][a]) begin
+            next_row1[r] = next_row1[r] | next1[a];
+            fixed_row1[r] = fixed_row1[r] | fixed1[a];
           end
         end
+        for (int a = 0; a < 3; a++) begin
+          if (rd_line0[r][a]) begin
+            next_row0[r] = next_row0[r] | next0[a];
+            fixed_row0[r] = fixed_row0[r] | fixed0[a];
+          end
+        end
+        window1[r] = {fixed_row1[r], next_row1[r], rd_base[0] ? fixed_row1[r] : held1[r]};
+        window0[r] = {fixed_row0[r], next_row0[r], rd_base[0] ? fixed_row0[r] : held0[r]};
       end
     end
-    for (int r = 0; r < 3; r++) begin
-      window1[r] = '0;
-      window0[r] = '0;
-      for (int a = 0; a < 5; a++) begin
-        if (rd_line1[r][a]) begin
-          window1[r] = window1[r] | column1[a];
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 3; r++) begin
+        held1[r] <= rd_edge ? fixed_row1[r] : next_row1[r];
+        held0[r] <= rd_edge ? fixed_row0[r] : next_row0[r];
+      end
+    end
+
+    // READ ORDER CHECK
+    logic [11:0] previous_base;
+    logic        previous_edge;
+
+    always_ff @(posedge clk) begin
+      previous_base <= rd_base;
+      previous_edge <= rd_edge;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && !rd_base[0]) begin
+        a_read_order: assert (rd_base == (previous_edge ? previous_base << 2 : previous_base << 1));
+      end
+    end
+  end else begin : g_read_direct
+    // Six entries from the base are cut out of every array once, then each neighbourhood row picks its array.
+    logic [4:0][5:0][26:0] column1;
+    logic [2:0][5:0][26:0] column0;
+
+    always_comb begin
+      for (int e = 0; e < 6; e++) begin
+        for (int a = 0; a < 5; a++) begin
+          column1[a][e] = '0;
+          for (int k = 0; k < 12; k++) begin
+            if (rd_base[k] && 2 * k + e < ENTRIES) begin
+              column1[a][e] = column1[a][e] | line1[a][2 * k + e];
+            end
+          end
+        end
+        for (int a = 0; a < 3; a++) begin
+          column0[a][e] = '0;
+          for (int k = 0; k < 12; k++) begin
+            if (rd_base[k] && 2 * k + e < ENTRIES) begin
+              column0[a][e] = column0[a][e] | line0[a][2 * k + e];
+            end
+          end
         end
       end
-      for (int a = 0; a < 3; a++) begin
-        if (rd_line0[r][a]) begin
-          window0[r] = window0[r] | column0[a];
+      for (int r = 0; r < 3; r++) begin
+        window1[r] = '0;
+        window0[r] = '0;
+        for (int a = 0; a < 5; a++) begin
+          if (rd_line1[r][a]) begin
+            window1[r] = window1[r] | column1[a];
+          end
+        end
+        for (int a = 0; a < 3; a++) begin
+          if (rd_line0[r][a]) begin
+            window0[r] = window0[r] | column0[a];
+          end
         end
       end
     end

@@ -63,10 +63,10 @@ module cdlr_seq_cdef
   localparam int TAG_LAT = CDEF_LAT + 1;
 
   logic       chroma;
-  logic [3:0] pairs;                 // LANES-wide positions in a CDEF line
+  logic [4:0] steps;                  // LANES-wide positions in a CDEF line
 
   assign chroma = (job_plane != 2'd0);
-  assign pairs = chroma ? 4'(8 / LANES) : 4'(16 / LANES);
+  assign steps = chroma ? 5'(8 / LANES) : 5'(16 / LANES);
 
   // BAND ROW FETCH
   // A band row is fetched into the staging row and pushed into the five-row window when the line before it ends.
@@ -142,7 +142,7 @@ module cdlr_seq_cdef
 
   // LINE ISSUE
   logic       issuing;
-  logic [3:0] pair;
+  logic [4:0] step;
   logic [6:0] line;                  // CDEF row of the job
   logic [5:0] stream;                // line buffer stream index of that row
   logic [5:0] ahead;
@@ -151,13 +151,13 @@ module cdlr_seq_cdef
 
   assign ahead = stream - out_stream;
   assign line_start = job_valid && !issuing && pushed == 3'd5 && !job_next && ahead < 6'(ROWS - 3);
-  assign line_end = issuing && pair == pairs - 4'd1;
+  assign line_end = issuing && step == steps - 5'd1;
   assign push = staged_full && (pushed != 3'd5 || line_end);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issuing <= 1'b0;
-      pair <= 4'd0;
+      step <= 5'd0;
       line <= 7'd0;
       stream <= 6'd0;
       pushed <= 3'd0;
@@ -169,7 +169,7 @@ module cdlr_seq_cdef
       end
       if (line_start) begin
         issuing <= 1'b1;
-        pair <= 4'd0;
+        step <= 5'd0;
       end else if (line_end) begin
         issuing <= 1'b0;
         stream <= stream + 6'd1;
@@ -181,7 +181,7 @@ module cdlr_seq_cdef
           line <= line + 7'd1;
         end
       end else if (issuing) begin
-        pair <= pair + 4'd1;
+        step <= step + 5'd1;
       end
     end
   end
@@ -199,7 +199,7 @@ module cdlr_seq_cdef
       for (int j = 0; j < LANES + 4; j++) begin
         slab[r][j] = '0;
         for (int p = 0; p < 16 / LANES; p++) begin
-          if (pair == 4'(p) && LANES * p + j < 20) begin
+          if (step == 5'(p) && LANES * p + j < 20) begin
             slab[r][j] = band[r][LANES * p + j];
           end
         end
@@ -224,7 +224,7 @@ module cdlr_seq_cdef
       logic [3:0] block;
       logic [3:0] nibble;
       logic [11:0] strength;
-      column = 5'(LANES * int'(pair) + l + 2);
+      column = 5'(LANES * int'(step) + l + 2);
       block = {block_row, chroma ? (column >= 5'd6) : (column >= 5'd10)};
       nibble = job_cdef_blocks[4 * block +: 4];
       strength = job_cdef_str[nibble[2:0]];
@@ -247,8 +247,8 @@ module cdlr_seq_cdef
   logic       intr_half;
   logic [5:0] intr_stream;
 
-  assign intr_rd_en = issuing && pair < 4'd2;
-  assign intr_rd_addr = (chroma ? {1'b1, job_plane[1], 6'd0} : 8'd0) + {line, 1'b0} + {7'd0, pair[0]};
+  assign intr_rd_en = issuing && step < 5'd2;
+  assign intr_rd_addr = (chroma ? {1'b1, job_plane[1], 6'd0} : 8'd0) + {line, 1'b0} + {7'd0, step[0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -256,7 +256,7 @@ module cdlr_seq_cdef
     end else begin
       intr_capture <= intr_rd_en;
     end
-    intr_half <= pair[0];
+    intr_half <= step[0];
     intr_stream <= stream;
   end
 
@@ -296,7 +296,7 @@ module cdlr_seq_cdef
 
   always_ff @(posedge clk) begin
     tag_stream[0] <= stream;
-    tag_col[0] <= 5'(LANES * int'(pair) + 6);
+    tag_col[0] <= 5'(LANES * int'(step) + 6);
     for (int k = 1; k < TAG_LAT; k++) begin
       tag_stream[k] <= tag_stream[k - 1];
       tag_col[k] <= tag_col[k - 1];

@@ -41,6 +41,7 @@ module cdlr_seq_rlb
   localparam int BOX_SOURCES = ROWS + 2;
   localparam logic [10:0][4:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};
 
+
   logic [ROWS-1:0][WIDTH-1:0][SAMPLE_W-1:0] line_row;
   logic [3:0][WIDTH-1:0][SAMPLE_W-1:0]      bnd_line;
 
@@ -113,7 +114,7 @@ module cdlr_seq_rlb
     for (int r = 0; r < 7; r++) begin
       out_window[r] = '0;
       for (int s = 0; s < 11; s++) begin
-        if (out_source[r][s]) begin
+        if (OUT_SOURCES[11*r + s] && out_source[r][s]) begin
           out_window[r] = out_window[r] | out_column[s];
         end
       end

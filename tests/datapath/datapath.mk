@@ -11,6 +11,7 @@ DATAPATH_UNITS := cdlr_dir_search cdlr_param_regs cdlr_seq_geom cdlr_seq_rlb cdl
 .PHONY: unit-datapath lint-datapath
 
 $(DATAPATH_BUILD)/obj/Vtb_datapath: $(DATAPATH_RTL) tests/datapath/tb_datapath.sv
+	@mkdir -p $(DATAPATH_BUILD)
 	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --assert \
 	  -Mdir $(DATAPATH_BUILD)/obj --top-module tb_datapath $(DATAPATH_RTL) tests/datapath/tb_datapath.sv >$(DATAPATH_BUILD)/build.log 2>&1 \
 	  || (tail -30 $(DATAPATH_BUILD)/build.log; exit 1)

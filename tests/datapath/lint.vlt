@@ -14,3 +14,5 @@ lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq_box.sv" -match "*'clamped'*"
 lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq_box.sv" -match "*'unit_zero*"
 // Only lane 0 carries the latency monitor; the other lanes' monitor outputs are constant zero.
 lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq.sv" -match "*'lane_latency*"
+// The A/B column pick is read only at LANES = 1, where one lane combines two box reads.
+lint_off -rule UNUSEDSIGNAL -file "*/cdlr_seq.sv" -match "*'ab_pick'*"

@@ -239,14 +239,19 @@ module tb_datapath;
   int dump_fd;
   int current_frame;
 
+  logic [LANES-1:0][48:0][SAMPLE_W-1:0] lane_window;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_window
+    assign lane_window[l] = u_seq.g_lane[l].window;
+  end
+
   always @(posedge clk) begin
     if (dump_fd != 0 && !rst && u_seq.out_issue) begin
       $fwrite(dump_fd, "W %0d %0d %0d %0d %0d", current_frame, u_seq.out_plane, u_seq.line_desc.row, u_seq.line_desc.col, u_seq.out_clock);
-      for (int k = 0; k < 49; k++) begin
-        $fwrite(dump_fd, " %0d", u_seq.g_lane[0].window[k]);
-      end
-      for (int k = 0; k < 49; k++) begin
-        $fwrite(dump_fd, " %0d", u_seq.g_lane[1].window[k]);
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 0; k < 49; k++) begin
+          $fwrite(dump_fd, " %0d", lane_window[l][k]);
+        end
       end
       $fwrite(dump_fd, "\n");
     end
@@ -259,9 +264,9 @@ module tb_datapath;
     ab_tag <= {ab_tag[8:0], u_seq.out_issue, 3'(current_frame), 2'(u_seq.out_plane), u_seq.line_desc.row, u_seq.line_desc.col, 4'(u_seq.out_clock), 12'd0};
     if (dump_fd != 0 && !rst && ab_tag[9][47]) begin
       $fwrite(dump_fd, "A %0d %0d %0d %0d %0d", ab_tag[9][46:44], ab_tag[9][43:42], ab_tag[9][41:29], ab_tag[9][28:16], ab_tag[9][15:12]);
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         for (int k = 0; k < 9; k++) begin
-          $fwrite(dump_fd, " %0d %0d %0d %0d", u_seq.rd_a0[l][k], u_seq.rd_b0[l][k], u_seq.rd_a1[l][k], u_seq.rd_b1[l][k]);
+          $fwrite(dump_fd, " %0d %0d %0d %0d", u_seq.lane_a0[l][k], u_seq.lane_b0[l][k], u_seq.lane_a1[l][k], u_seq.lane_b1[l][k]);
         end
       end
       $fwrite(dump_fd, "\n");

@@ -3,7 +3,8 @@ module tb_cdlr_sgr_box;
   import cdlr_pkg::*;
 
   localparam int COUNT = 2000;
-  localparam int WIDTH = 288;
+  localparam int WIDTH = 541;
+  localparam int EXPECTED = 369;
 
   logic [WIDTH-1:0] vectors [COUNT];
   logic clk;
@@ -15,35 +16,84 @@ module tb_cdlr_sgr_box;
 
   // FIELDS OF ONE VECTOR
   logic [3:0] marker;
-  logic [8:0] expected_a;
-  logic [17:0] expected_b;
-  logic expected_zero;
-  logic [24:0][9:0] window;
-  logic pass;
-  logic [3:0] set;
+  logic [4:0][6:0][9:0] window;
   logic bd10;
-  logic [8:0] a;
-  logic [17:0] b;
-  logic radius_zero;
+  logic [2:0][1:0] centre;
+  logic [2:0][3:0] set;
+  logic [2:0][8:0] a0;
+  logic [2:0][17:0] b0;
+  logic [2:0][8:0] a1;
+  logic [2:0][17:0] b1;
+  logic [1:0][8:0] pair_a0;
+  logic [1:0][17:0] pair_b0;
+  logic [1:0][8:0] pair_a1;
+  logic [1:0][17:0] pair_b1;
 
-  cdlr_sgr_box dut (
-    .clk(clk),
+  // Three positions a clock as at two lanes, two as at one lane
+  cdlr_sgr_box #(
+    .CENTRES(3),
+    .UNITS  (3)
+  ) dut (
+    .clk   (clk),
     .window(window),
-    .pass(pass),
-    .set(set),
-    .bd10(bd10),
-    .a(a),
-    .b(b),
-    .radius_zero(radius_zero)
+    .centre(centre),
+    .set   (set),
+    .bd10  (bd10),
+    .a0    (a0),
+    .b0    (b0),
+    .a1    (a1),
+    .b1    (b1)
+  );
+
+  cdlr_sgr_box #(
+    .CENTRES(3),
+    .UNITS  (2)
+  ) dut_pair (
+    .clk   (clk),
+    .window(window),
+    .centre(centre[1:0]),
+    .set   (set[1:0]),
+    .bd10  (bd10),
+    .a0    (pair_a0),
+    .b0    (pair_b0),
+    .a1    (pair_a1),
+    .b1    (pair_b1)
   );
 
   task automatic apply_vector(input logic [WIDTH-1:0] vector);
-    logic [27:0] unused_expected;
-    {marker, unused_expected, bd10, set, pass, window} = vector;
+    logic [EXPECTED-352:0] unused_settings;
+    logic [WIDTH-EXPECTED-5:0] unused_expected;
+    {marker, unused_expected, unused_settings, bd10, window} = vector;
+    for (int p = 0; p < 3; p++) begin
+      centre[p] = vector[351 + 6 * p +: 2];
+      set[p] = vector[353 + 6 * p +: 4];
+    end
   endtask
 
   int errors = 0;
+  int checked = 0;
   string path;
+
+  task automatic check(input int index, input string name, input int position, input int pass,
+                       input logic [8:0] a, input logic [17:0] b);
+    logic [WIDTH-1:0] vector;
+    logic [8:0] expected_a;
+    logic [17:0] expected_b;
+    logic unused;
+    vector = vectors[index];
+    {unused, expected_b, expected_a} = vector[EXPECTED + 56 * position + 28 * pass +: 28];
+    if (unused) begin
+      return;
+    end
+    checked++;
+    if (a !== expected_a || b !== expected_b) begin
+      errors++;
+      if (errors <= 10) begin
+        $display("MISMATCH %s vector %0d position %0d pass %0d: got A %0d B %0d, expected A %0d B %0d",
+                 name, index, position, pass, a, b, expected_a, expected_b);
+      end
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -61,21 +111,21 @@ module tb_cdlr_sgr_box;
       @(posedge clk);
       @(negedge clk);
       if (step + 1 >= BOX_LAT) begin
-        {expected_zero, expected_b, expected_a} = vectors[step+1-BOX_LAT][WIDTH-5 -: 28];
-        if (radius_zero !== expected_zero || (!expected_zero && (a !== expected_a || b !== expected_b))) begin
-          errors++;
-          if (errors <= 10) begin
-            $display("MISMATCH vector %0d: got A %0d B %0d zero %0d, expected A %0d B %0d zero %0d",
-                     step + 1 - BOX_LAT, a, b, radius_zero, expected_a, expected_b, expected_zero);
-          end
+        for (int p = 0; p < 3; p++) begin
+          check(step + 1 - BOX_LAT, "three", p, 0, a0[p], b0[p]);
+          check(step + 1 - BOX_LAT, "three", p, 1, a1[p], b1[p]);
+        end
+        for (int p = 0; p < 2; p++) begin
+          check(step + 1 - BOX_LAT, "two", p, 0, pair_a0[p], pair_b0[p]);
+          check(step + 1 - BOX_LAT, "two", p, 1, pair_a1[p], pair_b1[p]);
         end
       end
     end
 
     if (errors != 0) begin
-      $fatal(1, "FAIL cdlr_sgr_box %0d of %0d vectors wrong", errors, COUNT);
+      $fatal(1, "FAIL cdlr_sgr_box %0d of %0d results wrong", errors, checked);
     end
-    $display("PASS cdlr_sgr_box %0d vectors, latency %0d", COUNT, BOX_LAT);
+    $display("PASS cdlr_sgr_box %0d vectors, %0d results, latency %0d", COUNT, checked, BOX_LAT);
     $finish;
   end
 

@@ -159,21 +159,27 @@ def wiener_vectors(rng, count):
 
 # SELF-GUIDED BOX
 def box_vectors(rng, count):
+    """Five rows of seven columns, and three positions with their own centre and set.
+
+    The positions repeat centres, as the box front does at a restoration-unit
+    edge. Each gives A and B of both passes, or zeros for an unused pass.
+    """
     words = []
     for index in range(count):
         bitdepth = 10 if index % 2 else 8
-        window = random_square(rng, 5, bitdepth)
-        sgr_set = index // 2 % 16 if index < 64 else rng.randint(0, 15)
-        pass_index = rng.randint(0, 1)
-        radius = lr.SGR_PARAMS[sgr_set][2 * pass_index]
-        if radius:
-            a, b = lr.sgr_box(window, radius, sgr_set, bitdepth)
-        else:
-            a, b = 0, 0
-        fields = samples_field(flat(window))
-        fields += [(pass_index, 1), (sgr_set, 4), (int(bitdepth == 10), 1),
-                   (a, 9), (b, 18), (int(radius == 0), 1)]
-        words.append(pack(fields))
+        window = random_square(rng, 7, bitdepth)[:5]
+        fields = samples_field(flat(window)) + [(int(bitdepth == 10), 1)]
+        expected = []
+        for position in range(3):
+            centre = rng.choice((position, position, max(position - 1, 0), rng.randint(0, 2)))
+            sgr_set = (3 * index + position) % 16 if index < 64 else rng.randint(0, 15)
+            square = [row[centre:centre + 5] for row in window]
+            fields += [(centre, 2), (sgr_set, 4)]
+            for pass_index in (0, 1):
+                radius = lr.SGR_PARAMS[sgr_set][2 * pass_index]
+                a, b = lr.sgr_box(square, radius, sgr_set, bitdepth) if radius else (0, 0)
+                expected += [(a, 9), (b, 18), (int(radius == 0), 1)]
+        words.append(pack(fields + expected))
     return words
 
 
