@@ -146,6 +146,7 @@ test:
 	signoff run signoff/cdlr.toml --only lock,design,bench --out build/signoff/cdlr.bench -j $(SIGNOFF_JOBS)
 
 -include $(wildcard tests/*/*.mk)
+-include flow/backend.mk
 UNIT_TARGETS := $(shell cat /dev/null $(wildcard tests/*/*.mk) | sed -n 's/^\(unit-[A-Za-z0-9_.-]*\):.*/\1/p' | sort -u)
 
 unit: $(UNIT_TARGETS)
