@@ -20,11 +20,27 @@ module cdlr_cdef_filter
   localparam int TAPS = 12;
   localparam int GROUPS = 3;
 
-  // Cdef_Directions of the AV1 specification, section 7.15.2, as {row, column}
-  localparam int DIRECTION_ROW [8][2] = '{'{-1, -2}, '{0, -1}, '{0, 0}, '{0, 1},
-                                          '{1, 2}, '{1, 2}, '{1, 2}, '{1, 2}};
-  localparam int DIRECTION_COL [8][2] = '{'{1, 2}, '{1, 2}, '{1, 2}, '{1, 2},
-                                          '{1, 2}, '{0, 1}, '{0, 0}, '{0, -1}};
+  // Cdef_Directions of the AV1 specification, section 7.15.2, as row and
+  // column offsets of tap k. They are case tables because Icarus takes no
+  // unpacked array parameter.
+  function automatic int direction_row(logic [2:0] direction, logic k);
+    case (direction)
+      3'd0: return k ? -2 : -1;
+      3'd1: return k ? -1 : 0;
+      3'd2: return 0;
+      3'd3: return k ? 1 : 0;
+      default: return k ? 2 : 1;
+    endcase
+  endfunction
+
+  function automatic int direction_col(logic [2:0] direction, logic k);
+    case (direction)
+      3'd5: return k ? 1 : 0;
+      3'd6: return 0;
+      3'd7: return k ? -1 : 0;
+      default: return k ? 2 : 1;
+    endcase
+  endfunction
 
   // Taps 0 to 3 are primary (k = tap / 2), taps 4 to 11 secondary
   // (k = (tap - 4) / 4, direction offset -2 or +2 by the lowest bit).
@@ -41,7 +57,7 @@ module cdlr_cdef_filter
       sign = (((tap - 4) / 2) % 2 == 1) ? 1 : -1;
       used_direction = 3'(direction + (((tap - 4) % 2 == 1) ? 2 : 6));
     end
-    return (2 + sign * DIRECTION_ROW[used_direction][k]) * 5 + 2 + sign * DIRECTION_COL[used_direction][k];
+    return (2 + sign * direction_row(used_direction, k)) * 5 + 2 + sign * direction_col(used_direction, k);
   endfunction
 
   function automatic logic [3:0] floor_log2(logic [5:0] value);
@@ -169,11 +185,11 @@ module cdlr_cdef_filter
       if (shifted[tap] >= {4'd0, threshold[tap]}) begin
         room[tap] = 6'd0;
       end else begin
-        room[tap] = threshold[tap] - shifted[tap][5:0];
+        room[tap] = threshold[tap] - 6'(shifted[tap]);
       end
 
       if (s01_magnitude[tap] < {4'd0, room[tap]}) begin
-        constrained[tap] = s01_magnitude[tap][5:0];
+        constrained[tap] = 6'(s01_magnitude[tap]);
       end else begin
         constrained[tap] = room[tap];
       end

@@ -22,8 +22,21 @@ module cdlr_dir_core
   localparam int DRAIN_END = ROWS_END + CHAIN;
   localparam int LAST_COUNT = DRAIN_END + 3;
 
-  // Div_Table of the AV1 specification, section 7.15.2
-  localparam int DIV_TABLE [9] = '{0, 840, 420, 280, 210, 168, 140, 120, 105};
+  // Div_Table of the AV1 specification, section 7.15.2. It is a case table
+  // because Icarus takes no unpacked array parameter.
+  function automatic int div_table(int index);
+    case (index)
+      1: return 840;
+      2: return 420;
+      3: return 280;
+      4: return 210;
+      5: return 168;
+      6: return 140;
+      7: return 120;
+      8: return 105;
+      default: return 0;
+    endcase
+  endfunction
 
   function automatic logic [9:0] weight_of(int entry);
     int line;
@@ -31,17 +44,17 @@ module cdlr_dir_core
     if (entry < 15) begin
       line = entry;
       edge_distance = (line < 14 - line) ? line : 14 - line;
-      return 10'(DIV_TABLE[edge_distance+1]);
+      return 10'(div_table(edge_distance+1));
     end
     if (entry >= 26 && entry < 34) begin
-      return 10'(DIV_TABLE[8]);
+      return 10'(div_table(8));
     end
     line = (entry < 26) ? entry - 15 : entry - 34;
     edge_distance = (line < 10 - line) ? line : 10 - line;
     if (edge_distance >= 3) begin
-      return 10'(DIV_TABLE[8]);
+      return 10'(div_table(8));
     end
-    return 10'(DIV_TABLE[2*edge_distance+2]);
+    return 10'(div_table(2*edge_distance+2));
   endfunction
 
   function automatic logic first_of(int entry);
@@ -85,10 +98,12 @@ module cdlr_dir_core
 
   always_comb begin
     for (int column = 0; column < 8; column++) begin
+      logic [SAMPLE_W-1:0] value;
+      value = block[8*row+column];
       if (bd10) begin
-        pixel[column] = $signed({1'b0, block[8*row+column][9:2]}) - 9'sd128;
+        pixel[column] = $signed({1'b0, value[9:2]}) - 9'sd128;
       end else begin
-        pixel[column] = $signed({1'b0, block[8*row+column][7:0]}) - 9'sd128;
+        pixel[column] = $signed({1'b0, value[7:0]}) - 9'sd128;
       end
     end
     for (int pair = 0; pair < 4; pair++) begin

@@ -198,9 +198,14 @@ module cdlr_dir_search
     .var_log    (core_var_log)
   );
 
+  // The slot is decoded by a case because Icarus takes a variable index only
+  // in the last packed dimension.
   always_ff @(posedge gclk) begin
     if (core_done) begin
-      dir_result[slot][core_block] <= {core_var_log, core_var_nonzero, core_dir};
+      case (slot)
+        1'b0: dir_result[0][core_block] <= {core_var_log, core_var_nonzero, core_dir};
+        1'b1: dir_result[1][core_block] <= {core_var_log, core_var_nonzero, core_dir};
+      endcase
     end
   end
 

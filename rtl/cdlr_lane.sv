@@ -250,7 +250,8 @@ module cdlr_lane
       s13_flag <= '0;
       s14_flag <= '0;
     end else begin
-      s01_flag <= '{valid: s00_valid, tag: s00_tag};
+      s01_flag.valid <= s00_valid;
+      s01_flag.tag <= s00_tag;
       s02_flag <= s01_flag;
       s03_flag <= s02_flag;
       s04_flag <= s03_flag;
@@ -268,7 +269,12 @@ module cdlr_lane
   end
 
   always_ff @(posedge gclk) begin
-    s01_sel <= '{centre: s00_window[24], rtype: s00_type, set: s00_set, xqd: {s00_hcoef[2], s00_hcoef[1]}, bd10: s00_bd10, row_odd: s00_row_odd};
+    s01_sel.centre <= s00_window[24];
+    s01_sel.rtype <= s00_type;
+    s01_sel.set <= s00_set;
+    s01_sel.xqd <= {s00_hcoef[2], s00_hcoef[1]};
+    s01_sel.bd10 <= s00_bd10;
+    s01_sel.row_odd <= s00_row_odd;
     s02_sel <= s01_sel;
     s03_sel <= s02_sel;
     s04_sel <= s03_sel;
@@ -278,7 +284,8 @@ module cdlr_lane
     s08_sel <= s07_sel;
     s09_sel <= s08_sel;
     s10_sel <= s09_sel;
-    s11_sel <= '{centre: s10_sel.centre, rtype: s10_sel.rtype};
+    s11_sel.centre <= s10_sel.centre;
+    s11_sel.rtype <= s10_sel.rtype;
     s12_sel <= s11_sel;
     s13_sel <= s12_sel;
     s14_sel <= s13_sel;

@@ -82,9 +82,13 @@ module cdlr_out
     end
   end
 
-  // A line holds at most 22 samples, the luma restoration band
-  always_comb begin
-    assert (!line_push || (line_desc.count != 0 && line_desc.count <= 6'(LINE_MAX)));
+  // A line holds at most 22 samples, the luma restoration band. The check is
+  // clocked and held off in reset, so that unknown inputs before the first
+  // reset never trip it in a four-state simulator.
+  always_ff @(posedge clk) begin
+    if (!rst && line_push) begin
+      a_line_count: assert (line_desc.count != 0 && line_desc.count <= 6'(LINE_MAX));
+    end
   end
 
   // ACTIVITY

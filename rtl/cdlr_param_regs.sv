@@ -77,14 +77,22 @@ module cdlr_param_regs
       prm_damping[load_slot_q] <= load_damping_q;
       prm_bd10[load_slot_q] <= load_bd10_q;
     end
-    if (word_valid_q) begin
-      if (word_index_q == 3'd0) begin
-        prm_cdef_blocks[load_slot_q] <= word_q;
-      end else begin
-        prm_unit_type[load_slot_q][unit_plane][unit_side] <= word_q[1:0];
-        prm_sgr_set[load_slot_q][unit_plane][unit_side] <= word_q[7:4];
-        prm_wiener_h[load_slot_q][unit_plane][unit_side] <= word_q[31:8];
-        prm_wiener_v[load_slot_q][unit_plane][unit_side] <= word_q[55:32];
+    if (word_valid_q && word_index_q == 3'd0) begin
+      prm_cdef_blocks[load_slot_q] <= word_q;
+    end
+  end
+
+  // Unit sets get one write enable for each slot and plane, because Icarus
+  // takes a variable index only in the last packed dimension.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_unit_slot
+    for (genvar plane = 0; plane < 3; plane++) begin : g_unit_plane
+      always_ff @(posedge gclk) begin
+        if (word_valid_q && word_index_q != 3'd0 && load_slot_q == 1'(slot) && unit_plane == 2'(plane)) begin
+          prm_unit_type[slot][plane][unit_side] <= word_q[1:0];
+          prm_sgr_set[slot][plane][unit_side] <= word_q[7:4];
+          prm_wiener_h[slot][plane][unit_side] <= word_q[31:8];
+          prm_wiener_v[slot][plane][unit_side] <= word_q[55:32];
+        end
       end
     end
   end

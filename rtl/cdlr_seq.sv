@@ -508,6 +508,16 @@ module cdlr_seq
     end
   end
 
+  // Parameter words are selected one index at a time here and at the lanes
+  // because Icarus takes a variable index only in the last packed dimension.
+  logic [1:0][3:0] box_sgr_set;     // [side]
+
+  always_comb begin
+    logic [2:0][1:0][3:0] slot_sgr_set;
+    slot_sgr_set = prm_sgr_set[box_slot];
+    box_sgr_set = slot_sgr_set[box_plane];
+  end
+
   cdlr_seq_box #(.ROWS(ROWS)) u_box_front (
     .clk             (gclk),
     .rst             (rst),
@@ -517,7 +527,7 @@ module cdlr_seq
     .job_first_stripe(front_first_stripe[BOX_F]),
     .job_last_stripe (front_last_stripe[BOX_F]),
     .job_stream      (box_stream),
-    .job_set         (prm_sgr_set[box_slot][box_plane]),
+    .job_set         (box_sgr_set),
     .job_bd10        (prm_bd10[box_slot]),
     .job_top_ready   (top_valid && top_job == front_job[BOX_F]),
     .job_bottom_ready(bottom_valid && bottom_job == front_job[BOX_F]),
@@ -642,23 +652,25 @@ module cdlr_seq
     end
     for (int r = 0; r < 7; r++) begin
       logic signed [8:0] row;
+      logic [10:0] source;
       row = $signed({2'b00, out_line}) - 9'sd3 + 9'(r);
-      out_source[r] = '0;
+      source = '0;
       if (row < 0) begin
         if (front_first_stripe[OUT_F]) begin
-          out_source[r][3 - out_line] = 1'b1;
+          source[3 - out_line] = 1'b1;
         end else begin
-          out_source[r][(row == -9'sd1) ? 8 : 7] = 1'b1;
+          source[(row == -9'sd1) ? 8 : 7] = 1'b1;
         end
       end else if (row >= $signed({2'b00, out_lines})) begin
         if (front_last_stripe[OUT_F]) begin
-          out_source[r][3 + out_lines - 1 - out_line] = 1'b1;
+          source[3 + out_lines - 1 - out_line] = 1'b1;
         end else begin
-          out_source[r][(row == $signed({2'b00, out_lines})) ? 9 : 10] = 1'b1;
+          source[(row == $signed({2'b00, out_lines})) ? 9 : 10] = 1'b1;
         end
       end else begin
-        out_source[r][r] = 1'b1;
+        source[r] = 1'b1;
       end
+      out_source[r] = source;
     end
   end
 
@@ -712,7 +724,9 @@ module cdlr_seq
         ab_pick = AB_LAST;
       end else begin
         base = {position[4:1], 1'b0} + ((position > edge_position) ? 5'd2 : 5'd0) + (position[0] ? 5'd2 : 5'd0);
-        ab_pick = position[0] ? AB_ODD : AB_DIRECT;
+        if (position[0]) begin
+          ab_pick = AB_ODD;
+        end
       end
     end else begin
       base = position + ((position > edge_position) ? 5'd2 : 5'd0);
@@ -751,12 +765,18 @@ module cdlr_seq
     logic [2:0][2:0][26:0] read0;
     logic [2:0][2:0][26:0] read1;
 
+    // Rows pass through whole-row variables because Icarus takes a variable
+    // index only in the last packed dimension.
     always_comb begin
       for (int r = 0; r < 3; r++) begin
+        logic [2:0][26:0] read_row0;
+        logic [2:0][26:0] read_row1;
         for (int c = 0; c < 3; c++) begin
-          read0[r][c] = {rd_b0[0][3 * r + c], rd_a0[0][3 * r + c]};
-          read1[r][c] = {rd_b1[0][3 * r + c], rd_a1[0][3 * r + c]};
+          read_row0[c] = {rd_b0[0][3 * r + c], rd_a0[0][3 * r + c]};
+          read_row1[c] = {rd_b1[0][3 * r + c], rd_a1[0][3 * r + c]};
         end
+        read0[r] = read_row0;
+        read1[r] = read_row1;
       end
     end
 
@@ -769,28 +789,36 @@ module cdlr_seq
     // direct c0 c1 c2, odd p1 c0 c1, edge left p0 p1 c1, edge right p0 c0 c1, last c1 p2 c2
     always_comb begin
       for (int r = 0; r < 3; r++) begin
+        logic [2:0][26:0] read_row0;
+        logic [2:0][26:0] read_row1;
+        logic [2:0][26:0] prev_row0;
+        logic [2:0][26:0] prev_row1;
         logic [2:0][26:0] pick0;
         logic [2:0][26:0] pick1;
+        read_row0 = read0[r];
+        read_row1 = read1[r];
+        prev_row0 = prev0[r];
+        prev_row1 = prev1[r];
         case (ab_pick)
           AB_ODD: begin
-            pick0 = {read0[r][1], read0[r][0], prev0[r][1]};
-            pick1 = {read1[r][1], read1[r][0], prev1[r][1]};
+            pick0 = {read_row0[1], read_row0[0], prev_row0[1]};
+            pick1 = {read_row1[1], read_row1[0], prev_row1[1]};
           end
           AB_EDGE_LEFT: begin
-            pick0 = {read0[r][1], prev0[r][1], prev0[r][0]};
-            pick1 = {read1[r][1], prev1[r][1], prev1[r][0]};
+            pick0 = {read_row0[1], prev_row0[1], prev_row0[0]};
+            pick1 = {read_row1[1], prev_row1[1], prev_row1[0]};
           end
           AB_EDGE_RIGHT: begin
-            pick0 = {read0[r][1], read0[r][0], prev0[r][0]};
-            pick1 = {read1[r][1], read1[r][0], prev1[r][0]};
+            pick0 = {read_row0[1], read_row0[0], prev_row0[0]};
+            pick1 = {read_row1[1], read_row1[0], prev_row1[0]};
           end
           AB_LAST: begin
-            pick0 = {read0[r][2], prev0[r][2], read0[r][1]};
-            pick1 = {read1[r][2], prev1[r][2], read1[r][1]};
+            pick0 = {read_row0[2], prev_row0[2], read_row0[1]};
+            pick1 = {read_row1[2], prev_row1[2], read_row1[1]};
           end
           default: begin
-            pick0 = read0[r];
-            pick1 = read1[r];
+            pick0 = read_row0;
+            pick1 = read_row1;
           end
         endcase
         for (int c = 0; c < 3; c++) begin
@@ -815,6 +843,26 @@ module cdlr_seq
     lane_wake <= (slot_state[0] == SLOT_RUN) || (slot_state[1] == SLOT_RUN);
   end
 
+  logic [1:0][1:0]  out_unit_type;   // [side]
+  logic [1:0][3:0]  out_sgr_set;
+  logic [1:0][23:0] out_wiener_h;
+  logic [1:0][23:0] out_wiener_v;
+
+  always_comb begin
+    logic [2:0][1:0][1:0]  slot_unit_type;
+    logic [2:0][1:0][3:0]  slot_sgr_set;
+    logic [2:0][1:0][23:0] slot_wiener_h;
+    logic [2:0][1:0][23:0] slot_wiener_v;
+    slot_unit_type = prm_unit_type[out_slot];
+    slot_sgr_set = prm_sgr_set[out_slot];
+    slot_wiener_h = prm_wiener_h[out_slot];
+    slot_wiener_v = prm_wiener_v[out_slot];
+    out_unit_type = slot_unit_type[out_plane];
+    out_sgr_set = slot_sgr_set[out_plane];
+    out_wiener_h = slot_wiener_h[out_plane];
+    out_wiener_v = slot_wiener_v[out_plane];
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [4:0] position;
     logic       side;
@@ -825,8 +873,10 @@ module cdlr_seq
 
     always_comb begin
       for (int r = 0; r < 7; r++) begin
+        logic [OUT_COLS-1:0][SAMPLE_W-1:0] window_row;
+        window_row = out_window[r];
         for (int c = 0; c < 7; c++) begin
-          window[7 * r + c] = out_window[r][(LANES == 1 && out_position[0]) ? c + 1 : l + c];
+          window[7 * r + c] = window_row[(LANES == 1 && out_position[0]) ? c + 1 : l + c];
         end
       end
     end
@@ -851,10 +901,10 @@ module cdlr_seq
       .cdef_sample     (cdef_sample[l]),
       .rst_load        (out_issue),
       .rst_window      (window),
-      .rst_type        (prm_unit_type[out_slot][out_plane][side]),
-      .rst_hcoef       (prm_wiener_h[out_slot][out_plane][side]),
-      .rst_vcoef       (prm_wiener_v[out_slot][out_plane][side]),
-      .rst_set         (prm_sgr_set[out_slot][out_plane][side]),
+      .rst_type        (out_unit_type[side]),
+      .rst_hcoef       (out_wiener_h[side]),
+      .rst_vcoef       (out_wiener_v[side]),
+      .rst_set         (out_sgr_set[side]),
       .rst_bd10        (prm_bd10[out_slot]),
       .rst_row_odd     (out_line[0]),
       .ab_a0           (lane_a0[l]),

@@ -48,7 +48,7 @@ module cdlr_seq_box
   localparam int PHASES = (GROUP + UNITS - 1) / UNITS;      // clocks a group takes
   localparam int ENTRIES = 26;
   localparam int TAG_LAT = BOX_LAT + 1;
-  localparam logic [10:0][4:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};
+  localparam logic [54:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};   // offset k at [5*k +: 5]
 
   // POSITION MAP
   // Entry order runs left to right with the two edge positions repeated for the right unit:
@@ -163,7 +163,7 @@ module cdlr_seq_box
   always_comb begin
     box_offset = '0;
     for (int k = 0; k < 11; k++) begin
-      if (BOX_OFFSETS[k] == base_col - 5'd2) begin
+      if (BOX_OFFSETS[5*k +: 5] == base_col - 5'd2) begin
         box_offset[k] = 1'b1;
       end
     end
@@ -175,21 +175,23 @@ module cdlr_seq_box
       logic signed [7:0] row;
       logic signed [7:0] clamped;
       logic [5:0] physical;
+      logic [ROWS+1:0] source;
       row = line - 8'sd2 + 8'(r);
       clamped = (row < 0) ? 8'sd0 : (row >= lines_signed) ? lines_signed - 8'sd1 : row;
       physical = 6'(job_stream + clamped[5:0] - out_stream + 6'd3);
-      box_source[r] = '0;
+      source = '0;
       if (row < 0 && !job_first_stripe) begin
-        box_source[r][ROWS - 2 + ((row == -8'sd1) ? 1 : 0)] = 1'b1;
+        source[ROWS - 2 + ((row == -8'sd1) ? 1 : 0)] = 1'b1;
       end else if (row >= lines_signed && !job_last_stripe) begin
-        box_source[r][ROWS + ((row == lines_signed) ? 0 : 1)] = 1'b1;
+        source[ROWS + ((row == lines_signed) ? 0 : 1)] = 1'b1;
       end else begin
         for (int s = 0; s < ROWS - 2; s++) begin
           if (physical == 6'(s + 2)) begin
-            box_source[r][s] = 1'b1;
+            source[s] = 1'b1;
           end
         end
       end
+      box_source[r] = source;
     end
   end
 
@@ -270,20 +272,28 @@ module cdlr_seq_box
   logic [2:0][ENTRIES-1:0][26:0] line0;
 
   // Entry e always comes from one unit, so each entry has one data source.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      int u;
-      u = (e % GROUP) % UNITS;
-      if (tag_valid[TAG_LAT-1][u] && tag_entry[TAG_LAT-1] == 5'(e - u)) begin
-        for (int a = 0; a < 5; a++) begin
-          if (tag_array[TAG_LAT-1] == 3'(a)) begin
-            line1[a][e] <= {unit_b1[u], unit_a1[u]};
-          end
+  // The arrays are generated rather than looped because Icarus takes a
+  // variable index only in the last packed dimension.
+  for (genvar a = 0; a < 5; a++) begin : g_line1
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        int u;
+        u = (e % GROUP) % UNITS;
+        if (tag_valid[TAG_LAT-1][u] && tag_entry[TAG_LAT-1] == 5'(e - u) && tag_array[TAG_LAT-1] == 3'(a)) begin
+          line1[a][e] <= {unit_b1[u], unit_a1[u]};
         end
-        for (int a = 0; a < 3; a++) begin
-          if (tag_odd[TAG_LAT-1] && tag_odd_array[TAG_LAT-1] == 2'(a)) begin
-            line0[a][e] <= {unit_b0[u], unit_a0[u]};
-          end
+      end
+    end
+  end
+
+  for (genvar a = 0; a < 3; a++) begin : g_line0
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        int u;
+        u = (e % GROUP) % UNITS;
+        if (tag_valid[TAG_LAT-1][u] && tag_entry[TAG_LAT-1] == 5'(e - u) && tag_odd[TAG_LAT-1]
+            && tag_odd_array[TAG_LAT-1] == 2'(a)) begin
+          line0[a][e] <= {unit_b0[u], unit_a0[u]};
         end
       end
     end
@@ -379,35 +389,51 @@ module cdlr_seq_box
     logic [4:0][5:0][26:0] column1;
     logic [2:0][5:0][26:0] column0;
 
+    // Arrays and rows pass through whole-row variables because Icarus takes
+    // a variable index only in the last packed dimension.
     always_comb begin
-      for (int e = 0; e < 6; e++) begin
-        for (int a = 0; a < 5; a++) begin
-          column1[a][e] = '0;
+      for (int a = 0; a < 5; a++) begin
+        logic [ENTRIES-1:0][26:0] stored;
+        logic [5:0][26:0] column;
+        stored = line1[a];
+        for (int e = 0; e < 6; e++) begin
+          column[e] = '0;
           for (int k = 0; k < 12; k++) begin
             if (rd_base[k] && 2 * k + e < ENTRIES) begin
-              column1[a][e] = column1[a][e] | line1[a][2 * k + e];
+              column[e] = column[e] | stored[2 * k + e];
             end
           end
         end
-        for (int a = 0; a < 3; a++) begin
-          column0[a][e] = '0;
+        column1[a] = column;
+      end
+      for (int a = 0; a < 3; a++) begin
+        logic [ENTRIES-1:0][26:0] stored;
+        logic [5:0][26:0] column;
+        stored = line0[a];
+        for (int e = 0; e < 6; e++) begin
+          column[e] = '0;
           for (int k = 0; k < 12; k++) begin
             if (rd_base[k] && 2 * k + e < ENTRIES) begin
-              column0[a][e] = column0[a][e] | line0[a][2 * k + e];
+              column[e] = column[e] | stored[2 * k + e];
             end
           end
         end
+        column0[a] = column;
       end
       for (int r = 0; r < 3; r++) begin
+        logic [4:0] pick1;
+        logic [2:0] pick0;
+        pick1 = rd_line1[r];
+        pick0 = rd_line0[r];
         window1[r] = '0;
         window0[r] = '0;
         for (int a = 0; a < 5; a++) begin
-          if (rd_line1[r][a]) begin
+          if (pick1[a]) begin
             window1[r] = window1[r] | column1[a];
           end
         end
         for (int a = 0; a < 3; a++) begin
-          if (rd_line0[r][a]) begin
+          if (pick0[a]) begin
             window0[r] = window0[r] | column0[a];
           end
         end
@@ -416,9 +442,13 @@ module cdlr_seq_box
   end
 
   // At the edge clock lane 0 takes entries 0, 1, 3 (left) and lane 1 entries 2, 4, 5 (right).
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_read
+    always_comb begin
       for (int r = 0; r < 3; r++) begin
+        logic [5:0][26:0] row1;
+        logic [5:0][26:0] row0;
+        row1 = window1[r];
+        row0 = window0[r];
         for (int c = 0; c < 3; c++) begin
           int e;
           if (!rd_edge) begin
@@ -428,8 +458,8 @@ module cdlr_seq_box
           end else begin
             e = (c == 0) ? 2 : c + 3;
           end
-          {rd_b1[l][3 * r + c], rd_a1[l][3 * r + c]} = window1[r][e];
-          {rd_b0[l][3 * r + c], rd_a0[l][3 * r + c]} = window0[r][e];
+          {rd_b1[l][3 * r + c], rd_a1[l][3 * r + c]} = row1[e];
+          {rd_b0[l][3 * r + c], rd_a0[l][3 * r + c]} = row0[e];
         end
       end
     end

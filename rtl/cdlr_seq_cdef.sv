@@ -191,19 +191,25 @@ module cdlr_seq_cdef
   logic [4:0] row_avail;
   logic [2:0] block_row;
 
+  // Rows and windows pass through whole-row variables because Icarus takes a
+  // variable index only in the last packed dimension.
   always_comb begin
     for (int r = 0; r < 5; r++) begin
       logic [13:0] frame_row;
+      logic [19:0][SAMPLE_W-1:0] band_row;
+      logic [LANES+3:0][SAMPLE_W-1:0] slab_row;
       frame_row = {1'b0, job_first_row} + {7'd0, line} + 14'(r) - 14'd2;
       row_avail[r] = !frame_row[13] && frame_row[12:0] < job_plane_height;
+      band_row = band[r];
       for (int j = 0; j < LANES + 4; j++) begin
-        slab[r][j] = '0;
+        slab_row[j] = '0;
         for (int p = 0; p < 16 / LANES; p++) begin
           if (step == 5'(p) && LANES * p + j < 20) begin
-            slab[r][j] = band[r][LANES * p + j];
+            slab_row[j] = band_row[LANES * p + j];
           end
         end
       end
+      slab[r] = slab_row;
     end
     block_row = chroma ? line[4:2] : line[5:3];
   end
@@ -224,21 +230,27 @@ module cdlr_seq_cdef
       logic [3:0] block;
       logic [3:0] nibble;
       logic [11:0] strength;
+      logic [7:0] direction;
+      logic [24:0][SAMPLE_W-1:0] window;
       column = 5'(LANES * int'(step) + l + 2);
       block = {block_row, chroma ? (column >= 5'd6) : (column >= 5'd10)};
       nibble = job_cdef_blocks[4 * block +: 4];
       strength = job_cdef_str[nibble[2:0]];
+      direction = job_dir[block];
       for (int r = 0; r < 5; r++) begin
+        logic [LANES+3:0][SAMPLE_W-1:0] slab_row;
+        slab_row = slab[r];
         for (int c = 0; c < 5; c++) begin
-          cdef_window[l][5 * r + c] = slab[r][l + c];
+          window[5 * r + c] = slab_row[l + c];
         end
       end
+      cdef_window[l] = window;
       cdef_apply[l] = nibble[3];
       cdef_pri_raw[l] = chroma ? strength[9:6] : strength[3:0];
       cdef_sec_raw[l] = chroma ? strength[11:10] : strength[5:4];
-      cdef_dir[l] = job_dir[block][2:0];
-      cdef_var_nonzero[l] = job_dir[block][3];
-      cdef_var_log[l] = job_dir[block][7:4];
+      cdef_dir[l] = direction[2:0];
+      cdef_var_nonzero[l] = direction[3];
+      cdef_var_log[l] = direction[7:4];
     end
   end
 

@@ -20,6 +20,7 @@ module cdlr_seq_geom
   logic [13:0] luma_end;
   logic [6:0]  luma_lines;
   logic [12:0] luma_col;
+  logic [6:0][7:0] tile_col_start;
   logic        chroma;
 
   assign chroma = (plane != 2'd0);
@@ -29,7 +30,8 @@ module cdlr_seq_geom
   assign luma_first = (desc.stripe == 7'd0) ? 14'd0 : stripe_top - 14'd8;
   assign luma_end = (stripe_bottom < height) ? stripe_bottom : height;
   assign luma_lines = 7'(luma_end - luma_first);
-  assign luma_col = {ctx.tile_col_start[desc.edge_index][6:0], 6'd0};
+  assign tile_col_start = ctx.tile_col_start;
+  assign luma_col = {7'(tile_col_start[desc.edge_index]), 6'd0};
 
   assign first_stripe = (desc.stripe == 7'd0);
   assign last_stripe = (stripe_bottom >= height);

@@ -39,7 +39,7 @@ module cdlr_seq_rlb
 
   localparam int WIDTH = 28;
   localparam int BOX_SOURCES = ROWS + 2;
-  localparam logic [10:0][4:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};
+  localparam logic [54:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};   // offset k at [5*k +: 5]
 
 
   logic [ROWS-1:0][WIDTH-1:0][SAMPLE_W-1:0] line_row;
@@ -72,23 +72,27 @@ module cdlr_seq_rlb
 
   // LINE ROWS
   // Writes address rows as they stand before a shift in the same clock, so the target moves up with it.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < ROWS; p++) begin
+  // Rows are generated rather than looped because Icarus takes a variable index only in the last packed
+  // dimension. The last row has no row behind it and never shifts.
+  for (genvar p = 0; p < ROWS; p++) begin : g_line_row
+    localparam int NEXT = (p < ROWS - 1) ? p + 1 : p;
+
+    always_ff @(posedge clk) begin
       for (int c = 0; c < WIDTH; c++) begin
         if (intr_target[p] && intr_column[c]) begin
           line_row[p][c] <= intr_data[(c >= 22) ? c - 22 : (c >= 14) ? c - 14 : c];
         end else if (cdef_target[p] && cdef_column[c]) begin
           line_row[p][c] <= cdef_data[(c - 6) % LANES];
         end else if (shift && p < ROWS - 1) begin
-          line_row[p][c] <= line_row[p + 1][c];
+          line_row[p][c] <= line_row[NEXT][c];
         end
       end
     end
   end
 
   // BOUNDARY ROWS
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
+  for (genvar r = 0; r < 4; r++) begin : g_bnd_line
+    always_ff @(posedge clk) begin
       for (int c = 0; c < WIDTH; c++) begin
         if (bnd_we && bnd_row == 2'(r) && bnd_word == 3'(c / 6)) begin
           bnd_line[r][c] <= bnd_data[c % 6];
@@ -100,21 +104,28 @@ module cdlr_seq_rlb
   // OUTPUT WINDOW TAP
   logic [10:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_column;
 
+  // Rows pass through whole-row variables for the same reason.
   always_comb begin
     for (int s = 0; s < 11; s++) begin
+      logic [WIDTH-1:0][SAMPLE_W-1:0] source_row;
+      logic [OUT_COLS-1:0][SAMPLE_W-1:0] column;
+      source_row = (s < 7) ? line_row[s] : bnd_line[s - 7];
       for (int j = 0; j < OUT_COLS; j++) begin
-        out_column[s][j] = '0;
+        column[j] = '0;
         for (int k = 0; k < 11; k++) begin
           if (out_offset[k] && 2 * k + j < WIDTH) begin
-            out_column[s][j] = out_column[s][j] | (s < 7 ? line_row[s][2 * k + j] : bnd_line[s - 7][2 * k + j]);
+            column[j] = column[j] | source_row[2 * k + j];
           end
         end
       end
+      out_column[s] = column;
     end
     for (int r = 0; r < 7; r++) begin
+      logic [10:0] source;
+      source = out_source[r];
       out_window[r] = '0;
       for (int s = 0; s < 11; s++) begin
-        if (OUT_SOURCES[11*r + s] && out_source[r][s]) begin
+        if (OUT_SOURCES[11*r + s] && source[s]) begin
           out_window[r] = out_window[r] | out_column[s];
         end
       end
@@ -126,20 +137,25 @@ module cdlr_seq_rlb
 
   always_comb begin
     for (int s = 0; s < BOX_SOURCES; s++) begin
+      logic [WIDTH-1:0][SAMPLE_W-1:0] source_row;
+      logic [6:0][SAMPLE_W-1:0] column;
+      source_row = (s < ROWS - 2) ? line_row[s + 2] : bnd_line[s - ROWS + 2];
       for (int j = 0; j < 7; j++) begin
-        box_column[s][j] = '0;
+        column[j] = '0;
         for (int k = 0; k < 11; k++) begin
-          if (box_offset[k] && int'(BOX_OFFSETS[k]) + j < WIDTH) begin
-            box_column[s][j] = box_column[s][j]
-              | (s < ROWS - 2 ? line_row[s + 2][int'(BOX_OFFSETS[k]) + j] : bnd_line[s - ROWS + 2][int'(BOX_OFFSETS[k]) + j]);
+          if (box_offset[k] && int'(BOX_OFFSETS[5*k +: 5]) + j < WIDTH) begin
+            column[j] = column[j] | source_row[int'(BOX_OFFSETS[5*k +: 5]) + j];
           end
         end
       end
+      box_column[s] = column;
     end
     for (int r = 0; r < 5; r++) begin
+      logic [BOX_SOURCES-1:0] source;
+      source = box_source[r];
       box_window[r] = '0;
       for (int s = 0; s < BOX_SOURCES; s++) begin
-        if (box_source[r][s]) begin
+        if (source[s]) begin
           box_window[r] = box_window[r] | box_column[s];
         end
       end

@@ -18,23 +18,41 @@ module cdlr_sgr_box
 
   localparam int COLUMNS = CENTRES + 4;
 
-  // Sgr_Params of the AV1 specification, section 7.17.3, as {r0, e0, r1, e1}
-  localparam int SGR_PARAMS [16][4] = '{
-    '{2, 12, 1, 4}, '{2, 15, 1, 6}, '{2, 18, 1, 8}, '{2, 21, 1, 9},
-    '{2, 24, 1, 10}, '{2, 29, 1, 11}, '{2, 36, 1, 12}, '{2, 45, 1, 13},
-    '{2, 56, 1, 14}, '{2, 68, 1, 15}, '{0, 0, 1, 5}, '{0, 0, 1, 8},
-    '{0, 0, 1, 11}, '{0, 0, 1, 14}, '{2, 30, 0, 0}, '{2, 75, 0, 0}
-  };
+  // Sgr_Params of the AV1 specification, section 7.17.3, field 0 to 3 of
+  // {r0, e0, r1, e1}. It is a case table because Icarus takes no unpacked
+  // array parameter.
+  function automatic int sgr_param(logic [3:0] set_index, int field);
+    logic [3:0][7:0] entry;
+    case (set_index)
+      4'd0: entry = {8'd2, 8'd12, 8'd1, 8'd4};
+      4'd1: entry = {8'd2, 8'd15, 8'd1, 8'd6};
+      4'd2: entry = {8'd2, 8'd18, 8'd1, 8'd8};
+      4'd3: entry = {8'd2, 8'd21, 8'd1, 8'd9};
+      4'd4: entry = {8'd2, 8'd24, 8'd1, 8'd10};
+      4'd5: entry = {8'd2, 8'd29, 8'd1, 8'd11};
+      4'd6: entry = {8'd2, 8'd36, 8'd1, 8'd12};
+      4'd7: entry = {8'd2, 8'd45, 8'd1, 8'd13};
+      4'd8: entry = {8'd2, 8'd56, 8'd1, 8'd14};
+      4'd9: entry = {8'd2, 8'd68, 8'd1, 8'd15};
+      4'd10: entry = {8'd0, 8'd0, 8'd1, 8'd5};
+      4'd11: entry = {8'd0, 8'd0, 8'd1, 8'd8};
+      4'd12: entry = {8'd0, 8'd0, 8'd1, 8'd11};
+      4'd13: entry = {8'd0, 8'd0, 8'd1, 8'd14};
+      4'd14: entry = {8'd2, 8'd30, 8'd0, 8'd0};
+      default: entry = {8'd2, 8'd75, 8'd0, 8'd0};
+    endcase
+    return int'(entry[3-field]);
+  endfunction
 
   // s = ((1 << SGRPROJ_MTABLE_BITS) + n2e / 2) / n2e with n2e = n * n * eps
   function automatic logic [11:0] scale_of(logic [3:0] set_index, int pass_index);
     int n;
     int n2e;
-    if (SGR_PARAMS[set_index][2*pass_index] == 0) begin
+    if (sgr_param(set_index, 2*pass_index) == 0) begin
       return 12'd0;
     end
     n = (pass_index == 0) ? 25 : 9;
-    n2e = n * n * SGR_PARAMS[set_index][2*pass_index+1];
+    n2e = n * n * sgr_param(set_index, 2*pass_index+1);
     return 12'(((1 << 20) + n2e / 2) / n2e);
   endfunction
 
@@ -140,11 +158,11 @@ module cdlr_sgr_box
     for (int unit = 0; unit < UNITS; unit++) begin
       for (int c = 0; c < CENTRES; c++) begin
         if (s01_centre[unit] == 2'(c)) begin
-          s02_square0[unit] <= s01_bd10 ? box_square0[c][24:4] : box_square0[c][20:0];
-          s02_mean0[unit] <= s01_bd10 ? 13'((box_sum0[c] + 15'd2) >> 2) : box_sum0[c][12:0];
+          s02_square0[unit] <= s01_bd10 ? 21'(box_square0[c] >> 4) : 21'(box_square0[c]);
+          s02_mean0[unit] <= s01_bd10 ? 13'((box_sum0[c] + 15'd2) >> 2) : 13'(box_sum0[c]);
           s02_sum0[unit] <= box_sum0[c];
-          s02_square1[unit] <= s01_bd10 ? box_square1[c][23:4] : box_square1[c][19:0];
-          s02_mean1[unit] <= s01_bd10 ? 12'((box_sum1[c] + 14'd2) >> 2) : box_sum1[c][11:0];
+          s02_square1[unit] <= s01_bd10 ? 20'(box_square1[c] >> 4) : 20'(box_square1[c]);
+          s02_mean1[unit] <= s01_bd10 ? 12'((box_sum1[c] + 14'd2) >> 2) : 12'(box_sum1[c]);
           s02_sum1[unit] <= box_sum1[c];
         end
       end

@@ -19,9 +19,11 @@ module cdlr_wiener
 
   always_comb begin
     for (int row = 0; row < 7; row++) begin
+      logic [2:0][11:0] row_pair;
       for (int k = 0; k < 3; k++) begin
-        pair[row][k] = {2'b00, window[7*row+k]} + {2'b00, window[7*row+6-k]} - {1'b0, window[7*row+3], 1'b0};
+        row_pair[k] = {2'b00, window[7*row+k]} + {2'b00, window[7*row+6-k]} - {1'b0, window[7*row+3], 1'b0};
       end
+      pair[row] = row_pair;
     end
   end
 
@@ -42,18 +44,26 @@ module cdlr_wiener
   end
 
   // STAGE 2: HORIZONTAL TAPS
-  logic signed [20:0] horizontal [7];
+  // Row results and vertical pairs are packed arrays because Icarus cannot
+  // copy an unpacked array. Row r is element 6 - r and pair k element 2 - k,
+  // which keeps the bit order of the unpacked form, and elements are read
+  // back with $signed.
+  logic [6:0][20:0] horizontal;
 
   always_comb begin
     for (int row = 0; row < 7; row++) begin
-      horizontal[row] = $signed({4'd0, s01_middle[row], 7'd0}) + 21'sd4;
+      logic [2:0][11:0] row_pair;
+      logic signed [20:0] sum;
+      row_pair = s01_pair[row];
+      sum = $signed({4'd0, s01_middle[row], 7'd0}) + 21'sd4;
       for (int k = 0; k < 3; k++) begin
-        horizontal[row] = horizontal[row] + $signed(s01_hcoef[k]) * $signed(s01_pair[row][k]);
+        sum = sum + $signed(s01_hcoef[k]) * $signed(row_pair[k]);
       end
+      horizontal[6-row] = sum;
     end
   end
 
-  logic signed [20:0] s02_horizontal [7];
+  logic [6:0][20:0] s02_horizontal;
   logic [2:0][7:0] s02_vcoef;
   logic s02_bd10;
 
@@ -75,7 +85,7 @@ module cdlr_wiener
 
   always_comb begin
     for (int row = 0; row < 7; row++) begin
-      rounded[row] = 18'(s02_horizontal[row] >>> 3);
+      rounded[row] = 18'($signed(s02_horizontal[6-row]) >>> 3);
       if (rounded[row] < low_bound) begin
         intermediate[row] = 16'(low_bound);
       end else if (rounded[row] > high_bound) begin
@@ -86,15 +96,15 @@ module cdlr_wiener
     end
   end
 
-  logic signed [17:0] vertical_pair [3];
+  logic [2:0][17:0] vertical_pair;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      vertical_pair[k] = 18'(intermediate[k]) + 18'(intermediate[6-k]) - 18'(intermediate[3] * 2);
+      vertical_pair[2-k] = 18'(intermediate[k]) + 18'(intermediate[6-k]) - 18'(intermediate[3] * 2);
     end
   end
 
-  logic signed [17:0] s03_vertical_pair [3];
+  logic [2:0][17:0] s03_vertical_pair;
   logic signed [15:0] s03_middle;
   logic [2:0][7:0] s03_vcoef;
   logic s03_bd10;
@@ -112,7 +122,7 @@ module cdlr_wiener
   always_comb begin
     vertical = 28'(s03_middle * 128) + 28'sd1024;
     for (int k = 0; k < 3; k++) begin
-      vertical = vertical + $signed(s03_vcoef[k]) * s03_vertical_pair[k];
+      vertical = vertical + $signed(s03_vcoef[k]) * $signed(s03_vertical_pair[2-k]);
     end
   end
 

@@ -2,7 +2,7 @@
 set -u
 
 DESIGN=${1:-design.json}
-OUT=build/tb/xcheck
+OUT=${XCHECK_OUT:-build/tb/xcheck}
 LIMIT_SECONDS=300
 
 fail() {
@@ -44,7 +44,7 @@ status=$?
 tail -5 "$OUT/run.log"
 [ "$status" -eq 124 ] && fail "time-out after $LIMIT_SECONDS s"
 [ "$status" -eq 0 ] || fail "vvp exit status $status"
-grep -q "^ERROR\|BENCH FAIL\|VVP ERROR" "$OUT/run.log" && fail "errors in $OUT/run.log"
+grep -q "^ERROR\|^FATAL\|BENCH FAIL\|VVP ERROR" "$OUT/run.log" && fail "errors in $OUT/run.log"
 last=$(grep -v '\$finish called' "$OUT/run.log" | tail -1)
 [ "$last" = "BENCH PASS" ] || fail "last line is '$last'"
 echo "XCHECK PASS"
