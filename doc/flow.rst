@@ -90,7 +90,7 @@ end-cap cells are not counted. The core height is rounded to whole rows
 whole number of sites (0.054 um). The die adds 2.16 um above and below the
 core and 3.456 um at each side, so the die is 1.6:1 as well.
 
-The first synthesis of the whole block (LANES = 2) gives these figures:
+The synthesis at LANES = 1 (run S1b in ``runs/``) gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -98,27 +98,23 @@ The first synthesis of the whole block (LANES = 2) gives these figures:
    * - quantity
      - value
    * - cells, macros included
-     - 306,240 (38,462 of them BUFx2 from ABC)
+     - 220,146 (23,004 of them BUFx2 from ABC)
    * - flops
-     - 32,631
+     - 28,527
    * - clock gates
-     - 12
-   * - cell area at the scan size
-     - 39,095 um2 + 32,631 x 0.0729 um2 = 41,468 um2
+     - 11
+   * - cell area at the scan size, macros aside
+     - 30,502 um2
    * - macro area (LEF outlines)
      - 4 x 1,404.5 + 3 x 702.2 + 361.2 = 8,086 um2
    * - core area at 53%
-     - 49,554 / 0.53 = 93,498 um2
-   * - core height
-     - sqrt(93,498 / 1.6) = 241.7 um, rounded to 895 rows = 241.65 um
-   * - core width
-     - 1.6 x 241.65 = 386.64 um
-   * - die
-     - 393.552 x 245.97 um
+     - 38,588 / 0.53 = 72,807 um2
+   * - core
+     - 341.280 x 213.300 um (790 rows)
 
-The core is therefore 93,432 um2, and the start utilization is 53.0%. This
-is three times the plan's 31,000 um2, because the synthesized block has about
-six times the planned 50,000 cells.
+The core is 72,795 um2 and the start utilization is 53.0%. This is 2.3
+times the plan's 31,300 um2, because the synthesized block has about four
+times the planned 50,000 cells.
 
 Macro row
 ^^^^^^^^^
@@ -267,3 +263,131 @@ broken grid, and on any miss of the floorplan and scan targets: start
 utilization, aspect ratio, macro masters, orientation, row, order, channels
 and keep-outs, pin sides, pin and supply layers, scan flops and the 16 chain
 ports.
+
+Back end
+--------
+
+The back end takes the placed database through scan stitching, register
+cloning, the clock tree and routing to the hand-off views. Its rules are in
+``flow/backend.mk`` and follow the same content stamps as the stages before
+it, so ``make final`` from a clean checkout runs synthesis and placement
+first. Each stage uses the thread count of ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - writes
+   * - ``cts``
+     - ``flow/scan_stitch.tcl``, ``flow/clone.tcl``, ``flow/cts.tcl``
+     - ``build/cdlr/cts/4_1_scan.odb``, ``4_2_clone.odb``, ``4_3_cts.odb``
+   * - ``route``
+     - ``flow/global_route.tcl``, ``flow/detail_route.tcl``
+     - ``build/cdlr/route/5_1_grt.odb``, ``5_2_route.odb``
+   * - ``final``
+     - ``flow/finish.tcl``, ``flow/def2gds.py``
+     - ``build/cdlr/final/cdlr.odb``, ``.def``, ``.v``, ``.sdc``, ``.lef``,
+       ``.spef`` and ``.gds``
+   * - ``check-cloning``
+     - ``scripts/check_cloning.py``
+     - pass or fail on ``build/cdlr/reports/cloning.rpt``
+   * - ``check-clock``
+     - ``scripts/clock_report.tcl``
+     - pass or fail, with ``build/cdlr/reports/clock.rpt``
+
+Scan chains
+^^^^^^^^^^^
+
+The chains are stitched once the cells have their final places. The flops
+of each clock domain are found by tracing the ``clk`` and ``pclk`` nets
+through the clock gates. Chains 0 to 13 take the clk flops and chains 14 and
+15 the pclk flops, as the SDC times their ports. Each domain is cut into
+vertical strips with the same number of flops, one for each chain and in the
+west to east order of the chains' ``scan_in`` pins. A chain runs north
+through the western half of its strip and back south through the eastern
+half, in bands of eight rows, so that both of its ends lie near its ports on
+the south edge. Chain lengths within a domain differ by one flop at most.
+
+* SDFHx1 has only QN, so every stage inverts. SI of each flop takes QN of
+  the flop before it, ``scan_in`` drives the first SI through a port buffer,
+  and the last QN drives ``scan_out`` through one.
+* The RTL ties ``scan_out`` low, and the stage removes those ties.
+* No chain ends on a ``sync_stage1`` flop. Where one would, the last other
+  flop of the chain moves to its end.
+* The SE pin of every scan flop and every ICG must be reached from
+  ``scan_en`` through buffers only. A pin found elsewhere is moved onto the
+  ``scan_en`` tree, and the log lists it.
+
+``scan_chains.rpt`` has one line for each chain with its clock, length and
+first and last flop.
+
+Register cloning
+^^^^^^^^^^^^^^^^
+
+The ``prm_*`` registers of ``u_seq.u_param_regs`` are timed at SS on the
+stitched database with placement parasitics. Their loads are counted through
+the buffers that placement repair added. A register is cloned when its worst
+path lies within 150 ps of the block's worst (or below zero) and its loads
+split into more than one cluster of at most 8 loads within 25 um. Clusters
+come from splitting the loads at the median of their longer extent.
+
+* A clone copies D, CLK, SE and SI of its register, so it holds the same
+  value in functional and shift mode. Scan loads stay on the original.
+* The cluster nearest the original stays with it, and every other cluster
+  gets a clone at its centroid. Buffers left without loads are removed, and
+  the design is legalized and repaired for slew and capacitance.
+
+``cloning.rpt`` lists each cloned register and its clones with their fanout
+and SS slack before and after, and whether any of them starts one of the 100
+worst SS paths. ``scripts/check_cloning.py`` fails when one does, or when
+the report is missing or has a line that it cannot read.
+
+Clock tree
+^^^^^^^^^^
+
+The tree is built from the ``clk`` pin at the southwest corner with BUFx12
+buffers, and the clock wires are estimated on M5. The SRAM clock pins are
+taken off before the tree is built, because the tree builder would give them
+a tree of their own. Each macro then gets its own buffer beside its clock
+pin, fed by the same net as the nearest tree buffer that clocks ungated
+registers, so the pin sees that leaf's arrival. Leaves behind a clock gate
+are never used, since the macros run on the free clock.
+
+After the tree, ``clock_tree_built`` is set and the functional SDC is read
+again, because the port budgets count from the registers' mean clock
+arrival. Setup is then repaired, and hold at both corners with a margin of
+10 ps, and the design is legalized again.
+
+``scripts/clock_report.tcl`` measures the late arrival of the rising edge at
+every register and SRAM clock pin at SS. It writes the insertion delay, the
+skew and every SRAM pin's arrival to ``clock.rpt``, and fails when a clock's
+insertion delay exceeds 350 ps or its skew 80 ps.
+
+Routing
+^^^^^^^
+
+Signals are routed on M2 to M7 and the clock on M4 to M7, as set in
+``flow/settings.tcl``. Global routing leaves 45% of M2, 30% of M3 and 20% of
+the layers above unused, to give the detailed router room at the cell pins,
+and writes ``congestion.rpt``. Timing is read with global-route parasitics,
+and where setup or hold fails the stage repairs it and routes the changed
+nets again incrementally. The detailed router writes its violations to
+``route_drc.rpt``, and ``route.rpt`` gives their count and the antenna
+count. The ASAP7 technology LEF has no antenna rules, so the antenna repair
+after either router is expected to find nothing.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``flow/finish.tcl`` fills every row with FILLER cells and writes
+``build/cdlr/final/cdlr.odb``, the database that sign-off reads, with its
+DEF, netlist (fillers and taps left out), SDC, abstract LEF and SPEF. The SDC
+is written after the functional SDC is read with the tree built, so its port
+delays refer to a register clock pin. Decap cells are not used, because
+placed after routing they can break spacing to the wires over them.
+
+``flow/def2gds.py`` streams the DEF with KLayout, using the platform's
+``asap7.lyt`` for its layer map and the kit's cell GDS for the cell layouts.
+The kit has no layout of the fakerams, so they stay empty cells, as in the
+stock flow, and the script fails on any other cell without a layout.

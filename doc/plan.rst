@@ -554,6 +554,32 @@ A macro read path starts with 218 ps of access time in the typical-only
 Liberty, 240 ps with the 10% derate. Read data are therefore registered in
 the channel beside the macro before any logic.
 
+Lane count
+^^^^^^^^^^
+
+``LANES`` was planned at 2 and set to 1 after the first synthesis, because
+LANES = 1 comes nearest the planned 50,000 cells (run S1 in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - lane efficiency in the workload run
+   * - 1
+     - 220,146
+     - 0.989
+   * - 2
+     - 257,788
+     - 0.852
+
+Both counts are far above the plan. Most of the block is shared between the
+lanes (line buffers, box front, box units, control), so one lane saves only
+15% of the cells. At one lane the output takes 22 clocks for a luma line and
+14 for a chroma line, the CDEF front 17 and 9, and the box front 18 and 12,
+so both fronts keep ahead of the output. The throughput figures below are
+those of the plan at LANES = 2.
+
 Throughput
 ^^^^^^^^^^
 
