@@ -290,7 +290,8 @@ module tb_out_axi;
     $display("random lines: bursts %0d, splits %0d, max outstanding %0d", bursts_seen, splits_seen, open_max);
 
     // Sixteen outstanding under a slow B channel
-    b_latency = 400;
+    // One lane issues a luma line every 22 clocks, so the B latency must exceed 16 of them.
+    b_latency = 1000;
     aw_ready_pct = 100;
     w_ready_pct = 100;
     open_max = 0;
