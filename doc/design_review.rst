@@ -178,5 +178,5 @@ of :doc:`verification`.
      - A frame is complete when every tile is done, every segment written and
        every burst's B response received. A 1x1 grid completes on its
        tile-done event.
-     - ``basic8``, ``basic10`` (every byte written before completion),
-       ``errors`` (1x1 grid), planned
+     - ``axi_bp`` (no burst of the frame awaits its response at ``DONE``,
+       with the last response held 2,000 cycles), ``errors`` (1x1 grid)

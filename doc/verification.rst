@@ -118,6 +118,10 @@ Checks on every run
      - ``axi_awcache`` is ``0011`` and ``axi_awprot`` is ``000`` on every address
    * - written bytes
      - strobes only on masked bytes of armed lines, each byte once, with the expected value
+   * - frame completion
+     - when the bench sees ``DONE[s]``, or ``STATUS[4+s]`` fall in ``rst_apb``, every masked byte of the frame is written and every burst that carried one of its addresses has had its response taken; when ``irq`` rose for ``DONE[s]`` alone, the frame's last response was taken before that rise
+   * - link flow
+     - while fewer than two segments other than the one on the link are held, ``lnk_ready`` is not low for 64 cycles in a row (not in ``errors`` and ``rst_core``, whose traffic the bench breaks up)
    * - end of run
      - every address has its data burst and its response, no frame is left running
    * - interrupts
@@ -129,13 +133,24 @@ A failure is reported with ``$error`` and the run ends with ``BENCH FAIL``.
 Verilator stops at the first ``$error``. A run that passes ends with
 ``BENCH PASS``.
 
+For the link flow check, a segment counts as held from its first flit taken
+until the slave has seen every masked byte of it written. The slot is freed
+earlier, when the sequencer has read it for the last time, so the count is
+never below the slots taken and the check cannot fire on a correct block.
+The bench finds each expected line's segment from the frame's context
+registers: the first masked byte gives the plane, row and column, the column
+gives the edge and the row the stripe. A line that lies in no output band
+fails the case at load. In our runs the longest stall with a slot free is 8
+cycles, in ``streams`` and ``axi_bp``.
+
 Runs
 ----
 
 The bench has eleven runs, selected by ``+test=NAME``. ``+case=NAME`` and
 ``+seed=N`` override a run's case and random seed, for debugging only. The
 AXI slave answers each burst after a B latency drawn from the stated range,
-counted from the later of its address and its last data beat.
+counted from the later of its address and its last data beat. Responses are
+returned in address order, so a held response also holds those behind it.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +183,7 @@ counted from the later of its address and its last data beat.
    * - ``latency``
      - latency
      - next flit always offered
-     - after the last flit and 400 more cycles
+     - after the last flit and 1,500 more cycles
      - 100%, 100%, 24
    * - ``late_tdn``
      - basic8
@@ -194,7 +209,7 @@ counted from the later of its address and its last data beat.
      - streams
      - 20% gaps of 1 to 8 cycles
      - random gaps up to 100 cycles
-     - 30%, 40%, 100 to 250, the eighth burst SLVERR
+     - 30%, 40%, 100 to 250, the eighth burst SLVERR, 2,000 more for the burst that writes a frame's last byte
    * - ``gaps``
      - basic10
      - 50% gaps of 1 to 12 cycles
@@ -227,9 +242,20 @@ every flit is taken before any event is sent. The bench writes
 prints ``FIGURE latency_cdef``, ``latency_wiener`` and ``latency_sgr`` from
 its fields. A missing valid bit fails the run.
 
-At the ports, release is the cycle after the later of the last tile-done
-event and the last flit taken. The time from release to the first cycle with
-``axi_wvalid`` high must be equal for the three frames.
+The wait of 1,500 cycles after the last flit lets direction search finish on
+both slots, so the second event of a frame releases both segments in one
+cycle and the sequencer picks the older one. At the ports, release is the cycle after the later of the
+last tile-done event and the last flit taken. The time from release to the
+first cycle with ``axi_wvalid`` high must be equal for the three frames.
+
+basic8 and basic10
+^^^^^^^^^^^^^^^^^^
+
+Once 256 W beats have been written, the bench writes ``LATENCY_ARM`` while
+the lanes are busy. After the last frame
+``LATENCY`` must show all three valid bits and three equal fields of at most
+28. A tag that marks a window other than the first of its type after the
+arm gives a shorter count for that type.
 
 late_tdn
 ^^^^^^^^
@@ -243,15 +269,23 @@ frame was held by a stall, and every frame must complete.
 errors
 ^^^^^^
 
-The case holds good frames only, one of them a 1x1 grid frame that has no
-flits and one event. The bench injects the errors itself into the first
-frame with link data (stream ``s``, and ``o = s+1`` a stream that is not
-active). After each injection ``IRQ_STATUS`` must show the expected error bit
-and no other, ``irq`` must be high, and the bit must clear on a write of one.
+The case holds good frames only. One is a 1x1 grid frame that has no flits
+and one event. Another has columns of zero and full scale with a period of
+three samples, Wiener taps of (10, -23, -17), and self-guided units of sets
+7, 14 and 15 with ``LrSgrXqd`` of (-96, 95). It drives the Wiener
+intermediate below its clip, the self-guided projection below zero and the
+CDEF variance into its top class. The bench injects the errors itself into
+the first frame with link data (stream ``s``, and ``o = s+1`` a stream that
+is not active). After each injection ``IRQ_STATUS`` must show the expected
+error bit and no other, ``irq`` must be high, and the bit must clear on a
+write of one.
 
 #. A flit of stream ``o``, then an event of stream ``o``, before any commit.
 #. ``COMMIT`` of stream ``o`` with a two-row grid, which must get PSLVERR and
    leave ``STATUS`` unchanged.
+#. Reads at the unaligned addresses ``0x002`` and ``FRAME_SIZE+1`` of stream
+   ``o``, which must return 0 without PSLVERR, after a write of all ones to
+   the second. ``FRAME_SIZE`` of stream ``o`` must still read 0.
 #. The frame's commit, then a second ``COMMIT`` of stream ``s``, which must
    get PSLVERR and leave the stream active.
 #. With no segment open: flits of kind 6 and 7, a horizontal-edge flit, a
@@ -299,6 +333,21 @@ low. ``presetn`` rises 1 ns after a ``pclk`` edge and a read of
   which rules out a commit that nobody made,
 * a new frame, with its context written again, completes as usual.
 
+axi_bp
+^^^^^^
+
+The run holds the write response of the burst that writes the last masked
+byte of each frame for 2,000 cycles beyond its drawn latency. For that long
+the frame has all its data written and a response missing, which is the case
+of design review S6. A block that reported completion from its last burst
+would show ``DONE`` in about 60 polls of ``IRQ_STATUS`` within that window,
+and the frame completion check fails at the first of them. In the other runs
+the responses come back before a completion crosses to ``pclk``, so only
+this run exposes such a block.
+
+In every run the bench prints ``completions dated by irq: N``, the number of
+frames whose completion it dated to the clk cycle from the rise of ``irq``.
+
 Four-state check
 ----------------
 
@@ -325,17 +374,106 @@ sign-off counts:
 * both slots full with the link stalled, with events before, among and
   after the segment data,
 * AXI4 back-pressure on AW and W, 16 bursts outstanding, data ahead of its
-  address, a SLVERR response, and a B latency from 1 to 250 cycles,
+  address, a SLVERR response, a B latency from 1 to 250 cycles, and a
+  response held 2,000 cycles with a frame otherwise complete,
 * every flit and event error that the interface names, and every refused
   commit,
-* each reset alone in mid-traffic, and an access in the first cycle after it.
+* each reset alone in mid-traffic, and an access in the first cycle after it,
+* both slots released in one cycle, and the latency monitor armed with the
+  lanes busy,
+* samples that reach the clips of the Wiener intermediate and the
+  self-guided projection, and the top CDEF variance class.
 
 Status
 ------
 
-The bench builds with Verilator 5.046 and Icarus 13. Until the top level
-``rtl/cdlr.sv`` is integrated, it has run only against stand-ins kept in the
-build tree: a port list for compilation and a behavioural model that replays
-the expected lines. Against the behavioural model all eleven runs pass in
-under 2 s together, and each check above that the model could break was seen
-to fail. No run has yet been made on the RTL or a netlist.
+The bench builds with Verilator 5.046 and Icarus 13. All eleven runs pass on
+the RTL at ``LANES`` = 1 under ``signoff run --only lock,design,bench``, in
+about 13 s of simulation together, none longer than 2.4 s. No run has been
+made on a netlist yet.
+
+.. list-table:: Coverage and mutants, all runs together
+   :header-rows: 1
+
+   * - figure
+     - result
+     - bar
+   * - lines
+     - 2,217 of 2,217 (100%)
+     - 90%
+   * - branches
+     - 866 of 869 (99.7%)
+     - 90%
+   * - mutants, all modules
+     - 28 of 30 caught
+     - 26 of 30
+   * - mutants, control logic
+     - 18 of 20 caught, 1 more proved equivalent, 1 set aside by rule
+     - 14 of 20
+
+The three branches left are the else arms of ``cdlr_apb_regs`` (the context
+write) and ``cdlr_cdc`` (the commit buffer and the context bank). Each block
+runs on a clock gated by its own condition, so the else arm is reached only
+when ``scan_en`` holds the gate open.
+
+No run catches the four surviving mutants. By our reading of the RTL, which
+no proof backs, three of them change no port in
+any state that the ports can reach, and the first changes one only in a
+state that the bench cannot aim for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - ``cdlr_cdc``, bit 18 of the status word's latency stuck at 0
+     - Bit 18 is bit 2 of the self-guided ``LATENCY`` field. ``D`` is 16 for
+       every unit type. The field holds another value only when a window
+       tagged before a second ``LATENCY_ARM`` reaches the output after it,
+       and then only until the next self-guided window does, unless none
+       follows. The second write and the tagged window must meet within 16
+       clocks.
+   * - ``cdlr_seq``, reset value of ``prm_word_valid`` inverted
+     - One stray parameter word is loaded in the first clock after reset.
+       Every slot loads all seven of its words again before its first
+       window.
+   * - ``cdlr_seq_box``, bit 4 of the line count stuck at 1 in the wait for
+       the bottom boundary rows
+     - For a job of 64 luma or 32 chroma lines the box front no longer waits
+       for the bottom boundary rows. Those rows are read as soon as the
+       output front enters the job, and the box front runs at most five
+       lines ahead of the output, so the rows are in place at least 25 lines
+       before the box front needs them.
+   * - ``cdlr_out``, ``select_valid`` stuck at 1
+     - The address pipeline then recomputes one entry every clock. It is a
+       finished line, a waiting line whose own descriptor gives the same
+       address, or a new line whose address is rewritten five clocks after
+       its push, before any of its samples arrive.
+
+Each check added with the runs above was seen to fail on a bad input, built
+outside the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - frame completion, at the poll
+     - RTL copy whose scoreboard completes a frame without waiting for its responses, ``axi_bp``
+     - fails at the first frame, ``DONE[0]`` with 8 bursts awaiting their response
+   * - frame completion, dated by ``irq``
+     - the same RTL copy, ``basic8`` with 40 more cycles of response latency on the frame's last burst
+     - fails, ``DONE[0]`` from cycle 16,573 and the last response at 16,578
+   * - link flow
+     - mutant of ``cdlr_link_rx`` that finds a free slot only when slot 1 is free
+     - ``workload``, ``basic8``, ``streams``, ``late_tdn``, ``axi_bp`` and ``gaps`` fail
+   * - ``LATENCY`` armed in mid-traffic
+     - mutant with the Wiener tag stuck at 1 from lane stage 9
+     - ``basic8`` and ``basic10`` fail, Wiener 1 against 16
+   * - unaligned APB addresses
+     - RTL copy that drops ``apb_paddr[1:0]``
+     - ``errors`` fails, ``0x002`` reads the ID
+   * - expected line outside every output band
+     - ``errors`` case with one expected line moved 64 bytes
+     - fails at load

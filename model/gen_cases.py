@@ -4,16 +4,21 @@ import os
 import sys
 import time
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from frames import Frame  # noqa: E402
+import av1_cdef  # noqa: E402
+import av1_restoration as lr  # noqa: E402
 import segments  # noqa: E402
 
 GENERATOR = "model/gen_cases.py"
 
 # CASES
 # A case is a seed and its frames. A unit size, chroma shift, cdef_bits or
-# damping left out is drawn from the frame's seed.
+# damping left out is drawn from the frame's seed. A frame marked extreme
+# gets the content and unit parameters of apply_extremes.
 CASES = {
     "basic8": (0xB8, [
         dict(stream=0, width=256, height=128, bitdepth=8, tile_starts=[0, 64, 128, 192],
@@ -47,6 +52,8 @@ CASES = {
         dict(stream=0, width=64, height=64, bitdepth=8, tile_starts=[0]),
         dict(stream=1, width=128, height=64, bitdepth=10, tile_starts=[0, 64],
              luma_unit_size=64, chroma_shift=1),
+        dict(stream=3, width=128, height=64, bitdepth=8, tile_starts=[0, 64],
+             luma_unit_size=64, chroma_shift=1, cdef_bits=1, extreme=True),
     ]),
     "workload": (0x3011, [
         dict(stream=0, width=512, height=192, bitdepth=8, tile_starts=[64 * i for i in range(8)],
@@ -66,6 +73,47 @@ Y_BASE = 0x28
 U_BASE = 0x30
 V_BASE = 0x38
 STRIDE = 0x40
+
+
+# EXTREME CONTENT
+# Columns of zero and full scale with a period of three samples, and unit
+# parameters at the ends of their ranges. A zero sample then has full-scale
+# neighbours at distances 1 and 2 and a zero at 3, which drives the Wiener
+# intermediate below its clip and the self-guided projection below zero. The
+# 8x8 blocks reach the top variance class. CDEF leaves the columns unchanged,
+# because a full-scale difference is beyond every strength.
+EXTREME_WIENER = (10, -23, -17)
+EXTREME_XQD = (-96, 95)
+EXTREME_UNITS = (
+    (("wiener", None), ("sgr", 14)),
+    (("sgr", 7), ("wiener", None)),
+    (("sgr", 15), ("wiener", None)),
+)
+
+
+def apply_extremes(frame, cdef_bits):
+    top = (1 << frame.bitdepth) - 1
+    planes = []
+    for plane in frame.deblocked:
+        row = np.where(np.arange(plane.shape[1]) % 3 == 0, 0, top)
+        planes.append(np.tile(row, (plane.shape[0], 1)).astype(np.int32))
+    frame.deblocked = tuple(planes)
+
+    for plane, choices in enumerate(EXTREME_UNITS):
+        units = frame.units[plane]
+        for column, (kind, sgr_set) in enumerate(choices):
+            units.types[:, column] = lr.RESTORE_WIENER if kind == "wiener" else lr.RESTORE_SGRPROJ
+            if kind == "wiener":
+                taps = (0,) + EXTREME_WIENER[1:] if plane else EXTREME_WIENER
+                units.wiener[:, column, :, :] = taps
+            else:
+                units.sgr_set[:, column] = sgr_set
+                units.xqd[:, column] = EXTREME_XQD
+
+    entries = 1 << cdef_bits
+    frame.cdef, frame.y_dir, frame.var = av1_cdef.cdef_frame(
+        frame.deblocked, frame.bitdepth, frame.skip, frame.cdef_idx, frame.strengths[:entries], frame.damping)
+    frame.lr = lr.lr_frame(frame.cdef, frame.deblocked, frame.units, frame.bitdepth)
 
 
 def context_writes(frame):
@@ -102,7 +150,12 @@ def build_case(name):
     seed, frame_specs = CASES[name]
     frames = []
     for n, spec in enumerate(frame_specs):
-        frames.append(Frame(seed + n, serial=n, **spec))
+        spec = dict(spec)
+        extreme = spec.pop("extreme", False)
+        frame = Frame(seed + n, serial=n, **spec)
+        if extreme:
+            apply_extremes(frame, spec["cdef_bits"])
+        frames.append(frame)
     return seed, frames
 
 

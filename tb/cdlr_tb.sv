@@ -13,7 +13,8 @@ module cdlr_tb;
   localparam int IDLE_LIMIT = 20000;          // clk cycles without a transfer on any port
   localparam longint CYCLE_LIMIT = 3000000;
   localparam int STALL_CYCLES = 200;
-  localparam int RELEASE_WAIT = 400;
+  localparam int RELEASE_WAIT = 1500;
+  localparam int FREE_SLOT_STALL = 64;
 
   // REGISTERS
   localparam logic [11:0] REG_ID = 12'h000;
@@ -107,6 +108,18 @@ module cdlr_tb;
   int     link_turn = 0;
   int     go_serial = 0;
   int     w_watch_frame = -1;
+  logic   irq_before = 1'b0;
+  longint pclk_edge_cycle = 0;
+  longint irq_rise_cycle = -1;
+  longint irq_clear_cycle = -1;
+  int     done_timed = 0;
+  logic   link_first = 1'b0;
+  logic   free_slot_check = 1'b1;
+  int     segments_opened = 0;
+  int     free_slot_stall = 0;
+  int     free_slot_stall_max = 0;
+  longint arm_at_beats = -1;                 // LATENCY_ARM in mid-traffic after this many W beats
+  logic   armed_in_traffic = 1'b0;
 
   // VECTORS
   logic [31:0]  meta_mem [0:MAX_META-1];
@@ -129,6 +142,10 @@ module cdlr_tb;
   logic   fr_bd10 [0:MAX_FRAMES-1];
   int     fr_tile_cols [0:MAX_FRAMES-1];
   int     fr_height [0:MAX_FRAMES-1];
+  int     fr_width [0:MAX_FRAMES-1];
+  int     fr_column_start [0:MAX_FRAMES-1][0:7];
+  longint fr_base [0:MAX_FRAMES-1][0:2];
+  longint fr_stride [0:MAX_FRAMES-1][0:1];
   int     fr_state [0:MAX_FRAMES-1];         // 0 waiting, 1 running, 2 done
   logic   fr_context_written [0:MAX_FRAMES-1];
   logic   fr_go [0:MAX_FRAMES-1];
@@ -278,6 +295,11 @@ module cdlr_tb;
     int problems;
     repeat (50) @(posedge clk);
     u_monitor.check_idle(problems);
+    if (!xcheck)
+      $display("completions dated by irq: %0d", done_timed);
+    if (free_slot_check && !xcheck)
+      $display("segments opened %0d, written out %0d, longest link stall with a slot free %0d cycles",
+               segments_opened, u_memory.segments_landed, free_slot_stall_max);
     for (int f = 0; f < frame_total; f++)
       if (fr_state[f] == 1)
         fail($sformatf("frame %0d still running at the end", f));
@@ -392,11 +414,36 @@ module cdlr_tb;
       fr_bd10[f] = 1'b0;
       fr_tile_cols[f] = 1;
       fr_height[f] = 0;
+      fr_width[f] = 0;
+      for (int c = 0; c < 8; c++)
+        fr_column_start[f][c] = 0;
+      for (int p = 0; p < 3; p++)
+        fr_base[f][p] = 0;
+      fr_stride[f][0] = 0;
+      fr_stride[f][1] = 0;
       for (int i = fr_apb_base[f]; i < fr_apb_base[f] + fr_apb_count[f]; i++) begin
         offset = int'(apb_mem[i][43:32]) - int'(context_address(fr_stream[f], 0));
         data = apb_mem[i][31:0];
-        if (offset == 'h00)
+        if (offset == 'h00) begin
           fr_height[f] = data[31:16];
+          fr_width[f] = data[15:0];
+        end
+        if (offset == 'h08)
+          for (int c = 0; c < 4; c++)
+            fr_column_start[f][c + 1] = 64 * data[8 * c +: 8];
+        if (offset == 'h0C)
+          for (int c = 0; c < 3; c++)
+            fr_column_start[f][c + 5] = 64 * data[8 * c +: 8];
+        for (int p = 0; p < 3; p++) begin
+          if (offset == 'h28 + 8 * p)
+            fr_base[f][p][31:0] = data;
+          if (offset == 'h2C + 8 * p)
+            fr_base[f][p][39:32] = data[7:0];
+        end
+        if (offset == 'h40) begin
+          fr_stride[f][0] = data[15:0];
+          fr_stride[f][1] = data[31:16];
+        end
         if (offset == 'h04) begin
           fr_bd10[f] = data[0];
           fr_tile_cols[f] = data[6:4] + 1;
@@ -409,10 +456,69 @@ module cdlr_tb;
     end
     if (total_errors() != 0)
       finish_run();
+    assign_segment_keys();
+    if (total_errors() != 0)
+      finish_run();
     for (int f = 0; f < frame_total; f++)
       reset_frame_progress(f);
     $display("case %s: %0d frames, %0d flits, %0d tile-done events, %0d expected lines",
              case_name, frame_total, flit_total, tdn_total, line_total);
+  endtask
+
+  // SEGMENT OF EACH EXPECTED LINE
+  // A line's first masked byte gives its plane, row and column, and from them
+  // the edge and stripe of the segment that writes it.
+  function automatic int segment_key(input int f, input int edge_index, input int stripe);
+    return 1024 * f + 128 * edge_index + stripe;
+  endfunction
+
+  function automatic int segment_of_byte(input int f, input longint address);
+    longint offset;
+    longint row;
+    longint column;
+    longint stride;
+    int plane_height;
+    int plane_width;
+    int bps;
+    bps = fr_bd10[f] ? 2 : 1;
+    for (int p = 0; p < 3; p++) begin
+      plane_height = (p == 0) ? fr_height[f] : fr_height[f] / 2;
+      plane_width = (p == 0) ? fr_width[f] : fr_width[f] / 2;
+      stride = fr_stride[f][p == 0 ? 0 : 1];
+      if (address >= fr_base[f][p] && stride > 0) begin
+        offset = address - fr_base[f][p];
+        row = offset / stride;
+        column = (offset % stride) / bps;
+        if (row < plane_height && column < plane_width) begin
+          if (p != 0) begin
+            row = 2 * row;
+            column = 2 * column;
+          end
+          for (int e = 0; e + 1 < fr_tile_cols[f]; e++)
+            if (column >= fr_column_start[f][e + 1] - 14 && column <= fr_column_start[f][e + 1] + 13)
+              return segment_key(f, e, int'((row + 8) / 64));
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic assign_segment_keys();
+    logic [183:0] line;
+    int first;
+    int key;
+    for (int f = 0; f < frame_total; f++) begin
+      for (int i = fr_line_base[f]; i < fr_line_base[f] + fr_line_count[f]; i++) begin
+        line = u_memory.line_mem[i];
+        first = 0;
+        while (first < 15 && !line[first])
+          first = first + 1;
+        key = segment_of_byte(f, longint'(line[183:144]) + first);
+        if (key < 0)
+          fail($sformatf("expected line %h of frame %0d lies in no segment's output band", line[183:144], f));
+        u_memory.line_key[i] = key;
+      end
+    end
   endtask
 
   task automatic reset_frame_progress(input int f);
@@ -484,9 +590,12 @@ module cdlr_tb;
             repeat (1 + random_below(link_gap_max)) next_cycle();
           end
           flit = flit_mem[fr_flit_pos[pick]];
+          link_first = fr_flit_pos[pick] == fr_flit_base[pick] || flit_mem[fr_flit_pos[pick] - 1][175] === 1'b1;
           accepted = 1'b0;
           if (!fr_abort[pick])
             link_send(flit, pick, accepted);
+          if (accepted && link_first)
+            segments_opened = segments_opened + 1;
           if (accepted) begin
             fr_flit_pos[pick] = fr_flit_pos[pick] + 1;
             fr_last_flit_cycle[pick] = cycle;
@@ -589,8 +698,34 @@ module cdlr_tb;
       fr_first_w_cycle[w_watch_frame] = cycle;
     if ((lnk_valid && lnk_ready) || (tdn_valid && tdn_ready) || (axi_wvalid && axi_wready) || (axi_bvalid && axi_bready))
       last_progress = cycle;
+
+    // A segment holds its slot at most until its last byte is written. When
+    // fewer than two other segments are held, a slot is free for the segment
+    // on the link, and its flits must flow.
+    if (free_slot_check && !link_manual && lnk_valid === 1'b1 && lnk_ready === 1'b0
+        && segments_opened - u_memory.segments_landed - (link_first ? 0 : 1) < 2)
+      free_slot_stall = free_slot_stall + 1;
+    else
+      free_slot_stall = 0;
+    if (free_slot_stall > free_slot_stall_max)
+      free_slot_stall_max = free_slot_stall;
+    if (free_slot_stall == FREE_SLOT_STALL)
+      fail($sformatf("lnk_ready low for %0d cycles with a slot free: %0d segments opened, %0d written out",
+                     FREE_SLOT_STALL, segments_opened, u_memory.segments_landed));
     if (core_reset_check && (lnk_ready !== 1'b0 || tdn_ready !== 1'b0))
       fail($sformatf("lnk_ready %b, tdn_ready %b while the core is in reset", lnk_ready, tdn_ready));
+  end
+
+  // INTERRUPT EDGES
+  // The design updates irq at a pclk edge that this process sees one edge
+  // later, so a rise is dated by the clk count of the edge before.
+  always @(posedge pclk) begin
+    if (irq === 1'b1 && irq_before !== 1'b1)
+      irq_rise_cycle = pclk_edge_cycle;
+    irq_before = irq;
+    pclk_edge_cycle = cycle;
+    if (apb_psel && apb_penable && apb_pready && apb_pwrite && (apb_paddr == REG_IRQ_STATUS || apb_paddr == REG_IRQ_ENABLE))
+      irq_clear_cycle = cycle;
   end
 
   // WATCHDOG
@@ -721,6 +856,29 @@ module cdlr_tb;
     $display("frame %0d (stream %0d) complete at cycle %0d: %0d bytes checked", f, s, cycle, masked);
   endtask
 
+  // A frame may show complete only once every masked byte is written and
+  // every one of its bursts has had its write response. When DONE is the only
+  // bit that irq rose for, the rise dates the completion to the clk cycle.
+  task automatic check_landed(input int f, input longint shown_cycle, input string seen);
+    int open;
+    int bytes;
+    longint response;
+    if (fr_line_count[f] == 0)
+      return;
+    open = u_memory.open_bursts(fr_line_base[f]);
+    bytes = u_memory.bytes_not_landed(fr_line_base[f]);
+    response = u_memory.last_response(fr_line_base[f]);
+    if (open != 0 || bytes != 0)
+      fail($sformatf("frame %0d: %s at cycle %0d with %0d bursts awaiting their response and %0d bytes not written",
+                     f, seen, cycle, open, bytes));
+    if (shown_cycle >= 0) begin
+      done_timed = done_timed + 1;
+      $display("frame %0d: %s from cycle %0d, last write response at cycle %0d", f, seen, shown_cycle, response);
+      if (response >= shown_cycle)
+        fail($sformatf("frame %0d: %s from cycle %0d, its last write response at cycle %0d", f, seen, shown_cycle, response));
+    end
+  endtask
+
   // One IRQ_STATUS poll, which completes every frame whose DONE is set
   task automatic poll_done(input logic errors_expected);
     logic [31:0] status;
@@ -744,6 +902,10 @@ module cdlr_tb;
           fail($sformatf("DONE[%0d] with no frame of that stream running", s));
           reg_write(REG_IRQ_STATUS, 32'h1 << s);
         end else begin
+          if ((status & IRQ_ALL) == (32'h1 << s) && irq_rise_cycle > irq_clear_cycle)
+            check_landed(f, irq_rise_cycle, $sformatf("DONE[%0d]", s));
+          else
+            check_landed(f, -1, $sformatf("DONE[%0d]", s));
           complete_frame(f, irq_seen);
         end
       end
@@ -777,6 +939,12 @@ module cdlr_tb;
         for (int f = runner_first; f < runner_last; f++)
           if (fr_state[f] != 2)
             left = left + 1;
+        if (arm_at_beats >= 0 && u_monitor.w_beats >= arm_at_beats) begin
+          reg_write(REG_LATENCY_ARM, 32'h1);
+          $display("LATENCY_ARM written at cycle %0d, after %0d W beats", cycle, u_monitor.w_beats);
+          arm_at_beats = -1;
+          armed_in_traffic = 1'b1;
+        end
         if (left > 0)
           poll_done(1'b0);
       end
@@ -834,6 +1002,23 @@ module cdlr_tb;
     $display("FIGURE latency_cdef %0d", data[7:0]);
     $display("FIGURE latency_wiener %0d", data[15:8]);
     $display("FIGURE latency_sgr %0d", data[23:16]);
+  endtask
+
+  // The monitor armed with windows already in the lanes must still give
+  // the same D for all three unit types.
+  task automatic check_latency_in_traffic();
+    logic [31:0] data;
+    if (!armed_in_traffic) begin
+      fail("LATENCY_ARM was never written in mid-traffic");
+      return;
+    end
+    reg_read(REG_LATENCY, data);
+    $display("LATENCY after an arm in mid-traffic: CDEF-only %0d, Wiener %0d, self-guided %0d, valid %b",
+             data[7:0], data[15:8], data[23:16], data[26:24]);
+    if (data[26:24] !== 3'b111)
+      fail($sformatf("LATENCY valid bits %b after an arm in mid-traffic, expected 111", data[26:24]));
+    else if (data[15:8] !== data[7:0] || data[23:16] !== data[7:0] || data[7:0] == 8'd0 || data[7:0] > 8'd28)
+      fail($sformatf("LATENCY %h after an arm in mid-traffic: the three unit types differ or exceed 28", data[23:0]));
   endtask
 
   // LATE TILE-DONE EVENTS
@@ -941,6 +1126,18 @@ module cdlr_tb;
     if (data[4 + other] !== 1'b0 || data[8] !== 1'b0)
       fail($sformatf("a refused commit shows in STATUS (%h)", data));
     reg_write(context_address(other, 'h04), 32'h0);
+
+    // Unaligned addresses are undefined, so they read 0 and hold nothing
+    reg_read(REG_ID + 12'h2, data);
+    if (data !== 32'h0)
+      fail($sformatf("unaligned read at %h returns %h", REG_ID + 12'h2, data));
+    reg_write(context_address(other, 'h01), 32'hFFFFFFFF);
+    reg_read(context_address(other, 'h01), data);
+    if (data !== 32'h0)
+      fail($sformatf("unaligned read at %h returns %h", context_address(other, 'h01), data));
+    reg_read(context_address(other, 'h00), data);
+    if (data !== 32'h0)
+      fail($sformatf("an unaligned write changed the context register at %h to %h", context_address(other, 'h00), data));
     commit_frame(f);
     fr_go[f] = 1'b0;
     reg_write_refused(REG_COMMIT, s);
@@ -1142,6 +1339,7 @@ module cdlr_tb;
     end
     if (data[4 + s] !== 1'b0)
       fail("rst_apb: the frame does not complete after the APB reset");
+    check_landed(f, -1, $sformatf("STATUS[%0d] clear", 4 + s));
     reg_read(REG_IRQ_STATUS, data);
     if (data[s] === 1'b1)
       reg_write(REG_IRQ_STATUS, 32'h1 << s);
@@ -1207,6 +1405,7 @@ module cdlr_tb;
       u_memory.w_ready_pct = 80;
       u_memory.b_latency_min = 10;
       u_memory.b_latency_max = 60;
+      arm_at_beats = 256;
     end else if (test_name == "streams") begin
       case_name = "streams";
       tdn_mode = TDN_RANDOM;
@@ -1224,9 +1423,11 @@ module cdlr_tb;
     end else if (test_name == "errors") begin
       case_name = "errors";
       tdn_mode = TDN_START;
+      free_slot_check = 1'b0;
     end else if (test_name == "rst_core") begin
       case_name = "basic8";
       tdn_mode = TDN_START;
+      free_slot_check = 1'b0;
       u_memory.aw_ready_pct = 70;
       u_memory.w_ready_pct = 60;
       u_memory.b_latency_min = 80;
@@ -1245,6 +1446,7 @@ module cdlr_tb;
       u_memory.b_latency_min = 100;
       u_memory.b_latency_max = 250;
       u_memory.slverr_burst = 7;
+      u_memory.landed_hold = 2000;
       axi_err_expected = 1'b1;
     end else if (test_name == "gaps") begin
       case_name = "basic10";
@@ -1306,6 +1508,8 @@ module cdlr_tb;
       run_rst_apb();
     else
       run_frames(0, frame_total);
+    if (test_name == "basic8" || test_name == "basic10")
+      check_latency_in_traffic();
     if (axi_err_expected && !axi_err_seen)
       fail("a SLVERR response did not set AXI_ERR");
     finish_run();

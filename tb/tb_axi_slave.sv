@@ -24,6 +24,7 @@ module tb_axi_slave #(
   localparam int BEATS = 4096;
   localparam int RANGES = 16;
   localparam int REPORT_LIMIT = 8;
+  localparam int KEYS = 65536;
 
   int errors = 0;
   longint cycle = 0;
@@ -35,6 +36,7 @@ module tb_axi_slave #(
   int b_latency_min = 24;
   int b_latency_max = 24;
   int slverr_burst = -1;                 // index of the burst answered with SLVERR
+  int landed_hold = 0;                   // added B latency of the burst that lands a frame's last byte
   int unsigned random_state = 32'h2545F491;
 
   // RESULTS READ BY THE BENCH
@@ -50,9 +52,23 @@ module tb_axi_slave #(
   int           range_count [0:RANGES-1];
   logic         range_used [0:RANGES-1];
 
+  // FRAME ACCOUNTING, ONE ENTRY FOR EACH ARMED RANGE
+  int           range_masked [0:RANGES-1];
+  int           range_landed [0:RANGES-1];
+  int           range_bursts [0:RANGES-1];
+  int           range_responses [0:RANGES-1];
+  longint       range_last_response [0:RANGES-1];
+
+  // SEGMENT ACCOUNTING, LINE KEYS SET BY THE BENCH
+  int           line_key [0:LINES-1];
+  int           key_masked [0:KEYS-1];
+  int           key_landed [0:KEYS-1];
+  int           segments_landed = 0;
+
   // ADDRESS, DATA AND RESPONSE QUEUES
   logic [39:0]  aw_addr_q [0:RING-1];
   longint       aw_time_q [0:RING-1];
+  int           aw_range_q [0:RING-1];
   int           aw_head = 0;
   int           aw_tail = 0;
   logic [127:0] w_data_q [0:BEATS-1];
@@ -65,6 +81,7 @@ module tb_axi_slave #(
   int           wb_tail = 0;
   longint       b_time_q [0:RING-1];
   logic [1:0]   b_resp_q [0:RING-1];
+  int           b_range_q [0:RING-1];
   int           b_head = 0;
   int           b_tail = 0;
 
@@ -77,6 +94,11 @@ module tb_axi_slave #(
       range_used[i] = 1'b0;
       range_base[i] = 0;
       range_count[i] = 0;
+      range_masked[i] = 0;
+      range_landed[i] = 0;
+      range_bursts[i] = 0;
+      range_responses[i] = 0;
+      range_last_response[i] = -1;
     end
     for (int i = 0; i < HASH; i++)
       slot[i] = 0;
@@ -115,10 +137,26 @@ module tb_axi_slave #(
     return -1;
   endfunction
 
+  function automatic int range_of_line(input int index);
+    for (int r = 0; r < RANGES; r++)
+      if (range_used[r] && index >= range_base[r] && index < range_base[r] + range_count[r])
+        return r;
+    return -1;
+  endfunction
+
+  function automatic int range_of_base(input int base);
+    for (int r = 0; r < RANGES; r++)
+      if (range_used[r] && range_base[r] == base && range_count[r] > 0)
+        return r;
+    return -1;
+  endfunction
+
   // LINE TABLE
   task automatic do_load(input string path, input int total, output int ok);
-    for (int i = 0; i < LINES; i++)
+    for (int i = 0; i < LINES; i++) begin
       line_mem[i] = {184{1'b1}};
+      line_key[i] = -1;
+    end
     ok = 0;
     if (total >= LINES) begin
       fail($sformatf("%0d expected lines exceed the bench's %0d", total, LINES));
@@ -163,8 +201,23 @@ module tb_axi_slave #(
     if (free_range < 0) begin
       fail("too many frames armed");
     end else begin
-      for (int k = 0; k < count; k++)
+      range_masked[free_range] = 0;
+      for (int k = 0; k < count; k++) begin
+        if (line_key[base + k] >= 0) begin
+          key_masked[line_key[base + k]] = 0;
+          key_landed[line_key[base + k]] = 0;
+        end
+      end
+      for (int k = 0; k < count; k++) begin
+        if (line_key[base + k] >= 0)
+          key_masked[line_key[base + k]] = key_masked[line_key[base + k]] + $countones(line_mem[base + k][15:0]);
         written[base + k] = 16'h0;
+        range_masked[free_range] = range_masked[free_range] + $countones(line_mem[base + k][15:0]);
+      end
+      range_landed[free_range] = 0;
+      range_bursts[free_range] = 0;
+      range_responses[free_range] = 0;
+      range_last_response[free_range] = -1;
       range_used[free_range] = 1'b1;
       range_base[free_range] = base;
       range_count[free_range] = count;
@@ -260,9 +313,31 @@ module tb_axi_slave #(
     masked = op_masked;
   endtask
 
+  // A frame has landed when every masked byte is written and every burst
+  // that carried one of its addresses has had its response taken.
+  function automatic int open_bursts(input int base);
+    int r;
+    r = range_of_base(base);
+    return (r < 0) ? 0 : range_bursts[r] - range_responses[r];
+  endfunction
+
+  function automatic int bytes_not_landed(input int base);
+    int r;
+    r = range_of_base(base);
+    return (r < 0) ? 0 : range_masked[r] - range_landed[r];
+  endfunction
+
+  function automatic longint last_response(input int base);
+    int r;
+    r = range_of_base(base);
+    return (r < 0) ? -1 : range_last_response[r];
+  endfunction
+
   // BEAT CHECK
   task automatic check_beat(input logic [39:0] address, input logic [127:0] data, input logic [15:0] strobe);
     int index;
+    int frame_range;
+    logic [15:0] fresh;
     logic [15:0] mask;
     logic [127:0] expected;
     index = find_line(address[39:4]);
@@ -282,7 +357,16 @@ module tb_axi_slave #(
           fail($sformatf("byte %h: wrote %h, expected %h", address + b, data[8*b +: 8], expected[8*b +: 8]));
         end
       end
-      bytes_written = bytes_written + $countones(strobe & mask & ~written[index]);
+      fresh = strobe & mask & ~written[index];
+      bytes_written = bytes_written + $countones(fresh);
+      frame_range = range_of_line(index);
+      if (frame_range >= 0)
+        range_landed[frame_range] = range_landed[frame_range] + $countones(fresh);
+      if (line_key[index] >= 0 && fresh != 16'h0) begin
+        key_landed[line_key[index]] = key_landed[line_key[index]] + $countones(fresh);
+        if (key_landed[line_key[index]] == key_masked[line_key[index]])
+          segments_landed = segments_landed + 1;
+      end
       written[index] = written[index] | (strobe & mask);
     end
   endtask
@@ -294,6 +378,8 @@ module tb_axi_slave #(
     longint ready_time;
     logic next_bvalid;
     logic [1:0] next_bresp;
+    int frame_range;
+    int landed_before;
     forever begin
       @(posedge clk);
       cycle = cycle + 1;
@@ -302,6 +388,9 @@ module tb_axi_slave #(
       if (awvalid && awready) begin
         aw_addr_q[aw_tail % RING] = awaddr;
         aw_time_q[aw_tail % RING] = cycle;
+        aw_range_q[aw_tail % RING] = range_of_line(find_line(awaddr[39:4]));
+        if (aw_range_q[aw_tail % RING] >= 0)
+          range_bursts[aw_range_q[aw_tail % RING]] = range_bursts[aw_range_q[aw_tail % RING]] + 1;
         aw_tail = aw_tail + 1;
       end
       if (wvalid && wready) begin
@@ -319,6 +408,11 @@ module tb_axi_slave #(
       next_bvalid = bvalid;
       next_bresp = bresp;
       if (bvalid && bready) begin
+        frame_range = b_range_q[b_head % RING];
+        if (frame_range >= 0) begin
+          range_responses[frame_range] = range_responses[frame_range] + 1;
+          range_last_response[frame_range] = cycle;
+        end
         b_head = b_head + 1;
         next_bvalid = 1'b0;
       end
@@ -326,15 +420,22 @@ module tb_axi_slave #(
       // PAIR ADDRESSES WITH DATA BURSTS
       while (aw_head != aw_tail && wb_head != wb_tail) begin
         beats = wb_end_q[wb_head % RING] - w_head;
+        frame_range = aw_range_q[aw_head % RING];
+        landed_before = (frame_range >= 0) ? range_landed[frame_range] : 0;
         for (int i = 0; i < beats; i++)
           check_beat({aw_addr_q[aw_head % RING][39:4] + 36'(i), 4'h0}, w_data_q[(w_head + i) % BEATS], w_strb_q[(w_head + i) % BEATS]);
         w_head = w_head + beats;
         latency = b_latency_min + int'(random_below(b_latency_max - b_latency_min + 1));
+
+        // Hold back the response that would let the frame complete
+        if (frame_range >= 0 && landed_before < range_masked[frame_range] && range_landed[frame_range] == range_masked[frame_range])
+          latency = latency + landed_hold;
         ready_time = aw_time_q[aw_head % RING];
         if (wb_time_q[wb_head % RING] > ready_time)
           ready_time = wb_time_q[wb_head % RING];
         b_time_q[b_tail % RING] = ready_time + latency;
         b_resp_q[b_tail % RING] = (bursts_done == slverr_burst) ? 2'b10 : 2'b00;
+        b_range_q[b_tail % RING] = frame_range;
         b_tail = b_tail + 1;
         bursts_done = bursts_done + 1;
         aw_head = aw_head + 1;
