@@ -131,19 +131,37 @@ $(REPORT_DIR)/cdlr_place.png: $(REPORT_DIR)/timing.rpt flow/picture.py
 
 picture: $(REPORT_DIR)/cdlr_place.png
 
-# CHECKS
-# Flow checks on the placed database, then the floorplan and scan targets.
-checks: $(REPORT_DIR)/timing.rpt
-	$(PYTHON_EXE) scripts/check_flow_log.py $(REPORT_DIR)
-	openroad -exit -no_init -python scripts/check_targets.py \
-		--settings flow/settings.tcl --start $(PLACE_DIR)/2_2_scan.odb --placed $(PLACED_DB)
+# GLOBAL PLACEMENT REPORTS
+# CI stops at global placement, where cells are not yet legal, so the
+# placement check is left to the detailed-placement report.
+GP_DB := $(PLACE_DIR)/3_1_global_place.odb
+GP_REPORT_DIR := $(REPORT_DIR)/global_place
 
-early: $(PLACED_DB)
-	signoff run signoff/cdlr.toml --early $(PLACED_DB) -j $(SIGNOFF_JOBS)
+$(HASH_DIR)/gp_reports.sha: $(GP_DB) FORCE
+	$(call stamp,gp_reports,$(GP_DB) flow/report.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(GP_REPORT_DIR)/timing.rpt: $(HASH_DIR)/gp_reports.sha
+	@mkdir -p $(GP_REPORT_DIR) $(LOG_DIR)
+	$(STAGE_ENV) REPORT_DIR=$(GP_REPORT_DIR) CHECK_PLACEMENT=0 IN_DB=$(GP_DB) OUT_DB=none \
+		$(OPENROAD) flow/report.tcl > $(LOG_DIR)/report_global_place.log 2>&1 \
+		|| (tail -30 $(LOG_DIR)/report_global_place.log; exit 1)
+	cp $(LOG_DIR)/report_global_place.log $(GP_REPORT_DIR)/report.log
+	@cat $@
+
+# CHECKS
+# Flow checks on the globally placed database, then the floorplan and scan
+# targets.
+checks: $(GP_REPORT_DIR)/timing.rpt
+	$(PYTHON_EXE) scripts/check_flow_log.py $(GP_REPORT_DIR)
+	openroad -exit -no_init -python scripts/check_targets.py \
+		--settings flow/settings.tcl --start $(PLACE_DIR)/2_2_scan.odb --placed $(GP_DB)
+
+early: $(GP_DB)
+	signoff run signoff/cdlr.toml --early $(GP_DB) -j $(SIGNOFF_JOBS)
 
 # BENCH AND UNIT TESTS
 test:
-	signoff run signoff/cdlr.toml --only lock,design,bench --out build/signoff/cdlr.bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/cdlr.toml --only lock,design,bench,coverage,mutants --out build/signoff/cdlr.bench -j $(SIGNOFF_JOBS)
 
 -include $(wildcard tests/*/*.mk)
 -include flow/backend.mk

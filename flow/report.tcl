@@ -62,9 +62,15 @@ set checks [open $report_dir/flow_checks.rpt w]
 puts $checks "floating_supply_pins $floating"
 puts $checks "open_scan_inputs $open_scan_inputs"
 close $checks
-check_power_grid -net VDD
-check_power_grid -net VSS
-check_placement -verbose
+# Before legalization cells sit off the rails, so the grid is checked
+# without them and the placement check waits for the legal database.
+set legal [expr {![info exists ::env(CHECK_PLACEMENT)] || $::env(CHECK_PLACEMENT)}]
+set grid_args [expr {$legal ? {} : {-floorplanning}}]
+check_power_grid -net VDD {*}$grid_args
+check_power_grid -net VSS {*}$grid_args
+if {$legal} {
+    check_placement -verbose
+}
 
 # LAYOUT VIEW
 write_def $report_dir/cdlr_place.def
