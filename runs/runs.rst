@@ -1,0 +1,61 @@
+Runs
+====
+
+Every flow run that reached a stage, with the commit it ran on. Slack is SS
+setup with ideal clocks up to placement, in ps. Area is the standard-cell
+area in um², macros aside. A run that decided something has a record of its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1a
+     - ``f9b91a4``, LANES = 2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 33,334
+     - :doc:`S1_lanes`
+   * - S1b
+     - ``f9b91a4``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 28,423
+     - :doc:`S1_lanes`
+   * - P1a
+     - ``f9b91a4``
+     - timing-driven global placement, stopped after 80 minutes
+     -
+     -
+     -
+     - 0.633
+     -
+     -
+     - :doc:`P1_place`
+   * - P1b
+     - ``f9b91a4``, routability-driven placement and the ``scan_en`` tree of ``488b66c``
+     - electrical repair; setup repair stopped
+     - -1,815
+     - -3,560,790
+     -
+     - 0.210
+     -
+     - 34,212 before repair
+     - :doc:`P1_place`
