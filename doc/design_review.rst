@@ -30,7 +30,7 @@ of :doc:`verification`.
      - The sender contract requires a segment's flits back to back once its
        tiles have finished, and tile-done events never wait on the link. A flit of
        another segment while one is open is dropped with FLIT_ERR.
-     - ``late_tdn``, ``errors``, planned
+     - ``late_tdn``, ``errors``
    * - R2
      - Vertical edge with 64-sample restoration units. The two lanes of one
        clock take columns ``X-1`` and ``X``, which lie in different units
@@ -41,7 +41,7 @@ of :doc:`verification`.
        fields. The parameter registers hold both sides' unit sets for each
        plane, and each lane selects at the stage of use. Cloning applies to
        each set.
-     - ``basic8``, ``basic10``, planned
+     - ``basic8``, ``basic10``
    * - R3
      - ``presetn`` alone in mid-frame resets the request toggle, which the
        core takes as a commit of reset values. ``rst_n`` alone during a commit
@@ -52,7 +52,7 @@ of :doc:`verification`.
        either side is in reset and stays aligned with it. The core reset
        state reaches APB in the status word. STATUS shows the core in reset,
        and COMMIT then gets PSLVERR.
-     - ``rst_apb``, ``rst_core``, planned
+     - ``rst_apb``, ``rst_core``
    * - R4
      - 1x2 grid. Tile (0,0) of frame N+1 reports done while tile (0,1) of
        frame N is still decoding. Its bit is already set, so the event is lost
@@ -60,7 +60,7 @@ of :doc:`verification`.
      - serious
      - The sender contract allows no event or flit of frame N+1 before STATUS
        shows its commit (S3). Duplicate and out-of-grid events are dropped with TDN_ERR.
-     - ``streams``, ``errors``, planned
+     - ``streams``, ``errors``
    * - R5
      - Horizontal segment. Two interior words for each of 70 luma and 2 x 38
        chroma columns make 292 words, more than the 256 of ``u_intr``.
@@ -86,8 +86,8 @@ of :doc:`verification`.
      - serious
      - About 730 ps of logic a stage, and the self-guided stage count redone
        at that figure.
-     - placed run P1 at SS with scan, ICGs, OCV and uncertainty, and the
-       stage-balance report, planned
+     - placed run P1 at SS with scan, ICGs, OCV and uncertainty (``runs/``);
+       the stage-balance report, planned
    * - R8
      - ``rst_n`` alone with 16 bursts outstanding and one half sent.
        ``axi_wvalid`` falls before ``axi_wlast``, and the 16 responses are
@@ -95,7 +95,7 @@ of :doc:`verification`.
      - moderate
      - The AXI master finishes the W beats it owes with zero strobes and
        takes every outstanding B response before it resets.
-     - ``rst_core`` with the bench's AXI protocol monitor, planned
+     - ``rst_core`` with the bench's AXI protocol monitor
    * - R9
      - At 0.13 um² a cell, 15,000 scan flops would take 84% of the cell area
        and leave 0.029 um² for each other cell. The 210 x 131 um outline
@@ -103,8 +103,8 @@ of :doc:`verification`.
      - moderate
      - Core area from the flop count, about 31,300 um² (223 x 140 um), until
        the first synthesis replaces it.
-     - cell and flop counts of the first synthesis, utilization in the CI
-       floorplan check, planned
+     - cell and flop counts of the first synthesis (run S1), utilization in
+       the CI floorplan check
    * - R10
      - The fakeram signal pins lie on the west face with clock and control at
        the north end. R0 faces them into the link strip, and MY puts the
@@ -113,7 +113,7 @@ of :doc:`verification`.
      - R180 only, so pins face east with clock and control at the south end
        beside the sequencer. The floorplan check accepts no other
        orientation.
-     - CI floorplan check and the clock report, planned
+     - CI floorplan check; the clock report, planned
    * - R11
      - SRAM clock pins (25 fF each) hung on the tree after CTS shift that leaf
        by about 33 ps and are not balanced.
@@ -130,14 +130,14 @@ of :doc:`verification`.
        Luma line buffers hold 36 samples on crossing rows, and the sustained
        workload includes crossings. Crossings are not built in this
        revision, and the bound is not derived yet.
-     - ``workload`` without crossings, planned; with crossings, planned
+     - ``workload`` without crossings; with crossings, planned
    * - S1
      - Two consecutive segments of different streams meet in the pipeline at
        the segment change, and one CDEF strength table cannot serve both.
      - serious
      - One parameter context for each slot, and each window position carries
        its slot.
-     - ``streams``, planned
+     - ``streams``
    * - S2
      - Self-guided filtering needs 26 box positions per luma line (the 24
        around the outputs and the two beside the edge once more). At two
@@ -145,7 +145,7 @@ of :doc:`verification`.
      - serious
      - ``LANES+1`` box units per pass, with both sides' A and B beside the
        edge.
-     - ``workload``, ``basic8``, ``basic10``, planned
+     - ``workload``, ``basic8``, ``basic10``
    * - S3
      - Tile-done events of frame N+1 arrive before its parameters are
        committed, so they are counted against frame N or lost.
@@ -153,7 +153,7 @@ of :doc:`verification`.
      - The sender sends a frame's events and flits only after STATUS shows its
        commit. A commit is refused while the stream's previous frame is
        incomplete, and an early event is dropped with TDN_ERR.
-     - ``streams``, ``errors``, planned
+     - ``streams``, ``errors``
    * - S4
      - At power-up the AXI master's counters are unknown, so a drain before
        the reset can wait for responses that never come.
@@ -161,15 +161,15 @@ of :doc:`verification`.
      - Both resets low is a full reset that clears the AXI master without
        draining. It is required at power-up and whenever the AXI fabric is
        reset.
-     - power-up of each bench run and the four-state reset simulation,
-       planned
+     - power-up of each bench run and the four-state reset simulation
    * - S5
      - A core reset shorter than the pclk side's synchronizer does not show in
        the pclk domain, and the commit handshake stays misaligned.
      - serious
      - The core reset is held 64 clk cycles after ``rst_n`` rises, more than
        three pclk periods.
-     - ``rst_core`` with a short ``rst_n`` pulse, planned
+     - the control-unit bench ``tb_ctrl`` with 60 short ``rst_n`` pulses, and
+       ``rst_core``
    * - S6
      - A frame counted complete when its last burst is issued raises DONE
        before the write responses, so software can read the frame buffer
