@@ -477,3 +477,103 @@ outside the tree:
    * - expected line outside every output band
      - ``errors`` case with one expected line moved 64 bytes
      - fails at load
+
+Scan shift simulation
+---------------------
+
+``make check-scan`` runs ``scripts/scan_shift.py`` on the database written by
+the scan stitch stage (``build/cdlr/cts/4_1_scan.odb``), or on any database
+or gate-level netlist given as ``SCAN_NETLIST``, such as
+``build/cdlr/final/cdlr.v``. OpenROAD writes a database out as Verilog first.
+
+The script traces every chain before it simulates. From ``scan_in[N]`` it
+follows buffers and inverters to an SI pin, then from that flop's QN to the
+next SI pin, until it reaches ``scan_out[N]``. SDFHx1 has only QN, so every
+flop inverts, and an inverter on the way inverts once more. A flop that takes
+a chain's bit beside a chain member and passes it to no SI pin is a register
+clone. Clones are counted but not observed. The trace fails on:
+
+* ``scan_in`` or ``scan_out`` with other than 16 bits,
+* a net with two drivers,
+* a chain that stops, forks, meets itself or ends at another chain's
+  ``scan_out``,
+* a scan flop on no chain, or a flop or latch without scan,
+* a chain with a flop on the wrong clock. Chains 0 to 13 must shift on
+  ``clk`` and chains 14 and 15 on ``pclk``, as both SDC files time their
+  ports.
+
+Verilator then simulates the netlist with the cell models that Yosys writes
+from the kit's LVT and SLVT Liberty at SS, the clock-gate and macro models
+of ``sim/``, and ``tests/scan/tb_scan_shift.sv``. The bench clocks ``clk``
+and ``pclk`` at 10 ns, holds ``scan_en`` at 1 and both resets inactive, and
+leaves the functional inputs open. At each falling edge it records
+``scan_out`` and then applies the next pseudo-random bit to every
+``scan_in``. The run lasts twice the longest chain plus 64 cycles, so every
+chain is filled with the pattern and then emptied. The bit applied at
+falling edge k must appear at ``scan_out[N]`` at falling edge k + L, where L
+is the length of chain N, inverted once for each inverting stage.
+
+Only the shift cone is simulated. A flop whose SE is reached from
+``scan_en`` through buffers takes SI while ``scan_en`` is 1, and a clock
+gate whose SE is reached that way is open. The script therefore ties off
+their D and ENA pins and leaves out the logic that reaches nothing else. A
+flop or gate whose SE comes from anywhere else keeps its whole cone. We cut
+the netlist because the whole of it did not fit the time. After 10
+minutes Verilator had compiled 3 of the 166 C++ files of the whole netlist,
+and Icarus ran for 8 minutes without reaching half of the shift cycles.
+
+The simulation has zero delay and two states. It checks the order,
+inversions and clocking of the chains but not shift timing, which sign-off
+times in the shift mode. A missing tool or file, a netlist line that cannot
+be read, a build error, a time-out and any mismatch fail the check.
+
+.. list-table:: Scan shift runs
+   :header-rows: 1
+
+   * - database
+     - chains 0 to 13 (clk)
+     - chains 14 and 15 (pclk)
+     - instances simulated
+     - time
+   * - stitch stage on a trial placement without timing repair
+     - 1,890 or 1,891 flops
+     - 1,031 and 1,032 flops
+     - 28,570 of 232,094
+     - 119 s
+   * - the same database after a trial clock tree
+     - 1,890 or 1,891 flops
+     - 1,031 and 1,032 flops
+     - 31,687 of 237,487
+     - 142 s
+
+Both runs pass on all 16 chains, with 28,527 flops in all. No run has been
+made yet on the databases of ``make cts`` or ``make final``.
+
+The check was seen to fail on these bad inputs, built outside the tree from
+a small netlist of the APB registers, the crossing and the reset control
+with 3,884 flops in 16 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - SE of one flop in chain 5 tied low
+     - chain 5 fails from cycle 128, 1,049 of 2,081 bits wrong
+   * - SE of the APB clock gate tied low
+     - chains 14 and 15 fail, 567 and 589 bits wrong
+   * - SI of flop 101 in chain 7 left open
+     - trace fails, chain 7 stops at flop 100 and 26 flops are on no chain
+   * - chain 15 not stitched
+     - trace fails, ``scan_in[15]`` reaches no scan input
+   * - chains 0 and 14 swapped between the domains
+     - trace fails, chain 0 on ``pclk`` and chain 14 on ``clk``
+   * - ``scan_in`` and ``scan_out`` declared with 15 bits
+     - fails, 16 chains expected
+   * - the full netlist with each ``scan_out`` driven twice
+     - fails, 16 nets with more than one driver
+   * - a Verilator build limit of 5 s
+     - fails on the time-out
+
+At full size, a test stitch of ``2_3_pdn.odb`` with SE of one flop in chain 5
+tied low failed with 1,009 of 1,957 bits wrong in that chain, in 181 s.
