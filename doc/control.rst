@@ -159,9 +159,10 @@ Output and AXI master
 
 ``cdlr_out`` holds four lines. ``line_ready`` is a register that is high
 while fewer than four lines are held, counting a line from ``line_push``
-until its bytes move to the issue registers. The frame-buffer address of a
-line is formed in six pipeline cycles after ``line_push``, while its
-samples arrive. Every line is one burst, or two when it crosses a 4 KB
+until its bytes move to the issue registers. The descriptor is registered
+before it enters the line buffer, and the frame-buffer address of a line is
+formed in seven pipeline cycles after ``line_push``, while its samples
+arrive. Every line is one burst, or two when it crosses a 4 KB
 boundary, and ``seg_written`` follows the acceptance of the last burst of a
 line with ``seg_last`` set.
 

@@ -447,7 +447,7 @@ state that the bench cannot aim for:
    * - ``cdlr_out``, ``select_valid`` stuck at 1
      - The address pipeline then recomputes one entry every clock. It is a
        finished line, a waiting line whose own descriptor gives the same
-       address, or a new line whose address is rewritten five clocks after
+       address, or a new line whose address is rewritten six clocks after
        its push, before any of its samples arrive.
 
 Each check added with the runs above was seen to fail on a bad input, built

@@ -110,11 +110,18 @@ module cdlr_axi_wr (
   logic send_beat;
   logic send_last;
   logic drain_beat;
+  logic burst_sent;
+  logic [4:0] owed_taken;
 
   assign beat_ready = active && !rst && !drain_req && owed_bursts != 0 && !w_skid_valid;
   assign drain_beat = drain_req && !rst && owed_bursts != 0 && !w_skid_valid;
   assign send_beat = (beat_valid && beat_ready) || drain_beat;
   assign send_last = beat_index == length_fifo[length_read];
+  assign burst_sent = send_beat && send_last;
+
+  // The owed count is formed for both outcomes of the burst's last beat,
+  // which arrives late through the length FIFO.
+  assign owed_taken = owed_bursts + 5'(take_burst);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,13 +133,13 @@ module cdlr_axi_wr (
       if (take_burst) begin
         length_write <= length_write + 4'd1;
       end
-      if (send_beat && send_last) begin
+      if (burst_sent) begin
         length_read <= length_read + 4'd1;
         beat_index <= '0;
       end else if (send_beat) begin
         beat_index <= beat_index + 8'd1;
       end
-      owed_bursts <= owed_bursts + 5'(take_burst) - 5'(send_beat && send_last);
+      owed_bursts <= burst_sent ? owed_taken - 5'd1 : owed_taken;
     end
   end
 

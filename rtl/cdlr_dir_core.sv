@@ -6,7 +6,7 @@ module cdlr_dir_core
   input  logic rst,
   input  logic start,
   input  logic [63:0][SAMPLE_W-1:0] block,   // 8x8, row-major, held until done
-  input  logic bd10,
+  input  logic bd10,                         // held from start until done
   output logic done,
   output logic [2:0] dir,
   output logic var_nonzero,
@@ -17,10 +17,16 @@ module cdlr_dir_core
   // entries. Chain A holds directions 0, 1, 2, 3 and chain B directions
   // 4, 5, 6, 7, each with 15, 11, 8 and 11 lines, so direction d and d + 4
   // finish their costs in the same clock.
+  //
+  // The cost pipeline takes its entries at entry TAP rather than entry 0.
+  // Lines 0 to TAP - 1 of directions 0 and 4 are final TAP clocks before the
+  // drain starts and only shift down, so they are squared while the last rows
+  // are still read, and the pipeline gains TAP stages within DIR_II.
   localparam int CHAIN = 45;
+  localparam int TAP = 5;
   localparam int ROWS_END = 8;
-  localparam int DRAIN_END = ROWS_END + CHAIN;
-  localparam int LAST_COUNT = DRAIN_END + 3;
+  localparam int TAP_FIRST = ROWS_END - TAP;
+  localparam int LAST_COUNT = DIR_II - 2;
 
   // Div_Table of the AV1 specification, section 7.15.2. It is a case table
   // because Icarus takes no unpacked array parameter.
@@ -65,14 +71,37 @@ module cdlr_dir_core
     return (entry == 14) || (entry == 25) || (entry == 33) || (entry == 44);
   endfunction
 
+  // Every weight is an odd factor of 105 times 1, 2, 4 or 8, as {shift, odd}.
+  function automatic logic [8:0] scale_of(int entry);
+    logic [9:0] weight;
+    logic [1:0] shift;
+    weight = weight_of(entry);
+    if (weight[0]) begin
+      shift = 2'd0;
+    end else if (weight[1]) begin
+      shift = 2'd1;
+    end else if (weight[2]) begin
+      shift = 2'd2;
+    end else begin
+      shift = 2'd3;
+    end
+    weight = weight >> shift;
+    return {shift, weight[6:0]};
+  endfunction
+
+  // 3:2 compressor of 30-bit rows, as {carry, sum}
+  function automatic logic [59:0] compress(logic [29:0] a, logic [29:0] b, logic [29:0] c);
+    logic [29:0] sum;
+    logic [29:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   // CONTROL
   logic busy;
   logic [5:0] count;
   logic row_phase;
-  logic drain_phase;
-
-  assign row_phase = busy && (count < 6'(ROWS_END));
-  assign drain_phase = busy && (count >= 6'(ROWS_END)) && (count < 6'(DRAIN_END));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,110 +117,176 @@ module cdlr_dir_core
     end
   end
 
-  // ROW PIXELS, (x >> (BitDepth - 8)) - 128
-  logic [2:0] row;
-  logic signed [8:0] pixel [8];
-  logic signed [9:0] pixel_pair [4];
-  logic signed [10:0] row_sum;
-
-  assign row = count[2:0];
-
-  always_comb begin
-    for (int column = 0; column < 8; column++) begin
-      logic [SAMPLE_W-1:0] value;
-      value = block[8*row+column];
-      if (bd10) begin
-        pixel[column] = $signed({1'b0, value[9:2]}) - 9'sd128;
-      end else begin
-        pixel[column] = $signed({1'b0, value[7:0]}) - 9'sd128;
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_phase <= 1'b0;
+    end else if (!busy) begin
+      row_phase <= start;
+    end else if (count == 6'(ROWS_END - 1)) begin
+      row_phase <= 1'b0;
     end
-    for (int pair = 0; pair < 4; pair++) begin
-      pixel_pair[pair] = 10'(pixel[2*pair]) + 10'(pixel[2*pair+1]);
-    end
-    row_sum = 11'(pixel_pair[0]) + 11'(pixel_pair[1]) + 11'(pixel_pair[2]) + 11'(pixel_pair[3]);
   end
 
-  // PARTIAL SUMS
-  // Each direction shifts its lines so that a pixel always enters at a
-  // fixed entry. After row 7, line k of a direction sits at entry k.
-  logic signed [10:0] chain_a [CHAIN];
-  logic signed [10:0] chain_b [CHAIN];
-  logic signed [10:0] next_a [CHAIN];
-  logic signed [10:0] next_b [CHAIN];
-  logic shift_odd_rows;
+  // ROW STEPS
+  // The row number steers the shifts of about 400 chain bits. It is kept
+  // one-hot (bit 8 outside rows 0 to 7) once for each group of lines, each
+  // copy stepping on its own bits so that synthesis keeps them apart.
+  // Group 0 takes the last lines of directions 0, 1, 2 and 4, groups 1 and
+  // 2 direction 5, groups 3 and 4 direction 6, and groups 5 and 6
+  // direction 7.
+  localparam int GROUPS = 7;
 
-  assign shift_odd_rows = (row == 3'd2) || (row == 3'd4) || (row == 3'd6);
+  logic [8:0] step [GROUPS];          // one-hot
+  logic [1:0] dir5_odd;               // rows 2, 4 and 6
+  logic [1:0] dir5_outside;
+  logic [1:0] dir6_outside;
+  logic [1:0] dir7_odd;
+  logic [1:0] dir7_outside;
 
-  always_comb begin
-    for (int entry = 0; entry < CHAIN; entry++) begin
-      next_a[entry] = chain_a[entry];
-      next_b[entry] = chain_b[entry];
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      if (rst) begin
+        step[group] <= 9'h100;
+      end else if (!step[group][8]) begin
+        step[group] <= {step[group][7:0], 1'b0};
+      end else if (!busy && start) begin
+        step[group] <= 9'h001;
+      end
     end
+  end
 
-    if (drain_phase) begin
-      for (int entry = 0; entry < CHAIN - 1; entry++) begin
-        next_a[entry] = chain_a[entry+1];
-        next_b[entry] = chain_b[entry+1];
-      end
-      next_a[CHAIN-1] = '0;
-      next_b[CHAIN-1] = '0;
-    end else if (row_phase) begin
-      // direction 0, line i + j, and direction 4, line 7 + i - j
-      for (int line = 0; line < 15; line++) begin
-        next_a[line] = (line < 14) ? chain_a[line+1] : 11'sd0;
-        next_b[line] = (line < 14) ? chain_b[line+1] : 11'sd0;
-        if (line >= 7) begin
-          next_a[line] = next_a[line] + 11'(pixel[line-7]);
-          next_b[line] = next_b[line] + 11'(pixel[14-line]);
-        end
-      end
+  assign dir5_odd[0] = step[1][2] || step[1][4] || step[1][6];
+  assign dir5_odd[1] = step[2][2] || step[2][4] || step[2][6];
+  assign dir5_outside = {step[2][8], step[1][8]};
+  assign dir6_outside = {step[4][8], step[3][8]};
+  assign dir7_odd[0] = step[5][2] || step[5][4] || step[5][6];
+  assign dir7_odd[1] = step[6][2] || step[6][4] || step[6][6];
+  assign dir7_outside = {step[6][8], step[5][8]};
 
-      // direction 1, line i + j / 2, and direction 3, line 3 + i - j / 2
-      for (int line = 0; line < 11; line++) begin
-        next_a[15+line] = (line < 10) ? chain_a[16+line] : 11'sd0;
-        next_a[34+line] = (line < 10) ? chain_a[35+line] : 11'sd0;
-        if (line >= 7) begin
-          next_a[15+line] = next_a[15+line] + 11'(pixel_pair[line-7]);
-          next_a[34+line] = next_a[34+line] + 11'(pixel_pair[10-line]);
-        end
-      end
+  // ROW FETCH, (x >> (BitDepth - 8)) - 128
+  // Row 0 is fetched in the clock of start, so row r is registered at the
+  // end of clock r - 1 and the chains add it in clock r. Outside these
+  // fetches the pixels are 0, and the chains shift without a select.
+  //
+  // The one-hot row select is kept once for each column pair, each copy
+  // rotating on its own bits so that synthesis keeps them apart. One copy
+  // would drive all 640 select gates.
+  logic [7:0] fetch_row [4];          // one-hot
+  logic fetch_valid;
+  logic signed [8:0] pixel [8];
+  logic signed [9:0] pixel_pair [4];
 
-      // direction 2, line i
-      for (int line = 0; line < 8; line++) begin
-        next_a[26+line] = (line < 7) ? chain_a[27+line] : row_sum;
-      end
+  assign fetch_valid = (!busy && start) || (row_phase && !fetch_row[0][0]);
 
-      // direction 6, line j
-      for (int line = 0; line < 8; line++) begin
-        next_b[26+line] = chain_b[26+line] + 11'(pixel[line]);
-      end
-
-      // direction 5, line 3 - i / 2 + j, shifted up on rows 2, 4 and 6
-      for (int line = 0; line < 11; line++) begin
-        if (shift_odd_rows) begin
-          next_b[15+line] = (line > 0) ? chain_b[14+line] : 11'sd0;
-        end
-        if (line < 8) begin
-          next_b[15+line] = next_b[15+line] + 11'(pixel[line]);
-        end
-      end
-
-      // direction 7, line i / 2 + j, shifted down on rows 2, 4 and 6
-      for (int line = 0; line < 11; line++) begin
-        if (shift_odd_rows) begin
-          next_b[34+line] = (line < 10) ? chain_b[35+line] : 11'sd0;
-        end
-        if (line >= 3) begin
-          next_b[34+line] = next_b[34+line] + 11'(pixel[line-3]);
-        end
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      if (rst) begin
+        fetch_row[pair] <= 8'd1;
+      end else if ((!busy && start) || (row_phase && !fetch_row[pair][0])) begin
+        fetch_row[pair] <= {fetch_row[pair][6:0], fetch_row[pair][7]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < CHAIN; entry++) begin
-      if (!busy) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [SAMPLE_W-1:0] even;
+      logic [SAMPLE_W-1:0] odd;
+      logic [7:0] even_value;
+      logic [7:0] odd_value;
+      logic signed [8:0] pixel_even;
+      logic signed [8:0] pixel_odd;
+      even = '0;
+      odd = '0;
+      for (int row = 0; row < 8; row++) begin
+        even = even | (block[8*row+2*pair] & {SAMPLE_W{fetch_row[pair][row]}});
+        odd = odd | (block[8*row+2*pair+1] & {SAMPLE_W{fetch_row[pair][row]}});
+      end
+      even_value = (bd10 ? even[9:2] : even[7:0]) & {8{fetch_valid}};
+      odd_value = (bd10 ? odd[9:2] : odd[7:0]) & {8{fetch_valid}};
+      pixel_even = {{2{fetch_valid && !even_value[7]}}, even_value[6:0]};
+      pixel_odd = {{2{fetch_valid && !odd_value[7]}}, odd_value[6:0]};
+      pixel[2*pair] <= pixel_even;
+      pixel[2*pair+1] <= pixel_odd;
+      pixel_pair[pair] <= 10'(pixel_even) + 10'(pixel_odd);
+    end
+  end
+
+  // ROW SUM
+  logic signed [10:0] row_sum;
+
+  assign row_sum = 11'(pixel_pair[0]) + 11'(pixel_pair[1]) + 11'(pixel_pair[2]) + 11'(pixel_pair[3]);
+
+  // PARTIAL SUMS
+  // Each direction shifts its lines so that a pixel always enters at a
+  // fixed entry. After row 7, line k of a direction sits at entry k. Outside
+  // rows 0 to 7 both chains shift down by one entry a clock, which also
+  // leaves them cleared for the next block.
+  logic signed [10:0] chain_a [TAP:CHAIN-1];
+  logic signed [10:0] chain_b [TAP:CHAIN-1];
+  logic signed [10:0] next_a [TAP:CHAIN-1];
+  logic signed [10:0] next_b [TAP:CHAIN-1];
+
+  always_comb begin
+    for (int entry = TAP; entry < CHAIN - 1; entry++) begin
+      next_a[entry] = chain_a[entry+1];
+      next_b[entry] = chain_b[entry+1];
+    end
+    next_a[CHAIN-1] = '0;
+    next_b[CHAIN-1] = '0;
+
+    // direction 0, line i + j, and direction 4, line 7 + i - j
+    next_a[14] = step[0][8] ? chain_a[15] : 11'sd0;
+    next_b[14] = step[0][8] ? chain_b[15] : 11'sd0;
+    for (int line = 7; line < 15; line++) begin
+      next_a[line] = next_a[line] + 11'(pixel[line-7]);
+      next_b[line] = next_b[line] + 11'(pixel[14-line]);
+    end
+
+    // direction 1, line i + j / 2, and direction 3, line 3 + i - j / 2
+    next_a[25] = step[0][8] ? chain_a[26] : 11'sd0;
+    for (int line = 7; line < 11; line++) begin
+      next_a[15+line] = next_a[15+line] + 11'(pixel_pair[line-7]);
+      next_a[34+line] = next_a[34+line] + 11'(pixel_pair[10-line]);
+    end
+
+    // direction 2, line i
+    next_a[33] = step[0][8] ? chain_a[34] : row_sum;
+
+    // direction 6, line j
+    for (int line = 0; line < 8; line++) begin
+      if (!dir6_outside[line/4]) begin
+        next_b[26+line] = chain_b[26+line];
+      end
+      next_b[26+line] = next_b[26+line] + 11'(pixel[line]);
+    end
+
+    // direction 5, line 3 - i / 2 + j, shifted up on rows 2, 4 and 6
+    for (int line = 0; line < 11; line++) begin
+      if (dir5_odd[line/6]) begin
+        next_b[15+line] = (line > 0) ? chain_b[14+line] : 11'sd0;
+      end else if (!dir5_outside[line/6]) begin
+        next_b[15+line] = chain_b[15+line];
+      end
+      if (line < 8) begin
+        next_b[15+line] = next_b[15+line] + 11'(pixel[line]);
+      end
+    end
+
+    // direction 7, line i / 2 + j, shifted down on rows 2, 4 and 6
+    for (int line = 0; line < 11; line++) begin
+      if (!dir7_odd[line/6] && !dir7_outside[line/6]) begin
+        next_b[34+line] = chain_b[34+line];
+      end
+      if (line >= 3) begin
+        next_b[34+line] = next_b[34+line] + 11'(pixel[line-3]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = TAP; entry < CHAIN; entry++) begin
+      if (rst) begin
         chain_a[entry] <= '0;
         chain_b[entry] <= '0;
       end else begin
@@ -201,82 +296,214 @@ module cdlr_dir_core
     end
   end
 
-  // COST STAGE 1: SQUARES
-  logic s01_valid;
-  logic [5:0] s01_entry;
-  logic [20:0] s01_square_a;
-  logic [20:0] s01_square_b;
+  // COST STAGE 1: MAGNITUDES AND Div_Table WEIGHTS
+  // A line sum x is taken as n = x ^ sign, so that x * x = n * n, plus
+  // 2 * n + 1 when x is negative. This keeps a carry chain out of stage 2.
+  logic s01_first;
+  logic s01_last;
+  logic [1:0] s01_shift;
+  logic [6:0] s01_odd;
+  logic s01_sign_a;
+  logic s01_sign_b;
+  logic [9:0] s01_magnitude_a;
+  logic [9:0] s01_magnitude_b;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      s01_valid <= 1'b0;
-    end else begin
-      s01_valid <= drain_phase;
+    s01_first <= 1'b0;
+    s01_last <= 1'b0;
+    s01_shift <= '0;
+    s01_odd <= '0;
+    for (int entry = 0; entry < CHAIN; entry++) begin
+      if (count == 6'(TAP_FIRST + entry)) begin
+        s01_first <= first_of(entry);
+        s01_last <= last_of(entry);
+        {s01_shift, s01_odd} <= scale_of(entry);
+      end
     end
-    s01_entry <= count - 6'(ROWS_END);
-    s01_square_a <= 21'(chain_a[0] * chain_a[0]);
-    s01_square_b <= 21'(chain_b[0] * chain_b[0]);
+    s01_sign_a <= chain_a[TAP][10];
+    s01_sign_b <= chain_b[TAP][10];
+    s01_magnitude_a <= chain_a[TAP][9:0] ^ {10{chain_a[TAP][10]}};
+    s01_magnitude_b <= chain_b[TAP][9:0] ^ {10{chain_b[TAP][10]}};
   end
 
-  // COST STAGE 2: Div_Table WEIGHTS
-  logic [9:0] weight;
+  // COST STAGE 2: SQUARES IN CARRY-SAVE FORM
+  logic [29:0] square_row_a [11];
+  logic [29:0] square_row_b [11];
+  logic [59:0] square_level_a [9];
+  logic [59:0] square_level_b [9];
 
   always_comb begin
-    weight = '0;
-    for (int entry = 0; entry < CHAIN; entry++) begin
-      if (s01_entry == 6'(entry)) begin
-        weight = weight_of(entry);
-      end
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      square_row_a[bit_index] = s01_magnitude_a[bit_index] ? 30'(s01_magnitude_a) << bit_index : 30'd0;
+      square_row_b[bit_index] = s01_magnitude_b[bit_index] ? 30'(s01_magnitude_b) << bit_index : 30'd0;
     end
+    square_row_a[10] = s01_sign_a ? 30'({s01_magnitude_a, 1'b1}) : 30'd0;
+    square_row_b[10] = s01_sign_b ? 30'({s01_magnitude_b, 1'b1}) : 30'd0;
+
+    // 11 rows to 8, 6, 4, 3 and 2
+    square_level_a[0] = compress(square_row_a[0], square_row_a[1], square_row_a[2]);
+    square_level_a[1] = compress(square_row_a[3], square_row_a[4], square_row_a[5]);
+    square_level_a[2] = compress(square_row_a[6], square_row_a[7], square_row_a[8]);
+    square_level_a[3] = compress(square_level_a[0][29:0], square_level_a[0][59:30], square_level_a[1][29:0]);
+    square_level_a[4] = compress(square_level_a[1][59:30], square_level_a[2][29:0], square_level_a[2][59:30]);
+    square_level_a[5] = compress(square_level_a[3][29:0], square_level_a[3][59:30], square_level_a[4][29:0]);
+    square_level_a[6] = compress(square_level_a[4][59:30], square_row_a[9], square_row_a[10]);
+    square_level_a[7] = compress(square_level_a[5][29:0], square_level_a[5][59:30], square_level_a[6][29:0]);
+    square_level_a[8] = compress(square_level_a[7][29:0], square_level_a[7][59:30], square_level_a[6][59:30]);
+
+    square_level_b[0] = compress(square_row_b[0], square_row_b[1], square_row_b[2]);
+    square_level_b[1] = compress(square_row_b[3], square_row_b[4], square_row_b[5]);
+    square_level_b[2] = compress(square_row_b[6], square_row_b[7], square_row_b[8]);
+    square_level_b[3] = compress(square_level_b[0][29:0], square_level_b[0][59:30], square_level_b[1][29:0]);
+    square_level_b[4] = compress(square_level_b[1][59:30], square_level_b[2][29:0], square_level_b[2][59:30]);
+    square_level_b[5] = compress(square_level_b[3][29:0], square_level_b[3][59:30], square_level_b[4][29:0]);
+    square_level_b[6] = compress(square_level_b[4][59:30], square_row_b[9], square_row_b[10]);
+    square_level_b[7] = compress(square_level_b[5][29:0], square_level_b[5][59:30], square_level_b[6][29:0]);
+    square_level_b[8] = compress(square_level_b[7][29:0], square_level_b[7][59:30], square_level_b[6][59:30]);
   end
 
-  logic s02_valid;
   logic s02_first;
   logic s02_last;
-  logic [29:0] s02_product_a;
-  logic [29:0] s02_product_b;
+  logic [1:0] s02_shift;
+  logic [6:0] s02_odd;
+  logic [20:0] s02_sum_a;
+  logic [20:0] s02_sum_b;
+  logic [20:0] s02_carry_a;
+  logic [20:0] s02_carry_b;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      s02_valid <= 1'b0;
-    end else begin
-      s02_valid <= s01_valid;
-    end
-    s02_first <= 1'b0;
-    s02_last <= 1'b0;
-    for (int entry = 0; entry < CHAIN; entry++) begin
-      if (s01_entry == 6'(entry)) begin
-        s02_first <= first_of(entry);
-        s02_last <= last_of(entry);
-      end
-    end
-    s02_product_a <= 30'(s01_square_a * weight);
-    s02_product_b <= 30'(s01_square_b * weight);
+    s02_first <= s01_first;
+    s02_last <= s01_last;
+    s02_shift <= s01_shift;
+    s02_odd <= s01_odd;
+    s02_sum_a <= square_level_a[8][20:0];
+    s02_sum_b <= square_level_b[8][20:0];
+    s02_carry_a <= square_level_a[8][50:30];
+    s02_carry_b <= square_level_b[8][50:30];
   end
 
-  // COST STAGE 3: ACCUMULATE
+  // COST STAGE 3: SQUARES, SCALED BY 1, 2, 4 OR 8
+  logic s03_first;
+  logic s03_last;
+  logic [6:0] s03_odd;
+  logic [23:0] s03_square_a;
+  logic [23:0] s03_square_b;
+
+  always_ff @(posedge clk) begin
+    s03_first <= s02_first;
+    s03_last <= s02_last;
+    s03_odd <= s02_odd;
+    s03_square_a <= 24'(s02_sum_a + s02_carry_a) << s02_shift;
+    s03_square_b <= 24'(s02_sum_b + s02_carry_b) << s02_shift;
+  end
+
+  // COST STAGE 4: WEIGHTED SQUARES IN CARRY-SAVE FORM
+  logic [29:0] weight_row_a [7];
+  logic [29:0] weight_row_b [7];
+  logic [59:0] weight_level_a [5];
+  logic [59:0] weight_level_b [5];
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      weight_row_a[bit_index] = s03_odd[bit_index] ? 30'(s03_square_a) << bit_index : 30'd0;
+      weight_row_b[bit_index] = s03_odd[bit_index] ? 30'(s03_square_b) << bit_index : 30'd0;
+    end
+
+    // 7 rows to 5, 4, 3 and 2
+    weight_level_a[0] = compress(weight_row_a[0], weight_row_a[1], weight_row_a[2]);
+    weight_level_a[1] = compress(weight_row_a[3], weight_row_a[4], weight_row_a[5]);
+    weight_level_a[2] = compress(weight_level_a[0][29:0], weight_level_a[0][59:30], weight_level_a[1][29:0]);
+    weight_level_a[3] = compress(weight_level_a[2][29:0], weight_level_a[2][59:30], weight_level_a[1][59:30]);
+    weight_level_a[4] = compress(weight_level_a[3][29:0], weight_level_a[3][59:30], weight_row_a[6]);
+
+    weight_level_b[0] = compress(weight_row_b[0], weight_row_b[1], weight_row_b[2]);
+    weight_level_b[1] = compress(weight_row_b[3], weight_row_b[4], weight_row_b[5]);
+    weight_level_b[2] = compress(weight_level_b[0][29:0], weight_level_b[0][59:30], weight_level_b[1][29:0]);
+    weight_level_b[3] = compress(weight_level_b[2][29:0], weight_level_b[2][59:30], weight_level_b[1][59:30]);
+    weight_level_b[4] = compress(weight_level_b[3][29:0], weight_level_b[3][59:30], weight_row_b[6]);
+  end
+
+  logic s04_first;
+  logic s04_last;
+  logic [59:0] s04_product_a;         // {carry, sum}
+  logic [59:0] s04_product_b;
+
+  always_ff @(posedge clk) begin
+    s04_first <= s03_first;
+    s04_last <= s03_last;
+    s04_product_a <= weight_level_a[4];
+    s04_product_b <= weight_level_b[4];
+  end
+
+  // COST STAGE 5: ACCUMULATE IN CARRY-SAVE FORM
+  logic s05_ready;
+  logic [1:0] s05_index;              // direction of chain A
+  logic [59:0] s05_cost_a;            // {carry, sum}
+  logic [59:0] s05_cost_b;
+  logic [59:0] partial_a;
+  logic [59:0] partial_b;
+
+  assign partial_a = compress(s05_cost_a[29:0], s05_cost_a[59:30], s04_product_a[29:0]);
+  assign partial_b = compress(s05_cost_b[29:0], s05_cost_b[59:30], s04_product_b[29:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s05_ready <= 1'b0;
+      s05_index <= '0;
+    end else if (!busy) begin
+      s05_ready <= 1'b0;
+      s05_index <= '0;
+    end else begin
+      s05_ready <= s04_last;
+      if (s05_ready) begin
+        s05_index <= s05_index + 2'd1;
+      end
+    end
+    if (s04_first) begin
+      s05_cost_a <= s04_product_a;
+      s05_cost_b <= s04_product_b;
+    end else begin
+      s05_cost_a <= compress(partial_a[29:0], partial_a[59:30], s04_product_a[59:30]);
+      s05_cost_b <= compress(partial_b[29:0], partial_b[59:30], s04_product_b[59:30]);
+    end
+  end
+
+  // COST STAGE 6: LOW HALF
+  logic s06_ready;
+  logic [1:0] s06_index;
+  logic [15:0] s06_low_a;             // with carry out
+  logic [15:0] s06_low_b;
+  logic [29:0] s06_high_a;            // {carry, sum} of bits 29:15
+  logic [29:0] s06_high_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s06_ready <= 1'b0;
+    end else begin
+      s06_ready <= s05_ready;
+    end
+    s06_index <= s05_index;
+    s06_low_a <= 16'(s05_cost_a[14:0]) + 16'(s05_cost_a[44:30]);
+    s06_low_b <= 16'(s05_cost_b[14:0]) + 16'(s05_cost_b[44:30]);
+    s06_high_a <= {s05_cost_a[59:45], s05_cost_a[29:15]};
+    s06_high_b <= {s05_cost_b[59:45], s05_cost_b[29:15]};
+  end
+
+  // COST STAGE 7: HIGH HALF
+  logic cost_ready;
+  logic [1:0] cost_index;
   logic [29:0] cost_a;
   logic [29:0] cost_b;
-  logic cost_ready;
-  logic [1:0] cost_index;             // direction of chain A
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cost_ready <= 1'b0;
-      cost_index <= '0;
-    end else if (!busy) begin
-      cost_ready <= 1'b0;
-      cost_index <= '0;
     end else begin
-      cost_ready <= s02_valid && s02_last;
-      if (cost_ready) begin
-        cost_index <= cost_index + 2'd1;
-      end
+      cost_ready <= s06_ready;
     end
-    if (s02_valid) begin
-      cost_a <= (s02_first ? 30'd0 : cost_a) + s02_product_a;
-      cost_b <= (s02_first ? 30'd0 : cost_b) + s02_product_b;
-    end
+    cost_index <= s06_index;
+    cost_a <= {s06_high_a[29:15] + s06_high_a[14:0] + 15'(s06_low_a[15]), s06_low_a[14:0]};
+    cost_b <= {s06_high_b[29:15] + s06_high_b[14:0] + 15'(s06_low_b[15]), s06_low_b[14:0]};
   end
 
   // BEST DIRECTION IN EACH CHAIN
@@ -305,18 +532,24 @@ module cdlr_dir_core
     end
   end
 
-  // RESULT
-  logic chain_b_wins;
-  logic [29:0] best_cost;
-  logic [29:0] opposite_cost;
+  // RESULT STAGE 1: WINNING CHAIN AND VARIANCES
+  // Both variances are formed and the winning one is taken in stage 2.
+  logic s09_chain_b_wins;
+  logic [19:0] s09_variance_a;
+  logic [19:0] s09_variance_b;
+
+  always_ff @(posedge clk) begin
+    s09_chain_b_wins <= best_b > best_a;
+    s09_variance_a <= 20'((best_a - opposite_a) >> 10);
+    s09_variance_b <= 20'((best_b - opposite_b) >> 10);
+  end
+
+  // RESULT STAGE 2
   logic [19:0] variance;
   logic [13:0] variance_scaled;
   logic [3:0] variance_log;
 
-  assign chain_b_wins = best_b > best_a;
-  assign best_cost = chain_b_wins ? best_b : best_a;
-  assign opposite_cost = chain_b_wins ? opposite_b : opposite_a;
-  assign variance = 20'((best_cost - opposite_cost) >> 10);
+  assign variance = s09_chain_b_wins ? s09_variance_b : s09_variance_a;
   assign variance_scaled = variance[19:6];
 
   always_comb begin
@@ -339,7 +572,7 @@ module cdlr_dir_core
     end else begin
       result_done <= busy && (count == 6'(LAST_COUNT));
     end
-    result_dir <= chain_b_wins ? {1'b1, best_index_b} : {1'b0, best_index_a};
+    result_dir <= s09_chain_b_wins ? {1'b1, best_index_b} : {1'b0, best_index_a};
     result_var_nonzero <= (variance != 20'd0);
     result_var_log <= variance_log;
   end

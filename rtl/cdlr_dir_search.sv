@@ -21,7 +21,9 @@ module cdlr_dir_search
 
   state_t            state;
   logic              slot;
+  logic              capture_slot;      // copy of slot for the read data select
   logic [3:0]        block_index;
+  logic [3:0]        slot_block_rows;
   logic [3:0]        block_count;
   logic [2:0]        read_row;
   logic              read_half;
@@ -46,26 +48,33 @@ module cdlr_dir_search
   // SLOT CHOICE
   assign candidate = slot_full & ~dir_done;
   assign pick = (candidate == 2'b11) ? older_slot : candidate[1];
-  assign bd10 = ctx[slot_desc[slot].stream].bd10;
 
   logic [12:0] unused_col;
   logic [12:0] unused_row;
   logic [12:0] unused_height;
   logic        unused_first;
   logic        unused_last;
-  logic [6:0]  pick_lines;
+  logic [3:0]  block_rows;             // luma lines of the slot / 8
+  logic [2:0]  unused_lines;
 
   cdlr_seq_geom u_geom (
-    .desc        (slot_desc[pick]),
-    .ctx         (ctx[slot_desc[pick].stream]),
+    .desc        (slot_desc[slot]),
+    .ctx         (ctx[slot_desc[slot].stream]),
     .plane       (2'd0),
     .edge_col    (unused_col),
     .first_row   (unused_row),
-    .lines       (pick_lines),
+    .lines       ({block_rows, unused_lines}),
     .plane_height(unused_height),
     .first_stripe(unused_first),
     .last_stripe (unused_last)
   );
+
+  // BIT DEPTH
+  // Registered off the context select, which the core would otherwise see in
+  // its row fetch. A stream's context cannot change while it is active.
+  always_ff @(posedge gclk) begin
+    bd10 <= ctx[slot_desc[slot].stream].bd10;
+  end
 
   // CLOCK GATE
   always_ff @(posedge clk) begin
@@ -105,6 +114,7 @@ module cdlr_dir_search
     end else begin
       core_start <= 1'b0;
       capture_valid <= (state == READ);
+      capture_slot <= slot;
       capture_row <= read_row;
       capture_half <= read_half;
       case (state)
@@ -113,12 +123,15 @@ module cdlr_dir_search
             state <= READ;
             slot <= pick;
             block_index <= 4'd0;
-            block_count <= pick_lines[6:3] * 4'd2 - 4'd1;
             read_row <= 3'd0;
             read_half <= 1'b0;
           end
         end
         READ: begin
+          // The block count takes two clocks off the slot's geometry. The
+          // first launch is at least eight clocks into READ.
+          slot_block_rows <= block_rows;
+          block_count <= slot_block_rows * 4'd2 - 4'd1;
           if (block_index[0] && !read_half) begin
             read_half <= 1'b1;
           end else begin
@@ -159,7 +172,7 @@ module cdlr_dir_search
 
   // BLOCK ASSEMBLY
   // Column 0 of a block lies at band column 2 (bc 0) or 10 (bc 1); band columns 12 to 19 sit in the second word.
-  assign rdata = mem_rdata_wide[{1'b0, slot}];
+  assign rdata = mem_rdata_wide[{1'b0, capture_slot}];
 
   always_ff @(posedge gclk) begin
     if (capture_valid) begin

@@ -214,7 +214,9 @@ module cdlr_link_rx
 
   // WRITE BUFFER
   // Two entries, so that a write held back by a reader does not stop the
-  // decode in the same cycle. Entry 0 is the one offered to its memory.
+  // decode in the same cycle. The entries are used in turn and never move,
+  // so that the read enables of the sequencer steer only the two pointers
+  // and not the data registers.
   typedef struct packed {
     logic [2:0] mem;
     logic [7:0] addr;
@@ -224,7 +226,10 @@ module cdlr_link_rx
   } write_t;
 
   write_t [1:0] write_entry;
+  write_t write_head;
   write_t accept_entry;
+  logic write_put;
+  logic write_take;
   logic [MEMS-1:0] read_now;
   logic write_valid;
   logic write_done;
@@ -266,25 +271,31 @@ module cdlr_link_rx
     endcase
   end
 
+  assign write_head = write_entry[write_take];
   assign write_valid = write_count != 0;
-  assign write_mem = write_entry[0].mem;
+  assign write_mem = write_head.mem;
   assign write_done = write_valid && !read_now[write_mem];
   assign write_free = write_count != 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_count <= '0;
+      write_put <= 1'b0;
+      write_take <= 1'b0;
     end else begin
       write_count <= write_count + 2'(accept) - 2'(write_done);
+      if (accept) begin
+        write_put <= !write_put;
+      end
+      if (write_done) begin
+        write_take <= !write_take;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (write_done) begin
-      write_entry[0] <= write_entry[1];
-    end
     if (accept) begin
-      write_entry[write_count - 2'(write_done)] <= accept_entry;
+      write_entry[write_put] <= accept_entry;
     end
   end
 
@@ -297,14 +308,14 @@ module cdlr_link_rx
       for (int i = 0; i < 2; i++) begin
         if (accept && need_slot && free_slot == 1'(i)) begin
           slot_state[i] <= FILLING;
-        end else if (write_done && write_entry[0].close && write_entry[0].slot == 1'(i)) begin
+        end else if (write_done && write_head.close && write_head.slot == 1'(i)) begin
           slot_state[i] <= FULL;
         end else if (slot_free[i]) begin
           slot_state[i] <= FREE;
         end
       end
-      if (write_done && write_entry[0].close) begin
-        older_slot <= slot_state[!write_entry[0].slot] == FULL ? !write_entry[0].slot : write_entry[0].slot;
+      if (write_done && write_head.close) begin
+        older_slot <= slot_state[!write_head.slot] == FULL ? !write_head.slot : write_head.slot;
       end else if (slot_free[older_slot]) begin
         older_slot <= !older_slot;
       end
@@ -350,12 +361,12 @@ module cdlr_link_rx
       mem_ce[m] = read_now[m] || (write_valid && write_mem == 3'(m));
       mem_we[m] = !read_now[m] && write_valid && write_mem == 3'(m);
       if (!read_now[m]) begin
-        mem_addr[m] = write_entry[0].addr;
+        mem_addr[m] = write_head.addr;
       end
     end
     for (int i = 0; i < 4; i++) begin
-      mem_wdata_wide[i] = write_entry[0].data;
-      mem_wdata_narrow[i] = write_entry[0].data[63:0];
+      mem_wdata_wide[i] = write_head.data;
+      mem_wdata_narrow[i] = write_head.data[63:0];
     end
   end
 

@@ -34,9 +34,11 @@ module cdlr_out
 
   // LINE DESCRIPTORS
   line_desc_t [LINES-1:0] desc_fifo;
+  logic push_held;
+  line_desc_t push_desc;
   logic [1:0] push_index;
   logic [1:0] fill_index;
-  logic [1:0] take_index;
+  logic [LINES-1:0] take_select;  // one-hot head line
   logic [2:0] held;
   logic take_line;
   logic [4:0] fill_count;
@@ -51,18 +53,33 @@ module cdlr_out
     end
   end
 
-  assign fill_length = desc_fifo[fill_index].count;
+  // A line's first samples can follow its push by one cycle, before the
+  // descriptor reaches the buffer, so its length is taken from the push
+  // register then.
+  assign fill_length = push_held && push_index == fill_index ? push_desc.count : desc_fifo[fill_index].count;
   assign fill_done = |lane_valid && 6'(fill_count) + 6'(valid_lanes) >= fill_length;
+
+  // The push and its descriptor are registered before they reach the
+  // descriptor buffer, so the sequencer's start decision drives only a few
+  // flops. The line count still takes the push in its own cycle: both
+  // outcomes are formed ahead and line_push only selects between them.
+  logic [2:0] held_kept;
+  logic [2:0] held_pushed;
+
+  assign held_kept = held - 3'(take_line);
+  assign held_pushed = held + 3'd1 - 3'(take_line);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      push_held <= 1'b0;
       push_index <= '0;
       fill_index <= '0;
       fill_count <= '0;
       held <= '0;
       line_ready <= 1'b0;
     end else begin
-      if (line_push) begin
+      push_held <= line_push;
+      if (push_held) begin
         push_index <= push_index + 2'd1;
       end
       if (fill_done) begin
@@ -71,14 +88,15 @@ module cdlr_out
       end else if (|lane_valid) begin
         fill_count <= fill_count + 5'(valid_lanes);
       end
-      held <= held + 3'(line_push) - 3'(take_line);
-      line_ready <= held + 3'(line_push) - 3'(take_line) < 3'(LINES);
+      held <= line_push ? held_pushed : held_kept;
+      line_ready <= line_push ? held_pushed < 3'(LINES) : held_kept < 3'(LINES);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_push) begin
-      desc_fifo[push_index] <= line_desc;
+    push_desc <= line_desc;
+    if (push_held) begin
+      desc_fifo[push_index] <= push_desc;
     end
   end
 
@@ -129,7 +147,7 @@ module cdlr_out
       for (int i = 0; i < LINES; i++) begin
         if (fill_done && fill_index == 2'(i)) begin
           line_complete[i] <= 1'b1;
-        end else if (take_line && take_index == 2'(i)) begin
+        end else if (take_line && take_select[i]) begin
           line_complete[i] <= 1'b0;
         end
       end
@@ -139,9 +157,10 @@ module cdlr_out
   // ADDRESS PIPELINE
   // Each line's frame-buffer address is formed while its samples arrive. The
   // fifteen terms (thirteen partial products of row and stride, the base and
-  // the column offset) are reduced in carry-save form in one stage, and the
-  // carry-propagate add takes four 10-bit stages, because a 40-bit ripple
-  // add does not fit one cycle at the slow corner.
+  // the column offset) are reduced to three in carry-save form in one stage.
+  // The last carry-save level shares the next stage with the first 10-bit
+  // carry-propagate add, and three more 10-bit stages finish the sum, because
+  // a 40-bit ripple add does not fit one cycle at the slow corner.
   typedef logic [1:0][39:0] pair_t;
 
   function automatic pair_t csa(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
@@ -230,7 +249,6 @@ module cdlr_out
     level3[1] = csa(level2[1][1], level2[2][0], level2[2][1]);
     level4 = csa(level3[0][0], level3[0][1], level3[1][0]);
     level5 = csa(level4[0], level4[1], level3[1][1]);
-    level6 = csa(level5[0], level5[1], level2[3][0]);
   end
 
   // Carry-propagate stages
@@ -239,6 +257,9 @@ module cdlr_out
   logic [3:0] stage_carry;
   logic [39:0] stage_sum [4];
   logic [39:0] stage_second [4];
+  logic [39:0] stage_third;
+
+  assign level6 = csa(stage_sum[0], stage_second[0], stage_third);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -256,17 +277,21 @@ module cdlr_out
 
   always_ff @(posedge gclk) begin
     stage_index[0] <= select_index;
-    stage_sum[0] <= level6[0];
-    stage_second[0] <= level6[1];
+    stage_sum[0] <= level5[0];
+    stage_second[0] <= level5[1];
+    stage_third <= level2[3][0];
     stage_carry[0] <= 1'b0;
     for (int k = 1; k < 4; k++) begin
+      logic [39:0] sum_in;
+      logic [39:0] second_in;
       logic [10:0] part;
-      part = 11'(stage_sum[k-1][10*(k-1) +: 10]) + 11'(stage_second[k-1][10*(k-1) +: 10])
-           + 11'(stage_carry[k-1]);
+      sum_in = k == 1 ? level6[0] : stage_sum[k-1];
+      second_in = k == 1 ? level6[1] : stage_second[k-1];
+      part = 11'(sum_in[10*(k-1) +: 10]) + 11'(second_in[10*(k-1) +: 10]) + 11'(stage_carry[k-1]);
       stage_index[k] <= stage_index[k-1];
-      stage_sum[k] <= stage_sum[k-1];
+      stage_sum[k] <= sum_in;
       stage_sum[k][10*(k-1) +: 10] <= part[9:0];
-      stage_second[k] <= stage_second[k-1];
+      stage_second[k] <= second_in;
       stage_carry[k] <= part[10];
     end
   end
@@ -294,7 +319,7 @@ module cdlr_out
       for (int i = 0; i < LINES; i++) begin
         if (stage_valid[3] && stage_index[3] == 2'(i)) begin
           addr_ready[i] <= 1'b1;
-        end else if (take_line && take_index == 2'(i)) begin
+        end else if (take_line && take_select[i]) begin
           addr_ready[i] <= 1'b0;
         end
       end
@@ -314,44 +339,73 @@ module cdlr_out
   logic [1:0] bursts_sent;
   logic take_burst;
   logic take_beat;
+  logic [5:0] take_count;
+  logic take_last;
+  logic [1:0] take_stream;
 
+  // The head line is selected by a one-hot register, which keeps an index
+  // decode out of the 220-bit sample multiplexer.
   always_comb begin
+    take_addr = '0;
+    take_count = '0;
+    take_last = 1'b0;
+    take_stream = '0;
     for (int p = 0; p < LINE_MAX; p++) begin
-      take_samples[p] = line_store[take_index][p];
+      take_samples[p] = '0;
+    end
+    for (int i = 0; i < LINES; i++) begin
+      take_addr = take_addr | (line_addr[i] & {40{take_select[i]}});
+      take_count = take_count | (desc_fifo[i].count & {6{take_select[i]}});
+      take_last = take_last | (desc_fifo[i].seg_last & take_select[i]);
+      take_stream = take_stream | (desc_fifo[i].stream & {2{take_select[i]}});
+      for (int p = 0; p < LINE_MAX; p++) begin
+        take_samples[p] = take_samples[p] | (line_store[i][p] & {10{take_select[i]}});
+      end
     end
   end
 
-  assign take_addr = line_addr[take_index];
-  assign take_bytes = take_bd10 ? {desc_fifo[take_index].count[4:0], 1'b0} : desc_fifo[take_index].count;
-  assign take_line = line_complete[take_index] && addr_ready[take_index] && issue_accept;
+  assign take_bytes = take_bd10 ? {take_count[4:0], 1'b0} : take_count;
+  assign take_line = |(take_select & line_complete & addr_ready) && issue_accept;
   assign prep_busy = |stage_valid || select_valid || address_start;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      take_index <= '0;
+      take_select <= LINES'(1);
     end else if (take_line) begin
-      take_index <= take_index + 2'd1;
+      take_select <= {take_select[LINES-2:0], take_select[LINES-1]};
     end
   end
 
   // The byte offset and bit depth of the next line to take drive every byte
   // lane of the packer, so they come from their own registers, loaded from
   // the line that will be at the head in the next cycle.
-  logic [1:0] head_index;
+  logic [LINES-1:0] head_select;
+  logic [LINES-1:0] stage_hit;
+  logic [LINES-1:0] start_hit;
   logic [3:0] head_offset;
+  logic [3:0] head_stored_offset;
 
-  assign head_index = take_line ? take_index + 2'd1 : take_index;
+  assign head_select = take_line ? {take_select[LINES-2:0], take_select[LINES-1]} : take_select;
+
+  always_comb begin
+    head_stored_offset = '0;
+    for (int i = 0; i < LINES; i++) begin
+      stage_hit[i] = stage_valid[3] && stage_index[3] == 2'(i);
+      start_hit[i] = address_start && address_index == 2'(i);
+      head_stored_offset = head_stored_offset | (line_addr[i][3:0] & {4{head_select[i]}});
+    end
+  end
 
   always_ff @(posedge gclk) begin
-    if (stage_valid[3] && stage_index[3] == head_index) begin
+    if (|(head_select & stage_hit)) begin
       head_offset <= stage_sum[3][3:0];
     end else begin
-      head_offset <= line_addr[head_index][3:0];
+      head_offset <= head_stored_offset;
     end
-    if (address_start && address_index == head_index) begin
+    if (|(head_select & start_hit)) begin
       take_bd10 <= start_bd10;
     end else begin
-      take_bd10 <= line_bd10[head_index];
+      take_bd10 <= |(head_select & line_bd10);
     end
   end
 
@@ -430,8 +484,8 @@ module cdlr_out
       issue_beats <= line_beats;
       split <= 9'(line_beats) > page_room;
       first_beats <= 9'(line_beats) > page_room ? page_room[2:0] : line_beats;
-      issue_last <= desc_fifo[take_index].seg_last;
-      issue_stream <= desc_fifo[take_index].stream;
+      issue_last <= take_last;
+      issue_stream <= take_stream;
     end
   end
 

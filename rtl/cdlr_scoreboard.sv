@@ -79,20 +79,30 @@ module cdlr_scoreboard
   logic [3:0][2:0] cols_m1;
   logic [3:0][2:0] rows_m1;
   ctx_t commit_ctx;
-  logic [10:0] stripes;
+  logic [2:0] commit_cols_m1;
+  logic [10:0] commit_stripes;
+
+  // The operands of the segment count are taken in the cycle of the commit
+  // pulse, when the new context is already in place, so that the context
+  // selection and height adder fall in a cycle before the multiply.
+  always_ff @(posedge clk) begin
+    if (commit_pulse) begin
+      commit_cols_m1 <= ctx[commit_stream].tile_cols_m1;
+      commit_stripes <= 11'((17'(ctx[commit_stream].height) + 17'd71) >> 6);
+    end
+  end
 
   assign commit_ctx = ctx[commit_seen_stream];
-  assign stripes = 11'((17'(commit_ctx.height) + 17'd71) >> 6);
 
   always_ff @(posedge gclk) begin
     if (commit_seen) begin
-      cols_m1[commit_seen_stream] <= commit_ctx.tile_cols_m1;
+      cols_m1[commit_seen_stream] <= commit_cols_m1;
       rows_m1[commit_seen_stream] <= commit_ctx.tile_rows_m1;
-      segment_target[commit_seen_stream] <= 10'(commit_ctx.tile_cols_m1 * stripes);
+      segment_target[commit_seen_stream] <= 10'(commit_cols_m1 * commit_stripes);
       for (int r = 0; r < 8; r++) begin
         for (int c = 0; c < 8; c++) begin
           grid_mask[commit_seen_stream][8*r+c] <= r <= int'(commit_ctx.tile_rows_m1)
-                                                && c <= int'(commit_ctx.tile_cols_m1);
+                                                && c <= int'(commit_cols_m1);
         end
       end
     end
