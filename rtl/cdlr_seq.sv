@@ -174,29 +174,94 @@ module cdlr_seq
     .prm_wiener_v   (prm_wiener_v)
   );
 
+  // SLOT GEOMETRY
+  // Computed from the held descriptor over three register stages while the slot loads (eleven
+  // clocks), so that a front only selects it. Entry {slot, chroma}: U and V share one geometry.
+  ctx_t [1:0]       slot_ctx;
+  logic [3:0][12:0] slot_edge_col;
+  logic [3:0][12:0] slot_first_row;
+  logic [3:0][6:0]  slot_lines;
+  logic [3:0][12:0] slot_plane_height;
+  logic [3:0]       slot_first_stripe;
+  logic [3:0]       slot_last_stripe;
+  logic [3:0][1:0]  slot_avail_begin;   // CDEF window rows line+r in [begin, end) lie in the plane
+  logic [3:0][14:0] slot_avail_end;
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < 2; s++) begin
+      slot_ctx[s] <= ctx[run_desc[s].stream];
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_slot_geom
+    logic [12:0] edge_col;
+    logic [12:0] first_row;
+    logic [6:0]  lines;
+    logic [12:0] plane_height;
+    logic        first_stripe;
+    logic        last_stripe;
+
+    cdlr_seq_geom u_geom (
+      .desc        (run_desc[g / 2]),
+      .ctx         (slot_ctx[g / 2]),
+      .plane       (2'(g % 2)),
+      .edge_col    (edge_col),
+      .first_row   (first_row),
+      .lines       (lines),
+      .plane_height(plane_height),
+      .first_stripe(first_stripe),
+      .last_stripe (last_stripe)
+    );
+
+    always_ff @(posedge gclk) begin
+      slot_edge_col[g] <= edge_col;
+      slot_first_row[g] <= first_row;
+      slot_lines[g] <= lines;
+      slot_plane_height[g] <= plane_height;
+      slot_first_stripe[g] <= first_stripe;
+      slot_last_stripe[g] <= last_stripe;
+      slot_avail_begin[g] <= (slot_first_row[g] >= 13'd2) ? 2'd0 : 2'(13'd2 - slot_first_row[g]);
+      slot_avail_end[g] <= {2'b00, slot_plane_height[g]} + 15'd2 - {2'b00, slot_first_row[g]};
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && slot_state[g / 2] == SLOT_RUN) begin
+        a_slot_geometry: assert (slot_lines[g] == lines && slot_first_row[g] == first_row && slot_edge_col[g] == edge_col
+                                 && slot_avail_end[g] == {2'b00, plane_height} + 15'd2 - {2'b00, first_row});
+      end
+    end
+  end
+
   // JOBS
   // A job is one plane of a running slot. Each front walks the jobs in start order on its own.
+  // The slot match and the job geometry are registered, so front_valid stays low for one clock
+  // after every change of the front's job.
   logic [3:0][1:0]  front_order;
   logic [3:0][1:0]  front_plane;
   logic [3:0][2:0]  front_job;
+  logic [3:0]       front_match;
+  logic [3:0]       front_match_slot;
   logic [3:0]       front_valid;
   logic [3:0]       front_slot;
   logic [3:0]       front_next;
   logic [3:0][12:0] front_edge_col;
   logic [3:0][12:0] front_first_row;
   logic [3:0][6:0]  front_lines;
-  logic [3:0][12:0] front_plane_height;
+  logic [3:0][1:0]  front_avail_begin;
+  logic [3:0][14:0] front_avail_end;
   logic [3:0]       front_first_stripe;
   logic [3:0]       front_last_stripe;
 
   for (genvar f = 0; f < 4; f++) begin : g_front
+    logic [1:0] geometry;
+
     always_comb begin
-      front_valid[f] = 1'b0;
-      front_slot[f] = 1'b0;
+      front_match[f] = 1'b0;
+      front_match_slot[f] = 1'b0;
       for (int s = 0; s < 2; s++) begin
         if (slot_state[s] == SLOT_RUN && slot_order[s] == front_order[f]) begin
-          front_valid[f] = 1'b1;
-          front_slot[f] = 1'(s);
+          front_match[f] = 1'b1;
+          front_match_slot[f] = 1'(s);
         end
       end
     end
@@ -217,17 +282,24 @@ module cdlr_seq
       end
     end
 
-    cdlr_seq_geom u_geom (
-      .desc        (run_desc[front_slot[f]]),
-      .ctx         (ctx[run_desc[front_slot[f]].stream]),
-      .plane       (front_plane[f]),
-      .edge_col    (front_edge_col[f]),
-      .first_row   (front_first_row[f]),
-      .lines       (front_lines[f]),
-      .plane_height(front_plane_height[f]),
-      .first_stripe(front_first_stripe[f]),
-      .last_stripe (front_last_stripe[f])
-    );
+    // Job registers
+    assign geometry = {front_match_slot[f], front_plane[f] != 2'd0};
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        front_valid[f] <= 1'b0;
+      end else begin
+        front_valid[f] <= front_match[f] && !front_next[f];
+      end
+      front_slot[f] <= front_match_slot[f];
+      front_edge_col[f] <= slot_edge_col[geometry];
+      front_first_row[f] <= slot_first_row[geometry];
+      front_lines[f] <= slot_lines[geometry];
+      front_avail_begin[f] <= slot_avail_begin[geometry];
+      front_avail_end[f] <= slot_avail_end[geometry];
+      front_first_stripe[f] <= slot_first_stripe[geometry];
+      front_last_stripe[f] <= slot_last_stripe[geometry];
+    end
   end
 
   always_ff @(posedge gclk) begin
@@ -271,8 +343,8 @@ module cdlr_seq
   logic [1:0]                     bnd_row;
   logic [2:0]                     bnd_word;
   logic [5:0][SAMPLE_W-1:0]       bnd_data;
-  logic [10:0]                    out_offset;
-  logic [6:0][10:0]               out_source;
+  logic [10:0]                    issue_offset;
+  logic [6:0][10:0]               issue_source;
   logic [6:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_window;
   logic [10:0]                    box_offset;
   logic [4:0][ROWS+1:0]           box_source;
@@ -293,8 +365,8 @@ module cdlr_seq
     .bnd_row   (bnd_row),
     .bnd_word  (bnd_word),
     .bnd_data  (bnd_data),
-    .out_offset(out_offset),
-    .out_source(out_source),
+    .out_offset(issue_offset),
+    .out_source(issue_source),
     .out_window(out_window),
     .box_offset(box_offset),
     .box_source(box_source),
@@ -336,8 +408,8 @@ module cdlr_seq
     .job_slot        (cdef_slot),
     .job_plane       (front_plane[CDEF_F]),
     .job_lines       (front_lines[CDEF_F]),
-    .job_first_row   (front_first_row[CDEF_F]),
-    .job_plane_height(front_plane_height[CDEF_F]),
+    .job_avail_begin (front_avail_begin[CDEF_F]),
+    .job_avail_end   (front_avail_end[CDEF_F]),
     .job_bd10        (prm_bd10[cdef_slot]),
     .job_damping_m3  (prm_damping[cdef_slot]),
     .job_cdef_str    (prm_cdef_str[cdef_slot]),
@@ -551,6 +623,9 @@ module cdlr_seq
   );
 
   // OUTPUT FRONT
+  // A line start is decided from readiness registered one clock earlier, and the issue registers
+  // drive the window tap, the lanes and line_push in the clock after the decision. The line buffer
+  // shift and out_stream follow the issue registers, so the tap reads the rows seen by the decision.
   logic        out_busy;            // in a line, past its first clock
   logic        out_issue;
   logic [4:0]  out_clock;
@@ -566,11 +641,11 @@ module cdlr_seq
   logic [2:0]  line_array;          // array of box line out_line-1
   logic [1:0]  odd_array;           // array of pass-0 line free_odd
   logic        out_start;
-  logic        out_rows_ready;
-  logic        out_bnd_ready;
-  logic        out_box_ready;
-  logic        out_last_clock;
-  logic [5:0]  last_needed;
+  logic        out_last_clock;      // registered from the clock before
+  logic        out_last_line;       // registered, valid from the second clock of a line
+  logic [10:0] out_offset;
+  logic [6:0][10:0] out_source;
+  line_desc_t  out_desc;
 
   assign out_slot = front_slot[OUT_F];
   assign out_plane = front_plane[OUT_F];
@@ -578,20 +653,88 @@ module cdlr_seq
   assign out_lines = front_lines[OUT_F];
   assign out_clocks = out_chroma ? 5'(14 / LANES) : 5'(22 / LANES);
   assign out_position = 5'(LANES * int'(out_clock));
-  assign out_stream = out_job_stream + 6'(out_line);
-  assign free_line = line_base + {1'b0, out_line};
-  assign free_odd = odd_base + {2'b00, out_line[6:1]} + {7'd0, out_line[0]};
 
-  assign last_needed = (out_line + 7'd3 < out_lines) ? 6'(out_line + 7'd3) : 6'(out_lines - 7'd1);
-  assign out_rows_ready = 6'(rows_done - out_job_stream - last_needed - 6'd1) < 6'd32;
-  assign out_bnd_ready = (front_first_stripe[OUT_F] || out_line > 7'd2 || (top_valid && top_job == front_job[OUT_F]))
-                      && (front_last_stripe[OUT_F] || out_line + 7'd3 < out_lines || (bottom_valid && bottom_job == front_job[OUT_F]));
-  assign out_box_ready = 8'(started_line - free_line - 8'd3) < 8'd128;
-  // The start clock issues window 0 itself, so lines follow each other without a gap.
-  assign out_start = front_valid[OUT_F] && !out_busy && !front_next[OUT_F] && out_rows_ready && out_bnd_ready && out_box_ready && line_ready;
+  // Start readiness
+  // Readiness is computed for the current line and the one after it, then picked for the line
+  // that the next start would issue: the next one in a line's last clock and in the clock after
+  // it. Rows and box lines come from registered copies of rows_done and started_line, which only
+  // grow, so an older copy can delay a start but never allow an early one. job_settled waits
+  // until every register of the chain holds values of the current job.
+  logic [5:0]  rows_avail;          // CDEF rows complete from the job's row 0
+  logic [5:0]  rows_base;           // rows_avail - 4
+  logic [7:0]  box_started;
+  logic [7:0]  box_avail;           // box lines started beyond those that output line 0 needs
+  logic [1:0]  line_rows;           // line out_line, line out_line+1
+  logic [1:0]  line_bnd;
+  logic [1:0]  line_box;
+  logic        line_moved;          // out_line advanced at the end of the clock before
+  logic        job_held;            // front_valid[OUT_F] of the clock before
+  logic        job_settled;
+  logic        out_rows_ready;
+  logic        out_bnd_ready;
+  logic        out_box_ready;
+
+  always_ff @(posedge gclk) begin
+    rows_avail <= rows_done - out_job_stream;
+    rows_base <= rows_done - out_job_stream - 6'd4;
+    box_started <= started_line;
+    box_avail <= box_started - line_base - 8'd3;
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [6:0] line;
+      logic       window_in_job;
+      logic       rows_window;
+      logic       rows_all;
+      line = out_line + 7'(k);
+      window_in_job = line + 7'd3 < out_lines;
+      rows_window = 6'(rows_base - 6'(line)) < 6'd32;
+      rows_all = 6'(rows_avail - 6'(out_lines)) < 6'd32;
+      line_rows[k] <= window_in_job ? rows_window : rows_all;
+      line_bnd[k] <= (front_first_stripe[OUT_F] || line > 7'd2 || (top_valid && top_job == front_job[OUT_F]))
+                  && (front_last_stripe[OUT_F] || window_in_job || (bottom_valid && bottom_job == front_job[OUT_F]));
+      line_box[k] <= 8'(box_avail - {1'b0, line}) < 8'd128;
+    end
+  end
+
+  assign job_settled = front_valid[OUT_F] && job_held && !front_next[OUT_F];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      line_moved <= 1'b0;
+      job_held <= 1'b0;
+      out_rows_ready <= 1'b0;
+      out_bnd_ready <= 1'b0;
+      out_box_ready <= 1'b0;
+    end else begin
+      line_moved <= out_last_clock;
+      job_held <= front_valid[OUT_F];
+      out_rows_ready <= job_settled && ((out_last_clock || line_moved) ? line_rows[1] : line_rows[0]);
+      out_bnd_ready <= job_settled && ((out_last_clock || line_moved) ? line_bnd[1] : line_bnd[0]);
+      out_box_ready <= job_settled && ((out_last_clock || line_moved) ? line_box[1] : line_box[0]);
+    end
+  end
+
+  assign out_start = front_valid[OUT_F] && !front_next[OUT_F] && !out_busy && out_rows_ready && out_bnd_ready && out_box_ready && line_ready;
   assign out_issue = out_start || out_busy;
-  assign out_last_clock = out_busy && out_clock == out_clocks - 5'd1;
-  assign rlb_shift = out_last_clock;
+
+  // Line counters
+  always_ff @(posedge gclk) begin
+    out_last_line <= (out_line == out_lines - 7'd1);
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      out_last_clock <= 1'b0;
+    end else if (out_start) begin
+      out_last_clock <= (out_clocks == 5'd2);
+    end else if (out_last_clock) begin
+      out_last_clock <= 1'b0;
+    end else if (out_busy) begin
+      out_last_clock <= (out_clock == out_clocks - 5'd2);
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -612,7 +755,7 @@ module cdlr_seq
       end else if (out_last_clock) begin
         out_busy <= 1'b0;
         out_clock <= 5'd0;
-        if (out_line == out_lines - 7'd1) begin
+        if (out_last_line) begin
           out_line <= 7'd0;
           out_job_stream <= out_job_stream + 6'(out_lines);
           line_base <= line_base + 8'(out_lines) + 8'd2;
@@ -633,15 +776,13 @@ module cdlr_seq
     end
   end
 
-  assign line_push = out_start;
-
   always_comb begin
-    line_desc.stream = run_desc[out_slot].stream;
-    line_desc.plane = out_plane;
-    line_desc.row = front_first_row[OUT_F] + {6'd0, out_line};
-    line_desc.col = front_edge_col[OUT_F] - (out_chroma ? 13'd7 : 13'd11);
-    line_desc.count = out_chroma ? 6'd14 : 6'd22;
-    line_desc.seg_last = (out_plane == 2'd2) && (out_line == out_lines - 7'd1);
+    out_desc.stream = run_desc[out_slot].stream;
+    out_desc.plane = out_plane;
+    out_desc.row = front_first_row[OUT_F] + {6'd0, out_line};
+    out_desc.col = front_edge_col[OUT_F] - (out_chroma ? 13'd7 : 13'd11);
+    out_desc.count = out_chroma ? 6'd14 : 6'd22;
+    out_desc.seg_last = (out_plane == 2'd2) && (out_line == out_lines - 7'd1);
   end
 
   // Window rows follow get_source_sample: line buffer rows inside the stripe, boundary rows or the clamped edge row outside it.
@@ -674,7 +815,36 @@ module cdlr_seq
     end
   end
 
+  // ISSUE REGISTERS
+  // The issue clock is the line-buffer read of the window, from which the lane latency counts.
+  logic             issue_valid;
+  logic             issue_last;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      issue_last <= 1'b0;
+      line_push <= 1'b0;
+      out_stream <= 6'd0;
+      free_line <= 8'd0;
+      free_odd <= 8'd0;
+    end else begin
+      issue_valid <= out_issue;
+      issue_last <= out_last_clock;
+      line_push <= out_start;
+      out_stream <= out_job_stream + 6'(out_line);
+      free_line <= line_base + {1'b0, out_line};
+      free_odd <= odd_base + {2'b00, out_line[6:1]} + {7'd0, out_line[0]};
+    end
+    issue_offset <= out_offset;
+    issue_source <= out_source;
+    line_desc <= out_desc;
+  end
+
+  assign rlb_shift = issue_last;
+
   // A/B READ REQUEST, DELAYED TO THE COMBINE STAGE
+  // Entry 0 is the request of the issue clock, which also steers the lanes.
   logic [AB_LAT-1:0][4:0] req_position;
   logic [AB_LAT-1:0]      req_chroma;
   logic [AB_LAT-1:0][2:0] req_line_array;
@@ -699,8 +869,16 @@ module cdlr_seq
   // One lane sees only the box front's lane-0 read, so odd and edge positions combine it with the read of the clock before.
   typedef enum logic [2:0] {AB_DIRECT, AB_ODD, AB_EDGE_LEFT, AB_EDGE_RIGHT, AB_LAST} ab_pick_t;
 
-  ab_pick_t ab_pick;
+  ab_pick_t        ab_pick;
+  logic [11:0]     next_base;
+  logic            next_edge;
+  logic [2:0][4:0] next_line1;
+  logic [2:0][2:0] next_line0;
+  ab_pick_t        next_pick;
 
+  // Read decode
+  // The request is decoded from the delay line's last entry and registered, so the read
+  // selects reach the A/B arrays from flops in the clock of the read.
   always_comb begin
     logic [4:0] position;
     logic [4:0] edge_position;
@@ -709,48 +887,56 @@ module cdlr_seq
     logic [1:0] odd;
     position = req_position[AB_LAT-1];
     edge_position = req_chroma[AB_LAT-1] ? 5'd6 : 5'd10;
-    ab_pick = AB_DIRECT;
+    next_pick = AB_DIRECT;
     if (LANES == 1) begin
-      rd_edge = 1'b0;
+      next_edge = 1'b0;
       if (position == edge_position) begin
         base = position + 5'd2;
-        ab_pick = AB_EDGE_LEFT;
+        next_pick = AB_EDGE_LEFT;
       end else if (position == edge_position + 5'd1) begin
         base = position + 5'd3;
-        ab_pick = AB_EDGE_RIGHT;
+        next_pick = AB_EDGE_RIGHT;
       end else if (position == (req_chroma[AB_LAT-1] ? 5'd13 : 5'd21)) begin
         base = position + 5'd1;
-        rd_edge = 1'b1;
-        ab_pick = AB_LAST;
+        next_edge = 1'b1;
+        next_pick = AB_LAST;
       end else begin
         base = {position[4:1], 1'b0} + ((position > edge_position) ? 5'd2 : 5'd0) + (position[0] ? 5'd2 : 5'd0);
         if (position[0]) begin
-          ab_pick = AB_ODD;
+          next_pick = AB_ODD;
         end
       end
     end else begin
       base = position + ((position > edge_position) ? 5'd2 : 5'd0);
-      rd_edge = (position == edge_position);
+      next_edge = (position == edge_position);
     end
-    rd_base = '0;
+    next_base = '0;
     for (int k = 0; k < 12; k++) begin
-      rd_base[k] = (base == 5'(2 * k));
+      next_base[k] = (base == 5'(2 * k));
     end
     for (int r = 0; r < 3; r++) begin
       array = req_line_array[AB_LAT-1] + 3'(r);
       if (array >= 3'd5) begin
         array = array - 3'd5;
       end
-      rd_line1[r] = 5'b00001 << array;
+      next_line1[r] = 5'b00001 << array;
     end
     odd = req_odd_array[AB_LAT-1];
-    rd_line0 = '0;
+    next_line0 = '0;
     if (req_row_odd[AB_LAT-1]) begin
-      rd_line0[1] = 3'b001 << odd;
+      next_line0[1] = 3'b001 << odd;
     end else begin
-      rd_line0[0] = 3'b001 << odd;
-      rd_line0[2] = 3'b001 << ((odd == 2'd2) ? 2'd0 : odd + 2'd1);
+      next_line0[0] = 3'b001 << odd;
+      next_line0[2] = 3'b001 << ((odd == 2'd2) ? 2'd0 : odd + 2'd1);
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    rd_base <= next_base;
+    rd_edge <= next_edge;
+    rd_line1 <= next_line1;
+    rd_line0 <= next_line0;
+    ab_pick <= next_pick;
   end
 
   // A/B NEIGHBOURHOOD OF EACH LANE
@@ -863,20 +1049,37 @@ module cdlr_seq
     out_wiener_v = slot_wiener_v[out_plane];
   end
 
+  logic issue_bd10;
+
+  always_ff @(posedge gclk) begin
+    issue_bd10 <= prm_bd10[out_slot];
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [4:0] position;
-    logic       side;
+    logic [4:0]  position;
+    logic        side;
+    logic [1:0]  issue_type;
+    logic [23:0] issue_hcoef;
+    logic [23:0] issue_vcoef;
+    logic [3:0]  issue_set;
     logic [48:0][SAMPLE_W-1:0] window;
 
     assign position = out_position + 5'(l);
     assign side = position >= (out_chroma ? 5'd7 : 5'd11);
+
+    always_ff @(posedge gclk) begin
+      issue_type <= out_unit_type[side];
+      issue_hcoef <= out_wiener_h[side];
+      issue_vcoef <= out_wiener_v[side];
+      issue_set <= out_sgr_set[side];
+    end
 
     always_comb begin
       for (int r = 0; r < 7; r++) begin
         logic [OUT_COLS-1:0][SAMPLE_W-1:0] window_row;
         window_row = out_window[r];
         for (int c = 0; c < 7; c++) begin
-          window[7 * r + c] = window_row[(LANES == 1 && out_position[0]) ? c + 1 : l + c];
+          window[7 * r + c] = window_row[(LANES == 1 && req_position[0][0]) ? c + 1 : l + c];
         end
       end
     end
@@ -899,14 +1102,14 @@ module cdlr_seq
       .cdef_var_nonzero(cdef_var_nonzero[l]),
       .cdef_var_log    (cdef_var_log[l]),
       .cdef_sample     (cdef_sample[l]),
-      .rst_load        (out_issue),
+      .rst_load        (issue_valid),
       .rst_window      (window),
-      .rst_type        (out_unit_type[side]),
-      .rst_hcoef       (out_wiener_h[side]),
-      .rst_vcoef       (out_wiener_v[side]),
-      .rst_set         (out_sgr_set[side]),
-      .rst_bd10        (prm_bd10[out_slot]),
-      .rst_row_odd     (out_line[0]),
+      .rst_type        (issue_type),
+      .rst_hcoef       (issue_hcoef),
+      .rst_vcoef       (issue_vcoef),
+      .rst_set         (issue_set),
+      .rst_bd10        (issue_bd10),
+      .rst_row_odd     (req_row_odd[0]),
       .ab_a0           (lane_a0[l]),
       .ab_b0           (lane_b0[l]),
       .ab_a1           (lane_a1[l]),
@@ -952,6 +1155,12 @@ module cdlr_seq
       if (bnd_reading) begin
         a_bnd_owner: assert (front_valid[BND_F] && !freed[front_slot[BND_F]]);
         a_bnd_range: assert (bnd_addr[5:0] <= 6'd51 && bnd_addr[7:6] == {1'b0, front_slot[BND_F]});
+      end
+      if (out_busy || out_last_clock) begin
+        a_last_clock: assert (out_last_clock == (out_busy && out_clock == out_clocks - 5'd1));
+      end
+      if (out_last_clock) begin
+        a_last_line: assert (out_last_line == (out_line == out_lines - 7'd1));
       end
       if (out_issue) begin
         for (int r = 0; r < 7; r++) begin

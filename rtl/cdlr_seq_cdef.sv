@@ -12,8 +12,8 @@ module cdlr_seq_cdef
   input  logic                               job_slot,
   input  logic [1:0]                         job_plane,
   input  logic [6:0]                         job_lines,
-  input  logic [12:0]                        job_first_row,
-  input  logic [12:0]                        job_plane_height,
+  input  logic [1:0]                         job_avail_begin,  // window rows line+r in [begin, end) lie in the plane
+  input  logic [14:0]                        job_avail_end,
   input  logic                               job_bd10,
   input  logic [1:0]                         job_damping_m3,
   input  logic [7:0][11:0]                   job_cdef_str,
@@ -190,28 +190,50 @@ module cdlr_seq_cdef
   logic [4:0][LANES+3:0][SAMPLE_W-1:0] slab;
   logic [4:0] row_avail;
   logic [2:0] block_row;
+  logic [15:0] step_hot;                 // one-hot step of the issue
+  logic [LANES-1:0][3:0] block;          // CDEF block of each lane's window
+  logic [4:0] next_step;
+
+  // Issue selects
+  // The row availability, the step decode and the lanes' CDEF blocks are registered from the
+  // step and line of the next issue. A line starts at the earliest one clock after the last
+  // issue of the line before, so the line is final when they are loaded.
+  assign next_step = issuing ? step + 5'd1 : 5'd0;
+  assign block_row = chroma ? line[4:2] : line[5:3];
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 5; r++) begin
+      logic [7:0] window_row;
+      window_row = {1'b0, line} + 8'(r);
+      row_avail[r] <= window_row >= {6'd0, job_avail_begin} && $signed({7'd0, window_row}) < $signed(job_avail_end);
+    end
+    for (int p = 0; p < 16; p++) begin
+      step_hot[p] <= (next_step == 5'(p));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      logic [4:0] column;
+      column = 5'(LANES * int'(next_step) + l + 2);
+      block[l] <= {block_row, chroma ? (column >= 5'd6) : (column >= 5'd10)};
+    end
+  end
 
   // Rows and windows pass through whole-row variables because Icarus takes a
   // variable index only in the last packed dimension.
   always_comb begin
     for (int r = 0; r < 5; r++) begin
-      logic [13:0] frame_row;
       logic [19:0][SAMPLE_W-1:0] band_row;
       logic [LANES+3:0][SAMPLE_W-1:0] slab_row;
-      frame_row = {1'b0, job_first_row} + {7'd0, line} + 14'(r) - 14'd2;
-      row_avail[r] = !frame_row[13] && frame_row[12:0] < job_plane_height;
       band_row = band[r];
       for (int j = 0; j < LANES + 4; j++) begin
         slab_row[j] = '0;
         for (int p = 0; p < 16 / LANES; p++) begin
-          if (step == 5'(p) && LANES * p + j < 20) begin
-            slab_row[j] = band_row[LANES * p + j];
+          if (step_hot[p] && LANES * p + j < 20) begin
+            slab_row[j] = slab_row[j] | band_row[LANES * p + j];
           end
         end
       end
       slab[r] = slab_row;
     end
-    block_row = chroma ? line[4:2] : line[5:3];
   end
 
   assign cdef_load = issuing;
@@ -226,17 +248,13 @@ module cdlr_seq_cdef
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      logic [4:0] column;
-      logic [3:0] block;
       logic [3:0] nibble;
       logic [11:0] strength;
       logic [7:0] direction;
       logic [24:0][SAMPLE_W-1:0] window;
-      column = 5'(LANES * int'(step) + l + 2);
-      block = {block_row, chroma ? (column >= 5'd6) : (column >= 5'd10)};
-      nibble = job_cdef_blocks[4 * block +: 4];
+      nibble = job_cdef_blocks[4 * block[l] +: 4];
       strength = job_cdef_str[nibble[2:0]];
-      direction = job_dir[block];
+      direction = job_dir[block[l]];
       for (int r = 0; r < 5; r++) begin
         logic [LANES+3:0][SAMPLE_W-1:0] slab_row;
         slab_row = slab[r];
