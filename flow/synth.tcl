@@ -76,8 +76,11 @@ foreach lib $cell_libs {
 }
 # Delay mapping without the default script's fraig, scorr and dc2 passes,
 # which took most of the run time at this size for the same area and depth.
+# ABC's buffering is left out because it strings BUFx2 cells into chains of
+# ten loads each, which put up to 1.1 ns on placed select nets. Placement
+# buffers those nets by location instead.
 set script [open $out_dir/abc.script w]
-puts $script "strash\n&get -n\n&dch -f\n&nf -D 800\n&put\nbuffer -p\nupsize -D 800\ndnsize -D 800\nstime -p"
+puts $script "strash\n&get -n\n&dch -f\n&nf -D 800\n&put\nupsize -D 800\ndnsize -D 800\nstime -p"
 close $script
 abc -script $out_dir/abc.script -D 800 {*}$liberty_args {*}$dont_use_args -constr $out_dir/abc.constr
 
