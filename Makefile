@@ -173,7 +173,7 @@ unit: $(UNIT_TARGETS)
 ci: test unit checks early
 
 # SIGN-OFF
-signoff: $(PLACED_DB)
+signoff: final
 	signoff run signoff/cdlr.toml -j $(SIGNOFF_JOBS)
 
 clean:

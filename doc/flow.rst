@@ -64,7 +64,9 @@ is flattened. The settings follow what worked for ASAP7 designs of this size:
   of 800 ps. The script is ours (``build/cdlr/synth/abc.script``): it leaves
   out the fraig, scorr and dc2 passes of Yosys's default delay script, which
   took 485 s of ABC time on ``cdlr_seq`` against 303 s for ours, which gave
-  0.8% more area,
+  0.8% more area. It also leaves out ABC's buffering, which strung BUFx2
+  cells into chains of ten loads each. In run P1 such chains put up to
+  1.1 ns on select nets, while placement repair builds trees by location,
 * undriven bits are listed in ``undriven.rpt`` for the RTL's owners and then
   tied low,
 * every flop maps to DFFHQNx1, whose scan twin is SDFHx1. DFFHQx4, DFFLQx4,
@@ -319,8 +321,10 @@ the south edge. Chain lengths within a domain differ by one flop at most.
   ``scan_en`` through buffers only. A pin found elsewhere is moved onto the
   ``scan_en`` tree, and the log lists it.
 
-``scan_chains.rpt`` has one line for each chain with its clock, length and
-first and last flop.
+The ports lie close together on the south edge, so the nets from a port to
+the far end of its strip can be long. The stage therefore repairs slew and
+capacitance before the final legalization. ``scan_chains.rpt`` has one line
+for each chain with its clock, length and first and last flop.
 
 Register cloning
 ^^^^^^^^^^^^^^^^
@@ -335,24 +339,30 @@ come from splitting the loads at the median of their longer extent.
 * A clone copies D, CLK, SE and SI of its register, so it holds the same
   value in functional and shift mode. Scan loads stay on the original.
 * The cluster nearest the original stays with it, and every other cluster
-  gets a clone at its centroid. Buffers left without loads are removed, and
-  the design is legalized and repaired for slew and capacitance.
+  gets a clone at its centroid. Buffers left without loads are removed and
+  the clones are legalized. A cluster is small enough for its clone to drive
+  it without buffers.
 
 ``cloning.rpt`` lists each cloned register and its clones with their fanout
 and SS slack before and after, and whether any of them starts one of the 100
-worst SS paths. ``scripts/check_cloning.py`` fails when one does, or when
-the report is missing or has a line that it cannot read.
+worst SS paths. It also counts the ``prm_*`` registers and clones that start
+one of those paths, cloned or not. ``scripts/check_cloning.py`` fails when
+that count is not zero, when the fanout of a register and its clones does
+not add up, when fewer than 100 paths were examined, or when the report is
+missing or has a line that it cannot read.
 
 Clock tree
 ^^^^^^^^^^
 
 The tree is built from the ``clk`` pin at the southwest corner with BUFx12
-buffers, and the clock wires are estimated on M5. The SRAM clock pins are
-taken off before the tree is built, because the tree builder would give them
-a tree of their own. Each macro then gets its own buffer beside its clock
-pin, fed by the same net as the nearest tree buffer that clocks ungated
-registers, so the pin sees that leaf's arrival. Leaves behind a clock gate
-are never used, since the macros run on the free clock.
+buffers, and the clock wires are estimated on M5 (about 19 ohm/um) in place
+of the platform's 51 ohm/um. The SRAM clock pins are taken off before the
+tree is built, because the tree builder would give them a tree of their own,
+clocked well ahead of the registers. Each macro then gets a BUFx12 of its
+own beside its clock pin. It is fed from the buffer of the free clock tree
+whose output arrival, with an estimate of the new wire and buffer, comes
+closest to the registers' mean arrival at SS. Nets behind a clock gate are
+never used, since the macros run on the free clock.
 
 After the tree, ``clock_tree_built`` is set and the functional SDC is read
 again, because the port budgets count from the registers' mean clock
@@ -360,7 +370,8 @@ arrival. Setup is then repaired, and hold at both corners with a margin of
 10 ps, and the design is legalized again.
 
 ``scripts/clock_report.tcl`` measures the late arrival of the rising edge at
-every register and SRAM clock pin at SS. It writes the insertion delay, the
+every register and SRAM clock pin at SS, with the same M5 estimate of the
+clock wires. It writes the insertion delay, the
 skew and every SRAM pin's arrival to ``clock.rpt``, and fails when a clock's
 insertion delay exceeds 350 ps or its skew 80 ps.
 
@@ -391,3 +402,78 @@ placed after routing they can break spacing to the wires over them.
 ``asap7.lyt`` for its layer map and the kit's cell GDS for the cell layouts.
 The kit has no layout of the fakerams, so they stay empty cells, as in the
 stock flow, and the script fails on any other cell without a layout.
+
+Layout checks
+-------------
+
+Two scripts hold the layout to targets of the specification that sign-off
+does not measure. Each reads the OpenROAD databases named on the make
+command line and fails on a miss, on a database that is missing or cannot
+be read, and on a cell that it cannot classify.
+
+* ``make check-slvt`` runs ``scripts/check_slvt.py`` on ``SLVT_DB``, the
+  final database by default. It fails when SLVT cells are more than 28% of
+  the standard cells, or when it finds none. Logic, buffers, flops, clock
+  gates, ties and clock-tree cells are counted. Taps, end caps, fill, decap
+  and the macros are not.
+* ``make check-outline`` runs ``scripts/check_outline.py`` on
+  ``OUTLINE_DB``, ``2_1_floorplan.odb`` by default. The core and the die
+  must each lie within one row in height and one site in width of an exact
+  1.6:1 rectangle that is wider east-west. The start utilization counts the
+  standard cells other than taps, with plain flops at the size of SDFHx1,
+  and the macros over the core, and must be 53% within 0.5 points. With
+  ``OUTLINE_LATER_DB`` the script also reports that database's utilization
+  and fails if its outline differs from the floorplan's.
+
+.. list-table:: Layout check runs
+   :header-rows: 1
+
+   * - check
+     - database
+     - result
+   * - outline
+     - ``2_1_floorplan.odb``
+     - core 341.280 x 213.300 um and die 348.192 x 217.620 um, both 1.6000,
+       and a start utilization of 53.01%
+   * - outline, later database
+     - trial run after the clock tree, without timing repair
+     - 54.42%, outline unchanged
+   * - SLVT
+     - the same trial database
+     - 1,078 of 228,012 cells (0.47%)
+
+The SLVT check has not been run on a final database yet, because none
+exists. Both checks were seen to fail on bad inputs built outside the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - SLVT
+     - ``2_3_pdn.odb`` with 30% of its cells swapped to their SLVT twins
+     - fails at 30.00%
+   * - SLVT
+     - a database without standard cells
+     - fails, no cell counted
+   * - outline
+     - a floorplan 1.6 times taller than wide, sized by OpenROAD at 53%
+     - fails on both aspects and both sides, and at 59.39% with flops at
+       the scan size
+   * - outline
+     - ``2_1_floorplan.odb`` with a later database of another outline
+     - fails, outline changed
+   * - both
+     - a missing file, and a file that is not a database
+     - fail, the second with a read error from OpenROAD (exit code 134)
+
+Status
+^^^^^^
+
+Scan stitching without its final repair, cloning, the clock tree without
+timing repair and the clock report have run on a test placement of the
+block that had no timing repair. The final stage and the GDS stream have run
+on that test's clock-tree database, where the final stage stops, as it
+must, because nothing is routed. Global and detailed routing have not run to
+the end, and no routed figures exist yet.

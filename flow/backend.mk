@@ -1,0 +1,80 @@
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+SCAN_DB := $(CTS_DIR)/4_1_scan.odb
+CLONE_DB := $(CTS_DIR)/4_2_clone.odb
+CTS_DB := $(CTS_DIR)/4_3_cts.odb
+GRT_DB := $(ROUTE_DIR)/5_1_grt.odb
+ROUTED_DB := $(ROUTE_DIR)/5_2_route.odb
+FINAL_DB := $(FINAL_DIR)/cdlr.odb
+FINAL_GDS := $(FINAL_DIR)/cdlr.gds
+
+.PHONY: cts route final check-cloning check-clock backend-checks
+
+# SCAN CHAINS
+$(HASH_DIR)/scan_stitch.sha: $(PLACED_DB) FORCE
+	$(call stamp,scan_stitch,$(PLACED_DB) flow/scan_stitch.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(SCAN_DB): $(HASH_DIR)/scan_stitch.sha
+	@mkdir -p $(CTS_DIR) $(REPORT_DIR)
+	$(call openroad_stage,flow/scan_stitch.tcl,$(PLACED_DB),$@)
+	@cat $(REPORT_DIR)/scan_chains.rpt
+
+# REGISTER CLONING
+$(HASH_DIR)/clone.sha: $(SCAN_DB) FORCE
+	$(call stamp,clone,$(SCAN_DB) flow/clone.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(CLONE_DB): $(HASH_DIR)/clone.sha
+	$(call openroad_stage,flow/clone.tcl,$(SCAN_DB),$@)
+
+check-cloning: $(CLONE_DB)
+	$(PYTHON_EXE) scripts/check_cloning.py $(REPORT_DIR)/cloning.rpt
+
+# CLOCK TREE
+$(HASH_DIR)/cts.sha: $(CLONE_DB) FORCE
+	$(call stamp,cts,$(CLONE_DB) flow/cts.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(CTS_DB): $(HASH_DIR)/cts.sha
+	$(call openroad_stage,flow/cts.tcl,$(CLONE_DB),$@)
+
+cts: $(CTS_DB)
+
+check-clock: $(CTS_DB)
+	$(call openroad_stage,scripts/clock_report.tcl,$(CTS_DB),none)
+
+# ROUTING
+$(HASH_DIR)/global_route.sha: $(CTS_DB) FORCE
+	$(call stamp,global_route,$(CTS_DB) flow/global_route.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(GRT_DB): $(HASH_DIR)/global_route.sha
+	@mkdir -p $(ROUTE_DIR)
+	$(call openroad_stage,flow/global_route.tcl,$(CTS_DB),$@)
+
+$(HASH_DIR)/detail_route.sha: $(GRT_DB) FORCE
+	$(call stamp,detail_route,$(GRT_DB) flow/detail_route.tcl $(FLOW_COMMON))
+
+$(ROUTED_DB): $(HASH_DIR)/detail_route.sha
+	$(call openroad_stage,flow/detail_route.tcl,$(GRT_DB),$@)
+	@cat $(REPORT_DIR)/route.rpt
+
+route: $(ROUTED_DB)
+
+# HAND-OFF VIEWS
+# The final stage writes the database, DEF, netlist, SDC, abstract LEF and
+# SPEF next to each other, and the GDS is streamed from that DEF.
+$(HASH_DIR)/finish.sha: $(ROUTED_DB) FORCE
+	$(call stamp,finish,$(ROUTED_DB) flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(FINAL_DB): $(HASH_DIR)/finish.sha
+	@mkdir -p $(FINAL_DIR)
+	$(call openroad_stage,flow/finish.tcl,$(ROUTED_DB),$@)
+
+$(FINAL_GDS): $(FINAL_DB) flow/def2gds.py
+	klayout -zz -r flow/def2gds.py -rd def_file=$(FINAL_DIR)/cdlr.def -rd gds_file=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOG_DIR)/def2gds.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/def2gds.log; exit 1)
+
+final: $(FINAL_GDS)
+
+# CHECKS
+backend-checks: check-cloning check-clock

@@ -1,0 +1,137 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(IN_DB)
+read_sdc $::env(SDC_FUNC)
+source [file dirname [info script]]/parasitics.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The platform estimates clock wires at 51 ohm/um. The tree is estimated on
+# M5 instead, at about 19, which lies among the clock layers M4 to M7.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. Their clock pins come off before the tree is built
+# and are hung on it afterwards as sinks balanced with the registers.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_pins $pin
+        $pin disconnect
+    }
+}
+
+# TREE
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# HANGING THE SRAMS
+# Each macro gets a BUFx12 of its own beside its clock pin, fed from the
+# buffer of the free clock tree whose output arrival, with the wire to the
+# macro and the new buffer, comes closest to the registers' mean arrival at
+# SS. Nets behind a clock gate are never used, since the macros run on the
+# free clock. The tree's dummy loads have no output net.
+proc free_tree_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]
+            && [$output getNet] ne "NULL"} {
+            lappend buffers $inst {*}[free_tree_buffers [$output getNet]]
+        }
+    }
+    return $buffers
+}
+
+proc arrival_ps {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1
+set arrivals [lmap pin [all_registers -clock clk -clock_pins] {arrival_ps $pin}]
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "mean register arrival at SS %.1f ps" $target]
+
+# The new buffer and its wire are estimated from the BUFx12 delay at SS and
+# the M5 wire resistance and capacitance, which is close enough to choose a
+# feed. The clock report measures the result.
+set buffer_ps 30.0
+set wire_ps_per_um2 0.0017
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set feeds {}
+foreach buffer [free_tree_buffers [[$block findBTerm clk] getNet]] {
+    set box [$buffer getBBox]
+    lappend feeds [list $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [arrival_ps [get_pins "[$buffer getName]/Y"]]]
+}
+if {![llength $feeds]} {
+    error "the clk tree has no buffer ahead of the clock gates"
+}
+
+set index 0
+foreach pin $sram_pins {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach feed $feeds {
+        lassign $feed buffer x y arrival
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        set estimate [expr {$arrival + $buffer_ps + $wire_ps_per_um2 * $distance * $distance}]
+        if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $buffer $estimate]
+        }
+    }
+    lassign $best feed estimate
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
+    [$buffer findITerm A] connect [[$feed findITerm Y] getNet]
+    set leaf_net [odb::dbNet_create $block "clknet_sram_$index"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+    $buffer setLocation [expr {$pin_x - [$buffer_master getWidth]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s fed from %s, estimated %.1f ps" [[$pin getInst] getName] [$feed getName] $estimate]
+    incr index
+}
+global_connect
+detailed_placement
+
+# TIMING AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, so the SDC is
+# read again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# REPAIR
+# Setup first, then hold at both corners with a small margin for the
+# difference between placement estimates and extracted wires.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,40 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(IN_DB)
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+lassign $signal_layers bottom_layer top_layer
+
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $report_dir/route_drc.rpt \
+    -verbose 1
+
+# ANTENNAS
+# A violation is repaired and the repaired nets are routed again.
+set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+if {$antenna_violations > 0} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
+        -output_drc $report_dir/route_drc.rpt \
+        -verbose 1
+    set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+}
+
+if {![design_is_routed -verbose]} {
+    error "nets are left unrouted"
+}
+
+# SUMMARY
+set drc_violations [regexp -all -line {^\s*violation type:} [read [open $report_dir/route_drc.rpt]]]
+set summary [open $report_dir/route.rpt w]
+puts $summary "drc_violations $drc_violations"
+puts $summary "antenna_violations $antenna_violations"
+close $summary
+puts "drc_violations $drc_violations, antenna_violations $antenna_violations"
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,42 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(IN_DB)
+
+set final_dir [file dirname $::env(OUT_DB)]
+file mkdir $final_dir
+
+# FILL
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires over them. Each flavour has its own, since a gap is
+# filled to match the implant of the cells beside it.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# DATABASE AND LAYOUT
+write_db $::env(OUT_DB)
+write_def $final_dir/cdlr.def
+
+# NETLIST
+# Fillers and taps have no logic and are left out of the netlist.
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $final_dir/cdlr.v
+
+# CONSTRAINTS
+# Read with the tree built, so the port delays refer to the register nearest
+# the mean clock arrival, and written out as plain SDC.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+write_sdc -no_timestamp $final_dir/cdlr.sdc
+
+# ABSTRACT
+write_abstract_lef -bloat_occupied_layers $final_dir/cdlr.lef
+
+# PARASITICS
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database and the DEF are written.
+source [file dirname [info script]]/parasitics.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/cdlr.spef
+if {![file exists $final_dir/cdlr.spef]} {
+    error "no SPEF was written, so the database holds no routing"
+}

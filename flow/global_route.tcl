@@ -1,0 +1,59 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source [file dirname [info script]]/parasitics.tcl
+set_dont_use $dont_use_cells
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# LAYER ADJUSTMENTS
+# M2 carries the cell pins and their access, so it keeps more room free for
+# detailed routing than the layers above it.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# ROUTING
+# Pin access is found first, so the global router sees where each pin can
+# be reached.
+pin_access
+global_route -congestion_iterations 50 \
+    -congestion_report_file $report_dir/congestion.rpt \
+    -verbose
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing unless
+# the kit changes.
+repair_antennas -iterations 5 -ratio_margin 10
+check_antennas -report_file $report_dir/antenna_grt.rpt
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# Repair only when global-route wires cost slack. Changed nets are routed
+# again incrementally.
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+if {[sta::worst_slack_scene $ss max] < 0 || [sta::worst_slack_scene $ss min] < 0 || [sta::worst_slack_scene $ff min] < 0} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 5
+    global_connect
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_tns -min
+}
+check_placement -verbose
+
+write_db $::env(OUT_DB)
