@@ -21,6 +21,13 @@ start order (Y, U, V of a segment, then the next segment) and keeps its own
 position, so the CDEF and box fronts run ahead into the next plane and the
 next segment while the output front drains the current one.
 
+The geometry of each slot's planes is registered while the slot loads. Each
+front registers its slot and the geometry of its job, and its job is valid
+from the second clock after the job changes, so that no front works on the
+geometry of the job before. The output front registers its readiness as well
+and starts the first line of a job no earlier than the fifth clock after the
+last clock of the job before.
+
 The datapath supports ``LANES`` = 1 and 2, with ``BOX_UNITS`` = ``LANES`` + 1
 box units a pass. Lines of 22 and 14 samples do not divide by 3 or 4 lanes, so
 an assertion in ``cdlr_seq`` fails at those values. At either value a lane
@@ -54,11 +61,13 @@ for each block in ``dir_result[slot][b]`` and raises ``dir_done[slot]`` after
 the last block. ``slot_free`` clears it. The older full slot is searched
 first.
 
-Reads of the next block overlap the core's run. The core reads block row
-``r`` in the ``r``-th clock after ``start`` (one row a clock), and the refill
-of row ``r`` lands at least two clocks later. Holding the whole block until
-``done`` instead would cost about 12 clocks a block, and a segment's 16
-blocks would then take longer than its 1,152 output clocks.
+Reads of the next block overlap the core's run. The core registers block row
+``r`` in the ``r``-th clock from ``start`` (row 0 in the clock of ``start``),
+and the refill of row ``r`` lands at least two clocks later. The bit depth is
+registered from the slot's context, which cannot change while the stream is
+active. Holding the whole block until ``done`` instead would cost about 12
+clocks a block, and a segment's 16 blocks would then take longer than its
+1,152 output clocks.
 
 Parameter registers
 -------------------
@@ -204,16 +213,34 @@ A box line starts when:
   ``y-1`` of its next line, and pass-0 lines from the odd line at or above
   it.
 
+The start is decided from these conditions registered in the clock before,
+which in the last clock of a line are those of the next line. The conditions
+are only registered for a job that was also valid in the clock before, so a
+job's first line starts no earlier than the third clock in which the job is
+valid.
+
+The box front forms the tap selects and entry fields of a clock in the clock
+before, from its step and from registers that hold the source rows of the
+line. The line buffer registers the selects, with one copy of the offset for
+each source row. A line buffer shift in the clock of the selects moves the
+rows that they name up by one, and the source registers apply it. The window
+is still read in the issue clock, so the box results keep their latency.
+
 Output front
 ------------
 
 An output line ``y`` of a job starts when rows up to ``min(y+3, H-1)`` are
 complete, its boundary rows are loaded, box line ``y+1`` has started, and
-``line_ready`` is high. Its first clock issues window 0 and asserts
-``line_push`` with ``line_desc``, so lines follow each other without a gap. A
-luma line takes ``22/LANES`` clocks and a chroma line ``14/LANES``. In clock
-``t`` lane ``l`` takes output position ``o = LANES*t + l``, which lies on the
-right of the edge from ``o`` = 11 (chroma 7). Its restoration window is
+``line_ready`` is high. The start is decided from readiness registered in the
+clock before, which in the last clock of a line is that of the next line, so
+lines follow each other without a gap. The decision loads the issue
+registers, which in the next clock read window 0 through the tap and assert
+``line_push`` with ``line_desc``. The line buffer shift and ``out_stream``
+follow the issue registers, so the tap reads the rows on which the start was
+decided. A luma line takes ``22/LANES`` clocks and a chroma line
+``14/LANES``. In clock ``t`` lane ``l`` takes output position
+``o = LANES*t + l``, which lies on the right of the edge from ``o`` = 11
+(chroma 7). Its restoration window is
 columns ``o`` to ``o+6`` of the seven window rows, and its unit type, taps,
 set and bit depth are those of its side.
 
@@ -342,26 +369,31 @@ a few output clocks.
      - share
    * - basic8
      - 6,912
-     - 7,085
-     - 97.6%
+     - 7,233
+     - 95.6%
    * - workload
      - 24,192
-     - 24,723
-     - 97.9%
+     - 25,201
+     - 96.0%
    * - basic8, ``LANES`` = 1
      - 13,824
-     - 14,010
-     - 98.7%
+     - 14,158
+     - 97.6%
+   * - workload, ``LANES`` = 1
+     - 48,384
+     - 49,410
+     - 97.9%
 
 The top-level testbench's ``workload`` run gives 48,384 output samples in
-48,912 busy clocks at ``LANES`` = 1, a lane efficiency of 0.989, and 28,385
-clocks at ``LANES`` = 2 (0.852). At two lanes the direction search of the next
+49,390 busy clocks at ``LANES`` = 1, a lane efficiency of 0.980, and 28,626
+clocks at ``LANES`` = 2 (0.845). At two lanes the direction search of the next
 segment (16 blocks at ``DIR_II`` = 58 clocks) and the link fill take longer
 than a segment's output, which stays open.
 
-On ``workload`` the output front waited 262 clocks for CDEF rows, 187 for
-the box front, 69 for boundary rows and 14 for a running job. These figures
-leave out the link, the scoreboard and the output unit.
+On ``workload`` at ``LANES`` = 2 the output front waited 439 clocks for CDEF
+rows, 427 for the box front, 12 for boundary rows and 98 for a running job.
+The rows figure includes the clocks in which a new job's readiness settles.
+These figures leave out the link, the scoreboard and the output unit.
 
 Storage
 -------

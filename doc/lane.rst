@@ -313,20 +313,31 @@ Direction search
 ----------------
 
 ``cdlr_dir_core`` runs the direction process (section 7.15.2) on one 8x8 luma
-block in 58 clocks. The block must be held from ``start`` until ``done``, and
-a new ``start`` is taken in the clock where ``done`` is high, so one block is
-finished every ``DIR_II`` = 58 clocks. ``rst`` clears only the control state.
+block in 58 clocks. The block and ``bd10`` must be held from ``start`` until
+``done``, and a new ``start`` is taken in the clock where ``done`` is high, so
+one block is finished every ``DIR_II`` = 58 clocks. ``rst`` clears the control
+state and the line sums.
 
-* Rows 0 to 7 are read in clocks 0 to 7. Each direction keeps its line sums
-  in a shift register that moves by one line when the row number changes
-  the line of a fixed column, so every pixel enters at a fixed entry and no
-  multiplexer is needed. After row 7, line ``k`` of every direction sits at
-  entry ``k``.
+* Row 0 is registered from the block in the clock of ``start`` and row ``r``
+  in clock ``r - 1``, by a one-hot row select that is kept once for each
+  column pair. The rows enter the line sums in clocks 0 to 7. Each direction
+  keeps its line sums in a shift register that moves by one line when the row
+  number changes the line of a fixed column, so every pixel enters at a fixed
+  entry and no multiplexer is needed. After row 7, line ``k`` of every
+  direction sits at entry ``k``.
 * The line sums form two chains of 45 entries: directions 0, 1, 2, 3 and
-  directions 4, 5, 6, 7 (15, 11, 8 and 11 lines each). Both chains are shifted
-  out in 45 clocks into a square, a multiply by the ``Div_Table`` weight of
-  the line and an accumulator, so direction ``d`` and ``d + 4`` finish in the
-  same clock.
+  directions 4, 5, 6, 7 (15, 11, 8 and 11 lines each). Outside rows 0 to 7
+  both chains shift down by one entry a clock, which also clears them for
+  the next block. The cost pipeline takes entry 5. Lines 0 to 4 of
+  directions 0 and 4 are final by then and only shift down, so they are
+  taken in clocks 3 to 7, and the pipeline has five more stages than a tap
+  at entry 0 would leave within ``DIR_II``.
+* The cost pipeline has seven stages: the magnitude ``n = x ^ sign`` of the
+  line sum ``x`` (``x * x = n * n + 2 * n + 1`` when ``x`` is negative), the
+  square in carry-save form, the square scaled by the power of two of the
+  ``Div_Table`` weight, the product with its odd factor (105, 35, 21 or 15)
+  in carry-save form, a carry-save accumulator, and the low and high halves
+  of the sum. Direction ``d`` and ``d + 4`` finish in the same clock.
 * Each chain keeps its best cost, replaced only by a larger one, and the cost
   of the opposite direction, which finishes in the other chain in the same
   clock. Chain B wins only with a larger cost. This gives the specification's

@@ -78,7 +78,8 @@ module cdlr_seq_box
   // LINE CONTROL
   logic        busy;
   logic signed [7:0] line;           // box line -1 .. H
-  logic [4:0]  step;
+  logic [4:0]  step;                 // issue step, zero between lines
+  logic [4:0]  next_step;
   logic [4:0]  steps;
   logic [4:0]  entries;
   logic [7:0]  line_index;           // pass-1 line counter across jobs
@@ -86,26 +87,21 @@ module cdlr_seq_box
   logic [2:0]  line_array;
   logic [1:0]  odd_array;
   logic        line_odd;
+  logic        line_end;             // last issue step of a line
+  logic        line_moved;           // line advanced at the last clock edge
+  logic        continuing;
   logic        start;
-  logic        rows_ready;
-  logic        bnd_ready;
-  logic        arrays_free;
-  logic signed [7:0] last_row;
-  logic [5:0]  last_stream;
+  logic        start_ready;
+  logic        job_held;             // same valid job in the clock before
   logic signed [7:0] lines_signed;
 
   assign entries = job_chroma ? 5'd18 : 5'd26;
   assign steps = job_chroma ? 5'(6 * PHASES) : 5'(9 * PHASES);
   assign lines_signed = {1'b0, job_lines};
   assign line_odd = line[0];
-
-  assign last_row = (line + 8'sd2 < lines_signed) ? line + 8'sd2 : lines_signed - 8'sd1;
-  assign last_stream = job_stream + last_row[5:0];
-  assign rows_ready = 6'(rows_done - last_stream - 6'd1) < 6'd32;
-  assign bnd_ready = (job_first_stripe || line > 8'sd1 || job_top_ready)
-                   && (job_last_stripe || line < lines_signed - 8'sd2 || job_bottom_ready);
-  assign arrays_free = (8'(line_index - free_line) < 8'd5) && (!line_odd || 8'(odd_index - free_odd) < 8'd3);
-  assign start = job_valid && !busy && !job_next && rows_ready && bnd_ready && arrays_free;
+  assign continuing = busy && !line_end;
+  assign start = job_valid && !busy && !job_next && start_ready;
+  assign next_step = continuing ? step + 5'd1 : {4'd0, start};
   assign started_line = line_index + {7'd0, busy | start};
 
   always_ff @(posedge clk) begin
@@ -117,16 +113,20 @@ module cdlr_seq_box
       odd_index <= 8'd0;
       line_array <= 3'd0;
       odd_array <= 2'd0;
+      line_end <= 1'b0;
+      line_moved <= 1'b0;
+      job_held <= 1'b0;
       job_next <= 1'b0;
     end else begin
       job_next <= 1'b0;
+      step <= next_step;
+      line_end <= continuing && step == steps - 5'd2;
+      line_moved <= line_end;
+      job_held <= job_valid && !job_next;
       if (start) begin
         busy <= 1'b1;
-        step <= 5'd1;
-      end else if (busy) begin
-        step <= step + 5'd1;
       end
-      if ((start && steps == 5'd1) || (busy && step == steps - 5'd1)) begin
+      if (line_end) begin
         busy <= 1'b0;
         line_index <= line_index + 8'd1;
         line_array <= (line_array == 3'd4) ? 3'd0 : line_array + 3'd1;
@@ -144,54 +144,166 @@ module cdlr_seq_box
     end
   end
 
-  // WINDOW SOURCES
-  // A group of three entries shares one tap offset and takes PHASES clocks.
-  logic [4:0]  issue_step;
-  logic [4:0]  issue_group;
-  logic [4:0]  issue_phase;
-  logic [4:0]  base_entry;
-  logic [4:0]  issue_entry;
-  logic [4:0]  base_col;
+  // ROW REGISTERS
+  // Rows of a box line are its get_source_sample rows: CDEF rows inside the stripe, boundary rows or the clamped edge row outside.
+  // Rows line-2 to line+3 are registered from the line of the clock before. In a line's last clock
+  // and in the clock after it, entries 1 to 5 hold the rows of the new line.
+  logic [5:0][5:0] row_stream;       // line buffer stream index, clamped to the stripe
+  logic [5:0][3:0] row_boundary;     // boundary source, zero for a CDEF row
+  logic            rows_ahead;
 
-  assign issue_step = start ? 5'd0 : step;
-  assign issue_group = issue_step / 5'(PHASES);
-  assign issue_phase = issue_step % 5'(PHASES);
-  assign base_entry = 5'(GROUP) * issue_group;
-  assign issue_entry = base_entry + 5'(UNITS) * issue_phase;
-  assign base_col = entry_col(base_entry, job_chroma);
+  // The row limits are compared against the line register itself, and the clamped stream
+  // indices are formed beside the compares.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      logic above;
+      logic below;
+      logic [5:0] unclamped;
+      logic [5:0] bottom;
+      logic [3:0] boundary;
+      above = line < $signed(8'(2 - i));
+      below = line >= lines_signed - $signed(8'(i - 2));
+      unclamped = 6'(job_stream + line[5:0] + 6'(i - 2));
+      bottom = 6'(job_stream + job_lines[5:0] - 6'd1);
+      boundary = '0;
+      if (above && !job_first_stripe) begin
+        boundary[(line == $signed(8'(1 - i))) ? 1 : 0] = 1'b1;
+      end else if (below && !job_last_stripe) begin
+        boundary[(line == lines_signed - $signed(8'(i - 2))) ? 2 : 3] = 1'b1;
+      end
+      row_stream[i] <= above ? job_stream : below ? bottom : unclamped;
+      row_boundary[i] <= boundary;
+    end
+  end
+
+  assign rows_ahead = line_end || line_moved;
+
+  // Start readiness
+  // The start conditions are registered from the clock before, for the next line in a line's last
+  // clock. Rows, free arrays and boundary rows only become ready over time, so the copy can delay a
+  // start but never allow an early one. A copy is taken only for a job that was also valid in the
+  // clock before, so the job inputs and row registers of the clock before a start are those of the
+  // started line.
+  logic [1:0] rows_ready;            // this line, next line
+  logic [1:0] bnd_ready;
+  logic [1:0] arrays_free;
 
   always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic signed [7:0] box_line;
+      logic [5:0] last_stream;
+      logic [7:0] index;
+      logic [7:0] odd;
+      box_line = line + 8'(k);
+      index = line_index + 8'(k);
+      odd = odd_index + ((k == 1) ? {7'd0, line_odd} : 8'd0);
+      last_stream = (k == 1 || line_moved) ? row_stream[5] : row_stream[4];
+      rows_ready[k] = 6'(rows_done - last_stream - 6'd1) < 6'd32;
+      bnd_ready[k] = (job_first_stripe || box_line > 8'sd1 || job_top_ready)
+                  && (job_last_stripe || box_line < lines_signed - 8'sd2 || job_bottom_ready);
+      arrays_free[k] = (8'(index - free_line) < 8'd5) && (!box_line[0] || 8'(odd - free_odd) < 8'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_ready <= 1'b0;
+    end else if (line_end) begin
+      start_ready <= job_valid && !job_next && job_held && rows_ready[1] && bnd_ready[1] && arrays_free[1];
+    end else begin
+      start_ready <= job_valid && !job_next && job_held && rows_ready[0] && bnd_ready[0] && arrays_free[0];
+    end
+  end
+
+  // ISSUE DECODE
+  // A group of three entries shares one tap offset and takes PHASES clocks. The entry fields of
+  // each issue step are a table over the step, registered for the next clock.
+  logic [4:0]             next_entry;
+  logic [UNITS-1:0][1:0]  next_centre;
+  logic [UNITS-1:0]       next_right;
+  logic [UNITS-1:0]       next_used;
+  logic [4:0]             issue_entry;
+  logic [UNITS-1:0][1:0]  issue_centre;
+  logic [UNITS-1:0]       issue_right;
+  logic [UNITS-1:0]       issue_used;
+
+  always_comb begin
+    next_entry = '0;
+    next_centre = '0;
+    next_right = '0;
+    next_used = '0;
     box_offset = '0;
-    for (int k = 0; k < 11; k++) begin
-      if (BOX_OFFSETS[5*k +: 5] == base_col - 5'd2) begin
-        box_offset[k] = 1'b1;
+    for (int v = 0; v < 9 * PHASES; v++) begin
+      logic [4:0] base;
+      logic [4:0] col;
+      logic [4:0] entry;
+      logic       hit;
+      hit = (next_step == 5'(v));
+      base = 5'(GROUP * (v / PHASES));
+      col = entry_col(base, job_chroma);
+      for (int k = 0; k < 11; k++) begin
+        box_offset[k] = box_offset[k] | (hit && BOX_OFFSETS[5*k +: 5] == col - 5'd2);
+      end
+      entry = base + 5'(UNITS * (v % PHASES));
+      next_entry = next_entry | (hit ? entry : 5'd0);
+      for (int u = 0; u < UNITS; u++) begin
+        next_centre[u] = next_centre[u] | (hit ? 2'(entry_col(entry + 5'(u), job_chroma) - col) : 2'd0);
+        next_right[u] = next_right[u] | (hit && entry_right(entry + 5'(u), job_chroma));
+        next_used[u] = next_used[u] | (hit && UNITS * (v % PHASES) + u < GROUP && entry + 5'(u) < entries);
       end
     end
   end
 
-  // Rows of a box line are its get_source_sample rows: CDEF rows inside the stripe, boundary rows or the clamped edge row outside.
+  always_ff @(posedge clk) begin
+    issue_entry <= next_entry;
+    issue_centre <= next_centre;
+    issue_right <= next_right;
+    issue_used <= next_used;
+  end
+
+  // TAP SELECTS
+  // The selects go out one clock ahead of the read, for the issue step and box line of the next
+  // clock, and the line buffer registers them. Rows are placed against the line buffer of this
+  // clock, and the line buffer moves them with a shift in this clock. After a job's last line the
+  // rows are not those of the next job, but no start follows before they have been formed again.
+  logic [ROWS-3:0][5:0] buffer_stream;    // stream index of line buffer row s+2
+  logic [4:0]           named_row2;       // window rows named against line buffer row 2
+
   always_comb begin
+    for (int s = 0; s < ROWS - 2; s++) begin
+      buffer_stream[s] = 6'(out_stream + 6'(s) - 6'd1);
+    end
     for (int r = 0; r < 5; r++) begin
-      logic signed [7:0] row;
-      logic signed [7:0] clamped;
-      logic [5:0] physical;
+      logic [5:0] stream;
+      logic [3:0] boundary;
       logic [ROWS+1:0] source;
-      row = line - 8'sd2 + 8'(r);
-      clamped = (row < 0) ? 8'sd0 : (row >= lines_signed) ? lines_signed - 8'sd1 : row;
-      physical = 6'(job_stream + clamped[5:0] - out_stream + 6'd3);
+      stream = rows_ahead ? row_stream[r + 1] : row_stream[r];
+      boundary = rows_ahead ? row_boundary[r + 1] : row_boundary[r];
       source = '0;
-      if (row < 0 && !job_first_stripe) begin
-        source[ROWS - 2 + ((row == -8'sd1) ? 1 : 0)] = 1'b1;
-      end else if (row >= lines_signed && !job_last_stripe) begin
-        source[ROWS + ((row == lines_signed) ? 0 : 1)] = 1'b1;
-      end else begin
-        for (int s = 0; s < ROWS - 2; s++) begin
-          if (physical == 6'(s + 2)) begin
-            source[s] = 1'b1;
-          end
+      source[ROWS+1:ROWS-2] = boundary;
+      for (int s = 0; s < ROWS - 2; s++) begin
+        if (boundary == 4'd0 && stream == buffer_stream[s]) begin
+          source[s] = 1'b1;
         end
       end
       box_source[r] = source;
+      named_row2[r] = source[0];
+    end
+  end
+
+  // Tap check
+  // A row named against line buffer row 2 has left the buffer after a shift, so it must never be read then.
+  logic [4:0] previous_row2;
+  logic [5:0] previous_out_stream;
+
+  always_ff @(posedge clk) begin
+    previous_row2 <= named_row2;
+    previous_out_stream <= out_stream;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (start || busy)) begin
+      a_tap_row: assert (previous_row2 == 5'd0 || out_stream == previous_out_stream);
     end
   end
 
@@ -203,11 +315,9 @@ module cdlr_seq_box
 
   always_ff @(posedge clk) begin
     s00_window <= box_window;
+    s00_centre <= issue_centre;
     for (int u = 0; u < UNITS; u++) begin
-      logic [4:0] entry;
-      entry = issue_entry + 5'(u);
-      s00_centre[u] <= 2'(entry_col(entry, job_chroma) - base_col);
-      s00_set[u] <= job_set[entry_right(entry, job_chroma)];
+      s00_set[u] <= job_set[issue_right[u]];
     end
     s00_bd10 <= job_bd10;
   end
@@ -224,7 +334,7 @@ module cdlr_seq_box
       tag_valid <= '0;
     end else begin
       for (int u = 0; u < UNITS; u++) begin
-        tag_valid[0][u] <= (start || busy) && (UNITS * int'(issue_phase) + u < GROUP) && (issue_entry + 5'(u) < entries);
+        tag_valid[0][u] <= (start || busy) && issue_used[u];
       end
       for (int k = 1; k < TAG_LAT; k++) begin
         tag_valid[k] <= tag_valid[k - 1];

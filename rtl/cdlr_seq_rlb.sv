@@ -31,7 +31,7 @@ module cdlr_seq_rlb
   input  logic [6:0][10:0]                  out_source,     // one-hot per window row
   output logic [6:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_window,
 
-  // BOX WINDOW: rows 0..4 from sources {rows 2..ROWS-1, boundary rows 0..3}
+  // BOX WINDOW: rows 0..4 from sources {rows 2..ROWS-1, boundary rows 0..3}, selected a clock ahead
   input  logic [10:0]                       box_offset,     // one-hot over BOX_OFFSETS
   input  logic [4:0][ROWS+1:0]              box_source,
   output logic [4:0][6:0][SAMPLE_W-1:0]     box_window
@@ -51,6 +51,8 @@ module cdlr_seq_rlb
   // boundary sample c mod 6 of word c/6.
   logic [WIDTH-1:0] intr_column;
   logic [WIDTH-1:0] cdef_column;
+  logic [ROWS:0]    intr_row_hot;   // row before a shift
+  logic [ROWS:0]    cdef_row_hot;
   logic [ROWS-1:0]  intr_target;
   logic [ROWS-1:0]  cdef_target;
 
@@ -64,9 +66,13 @@ module cdlr_seq_rlb
         cdef_column[c] = cdef_we[(c - 6) % LANES] && cdef_col[(c - 6) % LANES] == 5'(c);
       end
     end
+    for (int p = 0; p <= ROWS; p++) begin
+      intr_row_hot[p] = intr_we && intr_row == 4'(p);
+      cdef_row_hot[p] = cdef_row == 4'(p);
+    end
     for (int p = 0; p < ROWS; p++) begin
-      intr_target[p] = intr_we && intr_row == 4'(p) + {3'd0, shift};
-      cdef_target[p] = cdef_row == 4'(p) + {3'd0, shift};
+      intr_target[p] = shift ? intr_row_hot[p + 1] : intr_row_hot[p];
+      cdef_target[p] = shift ? cdef_row_hot[p + 1] : cdef_row_hot[p];
     end
   end
 
@@ -133,17 +139,47 @@ module cdlr_seq_rlb
   end
 
   // BOX WINDOW TAP
+  // The box front presents its selects one clock before the read. A shift in that clock moves the
+  // rows that they name up by one, so the source registers take it into account. Each source row has
+  // its own copy of the offset, which keeps a select bit's fanout to the 70 bits of one row. A copy is
+  // cleared while no window row reads its source, which also keeps synthesis from merging the copies.
+  logic [4:0][BOX_SOURCES-1:0]               tap_next;
+  logic [BOX_SOURCES-1:0]                    tap_used;
+  logic [BOX_SOURCES-1:0][10:0]              tap_offset;   // [source]
+  logic [4:0][BOX_SOURCES-1:0]               tap_source;
   logic [BOX_SOURCES-1:0][6:0][SAMPLE_W-1:0] box_column;
+
+  always_comb begin
+    tap_used = '0;
+    for (int r = 0; r < 5; r++) begin
+      logic [BOX_SOURCES-1:0] source;
+      source = box_source[r];
+      if (shift) begin
+        source[ROWS-3:0] = {1'b0, source[ROWS-3:1]};
+      end
+      tap_next[r] = source;
+      tap_used = tap_used | source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < BOX_SOURCES; s++) begin
+      tap_offset[s] <= tap_used[s] ? box_offset : 11'd0;
+    end
+    tap_source <= tap_next;
+  end
 
   always_comb begin
     for (int s = 0; s < BOX_SOURCES; s++) begin
       logic [WIDTH-1:0][SAMPLE_W-1:0] source_row;
       logic [6:0][SAMPLE_W-1:0] column;
+      logic [10:0] offset;
       source_row = (s < ROWS - 2) ? line_row[s + 2] : bnd_line[s - ROWS + 2];
+      offset = tap_offset[s];
       for (int j = 0; j < 7; j++) begin
         column[j] = '0;
         for (int k = 0; k < 11; k++) begin
-          if (box_offset[k] && int'(BOX_OFFSETS[5*k +: 5]) + j < WIDTH) begin
+          if (offset[k] && int'(BOX_OFFSETS[5*k +: 5]) + j < WIDTH) begin
             column[j] = column[j] | source_row[int'(BOX_OFFSETS[5*k +: 5]) + j];
           end
         end
@@ -152,7 +188,7 @@ module cdlr_seq_rlb
     end
     for (int r = 0; r < 5; r++) begin
       logic [BOX_SOURCES-1:0] source;
-      source = box_source[r];
+      source = tap_source[r];
       box_window[r] = '0;
       for (int s = 0; s < BOX_SOURCES; s++) begin
         if (source[s]) begin
