@@ -577,7 +577,9 @@ Both counts are far above the plan. Most of the block is shared between the
 lanes (line buffers, box front, box units, control), so one lane saves only
 15% of the cells. At one lane the output takes 22 clocks for a luma line and
 14 for a chroma line, the CDEF front 17 and 9, and the box front 18 and 12,
-so both fronts keep ahead of the output. The throughput figures below are
+so both fronts keep ahead of the output. The stages added after the first
+placement start a new job a few clocks later, and the workload then gives
+48,384 samples in 49,390 cycles (0.980). The throughput figures below are
 those of the plan at LANES = 2.
 
 Throughput
