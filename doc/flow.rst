@@ -236,13 +236,25 @@ on M4 to M7, so nothing but supply straps uses M8 and M9.
 Placement
 ---------
 
-Global placement is timing-driven and routability-driven at a target density
-of 0.60, with the functional SDC. Setup is timed at SS and hold at FF, and the
-SDC applies the 5% OCV derates (10% on the fakerams, whose Liberty is typical
-only). Repair then buffers every switching port, splits the tie cells and
-fixes slew, capacitance and fanout with 20% margin. New cells are joined to
+Global placement is routability-driven at a target density of 0.60, with
+the functional SDC. Timing-driven placement rebuffered the whole design at
+each of its checkpoints and had not finished after 80 minutes (run P1), so
+timing is repaired after placement. Setup is timed at SS and hold at FF, and
+the SDC applies the 5% OCV derates (10% on the fakerams, whose Liberty is
+typical only).
+
+Repair first gives ``scan_en`` (about 30,000 pins) a two-level buffer tree by
+location, 1,024 leaf and 64 trunk buffers, because ``repair_design`` spent
+over 40 minutes rebuilding that net's Steiner tree. It then buffers every
+switching port, splits the tie cells, fixes slew and capacitance with 20%
+margin and repairs setup at SS with a 10 ps margin. New cells are joined to
 the supply nets after each stage that adds them. Detailed placement legalizes,
 mirrors cells to shorten wires and checks the result.
+
+CI stops at global placement: ``make checks`` runs the report stage on
+``3_1_global_place.odb`` with the power grid checked without the unplaced
+cells and no placement check, and ``make early`` runs ``signoff run
+--early`` on the same database.
 
 Reports and checks
 ------------------

@@ -59,3 +59,13 @@ own.
      -
      - 34,212 before repair
      - :doc:`P1_place`
+   * - P2
+     - ``bae4a29``, without the ``repair_timing`` line
+     - detailed placement
+     - -939
+     - -1,345,722
+     -
+     - 0.06% of tiles at global placement
+     -
+     - 32,765 (40,676 with macros)
+     - :doc:`P2_place`
