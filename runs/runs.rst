@@ -69,3 +69,13 @@ own.
      -
      - 32,765 (40,676 with macros)
      - :doc:`P2_place`
+   * - T1
+     - netlist of ``7b8e357``, back-end scripts as committed in ``aa25147``
+     - trial of scan stitching, cloning and the clock tree on a global placement without any repair
+     - -1,970 after the tree
+     - -5,650,000
+     - -121
+     -
+     -
+     -
+     - ``doc/flow.rst``, Back end

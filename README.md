@@ -41,8 +41,8 @@ typical-only Liberty and are estimates.
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified | `make checks` on P2, `bae4a29` | met |
 | SLVT at most 28% of cells | 1,442 of 220,070 cells (0.66%), before setup repair | P2, `bae4a29` | met so far |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals not routed | P2, `bae4a29` | grid only |
-| clock insertion 350 ps, skew 80 ps | 638.9 ps and 131.2 ps on a trial placement without timing repair | trial of the clock-tree stage, `aa25147` | **missed**, not on the placed run |
-| register cloning (requirement 6) | no `prm_*` register needed a clone on the trial placement (fanout 2 to 4 at one lane) | trial of the cloning stage, `aa25147` | not run on the placed run |
+| clock insertion 350 ps, skew 80 ps | 638.9 ps and 131.2 ps on a trial placement without timing repair | T1, scripts of `aa25147` | **missed**, not on the placed run |
+| register cloning (requirement 6) | no `prm_*` register needed a clone on the trial placement (fanout 2 to 4 at one lane) | T1, scripts of `aa25147` | not run on the placed run |
 | hold at FF, IR drop 2% a rail, DRC, LVS, port budgets after the tree | not run | | open |
 | sign-off | `signoff run --early` passes on the globally placed database; no whole run | P2, `bae4a29` | **not signed off** |
 
