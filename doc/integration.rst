@@ -6,8 +6,8 @@ transcoder's AV1 streams. It takes band data from the tile cores over the
 border link and tile-done events on a separate port, takes frame parameters
 over APB3, and writes finished samples to the frame buffer through a 128-bit
 AXI4 write master. It runs at 1.0 GHz on ``clk`` and holds eight SRAM macros
-in one row along its north edge. The planned core is 223 x 140 um, and the
-first synthesis will replace that estimate. Ports and registers are specified
+in one row along its north edge. The core of the latest placement (run P2)
+is 337.392 x 210.870 um. The outline is not fixed until RTL freeze. Ports and registers are specified
 in :doc:`interface`, and the floorplan in :doc:`plan`.
 
 Views
