@@ -435,8 +435,10 @@ Floorplan
 
 The outline is a 1.6:1 rectangle, wider east-west, whose core comes from 53%
 utilization of synthesized cells plus macros. Until the first synthesis that
-is about 31,300 um², or 223 x 140 um (derived under Sizes and margins). The
-outline is fixed at RTL freeze.
+was about 31,300 um², or 223 x 140 um (derived under Sizes and margins).
+The synthesized block is about four times the planned size, and the latest
+placement (run P2) has a core of 337.392 x 210.870 um. The outline is fixed
+at RTL freeze.
 
 The block is one flat level. ``cdlr_lane`` is kept as a module in synthesis,
 so that its cells keep their names for the stage-balance report.
