@@ -17,6 +17,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# FANOUT
+# Without a fanout limit, electrical repair met slew on wide load enables
+# with chains of about 40 buffers (run P2); under this limit it builds trees.
+set_max_fanout 24 [current_design]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -98,6 +98,38 @@ never builds a tree. The next run needs a fanout limit for the repair (with
 the same limit stated in the SDC) and registered, replicated enables for the
 band rows and the other wide load enables.
 
+Fanout limit probe
+------------------
+
+We then ran electrical repair once more on P2's globally placed database,
+with ``set_max_fanout 24`` added after the SDC and no other change, and
+stopped after the timing report. Repair took 14 minutes instead of 37, and
+found 1,492 fanout violations that it now fixes with trees::
+
+   final |     +6.2% |     752 |   16652 |          2667 |         0
+   worst slack max -750.09
+   tns max -630154.88
+
+.. list-table::
+   :header-rows: 1
+
+   * - after electrical repair
+     - P2
+     - with the fanout limit
+   * - WNS at SS (ps)
+     - -935
+     - -750
+   * - TNS at SS (ps)
+     - -1,336,736
+     - -630,155
+
+The worst endpoints are now inside the lane: the CDEF strength select into
+``s00_cdef_sec_raw`` and ``s00_cdef_pri_raw`` (-750 and -688 ps), the CDEF
+magnitude stage ``u_cdef.s01_magnitude`` (-687 ps, 112 endpoints) and the
+self-guided combination ``u_combine.s02_filter0`` (-679 ps). The line buffer
+rows follow at -307 ps. The functional SDC now carries the limit. The
+probe is not a placed run, so the table of runs lists it as P2f.
+
 Stage balance
 -------------
 

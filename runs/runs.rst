@@ -79,3 +79,13 @@ own.
      -
      -
      - ``doc/flow.rst``, Back end
+   * - P2f
+     - P2's global placement with ``set_max_fanout 24`` (in the SDC from the next commit)
+     - electrical repair and timing report only
+     - -750
+     - -630,155
+     -
+     -
+     -
+     -
+     - :doc:`P2_place`

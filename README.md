@@ -58,9 +58,11 @@ of the project's own checks stand there under keys without a colon.
   the restoration line buffers instead of wide read multiplexers.
 * **Placed timing.** P2 is 939 ps short at SS after electrical repair
   (run P2). Its worst paths are wide load enables that electrical repair
-  fixes with long buffer chains, because the SDC sets no fanout limit. The
-  next run needs that limit, replicated enable registers in the CDEF front
-  and line buffers, and then setup repair, which has not run on P2.
+  fixes with long buffer chains, because the SDC set no fanout limit. With
+  a limit of 24, now in the SDC, electrical repair on the same global
+  placement reached -750 ps (probe P2f), and the worst paths moved into the
+  lane's CDEF strength select, CDEF magnitude and self-guided combination
+  stages. Setup repair has not run on either.
 * **Stage balance** (requirement 5) is reported but not met, because the
   block's worst path lies outside the lane.
 * **Back end.** Scan stitching, cloning, the clock tree, routing, the final
