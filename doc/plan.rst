@@ -619,7 +619,7 @@ chroma line. Both fronts must finish a line in that time.
   clocks on each line, 96 over a chroma plane.
 * The box front needs two lines of lead-in, 18 clocks for luma and 12 for
   chroma. Its tightest case is the V plane followed by luma: 192 clocks for
-  the V lines and 18 for the lead-in, 210 of the plane's 224.
+  the V lines and 18 for its lead-in, 210 of the plane's 224.
 * The box front has only one spare clock on a chroma line, so the luma box
   lead-in spans about the last 18 lines of the V plane. The three CDEF lines
   that it reads take about 8 lines before that, at 3 spare clocks a line. The

@@ -5,11 +5,9 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 lassign $signal_layers bottom_layer top_layer
 
-detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
-    -output_drc $report_dir/route_drc.rpt \
-    -verbose 1
+set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $report_dir/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
 
 # ANTENNAS
 # A violation is repaired and the repaired nets are routed again.
@@ -17,11 +15,7 @@ set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 if {$antenna_violations > 0} {
     repair_antennas -iterations 5 -ratio_margin 10
     global_connect
-    detailed_route \
-        -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer \
-        -output_drc $report_dir/route_drc.rpt \
-        -verbose 1
+    detailed_route {*}$route_args
     set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 }
 

@@ -327,39 +327,33 @@ module cdlr_dir_core
   end
 
   // COST STAGE 2: SQUARES IN CARRY-SAVE FORM
-  logic [29:0] square_row_a [11];
-  logic [29:0] square_row_b [11];
-  logic [59:0] square_level_a [9];
-  logic [59:0] square_level_b [9];
+  // A negative value comes as its ones' complement m, and (m+1)^2 = m^2 + 2m + 1
+  // adds the eleventh row. The rows reduce 11 to 8, 6, 4, 3 and 2.
+  function automatic logic [41:0] square_carry_save(logic [9:0] magnitude, logic sign);
+    logic [29:0] row [11];
+    logic [59:0] level [9];
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      row[bit_index] = magnitude[bit_index] ? 30'(magnitude) << bit_index : 30'd0;
+    end
+    row[10] = sign ? 30'({magnitude, 1'b1}) : 30'd0;
+    level[0] = compress(row[0], row[1], row[2]);
+    level[1] = compress(row[3], row[4], row[5]);
+    level[2] = compress(row[6], row[7], row[8]);
+    level[3] = compress(level[0][29:0], level[0][59:30], level[1][29:0]);
+    level[4] = compress(level[1][59:30], level[2][29:0], level[2][59:30]);
+    level[5] = compress(level[3][29:0], level[3][59:30], level[4][29:0]);
+    level[6] = compress(level[4][59:30], row[9], row[10]);
+    level[7] = compress(level[5][29:0], level[5][59:30], level[6][29:0]);
+    level[8] = compress(level[7][29:0], level[7][59:30], level[6][59:30]);
+    return {level[8][50:30], level[8][20:0]};     // a square fits 21 bits
+  endfunction
+
+  logic [41:0] square_a;              // {carry, sum}
+  logic [41:0] square_b;
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 10; bit_index++) begin
-      square_row_a[bit_index] = s01_magnitude_a[bit_index] ? 30'(s01_magnitude_a) << bit_index : 30'd0;
-      square_row_b[bit_index] = s01_magnitude_b[bit_index] ? 30'(s01_magnitude_b) << bit_index : 30'd0;
-    end
-    square_row_a[10] = s01_sign_a ? 30'({s01_magnitude_a, 1'b1}) : 30'd0;
-    square_row_b[10] = s01_sign_b ? 30'({s01_magnitude_b, 1'b1}) : 30'd0;
-
-    // 11 rows to 8, 6, 4, 3 and 2
-    square_level_a[0] = compress(square_row_a[0], square_row_a[1], square_row_a[2]);
-    square_level_a[1] = compress(square_row_a[3], square_row_a[4], square_row_a[5]);
-    square_level_a[2] = compress(square_row_a[6], square_row_a[7], square_row_a[8]);
-    square_level_a[3] = compress(square_level_a[0][29:0], square_level_a[0][59:30], square_level_a[1][29:0]);
-    square_level_a[4] = compress(square_level_a[1][59:30], square_level_a[2][29:0], square_level_a[2][59:30]);
-    square_level_a[5] = compress(square_level_a[3][29:0], square_level_a[3][59:30], square_level_a[4][29:0]);
-    square_level_a[6] = compress(square_level_a[4][59:30], square_row_a[9], square_row_a[10]);
-    square_level_a[7] = compress(square_level_a[5][29:0], square_level_a[5][59:30], square_level_a[6][29:0]);
-    square_level_a[8] = compress(square_level_a[7][29:0], square_level_a[7][59:30], square_level_a[6][59:30]);
-
-    square_level_b[0] = compress(square_row_b[0], square_row_b[1], square_row_b[2]);
-    square_level_b[1] = compress(square_row_b[3], square_row_b[4], square_row_b[5]);
-    square_level_b[2] = compress(square_row_b[6], square_row_b[7], square_row_b[8]);
-    square_level_b[3] = compress(square_level_b[0][29:0], square_level_b[0][59:30], square_level_b[1][29:0]);
-    square_level_b[4] = compress(square_level_b[1][59:30], square_level_b[2][29:0], square_level_b[2][59:30]);
-    square_level_b[5] = compress(square_level_b[3][29:0], square_level_b[3][59:30], square_level_b[4][29:0]);
-    square_level_b[6] = compress(square_level_b[4][59:30], square_row_b[9], square_row_b[10]);
-    square_level_b[7] = compress(square_level_b[5][29:0], square_level_b[5][59:30], square_level_b[6][29:0]);
-    square_level_b[8] = compress(square_level_b[7][29:0], square_level_b[7][59:30], square_level_b[6][59:30]);
+    square_a = square_carry_save(s01_magnitude_a, s01_sign_a);
+    square_b = square_carry_save(s01_magnitude_b, s01_sign_b);
   end
 
   logic s02_first;
@@ -376,10 +370,10 @@ module cdlr_dir_core
     s02_last <= s01_last;
     s02_shift <= s01_shift;
     s02_odd <= s01_odd;
-    s02_sum_a <= square_level_a[8][20:0];
-    s02_sum_b <= square_level_b[8][20:0];
-    s02_carry_a <= square_level_a[8][50:30];
-    s02_carry_b <= square_level_b[8][50:30];
+    s02_sum_a <= square_a[20:0];
+    s02_sum_b <= square_b[20:0];
+    s02_carry_a <= square_a[41:21];
+    s02_carry_b <= square_b[41:21];
   end
 
   // COST STAGE 3: SQUARES, SCALED BY 1, 2, 4 OR 8
@@ -398,30 +392,20 @@ module cdlr_dir_core
   end
 
   // COST STAGE 4: WEIGHTED SQUARES IN CARRY-SAVE FORM
-  logic [29:0] weight_row_a [7];
-  logic [29:0] weight_row_b [7];
-  logic [59:0] weight_level_a [5];
-  logic [59:0] weight_level_b [5];
-
-  always_comb begin
+  // The rows of the odd factor reduce 7 to 5, 4, 3 and 2.
+  function automatic logic [59:0] weight_carry_save(logic [23:0] square, logic [6:0] odd);
+    logic [29:0] row [7];
+    logic [59:0] level [5];
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
-      weight_row_a[bit_index] = s03_odd[bit_index] ? 30'(s03_square_a) << bit_index : 30'd0;
-      weight_row_b[bit_index] = s03_odd[bit_index] ? 30'(s03_square_b) << bit_index : 30'd0;
+      row[bit_index] = odd[bit_index] ? 30'(square) << bit_index : 30'd0;
     end
-
-    // 7 rows to 5, 4, 3 and 2
-    weight_level_a[0] = compress(weight_row_a[0], weight_row_a[1], weight_row_a[2]);
-    weight_level_a[1] = compress(weight_row_a[3], weight_row_a[4], weight_row_a[5]);
-    weight_level_a[2] = compress(weight_level_a[0][29:0], weight_level_a[0][59:30], weight_level_a[1][29:0]);
-    weight_level_a[3] = compress(weight_level_a[2][29:0], weight_level_a[2][59:30], weight_level_a[1][59:30]);
-    weight_level_a[4] = compress(weight_level_a[3][29:0], weight_level_a[3][59:30], weight_row_a[6]);
-
-    weight_level_b[0] = compress(weight_row_b[0], weight_row_b[1], weight_row_b[2]);
-    weight_level_b[1] = compress(weight_row_b[3], weight_row_b[4], weight_row_b[5]);
-    weight_level_b[2] = compress(weight_level_b[0][29:0], weight_level_b[0][59:30], weight_level_b[1][29:0]);
-    weight_level_b[3] = compress(weight_level_b[2][29:0], weight_level_b[2][59:30], weight_level_b[1][59:30]);
-    weight_level_b[4] = compress(weight_level_b[3][29:0], weight_level_b[3][59:30], weight_row_b[6]);
-  end
+    level[0] = compress(row[0], row[1], row[2]);
+    level[1] = compress(row[3], row[4], row[5]);
+    level[2] = compress(level[0][29:0], level[0][59:30], level[1][29:0]);
+    level[3] = compress(level[2][29:0], level[2][59:30], level[1][59:30]);
+    level[4] = compress(level[3][29:0], level[3][59:30], row[6]);
+    return level[4];
+  endfunction
 
   logic s04_first;
   logic s04_last;
@@ -431,8 +415,8 @@ module cdlr_dir_core
   always_ff @(posedge clk) begin
     s04_first <= s03_first;
     s04_last <= s03_last;
-    s04_product_a <= weight_level_a[4];
-    s04_product_b <= weight_level_b[4];
+    s04_product_a <= weight_carry_save(s03_square_a, s03_odd);
+    s04_product_b <= weight_carry_save(s03_square_b, s03_odd);
   end
 
   // COST STAGE 5: ACCUMULATE IN CARRY-SAVE FORM

@@ -36,6 +36,14 @@ synthesized with the flow's settings:
 The changes added 1,459 flops. Latency stays 16 clocks for all three unit
 types, and the workload's lane efficiency moved from 0.989 to 0.980.
 
+Three runs led here and stopped early. N1 placed the RTL of P1 without
+ABC buffering: after electrical repair setup still started at -1,946 ps,
+so the RTL, not the buffering, set the slack, and we kept the synthesis
+change for the cleaner buffer trees. P2a placed the RTL before the box-front
+changes and was stopped when they landed. P2b ran ``make place`` with setup
+repair beside P2 and was stopped in electrical repair, because the two runs
+slowed each other and P2b could not have finished setup repair in time.
+
 Synthesis and floorplan
 -----------------------
 

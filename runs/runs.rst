@@ -89,3 +89,33 @@ own.
      -
      -
      - :doc:`P2_place`
+   * - N1
+     - ``25a5c8b`` with ABC buffering left out (adopted in ``268efe4``)
+     - electrical repair; setup repair stopped at its first pass
+     - -1,946
+     - -3,920,026
+     -
+     -
+     -
+     -
+     - :doc:`P2_place`
+   * - P2a
+     - ``268efe4``
+     - global placement; stopped in electrical repair when the box front changes landed
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`P2_place`
+   * - P2b
+     - ``bae4a29`` with setup repair
+     - stopped in electrical repair after 22 minutes, beside P2, to free the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`P2_place`
