@@ -22,19 +22,21 @@ routed database, GDS or hand-off view exists.
 
 ## Targets and measured results
 
-Each figure names the run that made it and its commit. Runs are recorded
+Each figure names the run that made it and its commit. The RTL of
+`3608ec0` differs from that of the placed run P2 (`bae4a29`) only in how
+the direction search's carry-save trees are written. Runs are recorded
 in `runs/runs.rst`. Figures of paths through a fakeram rest on its
 typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams | 11 bench runs pass; datapath harness 12,992 lines bit-exact; 85 model tests pass | `make test`, `make unit`, `bae4a29` | met on RTL |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams | 11 bench runs pass; datapath harness 12,992 lines bit-exact; 85 model tests pass | `make test`, `make unit`, `3608ec0` | met on RTL |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
-| one output sample a lane a clock (lane efficiency at least 0.95) | 0.980 (48,384 samples in 49,390 cycles) | bench `workload`, `bae4a29` | met |
-| latency at most 28 cycles, equal for the three unit types | 16, 16, 16 | bench `latency`, `bae4a29` | met |
+| one output sample a lane a clock (lane efficiency at least 0.95) | 0.980 (48,384 samples in 49,390 cycles) | bench `workload`, `3608ec0` | met |
+| latency at most 28 cycles, equal for the three unit types | 16, 16, 16 | bench `latency`, `3608ec0` | met |
 | about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 200,386 synthesized, 193,750 by sign-off's count without buffers and ties | P2 synthesis, `bae4a29` | **missed**, `cdlr:size` |
-| coverage 90% of lines and branches | 100% lines, 99.68% branches | `make test`, `bae4a29` | met |
-| mutants 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make test`, `bae4a29` | met |
+| coverage 90% of lines and branches | 100% lines, 99.68% branches | `make test`, `3608ec0` | met |
+| mutants 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `make test`, `3608ec0` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | WNS -939 ps, TNS -1,345,722 ps after electrical repair; setup repair not run | P2, `bae4a29` | **missed** |
 | stage balance within 150 ps of the block's worst SS path | lane stages s00 to s14 lie 324 to 1,408 ps from the block's worst path, which is outside the lane | P2, `bae4a29` | **missed** |
 | outline 1.6:1, start utilization 53% | core 337.392 x 210.870 um, 53.0% | P2 floorplan, `bae4a29` | met |
