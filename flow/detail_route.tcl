@@ -7,11 +7,31 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
 set_thread_count $route_threads
+
+# GCELL GRID
+# The router keeps every worker of a batch in memory until the batch ends,
+# and at the global router's 0.57 um gcells the first pass grew by 20 GB for
+# each tenth of its work, past the machine's 47 GB (run F1, probe D1). Gcells
+# twice as wide give a quarter of the workers, each on four times the area,
+# and the first tenth then took 6 GB. The guides lie on the finer grid, which
+# the coarser one contains.
+set gcell_grid [[ord::get_db_block] getGCellGrid]
+set gcell_x [$gcell_grid getGridX]
+set gcell_y [$gcell_grid getGridY]
+set gcell_step [expr {2 * ([lindex $gcell_x 1] - [lindex $gcell_x 0])}]
+$gcell_grid resetGrid
+$gcell_grid addGridPatternX [lindex $gcell_x 0] [expr {([llength $gcell_x] + 1) / 2}] $gcell_step
+$gcell_grid addGridPatternY [lindex $gcell_y 0] [expr {([llength $gcell_y] + 1) / 2}] $gcell_step
+
+# Pin access was found at global routing and kept up to date by its
+# incremental repairs, so the router takes the access points from the
+# database.
 set route_args [list -output_drc $report_dir/route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+detailed_route {*}$route_args -no_pin_access
 
 # ANTENNAS
-# A violation is repaired and the repaired nets are routed again.
+# A violation is repaired and the repaired nets are routed again, with pin
+# access found anew for the diodes.
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 if {$antenna_violations > 0} {
     repair_antennas -iterations 5 -ratio_margin 10

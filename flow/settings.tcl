@@ -25,10 +25,9 @@ set supply_pin_layer M9
 set setup_repair_window -150
 
 # ROUTING
-# Detailed routing holds much more memory for each thread at this size:
-# run F1 was stopped by the kernel at 46 GB on 8 threads, a fifth of the
-# way through its first pass.
-set route_threads 4
+# Memory in detailed routing follows the worker size, not the thread
+# count (probe D1), so routing takes as many threads as placement.
+set route_threads 8
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
