@@ -189,3 +189,13 @@ own.
      -
      - 38,087 (46,173 with macros)
      - :doc:`P5_place`
+   * - D1
+     - P3b's globally routed database, first pass of detailed routing alone at three gcell sizes
+     - memory probe, stopped at 10 to 20% of the first pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`D1_route_memory`
