@@ -155,8 +155,17 @@ Every macro is 16.72 um wide. The first column starts 12 um (222 sites) from
 the west core edge, which leaves a strip for the link's input registers. East
 of each column a channel of 10 um is left for the memory interface registers
 and their hold buffers, and the next column starts at the first site after
-it. Every macro top lies on the north core edge, and stacked macros abut. The
+it. Every column starts at the north core edge, and stacked macros abut. The
 row therefore spans 12 + 6 x 16.72 + 6 x 10.04 = 172.6 um.
+
+The fakeram signal pins are 24 nm squares on M4 at the macro's east edge.
+The detailed router reaches such a pin along M4 only when its centre lies on
+an M4 track. Otherwise it must use a via to the single M5 track over the
+edge, which every pin of the edge shares, and in run F2 it found eleven pins
+that it could not reach that way. Each macro is therefore moved down by up
+to one M4 pitch (48 nm), onto the M4 track grid, and
+``scripts/check_targets.py`` checks every macro signal pin for it. At the
+present rows and macro heights the move is 42 nm for every macro.
 
 Keep-outs:
 
@@ -406,13 +415,16 @@ Signals are routed on M2 to M7 and the clock on M4 to M7, as set in
 the layers above unused, to give the detailed router room at the cell pins,
 and writes ``congestion.rpt``. Timing is read with global-route parasitics,
 and where setup or hold fails the stage repairs it and routes the changed
-nets again incrementally. The detailed router runs on 4 threads (``route_threads``) and writes its
+nets again incrementally. The detailed router runs on 12 threads (``route_threads``) and writes its
 violations to ``route_drc.rpt``, and ``route.rpt`` says whether every net is
-routed and gives the violation and antenna counts. At about 250,000
-instances its first pass grew by about 20 GB for each tenth of its work, on
-8 threads as on 4, and the machine's 47 GB stopped it (run F1), so the
-design does not route here until its size comes down. The ASAP7 technology LEF has no antenna rules, so the antenna repair
-after either router is expected to find nothing.
+routed and gives the violation and antenna counts. It keeps every worker of
+a batch in memory until the batch ends, and at the global router's 0.57 um
+gcells its first pass grew by about 20 GB for each tenth of its work (run
+F1). ``flow/detail_route.tcl`` therefore doubles the gcell pitch before it
+starts, which bounds the first pass at about 27 GB (probe D1), and takes the
+pin access points that global routing found and kept current. The ASAP7
+technology LEF has no antenna rules, so the antenna repair after either
+router is expected to find nothing.
 
 Hand-off views
 ^^^^^^^^^^^^^^

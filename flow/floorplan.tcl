@@ -70,6 +70,14 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_top [$core yMax]
+
+# The macro pins are 24 nm squares on M4. The router reaches one along M4
+# only when its centre lies on an M4 track, and otherwise only by a via to
+# the one M5 track over the macro's edge, which every pin of the edge shares
+# and where run F2 found pins it could not reach. Each macro is therefore
+# moved down onto the M4 track grid.
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
 set site [expr {round($site_width * $dbu)}]
 set column_x [expr {[$core xMin] + round($macro_west_offset / $site_width) * $site}]
 set channel [expr {round($macro_channel * $dbu)}]
@@ -92,6 +100,10 @@ foreach column $columns {
         set master [$inst getMaster]
         set bottom [expr {$top - [$master getHeight]}]
         $inst setOrient $macro_orientation
+        $inst setLocation $column_x $bottom
+        set pin_box [[$inst findITerm clk] getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set bottom [expr {$bottom - ($pin_y - $m4_origin) % $m4_pitch}]
         $inst setLocation $column_x $bottom
         $inst setPlacementStatus FIRM
         set top $bottom

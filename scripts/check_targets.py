@@ -118,6 +118,17 @@ for inst in macros:
     check(f"macro {inst.getName()} R180, fixed, inside the core, on the site grid",
           inst.getOrient() == "R180" and inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
           and inside and on_site, f"{inst.getOrient()} {inst.getPlacementStatus()} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}")
+m4_grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4"))
+m4_origin, _, m4_pitch = m4_grid.getGridPatternY(0)
+off_track = []
+for inst in macros:
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        box = iterm.getBBox()
+        if ((box.yMin() + box.yMax()) // 2 - m4_origin) % m4_pitch:
+            off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+check("macro signal pins centred on M4 tracks", not off_track, f"{len(off_track)} off track, first {off_track[:3]}")
 overlaps = [(a.getName(), b.getName()) for index, a in enumerate(macros) for b in macros[index + 1:]
             if a.getBBox().xMin() < b.getBBox().xMax() and b.getBBox().xMin() < a.getBBox().xMax()
             and a.getBBox().yMin() < b.getBBox().yMax() and b.getBBox().yMin() < a.getBBox().yMax()]
@@ -134,7 +145,9 @@ for index, column in enumerate(COLUMNS):
         continue
     boxes = [inst.getBBox() for inst in insts]
     stacked = all(boxes[i].yMin() == boxes[i + 1].yMax() for i in range(len(boxes) - 1))
-    check(f"column {'/'.join(column)} flush north and stacked", boxes[0].yMax() == core.yMax() and stacked)
+    north = core.yMax() - m4_pitch < boxes[0].yMax() <= core.yMax()
+    check(f"column {'/'.join(column)} within one M4 track of the north edge and stacked", north and stacked,
+          f"top {boxes[0].yMax() / dbu:.3f} um")
     west = min(box.xMin() for box in boxes)
     east = max(box.xMax() for box in boxes)
     south = min(box.yMin() for box in boxes)
