@@ -421,8 +421,8 @@ routed and gives the violation and antenna counts. It keeps every worker of
 a batch in memory until the batch ends, and at the global router's 0.57 um
 gcells its first pass grew by about 20 GB for each tenth of its work (run
 F1). ``flow/detail_route.tcl`` therefore doubles the gcell pitch before it
-starts, which bounds the first pass at about 27 GB (probe D1), and takes the
-pin access points that global routing found and kept current. The ASAP7
+starts (probe D1), and takes the pin access points that global routing
+found and kept current. Run F2's first pass then peaked at 41.1 GB. The ASAP7
 technology LEF has no antenna rules, so the antenna repair after either
 router is expected to find nothing.
 

@@ -55,9 +55,8 @@ Results
 Memory before the first pass was 5.4 GB at 0.57 um and 6.5 GB at 1.14 um.
 The finer grid needs more, because each worker carries a fixed share beyond
 its own area, and the coarser grid needs less for the same reason. At 1.14 um
-the memory fell when the first batch ended, so the pass is bounded at about
-27 GB on this design, well inside the machine's 47 GB. The speed was about
-the same (10% in 4 minutes against 4.5).
+the memory fell when the first batch ended. The speed was about the same
+(10% in 4 minutes against 4.5).
 
 Fix
 ---
@@ -72,6 +71,24 @@ on 8 threads.
 Not checked
 -----------
 
-D1 did not run a pass to its end, so violation counts and run time of a
-whole routing at the coarser grid come from the first full run (F2), not
+D1 did not run a pass to its end. Memory also grows with the routes and
+violations that the finished batches leave in the design, so a whole pass
+needs more than the first batch: F2's first pass at 1.14 um peaked at
+41.1 GB. Violation counts and run time of a whole routing come from F2, not
 from here.
+
+Final stage and GDS on the same database
+----------------------------------------
+
+Beside the probe, ``flow/finish.tcl`` and ``flow/def2gds.py`` ran once on the
+same globally routed database, to try the scripts that no run had reached.
+The final stage placed 1,002,098 fillers, wrote the database, DEF, netlist,
+SDC and abstract LEF, and stopped at extraction, as it must without
+detailed routes::
+
+   [WARNING RCX-0107] Nothing is extracted out of 251735 nets!
+   Error: finish.tcl, 42 no SPEF was written, so the database holds no routing
+
+The GDS stream wrote 103 MB with 174 cells in 27 s and 1.4 GB, with one
+warning that KLayout scales the DEF's 1,000 units a micron to the
+technology's 0.25 nm grid. Nothing of this GDS was checked.

@@ -199,3 +199,33 @@ own.
      -
      -
      - :doc:`D1_route_memory`
+   * - F2
+     - P5b's clock-tree database, back-end scripts of ``b86ae85``; macros moved onto the M4 tracks by ``runs/F2_macro_tracks.tcl`` (``e5a0067``) after global routing
+     - detailed routing, in progress when recorded
+     - -23.9 at global route after repair; -4.1 after the macro move
+     - -68.9; -8.1
+     - +4.3; -1.3
+     - 0
+     - 83,871 after the first pass
+     -
+     - :doc:`F2_backend`
+   * - A1
+     - ``b86ae85`` with the held output window of the line buffer (``b4b106b``, not on main)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 191,997 cells by sign-off's count
+     - README, Open items
+   * - A2
+     - ``b86ae85`` with the box-front changes alone (stacked on A1 in ``1ccb0a6``, not on main, not synthesized together)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 37,637 (195,685 cells by sign-off's count)
+     - README, Open items

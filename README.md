@@ -17,10 +17,11 @@ are recorded in `runs/`.
 ![Placed layout of run P5 (commit bc255fb)](runs/P5_place.png)
 
 The design is **not signed off**. The flow has been run through placement
-with setup repair (run P5, setup met at SS), and the back end through the
-clock tree and global routing (runs F1 and P3b). Detailed routing ran out of
-the machine's 47 GB of memory, so no routed database, GDS or hand-off view
-exists.
+with setup repair (run P5, setup met at SS), and the back end of P5 through
+the clock tree, global routing and into detailed routing (run F2). Detailed
+routing now fits the machine (probe D1), but F2 had not finished when this
+was written, so no routed database, GDS or hand-off view exists yet and the
+whole sign-off has not run.
 
 ## Targets and measured results
 
@@ -42,10 +43,10 @@ typical-only Liberty and are estimates.
 | outline 1.6:1, start utilization 53% | core 355.536 x 222.210 um, 53.0% | P5 floorplan, `bc255fb` | met |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified | `make checks` on P5's global placement, `bc255fb` | met |
 | SLVT at most 28% of cells | 502 of 286,295 cells (0.18%) after setup repair | P5, `bc255fb` | met so far |
-| power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow | F1, scripts of `b7c985a` | grid and global routing only |
+| power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow (2,169,178 um) | F2 on P5's placement, scripts of `e5a0067` | grid and global routing only |
 | clock insertion 350 ps, skew 80 ps | `clk` 713.5 ps and 142.5 ps, `pclk` 306.6 ps and 36.3 ps (P3b at `faa4338`: 631.5 ps and 127.2 ps) | P5b on P5's placement, `bc255fb` | **missed** |
 | register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst paths (largest fanout 4, worst slack +575.3 ps), so none was cloned | P5b, `bc255fb` | met |
-| hold at FF | +5.0 ps at global routing after repair (setup -3.7 ps there) | P3b, `faa4338` | met at global routing only, not routed |
+| hold at FF | +4.3 ps at global routing after repair (setup -23.9 ps there); -1.3 ps after the macro move and a second global routing without repair (setup -4.1 ps) | F2 on P5's placement, `e5a0067` | global routing only, not routed |
 | IR drop 2% a rail, DRC, LVS, port budgets after the tree | not run, no routed database | | open |
 | sign-off | `signoff run --early` passes on the globally placed database; no whole run | `make early` on P5's global placement, `bc255fb` | **not signed off** |
 
@@ -58,17 +59,28 @@ of the project's own checks stand there under keys without a colon.
   (`cdlr:size`), and the timing cuts of P3 and P5 added about 7,000 flops.
   Synthesis of `bc255fb` also left 34,993 BUFx2 cells on aliased and port
   nets (7,561 buffers and ties at `faa4338`), not yet looked at. LANES = 1
-  is already the smallest build. The area refactors that would close most of
-  the gap are not made: shared Wiener horizontal passes, box columns shared
-  between box units, and shift taps in the restoration line buffers instead
-  of wide read multiplexers.
-* **Detailed routing does not fit the machine.** In run F1 the router's first
-  pass grew by about 20 GB for each tenth of its work, on 8 threads as on 4,
-  and was stopped at 46 GB and 36 GB (`runs/F1_backend.rst`). Until the size
-  comes down, the back end ends at global routing, so no GDS, LEF, Liberty,
-  SPEF or final netlist exists and most sign-off checks have not run. The
-  same run found 22 SRAM pins that the router could not reach, on the east
-  edges of three macros.
+  is already the smallest build. Two area changes were tried on `b86ae85`
+  and not landed, because the first routed run and its sign-off are of
+  `bc255fb`'s RTL (runs A1 and A2): a line buffer that holds the output
+  window and shifts it (199,279 to 191,997 cells by sign-off's count), and a
+  box front with elaborated scale digits, a narrower x/(x+1) table and one
+  shared pipeline for its second unit (199,279 to 195,685). Both pass the
+  bench, the datapath harness and the four-state run; neither has been
+  placed. Together they would leave about 188,000 cells. The next larger
+  cuts are clock gates on the register arrays (about 18,000 flops with an
+  enable, each of which needs a hold multiplexer because no ASAP7 flop has
+  an enable input), shared Wiener horizontal passes and fewer, fuller lane
+  stages.
+* **Detailed routing not finished.** The router keeps each batch of workers
+  in memory until the batch ends. On gcells twice the global router's its
+  first pass peaked at 41.1 GB, where run F1 had grown past the machine's
+  47 GB (`runs/D1_route_memory.rst`). Run F2 then stopped on eleven macro
+  pins that it could not reach, because every fakeram pin lay 6 nm off the
+  M4 track grid. The floorplan now moves the macros onto it, and F2 went on
+  from a copy of its database with the same move made by script
+  (`runs/F2_backend.rst`). F2's first pass left 83,871 violations, and
+  its second pass was running when this was written. Until it ends, no GDS, LEF, Liberty, SPEF or final netlist
+  exists and most sign-off checks have not run.
 * **Clock tree.** The stock tree builder gives `clk` 713.5 ps of insertion
   and 142.5 ps of skew on P5's placement (run P5b), against 350 and 80, and
   hold repair there left -52.5 ps. A
@@ -83,9 +95,11 @@ of the project's own checks stand there under keys without a colon.
   term of `beat_ready`, which a one-off proof shows changes no port
   (`doc/verification.rst`). Only the last has a proof.
 * **Back-end scripts not yet run to the end.** Antenna repair after
-  detailed routing, `flow/finish.tcl`, the GDS stream, `make views`,
-  `make routed-reports` and `make signoff` are written but have never run,
-  for lack of a routed database.
+  detailed routing, `make views`, `make routed-reports` and `make signoff`
+  are written but have never run, for lack of a routed database.
+  `flow/finish.tcl` and the GDS stream ran on P3b's globally routed
+  database, where the final stage stops, as it must, at extraction
+  (`runs/D1_route_memory.rst`).
 * **Repeated arithmetic helpers.** The 3:2 compressor and Booth-digit
   functions are written once in each arithmetic unit (Wiener filter,
   self-guided combination, CDEF filter, direction search, box front, output
