@@ -523,9 +523,11 @@ exists. Both checks were seen to fail on bad inputs built outside the tree:
 Status
 ^^^^^^
 
-Scan stitching without its final repair, cloning, the clock tree without
-timing repair and the clock report have run on a test placement of the
-block that had no timing repair. The final stage and the GDS stream have run
-on that test's clock-tree database, where the final stage stops, as it
-must, because nothing is routed. Global and detailed routing have not run to
-the end, and no routed figures exist yet.
+Every stage up to global routing has run on the placement of run P5, with
+its repairs (runs P5b and F2). The final stage and the GDS stream have run
+on a globally routed database, where the final stage stops, as it must, at
+extraction. Detailed routing of F2 had passed its first pass, with 83,871
+violations, but had not finished when this was written, so no routed
+figures exist yet. The macro move onto the M4 tracks was made on F2's
+database by a script of its own after global routing, and no run has yet
+placed a design with the macros moved by the floorplan.

@@ -90,6 +90,12 @@ setundef -undriven -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# insbuf also buffers every named alias of a net, most of them aliases of
+# the tie-low net, and those buffers drive nothing (34,962 of 34,993 at
+# bc255fb's RTL). A second clean removes them and keeps the buffers between
+# ports.
+opt_clean -purge
 check -assert -mapped
 
 # REPORTS

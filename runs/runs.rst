@@ -229,3 +229,13 @@ own.
      -
      - 37,637 (195,685 cells by sign-off's count)
      - README, Open items
+   * - S2
+     - RTL of ``bc255fb`` with synthesis removing the buffers that drive nothing (this change)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 36,411 (199,313 cells, 31 BUFx2)
+     - README, Open items

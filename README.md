@@ -35,7 +35,7 @@ typical-only Liberty and are estimates.
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
 | one output sample a lane a clock (lane efficiency at least 0.95) | 0.980 (48,384 samples in 49,390 cycles) | bench `workload`, `bc255fb` | met |
 | latency at most 28 cycles, equal for the three unit types | 24, 24, 24 | bench `latency`, `bc255fb` | met |
-| about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 234,267 synthesized, 199,271 by sign-off's count without buffers and ties | P5 synthesis, `bc255fb` | **missed**, `cdlr:size` |
+| about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 199,271 by sign-off's count without buffers and ties (234,267 synthesized at P5; 199,313 once the dead buffers are removed, run S2) | P5 synthesis, `bc255fb`; S2 | **missed**, `cdlr:size` |
 | coverage 90% of lines and branches | 100% lines (3,302), 99.50% branches (985 of 990) | `make test`, `b8aff16` | met |
 | mutants 85% of all, 70% in control | 29 of 30, 18 of 20 | `make test`, `b8aff16` | met, 3 survivors |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | worst slack +5.5 ps, TNS 0 after setup repair and detailed placement (P3 at `faa4338`: -44.5 ps) | P5, `bc255fb` | met |
@@ -57,8 +57,11 @@ of the project's own checks stand there under keys without a colon.
 
 * **Size.** At LANES = 1 the block has four times the planned cells
   (`cdlr:size`), and the timing cuts of P3 and P5 added about 7,000 flops.
-  Synthesis of `bc255fb` also left 34,993 BUFx2 cells on aliased and port
-  nets (7,561 buffers and ties at `faa4338`), not yet looked at. LANES = 1
+  Synthesis of `bc255fb` also left 34,993 BUFx2 cells, of which 34,962
+  drove nothing: `insbuf` had buffered named aliases of the tie-low net.
+  Synthesis now removes them, which gives 199,313 cells in all and 36,411
+  um² instead of 234,275 and 38,959 um² on the same RTL (run S2), and leaves
+  sign-off's count unchanged. LANES = 1
   is already the smallest build. Two area changes were tried on `b86ae85`
   and not landed, because the first routed run and its sign-off are of
   `bc255fb`'s RTL (runs A1 and A2): a line buffer that holds the output
