@@ -230,7 +230,7 @@ own.
      - 37,637 (195,685 cells by sign-off's count)
      - README, Open items
    * - S2
-     - RTL of ``bc255fb`` with synthesis removing the buffers that drive nothing (this change)
+     - RTL of ``bc255fb`` with synthesis removing the buffers that drive nothing (``6ad3a9f``)
      - synthesis
      -
      -
@@ -238,4 +238,14 @@ own.
      -
      -
      - 36,411 (199,313 cells, 31 BUFx2)
+     - README, Open items
+   * - S3
+     - S2 with Yosys ``clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4`` ahead of ``dfflibmap``, a trial not committed
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 33,212 (165,088 cells, 829 inferred clock gates)
      - README, Open items

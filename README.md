@@ -69,11 +69,16 @@ of the project's own checks stand there under keys without a colon.
   box front with elaborated scale digits, a narrower x/(x+1) table and one
   shared pipeline for its second unit (199,279 to 195,685). Both pass the
   bench, the datapath harness and the four-state run; neither has been
-  placed. Together they would leave about 188,000 cells. The next larger
-  cuts are clock gates on the register arrays (about 18,000 flops with an
-  enable, each of which needs a hold multiplexer because no ASAP7 flop has
-  an enable input), shared Wiener horizontal passes and fewer, fuller lane
-  stages.
+  placed. Together they would leave about 188,000 cells. The largest cut
+  measured so far is clock gating in synthesis: no ASAP7 flop has an enable
+  input, so every register with an enable costs a hold multiplexer a bit,
+  and Yosys's `clockgate` ahead of flop mapping took S2 from 199,313 to
+  165,088 cells with 829 inferred clock gates (run S3, synthesis only). It
+  is not adopted, because the gates' test enables would have to be joined
+  to `scan_en` in the scan stage, and the enable paths, which then end at
+  a gate ahead of its branch of the tree, and the tree with 829 more gated
+  branches have not been timed. Shared Wiener horizontal passes and fewer,
+  fuller lane stages would cut further.
 * **Detailed routing not finished.** The router keeps each batch of workers
   in memory until the batch ends. On gcells twice the global router's its
   first pass peaked at 41.1 GB, where run F1 had grown past the machine's
@@ -115,7 +120,7 @@ of the project's own checks stand there under keys without a colon.
 * **Throughput at the plan's two lanes** would be 0.852 (run S1), because
   direction search and link fill do not keep up between segments.
 * **Test time.** The 11 bench runs took 71 s together at `bc255fb` against
-  the 40 s aimed at, and `make ci` took 44 minutes at the last landing against
+  the 40 s aimed at, and CI took 58 minutes (3,488 s) at the last landing against
   the aim of 20.
 
 ## Building and testing
@@ -134,7 +139,7 @@ the machine lacks. It runs:
   against `flow/settings.tcl`),
 * `make early`: `signoff run --early` on the globally placed database.
 
-At about 200,000 cells `make ci` took 44 minutes at the last landing, far
+At about 200,000 cells CI took 58 minutes at the last landing, far
 more than the 20 minutes that CI aims at. `make place` continues through electrical
 repair, setup repair and detailed placement (about 2 hours), `make final`
 through the back-end stages of `flow/backend.mk` to the GDS and the routed
