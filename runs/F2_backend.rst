@@ -66,3 +66,38 @@ The new grid lost three via stacks from M2 to M5 under ``u_bnd``
 connected. Global routing again had no overflow (2,169,178 um), with setup
 -4.1 ps (TNS -8.1 ps) and hold -1.3 ps (TNS -1.9 ps) from global-route
 parasitics.
+
+Detailed routing
+----------------
+
+Detailed routing then ran on 12 threads from the moved database. It
+found every macro pin. The passes, as the router reported them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+     - peak memory
+   * - first (iteration 0)
+     - 56 min
+     - 83,871
+     - 41.1 GB
+   * - second (iteration 1)
+     - 51 min
+     - 11,721
+     - 44.7 GB
+   * - third (iteration 2)
+     - stopped at half the pass, after about 25 min
+     - 10,850 at that point
+     -
+
+The second pass came within 3 GB of the machine's 47 GB, so a 16 GB swap
+file was added on the machine while it ran, outside the repository. After
+the second pass most violations were end-of-line keep-outs on M2 (4,773),
+then spacing and shorts on M2 to M4.
+
+The machine that held the run was replaced during the third pass, and the
+run, its databases and its logs were lost with it, so F2 left no routed
+database. The figures above are the router's lines as read while it ran.

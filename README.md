@@ -19,9 +19,9 @@ are recorded in `runs/`.
 The design is **not signed off**. The flow has been run through placement
 with setup repair (run P5, setup met at SS), and the back end of P5 through
 the clock tree, global routing and into detailed routing (run F2). Detailed
-routing now fits the machine (probe D1), but F2 had not finished when this
-was written, so no routed database, GDS or hand-off view exists yet and the
-whole sign-off has not run.
+routing now fits the machine (probe D1), but F2 was lost with its machine
+during the third routing pass, so no routed database, GDS or hand-off view
+exists yet and the whole sign-off has not run.
 
 ## Targets and measured results
 
@@ -35,7 +35,7 @@ typical-only Liberty and are estimates.
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
 | one output sample a lane a clock (lane efficiency at least 0.95) | 0.980 (48,384 samples in 49,390 cycles) | bench `workload`, `bc255fb` | met |
 | latency at most 28 cycles, equal for the three unit types | 24, 24, 24 | bench `latency`, `bc255fb` | met |
-| about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 199,271 by sign-off's count without buffers and ties (234,267 synthesized at P5; 199,313 once the dead buffers are removed, run S2) | P5 synthesis, `bc255fb`; S2 | **missed**, `cdlr:size` |
+| about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 199,271 by sign-off's count without buffers and ties (234,267 synthesized at P5; 199,313 once the dead buffers are removed, run S2) | P5 synthesis, `bc255fb`; S2, `6ad3a9f` | **missed**, `cdlr:size` |
 | coverage 90% of lines and branches | 100% lines (3,302), 99.50% branches (985 of 990) | `make test`, `b8aff16` | met |
 | mutants 85% of all, 70% in control | 29 of 30, 18 of 20 | `make test`, `b8aff16` | met, 3 survivors |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | worst slack +5.5 ps, TNS 0 after setup repair and detailed placement (P3 at `faa4338`: -44.5 ps) | P5, `bc255fb` | met |
@@ -46,7 +46,7 @@ typical-only Liberty and are estimates.
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow (2,169,178 um) | F2 on P5's placement, scripts of `e5a0067` | grid and global routing only |
 | clock insertion 350 ps, skew 80 ps | `clk` 713.5 ps and 142.5 ps, `pclk` 306.6 ps and 36.3 ps (P3b at `faa4338`: 631.5 ps and 127.2 ps) | P5b on P5's placement, `bc255fb` | **missed** |
 | register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst paths (largest fanout 4, worst slack +575.3 ps), so none was cloned | P5b, `bc255fb` | met |
-| hold at FF | +4.3 ps at global routing after repair (setup -23.9 ps there); -1.3 ps after the macro move and a second global routing without repair (setup -4.1 ps) | F2 on P5's placement, `e5a0067` | global routing only, not routed |
+| hold at FF | +4.3 ps at global routing after repair (setup -23.9 ps there); -1.3 ps after the macro move and a second global routing without repair (setup -4.1 ps) | F2 on P5's placement, scripts of `b86ae85` and `e5a0067` | global routing only, not routed |
 | IR drop 2% a rail, DRC, LVS, port budgets after the tree | not run, no routed database | | open |
 | sign-off | `signoff run --early` passes on the globally placed database; no whole run | `make early` on P5's global placement, `bc255fb` | **not signed off** |
 
@@ -86,9 +86,10 @@ of the project's own checks stand there under keys without a colon.
   pins that it could not reach, because every fakeram pin lay 6 nm off the
   M4 track grid. The floorplan now moves the macros onto it, and F2 went on
   from a copy of its database with the same move made by script
-  (`runs/F2_backend.rst`). F2's first pass left 83,871 violations, and
-  its second pass was running when this was written. Until it ends, no GDS, LEF, Liberty, SPEF or final netlist
-  exists and most sign-off checks have not run.
+  (`runs/F2_backend.rst`). F2's first pass left 83,871 violations and its second 11,721; the
+  machine was replaced during the third pass and the run was lost with it.
+  So no GDS, LEF, Liberty, SPEF or final netlist exists and most sign-off
+  checks have not run.
 * **Clock tree.** The stock tree builder gives `clk` 713.5 ps of insertion
   and 142.5 ps of skew on P5's placement (run P5b), against 350 and 80, and
   hold repair there left -52.5 ps. A
