@@ -37,7 +37,8 @@ module cdlr_seq
 
   localparam int ROWS = 11;
   localparam int AB_LAT = BOX_LAT + 3;
-  localparam int OUT_COLS = (LANES == 1) ? 8 : LANES + 6;   // one lane reads the two-lane tap and picks its half
+  localparam int OUT_COLS = LANES + 6;
+  localparam int OUT_ENTRIES = 22 / LANES;                   // clocks of a luma line
   localparam int CDEF_F = 0;
   localparam int BOX_F = 1;
   localparam int OUT_F = 2;
@@ -343,14 +344,17 @@ module cdlr_seq
   logic [1:0]                     bnd_row;
   logic [2:0]                     bnd_word;
   logic [5:0][SAMPLE_W-1:0]       bnd_data;
-  logic [10:0]                    issue_offset;
+  logic                           issue_valid;
+  logic [6:0]                     issue_first;
+  logic [OUT_ENTRIES-1:0]         issue_entry;
   logic [6:0][10:0]               issue_source;
+  logic [AB_LAT-1:0][4:0]         req_position;     // output position of the issue clock, then delayed for the A/B read
   logic [6:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_window;
   logic [10:0]                    box_offset;
   logic [4:0][ROWS+1:0]           box_source;
   logic [4:0][6:0][SAMPLE_W-1:0]  box_window;
 
-  cdlr_seq_rlb #(.ROWS(ROWS), .OUT_COLS(OUT_COLS)) u_rlb (
+  cdlr_seq_rlb #(.ROWS(ROWS), .OUT_COLS(OUT_COLS), .OUT_ENTRIES(OUT_ENTRIES)) u_rlb (
     .clk          (gclk),
     .shift_next   (rlb_shift_next),
     .cdef_we_next (wr_cdef_we_next),
@@ -365,8 +369,11 @@ module cdlr_seq
     .bnd_row      (bnd_row),
     .bnd_word     (bnd_word),
     .bnd_data     (bnd_data),
-    .out_offset   (issue_offset),
+    .out_first    (issue_first),
+    .out_entry    (issue_entry),
     .out_source   (issue_source),
+    .out_valid    (issue_valid),
+    .out_position (req_position[0]),
     .out_window   (out_window),
     .box_offset   (box_offset),
     .box_source   (box_source),
@@ -643,7 +650,7 @@ module cdlr_seq
   logic        out_start;
   logic        out_last_clock;      // registered from the clock before
   logic        out_last_line;       // registered, valid from the second clock of a line
-  logic [10:0] out_offset;
+  logic [OUT_ENTRIES-1:0] out_entry;
   logic [6:0][10:0] out_source;
   line_desc_t  out_desc;
 
@@ -787,9 +794,8 @@ module cdlr_seq
 
   // Window rows follow get_source_sample: line buffer rows inside the stripe, boundary rows or the clamped edge row outside it.
   always_comb begin
-    out_offset = '0;
-    for (int k = 0; k < 11; k++) begin
-      out_offset[k] = (out_position[4:1] == 4'(k));
+    for (int t = 0; t < OUT_ENTRIES; t++) begin
+      out_entry[t] = (out_clock == 5'(t));
     end
     for (int r = 0; r < 7; r++) begin
       logic signed [8:0] row;
@@ -816,9 +822,7 @@ module cdlr_seq
   end
 
   // ISSUE REGISTERS
-  // The issue clock is the line-buffer read of the window, from which the lane latency counts.
-  logic             issue_valid;
-
+  // The line buffer hands each window to the lanes in its issue clock, from which the lane latency counts.
   always_ff @(posedge gclk) begin
     if (rst) begin
       issue_valid <= 1'b0;
@@ -833,9 +837,17 @@ module cdlr_seq
       free_line <= line_base + {1'b0, out_line};
       free_odd <= odd_base + {2'b00, out_line[6:1]} + {7'd0, out_line[0]};
     end
-    issue_offset <= out_offset;
+    issue_entry <= out_entry;
     issue_source <= out_source;
     line_desc <= out_desc;
+  end
+
+  // The first-window select steers the 60 held bits of every window row, so each row gets its own copy.
+  for (genvar r = 0; r < 7; r++) begin : g_issue_first
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      issue_first[r] <= out_start;
+    end
   end
 
   // The buffer shifts in the clock after a line's last issue clock and registers its own copies
@@ -844,7 +856,6 @@ module cdlr_seq
 
   // A/B READ REQUEST, DELAYED TO THE COMBINE STAGE
   // Entry 0 is the request of the issue clock, which also steers the lanes.
-  logic [AB_LAT-1:0][4:0] req_position;
   logic [AB_LAT-1:0]      req_chroma;
   logic [AB_LAT-1:0][2:0] req_line_array;
   logic [AB_LAT-1:0][1:0] req_odd_array;
@@ -1090,7 +1101,7 @@ module cdlr_seq
         logic [OUT_COLS-1:0][SAMPLE_W-1:0] window_row;
         window_row = out_window[r];
         for (int c = 0; c < 7; c++) begin
-          window[7 * r + c] = window_row[(LANES == 1 && req_position[0][0]) ? c + 1 : l + c];
+          window[7 * r + c] = window_row[l + c];
         end
       end
     end

@@ -3,7 +3,8 @@ module cdlr_seq_rlb
   import cdlr_pkg::*;
 #(
   parameter int ROWS = 11,
-  parameter int OUT_COLS = LANES + 6
+  parameter int OUT_COLS = LANES + 6,
+  parameter int OUT_ENTRIES = 22 / LANES
 ) (
   input  logic                              clk,
 
@@ -29,8 +30,11 @@ module cdlr_seq_rlb
   input  logic [5:0][SAMPLE_W-1:0]          bnd_data,
 
   // OUTPUT WINDOW: rows 0..6 from sources {rows 0..6, boundary rows 0..3}
-  input  logic [10:0]                       out_offset,     // one-hot, offset 2k
+  input  logic [6:0]                        out_first,      // first clock of a line, one copy per row
+  input  logic [OUT_ENTRIES-1:0]            out_entry,      // one-hot clock t of a line, whose window ends in columns from LANES*t+6
   input  logic [6:0][10:0]                  out_source,     // one-hot per window row
+  input  logic                              out_valid,      // issue clock, for the window check
+  input  logic [4:0]                        out_position,   // position of lane 0, for the window check
   output logic [6:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_window,
 
   // BOX WINDOW: rows 0..4 from sources {rows 2..ROWS-1, boundary rows 0..3}, selected a clock ahead
@@ -65,8 +69,8 @@ module cdlr_seq_rlb
 
   // WRITE SELECTS
   // Every column has one possible source for each kind of write, so the data need no multiplexer:
-  // CDEF results of lane (c-6) mod LANES, interior sample c mod 6 at columns 0-5, 14-19 and 22-27,
-  // boundary sample c mod 6 of word c/6.
+  // CDEF results of lane (c-6) mod LANES at columns 6-21 (the 16 band samples), interior sample
+  // c mod 6 at columns 0-5, 14-19 and 22-27, boundary sample c mod 6 of word c/6.
   // A row select names the row that takes the write at the end of the next clock. It is decoded a
   // clock ahead, when the buffer can still move twice before the write lands (the shift of this
   // clock and that of the write clock), so the row number is compared with p plus both shifts.
@@ -80,7 +84,7 @@ module cdlr_seq_rlb
 
   // Columns that a kind of write never reaches get no select register.
   for (genvar c = 0; c < WIDTH; c++) begin : g_column_take
-    if (c >= 6) begin : g_cdef
+    if (c >= 6 && c < 22) begin : g_cdef
       localparam int LANE = (c - 6) % LANES;
       logic take;
 
@@ -130,14 +134,26 @@ module cdlr_seq_rlb
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int c = 0; c < WIDTH; c++) begin
+    // The other inputs of a sample are one-hot terms of an AND-OR, which maps to fewer cells than
+    // nested selects. The interior word comes straight from u_intr, so it keeps one select of its own.
+    for (genvar c = 0; c < WIDTH; c++) begin : g_column
+      localparam int INTR_INDEX = (c >= 22) ? c - 22 : (c >= 14 && c < 20) ? c - 14 : c % 6;
+
+      logic cdef_write;
+      logic move;
+      logic hold;
+
+      assign cdef_write = cdef_row_take[p] && cdef_take[c];
+      assign move = !cdef_write && shift_here[c / 2];
+      assign hold = !cdef_write && !shift_here[c / 2];
+
+      always_ff @(posedge clk) begin
         if (intr_row_take[p] && intr_take[c]) begin
-          line_row[p][c] <= intr_data[(c >= 22) ? c - 22 : (c >= 14) ? c - 14 : c % 6];
-        end else if (cdef_row_take[p] && cdef_take[c]) begin
-          line_row[p][c] <= cdef_data[(c >= 6) ? (c - 6) % LANES : 0];
-        end else if (shift_here[c / 2]) begin
-          line_row[p][c] <= line_row[NEXT][c];
+          line_row[p][c] <= intr_data[INTR_INDEX];
+        end else begin
+          line_row[p][c] <= ({SAMPLE_W{cdef_write}} & cdef_data[(c >= 6) ? (c - 6) % LANES : 0])
+                          | ({SAMPLE_W{move}} & line_row[NEXT][c])
+                          | ({SAMPLE_W{hold}} & line_row[p][c]);
         end
       end
     end
@@ -155,33 +171,54 @@ module cdlr_seq_rlb
   end
 
   // OUTPUT WINDOW TAP
-  logic [10:0][OUT_COLS-1:0][SAMPLE_W-1:0] out_column;
+  // A window is six held columns and the LANES columns that enter it, which are picked by the clock
+  // of the line. The held columns come from the fixed columns 0 to 5 of the rows in a line's first
+  // clock and from the window of the clock before in the others. They stay valid because no row
+  // that a line reads is shifted or written before the line's last issue clock.
+  localparam int HELD = OUT_COLS - LANES;
+
+  logic [10:0][HELD-1:0][SAMPLE_W-1:0]     start_column;   // [source]
+  logic [10:0][LANES-1:0][SAMPLE_W-1:0]    entry_column;
+  logic [6:0][HELD-1:0][SAMPLE_W-1:0]      held_window;
 
   // Rows pass through whole-row variables for the same reason.
   always_comb begin
     for (int s = 0; s < 11; s++) begin
       logic [WIDTH-1:0][SAMPLE_W-1:0] source_row;
-      logic [OUT_COLS-1:0][SAMPLE_W-1:0] column;
+      logic [LANES-1:0][SAMPLE_W-1:0] column;
       source_row = (s < 7) ? line_row[s] : bnd_line[s - 7];
-      for (int j = 0; j < OUT_COLS; j++) begin
+      for (int j = 0; j < LANES; j++) begin
         column[j] = '0;
-        for (int k = 0; k < 11; k++) begin
-          if (out_offset[k] && 2 * k + j < WIDTH) begin
-            column[j] = column[j] | source_row[2 * k + j];
+        for (int t = 0; t < OUT_ENTRIES; t++) begin
+          if (out_entry[t] && LANES * t + HELD + j < WIDTH) begin
+            column[j] = column[j] | source_row[LANES * t + HELD + j];
           end
         end
       end
-      out_column[s] = column;
+      start_column[s] = source_row[HELD-1:0];
+      entry_column[s] = column;
     end
-    for (int r = 0; r < 7; r++) begin
-      logic [10:0] source;
-      source = out_source[r];
-      out_window[r] = '0;
+  end
+
+  for (genvar r = 0; r < 7; r++) begin : g_out_row
+    logic [HELD-1:0][SAMPLE_W-1:0]     first;
+    logic [LANES-1:0][SAMPLE_W-1:0]    entry;
+
+    always_comb begin
+      first = '0;
+      entry = '0;
       for (int s = 0; s < 11; s++) begin
-        if (OUT_SOURCES[11*r + s] && source[s]) begin
-          out_window[r] = out_window[r] | out_column[s];
+        if (OUT_SOURCES[11*r + s] && out_source[r][s]) begin
+          first = first | start_column[s];
+          entry = entry | entry_column[s];
         end
       end
+    end
+
+    assign out_window[r] = {entry, out_first[r] ? first : held_window[r]};
+
+    always_ff @(posedge clk) begin
+      held_window[r] <= out_window[r][OUT_COLS-1:LANES];
     end
   end
 
@@ -241,6 +278,42 @@ module cdlr_seq_rlb
         if (source[s]) begin
           box_window[r] = box_window[r] | box_column[s];
         end
+      end
+    end
+  end
+
+  // CHECKS
+  // A window from the held register must equal its rows read at the position of the clock.
+  logic [6:0][OUT_COLS-1:0][SAMPLE_W-1:0] direct_window;
+
+  always_comb begin
+    for (int r = 0; r < 7; r++) begin
+      logic [OUT_COLS-1:0][SAMPLE_W-1:0] window;
+      logic [10:0] source;
+      source = out_source[r];
+      window = '0;
+      for (int s = 0; s < 11; s++) begin
+        logic [WIDTH-1:0][SAMPLE_W-1:0] source_row;
+        source_row = (s < 7) ? line_row[s] : bnd_line[s - 7];
+        if (OUT_SOURCES[11*r + s] && source[s]) begin
+          for (int c = 0; c < OUT_COLS; c++) begin
+            if (int'(out_position) + c < WIDTH) begin
+              window[c] = window[c] | source_row[int'(out_position) + c];
+            end
+          end
+        end
+      end
+      direct_window[r] = window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid) begin
+      a_out_window: assert (out_window == direct_window);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (cdef_we_next[l]) begin
+        a_cdef_column: assert (cdef_col_next[l] >= 5'd6 && cdef_col_next[l] < 5'd22);
       end
     end
   end
