@@ -46,6 +46,7 @@ module cdlr_seq_box
   localparam int UNITS = BOX_UNITS;
   localparam int GROUP = 3;                                 // entries a tap offset covers
   localparam int PHASES = (GROUP + UNITS - 1) / UNITS;      // clocks a group takes
+  localparam bit SHARED = PHASES == 2 && UNITS + 1 == GROUP;  // last unit idle in a group's second clock
   localparam int ENTRIES = 26;
   localparam int TAG_LAT = BOX_LAT + 1;
   localparam logic [54:0] BOX_OFFSETS = {5'd22, 5'd19, 5'd16, 5'd13, 5'd11, 5'd10, 5'd9, 5'd8, 5'd6, 5'd3, 5'd0};   // offset k at [5*k +: 5]
@@ -218,20 +219,26 @@ module cdlr_seq_box
   // ISSUE DECODE
   // A group of three entries shares one tap offset and takes PHASES clocks. The entry fields of
   // each issue step are a table over the step, registered for the next clock.
+  // With SHARED the last unit computes pass 1 of its entry in the group's first clock and pass 0
+  // of the same entry in the second, when it would otherwise idle. Both clocks read the window at
+  // the same tap offset, so it takes the same centre and side again.
   logic [4:0]             next_entry;
   logic [UNITS-1:0][1:0]  next_centre;
   logic [UNITS-1:0]       next_right;
   logic [UNITS-1:0]       next_used;
+  logic                   next_late;     // last unit on pass 0 of the entry before
   logic [4:0]             issue_entry;
   logic [UNITS-1:0][1:0]  issue_centre;
   logic [UNITS-1:0]       issue_right;
   logic [UNITS-1:0]       issue_used;
+  logic                   issue_late;
 
   always_comb begin
     next_entry = '0;
     next_centre = '0;
     next_right = '0;
     next_used = '0;
+    next_late = 1'b0;
     box_offset = '0;
     for (int v = 0; v < 9 * PHASES; v++) begin
       logic [4:0] base;
@@ -247,10 +254,16 @@ module cdlr_seq_box
       entry = base + 5'(UNITS * (v % PHASES));
       next_entry = next_entry | (hit ? entry : 5'd0);
       for (int u = 0; u < UNITS; u++) begin
-        next_centre[u] = next_centre[u] | (hit ? 2'(entry_col(entry + 5'(u), job_chroma) - col) : 2'd0);
-        next_right[u] = next_right[u] | (hit && entry_right(entry + 5'(u), job_chroma));
+        logic [4:0] unit_entry;
+        unit_entry = entry + 5'(u);
+        if (SHARED && u == UNITS - 1 && v % PHASES == 1) begin
+          unit_entry = base + 5'(u);
+        end
+        next_centre[u] = next_centre[u] | (hit ? 2'(entry_col(unit_entry, job_chroma) - col) : 2'd0);
+        next_right[u] = next_right[u] | (hit && entry_right(unit_entry, job_chroma));
         next_used[u] = next_used[u] | (hit && UNITS * (v % PHASES) + u < GROUP && entry + 5'(u) < entries);
       end
+      next_late = next_late | (hit && SHARED && v % PHASES == 1 && base + 5'(UNITS - 1) < entries);
     end
   end
 
@@ -259,6 +272,7 @@ module cdlr_seq_box
     issue_centre <= next_centre;
     issue_right <= next_right;
     issue_used <= next_used;
+    issue_late <= next_late;
   end
 
   // TAP SELECTS
@@ -312,6 +326,7 @@ module cdlr_seq_box
   logic [UNITS-1:0][1:0]         s00_centre;
   logic [UNITS-1:0][3:0]         s00_set;
   logic                          s00_bd10;
+  logic                          s00_last_pass;
 
   always_ff @(posedge clk) begin
     s00_window <= box_window;
@@ -320,10 +335,12 @@ module cdlr_seq_box
       s00_set[u] <= job_set[issue_right[u]];
     end
     s00_bd10 <= job_bd10;
+    s00_last_pass <= !issue_late;
   end
 
   // TAGS
   logic [TAG_LAT-1:0][UNITS-1:0] tag_valid;
+  logic [TAG_LAT-1:0]            tag_late;
   logic [TAG_LAT-1:0]            tag_odd;
   logic [TAG_LAT-1:0][4:0]       tag_entry;
   logic [TAG_LAT-1:0][2:0]       tag_array;
@@ -332,12 +349,15 @@ module cdlr_seq_box
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_valid <= '0;
+      tag_late <= '0;
     end else begin
       for (int u = 0; u < UNITS; u++) begin
         tag_valid[0][u] <= (start || busy) && issue_used[u];
       end
+      tag_late[0] <= (start || busy) && issue_late;
       for (int k = 1; k < TAG_LAT; k++) begin
         tag_valid[k] <= tag_valid[k - 1];
+        tag_late[k] <= tag_late[k - 1];
       end
     end
   end
@@ -362,18 +382,20 @@ module cdlr_seq_box
   logic [UNITS-1:0][17:0] unit_b0;
 
   cdlr_sgr_box #(
-    .CENTRES(3),
-    .UNITS  (UNITS)
+    .CENTRES    (3),
+    .UNITS      (UNITS),
+    .SHARED_LAST(SHARED)
   ) u_box (
-    .clk   (clk),
-    .window(s00_window),
-    .centre(s00_centre),
-    .set   (s00_set),
-    .bd10  (s00_bd10),
-    .a0    (unit_a0),
-    .b0    (unit_b0),
-    .a1    (unit_a1),
-    .b1    (unit_b1)
+    .clk      (clk),
+    .window   (s00_window),
+    .centre   (s00_centre),
+    .set      (s00_set),
+    .bd10     (s00_bd10),
+    .last_pass(s00_last_pass),
+    .a0       (unit_a0),
+    .b0       (unit_b0),
+    .a1       (unit_a1),
+    .b1       (unit_b1)
   );
 
   // A/B LINE ARRAYS
@@ -396,13 +418,19 @@ module cdlr_seq_box
     end
   end
 
+  // The shared last unit writes pass 0 with the tags of the group's second clock, whose entry is one higher.
   for (genvar a = 0; a < 3; a++) begin : g_line0
     always_ff @(posedge clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
         int u;
+        logic written;
         u = (e % GROUP) % UNITS;
-        if (tag_valid[TAG_LAT-1][u] && tag_entry[TAG_LAT-1] == 5'(e - u) && tag_odd[TAG_LAT-1]
-            && tag_odd_array[TAG_LAT-1] == 2'(a)) begin
+        if (SHARED && u == UNITS - 1) begin
+          written = tag_late[TAG_LAT-1] && tag_entry[TAG_LAT-1] == 5'(e + 1);
+        end else begin
+          written = tag_valid[TAG_LAT-1][u] && tag_entry[TAG_LAT-1] == 5'(e - u);
+        end
+        if (written && tag_odd[TAG_LAT-1] && tag_odd_array[TAG_LAT-1] == 2'(a)) begin
           line0[a][e] <= {unit_b0[u], unit_a0[u]};
         end
       end

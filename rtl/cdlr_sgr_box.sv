@@ -3,13 +3,15 @@ module cdlr_sgr_box
   import cdlr_pkg::*;
 #(
   parameter int CENTRES = 3,
-  parameter int UNITS = 3
+  parameter int UNITS = 3,
+  parameter bit SHARED_LAST = 0      // last unit computes one pass a clock, the one that last_pass names
 ) (
   input  logic                                     clk,
   input  logic [4:0][CENTRES+3:0][SAMPLE_W-1:0]    window,   // 5 rows, centre c at column c+2
   input  logic [UNITS-1:0][1:0]                    centre,
   input  logic [UNITS-1:0][3:0]                    set,
   input  logic                                     bd10,
+  input  logic                                     last_pass,   // pass of the last unit with SHARED_LAST
   output logic [UNITS-1:0][8:0]                    a0,
   output logic [UNITS-1:0][17:0]                   b0,
   output logic [UNITS-1:0][8:0]                    a1,
@@ -55,6 +57,45 @@ module cdlr_sgr_box
     n2e = n * n * sgr_param(set_index, 2*pass_index+1);
     return 12'(((1 << 20) + n2e / 2) / n2e);
   endfunction
+
+  // Radix-4 Booth digits of the scale, {negative, two, one} for each digit
+  // from the lowest, and the top scale bit as an unsigned last digit
+  function automatic logic [18:0] scale_digits(logic [3:0] set_index, int pass_index);
+    logic [12:0] bits;
+    logic [18:0] digits;
+    int width;
+    width = (pass_index == 0) ? 8 : 12;
+    bits = {scale_of(set_index, pass_index), 1'b0};
+    digits = '0;
+    for (int j = 0; j < 6; j++) begin
+      if (2 * j < width) begin
+        case (bits[2 * j +: 3])
+          3'b001, 3'b010: digits[3 * j +: 3] = 3'b001;
+          3'b011: digits[3 * j +: 3] = 3'b010;
+          3'b100: digits[3 * j +: 3] = 3'b110;
+          3'b101, 3'b110: digits[3 * j +: 3] = 3'b101;
+          default: digits[3 * j +: 3] = 3'b000;
+        endcase
+      end
+    end
+    digits[3 * (width / 2)] = bits[width];
+    return digits;
+  endfunction
+
+  // Digits of every set, pass 0 in the low half. The table is a constant
+  // formed at elaboration, because a lookup that calls scale_of for each set
+  // index in the datapath is synthesized as dividers.
+  function automatic logic [607:0] digit_table();
+    logic [607:0] table_bits;
+    for (int pass_index = 0; pass_index < 2; pass_index++) begin
+      for (int set_index = 0; set_index < 16; set_index++) begin
+        table_bits[19 * (16 * pass_index + set_index) +: 19] = scale_digits(4'(set_index), pass_index);
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [607:0] SCALE_DIGITS = digit_table();
 
   // a2 = ((z << SGRPROJ_SGR_BITS) + z / 2) / (z + 1), 1 for z = 0, 256 for z >= 255
   function automatic logic [8:0] ratio_of(int z);
@@ -359,7 +400,6 @@ module cdlr_sgr_box
   logic [UNITS-1:0][1:0][23:0] s02_square1;
   logic [UNITS-1:0][1:0][13:0] s02_sum1;
   logic [UNITS-1:0][3:0]       s02_set;
-  logic [UNITS-1:0][1:0][2:0]  s02_bd10;
 
   always_ff @(posedge clk) begin
     s02_middle_square <= middle_square;
@@ -403,35 +443,112 @@ module cdlr_sgr_box
     always_ff @(posedge clk) begin
       s02_set[unit] <= s01_set[unit];
     end
+  end
 
-    // The bit depth steers the rounding of stage 3, so each unit keeps a copy
-    // for each pass and each of its three uses there.
-    for (genvar pass = 0; pass < 2; pass++) begin : g_bd10
-      for (genvar use_index = 0; use_index < 3; use_index++) begin : g_use
-        (* keep *)
-        always_ff @(posedge clk) begin
-          s02_bd10[unit][pass][use_index] <= s01_bd10;
-        end
-      end
-    end
+  if (!SHARED_LAST) begin : g_unshared
+    logic unused_last_pass;
+    assign unused_last_pass = last_pass;
   end
 
   // STAGES 3 TO 10: A AND B OF EACH POSITION AND PASS
   // Widths are exact for the pass. With the rounding of 10-bit input, p lies
   // between -6407 and 2^24 (pass 0) or -2307 and 2^21 (pass 1), so it is
-  // formed modulo 2^25 or 2^22 and its top bit is the sign.
+  // formed modulo 2^25 or 2^22 and its top bit is the sign. The box square
+  // is below 2^21 (pass 0) or 2^20 (pass 1) after rounding, and each half of
+  // its carry-save pair is no larger.
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
-    for (genvar pass = 0; pass < 2; pass++) begin : g_pass
-      localparam int SQUARE_W = pass ? 24 : 25;
-      localparam int SUM_W = pass ? 14 : 15;
-      localparam int MEAN_W = pass ? 12 : 13;
-      localparam int DIFFERENCE_W = pass ? 22 : 25;
+    localparam bit BOTH = SHARED_LAST && unit == UNITS - 1;
+
+    logic [3:0] s03_set;
+    logic [3:0] s04_set;
+    logic [3:0] s05_set;
+
+    always_ff @(posedge clk) begin
+      s03_set <= s02_set[unit];
+      s04_set <= s03_set;
+      s05_set <= s04_set;
+    end
+
+    // A unit that computes both passes in turn takes the widths of each
+    // field's wider pass.
+    for (genvar pass = 0; pass < (BOTH ? 1 : 2); pass++) begin : g_pass
+      localparam int SQUARE_W = (pass && !BOTH) ? 20 : 21;
+      localparam int SUM_W = (pass && !BOTH) ? 14 : 15;
+      localparam int MEAN_W = (pass && !BOTH) ? 12 : 13;
+      localparam int DIFFERENCE_W = (pass && !BOTH) ? 22 : 25;
       localparam int VARIANCE_W = DIFFERENCE_W - 1;
-      localparam int SCALE_W = pass ? 12 : 8;
-      localparam int PRODUCT_W = VARIANCE_W + SCALE_W + 1;
+      localparam int SCALE_W = (pass || BOTH) ? 12 : 8;
+      localparam int DIGITS = SCALE_W / 2;          // signed Booth digits of the scale
+      localparam int DIGIT_W = 3 * DIGITS + 1;
+      localparam int LENGTH = VARIANCE_W + 1;       // width of 2p
+      localparam int PRODUCT_W = BOTH ? 33 : VARIANCE_W + SCALE_W;   // p * s is below 2^32 or 2^33
       localparam int ONE_W = 22;          // b * oneOverN
       localparam int THREE_W = 24;        // 3 b * oneOverN
       localparam int WEIGHTED_W = 30;
+
+      // Pass of the position where the logic of a stage depends on it. The
+      // shared unit keeps a copy of its pass flag for each group of selects.
+      logic [3:0] square_pass;            // stage 3, square and sum halves
+      logic [1:0] scaled_pass;            // stage 4, square halves
+      logic       scale_pass;             // stage 6
+      logic [5:0] one_pass;               // stage 7, rows
+
+      if (BOTH) begin : g_both
+        logic       s01_pass;
+        logic [3:0] s02_pass;
+        logic [1:0] s03_pass;
+        logic       s04_pass;
+        logic       s05_pass;
+        logic [5:0] s06_pass;
+
+        always_ff @(posedge clk) begin
+          s01_pass <= last_pass;
+          s04_pass <= s03_pass[0];
+          s05_pass <= s04_pass;
+        end
+
+        for (genvar copy = 0; copy < 4; copy++) begin : g_copy4
+          (* keep *)
+          always_ff @(posedge clk) begin
+            s02_pass[copy] <= s01_pass;
+          end
+        end
+
+        for (genvar copy = 0; copy < 6; copy++) begin : g_copy6
+          (* keep *)
+          always_ff @(posedge clk) begin
+            s06_pass[copy] <= s05_pass;
+          end
+        end
+
+        for (genvar copy = 0; copy < 2; copy++) begin : g_copy2
+          (* keep *)
+          always_ff @(posedge clk) begin
+            s03_pass[copy] <= s02_pass[copy];
+          end
+        end
+
+        assign square_pass = s02_pass;
+        assign scaled_pass = s03_pass;
+        assign scale_pass = s05_pass;
+        assign one_pass = s06_pass;
+      end else begin : g_fixed
+        assign square_pass = {4{1'(pass)}};
+        assign scaled_pass = {2{1'(pass)}};
+        assign scale_pass = 1'(pass);
+        assign one_pass = {6{1'(pass)}};
+      end
+
+      // The bit depth steers the rounding of stage 3, so each pass keeps a
+      // copy for each of its three uses there.
+      logic [2:0] s02_bd10;
+
+      for (genvar use_index = 0; use_index < 3; use_index++) begin : g_use
+        (* keep *)
+        always_ff @(posedge clk) begin
+          s02_bd10[use_index] <= s01_bd10;
+        end
+      end
 
       // Box square and sum, bit-depth rounding
       logic [1:0][ROW_W-1:0] square_pair;
@@ -450,20 +567,21 @@ module cdlr_sgr_box
         edge_sum_in = s02_edge_sum[unit];
         square1_in = s02_square1[unit];
         sum1_in = s02_sum1[unit];
-        if (pass == 0) begin
-          square_rows_in = '0;
-          sum_rows_in = '0;
-          for (int k = 0; k < 2; k++) begin
-            square_rows_in[k] = ROW_W'(s02_middle_square[k]);
-            square_rows_in[2 + k] = ROW_W'(edge_square_in[k]);
-            sum_rows_in[k] = ROW_W'(s02_middle_sum[k]);
-            sum_rows_in[2 + k] = ROW_W'(edge_sum_in[k]);
-          end
-          square_pair = reduce_rows(square_rows_in, 4);
-          sum_pair = reduce_rows(sum_rows_in, 4);
-        end else begin
-          for (int k = 0; k < 2; k++) begin
+        square_rows_in = '0;
+        sum_rows_in = '0;
+        for (int k = 0; k < 2; k++) begin
+          square_rows_in[k] = ROW_W'(s02_middle_square[k]);
+          square_rows_in[2 + k] = ROW_W'(edge_square_in[k]);
+          sum_rows_in[k] = ROW_W'(s02_middle_sum[k]);
+          sum_rows_in[2 + k] = ROW_W'(edge_sum_in[k]);
+        end
+        square_pair = reduce_rows(square_rows_in, 4);
+        sum_pair = reduce_rows(sum_rows_in, 4);
+        for (int k = 0; k < 2; k++) begin
+          if (square_pass[k]) begin
             square_pair[k] = ROW_W'(square1_in[k]);
+          end
+          if (square_pass[2 + k]) begin
             sum_pair[k] = ROW_W'(sum1_in[k]);
           end
         end
@@ -480,12 +598,12 @@ module cdlr_sgr_box
 
       always_ff @(posedge clk) begin
         for (int k = 0; k < 2; k++) begin
-          s03_square[k] <= s02_bd10[unit][pass][k] ? SQUARE_W'(square_pair[k] >> 4) : SQUARE_W'(square_pair[k]);
+          s03_square[k] <= s02_bd10[k] ? SQUARE_W'(square_pair[k] >> 4) : SQUARE_W'(square_pair[k]);
         end
-        s03_square_carry <= s02_bd10[unit][pass][0] & square_carry;
-        s03_mean <= s02_bd10[unit][pass][2] ? MEAN_W'(sum_rounded >> 2) : MEAN_W'(sum_rounded);
+        s03_square_carry <= s02_bd10[0] & square_carry;
+        s03_mean <= s02_bd10[2] ? MEAN_W'(sum_rounded >> 2) : MEAN_W'(sum_rounded);
         s03_sum <= sum_rounded;
-        s03_bd10 <= s02_bd10[unit][pass][2];
+        s03_bd10 <= s02_bd10[2];
       end
 
       // a * n and d * d in carry-save form
@@ -502,9 +620,9 @@ module cdlr_sgr_box
         for (int k = 0; k < 2; k++) begin
           scaled_rows[3 * k] = ROW_W'(s03_square[k]);
           scaled_rows[3 * k + 1] = ROW_W'(s03_square[k]) << 3;
-          scaled_rows[3 * k + 2] = (pass == 0) ? ROW_W'(s03_square[k]) << 4 : '0;
+          scaled_rows[3 * k + 2] = scaled_pass[k] ? '0 : ROW_W'(s03_square[k]) << 4;
         end
-        scaled_rows[6] = s03_square_carry ? ROW_W'((pass == 0) ? 25 : 9) : '0;
+        scaled_rows[6] = s03_square_carry ? ROW_W'(scaled_pass[0] ? 9 : 25) : '0;
         scaled_pair = reduce_rows(scaled_rows, 7);
         rows = square_rows(16'(s03_mean), MEAN_W);
         mean_rows = '0;
@@ -522,16 +640,12 @@ module cdlr_sgr_box
       logic [1:0][DIFFERENCE_W-1:0] s04_mean_squared;
       logic [SUM_W-1:0]             s04_sum;
       logic                         s04_bd10;
-      logic [3:0]                   s04_set;
-      logic [3:0]                   s03_set;
 
       always_ff @(posedge clk) begin
         s04_scaled <= scaled;
         s04_mean_squared <= mean_squared;
         s04_sum <= s03_sum;
         s04_bd10 <= s03_bd10;
-        s03_set <= s02_set[unit];
-        s04_set <= s03_set;
       end
 
       // a * n - d * d in carry-save form, the subtrahend as its complement plus one
@@ -555,20 +669,18 @@ module cdlr_sgr_box
       logic [1:0][DIFFERENCE_W-1:0] s05_difference;
       logic [SUM_W-1:0]             s05_sum;
       logic                         s05_bd10;
-      logic [3:0]                   s05_set;
 
       always_ff @(posedge clk) begin
         s05_difference <= difference;
         s05_sum <= s04_sum;
         s05_bd10 <= s04_bd10;
-        s05_set <= s04_set;
       end
 
-      // p = a * n - d * d with its sign, and the scale of the set
+      // p = a * n - d * d with its sign, and the Booth digits of the set's scale
       logic [DIFFERENCE_W-1:0] variance_signed;
       logic [VARIANCE_W-1:0]   s06_variance;
       logic                    s06_negative;
-      logic [SCALE_W-1:0]      s06_scale;
+      logic [DIGIT_W-1:0]      s06_digits;
       logic [SUM_W-1:0]        s06_sum;
       logic                    s06_bd10;
 
@@ -580,12 +692,7 @@ module cdlr_sgr_box
         s06_negative <= variance_signed[DIFFERENCE_W-1];
         s06_sum <= s05_sum;
         s06_bd10 <= s05_bd10;
-        s06_scale <= '0;
-        for (int index = 0; index < 16; index++) begin
-          if (s05_set == 4'(index)) begin
-            s06_scale <= SCALE_W'(scale_of(4'(index), pass));
-          end
-        end
+        s06_digits <= DIGIT_W'(SCALE_DIGITS[19 * {scale_pass, s05_set} +: 19]);
       end
 
       // p * s with the rounding constant of SGRPROJ_MTABLE_BITS, and b * oneOverN
@@ -603,42 +710,48 @@ module cdlr_sgr_box
         logic [1:0][ROW_W-1:0] product_pair;
         logic [1:0][ROW_W-1:0] one_pair;
         logic [1:0][ROW_W-1:0] three_pair;
+        logic [ROW_W-1:0] offset;
         logic [ROW_W-1:0] sum;
+        // A digit row is the magnitude of 2p or p, inverted for a negative
+        // digit, with the inverted sign above it. The plus one of a negative
+        // digit sits in the empty low bits of the next row, and the sign
+        // weights that every row carries come off in the offset row.
         product_rows = '0;
-        for (int i = 0; i < SCALE_W; i++) begin
-          product_rows[i] = (s06_scale[i] && !s06_negative) ? ROW_W'(s06_variance) << i : '0;
+        offset = ROW_W'(1 << 19);
+        for (int j = 0; j < DIGITS; j++) begin
+          logic digit_one;
+          logic digit_two;
+          logic digit_negative;
+          logic [LENGTH-1:0] magnitude;
+          {digit_negative, digit_two, digit_one} = s06_digits[3 * j +: 3];
+          magnitude = ({LENGTH{digit_one}} & LENGTH'(s06_variance)) | ({LENGTH{digit_two}} & (LENGTH'(s06_variance) << 1));
+          product_rows[j] = product_rows[j] | (ROW_W'(magnitude ^ {LENGTH{digit_negative}}) << (2 * j))
+                          | (ROW_W'(!digit_negative) << (2 * j + LENGTH));
+          product_rows[j + 1] = ROW_W'(digit_negative) << (2 * j);
+          offset = offset - (ROW_W'(1) << (2 * j + LENGTH));
         end
-        product_rows[SCALE_W] = ROW_W'(1 << 19);
-        product_pair = reduce_rows(product_rows, SCALE_W + 1);
+        product_rows[DIGITS] = product_rows[DIGITS] | (s06_digits[3 * DIGITS] ? ROW_W'(s06_variance) << SCALE_W : '0);
+        product_rows[DIGITS + 1] = offset;
+        product_pair = reduce_rows(product_rows, DIGITS + 2);
         sum = ROW_W'(s06_sum);
+        // 164 b = 128 b + 32 b + 4 b, 492 b = 512 b - 16 b - 4 b,
+        // 455 b = 512 b - 64 b + 8 b - b, 1365 b = 1024 b + 256 b + 64 b + 16 b + 4 b + b
         one_rows = '0;
+        one_rows[0] = one_pass[0] ? sum << 9 : sum << 7;
+        one_rows[1] = one_pass[1] ? ~(sum << 6) : sum << 5;
+        one_rows[2] = one_pass[2] ? sum << 3 : sum << 2;
+        one_rows[3] = one_pass[3] ? ~sum : '0;
+        one_rows[4] = one_pass[3] ? ROW_W'(2) - (s06_bd10 ? ROW_W'(910) : '0) : (s06_bd10 ? -ROW_W'(328) : '0);
+        one_pair = reduce_rows(one_rows, 5);
         three_rows = '0;
-        if (pass == 0) begin
-          // 164 b = 128 b + 32 b + 4 b, 492 b = 512 b - 16 b - 4 b
-          one_rows[0] = sum << 7;
-          one_rows[1] = sum << 5;
-          one_rows[2] = sum << 2;
-          one_rows[3] = s06_bd10 ? -ROW_W'(328) : '0;
-          three_rows[0] = sum << 9;
-          three_rows[1] = ~(sum << 4);
-          three_rows[2] = ~(sum << 2);
-          three_rows[3] = ROW_W'(2) - (s06_bd10 ? ROW_W'(984) : '0);
-          one_pair = reduce_rows(one_rows, 4);
-          three_pair = reduce_rows(three_rows, 4);
-        end else begin
-          // 455 b = 512 b - 64 b + 8 b - b, 1365 b = 1024 b + 256 b + 64 b + 16 b + 4 b + b
-          one_rows[0] = sum << 9;
-          one_rows[1] = ~(sum << 6);
-          one_rows[2] = sum << 3;
-          one_rows[3] = ~sum;
-          one_rows[4] = ROW_W'(2) - (s06_bd10 ? ROW_W'(910) : '0);
-          for (int k = 0; k < 6; k++) begin
-            three_rows[k] = sum << (2 * k);
-          end
-          three_rows[6] = s06_bd10 ? -ROW_W'(2730) : '0;
-          one_pair = reduce_rows(one_rows, 5);
-          three_pair = reduce_rows(three_rows, 7);
-        end
+        three_rows[0] = one_pass[0] ? sum : sum << 9;
+        three_rows[1] = one_pass[1] ? sum << 2 : ~(sum << 4);
+        three_rows[2] = one_pass[2] ? sum << 4 : ~(sum << 2);
+        three_rows[3] = one_pass[3] ? sum << 6 : '0;
+        three_rows[4] = one_pass[4] ? sum << 8 : '0;
+        three_rows[5] = one_pass[5] ? sum << 10 : '0;
+        three_rows[6] = one_pass[5] ? (s06_bd10 ? -ROW_W'(2730) : '0) : ROW_W'(2) - (s06_bd10 ? ROW_W'(984) : '0);
+        three_pair = reduce_rows(three_rows, 7);
         for (int k = 0; k < 2; k++) begin
           product[k] = PRODUCT_W'(product_pair[k]);
           one[k] = ONE_W'(one_pair[k]);
@@ -647,44 +760,47 @@ module cdlr_sgr_box
       end
 
       logic [1:0][PRODUCT_W-1:0] s07_product;
+      logic                      s07_negative;
       logic [1:0][ONE_W-1:0]     s07_one;
       logic [1:0][THREE_W-1:0]   s07_three;
 
       always_ff @(posedge clk) begin
         s07_product <= product;
+        s07_negative <= s06_negative;
         s07_one <= one;
         s07_three <= three;
       end
 
-      // z = Round2(p * s, SGRPROJ_MTABLE_BITS), saturated at 255
-      logic [ROW_W-1:0]  product_sum;
-      logic [7:0]        s08_z;
-      logic [ONE_W-1:0]  s08_one;
+      // z = Round2(p * s, SGRPROJ_MTABLE_BITS), saturated at 255, and 0 for a
+      // negative p, whose product is left meaningless
+      logic [ROW_W-1:0]   product_sum;
+      logic [7:0]         s08_z;
+      logic [ONE_W-1:0]   s08_one;
       logic [THREE_W-1:0] s08_three;
 
       assign product_sum = fast_sum(ROW_W'(s07_product[0]), ROW_W'(s07_product[1]), 1'b0, PRODUCT_W) >> 20;
 
       always_ff @(posedge clk) begin
-        s08_z <= (product_sum >= ROW_W'(255)) ? 8'd255 : product_sum[7:0];
+        s08_z <= ((product_sum >= ROW_W'(255)) ? 8'd255 : product_sum[7:0]) & {8{!s07_negative}};
         s08_one <= ONE_W'(fast_sum(ROW_W'(s07_one[0]), ROW_W'(s07_one[1]), 1'b0, ONE_W));
         s08_three <= THREE_W'(fast_sum(ROW_W'(s07_three[0]), ROW_W'(s07_three[1]), 1'b0, THREE_W));
       end
 
-      // A from the x / (x + 1) table, and (256 - A) * b * oneOverN in carry-save
-      // form. The table gives 256 - A as four base-4 digits, and each digit
-      // takes 0, 1, 2 or 3 times b * oneOverN for its row.
-      logic [8:0]            ratio;
+      // A - 1 from the x / (x + 1) table, and (256 - A) * b * oneOverN in
+      // carry-save form. 256 - A is the complement of A - 1, and its four
+      // base-4 digits each take 0, 1, 2 or 3 times b * oneOverN for their row.
+      logic [7:0]            ratio;            // A - 1
       logic [7:0]            complement;       // 256 - A
       logic [2:0][WEIGHTED_W-1:0] weighted;
 
       always_comb begin
-        logic [255:0][16:0] entries;
+        logic [255:0][7:0] entries;
         logic [4:0][ROW_W-1:0] weighted_rows;
         logic [3:0][ROW_W-1:0] reduced;
         // The table is a tree of two-way selects on the bits of z. Written as
         // 256 compares, it was mapped to a chain of OR gates 60 deep.
         for (int index = 0; index < 256; index++) begin
-          entries[index] = {ratio_of(index), 8'(9'd256 - ratio_of(index))};
+          entries[index] = 8'(ratio_of(index) - 9'd1);
         end
         for (int level = 0; level < 8; level++) begin
           for (int index = 0; index < 256; index++) begin
@@ -693,7 +809,8 @@ module cdlr_sgr_box
             end
           end
         end
-        {ratio, complement} = entries[0];
+        ratio = entries[0];
+        complement = ~ratio;
         weighted_rows = '0;
         for (int digit = 0; digit < 4; digit++) begin
           logic [1:0] value;
@@ -718,7 +835,7 @@ module cdlr_sgr_box
         weighted[2] = WEIGHTED_W'(reduced[3]);
       end
 
-      logic [8:0]                 s09_a;
+      logic [7:0]                 s09_a;           // A - 1
       logic [2:0][WEIGHTED_W-1:0] s09_weighted;
 
       always_ff @(posedge clk) begin
@@ -743,11 +860,16 @@ module cdlr_sgr_box
       end
 
       always_ff @(posedge clk) begin
-        s10_a <= s09_a;
+        s10_a <= {1'b0, s09_a} + 9'd1;
         s10_b <= 18'(weighted_sum >> 12);
       end
 
-      if (pass == 0) begin : g_out0
+      if (BOTH) begin : g_out_both
+        assign a0[unit] = s10_a;
+        assign b0[unit] = s10_b;
+        assign a1[unit] = s10_a;
+        assign b1[unit] = s10_b;
+      end else if (pass == 0) begin : g_out0
         assign a0[unit] = s10_a;
         assign b0[unit] = s10_b;
       end else begin : g_out1

@@ -28,37 +28,67 @@ module tb_cdlr_sgr_box;
   logic [1:0][17:0] pair_b0;
   logic [1:0][8:0] pair_a1;
   logic [1:0][17:0] pair_b1;
+  logic last_pass;
+  logic [1:0][8:0] shared_a0;
+  logic [1:0][17:0] shared_b0;
+  logic [1:0][8:0] shared_a1;
+  logic [1:0][17:0] shared_b1;
 
   // Three positions a clock as at two lanes, two as at one lane
   cdlr_sgr_box #(
     .CENTRES(3),
     .UNITS  (3)
   ) dut (
-    .clk   (clk),
-    .window(window),
-    .centre(centre),
-    .set   (set),
-    .bd10  (bd10),
-    .a0    (a0),
-    .b0    (b0),
-    .a1    (a1),
-    .b1    (b1)
+    .clk      (clk),
+    .window   (window),
+    .centre   (centre),
+    .set      (set),
+    .bd10     (bd10),
+    .last_pass(1'b1),
+    .a0       (a0),
+    .b0       (b0),
+    .a1       (a1),
+    .b1       (b1)
   );
 
   cdlr_sgr_box #(
     .CENTRES(3),
     .UNITS  (2)
   ) dut_pair (
-    .clk   (clk),
-    .window(window),
-    .centre(centre[1:0]),
-    .set   (set[1:0]),
-    .bd10  (bd10),
-    .a0    (pair_a0),
-    .b0    (pair_b0),
-    .a1    (pair_a1),
-    .b1    (pair_b1)
+    .clk      (clk),
+    .window   (window),
+    .centre   (centre[1:0]),
+    .set      (set[1:0]),
+    .bd10     (bd10),
+    .last_pass(1'b1),
+    .a0       (pair_a0),
+    .b0       (pair_b0),
+    .a1       (pair_a1),
+    .b1       (pair_b1)
   );
+
+  // Two positions as at one lane, the second unit on one pass a clock as the box front runs it
+  cdlr_sgr_box #(
+    .CENTRES    (3),
+    .UNITS      (2),
+    .SHARED_LAST(1)
+  ) dut_shared (
+    .clk      (clk),
+    .window   (window),
+    .centre   (centre[1:0]),
+    .set      (set[1:0]),
+    .bd10     (bd10),
+    .last_pass(last_pass),
+    .a0       (shared_a0),
+    .b0       (shared_b0),
+    .a1       (shared_a1),
+    .b1       (shared_b1)
+  );
+
+  // The shared unit takes pass 1 of even vectors and pass 0 of odd ones
+  function automatic logic pass_of(int index);
+    return index % 2 == 0;
+  endfunction
 
   task automatic apply_vector(input logic [WIDTH-1:0] vector);
     logic [EXPECTED-352:0] unused_settings;
@@ -104,6 +134,7 @@ module tb_cdlr_sgr_box;
     for (int step = 0; step < COUNT + BOX_LAT - 1; step++) begin
       if (step < COUNT) begin
         apply_vector(vectors[step]);
+        last_pass = pass_of(step);
         if (marker != 4'hA) begin
           $fatal(1, "FAIL vector %0d missing in %s", step, path);
         end
@@ -118,6 +149,13 @@ module tb_cdlr_sgr_box;
         for (int p = 0; p < 2; p++) begin
           check(step + 1 - BOX_LAT, "two", p, 0, pair_a0[p], pair_b0[p]);
           check(step + 1 - BOX_LAT, "two", p, 1, pair_a1[p], pair_b1[p]);
+        end
+        check(step + 1 - BOX_LAT, "shared", 0, 0, shared_a0[0], shared_b0[0]);
+        check(step + 1 - BOX_LAT, "shared", 0, 1, shared_a1[0], shared_b1[0]);
+        if (pass_of(step + 1 - BOX_LAT)) begin
+          check(step + 1 - BOX_LAT, "shared", 1, 1, shared_a1[1], shared_b1[1]);
+        end else begin
+          check(step + 1 - BOX_LAT, "shared", 1, 0, shared_a0[1], shared_b0[1]);
         end
       end
     end
