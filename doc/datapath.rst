@@ -29,9 +29,11 @@ and starts the first line of a job no earlier than the fifth clock after the
 last clock of the job before.
 
 The datapath supports ``LANES`` = 1 and 2, with ``BOX_UNITS`` = ``LANES`` + 1
-box units a pass. Lines of 22 and 14 samples do not divide by 3 or 4 lanes, so
-an assertion in ``cdlr_seq`` fails at those values. At either value a lane
-produces one output sample a clock and ``D`` is the same.
+box units. At two lanes every box unit has a pipeline for each pass. At one
+lane the second unit has a single pipeline that computes the two passes of its
+entry one after the other. Lines of 22 and 14 samples do not divide by 3 or 4
+lanes, so an assertion in ``cdlr_seq`` fails at those values. At either value
+a lane produces one output sample a clock and ``D`` is the same.
 
 Slots and jobs
 --------------
@@ -151,9 +153,12 @@ row ``s - out_stream + 3``.
 
 The shift and the write selects reach the buffer one clock before the clock
 in which they act (``shift_next`` and the ``_next`` write ports), and the
-buffer registers them itself. Every row flop then sees a four-way select
-(hold, shift, CDEF result, interior sample) whose controls come from
-registers.
+buffer registers them itself, so every control of a row flop comes from a
+register. An interior sample comes straight from ``u_intr`` and keeps a select
+of its own in front of the flop. Otherwise the flop's input is an AND-OR of
+three one-hot terms: the CDEF result (write), the same column of the row
+behind (shift) and its own value (hold). A CDEF write clears the shift and
+hold terms.
 
 * The shift would steer all 3,080 row flops. Rows 0 to 9 take it from 140
   copies, one for each column pair (20 loads each). The last row keeps its
@@ -161,16 +166,19 @@ registers.
 * A write names its row as the buffer stands in the clock of its selects.
   The buffer can still shift twice before the write lands, in that clock and
   in the write clock, so the registered select of row ``p`` compares the row
-  number with ``p`` plus both shifts. At the row flop the write then takes
-  priority over the shift.
+  number with ``p`` plus both shifts. At the row flop either kind of write
+  then takes priority over the shift.
 * The CDEF front gives a result's selects from its tag stage ``TAG_LAT-2``
   (8), one clock before the result, so the result still lands ``CDEF_LAT+1``
   clocks after its issue. The selects of an interior word come in the clock
   of its ``u_intr`` read, and the word is written as it arrives in the next
   clock.
 * Each column has one source for each kind of write, so the data need no
-  multiplexer, and the per-column write selects are registered only where a
-  kind of write can reach.
+  multiplexer. The per-column write selects are registered only where a kind
+  of write can reach: CDEF results at columns 6 to 21 (the 16 band samples of
+  a line, 8 for chroma), interior samples at columns 0 to 5, 14 to 19 and 22
+  to 27. An assertion (``a_cdef_column``) checks the column of every CDEF
+  write.
 
 Four boundary registers of 28 samples hold the top pair (``j`` = 0, 1) and
 the bottom pair (``j`` = 2, 3) of stripe-boundary rows, five ``u_bnd`` words
@@ -222,11 +230,21 @@ line 18 or 12, against an output line of 22 or 14 clocks.
      - ``e``
      - right
 
-At ``LANES`` = 2, box unit ``u`` of each pass takes entry ``3g+u`` in clock
-``g`` of the line.
-Its window is read from the line buffer through the box tap, with the rows of
-``get_source_sample``, and its set is that of the entry's side. Results are
-written ``BOX_LAT+1`` = 11 clocks after the issue.
+At ``LANES`` = 2, box unit ``u`` computes both passes of entry ``3g+u`` in
+clock ``g`` of the line. At ``LANES`` = 1 group ``g`` takes clocks ``2g`` and
+``2g+1`` at one tap offset:
+
+* unit 0 computes both passes of entry ``3g`` in the first clock and of entry
+  ``3g+2`` in the second,
+* unit 1 computes pass 1 of entry ``3g+1`` in the first clock and pass 0 of
+  the same entry in the second, in which it would otherwise idle. Both clocks
+  read the same window, so it takes the same centre and side again.
+
+A unit's window is read from the line buffer through the box tap, with the
+rows of ``get_source_sample``, and its set is that of the entry's side.
+Results are written ``BOX_LAT+1`` = 11 clocks after the issue. The pass-0
+result of unit 1 at one lane is written with the tags of the group's second
+clock, whose entry field is one higher than its own entry.
 
 A/B arrays: pass 1 has five line arrays and pass 0 three, each of 26 entries
 of ``{B[17:0], A[8:0]}``. Box line ``g`` (counted across jobs) goes to pass-1
@@ -274,10 +292,47 @@ decided. A luma line takes ``22/LANES`` clocks and a chroma line
 columns ``o`` to ``o+6`` of the seven window rows, and its unit type, taps,
 set and bit depth are those of its side.
 
-The output tap reads eight columns from the even offset ``2*floor(o/2)``
-at both lane counts. A single lane takes columns 1 to 7 of them at odd
-positions, which costs 49 two-way selectors where a tap of 22 offsets would
-double the tap.
+The output tap holds the window of the clock before and moves it on by
+``LANES`` columns, so only the entering columns are selected from the rows.
+A window row has ``LANES+6`` columns (7 at one lane, 8 at two), and lane
+``l`` takes its columns ``l`` to ``l+6``:
+
+* The six left columns are held columns. In the first clock of a line they
+  are columns 0 to 5 of the row's source. In every later clock they are the
+  six right columns of the window of the clock before, which a register of
+  7 x 6 samples (``held_window``) keeps.
+* The ``LANES`` right columns enter in the clock. In clock ``t`` they are
+  columns ``LANES*t+6`` onwards of the row's source, picked by a one-hot
+  clock select of ``22/LANES`` terms that is registered with the issue
+  registers (``issue_entry``).
+* The first-clock select steers the 60 held bits of its window row, so the
+  issue registers keep a copy of it for each row (``issue_first``).
+
+The held columns are correct only while the rows that a line reads stay as
+they were in the line's first issue clock. This is a rule of the line buffer
+and the fronts that write it, and every change to them must keep it:
+
+* The issue clocks of a line follow each other without a gap. A line starts
+  only when all its inputs are ready, and ``line_ready`` is sampled at a
+  line start only.
+* The buffer shifts only after a line's last issue clock. ``shift_next``
+  follows ``out_last_clock``, so the shifted rows are first seen in the clock
+  after the last issue clock.
+* While a line issues, no CDEF result, interior sample or boundary word is
+  written to a line-buffer row or boundary register that its window reads.
+  A line starts only after the rows that it reads are complete, so CDEF and
+  interior writes in its clocks go to rows below its window, or, in the last
+  lines of a job, to rows of the next job that the window replaces by
+  boundary or clamped rows. The load points of the boundary pairs (under
+  Restoration line buffer) keep boundary writes away from the lines that
+  read them.
+
+If the rule is broken, the held columns keep the samples from before the
+shift or write while the entering columns come from the rows after it. The
+lanes then filter windows that mix two rows, and the output is wrong in
+those lines with no stall or error flag in the design. The assertion
+``a_out_window`` in ``cdlr_seq_rlb`` compares every issued window with the
+same columns read straight from the rows at the position of the clock.
 
 The A/B neighbourhood is read ``AB_LAT`` = ``BOX_LAT+3`` = 13 clocks after the
 issue. By then the box result of every entry that the output needs has been
@@ -465,6 +520,9 @@ Storage
    * - A/B arrays
      - 8 x 26 x 27 bits
      - 5,616
+   * - held output window
+     - 7 x 6 samples
+     - 420
    * - box window registers
      - 5 x 7 samples
      - 350
@@ -488,11 +546,14 @@ Cell count
 ASAP7 LVT cells at the slow corner, as synthesis does, with the arithmetic
 leaves (CDEF filter, Wiener, box, combination, direction core) left as black
 boxes. The leaves are counted in their own reports. The figures below are
-from the RTL with ``D`` = 24 and the registered line-buffer selects.
+from the RTL with ``D`` = 24 and the registered line-buffer selects, before
+the output tap held its window and before the box front shared a unit between
+the passes. The line buffer, the box front and the rest of the sequencer have
+not been counted since, so their rows and the total are left out.
 ``LANES`` = 2 was counted with a copy of ``cdlr_pkg`` in which only ``LANES``
 differs. The clock gates of the lanes and of the parameter registers are
-counted with those of the sequencer, and the sequencer row is the rest of
-``cdlr_seq``. Lane 0 carries the latency monitor, so it is larger than lane 1.
+counted with those of the sequencer. Lane 0 carries the latency monitor, so
+it is larger than lane 1.
 
 .. list-table::
    :header-rows: 1
@@ -500,15 +561,6 @@ counted with those of the sequencer, and the sequencer row is the rest of
    * - unit
      - ``LANES`` = 1
      - ``LANES`` = 2
-   * - restoration line buffer and taps (``cdlr_seq_rlb``)
-     - 38,607
-     - 38,559
-   * - box front (``cdlr_seq_box``)
-     - 28,299
-     - 27,207
-   * - sequencer control, output front, boundary loader (``cdlr_seq``)
-     - 15,917
-     - 13,396
    * - lanes without their leaves
      - 4,538 (1)
      - 8,665 (2)
@@ -524,18 +576,13 @@ counted with those of the sequencer, and the sequencer row is the rest of
    * - direction search without its core
      - 6,487
      - 6,491
-   * - total
-     - 108,202
-     - 107,737
 
 Each output window row takes only the sources that ``get_source_sample`` can
 give it (``OUT_SOURCES`` in ``cdlr_pkg``, checked by an assertion in
 ``cdlr_seq``). At ``LANES`` = 1 the sequencer grows by the previous A/B read
-and the CDEF front by its 16-way window select, while one lane is saved here
-and one box unit in the box leaf, which this count leaves out. The line
-buffer, with its 3,080 row flops, 204 select registers and two column taps,
-is still the largest item of our own. A shift structure for the output tap, whose offset only advances
-along a line, is the next step.
+and the CDEF front by its 16-way window select, while one lane is saved here.
+The box leaf, which this count leaves out, then has three pass pipelines in
+place of six.
 
 Memory reads
 ------------
@@ -579,7 +626,9 @@ release delayed by 300 clocks. A last run changes one expected sample and
 must fail. When a lane disagrees, ``make debug-datapath CASE=name`` dumps
 every restoration window and A/B neighbourhood that the lanes receive and
 compares them with the segment model, which tells a window fault from a box
-fault.
+fault. The testbench builds with Verilator ``--assert``. A failed immediate
+assertion of the datapath units, such as ``a_out_window``, stops the case,
+which then fails for lack of a result line.
 
 Every case below passes in both runs at ``LANES`` = 1 and at ``LANES`` = 2
 with ``D`` = 24, and the changed sample fails. The top-level testbench runs

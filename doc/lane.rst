@@ -187,7 +187,15 @@ samples are formed once for the window. The columns that every centre's 5x5
 box reads (three at ``CENTRES`` = 3) are summed once. Each centre gets its own
 sums of the other columns of its 5x5 box (pass 0) and of its 3x3 box (pass
 1), and each unit then takes the sums of its own centre. The box front uses
-one instance with ``CENTRES`` = 3 and ``UNITS`` = ``BOX_UNITS``.
+one instance with ``CENTRES`` = 3 and ``UNITS`` = ``BOX_UNITS``, and sets
+``SHARED_LAST`` where two units cover a group of three entries in two clocks
+(``LANES`` = 1).
+
+With ``SHARED_LAST`` = 0 every unit has a pipeline for each pass. With
+``SHARED_LAST`` = 1 the last unit has a single pipeline that computes one pass
+a clock, the one that ``last_pass`` names, for the window, centre and set of
+that clock. Its result appears on both ``a0``/``b0`` and ``a1``/``b1``, and the
+caller takes the pair of the pass it asked for.
 
 .. list-table:: ``cdlr_sgr_box`` ports
    :header-rows: 1
@@ -216,6 +224,10 @@ one instance with ``CENTRES`` = 3 and ``UNITS`` = ``BOX_UNITS``.
      - in
      - 1
      - 1 for 10-bit content
+   * - ``last_pass``
+     - in
+     - 1
+     - with ``SHARED_LAST``, the pass of the last unit's position (1 for pass 1); unused otherwise
    * - ``a0``, ``b0``
      - out
      - ``UNITS`` x 9, ``UNITS`` x 18
@@ -324,7 +336,7 @@ Self-guided stages
      - shared 2 x 24 and 2 x 14; each unit 2 x 24 and 2 x 14 a pass
    * - 3
      - box sums; ``b`` resolved; ``Round2`` of ``a`` by ``2 * (BitDepth - 8)`` on both carry-save rows, with the carry out of their low bits kept; ``d`` = ``Round2(b, BitDepth - 8)``
-     - ``a`` 2 x 25, 2 x 24; ``d`` 13, 12; ``b`` 15, 14
+     - ``a`` 2 x 21, 2 x 20; ``d`` 13, 12; ``b`` 15, 14
    * - 4
      - ``a * n`` (``n`` = 25 or 9, as shifted rows) and ``d * d`` in carry-save form
      - 2 x 25 each, 2 x 22 each
@@ -332,44 +344,71 @@ Self-guided stages
      - ``a * n - d * d`` to two rows
      - 2 x 25, 2 x 22
    * - 6
-     - ``p`` resolved with its sign; scale ``s`` decoded from the set
-     - ``p`` 24, 21; ``s`` 8, 12
+     - ``p`` resolved with its sign; Booth digits of the scale ``s`` looked up by set
+     - ``p`` 24, 21; digits 13, 19
    * - 7
      - ``p * s`` with the rounding constant, ``b * oneOverN`` and ``3 * b * oneOverN`` (``oneOverN`` 164 or 455), each to two rows
-     - 2 x 33, 2 x 34; 2 x 22; 2 x 24
+     - 2 x 32, 2 x 33; 2 x 22; 2 x 24
    * - 8
-     - ``z = Round2(p * s, 20)``, saturated at 255; both products resolved
+     - ``z = Round2(p * s, 20)``, saturated at 255, and 0 for a negative ``p``; both products resolved
      - 8; 22; 24
    * - 9
-     - ``A`` and ``256 - A`` from a select tree on the bits of ``z``; a row for each base-4 digit of ``256 - A`` and the rounding constant, to three rows
-     - ``A`` 9; 3 x 30
+     - ``A - 1`` from a select tree on the bits of ``z``; ``256 - A`` as its complement; a row for each base-4 digit of ``256 - A`` and the rounding constant, to three rows
+     - ``A - 1`` 8; 3 x 30
    * - 10
-     - ``B = Round2((256 - A) * b * oneOverN, 12)``
+     - ``A`` from ``A - 1``; ``B = Round2((256 - A) * b * oneOverN, 12)``
      - ``A`` 9, ``B`` 18
+
+The shared unit of ``SHARED_LAST`` takes the pass-0 widths in every field
+except the scale, where it takes the 6 digits of pass 1, and forms ``p * s``
+in 33 bits.
 
 With the rounding of 10-bit input, ``a * n - d * d`` can fall slightly below
 zero (to -6,407 for pass 0 and -2,307 for pass 1). It is therefore formed
-modulo 2^25 or 2^22, and a negative ``p`` clears the rows of ``p * s``, which
-gives ``Max(0, a * n - d * d)``. ``p`` needs no saturation, because the spread
-of the samples in a box keeps it below 2^24 for pass 0 and below 2^21 for
-pass 1.
+modulo 2^25 or 2^22. The product of a negative ``p`` is left as it comes, and
+stage 8 sets ``z`` to 0 for it, which gives ``Max(0, a * n - d * d)``. ``p``
+needs no saturation, because the spread of the samples in a box keeps it
+below 2^24 for pass 0 and below 2^21 for pass 1. The box square ``a``, after
+the rounding of 10-bit input, is below 2^21 for pass 0 and 2^20 for pass 1,
+and so is each row of its carry-save pair, which sets the stage 3 widths.
+
+``p * s`` is a radix-4 Booth product, like the Wiener products, but its
+multiplier is a constant of the set. ``SCALE_DIGITS`` is formed at
+elaboration and holds a 19-bit digit word for each set and pass: a
+``{negative, two, one}`` triple for each of the 4 digits of the 8-bit pass-0
+scale or the 6 digits of the 12-bit pass-1 scale, and the top bit of the
+scale as an unsigned last digit. Stage 6 registers the word of the
+position's set. A lookup that computed the scale from the set index in the
+datapath was synthesized as dividers, so the table is kept a constant. A
+digit row is ``p`` or ``2 * p``, inverted for a negative digit, with the
+inverted sign above it. The one that a negative digit owes sits in the empty
+low bits of the next row, and one offset row takes off the sign weights and
+adds the rounding constant 2^19. Pass 0 then reduces 6 rows and pass 1
+reduces 8.
 
 The sum ``b`` keeps the 10-bit rounding constant 2, so that ``d`` needs only a
 shift. Constant rows in stage 7 take it off both products again, since ``B``
 uses the unrounded ``b``.
 
-``A`` and ``256 - A`` come from one tree of two-way selects, eight levels deep
-on the bits of ``z``. Written as 256 compares, the table was mapped to a chain
-of OR gates 60 deep. Each base-4 digit of ``256 - A`` picks 0, 1, 2 or 3 times
-``b * oneOverN`` for its row, so the odd multiple is formed once, in stages 7
-and 8.
+The ``x / (x + 1)`` table holds ``A - 1``, which fits 8 bits because ``A``
+runs from 1 to 256. It is one tree of two-way selects, eight levels deep on
+the bits of ``z``. Written as 256 compares, the table was mapped to a chain
+of OR gates 60 deep. ``256 - A`` is the bitwise complement of ``A - 1``, so
+the table needs no second column, and stage 10 adds the one back to ``A``.
+Each base-4 digit of ``256 - A`` picks 0, 1, 2 or 3 times ``b * oneOverN``
+for its row, so the odd multiple is formed once, in stages 7 and 8.
 
 Each unit keeps 8 copies of its one-hot centre select, one for each of the
-eight carry-save rows (up to 24 bits) that it selects into stage 2, and 6
-copies of the bit-depth flag, one for each pass and each use in stage 3. The
-copies are kept apart in synthesis. The carry-propagate adders are written out
-as Kogge-Stone prefix trees, because synthesis maps a plain sum to a ripple
-chain wherever the sum's own worst path leaves room.
+eight carry-save rows (up to 24 bits) that it selects into stage 2. Each pass
+pipeline keeps 3 copies of the bit-depth flag, one for each use in stage 3.
+The set reaches the digit lookup through one chain of registers for each
+unit (``s03_set`` to ``s05_set``), which both of its pass pipelines read.
+The shared unit carries its pass flag down the pipeline, with copies where
+the flag steers logic: 4 for the box sums of stage 3, 2 for ``a * n`` in
+stage 4, one for the digit lookup and 6 for the rows of ``b * oneOverN`` in
+stage 7. The copies are kept apart in synthesis. The carry-propagate adders
+are written out as Kogge-Stone prefix trees, because synthesis maps a plain
+sum to a ripple chain wherever the sum's own worst path leaves room.
 
 .. list-table:: Combination stages
    :header-rows: 1
@@ -458,7 +497,9 @@ Verilator ``-Wall``, reads it with ``read_slang`` in Yosys, and runs each
 Verilator testbench, which feeds one vector a clock and compares each output
 after the module's latency. ``cdlr_absdiff`` is checked exhaustively at 10
 bits and on 100,000 random pairs at 11 bits. The box testbench checks each
-vector on two instances, with three units and with two.
+vector on three instances: three units, two units, and two units with
+``SHARED_LAST``, whose last unit takes pass 1 of even vectors and pass 0 of
+odd ones.
 
 Random vectors almost never land where a rounding constant decides the
 result, and a constant that was off by one passed all of them. The Wiener and
@@ -506,8 +547,8 @@ and bit depth. Their expected values come from the unchanged model.
    * - ``cdlr_sgr_box``
      - 2,000 (16,135 results)
      - pass
-     - 53,214
-     - 4,642
+     -
+     -
    * - ``cdlr_sgr_combine``
      - 2,000
      - pass
@@ -524,7 +565,9 @@ Gate and flop counts come from ``make -f tests/unit/unit.mk arith-cells``
 flops included in the gates), on the RTL with the latencies above and the box
 unit at its defaults (``CENTRES`` = 3, ``UNITS`` = 3). They are relative
 figures, not ASAP7 cells, and the timing of the stages is measured on the
-placed block, not here.
+placed block, not here. The box row was taken with the first two instances
+only, before the scale became Booth digits and before the shared unit. The
+box unit has not been counted again, so its gates are left out.
 
 Each testbench was seen to fail on a changed copy of its module and on a
 vector file cut short:

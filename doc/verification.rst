@@ -143,6 +143,14 @@ gives the edge and the row the stripe. A line that lies in no output band
 fails the case at load. In our runs the longest stall with a slot free is 8
 cycles, in ``streams`` and ``axi_bp``.
 
+The immediate assertions of the RTL are live in the bench's RTL runs too,
+because Verilator 5.046 enables them without ``--assert`` and stops at the
+first that fails. One of them, ``a_out_window``, checks every output window
+against the window rule of the line buffer (Datapath, Output front). The
+datapath testbench checks the same rule with the sequencer driven directly
+and ``line_ready`` drawn at random. Netlist runs carry no assertions, so
+there a break of the rule shows only as wrong bytes.
+
 Runs
 ----
 
