@@ -72,8 +72,13 @@ is flattened. The settings follow what worked for ASAP7 designs of this size:
 * every flop maps to DFFHQNx1, whose scan twin is SDFHx1. DFFHQx4, DFFLQx4,
   the larger DFFHQN sizes, DFFASRHQNx1 and every latch are barred, and
   synthesis stops on a latch,
-* clock gates are the explicit ``cdlr_icg`` instances of the RTL, and no
-  clock-gate inference runs,
+* besides the explicit ``cdlr_icg`` instances of the RTL, Yosys's
+  ``clockgate`` gives every set of at least four flops that share a clock
+  and an enable an ``ICGx1_ASAP7_75t_L`` ahead of flop mapping. No ASAP7
+  flop has an enable pin, so each such register would otherwise carry a
+  hold multiplexer on every bit. On the RTL of run S2 this removed 34,225
+  of 199,313 cells (run S3), and on that of run P6 it gives 510 gates. The
+  inferred gates have their test enable tied low until the scan stage,
 * flops are named after the register that they load, with the suffix
   ``_reg`` (``u_seq.g_lane[0].u_lane/u_wiener.s02_horizontal[5]_reg``), so the
   stage numbers and the ``prm_*`` names survive into the netlist.
@@ -189,7 +194,9 @@ Scan
 
 ``flow/scan.tcl`` replaces every DFFHQNx1 by SDFHx1 under the same instance
 name. D, CLK and QN keep their nets, and SE joins ``scan_en``, which also
-drives the test enable of every clock gate. SI stays open until the chains
+drives the test enable of every clock gate. The gates that synthesis
+inferred come with their test enable on the tie-low net, and the stage moves
+each of them onto ``scan_en``. SI stays open until the chains
 are stitched by location after placement. The swap rebuilds each instance,
 because the two masters have different pins.
 

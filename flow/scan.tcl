@@ -36,4 +36,46 @@ if {$left > 0} {
     error "$left flops without a scan twin remain"
 }
 
+# CLOCK GATE TEST ENABLES
+# The clock gates that synthesis inferred have their test enable tied low.
+# Each joins scan_en here, so that scan shift clocks the flops behind it; a
+# tie cell left without a load goes with it.
+set joined 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq "NULL" || $net eq $scan_enable} {
+        continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {!$tied} {
+        continue
+    }
+    $enable disconnect
+    $enable connect $scan_enable
+    dict set tie_nets [$net getName] $net
+    incr joined
+}
+foreach net [dict values $tie_nets] {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]
+    if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
+        set name [$net getName]
+        foreach iterm [$net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $net
+        puts "tie cell without a load removed: $name"
+    }
+}
+puts "clock gate test enables joined to scan_en: $joined"
+
 write_db $::env(OUT_DB)

@@ -61,6 +61,15 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 opt -purge
 select -assert-none t:\$_DLATCH* t:\$_SR_*
 
+# CLOCK GATING
+# No ASAP7 flop has an enable pin, so a register with an enable would map
+# to plain flops with a hold multiplexer on every bit. Each set of at least
+# four flops that share a clock and an enable gets one ICG instead, the cell
+# that the RTL's unit gates use. Yosys ties the gate's test enable low; the
+# scan stage joins it to scan_en with every other test enable.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+opt_clean
+
 # MAP
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
