@@ -5,11 +5,12 @@ SCAN_DB := $(CTS_DIR)/4_1_scan.odb
 CLONE_DB := $(CTS_DIR)/4_2_clone.odb
 CTS_DB := $(CTS_DIR)/4_3_cts.odb
 GRT_DB := $(ROUTE_DIR)/5_1_grt.odb
-ROUTED_DB := $(ROUTE_DIR)/5_2_route.odb
+FIRST_ROUTE_DB := $(ROUTE_DIR)/5_2_route.odb
+ROUTED_DB := $(ROUTE_DIR)/5_3_route_clean.odb
 FINAL_DB := $(FINAL_DIR)/cdlr.odb
 FINAL_GDS := $(FINAL_DIR)/cdlr.gds
 
-.PHONY: cts route final views check-cloning check-clock backend-checks
+.PHONY: cts route route-clean final views check-cloning check-clock backend-checks
 
 # SCAN CHAINS
 $(HASH_DIR)/scan_stitch.sha: $(PLACED_DB) FORCE
@@ -53,11 +54,24 @@ $(GRT_DB): $(HASH_DIR)/global_route.sha
 $(HASH_DIR)/detail_route.sha: $(GRT_DB) FORCE
 	$(call stamp,detail_route,$(GRT_DB) flow/detail_route.tcl flow/parasitics.tcl $(FLOW_COMMON))
 
-$(ROUTED_DB): $(HASH_DIR)/detail_route.sha
+$(FIRST_ROUTE_DB): $(HASH_DIR)/detail_route.sha
 	$(call openroad_stage,flow/detail_route.tcl,$(GRT_DB),$@)
 	@cat $(REPORT_DIR)/route.rpt
 
-route: $(ROUTED_DB)
+# The first routing stops after a fixed number of passes, and this stage
+# goes on from its database until the router ends by itself.
+$(HASH_DIR)/route_clean.sha: $(FIRST_ROUTE_DB) FORCE
+	$(call stamp,route_clean,$(FIRST_ROUTE_DB) flow/detail_route.tcl flow/parasitics.tcl $(FLOW_COMMON))
+
+$(ROUTED_DB): $(HASH_DIR)/route_clean.sha
+	@mkdir -p $(LOG_DIR)
+	ROUTE_CLEAN=1 $(STAGE_ENV) IN_DB=$(FIRST_ROUTE_DB) OUT_DB=$@ $(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/route_clean.log 2>&1 \
+		|| (tail -30 $(LOG_DIR)/route_clean.log; exit 1)
+	@cat $(REPORT_DIR)/route_clean.rpt
+
+route: $(FIRST_ROUTE_DB)
+
+route-clean: $(ROUTED_DB)
 
 # HAND-OFF VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and

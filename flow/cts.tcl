@@ -25,10 +25,15 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# Synthesis puts about 500 clock gates between the root and the flops, so
+# flops sit at different gate depths. The builder balances the number of
+# levels across the gates, or the gated branches come out short of the free
+# ones.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -balance_levels \
     -repair_clock_nets
 
 # HANGING THE SRAMS
