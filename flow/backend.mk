@@ -76,12 +76,17 @@ route-clean: $(ROUTED_DB)
 # HAND-OFF VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and
 # SPEF next to each other, and the GDS is streamed from that DEF.
-$(HASH_DIR)/finish.sha: $(ROUTED_DB) FORCE
-	$(call stamp,finish,$(ROUTED_DB) flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+# FINISH_FROM=first takes the first routed database, with its violations,
+# to the hand-off views ahead of the cleaning stage.
+FINISH_FROM ?= clean
+FINISH_IN_DB := $(if $(filter first,$(FINISH_FROM)),$(FIRST_ROUTE_DB),$(ROUTED_DB))
+
+$(HASH_DIR)/finish.sha: $(FINISH_IN_DB) FORCE
+	$(call stamp,finish,$(FINISH_IN_DB) flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
 
 $(FINAL_DB): $(HASH_DIR)/finish.sha
 	@mkdir -p $(FINAL_DIR)
-	$(call openroad_stage,flow/finish.tcl,$(ROUTED_DB),$@)
+	$(call openroad_stage,flow/finish.tcl,$(FINISH_IN_DB),$@)
 
 $(FINAL_GDS): $(FINAL_DB) flow/def2gds.py
 	klayout -zz -r flow/def2gds.py -rd def_file=$(FINAL_DIR)/cdlr.def -rd gds_file=$@ \
