@@ -9,14 +9,14 @@ file mkdir $report_dir
 set_thread_count $route_threads
 
 # STAGES
-# The first routing of a netlist stops after two passes. Each pass at this
-# size takes about 50 minutes, the router writes nothing until it ends, and
-# in run F2 the third pass had taken 11,721 violations only to 10,850 by its
-# half. The cleaning stage (ROUTE_CLEAN=1) starts from that routed database
-# and runs until the router stops by itself.
+# The first routing of a netlist stops after its first pass and saves the
+# database, because each pass at this size takes about 50 minutes and the
+# router writes nothing until it ends. The cleaning stage (ROUTE_CLEAN=1)
+# starts from that routed database and runs until the router stops by
+# itself.
 set clean_stage [expr {[info exists ::env(ROUTE_CLEAN)] && $::env(ROUTE_CLEAN)}]
 set stage_name [expr {$clean_stage ? "route_clean" : "route"}]
-set end_iteration 2
+set end_iteration 1
 
 # GCELL GRID
 # The router keeps every worker of a batch in memory until the batch ends,
