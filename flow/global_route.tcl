@@ -46,6 +46,12 @@ if {[sta::worst_slack_scene $ss max] < 0 || [sta::worst_slack_scene $ss min] < 0
     if {[sta::time_sta_ui [sta::worst_slack_scene $ss max]] >= $setup_repair_window} {
         repair_timing -setup -repair_tns 100
     }
+
+    # With global-route parasitics, hold repair routes the design again
+    # after every buffer it adds, and in run P6 it had not finished 3,973
+    # endpoints after 66 minutes. It works from placement estimates here,
+    # and the changed nets are routed once at the end.
+    estimate_parasitics -placement
     repair_timing -hold -hold_margin 5
     global_connect
     detailed_placement
