@@ -392,7 +392,9 @@ Clock tree
 
 The tree is built from the ``clk`` pin at the southwest corner with BUFx12
 buffers, and the clock wires are estimated on M5 (about 19 ohm/um) in place
-of the platform's 51 ohm/um. The SRAM clock pins are taken off before the
+of the platform's 51 ohm/um. The builder balances the number of levels
+across the clock gates, since most flops lie behind an inferred gate and
+some behind a unit gate as well. The SRAM clock pins are taken off before the
 tree is built, because the tree builder would give them a tree of their own,
 clocked well ahead of the registers. Each macro then gets a BUFx12 of its
 own beside its clock pin. It is fed from the buffer of the free clock tree
@@ -406,7 +408,9 @@ arrival. Setup is then repaired when the worst slack lies within 150 ps of
 zero (``setup_repair_window`` in ``flow/settings.tcl``), and hold at both
 corners with a margin of 10 ps, and the design is legalized again. Farther
 off, the misses are long RTL paths, and setup repair after the tree does not
-end within a run at this size. Global routing applies the same window.
+end within a run at this size. Global routing applies the same window. It
+repairs hold from placement estimates, because with global-route parasitics
+the repair routes the design again after every buffer that it adds.
 
 ``scripts/clock_report.tcl`` measures the late arrival of the rising edge at
 every register and SRAM clock pin at SS, with the same M5 estimate of the
@@ -432,6 +436,14 @@ starts (probe D1), and takes the pin access points that global routing
 found and kept current. Run F2's first pass then peaked at 41.1 GB. The ASAP7
 technology LEF has no antenna rules, so the antenna repair after either
 router is expected to find nothing.
+
+Detailed routing is split in two stages, because a pass takes about 50
+minutes at this size and the router writes nothing until it ends. The first
+stage (``make route``) stops after its first pass and saves
+``5_2_route.odb`` with the violations left in it. The cleaning stage
+(``make route-clean``) runs the router again on that database until it
+stops by itself, and saves ``5_3_route_clean.odb``, which the final stage reads. Its
+reports are ``route_clean_drc.rpt`` and ``route_clean.rpt``.
 
 Hand-off views
 ^^^^^^^^^^^^^^

@@ -201,16 +201,16 @@ own.
      - :doc:`D1_route_memory`
    * - F2
      - P5b's clock-tree database, back-end scripts of ``b86ae85``; macros moved onto the M4 tracks by ``runs/F2_macro_tracks.tcl`` (``e5a0067``) after global routing
-     - detailed routing, in progress when recorded
+     - detailed routing, lost with its machine during the third pass
      - -23.9 at global route after repair; -4.1 after the macro move
      - -68.9; -8.1
      - +4.3; -1.3
      - 0
-     - 83,871 after the first pass
+     - 83,871 after the first pass, 11,721 after the second
      -
      - :doc:`F2_backend`
    * - A1
-     - ``b86ae85`` with the held output window of the line buffer (``b4b106b``, not on main)
+     - ``b86ae85`` with the held output window of the line buffer (``b4b106b``, landed as ``b7cdd6e``)
      - synthesis
      -
      -
@@ -220,7 +220,7 @@ own.
      - 191,997 cells by sign-off's count
      - README, Open items
    * - A2
-     - ``b86ae85`` with the box-front changes alone (stacked on A1 in ``1ccb0a6``, not on main, not synthesized together)
+     - ``b86ae85`` with the box-front changes alone (stacked on A1 in ``1ccb0a6``, landed as ``4c9ce86``; synthesized together first in P6)
      - synthesis
      -
      -
@@ -249,3 +249,33 @@ own.
      -
      - 33,212 (165,088 cells, 829 inferred clock gates)
      - README, Open items
+   * - P6
+     - ``3e93d1a``, clock gates inferred in synthesis, with the area cuts of A1 and A2
+     - detailed placement
+     - -12.1
+     - -159.7
+     -
+     - 0.05% of tiles at global placement
+     -
+     - 29,271 (37,357 with macros)
+     - :doc:`P6_backend`
+   * - P6b
+     - P6's placed database, scripts of ``271c1fa``
+     - clock tree with setup and hold repair
+     - -9.5
+     - -30.6
+     - -174.5
+     -
+     -
+     -
+     - :doc:`P6_backend`
+   * - P6c
+     - P6b's database, scripts of ``271c1fa``
+     - global routing; stopped in hold repair after 66 minutes
+     - +0.6 after setup repair (-40.3 before)
+     - -4,208 before repair
+     - -181.0
+     - 0
+     -
+     -
+     - :doc:`P6_backend`

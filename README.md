@@ -55,30 +55,21 @@ typical-only Liberty and are estimates.
 Every miss of a sign-off check stands in `signoff/pending`, and the misses
 of the project's own checks stand there under keys without a colon.
 
-* **Size.** At LANES = 1 the block has four times the planned cells
-  (`cdlr:size`), and the timing cuts of P3 and P5 added about 7,000 flops.
-  Synthesis of `bc255fb` also left 34,993 BUFx2 cells, of which 34,962
-  drove nothing: `insbuf` had buffered named aliases of the tie-low net.
-  Synthesis now removes them, which gives 199,313 cells in all and 36,411
-  um² instead of 234,275 and 38,959 um² on the same RTL (run S2), and leaves
-  sign-off's count unchanged. LANES = 1
-  is already the smallest build. Two area changes were tried on `b86ae85`
-  and not landed, because the first routed run and its sign-off are of
-  `bc255fb`'s RTL (runs A1 and A2): a line buffer that holds the output
-  window and shifts it (199,279 to 191,997 cells by sign-off's count), and a
-  box front with elaborated scale digits, a narrower x/(x+1) table and one
-  shared pipeline for its second unit (199,279 to 195,685). Both pass the
-  bench, the datapath harness and the four-state run; neither has been
-  placed. Together they would leave about 188,000 cells. The largest cut
-  measured so far is clock gating in synthesis: no ASAP7 flop has an enable
-  input, so every register with an enable costs a hold multiplexer a bit,
-  and Yosys's `clockgate` ahead of flop mapping took S2 from 199,313 to
-  165,088 cells with 829 inferred clock gates (run S3, synthesis only). It
-  is not adopted, because the gates' test enables would have to be joined
-  to `scan_en` in the scan stage, and the enable paths, which then end at
-  a gate ahead of its branch of the tree, and the tree with 829 more gated
-  branches have not been timed. Shared Wiener horizontal passes and fewer,
-  fuller lane stages would cut further.
+* **Size.** At LANES = 1 the block has more than three times the
+  specified 50,000 cells (`cdlr:size`): 1.6022e+05 by sign-off's count in
+  run P6, against sign-off's ceiling of 150,000. Three cuts landed together for P6. Synthesis infers a
+  clock gate for every set of at least four flops with a shared enable,
+  because no ASAP7 flop has an enable pin and each such flop otherwise
+  carries a hold multiplexer (199,313 to 165,088 cells on `bc255fb`'s RTL,
+  run S3). The line buffer holds the output window and shifts it instead of
+  selecting from eleven offsets (-7,282 by sign-off's count, run A1), and
+  the box front's second unit shares one pipeline for both passes (-3,594,
+  run A2). LANES = 1 is already the smallest build. Of the 14,202
+  inverters left, 4,364 sit between one flop's QN and the next flop's D,
+  because SDFHx1 has only QN; storing every other stage of a delay line
+  inverted would remove most of them (`runs/P6_backend.rst`). Shared Wiener
+  horizontal passes and fewer, fuller lane stages would cut further. None
+  of these is tried.
 * **Detailed routing not finished.** The router keeps each batch of workers
   in memory until the batch ends. On gcells twice the global router's its
   first pass peaked at 41.1 GB, where run F1 had grown past the machine's
@@ -90,19 +81,23 @@ of the project's own checks stand there under keys without a colon.
   machine was replaced during the third pass and the run was lost with it.
   So no GDS, LEF, Liberty, SPEF or final netlist exists and most sign-off
   checks have not run.
-* **Clock tree.** The stock tree builder gives `clk` 713.5 ps of insertion
-  and 142.5 ps of skew on P5's placement (run P5b), against 350 and 80, and
-  hold repair there left -52.5 ps. A
-  hand-built trunk and split clock gates (in F1 one gate drove 14,800 sinks) are
-  not written.
+* **Clock tree.** In run P6 the stock tree builder gives `clk` 551 to
+  811 ps of insertion at the tree stage, against 350 ps and 80 ps of skew,
+  and hold repair left -174.5 ps after 11,792 buffers. A probe of three
+  tree settings changed little: nine registers in ten lie within 82 ps of
+  each other, and the builder pads every branch to the deepest, a lane
+  register behind the lane's gate, its tree of 7,987 sinks and an inferred
+  gate. Each ICGx1 drives its tree with about 130 ps of slew. Larger gate
+  cells, gates fed from the free clock with the unit and register enables
+  combined, and a built trunk are not tried (`runs/P6_backend.rst`).
 * **Stage balance** (requirement 5). Setup is met at placement (run P5) and
   the lane's arithmetic stages are 266 to 428 ps faster than the block's
   worst path, so they are too short rather than too long. Fewer, fuller lane
   stages would close the gap and cut flops, which we have not tried.
-* **Mutants.** Three survive: bit 2 of the self-guided latency field in the
-  status word (0 in 24), the reset value of `prm_word_valid`, and the drain
-  term of `beat_ready`, which a one-off proof shows changes no port
-  (`doc/verification.rst`). Only the last has a proof.
+* **Mutants.** Three of 50 survive at P6's RTL: bit 18 of
+  `u_cdc.word_latency` stuck at 0, the reset value of `prm_word_valid`, and
+  the drain term of `beat_ready`, which a one-off proof shows changes no
+  port (`doc/verification.rst`). Only the last has a proof.
 * **Back-end scripts not yet run to the end.** Antenna repair after
   detailed routing, `make views`, `make routed-reports` and `make signoff`
   are written but have never run, for lack of a routed database.
@@ -120,9 +115,10 @@ of the project's own checks stand there under keys without a colon.
   the design review's R5, R6 and R12 stay planned.
 * **Throughput at the plan's two lanes** would be 0.852 (run S1), because
   direction search and link fill do not keep up between segments.
-* **Test time.** The 11 bench runs took 71 s together at `bc255fb` against
-  the 40 s aimed at, and CI took 58 minutes (3,488 s) at the last landing against
-  the aim of 20.
+* **Test time.** The bench runs took 55 s together at P6's RTL against the
+  40 s aimed at, and CI took 58 minutes (3,488 s) at the landing before,
+  against the aim of 20. Synthesis and global placement of the P6 netlist
+  took 8 and 3 minutes.
 
 ## Building and testing
 
