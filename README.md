@@ -31,21 +31,21 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams | 11 bench runs pass; datapath harness 12,992 lines bit-exact; 85 model tests pass | `make test` at `b8aff16`, `make unit` at `bc255fb` | met on RTL |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams | 15 of 15 bench items pass; datapath harness 12,992 lines bit-exact; 89 model tests pass | `make test` and `make unit` on the RTL of `3e93d1a` | met on RTL |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
-| one output sample a lane a clock (lane efficiency at least 0.95) | 0.980 (48,384 samples in 49,390 cycles) | bench `workload`, `bc255fb` | met |
-| latency at most 28 cycles, equal for the three unit types | 24, 24, 24 | bench `latency`, `bc255fb` | met |
-| about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 199,271 by sign-off's count without buffers and ties (234,267 synthesized at P5; 199,313 once the dead buffers are removed, run S2) | P5 synthesis, `bc255fb`; S2, `6ad3a9f` | **missed**, `cdlr:size` |
-| coverage 90% of lines and branches | 100% lines (3,302), 99.50% branches (985 of 990) | `make test`, `b8aff16` | met |
-| mutants 85% of all, 70% in control | 29 of 30, 18 of 20 | `make test`, `b8aff16` | met, 3 survivors |
-| 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | worst slack +5.5 ps, TNS 0 after setup repair and detailed placement (P3 at `faa4338`: -44.5 ps) | P5, `bc255fb` | met |
-| stage balance within 150 ps of the block's worst SS path | lane arithmetic stages s01 to s09 lie 266 to 428 ps from the block's worst path (+5.5 ps, in direction search), s00 73 ps | P5, `bc255fb` | **missed** |
-| outline 1.6:1, start utilization 53% | core 355.536 x 222.210 um, 53.0% | P5 floorplan, `bc255fb` | met |
+| one output sample a lane a clock (lane efficiency at least 0.95) | 0.980 (48,384 samples in 49,390 cycles) | bench `workload`, RTL of `3e93d1a` | met |
+| latency at most 28 cycles, equal for the three unit types | 24, 24, 24 | bench `latency`, RTL of `3e93d1a` | met |
+| about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 1.6022e+05 by sign-off's count (160,264 synthesized, 521 clock gates; 199,271 at P5) | `signoff run --only size` on P6's netlist, `3e93d1a` | **missed**, `cdlr:size` |
+| coverage 90% of lines and branches | 100% lines (3,332), 99.40% branches (995 of 1,001) | `make test`, RTL of `3e93d1a` | met |
+| mutants 85% of all, 70% in control | 29 of 30, 18 of 20 | `make test`, RTL of `3e93d1a` | met, 3 survivors |
+| 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | worst slack -12.1 ps, TNS -159.7 ps after setup repair and detailed placement (P5 at `bc255fb`: +5.5 ps) | P6, `3e93d1a` | met |
+| stage balance within 150 ps of the block's worst SS path | lane arithmetic stages s01 to s09 lie 351 to 469 ps from the block's worst placed path (-12.1 ps), s00 151 ps | P6 placement, `3e93d1a` | **missed** (stages too short) |
+| outline 1.6:1, start utilization 53% | core 326.592 x 204.120 um, 53.0% | P6 floorplan, `3e93d1a` | met |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified | `make checks` on P5's global placement, `bc255fb` | met |
 | SLVT at most 28% of cells | 502 of 286,295 cells (0.18%) after setup repair | P5, `bc255fb` | met so far |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow (2,169,178 um) | F2 on P5's placement, scripts of `e5a0067` | grid and global routing only |
-| clock insertion 350 ps, skew 80 ps | `clk` 713.5 ps and 142.5 ps, `pclk` 306.6 ps and 36.3 ps (P3b at `faa4338`: 631.5 ps and 127.2 ps) | P5b on P5's placement, `bc255fb` | **missed** |
-| register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst paths (largest fanout 4, worst slack +575.3 ps), so none was cloned | P5b, `bc255fb` | met |
+| clock insertion 350 ps, skew 80 ps | `clk` 844.2 ps and 213.6 ps, `pclk` 339.4 ps and 38.2 ps, after the tree and its repairs (P5b at `bc255fb`: 713.5 ps and 142.5 ps) | `make check-clock` on P6b, `3e93d1a` with scripts of `271c1fa` | **missed** (`pclk` met) |
+| register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst paths (974 registers, largest fanout 3, worst slack +624.9 ps), so none was cloned | P6b, `3e93d1a` | met |
 | hold at FF | +4.3 ps at global routing after repair (setup -23.9 ps there); -1.3 ps after the macro move and a second global routing without repair (setup -4.1 ps) | F2 on P5's placement, scripts of `b86ae85` and `e5a0067` | global routing only, not routed |
 | IR drop 2% a rail, DRC, LVS, port budgets after the tree | not run, no routed database | | open |
 | sign-off | `signoff run --early` passes on the globally placed database; no whole run | `make early` on P5's global placement, `bc255fb` | **not signed off** |
