@@ -222,7 +222,20 @@ We stopped it. Global routing now repairs hold from placement estimates and
 routes the changed nets once at the end (``global_route.tcl``), and the
 stage ran again from P6b.
 
-GRT2_RESULT
+The second global routing (P6d) repaired hold from placement estimates.
+They showed 7,165 endpoints at up to -205.0 ps, and the repair added 19,697
+buffers before it stopped on ``RSZ-0064`` again. With global-route
+parasitics after the incremental routing::
+
+   worst slack max -74.48
+   tns max -2048.06
+   worst slack min -91.84
+   tns min -3162.96
+
+So the hold buffers cost 75 ps of setup, and 31,489 hold buffers in all
+have not closed hold, because the tree's skew is larger than repair can
+make up on short paths. The design then had 222,757 cells with fillers and
+taps aside.
 
 Open
 ----

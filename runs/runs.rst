@@ -279,3 +279,13 @@ own.
      -
      -
      - :doc:`P6_backend`
+   * - P6d
+     - P6b's database, scripts of ``2282856`` (hold repair from placement estimates)
+     - global routing with repair
+     - -74.5
+     - -2,048
+     - -91.8
+     - 0
+     -
+     -
+     - :doc:`P6_backend`

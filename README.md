@@ -14,14 +14,13 @@ The specification, interface, unit notes, verification plan, flow and review
 table are in `doc/` (reStructuredText, start at `doc/index.rst`). Flow runs
 are recorded in `runs/`.
 
-![Placed layout of run P5 (commit bc255fb)](runs/P5_place.png)
+![Placed layout of run P6 (commit 3e93d1a)](runs/P6_place.png)
 
-The design is **not signed off**. The flow has been run through placement
-with setup repair (run P5, setup met at SS), and the back end of P5 through
-the clock tree, global routing and into detailed routing (run F2). Detailed
-routing now fits the machine (probe D1), but F2 was lost with its machine
-during the third routing pass, so no routed database, GDS or hand-off view
-exists yet and the whole sign-off has not run.
+The design is **not signed off**. Run P6 took commit `3e93d1a`, whose
+synthesis infers clock gates, from an empty build folder through
+placement (setup met at SS), scan, the clock tree and global routing
+(`runs/P6_backend.rst`). ROUTE_STATE The whole sign-off in both modes has
+not run.
 
 ## Targets and measured results
 
@@ -136,13 +135,18 @@ the machine lacks. It runs:
   against `flow/settings.tcl`),
 * `make early`: `signoff run --early` on the globally placed database.
 
-At about 200,000 cells CI took 58 minutes at the last landing, far
-more than the 20 minutes that CI aims at. `make place` continues through electrical
-repair, setup repair and detailed placement (about 2 hours), `make final`
-through the back-end stages of `flow/backend.mk` to the GDS and the routed
-picture, `make views` writes the Liberty views, and `make signoff` runs the
-whole sign-off on the result followed by the project's own scripts. Each flow stage writes its own database and runs again only when
-the content of its inputs changes.
+At about 200,000 cells CI took 58 minutes at the landing before P6, far
+more than the 20 minutes that CI aims at; at P6's 160,264 cells synthesis
+takes 8 minutes and global placement 3. `make place` continues through
+electrical repair, setup repair and detailed placement (42 minutes from an
+empty build in P6). `make route` runs the scan stitch, cloning, the clock
+tree, global routing and the first pass of detailed routing, `make
+route-clean` the cleaning stage of detailed routing, and `make final` the
+final stage, the GDS and the routed picture (`FINISH_FROM=first` takes the
+first routed database instead of the cleaned one). `make views` writes the
+Liberty views, and `make signoff` runs the whole sign-off on the result
+followed by the project's own scripts. Each flow stage writes its own
+database and runs again only when the content of its inputs changes.
 
 The project's own checks beyond sign-off are `make check-outline`,
 `make check-slvt`, `make check-scan` (scan shift simulation),
