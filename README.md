@@ -45,7 +45,7 @@ typical-only Liberty and are estimates.
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow (2,169,178 um) | F2 on P5's placement, scripts of `e5a0067` | grid and global routing only |
 | clock insertion 350 ps, skew 80 ps | `clk` 844.2 ps and 213.6 ps, `pclk` 339.4 ps and 38.2 ps, after the tree and its repairs (P5b at `bc255fb`: 713.5 ps and 142.5 ps) | `make check-clock` on P6b, `3e93d1a` with scripts of `271c1fa` | **missed** (`pclk` met) |
 | register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst paths (974 registers, largest fanout 3, worst slack +624.9 ps), so none was cloned | P6b, `3e93d1a` | met |
-| hold at FF | +4.3 ps at global routing after repair (setup -23.9 ps there); -1.3 ps after the macro move and a second global routing without repair (setup -4.1 ps) | F2 on P5's placement, scripts of `b86ae85` and `e5a0067` | global routing only, not routed |
+| hold at FF | -91.8 ps (TNS -3,163 ps) at global routing after 31,489 hold buffers, setup -74.5 ps there | P6d, `3e93d1a` with scripts of `2282856` | **missed** at global routing, not yet timed on the routed database |
 | IR drop 2% a rail, DRC, LVS, port budgets after the tree | not run, no routed database | | open |
 | sign-off | `signoff run --early` passes on the globally placed database; no whole run | `make early` on P5's global placement, `bc255fb` | **not signed off** |
 
@@ -80,15 +80,18 @@ of the project's own checks stand there under keys without a colon.
   machine was replaced during the third pass and the run was lost with it.
   So no GDS, LEF, Liberty, SPEF or final netlist exists and most sign-off
   checks have not run.
-* **Clock tree.** In run P6 the stock tree builder gives `clk` 551 to
-  811 ps of insertion at the tree stage, against 350 ps and 80 ps of skew,
-  and hold repair left -174.5 ps after 11,792 buffers. A probe of three
-  tree settings changed little: nine registers in ten lie within 82 ps of
-  each other, and the builder pads every branch to the deepest, a lane
-  register behind the lane's gate, its tree of 7,987 sinks and an inferred
-  gate. Each ICGx1 drives its tree with about 130 ps of slew. Larger gate
-  cells, gates fed from the free clock with the unit and register enables
-  combined, and a built trunk are not tried (`runs/P6_backend.rst`).
+* **Clock tree.** After the tree and its repairs in run P6, `clk` has
+  844.2 ps of insertion and 213.6 ps of skew (`make check-clock`), against
+  350 and 80. Hold repair then left -174.5 ps after 11,792 buffers, and
+  19,697 more at global routing left -91.8 ps and cost 75 ps of setup. A
+  probe of five tree settings (`runs/P6_backend.rst`) found that the mean
+  arrival differs by 105 ps between units and spreads by up to 130 ps
+  inside one, that the builder pads shallow branches with delay buffers
+  (eight, 170 ps, ahead of the lane's gate), and that ICGx4 gates in place
+  of ICGx1 move every arrival about 45 ps earlier without closing the
+  spread. Shallower trees below the large gates, gates fed from the free
+  clock with the unit and register enables combined, and a built trunk are
+  not tried.
 * **Stage balance** (requirement 5). Setup is met at placement (run P5) and
   the lane's arithmetic stages are 266 to 428 ps faster than the block's
   worst path, so they are too short rather than too long. Fewer, fuller lane
