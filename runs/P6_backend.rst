@@ -4,9 +4,9 @@ P6: clock gating in synthesis, the two area cuts, and the back end
 P6 ran the whole flow from synthesis on commit ``3e93d1a``, whose RTL adds
 the held output window of the line buffer (``b7cdd6e``) and the box-front
 cuts (``4c9ce86``) to ``bc255fb``'s, and whose synthesis infers clock gates.
-The scripts of the clock tree and detailed routing were those of the record
-below, committed with it. Every stage ran from an empty build folder on 8
-threads, and detailed routing on 12.
+Each back-end stage ran on the scripts named in its row of the runs table.
+Every stage ran from an empty build folder on 8 threads, and detailed
+routing on 12.
 
 Synthesis
 ---------
@@ -237,9 +237,27 @@ have not closed hold, because the tree's skew is larger than repair can
 make up on short paths. The design then had 222,757 cells with fillers and
 taps aside.
 
+Detailed routing
+----------------
+
+The first stage of detailed routing (P6e) started from P6d on 12 threads.
+When this record was written it had run 60 minutes of its single pass::
+
+   Completing 60% with 25117 violations.
+   elapsed time = 00:46:01, memory = 29690.24 (MB).
+   Completing 70% with 25117 violations.
+   elapsed time = 01:00:05, memory = 30698.74 (MB).
+
+F2's first pass had taken 56 minutes in all at 41.1 GB, so this one is
+slower, though it holds less memory. The pass had not ended, so no routed
+database, final stage, GDS or sign-off run came out of P6.
+
 Open
 ----
 
 * The tree misses 350 ps of insertion and 80 ps of skew by more than in P5b.
-* The first routing is bounded to one pass, so the routed database has
-  violations left for the cleaning stage.
+* The first routing is bounded to one pass, so its database will have
+  violations left for the cleaning stage, which has never run.
+* Hold at global routing is -91.8 ps after 31,489 hold buffers, and setup
+  -74.5 ps.
+* The whole sign-off has not run on any database of P6.

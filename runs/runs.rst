@@ -289,3 +289,13 @@ own.
      -
      -
      - :doc:`P6_backend`
+   * - P6e
+     - P6d's database, scripts of ``4c6efad`` (first pass only)
+     - detailed routing, at 70% of its pass after 60 minutes when recorded
+     -
+     -
+     -
+     -
+     - 25,117 at 70% of the first pass
+     -
+     - :doc:`P6_backend`

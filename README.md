@@ -19,8 +19,10 @@ are recorded in `runs/`.
 The design is **not signed off**. Run P6 took commit `3e93d1a`, whose
 synthesis infers clock gates, from an empty build folder through
 placement (setup met at SS), scan, the clock tree and global routing
-(`runs/P6_backend.rst`). ROUTE_STATE The whole sign-off in both modes has
-not run.
+(`runs/P6_backend.rst`). Its first pass of detailed routing had reached
+70% (25,117 violations so far) after 60 minutes when this was written, so
+no routed database, GDS or hand-off view exists yet, and the whole
+sign-off in both modes has not run.
 
 ## Targets and measured results
 
@@ -40,14 +42,14 @@ typical-only Liberty and are estimates.
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | worst slack -12.1 ps, TNS -159.7 ps after setup repair and detailed placement (P5 at `bc255fb`: +5.5 ps) | P6, `3e93d1a` | met |
 | stage balance within 150 ps of the block's worst SS path | lane arithmetic stages s01 to s09 lie 351 to 469 ps from the block's worst placed path (-12.1 ps), s00 151 ps | P6 placement, `3e93d1a` | **missed** (stages too short) |
 | outline 1.6:1, start utilization 53% | core 326.592 x 204.120 um, 53.0% | P6 floorplan, `3e93d1a` | met |
-| pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified | `make checks` on P5's global placement, `bc255fb` | met |
-| SLVT at most 28% of cells | 502 of 286,295 cells (0.18%) after setup repair | P5, `bc255fb` | met so far |
-| power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow (2,169,178 um) | F2 on P5's placement, scripts of `e5a0067` | grid and global routing only |
+| pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
+| SLVT at most 28% of cells | 0 of 160,256 at global placement; repair then made 33 threshold-voltage swaps in placement and 38 after the tree, not yet counted on a final database | P6, `3e93d1a` | met so far |
+| power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow (1,777,337 um) | P6c, `3e93d1a` with scripts of `271c1fa` | grid and global routing only |
 | clock insertion 350 ps, skew 80 ps | `clk` 844.2 ps and 213.6 ps, `pclk` 339.4 ps and 38.2 ps, after the tree and its repairs (P5b at `bc255fb`: 713.5 ps and 142.5 ps) | `make check-clock` on P6b, `3e93d1a` with scripts of `271c1fa` | **missed** (`pclk` met) |
 | register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst paths (974 registers, largest fanout 3, worst slack +624.9 ps), so none was cloned | P6b, `3e93d1a` | met |
 | hold at FF | -91.8 ps (TNS -3,163 ps) at global routing after 31,489 hold buffers, setup -74.5 ps there | P6d, `3e93d1a` with scripts of `2282856` | **missed** at global routing, not yet timed on the routed database |
 | IR drop 2% a rail, DRC, LVS, port budgets after the tree | not run, no routed database | | open |
-| sign-off | `signoff run --early` passes on the globally placed database; no whole run | `make early` on P5's global placement, `bc255fb` | **not signed off** |
+| sign-off | `signoff run --early` passes on the globally placed database; no whole run | `make early` on P6's global placement, `3e93d1a` | **not signed off** |
 
 ## Open items
 
@@ -71,14 +73,15 @@ of the project's own checks stand there under keys without a colon.
   of these is tried.
 * **Detailed routing not finished.** The router keeps each batch of workers
   in memory until the batch ends. On gcells twice the global router's its
-  first pass peaked at 41.1 GB, where run F1 had grown past the machine's
-  47 GB (`runs/D1_route_memory.rst`). Run F2 then stopped on eleven macro
-  pins that it could not reach, because every fakeram pin lay 6 nm off the
-  M4 track grid. The floorplan now moves the macros onto it, and F2 went on
-  from a copy of its database with the same move made by script
-  (`runs/F2_backend.rst`). F2's first pass left 83,871 violations and its second 11,721; the
-  machine was replaced during the third pass and the run was lost with it.
-  So no GDS, LEF, Liberty, SPEF or final netlist exists and most sign-off
+  first pass peaked at 41.1 GB in run F2, where run F1 had grown past the
+  machine's 47 GB (`runs/D1_route_memory.rst`). F2 was lost with its
+  machine during its third pass (`runs/F2_backend.rst`). Detailed routing
+  is now split into a first stage that saves its database after one pass
+  and a cleaning stage (`make route-clean`) that goes on from it; the
+  cleaning stage has never run, and whether the router then starts from
+  the existing wires is not yet seen. P6's first pass had reached 70% with
+  25,117 violations after 60 minutes (30.7 GB) when this was written. So
+  no GDS, LEF, Liberty, SPEF or final netlist exists, and most sign-off
   checks have not run.
 * **Clock tree.** After the tree and its repairs in run P6, `clk` has
   844.2 ps of insertion and 213.6 ps of skew (`make check-clock`), against
@@ -101,11 +104,12 @@ of the project's own checks stand there under keys without a colon.
   the drain term of `beat_ready`, which a one-off proof shows changes no
   port (`doc/verification.rst`). Only the last has a proof.
 * **Back-end scripts not yet run to the end.** Antenna repair after
-  detailed routing, `make views`, `make routed-reports` and `make signoff`
-  are written but have never run, for lack of a routed database.
-  `flow/finish.tcl` and the GDS stream ran on P3b's globally routed
-  database, where the final stage stops, as it must, at extraction
-  (`runs/D1_route_memory.rst`).
+  detailed routing, the cleaning stage, `make views`, `make
+  routed-reports` and `make signoff` are written but have never run, for
+  lack of a routed database. `flow/finish.tcl` and the GDS stream ran on
+  P3b's globally routed database, where the final stage stops, as it must,
+  at extraction (`runs/D1_route_memory.rst`). `make early`, `make checks`
+  and `make check-scan` on the stitched database pass on P6.
 * **Repeated arithmetic helpers.** The 3:2 compressor and Booth-digit
   functions are written once in each arithmetic unit (Wiener filter,
   self-guided combination, CDEF filter, direction search, box front, output
