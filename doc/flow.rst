@@ -392,9 +392,10 @@ Clock tree
 
 The tree is built from the ``clk`` pin at the southwest corner with BUFx12
 buffers, and the clock wires are estimated on M5 (about 19 ohm/um) in place
-of the platform's 51 ohm/um. The builder balances the number of levels
-across the clock gates, since most flops lie behind an inferred gate and
-some behind a unit gate as well. The SRAM clock pins are taken off before the
+of the platform's 51 ohm/um. The builder is asked to balance the number of
+levels across the clock gates, since most flops lie behind an inferred gate
+and some behind a unit gate as well, although in run P6's probe trees with
+and without it came out within 2 ps of each other. The SRAM clock pins are taken off before the
 tree is built, because the tree builder would give them a tree of their own,
 clocked well ahead of the registers. Each macro then gets a BUFx12 of its
 own beside its clock pin. It is fed from the buffer of the free clock tree

@@ -58,8 +58,8 @@ $(FIRST_ROUTE_DB): $(HASH_DIR)/detail_route.sha
 	$(call openroad_stage,flow/detail_route.tcl,$(GRT_DB),$@)
 	@cat $(REPORT_DIR)/route.rpt
 
-# The first routing stops after a fixed number of passes, and this stage
-# goes on from its database until the router ends by itself.
+# The first routing stops after its first pass, and this stage goes on
+# from its database until the router ends by itself.
 $(HASH_DIR)/route_clean.sha: $(FIRST_ROUTE_DB) FORCE
 	$(call stamp,route_clean,$(FIRST_ROUTE_DB) flow/detail_route.tcl flow/parasitics.tcl $(FLOW_COMMON))
 

@@ -26,9 +26,9 @@ foreach inst [$block getInsts] {
 
 # TREE
 # Synthesis puts about 500 clock gates between the root and the flops, so
-# flops sit at different gate depths. The builder balances the number of
-# levels across the gates, or the gated branches come out short of the free
-# ones.
+# flops sit at different gate depths and the builder is asked to balance
+# levels across them. In run P6's probe, trees with and without it came
+# out within 2 ps of each other at the earliest, mean and latest register.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L} \

@@ -186,7 +186,9 @@ placement parasitics, without the SRAM pins and without repair:
      - 777.1
      - 3,565
 
-So ``-balance_levels`` and the buffer settings change little. Nine in ten
+So ``-balance_levels`` and the buffer settings change little: the first
+two trees lie within 2 ps of each other at the earliest, mean and latest
+register. Nine in ten
 registers lie within 82 ps of each other. Between units the mean arrival
 runs from 650.6 ps (``u_dir.u_dir_core``, 1,811 registers) to 755.3 ps
 (``u_sb``, 728), and inside a unit it spreads by up to 130 ps. The builder

@@ -299,3 +299,13 @@ own.
      - 25,117 at 70% of the first pass
      -
      - :doc:`P6_backend`
+   * - C1
+     - P6's cloned database, five tree settings (stock, larger clusters, larger buffers, ICGx4 gates twice), measured without SRAM pins or repair
+     - clock tree probe
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`P6_backend`

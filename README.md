@@ -116,6 +116,12 @@ of the project's own checks stand there under keys without a colon.
   unit) at that unit's width. One package function at the widest width,
   truncated where it is used, would serve all of them; the change would
   need the unit, datapath and bench runs again.
+* **RTL freeze not declared.** The clock-tree findings of P6 may call for a
+  change to the unit clock gates, and the size is still missed, so the RTL
+  is not frozen and the outline has not joined the limits. The last RTL
+  change is `4c9ce86`; its synthesized cell area is 32,476 um² with macros
+  (24,564 um² of cells at their mapped size), and 53% gives a core of
+  326.592 x 204.120 um (run P6).
 * **Function not built.** Horizontal-edge segments and tile-grid crossings
   are specified (plan, Horizontal edges and crossings) but not built, and
   the design review's R5, R6 and R12 stay planned.
