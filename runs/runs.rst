@@ -369,3 +369,13 @@ own.
      -
      - 27,380.5 synthesized at scan size
      - :doc:`P7_backend`
+   * - P9
+     - ``a244e38``: P8's flow with the frozen row count and the crossing's load enable of ``95e8b19``, from an empty build folder on a new machine
+     - global routing with repair; not detail-routed, since setup at global routing read -104.6 ps after hold repair
+     - -104.6
+     - -4,834.9
+     - -16.9
+     - 0
+     -
+     - 27,370.1 synthesized at scan size
+     - :doc:`P9_backend`

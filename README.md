@@ -32,6 +32,15 @@ register names, the `scan_en` repairs and the corrected latency monitor.
 It reached global routing in two hours with no overflow but -159.8 ps of
 setup, and was not detail-routed (`runs/P7_backend.rst`).
 
+The build folders of P7g and P8 did not survive a change of machine, so
+P7g's GDS and views no longer exist; their figures stand as recorded. Run
+P9 rebuilt the flow from an empty folder at `a244e38` to global routing:
+no overflow, setup +1.7 ps after repair there and -104.6 ps after the hold
+repair that followed it, which put 16 hold buffers behind the convergence
+point of an SRAM address path (`runs/P9_backend.rst`). Commit `4825f81`
+keeps 80 ps of setup slack in both hold repairs. No layout from commits
+after `9689707` is detail-routed yet.
+
 RTL freeze is declared at commit `4c9ce86`, the last change to `rtl/`.
 Its synthesized cells take 27,259.2 um2 with every flop counted at the
 scan flop's size, and 35,345 um2 with the macros' 8,085.8, as the
@@ -68,7 +77,7 @@ typical-only Liberty and are estimates.
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 1,972 of 203,419 cells (0.97%) on the final database | `make check-slvt` on P7g, `3e93d1a` with scripts of `9689707` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow (1,774,241 um) | P7, `3e93d1a` with scripts of `9689707` | grid and global routing only |
-| clock insertion 350 ps, skew 80 ps | `clk` 576.3 ps and 87.5 ps, `pclk` 277.7 ps, after the tree and its repairs (P6b: 844.2 ps and 213.6 ps) | `make check-clock` on P7, `3e93d1a` with scripts of `9689707` | **missed** (`pclk` met) |
+| clock insertion 350 ps, skew 80 ps | `clk` 591.0 ps (at an SRAM clock pin) and 111.0 ps, `pclk` 276.8 ps and 25.6 ps, after the tree and its repairs (P7: 576.3 ps and 87.5 ps; P6b: 844.2 ps and 213.6 ps) | `make check-clock` on P9, `a244e38` | **missed** (`pclk` met) |
 | register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst paths (974 registers, largest fanout 3, worst slack +624.9 ps), so none was cloned | P6b, `3e93d1a` | met |
 | hold at every corner | routed P7g: -9.3 ps at SS (10 endpoints), -9.0 ps at TT (27), -10.8 ps at FF (73), on scan inputs (P6f: -72.9, -54.0 and -45.2 ps) | sign-off on P7g at `5a4f507` | **missed** |
 | slew, capacitance, fanout | 596 pins over the slew limit at SS, led by clock-gate test enables (`cg_copy_483/SE` 4.812 ns against 0.32) on `scan_en` leaves that the gate copies shared; fanout and capacitance pass; the repair of `3a32249` and `b8cb2cc` leaves no SE pin over the limit on P8's globally routed database (placement parasitics) | sign-off on P7g at `5a4f507`; P8 at `a344e64` | **missed** |
