@@ -159,13 +159,7 @@ if {$setup_wns >= $setup_repair_window} {
 } else {
     puts [format "setup repair skipped: WNS %.1f ps is beyond the repair window of %.0f ps" $setup_wns $setup_repair_window]
 }
-# Hold buffers may only go where 80 ps of setup slack is left after them:
-# hold repair works from placement estimates, and global-route wires take
-# up to about 70 ps more from the same paths at SS (run P9: -33.7 ps at
-# global routing against +3.3 ps after the tree, with 16 hold buffers,
-# about 380 ps, behind the convergence point of the SRAM address path from
-# u_link.write_take_reg).
-repair_timing -hold -hold_margin 10 -setup_margin 80
+repair_timing -hold -hold_margin 10
 global_connect
 detailed_placement
 check_placement -verbose

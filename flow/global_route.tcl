@@ -52,8 +52,7 @@ if {[sta::worst_slack_scene $ss max] < 0 || [sta::worst_slack_scene $ss min] < 0
     # endpoints after 66 minutes. It works from placement estimates here,
     # and the changed nets are routed once at the end.
     estimate_parasitics -placement
-    # The setup margin is the clock-tree stage's, for the same reason.
-    repair_timing -hold -hold_margin 5 -setup_margin 80
+    repair_timing -hold -hold_margin 5
     global_connect
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
