@@ -89,6 +89,35 @@ P9 was not detail-routed: its setup at global routing was far from met.
 Fix
 ---
 
-Commit ``4825f81`` gives both hold repairs ``-setup_margin 80``, so that a
-hold buffer goes only where 80 ps of setup slack is left after it by
-placement estimates. P9b runs it from P9's placed database.
+Commit ``4825f81`` gave both hold repairs ``-setup_margin 80``, so that a
+hold buffer would go only where 80 ps of setup slack is left after it by
+placement estimates. P9b ran it from P9's placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - P9
+     - P9b
+   * - clock tree, hold buffers
+     - 12,322
+     - 12,327
+   * - clock tree, after repair
+     - setup +3.3 ps, hold -40.0 ps (TNS -12,641.4)
+     - setup +3.3 ps, hold -40.0 ps (TNS -12,687.4)
+   * - global routing, before repair
+     - setup -33.7 ps, hold -39.4 ps
+     - setup -24.6 ps (TNS -173.2), hold -43.0 ps (TNS -15,811.6)
+   * - global routing, hold buffers
+     - 1,077 for 3,863 endpoints
+     - 2,753 for 3,876 endpoints
+   * - global routing, after repair
+     - setup -104.6 ps (TNS -4,834.9), hold -16.9 ps (TNS -342.4)
+     - setup -104.6 ps (TNS -2,727.7), hold -36.9 ps (TNS -898.9)
+
+The margin left the worst setup slack where it was and made hold worse, so
+it did not do what it was meant to; its paths were not read in this run.
+The change is reverted. The next step is on the path itself: a copy of the
+take register for each SRAM, or a later clock at the SRAM clock pins, so
+that the fakeram's hold time no longer calls for delay behind the
+convergence point.

@@ -379,3 +379,13 @@ own.
      -
      - 27,370.1 synthesized at scan size
      - :doc:`P9_backend`
+   * - P9b
+     - ``4825f81``: hold repairs keep 80 ps of setup slack, from P9's placed database
+     - global routing with repair; the margin did not help, and the change is reverted
+     - -104.6
+     - -2,727.7
+     - -36.9
+     - 0
+     -
+     - 27,370.1 synthesized at scan size
+     - :doc:`P9_backend`

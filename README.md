@@ -37,9 +37,10 @@ P7g's GDS and views no longer exist; their figures stand as recorded. Run
 P9 rebuilt the flow from an empty folder at `a244e38` to global routing:
 no overflow, setup +1.7 ps after repair there and -104.6 ps after the hold
 repair that followed it, which put 16 hold buffers behind the convergence
-point of an SRAM address path (`runs/P9_backend.rst`). Commit `4825f81`
-keeps 80 ps of setup slack in both hold repairs. No layout from commits
-after `9689707` is detail-routed yet.
+point of an SRAM address path (`runs/P9_backend.rst`). Keeping 80 ps of
+setup slack in both hold repairs (P9b, `4825f81`) left setup at -104.6 ps
+and hold at -36.9 ps, and was reverted. No layout from commits after
+`9689707` is detail-routed yet.
 
 RTL freeze is declared at commit `4c9ce86`, the last change to `rtl/`.
 Its synthesized cells take 27,259.2 um2 with every flop counted at the
