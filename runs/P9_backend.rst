@@ -5,7 +5,7 @@ The build folders of P7g and P8 did not survive a change of machine, so
 P7g's routed database, GDS, SPEF and views no longer exist. Their figures
 stand in :doc:`P7_backend` as recorded. P9 ran ``make`` from an empty build
 folder at ``a244e38``: P8's flow, the parameter crossing's load enable of
-``95e8b19`` and the frozen row count. Thread count 8, as in every run.
+``95e8b19`` and the frozen row count, at 8 threads in every stage.
 
 Stages
 ------
@@ -75,10 +75,13 @@ path; hold repair put it behind the convergence point, judging setup from
 placement estimates, which read about 70 ps better on these paths than
 global-route wires do (-33.7 ps at global routing against +3.3 ps after
 the tree). The SRAM clock pins arrive 51 ps before the launching register's
-clock, which costs this path setup and gives its hold that much. The 80
-worst SS endpoints are SRAM address and write-data pins of ``u_intr0``,
-``u_bnd``, ``u_prm`` and ``u_band_y1``. The figures through a fakeram rest
-on its typical-only Liberty and are estimates.
+clock, which costs this path setup and gives its hold that much. Of the
+146 failing SS endpoints that the same report lists, 124 are SRAM address
+and write-data pins (``u_bnd`` 44, ``u_prm`` 39, ``u_intr0`` 32,
+``u_band_y1`` 4, ``u_intr1`` 4, ``u_band_v`` 1) and 22 are registers in
+``u_link``, ``u_seq.u_cdef_front``, ``u_seq.u_rlb`` and the lane; only the
+worst path was read in full. The figures through a fakeram rest on its
+typical-only Liberty and are estimates.
 
 The clock tree stage added 12,322 hold buffers where P8's added 3,998 on
 the same flow. P9 differs from P8 in the crossing's RTL change, the frozen
