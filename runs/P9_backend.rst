@@ -10,6 +10,14 @@ folder at ``a244e38``: P8's flow, the parameter crossing's load enable of
 Stages
 ------
 
+.. image:: P9_place.png
+   :alt: P9's placed database: eight SRAMs in the northwest with logic in
+         their channels, standard cells over the rest of the core
+
+The picture is the placed database (``make picture``, drawn after the run
+from its placement stage); no later stage of P9 has one.
+
+
 .. list-table::
    :header-rows: 1
 
