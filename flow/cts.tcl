@@ -110,21 +110,40 @@ if {![llength $feeds]} {
     error "the clk tree has no buffer ahead of the clock gates"
 }
 
+# The macros' clock is set this far ahead of the registers' mean arrival.
+# In run P9 the macros were hung at the mean by this estimate and arrived at
+# 584.9 to 591.0 ps, the latest sinks of the tree; the fakeram's 50 ps hold
+# time at every corner then called for hold buffers on the address and write
+# data pins, which repair put behind the point where the long write path
+# from u_link.write_take_reg meets the short ones, and that path lost 380 ps
+# of setup to them. A macro clock ahead of its launching registers gives
+# those pins their hold time and costs the write paths, which are short, as
+# much setup; the read paths from the macros gain it.
+set sram_advance_ps 40.0
+set sram_target [expr {$target - $sram_advance_ps}]
+puts [format "SRAM clock target at SS %.1f ps" $sram_target]
+
+proc nearest_feed {feeds pin_x pin_y target offset} {
+    global buffer_ps wire_ps_per_um2 dbu
+    set best ""
+    foreach feed $feeds {
+        lassign $feed buffer x y arrival
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        set estimate [expr {$arrival + $buffer_ps + $wire_ps_per_um2 * $distance * $distance + $offset}]
+        if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $buffer $estimate]
+        }
+    }
+    return $best
+}
+
+set hung {}
 set index 0
 foreach pin $sram_pins {
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach feed $feeds {
-        lassign $feed buffer x y arrival
-        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-        set estimate [expr {$arrival + $buffer_ps + $wire_ps_per_um2 * $distance * $distance}]
-        if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $buffer $estimate]
-        }
-    }
-    lassign $best feed estimate
+    lassign [nearest_feed $feeds $pin_x $pin_y $sram_target 0.0] feed estimate
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
     [$buffer findITerm A] connect [[$feed findITerm Y] getNet]
     set leaf_net [odb::dbNet_create $block "clknet_sram_$index"]
@@ -134,10 +153,34 @@ foreach pin $sram_pins {
     $buffer setLocation [expr {$pin_x - [$buffer_master getWidth]}] $pin_y
     $buffer setPlacementStatus PLACED
     puts [format "%s fed from %s, estimated %.1f ps" [[$pin getInst] getName] [$feed getName] $estimate]
+    lappend hung [list $pin $buffer $pin_x $pin_y $estimate]
     incr index
 }
 global_connect
 detailed_placement
+
+# The estimate leaves out the macro's clock pin load and the legalised
+# position of the buffer. Each macro is measured once hung, and fed again
+# from the buffer that the estimate corrected by that error brings closest
+# to the target.
+estimate_parasitics -placement
+foreach item $hung {
+    lassign $item pin buffer pin_x pin_y estimate
+    set sta_pin [get_pins "[[$pin getInst] getName]/clk"]
+    set measured [arrival_ps $sta_pin]
+    set error [expr {$measured - $estimate}]
+    lassign [nearest_feed $feeds $pin_x $pin_y $sram_target $error] feed corrected
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$feed findITerm Y] getNet]
+    puts [format "%s measured %.1f ps (estimate %.1f), fed again from %s, estimated %.1f ps" \
+        [[$pin getInst] getName] $measured $estimate [$feed getName] $corrected]
+}
+estimate_parasitics -placement
+foreach item $hung {
+    set pin [lindex $item 0]
+    puts [format "%s clock arrival at SS %.1f ps" [[$pin getInst] getName] [arrival_ps [get_pins "[[$pin getInst] getName]/clk"]]]
+}
 
 # TIMING AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, so the SDC is
