@@ -83,6 +83,9 @@ proc free_tree_buffers {net} {
 
 proc arrival_ps {pin} {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        error "no SS arrival at [get_full_name $pin]"
+    }
     return [sta::time_sta_ui [$path arrival]]
 }
 
@@ -162,8 +165,10 @@ detailed_placement
 # The estimate leaves out the macro's clock pin load and the legalised
 # position of the buffer. Each macro is measured once hung, and fed again
 # from the buffer that the estimate corrected by that error brings closest
-# to the target.
+# to the target. The pins' arrivals are searched only once a report asks for
+# them, so the latency report comes first.
 estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1
 foreach item $hung {
     lassign $item pin buffer pin_x pin_y estimate
     set sta_pin [get_pins "[[$pin getInst] getName]/clk"]
@@ -177,6 +182,7 @@ foreach item $hung {
         [[$pin getInst] getName] $measured $estimate [$feed getName] $corrected]
 }
 estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1
 foreach item $hung {
     set pin [lindex $item 0]
     puts [format "%s clock arrival at SS %.1f ps" [[$pin getInst] getName] [arrival_ps [get_pins "[[$pin getInst] getName]/clk"]]]
