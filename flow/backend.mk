@@ -7,10 +7,12 @@ CTS_DB := $(CTS_DIR)/4_3_cts.odb
 GRT_DB := $(ROUTE_DIR)/5_1_grt.odb
 FIRST_ROUTE_DB := $(ROUTE_DIR)/5_2_route.odb
 ROUTED_DB := $(ROUTE_DIR)/5_3_route_clean.odb
+ECO_DIR := $(BUILD)/eco
+ECO_DB := $(ROUTE_DIR)/5_4_eco.odb
 FINAL_DB := $(FINAL_DIR)/cdlr.odb
 FINAL_GDS := $(FINAL_DIR)/cdlr.gds
 
-.PHONY: cts route route-clean final views check-cloning check-clock backend-checks
+.PHONY: cts route route-clean eco final views check-cloning check-clock backend-checks
 
 # SCAN CHAINS
 $(HASH_DIR)/scan_stitch.sha: $(PLACED_DB) FORCE
@@ -73,20 +75,40 @@ route: $(FIRST_ROUTE_DB)
 
 route-clean: $(ROUTED_DB)
 
+# ECO
+# The edits are chosen on extracted timing of the routed database and made
+# in a session of their own, which routes the changed nets again.
+# FINISH_FROM=first takes the first routed database, with its violations,
+# ahead of the cleaning stage.
+FINISH_FROM ?= clean
+FINISH_IN_DB := $(if $(filter first,$(FINISH_FROM)),$(FIRST_ROUTE_DB),$(ROUTED_DB))
+export ECO_DIR
+
+$(HASH_DIR)/eco_plan.sha: $(FINISH_IN_DB) FORCE
+	$(call stamp,eco_plan,$(FINISH_IN_DB) flow/eco_plan.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(ECO_DIR)/plan.tcl: $(HASH_DIR)/eco_plan.sha
+	@mkdir -p $(ECO_DIR)
+	$(call openroad_stage,flow/eco_plan.tcl,$(FINISH_IN_DB),none)
+
+$(HASH_DIR)/eco.sha: $(ECO_DIR)/plan.tcl FORCE
+	$(call stamp,eco,$(FINISH_IN_DB) $(ECO_DIR)/plan.tcl flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(ECO_DB): $(HASH_DIR)/eco.sha
+	$(call openroad_stage,flow/eco.tcl,$(FINISH_IN_DB),$@)
+	@cat $(REPORT_DIR)/eco.rpt
+
+eco: $(ECO_DB)
+
 # HAND-OFF VIEWS
 # The final stage writes the database, DEF, netlist, SDC, abstract LEF and
 # SPEF next to each other, and the GDS is streamed from that DEF.
-# FINISH_FROM=first takes the first routed database, with its violations,
-# to the hand-off views ahead of the cleaning stage.
-FINISH_FROM ?= clean
-FINISH_IN_DB := $(if $(filter first,$(FINISH_FROM)),$(FIRST_ROUTE_DB),$(ROUTED_DB))
-
-$(HASH_DIR)/finish.sha: $(FINISH_IN_DB) FORCE
-	$(call stamp,finish,$(FINISH_IN_DB) flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+$(HASH_DIR)/finish.sha: $(ECO_DB) FORCE
+	$(call stamp,finish,$(ECO_DB) flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
 
 $(FINAL_DB): $(HASH_DIR)/finish.sha
 	@mkdir -p $(FINAL_DIR)
-	$(call openroad_stage,flow/finish.tcl,$(FINISH_IN_DB),$@)
+	$(call openroad_stage,flow/finish.tcl,$(ECO_DB),$@)
 
 $(FINAL_GDS): $(FINAL_DB) flow/def2gds.py
 	klayout -zz -r flow/def2gds.py -rd def_file=$(FINAL_DIR)/cdlr.def -rd gds_file=$@ \

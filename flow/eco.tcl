@@ -1,0 +1,133 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source [file dirname [info script]]/parasitics.tcl
+set_dont_use $dont_use_cells
+
+set eco_dir $::env(ECO_DIR)
+set report_dir $::env(REPORT_DIR)
+read_spef $eco_dir/routed.spef
+source $eco_dir/plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc print_slack {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+    set hold_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]]
+    set hold_ff [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+    puts [format "%s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label $setup $hold_ss $hold_ff]
+}
+print_slack "routed"
+
+# Only the cells that this stage adds may move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+
+# REMOVALS
+# The nets on both sides of a removed buffer are recorded, since either may
+# be the one that is kept.
+set touched {}
+foreach name $eco_removals {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "planned removal $name is not in the database"
+    }
+    lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+}
+if {[llength $eco_removals]} {
+    remove_buffers {*}$eco_removals
+}
+print_slack [format "after removing %d hold buffers" [llength $eco_removals]]
+
+# HOLD AT THE PIN
+# Each endpoint that misses hold gets a buffer in front of its own pin, so
+# no other load of the net is delayed. The endpoints are named before the
+# first insertion, since an edit leaves the found paths invalid. An endpoint without the setup slack
+# for another buffer is left and reported.
+set hold_margin 5.0
+set setup_reserve 40.0
+set buffer_cell BUFx2_ASAP7_75t_L
+set added 0
+set skipped {}
+for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -scenes {ss ff} -group_path_count 20000 -endpoint_path_count 1 \
+        -slack_max $hold_margin]
+    set names [lmap path_end $ends {get_full_name [get_property $path_end endpoint]}]
+    set placed_round 0
+    foreach name [lsort -unique $names] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [dict exists $skipped $name]} {
+            continue
+        }
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack ne "INF" && $setup_slack < $setup_reserve} {
+            dict set skipped $name $setup_slack
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend touched [[$iterm getNet] getName]
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+            -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        incr added
+        incr placed_round
+    }
+    puts [format "hold round %d: %d endpoints within %.0f ps, %d buffers" $round [llength $ends] $hold_margin $placed_round]
+    if {!$placed_round} {
+        break
+    }
+}
+print_slack [format "after %d hold buffers at pins" $added]
+dict for {name slack} $skipped {
+    puts [format "hold left at %s: setup slack %.1f ps is below the %.0f ps reserve" $name $slack $setup_reserve]
+}
+
+# LEGALIZATION
+global_connect
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# The wires of every net whose pins changed are removed, so that the router
+# connects them again.
+set rerouted 0
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+set_thread_count $route_threads
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set antenna_violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
+
+set routed [design_is_routed -verbose]
+set drc_violations [regexp -all -line {^\s*violation type:} [read [open $report_dir/eco_drc.rpt]]]
+set summary [open $report_dir/eco.rpt w]
+puts $summary "hold_buffers_removed [llength $eco_removals]"
+puts $summary "hold_buffers_added $added"
+puts $summary "hold_endpoints_left [dict size $skipped]"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "all_nets_routed $routed"
+puts $summary "drc_violations $drc_violations"
+puts $summary "antenna_violations $antenna_violations"
+close $summary
+puts "all nets routed $routed, drc_violations $drc_violations, antenna_violations $antenna_violations"
+
+write_db $::env(OUT_DB)
