@@ -255,6 +255,16 @@ module tb_ctrl;
     repeat (8) @(posedge pclk);
     apb_read(12'h018, rd);
     check(rd == 32'h0703_0201, "LATENCY shows the monitor");
+    // The lanes give D in every field, so only this bench moves each bit of
+    // the status word's latency both ways.
+    latency = ~24'h030201;
+    latency_valid = 3'b000;
+    repeat (8) @(posedge pclk);
+    apb_read(12'h018, rd);
+    check(rd == 32'h00FC_FDFE, $sformatf("LATENCY shows the inverted monitor, %h", rd));
+    latency = 24'h030201;
+    latency_valid = 3'b111;
+    repeat (8) @(posedge pclk);
     base_count = arms_seen;
     apb_write(12'h01C, 0, err);
     apb_read(12'h018, rd);
