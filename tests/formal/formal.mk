@@ -3,10 +3,12 @@
 
 PROOF_OUT ?= build/proof
 
-.PHONY: unit-proof-drain proof-tools
+.PHONY: unit-proof-drain unit-proof-param proof-tools
 
 proof-tools:
 	@command -v yosys >/dev/null || { echo "FAIL yosys not found"; exit 1; }
+	@command -v sby >/dev/null || { echo "FAIL sby not found"; exit 1; }
+	@command -v yices-smt2 >/dev/null || { echo "FAIL yices-smt2 not found"; exit 1; }
 
 # DRAIN TERM OF BEAT_READY
 # Mutant: beat_ready of cdlr_axi_wr ignores drain_req. Register correspondence
@@ -38,3 +40,33 @@ unit-proof-drain: proof-tools
 	test $$free_status -ne 0 && grep -o "Found [0-9]* unproven .equiv cells in 'equiv_status -assert'" $(DRAIN_OUT)/free.log \
 	  | sed -n '1s/^/free drain request: /p' | grep . || { echo "FAIL drain proof: the free drain request was not refused"; exit 1; }
 	@echo "PASS drain proof"
+
+# RESET VALUE OF PRM_WORD_VALID
+# Mutant: prm_word_valid of cdlr_seq leaves reset at 1, so one stray word is
+# loaded after every reset. The sequencer and its mutant run side by side
+# from a zero start, in functional mode, with the fronts' completion flags
+# free. k-induction shows that every parameter of a running slot is equal in
+# both. The idle task also compares the slots that do not run and must find
+# the stray word.
+PARAM_OUT := $(PROOF_OUT)/param
+
+unit-proof-param: proof-tools
+	@mkdir -p $(PARAM_OUT)
+	@sed -e 's/^module cdlr_seq$$/module cdlr_seq_mutant/' \
+	  -e "s/^      prm_word_valid <= 1'b0;$$/      prm_word_valid <= 1'b1;/" rtl/cdlr_seq.sv > $(PARAM_OUT)/cdlr_seq_mutant.sv
+	@test "$$(diff rtl/cdlr_seq.sv $(PARAM_OUT)/cdlr_seq_mutant.sv | grep -c '^>')" -eq 2 \
+	  || { echo "FAIL parameter proof: mutant not made"; exit 1; }
+	@rm -rf $(PARAM_OUT)/proof $(PARAM_OUT)/idle
+	@TMPDIR=/tmp timeout 180 sby -f -d $(PARAM_OUT)/idle tests/formal/param.sby idle > $(PARAM_OUT)/idle.log 2>&1 & idle=$$!; \
+	proof_status=0; \
+	TMPDIR=/tmp timeout 180 sby -f -d $(PARAM_OUT)/proof tests/formal/param.sby proof > $(PARAM_OUT)/proof.log 2>&1 \
+	  || proof_status=$$?; \
+	idle_status=0; \
+	wait $$idle || idle_status=$$?; \
+	grep -E "summary: (successful|engine_0 .* returned)|DONE" $(PARAM_OUT)/proof.log | sed 's/^SBY [0-9:]* //' || true; \
+	test $$proof_status -eq 0 && grep -q "summary: successful proof by k-induction" $(PARAM_OUT)/proof.log \
+	  || { echo "FAIL parameter proof"; exit 1; }; \
+	test $$idle_status -ne 0 && grep -q "DONE (FAIL, rc=2)" $(PARAM_OUT)/idle.log \
+	  || { echo "FAIL parameter proof: the idle slots showed no stray word"; exit 1; }; \
+	echo "idle slots: $$(grep -o 'failed assertion .* at  *step [0-9]*' $(PARAM_OUT)/idle.log | sed 's/.*at  */stray word found at /')"
+	@echo "PASS parameter proof"
