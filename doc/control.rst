@@ -253,7 +253,8 @@ keeps its memory image in associative arrays, which Icarus does not support.
      - what it checks
    * - ``tb_ctrl``
      - rst_ctrl, apb_regs, cdc
-     - registers and refusals, commit and status, interrupts, arm; 60
+     - registers and refusals, commit and status, interrupts, arm,
+       ``LATENCY`` with every monitor bit at 0 and at 1; 60
        ``presetn`` and 60 ``rst_n`` pulses at every phase of a commit, each
        followed by a ``COMMIT`` in the first access; drain, stretch and full
        reset

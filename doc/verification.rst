@@ -432,6 +432,11 @@ the RTL of ``b8aff16`` at ``LANES`` = 1 under ``signoff run --only
 lock,design,bench,coverage,mutants``. The runs took 68 s together on 4 jobs,
 against the 40 s aimed at. No run has been made on a netlist yet.
 
+The same command was run again after the answers to the surviving mutants
+(below) were added, with the RTL and the top-level bench unchanged. It gave
+the figures of the table and the same three survivors, in 148 s for the
+bench, 187 s for coverage and 634 s for mutants on 4 jobs.
+
 .. list-table:: Coverage and mutants, all runs together, at ``b8aff16``
    :header-rows: 1
 
@@ -459,34 +464,41 @@ reached only when ``scan_en`` holds the gate open. The other two are the
 ``24575``), which no window of the bench reaches. The unit vectors do not
 move the 8-bit bounds by one either (see the lane notes).
 
-No run catches the three surviving mutants:
+The draw leaves three survivors, and no top-level run can catch any of
+them. The first needs a latency that the lanes never give, and the other two
+are equivalent at the block's ports. Each is answered by a check in ``make
+unit`` instead. The draw counts only the top-level bench, so it still lists
+all three.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why it survives
-   * - ``cdlr_cdc``, bit 18 of the status word's latency stuck at 0
+     - why no top-level run catches it
+     - answer
+   * - ``cdlr_cdc``, bit 18 of the status word's latency
+       (``word_latency[18]``) stuck at 0
      - Bit 18 is bit 2 of the self-guided ``LATENCY`` field, and ``D`` is 24
-       (11000 in binary) for every unit type, so the bit is 0 in every
-       measured latency. The monitor skips the outputs of windows tagged
-       before the last ``LATENCY_ARM``, so the field reads only 0 or 24 and
-       no run of a correct block can catch the mutant. By our reading of the
-       RTL, which no proof backs.
+       (11000 in binary) for every unit type. The monitor skips the outputs
+       of windows tagged before the last ``LATENCY_ARM``, so the field reads
+       only 0 or 24.
+     - ``tb_ctrl`` (``make unit-control``) drives the crossing's latency
+       input itself. It now also reads ``LATENCY`` with every monitor bit
+       inverted (``0xFCFDFE``, valid bits 000), so each of the 24 bits is
+       read at 0 and at 1, and the mutant fails the bench.
    * - ``cdlr_seq``, reset value of ``prm_word_valid`` inverted
-     - One stray parameter word is loaded in the first clock after reset.
-       Every slot loads all seven of its words again before its first
-       window. By our reading of the RTL, which no proof backs.
+     - One stray word is loaded into the parameter registers after each
+       reset. It lands in a slot that is idle or has not yet loaded that
+       word, and every slot loads all seven of its words before it runs.
+     - ``make unit-proof-param`` proves that every parameter of a running
+       slot is the same in the RTL and in the mutant (see Mutant proofs).
    * - ``cdlr_axi_wr``, the drain term of ``beat_ready`` stuck at 1
-     - The drain request is set in the same register stage as the core
-       reset and only while it holds, so the output unit offers no beat
-       during a drain, and a beat taken then is cleared by the reset on the
-       same edge. A register-correspondence proof in Yosys
-       (``equiv_simple`` and ``equiv_induct`` over ``cdlr_out`` with
-       ``cdlr_axi_wr``, the drain request tied inside the core reset) found
-       every register and output of the mutant equal to the RTL's, and the
-       same proof with the drain request left free did not. It was run once,
-       at ``8ad6fb7``, and is not part of the repository.
+     - The reset control sets the drain request and the core reset from the
+       same state, so the output unit is in reset in every cycle of a drain
+       and clears a beat taken then on the same edge.
+     - ``make unit-proof-drain`` proves every register and port of the reset
+       control, the output unit and the AXI master the same in the RTL and
+       in the mutant (see Mutant proofs).
 
 At ``bc255fb`` a fourth mutant survived: one carry bit of the box front's
 ``a * n`` row (``s04_scaled``, unit 1, pass 0) stuck at 0, which moves p by
@@ -496,8 +508,9 @@ p = 3,744, the largest p that still gives z = 0 for set 0, so an error of
 fails the run (``AXI slave: byte 1300006157: wrote 84, expected 83``), and
 the draw at ``b8aff16`` catches the mutant.
 
-Each check added with the runs above was seen to fail on a bad input, built
-outside the tree:
+Each check added with the runs above, and each answer to a surviving
+mutant, was seen to fail on a bad input. The bad inputs were built outside
+the tree, and the two proofs build theirs under ``build/proof`` in every run:
 
 .. list-table::
    :header-rows: 1
@@ -526,6 +539,87 @@ outside the tree:
    * - expected line outside every output band
      - ``errors`` case with one expected line moved 64 bytes
      - fails at load
+   * - ``LATENCY`` with every monitor bit inverted, ``tb_ctrl``
+     - copy of ``cdlr_cdc.sv`` in ``/tmp`` with ``word_latency[18]`` forced to
+       0, built with the bench as ``control.mk`` builds it
+     - fails, ``ERROR LATENCY shows the inverted monitor, 00f8fdfe``; the
+       bench as it was before passes on the same copy
+   * - ``make unit-proof-drain``
+     - the same proof with the drain request taken from a free input
+       (``FREE_DRAIN``) instead of the reset control
+     - fails, ``ERROR: Found 7 unproven $equiv cells in 'equiv_status
+       -assert'`` (``issue_accept``, ``issue_open``, ``beat_index``,
+       ``beats_sent``)
+   * - ``make unit-proof-param``
+     - the same harness with idle slots compared too (task ``idle``)
+     - fails, ``DONE (FAIL, rc=2)``, with the stray word in
+       ``prm_cdef_blocks`` of slot 1 at step 7
+
+Mutant proofs
+-------------
+
+Both proofs patch their mutant into a copy of the RTL under ``build/proof``
+with ``sed`` at run time, and fail when the patch does not apply. Each also
+runs a second case that must fail, which shows that the proof rests on the
+condition named below. A missing tool, a time-out, an undecided proof, or a
+second case that passes fails the target. The two targets are included in
+``make unit`` from ``tests/formal/formal.mk``.
+
+``make unit-proof-drain`` reads ``cdlr_rst_ctrl``, ``cdlr_out`` and
+``cdlr_axi_wr``, wired as in ``cdlr`` by ``tests/formal/drain_top.sv``, once
+with the RTL and once with the mutant. Yosys then proves register
+correspondence (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq
+2``, ``equiv_status -assert``). Only ``beat_ready`` and the output unit's
+``take_beat`` and ``beats_after`` are left out of the match, and all 8,662
+equivalences are proven. They cover every named signal, register and output
+port of the three units apart from those three. Register correspondence
+needs a single clock, so ``tests/formal/icg_open.sv`` holds each clock gate
+open and keeps its enable in the comparison. A gated register loads its next
+state only while that enable is high, and both are proven equal, so the
+result holds with the gates in place. The second case drives the drain
+request from a free input. The target takes 36 s, with both cases run at
+once.
+
+``make unit-proof-param`` runs ``tests/formal/param.sby`` (SymbiYosys with
+yices, ``multiclock on``, the behavioural clock-gate model of ``sim/``).
+``tests/formal/param_top.sv`` places ``cdlr_seq`` and its mutant side by
+side on the same inputs, in functional mode (``scan_en`` at 0), from a zero
+start of every register. The script cuts the fronts' completion flags
+(``reads_cdef``, ``reads_bnd``, ``out_done``) free, equal in both copies, so
+a slot may end at any time, and it replaces the lanes and the fronts by free
+black boxes. The asserted signal says that every parameter of a slot in
+``SLOT_RUN`` is the same in both copies: ``prm_cdef_str``, ``prm_damping``,
+``prm_bd10``, ``prm_cdef_blocks`` and the six unit sets. Lemmas make it
+inductive:
+
+* the slot control, the load registers and the frame parameters agree in
+  both copies,
+* a slot is in ``SLOT_LOAD`` exactly while it loads, and word k of a load is
+  valid in the sequencer at ``load_step`` k + 1 and in the parameter
+  registers at k + 2,
+* the copies' ``prm_word_valid`` and ``word_valid_q`` differ only while no
+  slot runs and no word of a load is due,
+* a parameter differs only in an idle slot, or in the loading slot before
+  its word arrives.
+
+k-induction at depth 4 proves it. The second task (``idle``) also compares
+idle slots, and its bounded check must find the stray word. The target takes
+23 s, with both tasks run at once.
+
+What the proofs leave open:
+
+* The parameter proof ends at the parameter registers. That the fronts and
+  lanes use only a running slot's parameters rests on reading the RTL. The
+  sequencer's assertions ``a_band_owner`` and ``a_intr_owner`` support it,
+  since they check in the datapath harness (built with ``--assert``) that the
+  CDEF front reads memory only for a running slot. No proof covers this
+  step, so the mutant is shown harmless at the block's ports only with it.
+* Both proofs compare copies that start in the same state: any shared state
+  for the drain proof, all zeros for the parameter proof.
+* The drain proof holds the clock gates open and relies on the argument
+  above for the gated case. The parameter proof models the gates.
+* The latency answer is a unit test. The top-level bench still cannot see
+  bit 18, because the lanes give 24 in every field.
 
 Scan shift simulation
 ---------------------

@@ -196,7 +196,8 @@ the machine lacks. It runs:
 
 * `make test`: `signoff run signoff/cdlr.toml --only lock,design,bench,coverage,mutants`,
 * `make unit`: the model's tests, the arithmetic unit tests, the datapath
-  harness and the control-unit benches (`tests/*/*.mk`),
+  harness, the control-unit benches and the proofs of two mutants that are
+  equivalent at the ports (`tests/*/*.mk`),
 * `make checks`: synthesis, floorplan, scan swap, power grid and global
   placement, then `scripts/check_flow_log.py` (no unconstrained endpoint,
   no SDC name that matches nothing, every supply pin on a net, both grids in
