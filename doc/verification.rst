@@ -432,10 +432,12 @@ the RTL of ``b8aff16`` at ``LANES`` = 1 under ``signoff run --only
 lock,design,bench,coverage,mutants``. The runs took 68 s together on 4 jobs,
 against the 40 s aimed at. No run has been made on a netlist yet.
 
-The same command was run again after the answers to the surviving mutants
-(below) were added, with the RTL and the top-level bench unchanged. It gave
-the figures of the table and the same three survivors, in 148 s for the
-bench, 187 s for coverage and 634 s for mutants on 4 jobs.
+The same command was run again at ``555389b``, whose RTL and top-level
+bench are newer than ``b8aff16``, with two of the answers to the surviving
+mutants (below) in place. Every check passed, with 3,367 of 3,367 lines and
+1,012 of 1,018 branches covered, the mutant figures of the table, and the
+same three survivors. It took 148 s for the bench, 187 s for coverage and
+634 s for mutants on 4 jobs.
 
 .. list-table:: Coverage and mutants, all runs together, at ``b8aff16``
    :header-rows: 1
