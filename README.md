@@ -70,7 +70,7 @@ typical-only Liberty and are estimates.
 | latency at most 28 cycles, equal for the three unit types | 24, 24, 24, also after a second arm in mid-traffic | bench `latency`, `basic8`, `basic10` at `9c0befd` | met |
 | about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 1.6022e+05 by sign-off's count (160,264 synthesized, 521 clock gates; 199,271 at P5) | `signoff run --only size` on P6's netlist, `3e93d1a` | **missed**, `cdlr:size` |
 | coverage 90% of lines and branches | 100% lines (3,366), 99.41% branches (1,010 of 1,016) | `make test` on `9c0befd` | met |
-| mutants 85% of all, 70% in control | 29 of 30, 18 of 20 | `make test` on `9c0befd` | met, 3 survivors |
+| mutants 85% of all, 70% in control | 29 of 30, 18 of 20; the 3 survivors answered by a unit test and two proofs in `make unit` | `make test` on `9c0befd` and `555389b`; `make unit` at `70298b0` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | worst slack -12.1 ps, TNS -159.7 ps after setup repair and detailed placement (P5 at `bc255fb`: +5.5 ps) | P6, `3e93d1a` | met |
 | 1.0 GHz at SS after routing | -79.6 ps on 72 of 75,768 endpoints, SRAM write-data paths through the fakerams' hold buffers (estimates; sign-off's slack check, both modes; `make routed-reports` gives TNS -1,278.3 ps; P6f: -52.8 ps) | P7g, `3e93d1a` with scripts of `9689707` | **missed** |
 | stage balance within 150 ps of the block's worst SS path | from routed SS timing, lane stages s00 and s13 lie within 150 ps of the block's worst path (-79.6 ps) and the other stages 241 to 742 ps from it | `make routed-reports` on P7g, `3e93d1a` with scripts of `9689707` | **missed** (stages too short) |
@@ -146,14 +146,17 @@ of the project's own checks stand there under keys without a colon.
   Yosys takes as constant from an undefined power-up value
   (`u_sb.grid_mask[s][0]`, bits of `u_out.desc_fifo`) and sign-copy bits
   that `wreduce` removes. P8 is the first run with this synthesis.
-* **Mutants.** Three of 50 survive. Bit 18 of `u_cdc.word_latency` stuck
-  at 0 led to a real fault: a second `LATENCY_ARM` while a tagged window
-  was in the lane gave self-guided 1 in place of 24. The monitor is fixed
-  (`a344e64`) and basic8 and basic10 now arm twice and require 24, but the
-  mutant survives, since a correct block reads only 0 or 24 there. The
-  reset value of `prm_word_valid` and the drain term of `beat_ready` change
-  no port in traces of `rst_core` and `basic8` (`doc/verification.rst`);
-  neither has a proof.
+* **Mutants.** Three of 50 survive sign-off's draw, which counts only the
+  top-level bench, and each now has an answer in `make unit`. The control
+  bench reads `LATENCY` with every monitor bit inverted, which kills the
+  mutant of bit 18 of `u_cdc.word_latency` (a correct block gives 24 in
+  every field, so no top-level run can). `make unit-proof-drain` shows by
+  register correspondence that the drain term of `beat_ready` stuck at 1
+  changes no register or port of the reset control, output unit and AXI
+  master, and `make unit-proof-param` shows by k-induction that the
+  inverted reset value of `prm_word_valid` leaves every parameter of a
+  running slot as in the RTL. Each proof also runs a variant that must fail
+  and does. Their cuts are listed in `doc/verification.rst`.
 * **Gate-level simulation from random starts** passes on P7g's netlists
   (22 of 23 items; the 23rd asked for the pending row to go). On P6 the
   bench's AXI slave had taken the master's random power-up handshakes in
@@ -176,7 +179,7 @@ of the project's own checks stand there under keys without a colon.
   (`cdlr_dir_search`, `cdlr_link_rx`, `cdlr_out`, `cdlr_seq`,
   `cdlr_seq_box`, `cdlr_seq_cdef`); one small module would serve them all.
 * **RTL frozen with misses.** RTL freeze stands at `4c9ce86` with the
-  size, stage balance and the three mutant survivors open. The clock-tree
+  size and stage balance open. The clock-tree
   findings were met in the flow without an RTL change.
 * **Function not built.** Horizontal-edge segments and tile-grid crossings
   are specified (plan, Horizontal edges and crossings) but not built, and
