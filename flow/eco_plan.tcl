@@ -14,6 +14,12 @@ file mkdir $eco_dir
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/routed.spef
 
+# The edits are judged on the SPEF as the edit session reads it. In run P10
+# timing straight after extraction read setup +153.2 ps and hold -70.3 ps at
+# SS, and the same SPEF read back gave -34.9 and -8.7 ps, as the routed
+# reports do.
+read_spef $eco_dir/routed.spef
+
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
 puts [format "routed: setup SS %.1f ps (TNS %.1f), hold SS %.1f ps, hold FF %.1f ps" \
