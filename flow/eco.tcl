@@ -29,6 +29,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# GUIDES
+# The routed database keeps no global routes, and the incremental router
+# stops on the first edited net without one (GRT-0703 in run P10). The
+# design is routed globally again, with the global routing stage's layer
+# adjustments, before the edits.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco_start.rpt
 global_route -start_incremental
 
 # REMOVALS
@@ -92,6 +101,15 @@ print_slack [format "after %d hold buffers at pins" $added]
 dict for {name slack} $skipped {
     puts [format "hold left at %s: setup slack %.1f ps is below the %.0f ps reserve" $name $slack $setup_reserve]
 }
+
+# SETUP BY THRESHOLD VOLTAGE
+# An SLVT cell has the outline and pins of its LVT twin, so a swap leaves
+# the routed wires as they are. In run P10 the worst routed SS path ran from
+# u_seq.issue_entry[4]_reg through a chain of nine OA221 cells into lane
+# stage s00, with no hold buffer on it.
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp
+print_slack "after threshold-voltage swaps"
 
 # LEGALIZATION
 global_connect
