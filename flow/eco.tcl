@@ -29,17 +29,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# GUIDES
-# The routed database keeps no global routes, and the incremental router
-# stops on the first edited net without one (GRT-0703 in run P10). The
-# design is routed globally again, with the global routing stage's layer
-# adjustments, before the edits.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco_start.rpt
-global_route -start_incremental
-
 # REMOVALS
 # The nets on both sides of a removed buffer are recorded, since either may
 # be the one that is kept.
@@ -130,7 +119,16 @@ foreach name [lsort -unique $touched] {
         incr rerouted
     }
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# GUIDES
+# The routed database keeps no global routes, and the incremental router
+# stops on the first removed buffer (GRT-0703 in run P10), so the edited
+# design is routed globally again, with the global routing stage's layer
+# adjustments, to give every net its guides.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt
 set_thread_count $route_threads
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set antenna_violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
