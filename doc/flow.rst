@@ -339,6 +339,10 @@ first. Each stage uses the thread count of ``flow/settings.tcl``.
    * - ``route``
      - ``flow/global_route.tcl``, ``flow/detail_route.tcl``
      - ``build/cdlr/route/5_1_grt.odb``, ``5_2_route.odb``
+   * - ``eco``
+     - ``flow/eco_plan.tcl``, ``flow/eco.tcl``
+     - ``build/cdlr/eco/routed.spef``, ``plan.tcl`` and
+       ``build/cdlr/route/5_4_eco.odb``
    * - ``final``
      - ``flow/finish.tcl``, ``flow/def2gds.py``
      - ``build/cdlr/final/cdlr.odb``, ``.def``, ``.v``, ``.sdc``, ``.lef``,
@@ -431,8 +435,19 @@ tree is built, because the tree builder would give them a tree of their own,
 clocked well ahead of the registers. Each macro then gets a BUFx12 of its
 own beside its clock pin. It is fed from the buffer of the free clock tree
 whose output arrival, with an estimate of the new wire and buffer, comes
-closest to the registers' mean arrival at SS. Nets behind a clock gate are
-never used, since the macros run on the free clock.
+closest to 40 ps ahead of the registers' mean arrival at SS. Nets behind a
+clock gate are never used, since the macros run on the free clock. Each
+macro is then measured, and fed again from the buffer that the estimate,
+corrected by the measured error, brings closest to the target.
+
+The macros are clocked ahead of the registers because the fakeram needs
+50 ps of hold at every corner. In P9 they were hung at the mean and came
+out as the latest sinks, and hold repair then put buffers where the short
+write-data paths leave the long ones, which cost the worst write path
+380 ps of setup. A macro clock 40 ps early gives its write pins that much
+hold and costs the write paths, which are short, as much setup, while the
+read paths gain it. In P10 setup at global routing after repair read
+-32.4 ps, against -104.6 ps in P9.
 
 After the tree, ``clock_tree_built`` is set and the functional SDC is read
 again, because the port budgets count from the registers' mean clock
@@ -478,8 +493,40 @@ The first stage (``make route``) stops after its first pass and saves
 passes from 0 and stops after the one it is given, so the stage gives it 0;
 P6f was given 1 and ran two passes. The cleaning stage
 (``make route-clean``) runs the router again on that database until it
-stops by itself, and saves ``5_3_route_clean.odb``, which the final stage reads. Its
-reports are ``route_clean_drc.rpt`` and ``route_clean.rpt``.
+stops by itself, and saves ``5_3_route_clean.odb``, which the ECO stage
+reads. Its reports are ``route_clean_drc.rpt`` and ``route_clean.rpt``.
+
+ECO
+^^^
+
+The last timing misses are repaired by a scripted ECO on the routed
+database (``make eco``). With ``FINISH_FROM=first`` it starts from the first
+routed database instead of the cleaned one. ``flow/eco_plan.tcl`` extracts
+the parasitics, writes ``routed.spef`` and reads it back, and lists every
+hold buffer on the worst path to a failing SS endpoint in ``plan.tcl``.
+Extraction drops the router's patches from the database in memory, so the
+edits are made by ``flow/eco.tcl`` in a second session that reads the
+routed database and that SPEF.
+
+* The listed hold buffers are removed. Hold repair puts its buffers where a
+  short path leaves a long one, which on a net that feeds several SRAMs lies
+  ahead of the split.
+* Every endpoint that then misses hold at SS or FF by less than 5 ps of
+  margin gets a BUFx2 in front of its own pin, in up to six rounds, as long
+  as its setup slack is at least 40 ps. The endpoints left are listed in the
+  log.
+* SS setup misses are given to ``repair_timing`` with threshold-voltage
+  swaps only. An SLVT cell has the outline and pins of its LVT twin, so its
+  wires stay valid.
+* Only the new cells are legalized, the wires of every net whose pins
+  changed are removed, and the design is routed globally again with the
+  global routing stage's layer adjustments, because the routed database
+  keeps no global routes and the incremental router stops on a removed
+  buffer (GRT-0703). The detailed router then runs until it stops by itself.
+
+``eco.rpt`` gives the buffers removed and added, the hold endpoints left,
+the nets routed again and the router's violation and antenna counts. The
+final stage reads ``5_4_eco.odb``.
 
 Hand-off views
 ^^^^^^^^^^^^^^
