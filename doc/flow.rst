@@ -340,9 +340,9 @@ first. Each stage uses the thread count of ``flow/settings.tcl``.
      - ``flow/global_route.tcl``, ``flow/detail_route.tcl``
      - ``build/cdlr/route/5_1_grt.odb``, ``5_2_route.odb``
    * - ``eco``
-     - ``flow/eco_plan.tcl``, ``flow/eco.tcl``
+     - ``flow/eco_plan.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``
      - ``build/cdlr/eco/routed.spef``, ``plan.tcl`` and
-       ``build/cdlr/route/5_4_eco.odb``
+       ``build/cdlr/route/5_4_eco_edit.odb``, ``5_5_eco.odb``
    * - ``final``
      - ``flow/finish.tcl``, ``flow/def2gds.py``
      - ``build/cdlr/final/cdlr.odb``, ``.def``, ``.v``, ``.sdc``, ``.lef``,
@@ -519,14 +519,18 @@ routed database and that SPEF.
   swaps only. An SLVT cell has the outline and pins of its LVT twin, so its
   wires stay valid.
 * Only the new cells are legalized, the wires of every net whose pins
-  changed are removed, and the design is routed globally again with the
-  global routing stage's layer adjustments, because the routed database
-  keeps no global routes and the incremental router stops on a removed
-  buffer (GRT-0703). The detailed router then runs until it stops by itself.
+  changed are removed, pin access is found again, and the design is routed
+  globally again with the global routing stage's layer adjustments, because
+  the routed database keeps no global routes and the incremental router
+  stops on a removed buffer (GRT-0703).
 
-``eco.rpt`` gives the buffers removed and added, the hold endpoints left,
-the nets routed again and the router's violation and antenna counts. The
-final stage reads ``5_4_eco.odb``.
+``flow/eco_route.tcl`` then runs the detailed router in a session without
+the timing data, which in P10 took the edit session past the machine's
+memory. From the first routed database it makes one pass, and from the
+cleaned one it runs until it stops by itself. ``eco_edit.rpt`` gives the
+buffers removed and added, the hold endpoints left and the nets whose wires
+were removed, and ``eco_route.rpt`` the router's violation and antenna
+counts. The final stage reads ``5_5_eco.odb``.
 
 Hand-off views
 ^^^^^^^^^^^^^^

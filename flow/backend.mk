@@ -8,7 +8,8 @@ GRT_DB := $(ROUTE_DIR)/5_1_grt.odb
 FIRST_ROUTE_DB := $(ROUTE_DIR)/5_2_route.odb
 ROUTED_DB := $(ROUTE_DIR)/5_3_route_clean.odb
 ECO_DIR := $(BUILD)/eco
-ECO_DB := $(ROUTE_DIR)/5_4_eco.odb
+ECO_EDIT_DB := $(ROUTE_DIR)/5_4_eco_edit.odb
+ECO_DB := $(ROUTE_DIR)/5_5_eco.odb
 FINAL_DB := $(FINAL_DIR)/cdlr.odb
 FINAL_GDS := $(FINAL_DIR)/cdlr.gds
 
@@ -94,9 +95,17 @@ $(ECO_DIR)/plan.tcl: $(HASH_DIR)/eco_plan.sha
 $(HASH_DIR)/eco.sha: $(ECO_DIR)/plan.tcl FORCE
 	$(call stamp,eco,$(FINISH_IN_DB) $(ECO_DIR)/plan.tcl flow/eco.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
 
-$(ECO_DB): $(HASH_DIR)/eco.sha
+$(ECO_EDIT_DB): $(HASH_DIR)/eco.sha
 	$(call openroad_stage,flow/eco.tcl,$(FINISH_IN_DB),$@)
-	@cat $(REPORT_DIR)/eco.rpt
+	@cat $(REPORT_DIR)/eco_edit.rpt
+
+$(HASH_DIR)/eco_route.sha: $(ECO_EDIT_DB) FORCE
+	$(call stamp,eco_route,$(ECO_EDIT_DB) flow/eco_route.tcl $(FLOW_COMMON))
+
+$(ECO_DB): export ECO_ONE_PASS := $(if $(filter first,$(FINISH_FROM)),1,0)
+$(ECO_DB): $(HASH_DIR)/eco_route.sha
+	$(call openroad_stage,flow/eco_route.tcl,$(ECO_EDIT_DB),$@)
+	@cat $(REPORT_DIR)/eco_route.rpt
 
 eco: $(ECO_DB)
 

@@ -124,26 +124,20 @@ foreach name [lsort -unique $touched] {
 # The routed database keeps no global routes, and the incremental router
 # stops on the first removed buffer (GRT-0703 in run P10), so the edited
 # design is routed globally again, with the global routing stage's layer
-# adjustments, to give every net its guides.
+# adjustments, to give every net its guides. Pin access comes first, as in
+# that stage: the router in run P10 found no access point on pins moved to a
+# new hold buffer (DRT-1231).
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
+pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt
-set_thread_count $route_threads
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set antenna_violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
 
-set routed [design_is_routed -verbose]
-set drc_violations [regexp -all -line {^\s*violation type:} [read [open $report_dir/eco_drc.rpt]]]
-set summary [open $report_dir/eco.rpt w]
+set summary [open $report_dir/eco_edit.rpt w]
 puts $summary "hold_buffers_removed [llength $eco_removals]"
 puts $summary "hold_buffers_added $added"
 puts $summary "hold_endpoints_left [dict size $skipped]"
 puts $summary "nets_rerouted $rerouted"
-puts $summary "all_nets_routed $routed"
-puts $summary "drc_violations $drc_violations"
-puts $summary "antenna_violations $antenna_violations"
 close $summary
-puts "all nets routed $routed, drc_violations $drc_violations, antenna_violations $antenna_violations"
 
 write_db $::env(OUT_DB)

@@ -1,0 +1,28 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(IN_DB)
+
+set report_dir $::env(REPORT_DIR)
+set_thread_count $route_threads
+
+# DETAILED ROUTING
+# The router runs in a session of its own, without the timing data of the
+# edits, which in run P10 took the edit session past the machine's memory.
+# From the first routed database it makes one pass, as the first routing
+# stage does, and from the cleaned one it runs until it stops by itself.
+set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1 -no_pin_access]
+if {[info exists ::env(ECO_ONE_PASS)] && $::env(ECO_ONE_PASS)} {
+    lappend route_args -droute_end_iter 0
+}
+detailed_route {*}$route_args
+set antenna_violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
+
+set routed [design_is_routed -verbose]
+set drc_violations [regexp -all -line {^\s*violation type:} [read [open $report_dir/eco_drc.rpt]]]
+set summary [open $report_dir/eco_route.rpt w]
+puts $summary "all_nets_routed $routed"
+puts $summary "drc_violations $drc_violations"
+puts $summary "antenna_violations $antenna_violations"
+close $summary
+puts "all nets routed $routed, drc_violations $drc_violations, antenna_violations $antenna_violations"
+
+write_db $::env(OUT_DB)
