@@ -4,6 +4,23 @@ read_db $::env(IN_DB)
 set report_dir $::env(REPORT_DIR)
 set_thread_count $route_threads
 
+# GCELL GRID
+# Global routing in the edit session left the router's 0.57 um gcells, on
+# which the router's workers took 35 GB by a tenth of the pass in run P10.
+# The gcells are doubled as in the first routing stage.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set gcell_grid [[ord::get_db_block] getGCellGrid]
+set gcell_x [$gcell_grid getGridX]
+set gcell_y [$gcell_grid getGridY]
+set gcell_step [expr {2 * ([lindex $gcell_x 1] - [lindex $gcell_x 0])}]
+if {[lindex $gcell_x 1] - [lindex $gcell_x 0] < 0.8 * $dbu} {
+    $gcell_grid resetGrid
+    $gcell_grid addGridPatternX [lindex $gcell_x 0] [expr {([llength $gcell_x] + 1) / 2}] $gcell_step
+    $gcell_grid addGridPatternY [lindex $gcell_y 0] [expr {([llength $gcell_y] + 1) / 2}] $gcell_step
+}
+set gcell_x [$gcell_grid getGridX]
+puts [format "gcell pitch %.3f um" [expr {double([lindex $gcell_x 1] - [lindex $gcell_x 0]) / $dbu}]]
+
 # DETAILED ROUTING
 # The router runs in a session of its own, without the timing data of the
 # edits, which in run P10 took the edit session past the machine's memory.
