@@ -21,6 +21,20 @@ if {[lindex $gcell_x 1] - [lindex $gcell_x 0] < 0.8 * $dbu} {
 set gcell_x [$gcell_grid getGridX]
 puts [format "gcell pitch %.3f um" [expr {double([lindex $gcell_x 1] - [lindex $gcell_x 0]) / $dbu}]]
 
+# WIRES
+# The router's first pass routes every net again from its guides in any
+# case, and with the old wires loaded it took 28 GB by a fifth of the pass
+# in run P10, against 21 GB from guides alone. The signal and clock wires
+# are removed, and the power grid's special wires stay.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "wires removed from $cleared nets"
+
 # DETAILED ROUTING
 # The router runs in a session of its own, without the timing data of the
 # edits, which in run P10 took the edit session past the machine's memory.
