@@ -389,3 +389,33 @@ own.
      -
      - 27,370.1 synthesized at scan size
      - :doc:`P9_backend`
+   * - P10
+     - ``53cfd40``: SRAM clocks 40 ps ahead of the registers' mean, from an empty build folder
+     - one pass of detailed routing, 48 min; global routing with no overflow
+     - -32.4 at global routing
+     - -335.1
+     - -12.6
+     - 0
+     - 39,717
+     - 27,285.1 synthesized at scan size
+     - :doc:`P10_backend`
+   * - P10b
+     - ``53cfd40``: P10's first routed database to the hand-off views
+     - final, views, routed reports and the whole sign-off in both modes
+     - -34.9
+     - -239.6
+     - -15.3
+     - 0
+     - 39,717
+     - 32,310.2 by sign-off's count
+     - :doc:`P10_backend`
+   * - P10c
+     - ``4ac7cdb``: ECO on P10's first routed database (747 hold buffers at endpoint pins, threshold-voltage swaps, one pass of detailed routing)
+     - final, views and routed reports
+     - -3.9
+     - -6.2
+     - -8.6 in the edit session
+     - 0
+     - 39,791
+     - 32,363.5 without taps and fill
+     - :doc:`P10_backend`

@@ -14,33 +14,23 @@ The specification, interface, unit notes, verification plan, flow and review
 table are in `doc/` (reStructuredText, start at `doc/index.rst`). Flow runs
 are recorded in `runs/`.
 
-![Routed layout of run P7g (commit 3e93d1a, scripts of 9689707)](runs/P7_route.png)
+![Routed layout of run P10c (commit 4ac7cdb)](runs/P10_route.png)
 
-The design is **not signed off**. Run P7 took the placed database of
-commit `3e93d1a` through the clock-tree stage of `9689707`, which
-flattens and splits the clock gates, and through global routing. Its
-detailed routing (P7g) ran one pass and left 72,755 violations, and the
-final stage took that database to a GDS, netlist, SPEF, abstract LEF and
-SS and FF Liberty views (`runs/P7_backend.rst`). Routed SS setup is
--79.6 ps, on SRAM write-data paths that carry the fakerams' hold buffers
-(estimates). The whole sign-off in both modes ran on it at commit
-`5a4f507`, whose RTL differs from P7's only in simulation assertions; its
-results stand in the table below and in `signoff/pending`.
-
-Run P8 starts from commit `a344e64`, with synthesis that keeps the RTL's
-register names, the `scan_en` repairs and the corrected latency monitor.
-It reached global routing in two hours with no overflow but -159.8 ps of
-setup, and was not detail-routed (`runs/P7_backend.rst`).
-
-The build folders of P7g and P8 did not survive a change of machine, so
-P7g's GDS and views no longer exist; their figures stand as recorded. Run
-P9 rebuilt the flow from an empty folder at `a244e38` to global routing:
-no overflow, setup +1.7 ps after repair there and -104.6 ps after the hold
-repair that followed it, which put 16 hold buffers behind the convergence
-point of an SRAM address path (`runs/P9_backend.rst`). Keeping 80 ps of
-setup slack in both hold repairs (P9b, `4825f81`) left setup at -104.6 ps
-and hold at -36.9 ps, and was reverted. No layout from commits after
-`9689707` is detail-routed yet.
+The design is **not signed off**. Run P10 built the frozen RTL from an
+empty build folder at commit `53cfd40` through synthesis, placement, scan,
+cloning, the clock tree (with the SRAM clocks set 40 ps ahead of the
+registers) and global routing, which ended with no overflow and -32.4 ps
+of SS setup, and one pass of detailed routing (48 minutes, 39,717
+violations). P10b took that routed database to a GDS, netlist, SPEF,
+abstract LEF and SS and FF Liberty views, and the whole sign-off ran on it
+in both modes (`signoff run --record`, `runs/signoff.csv`): routed SS
+setup -34.9 ps and hold -8.7 to -15.3 ps. P10c ran the new ECO stage on
+the same routed database at `4ac7cdb`: 747 hold buffers in front of
+endpoint pins and threshold-voltage swaps, then one pass of detailed
+routing. Its routed SS setup is -3.9 ps on two endpoints (`make
+routed-reports`). The cleaning pass of detailed routing has not run on a
+layout of the frozen RTL, so DRC and LVS stand on one pass
+(`runs/P10_backend.rst`).
 
 RTL freeze is declared at commit `4c9ce86`, the last change to `rtl/`.
 Its synthesized cells take 27,259.2 um2 with every flop counted at the
@@ -64,28 +54,28 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams | 15 of 15 bench items pass; datapath harness 12,992 lines bit-exact; 89 model tests pass; gatesim passes on both netlists of P7g from random starts | `make test` on `9c0befd`, `make unit` on the RTL of `3e93d1a`, sign-off on P7g at `5a4f507` | met on RTL and P7g's netlists |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams | 15 of 15 bench items pass; gatesim 22 of 22 on both netlists of P10b from random starts; datapath harness 12,992 lines bit-exact; 89 model tests pass | sign-off on P10b at `53cfd40`; `make unit` on the RTL of `3e93d1a` | met on RTL and P10b's netlists |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
-| one output sample a lane a clock (lane efficiency at least 0.95) | 0.980 (48,384 samples in 49,390 cycles) | bench `workload`, RTL of `3e93d1a` | met |
-| latency at most 28 cycles, equal for the three unit types | 24, 24, 24, also after a second arm in mid-traffic | bench `latency`, `basic8`, `basic10` at `9c0befd` | met |
-| about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 1.6022e+05 by sign-off's count (160,264 synthesized, 521 clock gates; 199,271 at P5) | `signoff run --only size` on P6's netlist, `3e93d1a` | **missed**, `cdlr:size` |
-| coverage 90% of lines and branches | 100% lines (3,366), 99.41% branches (1,010 of 1,016) | `make test` on `9c0befd` | met |
+| one output sample a lane a clock (lane efficiency at least 0.95) | 0.9796 (48,384 samples in 49,390 cycles) | bench `workload` in the whole sign-off run on P10b, `53cfd40` | met |
+| latency at most 28 cycles, equal for the three unit types | 24, 24, 24, also after a second arm in mid-traffic; equal on both netlists under gatesim | sign-off on P10b, `53cfd40` | met |
+| about 50,000 cells (sign-off ceiling 150,000, buffers and ties aside) | 1.605e+05 by sign-off's count (160,529 synthesized) | sign-off on P10b, `53cfd40` | **missed**, `cdlr:size` |
+| coverage 90% of lines and branches | 100% lines (3,367), 99.41% branches (1,012 of 1,018) | `signoff run --only ...coverage` at `555389b`; coverage passed on P10b | met |
 | mutants 85% of all, 70% in control | 29 of 30, 18 of 20; the 3 survivors answered by a unit test and two proofs in `make unit` | `make test` on `9c0befd` and `555389b`; `make unit` at `70298b0` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | worst slack -12.1 ps, TNS -159.7 ps after setup repair and detailed placement (P5 at `bc255fb`: +5.5 ps) | P6, `3e93d1a` | met |
-| 1.0 GHz at SS after routing | -79.6 ps on 72 of 75,768 endpoints, SRAM write-data paths through the fakerams' hold buffers (estimates; sign-off's slack check, both modes; `make routed-reports` gives TNS -1,278.3 ps; P6f: -52.8 ps) | P7g, `3e93d1a` with scripts of `9689707` | **missed** |
-| stage balance within 150 ps of the block's worst SS path | from routed SS timing, lane stages s00 and s13 lie within 150 ps of the block's worst path (-79.6 ps) and the other stages 241 to 742 ps from it | `make routed-reports` on P7g, `3e93d1a` with scripts of `9689707` | **missed** (stages too short) |
-| outline 1.6:1, start utilization 53% | core 326.592 x 204.120 um, 53.0% | P6 floorplan, `3e93d1a` | met |
+| 1.0 GHz at SS after routing | sign-off on P10b: -34.9 ps on 19 of 76,268 endpoints (`u_seq.issue_entry[4]_reg` into lane stage s00); after the ECO (P10c) `make routed-reports` reads -3.9 ps on 2 endpoints; paths through fakerams are estimates | P10b at `53cfd40`, P10c at `4ac7cdb` | **missed** |
+| stage balance within 150 ps of the block's worst SS path | from routed SS timing, lane stages s00 and s13 lie within 150 ps of the block's worst path (-3.9 ps) and the other stages 254 to 680 ps from it | `make routed-reports` on P10c, `4ac7cdb` | **missed** (stages too short) |
+| outline 1.6:1, start utilization 53% | core 326.592 x 204.120 um, 53.19% at the start, 60.68% on the final database | `make check-outline` on P10c, `4ac7cdb` | met |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
-| SLVT at most 28% of cells | 1,972 of 203,419 cells (0.97%) on the final database | `make check-slvt` on P7g, `3e93d1a` with scripts of `9689707` | met |
-| power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed globally on M2 to M7 without overflow (1,774,241 um) | P7, `3e93d1a` with scripts of `9689707` | grid and global routing only |
-| clock insertion 350 ps, skew 80 ps | `clk` 591.0 ps (at an SRAM clock pin) and 111.0 ps, `pclk` 276.8 ps and 25.6 ps, after the tree and its repairs (P7: 576.3 ps and 87.5 ps; P6b: 844.2 ps and 213.6 ps) | `make check-clock` on P9, `a244e38` | **missed** (`pclk` met) |
-| register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst paths (974 registers, largest fanout 3, worst slack +624.9 ps), so none was cloned | P6b, `3e93d1a` | met |
-| hold at every corner | routed P7g: -9.3 ps at SS (10 endpoints), -9.0 ps at TT (27), -10.8 ps at FF (73), on scan inputs (P6f: -72.9, -54.0 and -45.2 ps) | sign-off on P7g at `5a4f507` | **missed** |
-| slew, capacitance, fanout | 596 pins over the slew limit at SS, led by clock-gate test enables (`cg_copy_483/SE` 4.812 ns against 0.32) on `scan_en` leaves that the gate copies shared; fanout and capacitance pass; the repair of `3a32249` and `b8cb2cc` leaves no SE pin over the limit on P8's globally routed database (placement parasitics) | sign-off on P7g at `5a4f507`; P8 at `a344e64` | **missed** |
-| routing | all nets routed, 72,755 violations left after one pass of the detailed router, no antenna violation | P7g, `3e93d1a` with scripts of `9689707` and the routing of `1dda24e` | **missed** (cleaning stage not run) |
-| scan, four-state run, cloning, outline | scan shift through 16 chains (36,966 flops) of the final netlist, `make xcheck`, `make check-cloning` and `make check-outline` (final utilization 60.43%) pass | P7g, `3e93d1a` with scripts of `9689707`; scan shift with the script of `f84177d` | met |
-| IR drop 2% a rail, port budgets after the tree | the whole sign-off run on P7g had not reported these checks when this was written (power passes) | sign-off on P7g at `5a4f507` | open |
-| sign-off | whole run on P7g in both modes; when this was written lock, design, structure (with the listed constant outputs and unread inputs), bench, coverage, equiv, mutants, placement, parasitics, corners and grid had passed, and gatesim and power failed only on their pending rows, which are now removed; size, crossings (one item), rtl, electrical, slack, drc (16 rules in 143 sampled windows) and lvs (2,687 shorts) had failed with pending rows; ir, macros, routing, clocks, sdc, constrained and exceptions had not reported | `signoff run signoff/cdlr.toml --record` on P7g, at `5a4f507` | **not signed off** |
+| SLVT at most 28% of cells | 1,929 of 203,968 cells (0.95%) on the final database | `make check-slvt` on P10c, `4ac7cdb` | met |
+| power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
+| clock insertion 350 ps, skew 80 ps | `clk` 587.8 ps and 115.8 ps (the SRAM clock pins set 40 ps early on purpose, earliest 472.0 ps), `pclk` 276.8 ps and 25.6 ps, after the tree and its repairs; sign-off's clock check: clock-pin slew at TT up to 140.5 ps against 60 | `make check-clock` on P10, `53cfd40`; sign-off on P10b | **missed** (`pclk` met) |
+| register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst SS paths (974 registers, largest fanout 3, worst slack +647.3 ps), so none was cloned | `make check-cloning` on P10, `53cfd40` | met |
+| hold at every corner | sign-off on P10b: -8.7 ps at SS (21 endpoints), -9.5 ps at TT (39), -15.3 ps at FF (105), on scan inputs; P10c's ECO added 747 hold buffers at endpoint pins (-8.6 ps at FF left on one endpoint in the edit session), with no sign-off run yet | sign-off on P10b at `53cfd40`; P10c at `4ac7cdb` | **missed** |
+| slew, capacitance, fanout | 27 pins over the slew limit at SS, worst `u_seq.u_cdef_front.staged[145]_reg/D` 0.3404 ns against 0.32; capacitance and fanout pass | sign-off on P10b, `53cfd40` | **missed** |
+| routing | every net routed; one pass of the detailed router left 39,717 violations (P10c: 39,791), and sign-off's router check counts 46,182; the cleaning stage stopped on DRT-1231 | P10b at `53cfd40`, P10c at `4ac7cdb` | **missed** |
+| scan, four-state run, cloning, outline | scan shift through 16 chains (37,211 flops) of the final netlist passes on P10c (110 s); `make xcheck` and `make check-cloning` pass on P10b; `make check-outline` passes on P10c | P10b at `53cfd40`, P10c at `4ac7cdb` | met |
+| IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check fails on scan ports that the functional SDC times with no budget | sign-off on P10b, `53cfd40` | IR met; sdc **open** |
+| sign-off | whole run on P10b in both modes: 14 checks pass (equiv, gatesim, bench, coverage, mutants, placement, grid, parasitics, corners, power and more); crossings, macros, ir, constrained and exceptions failed only on stale pending rows, now removed; size, rtl, routing, drc, lvs, slack, clocks, electrical and sdc are open in `signoff/pending` | `signoff run signoff/cdlr.toml --record` on P10b, `53cfd40` | **not signed off** |
 
 ## Open items
 
@@ -108,44 +98,50 @@ of the project's own checks stand there under keys without a colon.
   horizontal passes and fewer, fuller lane stages would cut further. None
   of these is tried.
 * **Detailed routing not finished.** The router keeps each batch of workers
-  in memory until the batch ends. On gcells twice the global router's its
-  first pass peaked at 41.1 GB in run F2, where run F1 had grown past the
-  machine's 47 GB (`runs/D1_route_memory.rst`). F2 was lost with its
-  machine during its third pass (`runs/F2_backend.rst`). Detailed routing
-  is split into a first stage that saves its database after one pass and a
-  cleaning stage (`make route-clean`) that goes on from it. P6f's first
-  stage was given a bound of 1, which the router reads as its last pass
-  counted from 0, so it ran a second pass after the first (92 minutes,
-  72,463 violations, 36.0 GB at peak); the bound is now 0, and antenna
-  repair has moved to the cleaning stage. With that bound P7g's first stage
-  ran one pass (2 h 39 min, 72,755 violations, 34.2 GB at peak). The
-  cleaning stage has never run, so DRC and LVS stand on one or two passes.
-* **Clock tree.** The clock-tree stage now moves every gate behind
-  another gate onto the free clock with both enables ANDed, splits each
-  gate by location into copies of at most 48 registers (ICGx4 from 24),
-  and clusters the gates' clock pins by eight within 40 um (probe C2,
-  `runs/C2_clock_gates.rst`). On P6's placed database (run P7) `clk` then
-  has 576.3 ps of insertion and 87.5 ps of skew after the tree and its
-  repairs (P6b: 844.2 and 213.6), against 350 and 80. The port-to-root
-  wire (about 157 ps) and the builder's delay buffers (up to 190 ps on a
-  branch) are the largest parts left; a built trunk from the port is not
-  tried. Sign-off's equivalence check passes on P7g's final netlist with
-  these edits.
-* **Stage balance** (requirement 5). From routed SS timing of P6f, the
+  in memory until the batch ends, so it runs on gcells twice the global
+  router's (`runs/D1_route_memory.rst`). Detailed routing is split into a
+  first stage that saves its database after one pass and a cleaning stage
+  (`make route-clean`) that goes on from it. In P10 the first pass took 48
+  minutes and 34.1 GB at peak and left 39,717 violations with every net
+  routed. The cleaning stage, started on that database, stopped in its
+  first pass on a pin without an access point (DRT-1231), because it takes
+  the access points of global routing, which a routed database does not
+  carry. No layout of the frozen RTL has been cleaned, so DRC, LVS and
+  sign-off's routing check stand on one pass.
+* **ECO stage.** `make eco` removes the hold buffers on the worst paths to
+  failing SS endpoints, puts a hold buffer in front of each endpoint pin
+  that then misses hold, swaps setup-critical cells to SLVT, routes the
+  design globally again and runs the detailed router in a session of its
+  own. On P10's first routed database (P10c) it took SS setup from -34.9
+  to -3.9 ps by `make routed-reports`. It has not had a sign-off timing
+  run, and on a cleaned database it has not run at all.
+* **Clock tree.** The clock-tree stage moves every gate behind another
+  gate onto the free clock with both enables ANDed, splits each gate by
+  location into copies of at most 48 registers (ICGx4 from 24), clusters
+  the gates' clock pins by eight within 40 um (probe C2,
+  `runs/C2_clock_gates.rst`), and hangs the SRAM clock pins 40 ps ahead of
+  the registers' mean arrival. In P10 `clk` has 587.8 ps of insertion and
+  115.8 ps of skew after the tree and its repairs, against 350 and 80, and
+  sign-off finds clock-pin slew at TT up to 140.5 ps against 60. The
+  port-to-root wire (about 157 ps) and the builder's delay buffers are the
+  largest parts of the insertion; a built trunk from the port is not tried.
+  Setting the SRAM clocks early took setup at global routing from -104.6
+  ps (P9) to -32.4 ps.
+* **Stage balance** (requirement 5). From routed SS timing of P10c, the
   lane's stages s00 and s13 lie within 150 ps of the block's worst path
-  (-52.8 ps) and the other stages 255 to 501 ps from it, so they are too
+  (-3.9 ps) and the other stages 254 to 680 ps from it, so they are too
   short rather than too long. Fewer, fuller lane stages would close the gap
   and cut flops, which we have not tried.
 * **RTL against the final netlist.** Sign-off's rtl check pairs registers
-  by name. On P6f and P7g 1,755 of 38,345 registers and 20 SRAM inputs fail
-  it, because synthesis widened the direction search's arrays, merged equal
-  flops and recoded four state machines. Synthesis now keeps every
-  register's name and encoding (`c205c0d`). A probe of the check on the
-  unplaced netlist of that script found 1,159 failing registers, none of
-  them differing, all through registers without a partner: flops that
-  Yosys takes as constant from an undefined power-up value
-  (`u_sb.grid_mask[s][0]`, bits of `u_out.desc_fifo`) and sign-copy bits
-  that `wreduce` removes. P8 is the first run with this synthesis.
+  by name. Synthesis keeps every register's name and encoding
+  (`c205c0d`), and on P10b's final netlist 1,159 of 39,067 registers and 20
+  of 855 SRAM inputs (`u_band_y1` address and enables) still fail it. Sign-off
+  reports that every difference comes through 80 RTL registers and 8
+  netlist registers without a partner: flops that Yosys takes as constant
+  from an undefined power-up value, sign-copy bits that `wreduce` removes,
+  and re-encoded state registers (`u_dir.state`, `u_out.fill_index`).
+  Sign-off's equiv check, which compares the synthesized netlist with the
+  final one, passes.
 * **Mutants.** Three of 50 survive sign-off's draw, which counts only the
   top-level bench, and each now has an answer in `make unit`. The control
   bench reads `LATENCY` with every monitor bit inverted, which kills the
@@ -157,17 +153,18 @@ of the project's own checks stand there under keys without a colon.
   inverted reset value of `prm_word_valid` leaves every parameter of a
   running slot as in the RTL. Each proof also runs a variant that must fail
   and does. Their cuts are listed in `doc/verification.rst`.
-* **Gate-level simulation from random starts** passes on P7g's netlists
-  (22 of 23 items; the 23rd asked for the pending row to go). On P6 the
-  bench's AXI slave had taken the master's random power-up handshakes in
-  the first cycles, before the reset had passed the synchronizers, and the
-  RTL's assertions had fired before reset. The slave now waits for the
-  power-up reset and the assertions for their unit's first reset. No RTL
-  state was found unreset.
-* **Back-end scripts not yet run to the end.** The cleaning stage of
-  detailed routing (`make route-clean`, with antenna repair) and `make
-  signoff` have never run. `make final`, `make views` and `make
-  routed-reports` ran on P6f and P7g, with the first routed database.
+* **Gate-level simulation from random starts** passes on P10b's netlists
+  (22 of 22 items). The bench's AXI slave waits for the power-up reset and
+  the RTL's assertions for their unit's first reset. No RTL state was found
+  unreset.
+* **Back-end scripts not yet run to the end.** `make signoff` has not run
+  as one command: P10 ran `make route`, `make FINISH_FROM=first final views
+  routed-reports`, `signoff run --record` and the project's scripts one
+  after another. Run without `FINISH_FROM=first`, the scripts that read the
+  final database make the cleaning stage first, which stops as described
+  above. The ECO stage repeats the global routing stage's layer
+  adjustments and the first routing stage's gcell doubling instead of
+  sharing them, so that P10's stage stamps stayed valid.
 * **Repeated arithmetic helpers.** The 3:2 compressor and Booth-digit
   functions are written once in each arithmetic unit (Wiener filter,
   self-guided combination, CDEF filter, direction search, box front, output
@@ -186,11 +183,9 @@ of the project's own checks stand there under keys without a colon.
   the design review's R5, R6 and R12 stay planned.
 * **Throughput at the plan's two lanes** would be 0.852 (run S1), because
   direction search and link fill do not keep up between segments.
-* **Test time.** The bench runs took 41 s together at `95e8b19` on a
-  loaded machine (`signoff run --only bench`; 67 s in P7g's sign-off run)
-  against the 40 s aimed at, and CI took 53 minutes (3,181 s) at the last
-  landing, against the aim of 20. Synthesis that keeps every register's
-  name takes 18 minutes in place of 7.
+* **Test time.** The bench check took 298 s in P10b's whole sign-off run,
+  beside a routing run, against the 40 s aimed at for the bench runs, and
+  CI took 26 minutes (1,571 s) at the last landing, against the aim of 20.
 
 ## Building and testing
 
@@ -215,17 +210,16 @@ takes 8 minutes and global placement 3. `make place` continues through
 electrical repair, setup repair and detailed placement (42 minutes from an
 empty build in P6). `make route` runs the scan stitch, cloning, the clock
 tree, global routing and the first pass of detailed routing, `make
-route-clean` the cleaning stage of detailed routing, and `make final` the
-final stage, the GDS and the routed picture (`FINISH_FROM=first` takes the
-first routed database instead of the cleaned one). `make views` writes the
+route-clean` the cleaning stage of detailed routing, `make eco` the ECO on
+the routed database, and `make final` the final stage, the GDS and the
+routed picture (`FINISH_FROM=first` takes the first routed database
+instead of the cleaned one into the ECO). `make views` writes the
 Liberty views, and `make signoff` runs the whole sign-off on the result
 followed by the project's own scripts. Each flow stage writes its own
 database and runs again only when the content of its inputs changes.
 
-`runs/signoff.csv` holds the figures that `signoff run --record` wrote.
-So far that is one run of the checks that need no layout (lock, design,
-bench, coverage, mutants and size) on the frozen RTL, from the build of
-run P6.
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote in
+the whole run on P10b (commit `53cfd40`).
 
 The project's own checks beyond sign-off are `make check-outline`,
 `make check-slvt`, `make check-scan` (scan shift simulation),
