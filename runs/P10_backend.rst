@@ -169,10 +169,13 @@ hand-off views and ``make routed-reports``.
      - -3.9 ps (TNS -6.2, 2 endpoints)
    * - SS setup, sign-off
      - -34.9 ps (19 of 76,268 endpoints)
-     - not run
+     - -3.9 ps (2 endpoints, -6.2 ps in all)
    * - hold, sign-off, SS / TT / FF
      - -8.7 / -9.5 / -15.3 ps (21 / 39 / 105 endpoints)
-     - not run
+     - met / -2.1 / -6.4 ps (0 / 1 / 1 endpoint)
+   * - pins over the slew limit at SS, sign-off
+     - 27 (worst 0.3404 ns against 0.32)
+     - 17 (worst 0.3422 ns)
    * - detailed routing, router's report
      - 39,717 violations
      - 39,791 violations
@@ -209,10 +212,11 @@ What failed or went unchecked
   routes with the access points that global routing found
   (``-no_pin_access``), which a routed database does not carry back. It was
   started by make, not by choice, and is not fixed.
-* P10c has not had a sign-off timing run; a run of the slack and
-  electrical checks on it was started and had not ended when this was
-  written.
-* P10c's hold figures after the ECO come from the edit session, with the
-  new nets unextracted.
+* P10c had only the slack and electrical checks of sign-off
+  (``signoff run --only slack,electrical``, 34 min), in both modes. Its one
+  hold miss at TT and FF is the endpoint that the edit session left
+  (``u_seq.g_lane[0].u_lane/s13_a1[65]_reg/D``), and its two setup misses
+  are ``u_seq.u_box_front.s00_window[222]_reg`` and
+  ``u_seq.u_rlb.line_row[3032]_reg``. No other check ran on P10c.
 * The ECO removed 16 hold buffers on paths that no longer set the worst
   slack once routed, and its effect on those paths was not read.

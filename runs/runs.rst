@@ -411,10 +411,10 @@ own.
      - :doc:`P10_backend`
    * - P10c
      - ``4ac7cdb``: ECO on P10's first routed database (747 hold buffers at endpoint pins, threshold-voltage swaps, one pass of detailed routing)
-     - final, views and routed reports
+     - final, views, routed reports, and sign-off's slack and electrical checks
      - -3.9
      - -6.2
-     - -8.6 in the edit session
+     - -6.4
      - 0
      - 39,791
      - 32,363.5 without taps and fill

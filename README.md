@@ -27,8 +27,8 @@ in both modes (`signoff run --record`, `runs/signoff.csv`): routed SS
 setup -34.9 ps and hold -8.7 to -15.3 ps. P10c ran the new ECO stage on
 the same routed database at `4ac7cdb`: 747 hold buffers in front of
 endpoint pins and threshold-voltage swaps, then one pass of detailed
-routing. Its routed SS setup is -3.9 ps on two endpoints (`make
-routed-reports`). The cleaning pass of detailed routing has not run on a
+routing. Sign-off's slack check on it reads -3.9 ps of SS setup on two
+endpoints and hold met at SS and missed by 6.4 ps on one endpoint at FF. The cleaning pass of detailed routing has not run on a
 layout of the frozen RTL, so DRC and LVS stand on one pass
 (`runs/P10_backend.rst`).
 
@@ -62,7 +62,7 @@ typical-only Liberty and are estimates.
 | coverage 90% of lines and branches | 100% lines (3,367), 99.41% branches (1,012 of 1,018) | `signoff run --only ...coverage` at `555389b`; coverage passed on P10b | met |
 | mutants 85% of all, 70% in control | 29 of 30, 18 of 20; the 3 survivors answered by a unit test and two proofs in `make unit` | `make test` on `9c0befd` and `555389b`; `make unit` at `70298b0` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | worst slack -12.1 ps, TNS -159.7 ps after setup repair and detailed placement (P5 at `bc255fb`: +5.5 ps) | P6, `3e93d1a` | met |
-| 1.0 GHz at SS after routing | sign-off on P10b: -34.9 ps on 19 of 76,268 endpoints (`u_seq.issue_entry[4]_reg` into lane stage s00); after the ECO (P10c) `make routed-reports` reads -3.9 ps on 2 endpoints; paths through fakerams are estimates | P10b at `53cfd40`, P10c at `4ac7cdb` | **missed** |
+| 1.0 GHz at SS after routing | sign-off on P10c (after the ECO): -3.9 ps on 2 of 76,268 endpoints (`u_seq.u_rlb.tap_source[45]_reg` into `u_seq.u_box_front.s00_window[222]_reg`); P10b before it: -34.9 ps on 19; paths through fakerams are estimates | `signoff run --only slack,electrical` on P10c at `4ac7cdb`; whole run on P10b at `53cfd40` | **missed** by 3.9 ps |
 | stage balance within 150 ps of the block's worst SS path | from routed SS timing, lane stages s00 and s13 lie within 150 ps of the block's worst path (-3.9 ps) and the other stages 254 to 680 ps from it | `make routed-reports` on P10c, `4ac7cdb` | **missed** (stages too short) |
 | outline 1.6:1, start utilization 53% | core 326.592 x 204.120 um, 53.19% at the start, 60.68% on the final database | `make check-outline` on P10c, `4ac7cdb` | met |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
@@ -70,8 +70,8 @@ typical-only Liberty and are estimates.
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
 | clock insertion 350 ps, skew 80 ps | `clk` 587.8 ps and 115.8 ps (the SRAM clock pins set 40 ps early on purpose, earliest 472.0 ps), `pclk` 276.8 ps and 25.6 ps, after the tree and its repairs; sign-off's clock check: clock-pin slew at TT up to 140.5 ps against 60 | `make check-clock` on P10, `53cfd40`; sign-off on P10b | **missed** (`pclk` met) |
 | register cloning (requirement 6) | no `prm_*` register starts one of the 100 worst SS paths (974 registers, largest fanout 3, worst slack +647.3 ps), so none was cloned | `make check-cloning` on P10, `53cfd40` | met |
-| hold at every corner | sign-off on P10b: -8.7 ps at SS (21 endpoints), -9.5 ps at TT (39), -15.3 ps at FF (105), on scan inputs; P10c's ECO added 747 hold buffers at endpoint pins (-8.6 ps at FF left on one endpoint in the edit session), with no sign-off run yet | sign-off on P10b at `53cfd40`; P10c at `4ac7cdb` | **missed** |
-| slew, capacitance, fanout | 27 pins over the slew limit at SS, worst `u_seq.u_cdef_front.staged[145]_reg/D` 0.3404 ns against 0.32; capacitance and fanout pass | sign-off on P10b, `53cfd40` | **missed** |
+| hold at every corner | sign-off on P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint (`u_seq.g_lane[0].u_lane/s13_a1[65]_reg/D`, which the ECO left for want of setup slack); P10b before the ECO: -8.7, -9.5 and -15.3 ps on 21, 39 and 105 endpoints | P10c at `4ac7cdb`, P10b at `53cfd40` | **missed** |
+| slew, capacitance, fanout | 17 pins over the slew limit at SS on P10c, worst `u_seq.u_cdef_front.staged[145]_reg/D` 0.3422 ns against 0.32 (P10b: 27); capacitance and fanout pass | sign-off on P10c at `4ac7cdb` and P10b at `53cfd40` | **missed** |
 | routing | every net routed; one pass of the detailed router left 39,717 violations (P10c: 39,791), and sign-off's router check counts 46,182; the cleaning stage stopped on DRT-1231 | P10b at `53cfd40`, P10c at `4ac7cdb` | **missed** |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (37,211 flops) of the final netlist passes on P10c (110 s); `make xcheck` and `make check-cloning` pass on P10b; `make check-outline` passes on P10c | P10b at `53cfd40`, P10c at `4ac7cdb` | met |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check fails on scan ports that the functional SDC times with no budget | sign-off on P10b, `53cfd40` | IR met; sdc **open** |
@@ -112,9 +112,10 @@ of the project's own checks stand there under keys without a colon.
   failing SS endpoints, puts a hold buffer in front of each endpoint pin
   that then misses hold, swaps setup-critical cells to SLVT, routes the
   design globally again and runs the detailed router in a session of its
-  own. On P10's first routed database (P10c) it took SS setup from -34.9
-  to -3.9 ps by `make routed-reports`. It has not had a sign-off timing
-  run, and on a cleaned database it has not run at all.
+  own. On P10's first routed database (P10c) it took sign-off's SS setup
+  from -34.9 to -3.9 ps and its worst hold from -15.3 to -6.4 ps. Only the
+  slack and electrical checks ran on P10c, and on a cleaned database the
+  stage has not run at all.
 * **Clock tree.** The clock-tree stage moves every gate behind another
   gate onto the free clock with both enables ANDed, splits each gate by
   location into copies of at most 48 registers (ICGx4 from 24), clusters
