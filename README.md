@@ -232,7 +232,8 @@ Tools the project needs, all used where they are installed:
 | tool | used for |
 |---|---|
 | `signoff` | the project's sign-off; only SIGNOFF PASS is signed off |
-| Yosys with `read_slang`, ABC | synthesis |
+| Yosys with `read_slang`, ABC | synthesis, and the register-correspondence proof of a mutant in `make unit` |
+| SymbiYosys (`sby`) with Yices | the k-induction proof of a mutant in `make unit` |
 | OpenROAD | floorplan, power grid, placement, clock tree, routing, timing |
 | Verilator 5 | the bench, unit tests, datapath harness, scan shift simulation |
 | Icarus Verilog 13 | the four-state run |
