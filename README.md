@@ -186,7 +186,8 @@ of the project's own checks stand there under keys without a colon.
   direction search and link fill do not keep up between segments.
 * **Test time.** The bench check took 298 s in P10b's whole sign-off run,
   beside a routing run, against the 40 s aimed at for the bench runs, and
-  CI took 26 minutes (1,571 s) at the last landing, against the aim of 20.
+  `.ci/run` on a clean clone of `0ee7d24` took 32 minutes (1,902 s, beside
+  a sign-off run), against the aim of 20.
 
 ## Building and testing
 
