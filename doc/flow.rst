@@ -511,8 +511,8 @@ routed database and that SPEF.
 * The listed hold buffers are removed. Hold repair puts its buffers where a
   short path leaves a long one, which on a net that feeds several SRAMs lies
   ahead of the split.
-* Every endpoint that then misses hold at SS or FF by less than 5 ps of
-  margin gets a BUFx2 in front of its own pin, in up to six rounds, as long
+* Every endpoint whose hold slack at SS or FF is then below 5 ps gets a
+  BUFx2 in front of its own pin, in up to six rounds, as long
   as its setup slack is at least 40 ps. The endpoints left are listed in the
   log.
 * SS setup misses are given to ``repair_timing`` with threshold-voltage
@@ -526,7 +526,10 @@ routed database and that SPEF.
 
 ``flow/eco_route.tcl`` then runs the detailed router in a session without
 the timing data, which in P10 took the edit session past the machine's
-memory. From the first routed database it makes one pass, and from the
+memory. It doubles the gcells, as the first routing stage does, and
+removes every signal and clock wire first, since the router's first pass
+routes every net again from its guides in any case and the old wires only
+cost memory. From the first routed database it makes one pass, and from the
 cleaned one it runs until it stops by itself. ``eco_edit.rpt`` gives the
 buffers removed and added, the hold endpoints left and the nets whose wires
 were removed, and ``eco_route.rpt`` the router's violation and antenna

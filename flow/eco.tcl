@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
 # REMOVALS
 # The nets on both sides of a removed buffer are recorded, since either may
 # be the one that is kept.
@@ -47,9 +48,9 @@ print_slack [format "after removing %d hold buffers" [llength $eco_removals]]
 
 # HOLD AT THE PIN
 # Each endpoint that misses hold gets a buffer in front of its own pin, so
-# no other load of the net is delayed. The endpoints are named before the
-# first insertion, since an edit leaves the found paths invalid. An endpoint without the setup slack
-# for another buffer is left and reported.
+# no other load of the net is delayed. An endpoint without the setup slack
+# for another buffer is left and reported. The endpoints are named before
+# the first insertion, since an edit leaves the found paths invalid.
 set hold_margin 5.0
 set setup_reserve 40.0
 set buffer_cell BUFx2_ASAP7_75t_L

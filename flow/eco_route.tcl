@@ -5,7 +5,7 @@ set report_dir $::env(REPORT_DIR)
 set_thread_count $route_threads
 
 # GCELL GRID
-# Global routing in the edit session left the router's 0.57 um gcells, on
+# Global routing in the edit session left its own 0.57 um gcells, on
 # which the router's workers took 35 GB by a tenth of the pass in run P10.
 # The gcells are doubled as in the first routing stage.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

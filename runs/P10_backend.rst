@@ -128,22 +128,25 @@ own SPEF. One endpoint was left with hold missed at FF
 before the swaps, was below the 40 ps reserve. Swapping before the hold
 step would have left it more setup slack; that order was not tried.
 
-Four tries of the ECO stopped before its routing finished, each on a fault
+Six tries of the ECO stopped before its routing finished, each on a fault
 of the stage that the next commit fixed:
 
-* the removal of a buffer stopped the incremental global router
-  (``GRT-0703``), also with the design routed globally first, so the edits
-  now run with no incremental routing and the design is routed globally
-  once afterwards;
+* the first plan judged timing straight after extraction, found no failing
+  setup endpoint, and was stopped once the SPEF read back showed -34.9 ps;
+* twice the removal of a buffer stopped the incremental global router
+  (``GRT-0703``), the second time with the design routed globally first,
+  so the edits now run with no incremental routing and the design is
+  routed globally once afterwards;
 * the detailed router stopped on flop pins moved to a new hold buffer
   (``DRT-1231``: ``Pin u_seq.u_box_front.line0\[1496\]_reg/D does not have
   access point``), and the session, which also held the timing data, was
   killed by the kernel at 39 GB, so pin access is now found before global
   routing and the router runs in a session of its own;
-* that session ran on the edit session's 0.57 um gcells, and on doubled
-  gcells with the old wires loaded it still reached 28.4 GB by a fifth of
-  the pass (21.5 GB in the first routing stage), beside the sign-off run;
-  it was stopped, and the wires are now removed before the pass.
+* that session ran on the edit session's 0.57 um gcells and reached 35 GB
+  by a tenth of the pass, and was stopped, so the gcells are now doubled;
+* on doubled gcells with the old wires loaded it reached 28.4 GB by a fifth
+  of the pass (21.5 GB in the first routing stage), beside the sign-off
+  run, and was stopped, so the wires are now removed before the pass.
 
 With the wires removed the ECO's pass took 43 min 37 s and 32.0 GB at
 peak, and left 39,791 violations with every net routed (the first pass:
