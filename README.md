@@ -126,8 +126,8 @@ of the project's own checks stand there under keys without a colon.
   sign-off finds clock-pin slew at TT up to 140.5 ps against 60. The
   port-to-root wire (about 157 ps) and the builder's delay buffers are the
   largest parts of the insertion; a built trunk from the port is not tried.
-  Setting the SRAM clocks early took setup at global routing from -104.6
-  ps (P9) to -32.4 ps.
+  With the SRAM clocks set early, setup at global routing read -32.4 ps,
+  against -104.6 ps in P9.
 * **Stage balance** (requirement 5). From routed SS timing of P10c, the
   lane's stages s00 and s13 lie within 150 ps of the block's worst path
   (-3.9 ps) and the other stages 254 to 680 ps from it, so they are too
