@@ -28,9 +28,11 @@ setup -34.9 ps and hold -8.7 to -15.3 ps. P10c ran the new ECO stage on
 the same routed database at `4ac7cdb`: 747 hold buffers in front of
 endpoint pins and threshold-voltage swaps, then one pass of detailed
 routing. Sign-off's slack check on it reads -3.9 ps of SS setup on two
-endpoints and hold met at SS and missed by 6.4 ps on one endpoint at FF. The cleaning pass of detailed routing has not run on a
-layout of the frozen RTL, so DRC and LVS stand on one pass
-(`runs/P10_backend.rst`).
+endpoints and hold met at SS and missed by 6.4 ps on one endpoint at FF.
+The cleaning stage of detailed routing stopped on DRT-1231 when it was
+started on P10's routed database, so DRC and LVS stand on one pass
+(`runs/P10_backend.rst`). The ECO scripts have had comment changes since
+`4ac7cdb`, which make the stage run again in a new build.
 
 RTL freeze is declared at commit `4c9ce86`, the last change to `rtl/`.
 Its synthesized cells take 27,259.2 um2 with every flop counted at the
