@@ -3,6 +3,12 @@ read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source [file dirname [info script]]/parasitics.tcl
+# The clock wires are estimated on the layers that the tree is routed on,
+# as in the tree stage. With the platform's 51 ohm/um, the placement
+# estimate that hold repair uses below gave the clock 87 ps of hold misses
+# that global-route parasitics did not show (run P14: 8,241 hold buffers,
+# and setup went from +0.01 to -103.4 ps).
+set_wire_rc -clock -layers $clock_wire_layers
 set_dont_use $dont_use_cells
 
 set report_dir $::env(REPORT_DIR)
@@ -35,6 +41,10 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/grt_worst_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/grt_worst_hold.rpt
 
 # Repair only when global-route wires cost slack. Changed nets are routed
 # again incrementally.
@@ -61,6 +71,8 @@ if {[sta::worst_slack_scene $ss max] < 0 || [sta::worst_slack_scene $ss min] < 0
     report_tns
     report_worst_slack -min
     report_tns -min
+    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/grt_repaired_worst_paths.rpt
 }
 check_placement -verbose
 
