@@ -54,7 +54,7 @@ $(GRT_DB): $(HASH_DIR)/global_route.sha
 	$(call openroad_stage,flow/global_route.tcl,$(CTS_DB),$@)
 
 $(HASH_DIR)/detail_route.sha: $(GRT_DB) FORCE
-	$(call stamp,detail_route,$(GRT_DB) flow/detail_route.tcl flow/parasitics.tcl $(FLOW_COMMON))
+	$(call stamp,detail_route,$(GRT_DB) flow/detail_route.tcl flow/route_passes.tcl flow/parasitics.tcl $(FLOW_COMMON))
 
 $(FIRST_ROUTE_DB): $(HASH_DIR)/detail_route.sha
 	$(call openroad_stage,flow/detail_route.tcl,$(GRT_DB),$@)
@@ -84,7 +84,7 @@ $(ECO_EDIT_DB): $(HASH_DIR)/eco.sha
 	@cat $(REPORT_DIR)/eco_edit.rpt
 
 $(HASH_DIR)/eco_route.sha: $(ECO_EDIT_DB) FORCE
-	$(call stamp,eco_route,$(ECO_EDIT_DB) flow/eco_route.tcl $(FLOW_COMMON))
+	$(call stamp,eco_route,$(ECO_EDIT_DB) flow/eco_route.tcl flow/route_passes.tcl $(FLOW_COMMON))
 
 $(ECO_DB): $(HASH_DIR)/eco_route.sha
 	$(call openroad_stage,flow/eco_route.tcl,$(ECO_EDIT_DB),$@)

@@ -8,15 +8,6 @@ file mkdir $report_dir
 
 set_thread_count $route_threads
 
-# FIRST PASS
-# The first routing of a netlist stops after its first pass and saves the
-# database, because each pass at this size takes about 50 minutes and the
-# router writes nothing until it ends. The ECO's routing session goes on
-# from that database and repairs what is left. The router counts its passes
-# from 0 and stops after the one given, so 0 is a single pass. Run P6f was
-# given 1 and went on into a second pass.
-set end_iteration 0
-
 # GCELL GRID
 # The router keeps every worker of a batch in memory until the batch ends,
 # and at the global router's 0.57 um gcells the first pass grew by 20 GB for
@@ -32,10 +23,14 @@ $gcell_grid resetGrid
 $gcell_grid addGridPatternX [lindex $gcell_x 0] [expr {([llength $gcell_x] + 1) / 2}] $gcell_step
 $gcell_grid addGridPatternY [lindex $gcell_y 0] [expr {([llength $gcell_y] + 1) / 2}] $gcell_step
 
+# ROUTING
 # Pin access was found at global routing and kept up to date by its
 # incremental repairs, so the router takes the access points from the
-# database.
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $end_iteration -no_pin_access
+# database. The router is driven pass by pass, so that the session ends
+# between passes within ROUTE_MINUTES and writes what it has.
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -no_pin_access -single_step_dr
+source [file dirname [info script]]/route_passes.tcl
+lassign [route_passes ALL $report_dir/route_passes.rpt] pass violations stop_reason
 
 # ANTENNAS
 # Reported only, since each further routing costs a pass at this size.
@@ -47,6 +42,9 @@ set routed [design_is_routed -verbose]
 set drc_violations [regexp -all -line {^\s*violation type:} [read [open $report_dir/route_drc.rpt]]]
 set summary [open $report_dir/route.rpt w]
 puts $summary "all_nets_routed $routed"
+puts $summary "passes $pass"
+puts $summary "stop_reason {$stop_reason}"
+puts $summary "router_violations $violations"
 puts $summary "drc_violations $drc_violations"
 puts $summary "antenna_violations $antenna_violations"
 close $summary
