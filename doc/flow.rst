@@ -290,8 +290,12 @@ on M4 to M7, so nothing but supply straps uses M8 and M9.
 Placement
 ---------
 
-Global placement is routability-driven at a target density of 0.60, with
-the functional SDC. Timing-driven placement rebuffered the whole design at
+Global placement is routability-driven at a target density of 0.70, with
+the functional SDC. At 0.60 the cells filled 0.58 of the free area and
+placement diverged (P12). At 0.70 it still diverged near its end at the
+placer's default density penalty growth of 1.05 a step, and fell back to an
+iteration at 21.8% overflow (P13, P14). At 1.03 it converges to 10%
+overflow, with 4% less wire length, on P14's database. Timing-driven placement rebuffered the whole design at
 each of its checkpoints and had not finished after 80 minutes (run P1), so
 timing is repaired after placement. Setup is timed at SS and hold at FF, and
 the SDC applies the 5% OCV derates (10% on the fakerams, whose Liberty is
@@ -702,7 +706,11 @@ corners with a margin of 10 ps, and the design is legalized again. Farther
 off, the misses are long RTL paths, and setup repair after the tree does not
 end within a run at this size. Global routing applies the same window. It
 repairs hold from placement estimates, because with global-route parasitics
-the repair routes the design again after every buffer that it adds.
+the repair routes the design again after every buffer that it adds. Those
+estimates take the clock wires on M6 and M7, as the tree stage does: with
+the platform's 51 ohm/um they showed P14 7,017 hold misses that global-route
+parasitics did not, and the 8,241 buffers added for them took setup from
++0.01 to -103.4 ps (run P15).
 
 ``scripts/clock_report.tcl`` measures the late arrival of the rising edge at
 every register and SRAM clock pin at SS, with the same M6/M7 estimate of
@@ -730,16 +738,26 @@ D1). The router takes the access points that global routing found and kept
 current from the database. The ASAP7 technology LEF has no antenna rules,
 so the antenna checks are expected to find nothing and only report.
 
-Detailed routing is split over two sessions, because a pass takes 45 to 60
-minutes at this size, a session peaks at about 34 GB, and the router writes
-nothing until it ends:
+Detailed routing runs in two sessions, because a pass takes 45 to 75
+minutes at this size, a session peaks at about 34 GB, and a session stopped
+inside a pass writes nothing. Both drive the router pass by pass
+(``detailed_route -single_step_dr`` and ``drt::step_dr``, in
+``flow/route_passes.tcl``) and stop between passes:
 
-* ``make route`` runs the first pass alone (``-droute_end_iter 0``) and
-  saves ``5_2_route.odb`` with the violations left in it. Its reports are
-  ``route_drc.rpt`` and ``route.rpt``.
+* ``make route`` rips up and routes every net in its first pass, then runs
+  the router's repair schedule from its fourth iteration on, and saves
+  ``5_2_route.odb``. Its reports are ``route_passes.rpt``, ``route_drc.rpt``
+  and ``route.rpt``.
 * ``make eco`` (or ``make route-clean``) plans and makes the ECO on that
-  database, and its routing session then repairs the first pass's
-  violations together with the ECO's own nets, as described below.
+  database, and its routing session then routes the ECO's nets and repairs
+  what is left, as described below.
+
+The repair stops once no violation is left, once ten passes have not cut the
+best count by a further 2%, or when the next pass, taken as long as the
+last, would end past ``ROUTE_MINUTES`` minutes of routing. Until P15 the
+first session stopped after one pass, and the ECO session's restart then
+routed about 10% of the nets again between fixed wires, which left a third
+more violations than the first pass (run D2).
 
 ECO and cleaning
 ^^^^^^^^^^^^^^^^
@@ -770,25 +788,14 @@ SPEF.
 
 ``flow/eco_route.tcl`` then runs the detailed router in a session without
 the timing data, which in P10 took the edit session past the machine's
-memory. It doubles the gcells and keeps the first pass's wires. A router
+memory. It doubles the gcells and keeps the first routing's wires. A router
 started on a design with wires begins again at its iteration 0, whose three
 rip-up-all passes then leave every wired net alone and only route the nets
-without wires, so the session drives the router pass by pass
-(``detailed_route -single_step_dr`` and ``drt::step_dr``):
-
-* one such pass routes the ECO's nets and finds the violations of the whole
-  design,
-* the router's own repair schedule follows from its fourth iteration on,
-  with its default costs,
-* the repair stops once no violation is left, once ten passes have not cut
-  the best count by a further 2%, or when the next pass, taken as long as
-  the last, would end past ``ROUTE_MINUTES`` minutes of routing.
-
-The limit is only checked between passes, and a session stopped inside a
-pass writes nothing. On P10's ECO database (run D2) the first pass took 76
+without wires. The session runs one such pass, which routes the ECO's nets
+and finds the violations of the whole design, and goes straight on to the
+repair schedule. On P10's ECO database (run D2) that first pass took 76
 minutes and 33.5 GB on 8 threads and the first repair pass would have taken
-about 2 h 20 min, so a whole cleaning needs several hours of a machine that
-can give the router about 34 GB throughout.
+about 2 h 20 min on its 78,926 violations.
 
 In that first pass a worker stops the run with DRT-1231 (a pin without an
 access point) on a pin that its wires reach while every access point of the
