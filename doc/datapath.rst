@@ -144,18 +144,40 @@ chroma, and pushes the next band row when the line ends. Lane ``l`` in clock
   issue, at column ``LANES*p+l+6``. The row counts as complete when its last
   result is written.
 
-A row may start only if it lands in line buffer row 10 or lower. A line takes
+A row may start only if it lands in line buffer row 11 or lower. A line takes
 9 clocks for luma and 5 for chroma at ``LANES`` = 2, and 17 and 9 at
 ``LANES`` = 1, including the start clock.
 
 Restoration line buffer
 -----------------------
 
-The line buffer holds 11 rows of 28 samples (chroma uses 20). Every CDEF row
+The line buffer holds 12 rows of 28 samples (chroma uses 20). Every CDEF row
 of every job gets a stream index, counted across jobs. Row 3 of the buffer
 holds the output front's current line, and the whole buffer shifts up by one
 row when an output line ends, so a CDEF row with stream index ``s`` sits in
 row ``s - out_stream + 3``.
+
+Rows 0 to 6 hold the output line's window, and the rows below it let the CDEF
+front run ahead. The depth is set by the job changes of a piece. When a job's
+last output line ends, the rows below it hold the job's ``t`` trailing context
+lines and the first lines of the next job, whose first output line needs its
+``c`` leading context lines and its lines 0 to 3. The CDEF front can issue the
+rest only once the output front has stepped past the trailing lines, so
+``c + t + 8 - ROWS`` lines are left at the change. Besides its steps, the
+output front then waits for those lines at the pace of the next job's plane,
+and for ``CDEF_LAT+1`` and readiness after the last of them.
+
+* Between two jobs of a piece with V ends (``c = t = 3``), 11 rows left three
+  lines. In ``workload_grid`` the output front then waited 45 clocks from a
+  job's last line to the first line of a chroma job and 95 to that of a luma
+  job, and a piece after a crossing, which waited 53, 45 and 45 clocks, took
+  210 clocks against the stall bound of 192 (rule H3 of :doc:`interface`).
+* 12 rows leave two lines, and the waits fall to 33 and 81 clocks, 39, 33
+  and 33 for a piece after a crossing (verification plan, Grid runs with
+  multi-row grids allowed).
+* After a vertical job (``t`` = 0) no line is left, and the change is set by
+  the CDEF front's pace. No line would be left at 14 rows. Each row costs 280
+  sample flops, 40 flops of side columns and its selects.
 
 The shift and the write selects reach the buffer one clock before the clock
 in which they act (``shift_next`` and the ``_next`` write ports), and the
@@ -166,7 +188,7 @@ three one-hot terms: the CDEF result (write), the same column of the row
 behind (shift) and its own value (hold). A CDEF write clears the shift and
 hold terms.
 
-* The shift would steer all 3,080 row flops. Rows 0 to 9 take it from 140
+* The shift would steer all 3,360 row flops. Rows 0 to 10 take it from 154
   copies, one for each column pair (20 loads each). The last row keeps its
   samples on a shift. Two more copies serve the row selects and the box tap.
 * A write names its row as the buffer stands in the clock of its selects.
@@ -621,11 +643,11 @@ cloned by the flow (Implementation flow, Register cloning).
      - 6 x 32 samples
      - 1,920
    * - restoration line buffer
-     - 11 x 28 samples
-     - 3,080
+     - 12 x 28 samples
+     - 3,360
    * - side columns ``D0`` to ``D3`` of the line buffer
-     - 11 x 4 samples
-     - 440
+     - 12 x 4 samples
+     - 480
    * - boundary registers
      - 4 x 28 samples
      - 1,120
@@ -655,8 +677,8 @@ cloned by the flow (Implementation flow, Register cloning).
      - 108
    * - select copies beyond the first (``rd_base``, ``issue_entry``,
        ``tap_source``, slot copies)
-     - 84 + 220 + 195 + 6 bits
-     - 505
+     - 84 + 220 + 210 + 6 bits
+     - 520
 
 Cell count
 ----------
@@ -970,7 +992,7 @@ Restoration line buffer and taps
   chroma box line from 6 groups to 7 (14 clocks against 14 output clocks),
   and over splitting group 1 of a piece across its two clocks, which works
   at ``LANES`` = 1 only and gives two A/B entries a second source.
-* Box tap reach: the tap reads line-buffer rows 2 to 10, and box lines -1
+* Box tap reach: the tap reads line-buffer rows 2 to 11, and box lines -1
   and 0 of a piece with leading context lines read lines -3 and -2. The
   output front's shift-only step that brings line ``m`` of the job into row
   3 therefore waits until box line ``m+1`` has started, so that box line

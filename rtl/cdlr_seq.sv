@@ -35,7 +35,7 @@ module cdlr_seq
   output logic [2:0]                      latency_valid
 );
 
-  localparam int ROWS = 11;
+  localparam int ROWS = 12;
   localparam int AB_LAT = BOX_LAT + 3;
   localparam int OUT_COLS = LANES + 6;
   localparam int OUT_ENTRIES = 22 / LANES;                   // clocks of a luma line

@@ -2,7 +2,7 @@
 module cdlr_seq_cdef
   import cdlr_pkg::*;
 #(
-  parameter int ROWS = 11
+  parameter int ROWS = 12
 ) (
   input  logic                               clk,
   input  logic                               rst,

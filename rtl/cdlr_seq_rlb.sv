@@ -2,7 +2,7 @@
 module cdlr_seq_rlb
   import cdlr_pkg::*;
 #(
-  parameter int ROWS = 11,
+  parameter int ROWS = 12,
   parameter int OUT_COLS = LANES + 6,
   parameter int OUT_ENTRIES = 22 / LANES
 ) (
@@ -59,7 +59,7 @@ module cdlr_seq_rlb
   logic [3:0][WIDTH-1:0][SAMPLE_W-1:0]      bnd_line;
 
   // SHIFT COPIES
-  // The shift would steer all 3,080 row flops, so it is registered from its D input in one copy
+  // The shift would steer all 3,360 row flops, so it is registered from its D input in one copy
   // for every column pair of every row (20 loads each), and in two more for the selects below.
   logic shift;                       // shift of this clock, for the box tap
   logic shift_row;

@@ -5,7 +5,7 @@ module tb_cdlr_seq_cdef;
   localparam int WIDTH = 517;
   localparam int MAX_CASES = 100;
   localparam int MAX_LINES = 70;
-  localparam int ROWS = 11;
+  localparam int ROWS = 12;
   localparam int LINE_STREAMS = 64;
 
   logic [WIDTH-1:0] cases [MAX_CASES];
