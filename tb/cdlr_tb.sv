@@ -1208,6 +1208,14 @@ module cdlr_tb;
   // The stall rule asks for each segment to be held before the output of the
   // one ahead of it starts, which two slots never allow. It is read as held
   // before that output ends, and a segment that was not fails the run.
+  //
+  // The rule also asks for a run in which every segment is held in time, so
+  // the streams start together: every context is written before the first
+  // commit and the four commits follow one another within one segment's flits.
+  // The link then carries the frames' segments in turn, and equal segments
+  // follow each other. Started one context apart, frame 0 ran a segment ahead,
+  // and a short segment of its last stripe came between two full ones of the
+  // others, behind which two slots cannot refill in time.
   task automatic run_workload_grid();
     longint busy;
     longint pixels;
@@ -1229,6 +1237,14 @@ module cdlr_tb;
     int count [0:2];
     bit seen [0:MAX_KEYS-1];
     reg_write(REG_LATENCY_ARM, 32'h1);
+
+    // Streams in step
+    for (int f = 0; f < frame_total; f++)
+      if (next_of_stream(f))
+        write_context(f);
+    for (int f = 0; f < frame_total; f++)
+      if (next_of_stream(f) && stream_frame[fr_stream[f]] < 0)
+        commit_frame(f);
     run_frames(0, frame_total);
 
     // Figures
