@@ -265,8 +265,10 @@ on them. Unit-level tests that cover part of a row are named in it.
        150.
      - moderate
      - Stall re-derived at 151 clocks, bound raised to 180, rule H3 to 244
-       clocks for a crossing segment.
-     - rule H3, not yet run
+       clocks for a crossing segment. With the twelfth line-buffer row of
+       H-R6 the count gives 123.
+     - rule H3 in ``workload_grid``: worst crossing 157 clocks at
+       ``422a64d``
    * - H-R6
      - The job changes of a piece cost about 105 clocks, not 50, and the
        estimate left out the partial stripes and the start of a run. The
@@ -274,8 +276,12 @@ on them. Unit-level tests that cover part of a row are named in it.
      - moderate
      - Losses recounted for each kind of job change, the estimate restated
        (0.953, 0.950 at the crossing bound), rule H3 at 192 clocks for a
-       piece, and a twelfth line-buffer row named as the recovery.
-     - rule H5, not yet run
+       piece, and a twelfth line-buffer row named as the recovery. The count
+       left out the line buffer's depth, and a piece after a crossing took
+       210 clocks against 192 at 11 rows, so the twelfth row was built and the
+       count redone with the depth (121 clocks between two pieces).
+     - rules H3 and H5 in ``workload_grid``: worst piece 155 clocks, lane
+       efficiency 0.9616 at ``422a64d``
    * - H-R7
      - A transposer row write that loses ``u_prm`` to the slot-start read
        had nowhere to wait, and up to eight row words of a group could be

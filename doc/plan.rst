@@ -97,7 +97,7 @@ Three fronts run ahead of the output:
 
 * The CDEF front filters the band samples of one line at a time, ``LANES`` a
   clock, and writes the line with its interior samples into the restoration
-  input line buffer. It runs up to five lines ahead of the output line and
+  input line buffer. It runs up to eight lines ahead of the output line and
   continues into the next plane or segment while the output drains the
   current one.
 * The box front computes the self-guided box results A and B, for both
@@ -1104,7 +1104,7 @@ with it. A window line or box row takes its ``D`` samples from the same
 source row as its CDEF samples. At a frame-edge end the missing lines are
 clamped to the first or last line of the piece, and they then take that
 line's ``D`` samples too, as ``get_source_sample`` clamps the column before
-it substitutes the row. The side columns cost 440 flops. The boundary
+it substitutes the row. The side columns cost 480 flops. The boundary
 registers are not used for this, although a horizontal job leaves them idle,
 because the CDEF front and the boundary-row loader run a job ahead of the
 output front, and at every change between a vertical and a horizontal job
@@ -1254,8 +1254,8 @@ Crossing stall at LANES = 1
 
 We count in the sustained case: segments are released and searched before
 they are needed, and the output is always ready. Output line ``y`` sits in
-line-buffer row 3 and a CDEF row may start only if it lands in row 10 or
-lower, so the first row of a job can start with output line ``last-6`` of the
+line-buffer row 3 and a CDEF row may start only if it lands in row 11 or
+lower, so the first row of a job can start with output line ``last-7`` of the
 job before. It also waits until the last row of the job before has issued,
 because the band rows of the new job are fetched into the front's window
 rows. A front's job is valid from the second clock after it changes, a read
@@ -1264,7 +1264,7 @@ returns its data in the next clock, a CDEF row is complete ``CDEF_LAT+1`` =
 2 clocks after that. A job's first output line starts 5 clocks after the
 last clock of the job before at the earliest.
 
-.. list-table:: Crossing luma job, ``t0`` = start of output line 24 of the previous V job
+.. list-table:: Crossing luma job, ``t0`` = start of output line 23 of the previous V job
    :header-rows: 1
 
    * - event
@@ -1281,27 +1281,28 @@ last clock of the job before at the earliest.
      - ``t0 + 37 + 29(r+1)``
    * - output line ``y`` ready (rows up to ``y+3``, ``y`` up to 12)
      - ``t0 + 155 + 29y``
-   * - output of the previous V job ends (8 chroma lines)
-     - ``t0 + 112``
+   * - output of the previous V job ends (9 chroma lines)
+     - ``t0 + 126``
    * - output line ``y`` without the crossing
-     - ``t0 + 117 + 22y``
+     - ``t0 + 131 + 22y``
    * - delay of line ``y``
-     - ``38 + 7y``, 122 at ``y`` = 12
+     - ``24 + 7y``, 108 at ``y`` = 12
 
 From row 16 the CDEF front is back to 17 clocks a line and regains its lead
 (row 16 is ready at ``t0 + 520``, line 13 starts at ``t0 + 525``), so the luma
-job loses 122 clocks. The U job's first row starts 30 clocks after output
-line 56 of the luma job starts (the last luma row issues for 17 clocks, then
+job loses 108 clocks. The U job's first row starts 30 clocks after output
+line 55 of the luma job starts (the last luma row issues for 17 clocks, then
 two reads a band row), so its crossing rows are ready for line ``y`` at
-``t1 + 126 + 21y`` against a need at ``t1 + 181 + 14y``, and it never waits.
-The V job's first row starts 22 clocks after output line 24 of the U job
+``t1 + 126 + 21y`` against a need at ``t1 + 203 + 14y``, and it never waits.
+The V job's first row starts 22 clocks after output line 23 of the U job
 starts, and line ``y`` is ready at ``t2 + 118 + 21y`` against
-``t2 + 117 + 14y``, late by ``1 + 7y``, 29 clocks at ``y`` = 4.
+``t2 + 131 + 14y``, late by ``7y - 13``, 15 clocks at ``y`` = 4.
 
-A crossing segment therefore stalls 151 clocks more than a vertical segment
-in the same place (design review, H-R5). The specification's bound is 180
-clocks. Its 29 clocks of margin cover the box front and readiness details
-that the count leaves out. Prefetching the next job's first band row into the
+A crossing segment therefore stalls 123 clocks more than a vertical segment
+in the same place. The first count, with 11 line-buffer rows, gave 151
+(design review, H-R5). The specification's bound is 180 clocks. Its 57
+clocks of margin cover the box front and readiness details that the count
+leaves out. Prefetching the next job's first band row into the
 staging row would save 3 of them and is not done. The testbench checks the
 bound at the ports (rule H3 of :doc:`interface`).
 
@@ -1317,9 +1318,12 @@ We count the output clocks lost at each job change at ``LANES`` = 1 with the
 rules of the crossing count. A horizontal job's first output line needs 7
 CDEF lines where a vertical job needs 4, because of its three leading context
 lines. Its three trailing context lines keep the next job's first row out of
-the line buffer until the output front reaches line ``last-3``, against
-``last-6`` after a vertical job. An end at the frame edge has no context
-lines and is counted as if it had.
+the line buffer until the output front reaches line ``last-4``, against
+``last-7`` after a vertical job. Between two horizontal jobs the line buffer
+then holds only five of the seven lines when the last output line ends, and
+lines 5 and 6 start after the output front's first and second step past the
+trailing lines (datapath notes, Restoration line buffer). An end at the
+frame edge has no context lines and is counted as if it had.
 
 .. list-table:: Output clocks lost at a job change (design review, H-R6)
    :header-rows: 1
@@ -1328,25 +1332,25 @@ lines and is counted as if it had.
      - next job's first row starts
      - lost
    * - vertical V to horizontal luma
-     - 13 clocks after V line ``last-6``
-     - 41
+     - 13 clocks after V line ``last-7``
+     - 27
    * - horizontal V to horizontal luma
-     - 13 clocks after V line ``last-3``
-     - 83
+     - 13 clocks after V line ``last-4``
+     - 69
    * - horizontal luma to horizontal U
-     - 8 clocks after luma line ``last-3``
-     - 0
+     - 8 clocks after luma line ``last-4``, lines 5 and 6 after the steps
+     - 26
    * - horizontal U to horizontal V
-     - 8 clocks after U line ``last-3``
-     - 22
+     - 8 clocks after U line ``last-4``, lines 5 and 6 after the steps
+     - 26
    * - horizontal V to vertical luma
-     - 13 clocks after V line ``last-3``
-     - 32
+     - 13 clocks after V line ``last-4``
+     - 18
    * - crossing segment, its luma and V jobs
      - (Crossing stall)
-     - 151
+     - 123
 
-A piece between two pieces therefore loses about 105 clocks, and the six
+A piece between two pieces therefore loses about 121 clocks, and the six
 held lines of ``cdlr_out`` add none. Vertical segments keep the built block's
 overhead, which the top-level ``workload`` run measured as 1,006 clocks over
 21 segments, 48 a segment with its start included. A segment of an 8-row
@@ -1360,7 +1364,13 @@ rows at 0 and 128, units 64 and 32. Each frame has 35 vertical segments (7
 crossings, 7 in the 8-row last stripe) and 8 horizontal pieces (F V, six V V,
 V F), 76,812 output samples (307,248 in the workload), sent in the order of
 ``flit.hex``: stripes 0 to 2, the pieces, stripes 3 and 4. The four frames
-have the same segments, and the estimate below counts one of them.
+have the same segments, and the estimate below counts one of them. The
+frames are committed together and the link takes one segment of each stream
+in turn, so a segment follows one of its own kind except where the kind
+changes, and every segment is held in the block before the one ahead of it
+ends, as rule H3 asks. A full segment behind a short one cannot be held in
+time, because its slot is freed only once the fronts leave the segment ahead
+of the short one.
 
 .. list-table:: Estimated lost clocks
    :header-rows: 1
@@ -1371,27 +1381,31 @@ have the same segments, and the estimate below counts one of them.
    * - vertical segments at 48
      - 1,680 (35)
      - 5,712 (119)
-   * - crossings at 151
-     - 1,057 (7)
-     - 7,399 (49)
+   * - crossings at 123
+     - 861 (7)
+     - 6,027 (49)
    * - pieces and their job changes
-     - 830 (8)
-     - 21,980 (210)
+     - 944 (8)
+     - 25,242 (210)
    * - 8-row last stripe at 36
      - 252
      - none
    * - lane efficiency
-     - 0.953
-     - 0.953
-   * - lane efficiency with crossings at the bound of 180
-     - 0.950
+     - 0.954
      - 0.951
+   * - lane efficiency with crossings at the bound of 180
+     - 0.949
+     - 0.947
 
-The estimate meets the target of 0.95 by less than its own uncertainty, so
-rule H5 decides. If it misses, the cheapest gain is a twelfth line-buffer row
-(280 flops and its selects), which lets the next job start one line earlier
-and saves 14 clocks at each chroma-to-next change of a piece, about 28 a
-piece.
+A piece after a vertical or crossing segment loses 27 + 26 + 26 clocks, one
+after a piece 121, and the vertical luma job after the last piece of an edge
+18. The estimate lies within its own uncertainty of the target of 0.95, so
+rule H5 decides. The first count of this section, with 11 line-buffer rows,
+left out the line buffer's depth and gave 105 clocks for a piece between two
+pieces. At 11 rows three of the seven lines start after the steps, the
+changes into U and V lose 35 clocks each, and a piece after a crossing
+missed rule H3 (210 clocks against 192 in ``workload_grid``). The twelfth
+row (about 410 flops) lets the next job start one line earlier.
 
 Direction search handles up to 24 blocks a slot with its one core, 1,392
 clocks at ``DIR_II`` = 58. At ``LANES`` = 1 the slot refills in at most 580
@@ -1442,6 +1456,9 @@ Cost
      - 440
    * - side columns ``D0`` to ``D3`` of the line buffer (H-R2)
      - 440
+   * - twelfth line-buffer row: 280 samples, 40 side samples, 72 box tap
+       select copies, 17 shift copies and row selects (H-R6)
+     - 409
    * - scoreboard tile coordinates and wider counts
      - 32
    * - transposer row and tile counters in ``cdlr_out``
@@ -1453,7 +1470,7 @@ Cost
        alone)
      - 245
    * - total
-     - about 2,300 (6% of 36,966)
+     - about 2,700 (7% of 36,966)
 
 The transposition buffer, the context interior words and the pass-0 halves
 use memory and flops that exist. The multiplexers (window transposition,
