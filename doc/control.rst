@@ -462,12 +462,13 @@ Unit tests. ``cdlr_param_regs`` is built at 96 block bits in ``cdlr``, and
 ``cdlr`` passes ``line_desc`` to ``cdlr_out`` unchanged.
 
 Built and run at the top level with ``MULTI_ROW`` set (verification plan,
-section Grid runs with multi-row grids allowed): on ``c744fe5`` 12 of the 13
-grid runs pass, with the segment table check, the scoreboard's four tiles,
-the transposer and the 96-bit CDEF words in use. ``workload_grid`` completes
-every frame bit-exact and meets H5 at a lane efficiency of 0.9527. It fails
-H3 on a segment that two slots cannot hold behind a short one and on a
-piece after a crossing at 210 clocks against 192.
+section Grid runs with multi-row grids allowed): on ``422a64d`` all 13 grid
+runs pass, with the segment table check, the scoreboard's four tiles, the
+transposer and the 96-bit CDEF words in use. ``workload_grid`` meets H3 and
+H5 at a lane efficiency of 0.9616, with the twelfth line-buffer row and the
+four frames committed together. On ``c744fe5`` it failed H3 on a segment
+that two slots cannot hold behind a short one and on a piece after a
+crossing at 210 clocks against 192.
 
 Not built: nothing of the control units' part. ``MULTI_ROW`` was set at
 the merge of the box front and the lane's transposition, when

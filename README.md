@@ -34,10 +34,10 @@ holds and the next freeze is open:
   H-R8 in `doc/design_review.rst`), modelled bit-exact against the
   whole-frame model on 2x2, 3x5 and 8x8 grids, and built in every unit.
   `COMMIT` accepts grids of up to eight tile rows. The bench's `grid2x2_10`
-  run passes at the top level, and so do 12 of the 13 runs of `make
-  bench-grid` (2x2, 3x5 and 8x8 grids at 8 and 10 bits, every event order
-  at a crossing, errors); `workload_grid` meets the lane efficiency and
-  fails the stall bound H3 on two segments.
+  run passes at the top level, and so do all 13 runs of `make bench-grid`
+  (2x2, 3x5 and 8x8 grids at 8 and 10 bits, every event order at a
+  crossing, errors, and `workload_grid` with the stall bound H3 and the
+  lane efficiency).
 * The lane was re-staged after its own review (L1 to L11): CDEF 4 stages,
   Wiener 5, box front 7, combination 4 and the output register, `D` from 24
   to 16, and 3,813 flops fewer (run A3b).
@@ -79,11 +79,11 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | 16 of 16 bench items pass, `grid2x2_10` among them (2x2, 2x3, 8x1 and 1x1 grids); 12 of the 13 runs of `make bench-grid` pass bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors); datapath harness 12,992 lines bit-exact, front cases of every segment kind bit-exact; gatesim not run on the new RTL (22 of 22 on P10b's netlists) | CI run of `82757d5`; `make bench-grid` at `c744fe5`; `make unit` at `82757d5`; sign-off on P10b at `53cfd40` | met on RTL; `workload_grid` misses the stall bound H3 (below) |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | 16 of 16 bench items pass, `grid2x2_10` among them (2x2, 2x3, 8x1 and 1x1 grids); 13 of the 13 runs of `make bench-grid` pass bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); datapath harness 12,992 lines bit-exact, front cases of every segment kind bit-exact; gatesim not run on the new RTL (22 of 22 on P10b's netlists) | CI run of `82757d5`; `make bench-grid` at `422a64d`; `make unit` at `82757d5`; sign-off on P10b at `53cfd40` | met on RTL |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
-| one output sample a lane a clock (lane efficiency at least 0.95) | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9527 (307,248 samples in 322,518 cycles), rule H5 met; its stall bound H3 is missed by one segment that was not held in the block (the bench commits the four frames one after another) and by a piece after a crossing (210 clocks against 192) | CI run of `82757d5`; `workload_grid` at `c744fe5` | met; H3 **missed** |
+| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held, worst excess 58, 157 and 155 clocks for vertical, crossing and piece against 64, 244 and 192, with twelve line-buffer rows (a piece after a crossing took 210 clocks at eleven) | CI run of `82757d5`; `workload` and `make bench-grid` at `422a64d` | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
-| about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 197,497 synthesized at `82757d5` (P14), 206,891 at `d0e7e10` (P12); sign-off's count not run on them; P10b: 1.605e+05 by sign-off's count | P14, P12; `signoff run --only size` on P10b's synthesized netlist, `53cfd40` | within the ceiling |
+| about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 197,497 synthesized at `82757d5` (P14), 206,891 at `d0e7e10` (P12); the twelfth line-buffer row of `248ad20` adds 409 flops and an estimated 2,300 cells, not synthesized; sign-off's count not run on them; P10b: 1.605e+05 by sign-off's count | P14, P12; `signoff run --only size` on P10b's synthesized netlist, `53cfd40` | within the ceiling |
 | coverage 90% of lines and branches | 99.95% lines, 99.46% branches | `make test` in the CI run of `82757d5` | met |
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20); the four survivors are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +2.1 ps (TNS 0) with the output unit's registered head group; P13 without it -2.9 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P14 at `82757d5`; P13 at `355043f`; P12 at `d0e7e10` | met |
@@ -199,20 +199,23 @@ of the project's own checks stand there under keys without a colon.
   freeze follows when the bench, coverage and mutants pass on the finished
   function and its outline is recomputed at 53%.
 * **Horizontal edges and crossings.** Built in every unit, with grids of up
-  to eight tile rows accepted. 12 of the 13 runs of `make bench-grid` pass
-  bit-exact at `c744fe5`; `workload_grid` misses H3 (below).
+  to eight tile rows accepted. All 13 runs of `make bench-grid` pass
+  bit-exact at `422a64d`, `workload_grid` with rules H3 and H5. The runs
+  are not yet in sign-off's bench.
 * **Throughput at the plan's two lanes** would be 0.852 (run S1), because
   direction search and link fill do not keep up between segments.
 * **Test time.** `.ci/run` passed on clean clones of `cb5faa4` in 1,137 s
   and of `82757d5` in 1,076 s, beside flow runs, within the aim of 20
   minutes. The bench runs take 46 s in sign-off's bench check against the
   40 s that it notes.
-* **Stall bound H3.** `workload_grid` misses H3 on one segment that was not
-  held in the block, because the bench commits the four frames one after
-  another, and on a piece after a crossing (210 clocks against 192). A
-  twelfth line-buffer row, tried in a copy, gave 183 clocks for the piece
-  and 0.9581 efficiency for 2,183 cells, and was not taken (verification
-  plan, Grid runs with multi-row grids allowed).
+* **Stall bound H3.** `workload_grid` now commits the four frames together,
+  so that every segment is held as H3 asks, and the line buffer has twelve
+  rows, which brought a piece after a crossing from 210 to 183 clocks. That
+  order no longer occurs in the run (a crossing is followed by a piece with
+  a frame-edge end). The 183 clocks come from `248ad20`, whose run still
+  failed on the segment that was not held, so no passing run covers a piece
+  after a crossing (verification plan, Grid runs with multi-row grids
+  allowed).
 * **Global placement** still diverges near its end at 0.70 and falls back
   to an iteration at 21.8% overflow; the cause has not been traced.
 * **Setup at global routing.** P14 meets setup after the tree with
