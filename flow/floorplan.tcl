@@ -117,6 +117,17 @@ foreach column $columns {
         $inst setLocation $column_x $bottom
         $inst setPlacementStatus FIRM
         set top $bottom
+
+        # A stacked pair is kept apart by macro_stack_gap, because the
+        # lower macro's top pin lies 48 nm below its edge, and abutted
+        # (run P15) its M4 access broke the spacing to the upper macro's
+        # obstruction. No cell is placed in the gap.
+        if {$unit ne [lindex $column end]} {
+            set gap [expr {round($macro_stack_gap * $dbu)}]
+            odb::dbBlockage_create $block $column_x [expr {$top - $gap}] \
+                [expr {$column_x + [$master getWidth]}] $top
+            set top [expr {$top - $gap}]
+        }
         set column_width [expr {max($column_width, [$master getWidth])}]
     }
 

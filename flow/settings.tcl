@@ -9,6 +9,7 @@ set macro_west_offset 12.0
 set macro_channel 10.0
 set macro_orientation R180
 set macro_halo 1.08
+set macro_stack_gap 1.08              ;# um between the macros of a stacked pair
 set channel_density 50
 set macro_south_strip 4.32
 set macro_mouth_depth 10.8
