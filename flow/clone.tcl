@@ -272,7 +272,9 @@ dict for {name entry} $plan {
                     [$clone findITerm $pin] connect $pin_net
                 }
             }
-            set target [odb::dbNet_create $block "${name}_clone$copy"]
+            # A net named as its driver made the SPEF's internal nodes of the
+            # net read as pins of that instance (STA-1652 in run P15).
+            set target [odb::dbNet_create $block "${name}_clone${copy}_qn"]
             [$clone findITerm QN] connect $target
             lassign [centroid $group] x y
             $clone setLocation [expr {$x - [$group_master getWidth] / 2}] [expr {$y - [$group_master getHeight] / 2}]
