@@ -192,3 +192,42 @@ proc cg_size {block small_master large_master large_from} {
     }
     puts "clock gate sizes: $counts"
 }
+
+# FREE REGISTERS
+# Registers on the free clock are grouped by location like the gates' copies,
+# each group behind one buffer at its centre. The tap tree then sees only
+# gates and group buffers, which have about the same input capacitance and
+# delay, so every tap carries about the same load.
+proc cg_free_groups {block net master max_sinks max_span} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[cg_is_gate $inst] || [[$inst getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend points [list $iterm $x $y]
+    }
+    if {![llength $points]} { return 0 }
+    set groups [cg_split $points $max_sinks $max_span]
+    set index 0
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block $master "clkbuf_free_$index"]
+        set leaf [odb::dbNet_create $block "clknet_free_$index"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        set xs [lmap p $group {lindex $p 1}]
+        set ys [lmap p $group {lindex $p 2}]
+        $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+            [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    puts "free registers on [$net getName]: [llength $points] in $index groups"
+    return $index
+}

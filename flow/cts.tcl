@@ -52,14 +52,17 @@ repair_design
 unset_dont_touch $clock_nets
 detailed_placement
 
+# FREE REGISTERS
+set clk_net [[$block findBTerm clk] getNet]
+cg_free_groups $block $clk_net [$db findMaster $clock_buffer] $gate_group_size $gate_group_span
+
 # TRUNK
 # The clk pin sits at the southwest corner. A trunk of trunk_buffer cells,
 # one at the pin and then every trunk_spacing um, runs east along the south
 # edge and then north to the centre of the clk sinks. From there the tap
-# tree branches four ways a level, tap_levels deep, to taps that each serve
-# an equal share of the sinks.
+# tree branches four ways a level, tap_levels deep, and each tap drives an
+# equal share of the gates and free-register buffers directly.
 source [file dirname [info script]]/clock_trunk.tcl
-set clk_net [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$clk_net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
@@ -72,13 +75,12 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_master [$db findMaster $trunk_buffer]
 lassign [ct_trunk $trunk_master [$pin_box xCenter] [$pin_box yCenter] [lindex $plan 0] [lindex $plan 1] \
     $trunk_spacing $clk_net] trunk_end trunk_nets
-lassign [ct_build $plan [$db findMaster $node_buffer] [$db findMaster $node_buffer] $trunk_end ""] tap_nets node_nets
-puts [format "clk trunk: %d buffers to the centre at (%.1f, %.1f) um, %d nodes, %d taps" \
+lassign [ct_build $plan [$db findMaster $node_buffer] [$db findMaster $tap_buffer] $trunk_end ""] tap_nets node_nets
+set tap_loads [lmap net $tap_nets {expr {[llength [$net getITerms]] - 1}}]
+puts [format "clk trunk: %d buffers to the centre at (%.1f, %.1f) um, %d nodes, %d taps of %d to %d sinks" \
     [llength $trunk_nets] [expr {[lindex $plan 0] / double([$block getDbUnitsPerMicron])}] \
-    [expr {[lindex $plan 1] / double([$block getDbUnitsPerMicron])}] [llength $node_nets] [llength $tap_nets]]
-foreach net $tap_nets {
-    puts [format "%s: %d sinks" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
-}
+    [expr {[lindex $plan 1] / double([$block getDbUnitsPerMicron])}] [llength $node_nets] [llength $tap_nets] \
+    [tcl::mathfunc::min {*}$tap_loads] [tcl::mathfunc::max {*}$tap_loads]]
 
 # Double spacing on the trunk, node and tap nets in the clock layers. M6 and
 # M7 allow only the widths of their width table (0.032 um, then 0.16 um), so
@@ -101,28 +103,14 @@ global_connect
 detailed_placement
 
 # TREE
-# The builder works only below the taps and on the pclk net, with its own
-# clustering by its buffer's load limit. Its sink clustering options stopped
-# the stage in SinkClustering::findBestMatching with 64 and 256 taps (C4,
-# trials T7 and T13) and gave no shorter tree with 16. Its repair of long
-# clock nets is left off, because it put three buffers on the first node's
-# net (T3). The
-# builder moves the driver of each net that it is given to the centre of the
-# net's sinks, so the trunk, node and tap buffers are held in place.
-set trunk_cells {}
-foreach net [concat $trunk_nets $node_nets $tap_nets] {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} { lappend trunk_cells [$iterm getInst] }
-    }
-}
-foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
-set cts_nets [concat [lmap net $tap_nets {$net getName}] pclk]
+# The tree builder runs on the pclk net only. Below 16 taps it built three
+# or four levels, one of them of fanout 2, where the clk tap tree now spends
+# two (run C5).
 clock_tree_synthesis \
-    -clk_nets $cts_nets \
+    -clk_nets pclk \
     -root_buf $clock_buffer \
     -buf_list [list $clock_buffer] \
     -apply_ndr none
-foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
 
 # BALANCING
 set_propagated_clock [all_clocks]
@@ -133,7 +121,7 @@ global_connect
 detailed_placement
 
 # HANGING THE SRAMS
-# Each macro gets a BUFx12 of its own beside its clock pin, fed from the
+# Each macro gets a buffer of its own beside its clock pin, fed from the
 # buffer of the free clock tree whose output arrival, with the wire to the
 # macro and the new buffer, comes closest to the registers' mean arrival at
 # SS. Nets behind a clock gate are never used, since the macros run on the
@@ -175,7 +163,21 @@ set wire_ps_per_um2 0.0010
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster $clock_buffer]
 set feeds {}
+# A feed that drives trunk or node buffers would load an arm above many
+# taps: in run C5's first trial u_bnd on clkbuf_node_2_3 made that node's
+# 64 taps the latest of the tree. Only the last node level, the taps and
+# the buffers below them feed the macros.
+proc drives_tree {buffer} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^clkbuf_(trunk|node)_} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach buffer [free_tree_buffers [[$block findBTerm clk] getNet]] {
+    if {[drives_tree $buffer]} continue
     set box [$buffer getBBox]
     lappend feeds [list $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
         [arrival_ps [get_pins "[$buffer getName]/Y"]]]
@@ -227,23 +229,47 @@ global_connect
 detailed_placement
 
 # The estimate leaves out the macro's clock pin load and the legalised
-# position of the buffer. Each macro is measured once hung, and fed again
-# from the buffer that the estimate corrected by that error brings closest
-# to the target. The pins' arrivals are searched only once a report asks for
-# them, so the latency report comes first.
-estimate_parasitics -placement
-report_clock_latency -scenes ss -digits 1
+# position of the buffer, and its error changes from one feed to another:
+# in run C5's first trial a single correction took u_band_y0 from 39 ps late
+# to 35 ps early. Each macro is therefore measured and fed again from the
+# buffer that the estimate, corrected by the last measured error, brings
+# closest to the target, for sram_rounds rounds, and the feed that measured
+# closest is kept.
+proc feed_of {buffer} {
+    set net [[$buffer findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    }
+}
+
+set best {}
+for {set round 0} {$round < $sram_rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::find_timing -full_update
+    set next {}
+    foreach item $hung {
+        lassign $item pin buffer pin_x pin_y estimate
+        set name [[$pin getInst] getName]
+        set measured [arrival_ps [get_pins "$name/clk"]]
+        set feed [feed_of $buffer]
+        if {![dict exists $best $name] || abs($measured - $sram_target) < abs([lindex [dict get $best $name] 1] - $sram_target)} {
+            dict set best $name [list $feed $measured]
+        }
+        lassign [nearest_feed $feeds $pin_x $pin_y $sram_target [expr {$measured - $estimate}]] feed corrected
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[$feed findITerm Y] getNet]
+        puts [format "%s measured %.1f ps (estimate %.1f), fed again from %s, estimated %.1f ps" \
+            $name $measured $estimate [$feed getName] $corrected]
+        lappend next [list $pin $buffer $pin_x $pin_y $corrected]
+    }
+    set hung $next
+}
 foreach item $hung {
-    lassign $item pin buffer pin_x pin_y estimate
-    set sta_pin [get_pins "[[$pin getInst] getName]/clk"]
-    set measured [arrival_ps $sta_pin]
-    set error [expr {$measured - $estimate}]
-    lassign [nearest_feed $feeds $pin_x $pin_y $sram_target $error] feed corrected
+    lassign $item pin buffer
     set input [$buffer findITerm A]
     $input disconnect
-    $input connect [[$feed findITerm Y] getNet]
-    puts [format "%s measured %.1f ps (estimate %.1f), fed again from %s, estimated %.1f ps" \
-        [[$pin getInst] getName] $measured $estimate [$feed getName] $corrected]
+    $input connect [[[lindex [dict get $best [[$pin getInst] getName]] 0] findITerm Y] getNet]
 }
 estimate_parasitics -placement
 report_clock_latency -scenes ss -digits 1

@@ -38,14 +38,16 @@ set clock_layers {M6 M7}
 # CLOCK TREE
 set clock_wire_layers {M6 M7}         ;# clock wire estimate, as the trunk is routed
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_spacing 140                 ;# um between trunk buffers
-set node_buffer BUFx24_ASAP7_75t_SL
-set tap_levels 2                      ;# four branches a level, 16 taps
-set clock_buffer BUFx16f_ASAP7_75t_SL ;# tree builder's buffer below the taps
+set trunk_spacing 150                 ;# um between trunk buffers
+set node_buffer BUFx16f_ASAP7_75t_SL
+set tap_levels 4                      ;# four branches a level, 256 taps
+set tap_buffer BUFx16f_ASAP7_75t_SL   ;# drives its gates directly
+set clock_buffer BUFx16f_ASAP7_75t_SL ;# free-register groups, pclk tree, padding
 set clock_gate ICGx5_ASAP7_75t_SL
 set gate_group_size 16                ;# registers below one clock gate
 set gate_group_span 20                ;# um on either side of a gate's group
 set sram_advance_ps 30.0              ;# SRAM clock ahead of the registers' mean
+set sram_rounds 3                     ;# measured corrections of the SRAM feeds
 
 # PLACEMENT
 # The placer's target density. At the platform's 0.60 the cells filled 0.58
