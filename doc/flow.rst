@@ -501,21 +501,23 @@ Clock tree
 The ``clk`` pin is the westmost pin of the south edge, while the registers
 fill the whole core and the SRAM clock pins lie at the south ends of the
 macro row. Every sink therefore pays about the distance from the pin to the
-far northeast corner, some 530 um, and the tree is built so that each sink
-pays it in the same way. ``flow/cts.tcl`` builds the structure by script
-and leaves only the nets below its taps to the tree builder. The sizes are
+far northeast corner, some 560 um on P14's core of 347 x 217 um, and the
+tree is built so that each sink pays it in the same way. ``flow/cts.tcl``
+builds the ``clk`` tree by script down to the clock gates and leaves only
+``pclk`` to the tree builder. The sizes are
 set in the clock tree section of ``flow/settings.tcl``.
 
 * The SRAM clock pins come off first and are hung on the finished tree.
 * The clock gates are flattened and split (``flow/clock_gates.tcl``), so
   that each gate sits at the centroid of its own registers and drives them
-  with no buffer between.
+  with no buffer between. The free registers are grouped in the same way,
+  each group behind one buffer.
 * A trunk runs from the pin east along the south edge and north to the
   centre of the ``clk`` sinks.
-* A tap tree branches four ways a level from there to 16 taps, each serving
-  an equal share of the sinks.
-* The tree builder runs on the 16 tap nets and on ``pclk`` only
-  (``clock_tree_synthesis -clk_nets``).
+* A tap tree branches four ways a level from there to 256 taps, and each
+  tap drives its share of the gates and group buffers directly.
+* The tree builder runs on ``pclk`` only (``clock_tree_synthesis
+  -clk_nets``).
 * Branches that come out early are padded, and the SRAM pins are hung.
 
 Clock wires
@@ -571,9 +573,10 @@ and the next input plus the wire's Elmore delay:
 
 The delay per distance is flat from 140 to 200 um, and the slew grows with
 the spacing (38 ps at SS for BUFx16f at 140 um, 61 ps at 200 um), so the
-trunk uses BUFx16f every 140 um or less, in equal steps. From the pin to
-the centre of the sinks (about 268 um) that is one buffer at the pin and
-one halfway. The clock buffers, gates and tap tree use SLVT cells, which
+trunk uses BUFx16f every 150 um or less, in equal steps. From the pin to
+the centre of the sinks (about 291 um on P14's placement) that is one
+buffer at the pin and one halfway. At 140 um the same trunk took three
+buffers and reached the centre about 5 ps later. The clock buffers, gates and tap tree use SLVT cells, which
 are about 15% faster than LVT at SS (BUFx16f at 46 fF: 32.4 against
 38.4 ps). In C4's final run the stage left 4,864 SLVT cells of 188,224
 (2.6%), against 1,865 after P10's, well within the specification's 28%.
@@ -581,40 +584,42 @@ are about 15% faster than LVT at SS (BUFx16f at 46 fF: 32.4 against
 Tap tree
 """"""""
 
-The sinks (clock gate pins and free registers) are cut in four by count,
-each half across the longer side of its box, and each quarter again, so
-the 16 taps serve about 236 sinks each. A node lies at the centre of its
-four children's box, where its four wires are about equal. It holds four
-BUFx24 cells side by side, one for each child, so that each drives one arm
-(about 130 um from the centre, 65 um at the next level) rather than one
-driver taking the whole H. The four tap buffers of a last-level node also
-stand beside it and each drives the wire to its taps' centroid, where the
-tree builder puts its first buffer in any case. In C4's trial T5 one
-BUFx24 drove the whole H (97 fF), and the taps' outputs came 16 ps later
-than with four (T6).
+The sinks of the tap tree are the clock gates and the free-register
+buffers, 3,387 and 86 of them on P14's placement, whose inputs take 2.2
+and 2.3 fF. The tree cuts them in four by count at each level, each half
+across the longer side of its box, and each quarter again. Four levels
+give 256 taps of 12 or 13 sinks, about 29 fF of pins and 15 fF of wire on
+each tap buffer. A node lies at the centre of its four children's box. It
+holds four buffers side by side, one for each child, so that each drives
+one arm (about 130 um from the centre, then 65, 32 and 16 um). The tap
+buffers stand beside the last nodes and drive their gates directly.
 
-64 and 256 taps (tap levels 3 and 4) gave no shorter tree: each level that
-halves the distance costs a buffer delay for 30 to 65 um of wire, which
-the tree builder's own levels would have spent anyway. With the builder's
-sink clustering options, 64 and 256 taps also stopped the stage in the
-builder (``SinkClustering::findBestMatching``), so the builder runs with
-its own clustering by its buffer's load limit.
+* Every trunk, node and tap buffer is BUFx16f (SLVT). On P14's tree the
+  swap of the BUFx24 nodes and taps to BUFx16f brought every tap's output
+  6 to 12 ps earlier, and a BUFx24 trunk made it 7 ps later. Both take
+  2.3 fF at the input. At the taps BUFx12f gave the same latest arrival to
+  0.3 ps and BUFx24 3.3 ps more.
+* With 16 taps the tree builder built three levels below each tap, and
+  four below the tap over the macro channels, one of them of fanout 2.
+  Its leaf buffers drove 7 to 9 gates, some of them 59 um away. On P14's
+  latest path those four levels took 114.3 ps. The latest path of the
+  new tree passes six buffers from the pin to its gate, against eight,
+  and every tap has the same depth.
 
-Below the taps
+Free registers
 """"""""""""""
 
-The builder moves the driver of each net that it is given to the centre of
-the net's sinks, so the trunk, node and tap buffers are held in place
-(FIRM) while it runs. It uses BUFx16f (SLVT), with no non-default rule of
-its own and no repair of long clock nets, which in trial T3 put three
-buffers on a node's arm. It splits each tap into the gates' tree and the
-free registers' tree and balances them to the gates' clock pins, not to the
-registers behind the gates. The free registers then come a gate delay or
-more early, and the builder's trees differ in depth from tap to tap. Each
-branch below a tap whose registers' mean arrival lies a buffer delay
-(20 ps) or more ahead of the mean of all of them, as measured before the
-padding, gets as many BUFx16f in front of it as fit in the difference, so
-that no branch is moved past the mean.
+The 488 registers on the free clock are split like a gate's registers,
+into groups of at most 16 within 20 um, and each group gets a BUFx16f at
+its centre. A group buffer is about 12 ps faster than a gate, so the
+padding below brings the early groups up to the mean.
+
+After the tree the builder's branches are no longer there, and the
+padding works on the gates and group buffers below each tap. Each one
+whose registers' mean arrival lies a buffer delay (20 ps) or more ahead
+of the mean of all of them, as measured before the padding, gets as many
+BUFx16f in front of it as fit in the difference, so that no branch is
+moved past the mean. On P14's placement that took 78 buffers.
 
 Clock gates
 """""""""""
@@ -656,12 +661,14 @@ SRAM clock pins
 The tree builder would give the macros a tree of their own, so their clock
 pins are taken off before the tree is built. Each macro then gets a BUFx16f
 of its own beside its clock pin, fed from the buffer of the free tree
-(trunk, tap tree or the builder's buffers, never behind a gate) whose
-output arrival, with an estimate of the new wire and buffer, comes closest
-to the target. Each macro is then measured, and fed again from the buffer
-that the estimate, corrected by the measured error, brings closest to the
-target. The target is ``sram_advance_ps`` ahead of the registers' mean
-arrival at SS.
+(the last node level, a tap, a group buffer or a padding buffer, never
+behind a gate) whose output arrival, with an estimate of the new wire and
+buffer, comes closest to the target. A feed on the trunk or an upper node
+would load an arm above 16 to 256 taps. Each macro is then measured and
+fed again from the buffer that the estimate, corrected by its last
+measured error, brings closest to the target, for three rounds
+(``sram_rounds``), and the feed that measured closest is kept. The target
+is ``sram_advance_ps`` ahead of the registers' mean arrival at SS.
 
 The advance comes from the fakeram's Liberty and the paths into and out of
 the macros:
