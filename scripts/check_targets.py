@@ -136,6 +136,7 @@ check("macros do not overlap", not overlaps, str(overlaps))
 
 halo = round(float(settings["macro_halo"][0]) * dbu)
 channel = float(settings["macro_channel"][0])
+stack_gap = round(float(settings["macro_stack_gap"][0]) * dbu)
 previous_east = None
 blockages = [blockage.getBBox() for blockage in block.getBlockages()]
 for index, column in enumerate(COLUMNS):
@@ -144,9 +145,10 @@ for index, column in enumerate(COLUMNS):
         check(f"column {'/'.join(column)} present", False)
         continue
     boxes = [inst.getBBox() for inst in insts]
-    stacked = all(boxes[i].yMin() == boxes[i + 1].yMax() for i in range(len(boxes) - 1))
+    gaps = [boxes[i].yMin() - boxes[i + 1].yMax() for i in range(len(boxes) - 1)]
+    stacked = all(stack_gap <= gap < stack_gap + m4_pitch for gap in gaps)
     north = core.yMax() - m4_pitch < boxes[0].yMax() <= core.yMax()
-    check(f"column {'/'.join(column)} within one M4 track of the north edge and stacked", north and stacked,
+    check(f"column {'/'.join(column)} within one M4 track of the north edge and stacked macro_stack_gap apart", north and stacked,
           f"top {boxes[0].yMax() / dbu:.3f} um")
     west = min(box.xMin() for box in boxes)
     east = max(box.xMax() for box in boxes)
