@@ -309,59 +309,99 @@ module cdlr_seq_rlb
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < BOX_SOURCES; s++) begin
-      logic [WIDTH-1:0][SAMPLE_W-1:0] source_row;
-      logic [6:0][SAMPLE_W-1:0] column;
-      source_row = (s < ROWS - 2) ? line_row[s + 2] : bnd_line[s - ROWS + 2];
+  // Both selects are flat AND-OR terms, reduced bit by bit, so that each maps to a tree of a few
+  // levels. An if inside the loop would build a chain of multiplexers through every term.
+  for (genvar s = 0; s < BOX_SOURCES; s++) begin : g_box_column
+    logic [WIDTH-1:0][SAMPLE_W-1:0] source_row;
+    logic [6:0][SAMPLE_W-1:0]       column;
+
+    if (s < ROWS - 2) begin : g_line
+      assign source_row = line_row[s + 2];
+    end else begin : g_boundary
+      assign source_row = bnd_line[s - ROWS + 2];
+    end
+
+    always_comb begin
       for (int j = 0; j < 7; j++) begin
         logic [BOX_SOURCES-1:0][OFFSETS-1:0] copy;
         logic [OFFSETS-1:0] offset;
+        logic [OFFSETS*SAMPLE_W-1:0] terms;   // offset k at [SAMPLE_W*k +: SAMPLE_W]
+        logic [SAMPLE_W-1:0] word;
         copy = tap_offset[j / 2];
         offset = copy[s];
-        column[j] = '0;
         for (int k = 0; k < OFFSETS; k++) begin
-          if (offset[k] && int'(BOX_OFFSETS[5*k +: 5]) + j < WIDTH) begin
-            column[j] = column[j] | source_row[int'(BOX_OFFSETS[5*k +: 5]) + j];
+          terms[SAMPLE_W*k +: SAMPLE_W] = '0;
+          if (int'(BOX_OFFSETS[5*k +: 5]) + j < WIDTH) begin
+            terms[SAMPLE_W*k +: SAMPLE_W] = {SAMPLE_W{offset[k]}} & source_row[int'(BOX_OFFSETS[5*k +: 5]) + j];
           end
         end
+        for (int b = 0; b < SAMPLE_W; b++) begin
+          logic [OFFSETS-1:0] bits;
+          for (int k = 0; k < OFFSETS; k++) begin
+            bits[k] = terms[SAMPLE_W*k + b];
+          end
+          word[b] = |bits;
+        end
+        column[j] = word;
       end
-      box_column[s] = column;
     end
-    for (int r = 0; r < 5; r++) begin
-      logic [6:0][SAMPLE_W-1:0] window_row;
-      window_row = '0;
+
+    assign box_column[s] = column;
+  end
+
+  for (genvar r = 0; r < 5; r++) begin : g_box_row
+    logic [6:0][SAMPLE_W-1:0] window_row;
+
+    always_comb begin
       for (int j = 0; j < 7; j++) begin
         logic [4:0][BOX_SOURCES-1:0] copy;
         logic [BOX_SOURCES-1:0] source;
+        logic [BOX_SOURCES*SAMPLE_W-1:0] terms;   // source s at [SAMPLE_W*s +: SAMPLE_W]
+        logic [SAMPLE_W-1:0] word;
         copy = tap_source[j / 2];
         source = copy[r];
         for (int s = 0; s < BOX_SOURCES; s++) begin
           logic [6:0][SAMPLE_W-1:0] column;
           column = box_column[s];
-          if (source[s]) begin
-            window_row[j] = window_row[j] | column[j];
-          end
+          terms[SAMPLE_W*s +: SAMPLE_W] = {SAMPLE_W{source[s]}} & column[j];
         end
+        for (int b = 0; b < SAMPLE_W; b++) begin
+          logic [BOX_SOURCES-1:0] bits;
+          for (int s = 0; s < BOX_SOURCES; s++) begin
+            bits[s] = terms[SAMPLE_W*s + b];
+          end
+          word[b] = |bits;
+        end
+        window_row[j] = word;
       end
-      box_window[r] = window_row;
     end
+
+    assign box_window[r] = window_row;
   end
 
   // A box row takes the side samples of its own source row, as the output rows do. Boundary rows
   // have none. The copy of the source select that serves column 6 alone steers them.
+  localparam int SIDE_W = 4 * SAMPLE_W;
+
   always_comb begin
     for (int r = 0; r < 5; r++) begin
       logic [4:0][BOX_SOURCES-1:0] copy;
       logic [BOX_SOURCES-1:0] source;
+      logic [(ROWS-2)*SIDE_W-1:0] terms;   // source s at [SIDE_W*s +: SIDE_W]
+      logic [SIDE_W-1:0] word;
       copy = tap_source[TAP_COPIES - 1];
       source = copy[r];
-      box_side[r] = '0;
       for (int s = 0; s < ROWS - 2; s++) begin
-        if (source[s]) begin
-          box_side[r] = box_side[r] | line_side[s + 2];
-        end
+        terms[SIDE_W*s +: SIDE_W] = {SIDE_W{source[s]}} & line_side[s + 2];
       end
+      for (int b = 0; b < SIDE_W; b++) begin
+        logic [ROWS-3:0] bits;
+        for (int s = 0; s < ROWS - 2; s++) begin
+          bits[s] = terms[SIDE_W*s + b];
+        end
+        word[b] = |bits;
+      end
+      box_side[r] = word;
     end
   end
 
