@@ -283,6 +283,17 @@ each source row and pair of window columns. A line buffer shift in the clock of 
 rows that they name up by one, and the source registers apply it. The window
 is still read in the issue clock, so the box results keep their latency.
 
+The offset and source selects of the tap are flat AND-OR selects, each
+reduced bit by bit to a tree of three or four cell levels. In the same clock
+before, the box front also forms each unit's window pick: for every window
+column a one-hot choice of seven terms, the three tap columns at the unit's
+centre and the side samples ``D0`` to ``D3`` of the stripe rule. The pick is
+a table over the issue step and the three splits (luma, chroma, piece), and
+it is registered in three copies, one for each pair of window rows
+(``issue_pick``, 20 loads a bit, 10 in the last copy). A window register then sees the tap and
+one AND-OR of seven terms, with no decode of the centre, column or side in
+the issue clock.
+
 The box units take 7 stages (Lane arithmetic, Stage plan). Results are
 written ``BOX_LAT+1`` = 8 clocks after their issue, the tag line holds 8
 entries, and ``AB_LAT`` is 10 with a 10-entry A/B request line. A CDEF
@@ -959,10 +970,11 @@ Restoration line buffer and taps
   (column 5, side 0) and entry 4 (column 5, side 1), whose windows differ in
   every column that the stripe rule touches. The box front cuts each unit's
   window from the tap's 5x7 window at the unit's centre and substitutes it
-  by the side of the unit's entry with its own ``cdlr_seq_stripe``, in the
-  issue clock. The ``D`` samples come from each box row's own source row
-  (``box_side`` of ``cdlr_seq_rlb``). For a vertical job the substitution
-  passes the window unchanged. The window registers grow from one 5x7
+  by the side of the unit's entry, with the rule of ``cdlr_seq_stripe``
+  folded into the registered window pick (Box front). The ``D`` samples
+  come from each box row's own source row (``box_side`` of
+  ``cdlr_seq_rlb``). For a vertical job the pick never names a ``D``
+  sample. The window registers grow from one 5x7
   window to ``BOX_UNITS`` windows of 5x5 (150 flops more at ``LANES`` = 1),
   and the box leaf sums each unit's columns itself in place of sharing the
   column sums of one window (Lane arithmetic, Self-guided box front).

@@ -236,27 +236,53 @@ module cdlr_seq_box
   // With SHARED the last unit computes pass 1 of its entry in the group's first clock and pass 0
   // of the same entry in the second, when it would otherwise idle. Both clocks read the window at
   // the same tap offset, so it takes the same centre and side again.
-  logic [4:0]             next_entry;
-  logic [UNITS-1:0][1:0]  next_centre;
-  logic [UNITS-1:0]       next_right;
-  logic [UNITS-1:0]       next_used;
-  logic                   next_late;     // last unit on pass 0 of the entry before
-  logic [UNITS-1:0][4:0]  next_column;   // line buffer column of the unit's box window
-  logic [4:0]             issue_entry;
-  logic [UNITS-1:0][1:0]  issue_centre;
-  logic [UNITS-1:0]       issue_right;
-  logic [UNITS-1:0][4:0]  issue_column;
-  logic                   issue_piece;
-  logic [UNITS-1:0]       issue_used;
-  logic                   issue_late;
+  // The window pick of a unit column is one-hot over the tap columns at the unit's centre and the
+  // side samples D0 to D3 of the stripe rule. It is a table over the step and the three splits, so
+  // the window registers see only a registered AND-OR select. Every step lies in the table
+  // (a_step_table), since a step with no entry would pick nothing and clear the window.
+  localparam int PICKS = 7;                         // centre 0 to 2, then D0 to D3
+  localparam int PICK_COPIES = 3;                   // one for each pair of window rows
+  localparam logic [14:0] SPLITS = {5'd5, 5'd9, 5'd13};   // luma, chroma, piece at [5*p +: 5]
+  localparam int STRIPE_SPLIT = 5;                  // stripe boundary between columns 5 and 6
+
+  logic [2:0]                                 split_hot;     // luma, chroma, piece
+  logic [4:0]                                 next_entry;
+  logic [UNITS-1:0]                           next_right;
+  logic [UNITS-1:0]                           next_used;
+  logic                                       next_late;     // last unit on pass 0 of the entry before
+  logic [UNITS-1:0][4:0][PICKS-1:0]           next_pick;     // [unit][window column]
+  logic [4:0]                                 issue_entry;
+  logic [UNITS-1:0]                           issue_right;
+  logic [UNITS-1:0]                           issue_used;
+  logic                                       issue_late;
+  logic [UNITS-1:0][PICK_COPIES-1:0][4:0][PICKS-1:0] issue_pick;   // [unit][row pair]
+
+  assign split_hot = {job_context, !job_context && job_chroma, !job_context && !job_chroma};
+
+  function automatic logic [PICKS-1:0] window_pick(input logic [1:0] centre, input logic [4:0] first_col,
+                                                   input logic horizontal, input logic side, input logic [2:0] j);
+    logic [5:0] column;
+    logic [3:0] take;
+    column = 6'(first_col) + 6'(j);
+    take = '0;
+    if (horizontal) begin
+      if (side) begin
+        take[0] = column < 6'(STRIPE_SPLIT);
+        take[1] = column == 6'(STRIPE_SPLIT);
+      end else begin
+        take[2] = column == 6'(STRIPE_SPLIT + 1);
+        take[3] = column > 6'(STRIPE_SPLIT + 1);
+      end
+    end
+    window_pick = {take, 3'(take == 4'd0) << centre};
+  endfunction
 
   always_comb begin
     next_entry = '0;
-    next_centre = '0;
     next_right = '0;
     next_used = '0;
     next_late = 1'b0;
-    next_column = '0;
+    next_pick = '0;
     box_offset = '0;
     for (int v = 0; v < 9 * PHASES; v++) begin
       logic [4:0] base;
@@ -277,10 +303,23 @@ module cdlr_seq_box
         if (SHARED && u == UNITS - 1 && v % PHASES == 1) begin
           unit_entry = base + 5'(u);
         end
-        next_centre[u] = next_centre[u] | (hit ? 2'(entry_col(unit_entry, split) - col) : 2'd0);
         next_right[u] = next_right[u] | (hit && entry_right(unit_entry, split));
-        next_column[u] = next_column[u] | (hit ? entry_col(unit_entry, split) - 5'd2 : 5'd0);
         next_used[u] = next_used[u] | (hit && UNITS * (v % PHASES) + u < GROUP && entry + 5'(u) < entries);
+        for (int p = 0; p < 3; p++) begin
+          logic [4:0] edge_entry;
+          logic [4:0] split_col;
+          logic [4:0] unit_col;
+          logic [4:0][PICKS-1:0] pick;
+          edge_entry = SPLITS[5*p +: 5];
+          split_col = entry_col(base, edge_entry);
+          unit_col = entry_col(unit_entry, edge_entry);
+          pick = next_pick[u];
+          for (int j = 0; j < 5; j++) begin
+            pick[j] = pick[j] | ({PICKS{hit && split_hot[p]}}
+                    & window_pick(2'(unit_col - split_col), unit_col - 5'd2, p == 2, entry_right(unit_entry, edge_entry), 3'(j)));
+          end
+          next_pick[u] = pick;
+        end
       end
       next_late = next_late | (hit && SHARED && v % PHASES == 1 && base + 5'(UNITS - 1) < entries);
     end
@@ -288,12 +327,17 @@ module cdlr_seq_box
 
   always_ff @(posedge clk) begin
     issue_entry <= next_entry;
-    issue_centre <= next_centre;
     issue_right <= next_right;
     issue_used <= next_used;
     issue_late <= next_late;
-    issue_column <= next_column;
-    issue_piece <= job_context;
+  end
+
+  // Each pick bit steers ten bits in each window row, so it has one copy for each pair of rows.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < UNITS; u++) begin
+      issue_pick[u] <= {PICK_COPIES{next_pick[u]}};
+    end
   end
 
   // TAP SELECTS
@@ -359,6 +403,7 @@ module cdlr_seq_box
     end
     if (reset_seen && !rst) begin
       a_pairs_lanes: assert (!rd_pairs || LANES == 1);
+      a_step_table: assert (next_step < 5'(9 * PHASES));
     end
   end
 
@@ -372,31 +417,44 @@ module cdlr_seq_box
   logic                                     s00_bd10;
   logic                                     s00_last_pass;
 
+  // Every window sample is one flat AND-OR of seven terms under its registered pick.
   for (genvar u = 0; u < UNITS; u++) begin : g_unit_window
-    logic [4:0][4:0][SAMPLE_W-1:0] cut;
+    logic [PICK_COPIES-1:0][4:0][PICKS-1:0] copies;
+    logic [4:0][4:0][SAMPLE_W-1:0]          cut;
+
+    assign copies = issue_pick[u];
 
     always_comb begin
       for (int r = 0; r < 5; r++) begin
+        logic [4:0][PICKS-1:0] unit_pick;
         logic [6:0][SAMPLE_W-1:0] row;
         logic [4:0][SAMPLE_W-1:0] cut_row;
+        unit_pick = copies[r / 2];
         row = box_window[r];
         for (int j = 0; j < 5; j++) begin
-          cut_row[j] = ({SAMPLE_W{issue_centre[u] == 2'd0}} & row[j])
-                     | ({SAMPLE_W{issue_centre[u] == 2'd1}} & row[j + 1])
-                     | ({SAMPLE_W{issue_centre[u] == 2'd2}} & row[j + 2]);
+          logic [PICKS-1:0] pick;
+          logic [PICKS-1:0][SAMPLE_W-1:0] sources;
+          logic [PICKS*SAMPLE_W-1:0] terms;
+          logic [SAMPLE_W-1:0] word;
+          pick = unit_pick[j];
+          sources = {box_side[r], row[j + 2], row[j + 1], row[j]};
+          for (int k = 0; k < PICKS; k++) begin
+            terms[SAMPLE_W*k +: SAMPLE_W] = {SAMPLE_W{pick[k]}} & sources[k];
+          end
+          for (int b = 0; b < SAMPLE_W; b++) begin
+            logic [PICKS-1:0] bits;
+            for (int k = 0; k < PICKS; k++) begin
+              bits[k] = terms[SAMPLE_W*k + b];
+            end
+            word[b] = |bits;
+          end
+          cut_row[j] = word;
         end
         cut[r] = cut_row;
       end
     end
 
-    cdlr_seq_stripe #(.LINES(5), .SAMPLES(5)) u_stripe (
-      .horizontal  (issue_piece),
-      .first_col   (issue_column[u]),
-      .side        (issue_right[u]),
-      .window      (cut),
-      .side_samples(box_side),
-      .window_out  (unit_window[u])
-    );
+    assign unit_window[u] = cut;
   end
 
   always_ff @(posedge clk) begin
