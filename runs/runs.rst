@@ -539,3 +539,23 @@ own.
      -
      - 31,895.3 synthesized (197,497 cells)
      - :doc:`P13_place`
+   * - P15
+     - P14's databases to the tree (``82757d5``), global routing, detailed routing, ECO and final stage of ``8ffdb85``
+     - final database and GDS; sign-off's layout, deck and timing checks
+     - -93.9 at global routing before its repair, -2.4 after it, -74.1 routed, +0.1 after the ECO's swaps (same SPEF)
+     - -5.1 at global routing, -3,163.1 routed
+     - +1.8 at global routing (10 buffers), FF +5.0 after the ECO (274 buffers)
+     - none at global routing
+     - 2 router violations after 17 passes (84,646 after the first)
+     - as P14
+     - :doc:`P15_route`
+   * - P16
+     - ``c56e5e8`` from an empty build folder (twelve line-buffer rows, 256-tap clock tree, stacked macros apart, placement converged)
+     - global routing
+     - +5.7 at placement, -0.37 after the tree
+     - 0 at placement
+     - -5.4 after the tree (12,856 buffers)
+     -
+     -
+     - 32,353.3 synthesized (200,623 cells)
+     - :doc:`P15_route`

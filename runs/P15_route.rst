@@ -1,0 +1,136 @@
+P15: detailed routing of P14 with the corrected global-route repair
+===================================================================
+
+P15 took P14's databases up to the clock tree (``82757d5``, 197,497
+synthesized cells) through the global routing, detailed routing and ECO
+stages of main at ``8ffdb85``, on 8 threads. The only change ahead of
+global routing is the clock-wire estimate that global routing's hold
+repair uses (``10fefd9``), and detailed routing now runs its repair passes
+in the first session (``bfc46f5``).
+
+Global routing
+--------------
+
+P14's global-route repair ran hold repair on placement estimates with the
+platform's 51 ohm/um clock wires, although the tree had been built and
+repaired with M6 and M7 estimates. It found hold misses that global-route
+parasitics did not show, and its buffers cost the setup that the setup
+repair had just won::
+
+   P14  worst slack min 1.84              (global-route parasitics)
+   P14  Found 7017 endpoints with hold violations.   WNS -86.746
+   P14  [INFO RSZ-0032] Inserted 8241 hold buffers.
+   P14  worst slack max -103.37
+   P15  Found 6 endpoints with hold violations.      WNS -21.115
+   P15  [INFO RSZ-0032] Inserted 10 hold buffers.
+   P15  worst slack max -2.40
+
+Before its repair, global routing read -93.9 ps in both runs. All 20 worst
+paths end at the box front's window registers (``s00_window``), from the
+line buffer's rows and tap offsets through a linear chain of ten or eleven
+OA21 cells and from ``issue_piece`` and ``issue_column`` through fanout
+buffers, each ending in an AO21x1 that drives a long wire (22 fF, 210 to
+300 ps of slew).
+
+Detailed routing
+----------------
+
+The first session ripped up and routed every net in its first pass and then
+ran the router's repair schedule. It stopped after ten passes without a
+further 2% cut::
+
+   pass offset mode violations minutes memory_gb
+   0 0 ALL 84646 29.8 22.1
+   1 0 DRC 9930 31.2 24.6
+   2 -1 DRC 225 6.1 24.6
+   3 -2 DRC 26 0.8 24.6
+   4 -3 DRC 18 0.0 24.6
+   6 -5 DRC 2 0.9 24.6
+   16 0 DRC 2 0.0 24.6
+
+The two violations left are M4 spacing between the top read-data pin of a
+lower macro of a stacked pair (``u_intr1`` and ``u_bnd``, ``rd_out[0]``, 48
+nm below the macro's top edge) and the obstruction of the macro abutted
+above it. ``08f2754`` keeps a stacked pair 1.08 um apart for later runs.
+
+P10's first pass had left 39,717 violations in the router's report after
+48 minutes, and the cleaning of run D2 needed over two hours a pass. The
+first pass here took 30 minutes and 22 GB, and the first repair pass took
+the count to 9,930.
+
+ECO
+---
+
+Extracted timing of the first routed database read::
+
+   routed: setup SS -74.1 ps (TNS -3163.1), hold SS 9.8 ps, hold FF -6.9 ps
+
+The setup loss from global routing (-2.4 ps) lies again on the paths into
+``s00_window``. The ECO's edit session gave 274 endpoints a hold buffer at
+the pin (hold FF +5.0 ps) and swapped 330 cells to SLVT (setup SS +0.1 ps on
+the same SPEF). Its routing session removed the wires of 22,469 nets with a
+pin on a worker edge and routed them again::
+
+   pass offset mode violations minutes memory_gb
+   0 0 INCR 44984 16.0 23.7
+   1 0 DRC 11163 36.6 24.9
+   2 -1 DRC 126 6.3 24.9
+   3 -2 DRC 9 0.8 24.9
+   6 -5 DRC 2 0.6 24.9
+   16 0 DRC 2 0.0 24.9
+
+It ended with the same two macro-pin violations, every net routed and no
+antenna violation (the ASAP7 technology LEF has no antenna rules). The
+final stage placed 1,049,779 fillers, extracted 229,698 nets and wrote the
+GDS and ``P15_route.png``.
+
+P16: the next RTL through the tree
+----------------------------------
+
+P16 built ``c56e5e8`` from an empty build folder on 8 threads: the twelve
+line-buffer rows, the 256-tap clock tree of run C5, the stacked macro pairs
+1.08 um apart, and placement at a penalty growth of 1.03. The box front's
+window pick of ``581d96a`` came later and is not in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P14 (``82757d5``)
+     - P16 (``c56e5e8``)
+   * - synthesized cells
+     - 197,497
+     - 200,623
+   * - core, start utilization
+     - 347.3 x 217.1 um, 53.03%
+     - 349.5 x 218.4 um, 52.97%
+   * - global placement
+     - diverged at iteration 430, fell back to 398 at 21.8% overflow
+     - converged at iteration 778
+   * - placed SS worst slack, TNS (ps)
+     - +2.1, 0
+     - +5.7, 0
+   * - stage balance at placement
+     - 15 of 24 within 150 ps
+     - 13 of 24 within 150 ps
+   * - cloning stage, worst slack before and after (ps)
+     - -11.7 and -32.6
+     - -0.4 and -0.4
+   * - cloning check
+     - fails (``issue_piece``, ``issue_column[2]``)
+     - fails (``issue_column[2]``, fanout 2, 13 paths, and ``u_cdef.s01_damping[0]``, fanout 4, 7 paths)
+   * - ``clk`` insertion and skew (ps)
+     - 376.0 and 70.5
+     - 343.9 and 64.0
+   * - ``pclk`` insertion and skew (ps)
+     - 194.1 and 25.9
+     - 205.0 and 33.0
+   * - setup and hold after the tree and its repair (ps)
+     - -0.04, +9.5 (10,543 hold buffers)
+     - -0.37, -5.44 (12,856 hold buffers, RSZ-0064)
+
+The 256-tap tree meets the specification's insertion and skew with
+placement parasitics, and takes 2,300 more hold buffers than P14's, as in
+run C5. Its hold repair stopped with endpoints left inside the margin
+(RSZ-0064), which global routing repairs again. ``issue_column`` is gone
+in ``581d96a``.

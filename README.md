@@ -15,17 +15,16 @@ The specification, interface, unit notes, verification plan, flow and review
 table are in `doc/` (reStructuredText, start at `doc/index.rst`). Flow runs
 are recorded in `runs/`.
 
-![Placed layout of run P14 (commit 82757d5)](runs/P14_place.png)
+![Routed layout of run P15 (P14's placement of 82757d5, routed by 8ffdb85)](runs/P15_route.png)
 
-![Routed layout of run P10c (commit 4ac7cdb)](runs/P10_route.png)
-
-The design is **not signed off**. The first picture is run P14's
-placement of the present RTL. The routed layout is run P10c of
-the earlier, vertical-only RTL (`53cfd40` with the ECO of `4ac7cdb`):
-sign-off's slack check reads -3.9 ps of SS setup and -6.4 ps of FF hold
-there, and DRC and LVS stand on one pass of detailed routing. The whole
-sign-off ran on P10b (`runs/signoff.csv`), and the hand-off views were
-written from it by `make handoff`.
+The design is **not signed off**. The picture is run P15, the first routed
+layout with horizontal edges and crossings: P14's placement and clock tree
+of `82757d5`, routed by the flow of `8ffdb85` with the ECO, fillers and GDS
+(`runs/P15_route.rst`). Detailed routing ended with 2 violations after 17
+passes, and sign-off's LVS, placement, grid and macros checks pass on it.
+The whole sign-off last ran on P10b of the earlier, vertical-only RTL
+(`runs/signoff.csv`), and the hand-off views were written from it by
+`make handoff`.
 
 Since then the RTL has changed, so the RTL freeze of `4c9ce86` no longer
 holds and the next freeze is open:
@@ -68,8 +67,13 @@ the cells' share of the free area. With a density of 0.70, a bounded repair
 pass over every violating endpoint and the RTL above, run P13
 (`runs/P13_place.rst`) placed at -2.9 ps against P12's -95.9 ps, and P14,
 with the output unit's change, at +2.1 ps, -0.04 ps after the clock tree
-and -103.4 ps at global routing, with no overflow. Detailed routing has not
-run on the present RTL.
+and -103.4 ps at global routing, with no overflow. That loss came from hold
+repair at global routing, which estimated the built clock tree's wires at
+the platform's 51 ohm/um and added 8,241 buffers for hold misses that
+global-route parasitics did not show. With the tree's M6 and M7 estimate,
+P15 read -2.4 ps after global routing's repair and routed clean but for
+two macro pins in 17 passes of one session. P16 took the next RTL
+(`c56e5e8`) through the clock tree.
 
 ## Targets and measured results
 
@@ -83,21 +87,21 @@ typical-only Liberty and are estimates.
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
 | one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held, worst excess 58, 157 and 155 clocks for vertical, crossing and piece against 64, 244 and 192, with twelve line-buffer rows (a piece after a crossing took 210 clocks at eleven) | CI run of `82757d5`; `workload` and `make bench-grid` at `422a64d` | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
-| about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 197,497 synthesized at `82757d5` (P14), 206,891 at `d0e7e10` (P12); the twelfth line-buffer row of `248ad20` adds 409 flops and an estimated 2,300 cells, not synthesized; sign-off's count not run on them; P10b: 1.605e+05 by sign-off's count | P14, P12; `signoff run --only size` on P10b's synthesized netlist, `53cfd40` | within the ceiling |
+| about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 197,536 synthesized at `581d96a` (CI's synthesis), 200,623 at `c56e5e8` (P16, twelve line-buffer rows), 197,497 at `82757d5` (P14); sign-off's count not run on them; P10b: 1.605e+05 by sign-off's count | CI run of `581d96a`; P16, P14; `signoff run --only size` on P10b's synthesized netlist, `53cfd40` | within the ceiling |
 | coverage 90% of lines and branches | 99.95% lines, 99.46% branches | `make test` in the CI run of `82757d5` | met |
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20); the four survivors are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
-| 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +2.1 ps (TNS 0) with the output unit's registered head group; P13 without it -2.9 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P14 at `82757d5`; P13 at `355043f`; P12 at `d0e7e10` | met |
-| 1.0 GHz at SS after routing | P14 after the tree -0.04 ps with placement parasitics, and -103.4 ps at global routing after its repair; sign-off on P10c of the earlier RTL (after its ECO): -3.9 ps on 2 of 76,268 endpoints; paths through fakerams are estimates | P14 at `82757d5`; `signoff run --only slack,electrical` on P10c at `4ac7cdb` | **missed** |
-| stage balance within 150 ps of the block's worst SS path | placed, ideal clocks: 15 of 24 unit stages within 150 ps of the worst path (+2.1 ps) in P14, 14 of 24 in P13; outside lie the short stages CDEF s03 and s04, Wiener s04 and s05, box front s02, s06 and s07, combination s13 and s14 and the output register | P14 at `82757d5`; P13 at `355043f` | **missed** |
-| outline 1.6:1, start utilization 53% | the core follows the netlist until the next freeze: 347.3 x 217.1 um at 53.03% for P14's netlist, 0.530 at global placement in CI; P10c: 53.19% at the start, 60.68% on the final database | P14 at `82757d5`; CI run of `82757d5`; `make check-outline` on P10c, `4ac7cdb` | met at the start; outline to be declared at the next freeze |
+| 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +5.7 ps (TNS 0) in P16; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
+| 1.0 GHz at SS after routing | P15: -2.4 ps at global routing after its repair, -74.1 ps extracted after detailed routing (154 endpoints, all into the box front's `s00_window`), +0.1 ps after the ECO's 330 SLVT swaps on the same SPEF; sign-off's slack check on P15's final database: SLACK_P15; the window paths are restructured in `581d96a`, not yet placed; paths through fakerams are estimates | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
+| stage balance within 150 ps of the block's worst SS path | placed, ideal clocks: 13 of 24 unit stages within 150 ps of the worst path (+5.7 ps) in P16, 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
+| outline 1.6:1, start utilization 53% | the core follows the netlist until the next freeze: 348.6 x 217.9 um at 52.96% for the netlist of `581d96a`, 349.5 x 218.4 um for P16's; P10c: 53.19% at the start, 60.68% on the final database | CI run of `581d96a`; P16 at `c56e5e8`; `make check-outline` on P10c, `4ac7cdb` | met at the start; outline to be declared at the next freeze |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 1,929 of 203,968 cells (0.95%) on the final database | `make check-slvt` on P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | designed trunk and tap tree with placement parasitics: `clk` 376.0 ps and 70.5 ps, `pclk` 194.1 and 25.9 ps (P13: 379.6 and 71.9 ps; P12 at the diverged placement: 400.6 and 80.4 ps); P10 with the earlier tree, routed: 587.8 and 115.8 ps, sign-off's TT clock-pin slew 140.5 ps | `make check-clock` on P14 at `82757d5`, P13, P12; P10 and P10b at `53cfd40` | **missed** by 26 ps (skew met); not routed |
-| register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; in P14 two box-front registers of fanout 7 and 2 (`issue_piece`, `issue_column[2]`) start 5 of the 100 worst SS paths, which now all lie within a few ps, and the check fails; the cloning stage lowered the worst slack by 21 ps | `make check-cloning` on P14 at `82757d5`; C3 at `faba067` passed | **missed** |
-| hold at every corner | sign-off on P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint (`u_seq.g_lane[0].u_lane/s13_a1[65]_reg/D`, which the ECO left for want of setup slack); P10b before the ECO: -8.7, -9.5 and -15.3 ps on 21, 39 and 105 endpoints | P10c at `4ac7cdb`, P10b at `53cfd40` | **missed** |
-| slew, capacitance, fanout | 17 pins over the slew limit at SS on P10c, worst `u_seq.u_cdef_front.staged[145]_reg/D` 0.3422 ns against 0.32 (P10b: 27); capacitance and fanout pass | sign-off on P10c at `4ac7cdb` and P10b at `53cfd40` | **missed** |
-| routing | global routing of P14 with no overflow on any layer (M2 at 50%, 2,153,408 um); on the earlier RTL one pass of the detailed router left 39,717 violations (P10b) and D2's cleaning session took them from 78,926 to 40,339 at 60% of its first repair pass before it was stopped for time; detailed routing has not run on the present RTL | P14 at `82757d5`; P10b at `53cfd40`, D2 at `ad263f6` | **missed** |
+| clock insertion 350 ps, skew 80 ps | 256-tap tree with placement parasitics: `clk` 343.9 ps and 64.0 ps, `pclk` 205.0 and 33.0 ps (P16); C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): CLOCKS_P15 | `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; the 256-tap tree not routed |
+| register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); in P16 `issue_column[2]` (fanout 2, removed in `581d96a`) and `u_cdef.s01_damping[0]` (fanout 4) start 20 of the 100 worst SS paths, which all lie within a few ps, and the check fails | `make check-cloning` on P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
+| hold at every corner | P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: HOLD_P15; P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | P15; P10c at `4ac7cdb` | **missed** |
+| slew, capacitance, fanout | sign-off on P15: ELEC_P15; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
+| routing | P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off on P15: ROUTING_P15; LVS passes (7 of 8 items, the eighth is its stale pending row), DRC DRC_P15 | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** by 2 violations |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (37,211 flops) of the final netlist passes on P10c (110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `make check-outline` passes on P10c | P10b at `53cfd40`, P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
@@ -117,47 +121,38 @@ of the project's own checks stand there under keys without a colon.
   registers 301, against 3,813 flops and 5,100 cells that the re-staged lane
   and its inverted delay stages removed. The shared Wiener horizontal pass
   was assessed and not built (lane notes, Stage plan).
-* **Detailed routing not finished.** The router keeps each batch of workers
-  in memory until the batch ends, so it runs on gcells twice the global
-  router's (`runs/D1_route_memory.rst`). `make route` saves the database
-  after the first pass (P10: 48 minutes on 12 threads, 34.1 GB at peak,
-  39,717 violations with every net routed), and the ECO's routing session
-  (`make eco`, also `make route-clean`) keeps those wires and repairs them
-  pass by pass. P10's cleaning stop (DRT-1231) came from pins cut by the
-  router's worker edges, not from missing access points, and the session
-  now reroutes the nets of such pins (run record D2, cleaning of detailed
-  routing). In D2 the session's first pass on P10's ECO database ran with
-  no DRT-1231 (76 minutes, 33.5 GB on 8 threads), and its first repair
-  pass, which would have taken about 2 h 20 min, took the violations from
-  78,926 to 40,339 by 60% of its work and was then stopped for time. No
-  database was written, so no layout of the frozen RTL has been cleaned,
-  and DRC, LVS and sign-off's routing check stand on one pass. A whole
-  cleaning needs several hours with about 34 GB throughout.
+* **Detailed routing.** The router keeps each batch of workers in memory
+  until the batch ends, so it runs on gcells twice the global router's
+  (`runs/D1_route_memory.rst`). Both routing sessions drive it pass by pass
+  and stop between passes, once no violation is left, ten passes stall or
+  `ROUTE_MINUTES` runs out. On P15 the first session took 84,646
+  violations after its first pass to 2 in 17 passes and 70 minutes, at
+  24.6 GB. The ECO's session removes the wires of every net with a pin on
+  a worker edge (22,469 nets), since such pins stopped P10's cleaning with
+  DRT-1231, and routed them again to the same 2 violations in 17 passes.
+  The two are M4 spacing at the top read-data pin of a lower macro of a
+  stacked pair; the floorplan of `08f2754` keeps the pairs 1.08 um apart,
+  and no run has routed it yet.
 * **ECO stage.** `make eco` removes the hold buffers on the worst paths to
   failing SS endpoints, puts a hold buffer in front of each endpoint pin
   that then misses hold, swaps setup-critical cells to SLVT, routes the
   design globally again and runs the detailed router in a session of its
-  own. On P10's first routed database (P10c) it took sign-off's SS setup
-  from -34.9 to -3.9 ps and its worst hold from -15.3 to -6.4 ps. Only the
-  slack and electrical checks ran on P10c, and on a cleaned database the
-  stage has not run at all.
-* **Clock tree.** The clock-tree stage now flattens the clock gates and
-  splits them into copies of at most 16 registers within 20 um, each at
-  its registers' centroid with no buffer below it, builds a trunk from the
-  `clk` pin to the centre of the sinks and a four-way tap tree to 16 taps,
-  runs the tree builder only below the taps, and hangs the SRAM clock pins
-  30 ps ahead of the registers' mean (`runs/C4_clock_trunk.rst`). On P10's
-  placed design (run C4, `5145109`) `clk` has 366.4 ps of insertion and
-  77.7 ps of skew after the stage, against 350 and 80, and clock-pin slew
-  at TT reads 36.4 ps with placement parasitics. On the present RTL (run
-  P14, `82757d5`) it gives 376.0 ps and 70.5 ps. That tree has not been
-  routed. P10 itself, routed with the earlier stage, has 587.8 ps and
-  115.8 ps, and sign-off finds clock-pin slew at TT up to 140.5 ps there.
-* **Stage balance** (requirement 5). At P14's placement 15 of the 24 unit
-  stages lie within 150 ps of the worst path. The Wiener's s04 and s05, the
-  combination's s13, s14 and output register, the CDEF filter's s03 and s04
-  and the box front's s02, s06 and s07 are short by design. The re-staged
-  lane has not been routed.
+  own. On P15 it took SS setup from -74.1 to +0.1 ps and FF hold from
+  -6.9 to +5.0 ps on the first routed SPEF (274 pin buffers, 330 swaps);
+  sign-off's reading of the result is in the table.
+* **Clock tree.** The clock-tree stage flattens the clock gates and splits
+  them into copies of at most 16 registers within 20 um, builds a trunk from
+  the `clk` pin to the centre of the sinks and a four-way tap tree to 256
+  taps that drive the gates and the groups of free registers directly, and
+  hangs the SRAM clock pins 30 ps ahead of the registers' mean
+  (`runs/C5_clock_insertion.rst`). On P16 it gives 343.9 ps of insertion
+  and 64.0 ps of skew with placement parasitics, and 12,856 hold buffers
+  against P14's 10,543 with the 16-tap tree; the cause of the rise has not
+  been traced, and the tree has not been routed.
+* **Stage balance** (requirement 5). At P16's placement 13 of the 24 unit
+  stages lie within 150 ps of the worst path. The others are short by
+  design. The re-staged lane has been routed only in P15, where the stage
+  report was not run.
 * **RTL against the final netlist.** Sign-off's rtl check pairs registers
   by name. On P10b's final netlist 1,159 of 39,067 registers and 20 of 855
   SRAM inputs (`u_band_y1` address and enables) fail it, because synthesis
@@ -179,11 +174,11 @@ of the project's own checks stand there under keys without a colon.
   the RTL's assertions for their unit's first reset. No RTL state was found
   unreset.
 * **Back-end scripts not yet run to the end.** `make signoff` has not run
-  as one command. P10 ran its stages, `signoff run --record` and the
-  project's scripts one after another, and the cleaning of detailed routing
-  now sits in the ECO's routing session, which has not run to its end. The
-  ECO stage repeats the global routing stage's layer adjustments and the
-  first routing stage's gcell doubling instead of sharing them.
+  as one command. P15 ran global routing, routing, ECO and final stage by
+  make on P14's databases, and sign-off's layout, deck and timing groups
+  with `--only`. The ECO stage repeats the global routing stage's layer
+  adjustments and the first routing stage's gcell doubling instead of
+  sharing them.
 * **Repeated arithmetic helpers.** The 3:2 compressor and Booth-digit
   functions are written once in each arithmetic unit (Wiener filter,
   self-guided combination, CDEF filter, direction search, box front, output
@@ -195,19 +190,21 @@ of the project's own checks stand there under keys without a colon.
   (`cdlr_dir_search`, `cdlr_link_rx`, `cdlr_out`, `cdlr_seq`,
   `cdlr_seq_box`, `cdlr_seq_cdef`); one small module would serve them all.
 * **RTL freeze open.** The freeze of `4c9ce86` was lifted for horizontal
-  edges and crossings, the re-staged lane and the select copies. The next
-  freeze follows when the bench, coverage and mutants pass on the finished
-  function and its outline is recomputed at 53%.
+  edges and crossings, the re-staged lane and the select copies. The bench,
+  coverage and mutants pass at `581d96a` (CI run), whose box-front window
+  pick answers P15's worst routed paths; it has not been placed, and the
+  cloning check still fails on P16. The freeze and its outline at 53% wait
+  for a placement of that RTL.
 * **Horizontal edges and crossings.** Built in every unit, with grids of up
   to eight tile rows accepted. All 13 runs of `make bench-grid` pass
   bit-exact at `422a64d`, `workload_grid` with rules H3 and H5. The runs
   are not yet in sign-off's bench.
 * **Throughput at the plan's two lanes** would be 0.852 (run S1), because
   direction search and link fill do not keep up between segments.
-* **Test time.** `.ci/run` passed on clean clones of `cb5faa4` in 1,137 s
-  and of `82757d5` in 1,076 s, beside flow runs, within the aim of 20
-  minutes. The bench runs take 46 s in sign-off's bench check against the
-  40 s that it notes.
+* **Test time.** `.ci/run` passed on clean clones of `82757d5` in 1,076 s
+  and of `581d96a` in 1,171 s, beside flow runs, within the aim of 20
+  minutes. The bench runs took 188 s in sign-off's bench check of the
+  latter, on a machine loaded with routing and sign-off runs.
 * **Stall bound H3.** `workload_grid` now commits the four frames together,
   so that every segment is held as H3 asks, and the line buffer has twelve
   rows, which brought a piece after a crossing from 210 to 183 clocks. That
@@ -216,12 +213,14 @@ of the project's own checks stand there under keys without a colon.
   failed on the segment that was not held, so no passing run covers a piece
   after a crossing (verification plan, Grid runs with multi-row grids
   allowed).
-* **Global placement** still diverges near its end at 0.70 and falls back
-  to an iteration at 21.8% overflow; the cause has not been traced.
-* **Setup at global routing.** P14 meets setup after the tree with
-  placement parasitics and reads -103.4 ps at global routing; the cloning
-  stage also costs about 21 ps. Both come before any detailed routing of
-  the present RTL.
+* **Global placement** converges since `bfc46f5` (density penalty growth
+  1.03): P16 ended at iteration 778 at 10% overflow.
+* **Setup after routing.** P15 lost 72 ps from global routing to the
+  extracted routed design, all on paths into the box front's window
+  registers, which the ECO's SLVT swaps recovered. `581d96a` decodes the
+  window pick a clock ahead and flattens the line buffer's box-tap selects
+  (synthesized worst arrival into the window 544.5 ps); no layout of it has
+  been built.
 
 ## Building and testing
 
