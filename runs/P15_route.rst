@@ -84,6 +84,49 @@ antenna violation (the ASAP7 technology LEF has no antenna rules). The
 final stage placed 1,049,779 fillers, extracted 229,698 nets and wrote the
 GDS and ``P15_route.png``.
 
+Sign-off on the final database
+------------------------------
+
+Three ``signoff run --only`` runs on 2 jobs each read P15's final database
+beside each other: layout (routing, antenna, placement, macros, grid),
+decks (drc, lvs) and timing (slack, clocks, electrical, parasitics)::
+
+   PASS  placement    4 of 4 items passed, 240 s
+   PASS  grid         7 of 7 items passed, 517 s
+   PASS  macros       15 of 15 items passed, 1405 s
+   N/A   antenna      the kit has no antenna rules
+   FAIL  lvs          7 of 8 items passed, 391 s
+         fail pending/*: nothing fails under the pending row cdlr:lvs: remove the row
+   OPEN  slack        33 of 36 items passed, 2614 s
+         fail setup/func/SS: -0.001874 ns (at least 0), u_seq.u_rlb.tap_offset[88]_reg/QN
+              to u_seq.u_box_front.s00_window[212]_reg/D; 6 of 82015 endpoints miss
+         fail hold/func/FF: -0.002114 ns (at least 0), u_seq.u_box_front.line0[1743]_reg/QN
+              to u_seq.u_box_front.line0[1041]_reg/SI; 2 of 80337 endpoints miss
+   OPEN  electrical   14 of 16 items passed, 2593 s
+         fail slew/func/SS: 11 pins over; worst _202119_/A2 0.3321 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed, 2610 s
+         fail SS: 37 of 229606 loaded nets have no or partial parasitics
+
+LVS finds every pin on its net, so its pending row is removed. The 37 nets
+without whole parasitics are the clones' output nets, which the cloning
+stage named as their drivers: the SPEF's internal nodes of such a net read
+as pins of the clone (the flow's own extraction warned of it with
+STA-1652). ``4fcfff3`` names the nets apart. The setup misses lie on the
+window paths that ``581d96a`` restructures.
+
+What failed or went unchecked
+-----------------------------
+
+* DRC, sign-off's routing check and the clocks check had not finished when
+  this record was written (DRC had read 133 of the die's 714 windows after
+  55 minutes on 2 jobs), so they still stand on P10b. No whole sign-off run
+  and no ``--record`` ran on P15.
+* P15 is P14's RTL (``82757d5``). The twelve line-buffer rows, the 256-tap
+  tree, the separated macro pairs and the box front's window pick are not
+  in it.
+* The routed stage-balance report (``make routed-reports``) and the
+  project's own checks (scan shift, outline, SLVT) did not run on P15.
+
 P16: the next RTL through the tree
 ----------------------------------
 

@@ -551,7 +551,7 @@ own.
      - :doc:`P15_route`
    * - P16
      - ``c56e5e8`` from an empty build folder (twelve line-buffer rows, 256-tap clock tree, stacked macros apart, placement converged)
-     - global routing
+     - clock tree; global routing had not ended when the session's records were written
      - +5.7 at placement, -0.37 after the tree
      - 0 at placement
      - -5.4 after the tree (12,856 buffers)

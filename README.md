@@ -91,17 +91,17 @@ typical-only Liberty and are estimates.
 | coverage 90% of lines and branches | 99.95% lines, 99.46% branches | `make test` in the CI run of `82757d5` | met |
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20); the four survivors are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +5.7 ps (TNS 0) in P16; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
-| 1.0 GHz at SS after routing | P15: -2.4 ps at global routing after its repair, -74.1 ps extracted after detailed routing (154 endpoints, all into the box front's `s00_window`), +0.1 ps after the ECO's 330 SLVT swaps on the same SPEF; sign-off's slack check on P15's final database: SLACK_P15; the window paths are restructured in `581d96a`, not yet placed; paths through fakerams are estimates | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
+| 1.0 GHz at SS after routing | P15: -2.4 ps at global routing after its repair, -74.1 ps extracted after detailed routing (154 endpoints, all into the box front's `s00_window`), +0.1 ps after the ECO's 330 SLVT swaps on the same SPEF; sign-off's slack check on P15's final database: setup -1.9 ps on 6 of 82,015 endpoints (-7.4 ps in all, `u_rlb.tap_offset[88]` into `s00_window[212]`) in both modes; the window paths are restructured in `581d96a`, not yet placed; paths through fakerams are estimates | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
 | stage balance within 150 ps of the block's worst SS path | placed, ideal clocks: 13 of 24 unit stages within 150 ps of the worst path (+5.7 ps) in P16, 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
 | outline 1.6:1, start utilization 53% | the core follows the netlist until the next freeze: 348.6 x 217.9 um at 52.96% for the netlist of `581d96a`, 349.5 x 218.4 um for P16's; P10c: 53.19% at the start, 60.68% on the final database | CI run of `581d96a`; P16 at `c56e5e8`; `make check-outline` on P10c, `4ac7cdb` | met at the start; outline to be declared at the next freeze |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 1,929 of 203,968 cells (0.95%) on the final database | `make check-slvt` on P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | 256-tap tree with placement parasitics: `clk` 343.9 ps and 64.0 ps, `pclk` 205.0 and 33.0 ps (P16); C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): CLOCKS_P15 | `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; the 256-tap tree not routed |
+| clock insertion 350 ps, skew 80 ps | 256-tap tree with placement parasitics: `clk` 343.9 ps and 64.0 ps, `pclk` 205.0 and 33.0 ps (P16); C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): not finished when this was written | `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; the 256-tap tree not routed |
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); in P16 `issue_column[2]` (fanout 2, removed in `581d96a`) and `u_cdef.s01_damping[0]` (fanout 4) start 20 of the 100 worst SS paths, which all lie within a few ps, and the check fails | `make check-cloning` on P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
-| hold at every corner | P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: HOLD_P15; P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | P15; P10c at `4ac7cdb` | **missed** |
-| slew, capacitance, fanout | sign-off on P15: ELEC_P15; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
-| routing | P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off on P15: ROUTING_P15; LVS passes (7 of 8 items, the eighth is its stale pending row), DRC DRC_P15 | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** by 2 violations |
+| hold at every corner | P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: met at SS and TT, -2.1 ps at FF on 2 of 80,337 endpoints (scan inputs of `u_box_front.line0`); P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | P15; P10c at `4ac7cdb` | **missed** |
+| slew, capacitance, fanout | sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
+| routing | P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off on P15: not finished when this was written; LVS passes (7 of 8 items, the eighth is its stale pending row), DRC not finished when this was written | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** by 2 violations |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (37,211 flops) of the final netlist passes on P10c (110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `make check-outline` passes on P10c | P10b at `53cfd40`, P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
@@ -184,6 +184,13 @@ of the project's own checks stand there under keys without a colon.
   self-guided combination, CDEF filter, direction search, box front, output
   unit) at that unit's width. One package function at the widest width,
   truncated where it is used, would serve all of them; the change would
+  need the unit, datapath and bench runs again.
+* **Repeated blocks of this session.** The duplicates tool lists the
+  stripe rule's side-sample pick written twice (`cdlr_seq_stripe` and the
+  box front's `window_pick` function), the bit-by-bit AND-OR reduction
+  written in three select trees of the line buffer and the box front, and
+  rows of the router's repair schedule. A package function for the stripe
+  pick and one for the reduction would serve both places; the change would
   need the unit, datapath and bench runs again.
 * **Repeated check enable.** The simulation-only flag that holds the
   assertions off until the first reset is written out in six units
