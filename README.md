@@ -251,9 +251,10 @@ more than the 20 minutes that CI aims at; at P6's 160,264 cells synthesis
 takes 8 minutes and global placement 3. `make place` continues through
 electrical repair, setup repair and detailed placement (42 minutes from an
 empty build in P6). `make route` runs the scan stitch, cloning, the clock
-tree, global routing and the first pass of detailed routing, `make eco`
-(also `make route-clean`) the ECO on that database, whose routing session
-goes on to repair the first pass's violations, and `make final` the final
+tree, global routing and detailed routing, pass by pass until no violation is
+left, the passes stall or `ROUTE_MINUTES` runs out, `make eco` (also
+`make route-clean`) the ECO on that database with a routing session of its
+own, and `make final` the final
 stage, the GDS and the routed picture. `make views` writes the Liberty
 views at SS, TT and FF, `make handoff` gathers every hand-off view of the
 final database in `build/cdlr/handoff` behind `make check-views`, with a
