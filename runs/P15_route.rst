@@ -95,6 +95,9 @@ decks (drc, lvs) and timing (slack, clocks, electrical, parasitics)::
    PASS  grid         7 of 7 items passed, 517 s
    PASS  macros       15 of 15 items passed, 1405 s
    N/A   antenna      the kit has no antenna rules
+   OPEN  routing      5 of 6 items passed, 3506 s
+         fail rules/Metal_Spacing/M4: 2 ... inst:u_intr0.u_macro and u_intr1.rdata[0]
+              at 139.072 177.216 um, inst:u_prm.u_macro and u_bnd.rdata[0] at 165.802 177.216 um
    FAIL  lvs          7 of 8 items passed, 391 s
          fail pending/*: nothing fails under the pending row cdlr:lvs: remove the row
    OPEN  slack        33 of 36 items passed, 2614 s
@@ -107,7 +110,8 @@ decks (drc, lvs) and timing (slack, clocks, electrical, parasitics)::
    FAIL  parasitics   0 of 3 items passed, 2610 s
          fail SS: 37 of 229606 loaded nets have no or partial parasitics
 
-LVS finds every pin on its net, so its pending row is removed. The 37 nets
+LVS finds every pin on its net, so its pending row is removed. The routing
+check finds only the router's two macro-pin violations. The 37 nets
 without whole parasitics are the clones' output nets, which the cloning
 stage named as their drivers: the SPEF's internal nodes of such a net read
 as pins of the clone (the flow's own extraction warned of it with
@@ -117,7 +121,7 @@ window paths that ``581d96a`` restructures.
 What failed or went unchecked
 -----------------------------
 
-* DRC, sign-off's routing check and the clocks check had not finished when
+* DRC and the clocks check had not finished when
   this record was written (DRC had read 133 of the die's 714 windows after
   55 minutes on 2 jobs), so they still stand on P10b. No whole sign-off run
   and no ``--record`` ran on P15.
