@@ -105,7 +105,7 @@ typical-only Liberty and are estimates.
 | scan, four-state run, cloning, outline | scan shift through 16 chains (37,211 flops) of the final netlist passes on P10c (110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `make check-outline` passes on P10c | P10b at `53cfd40`, P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
-| sign-off | P15, `--only` groups: placement, grid and macros pass, LVS passes every item, routing passes 5 of 6 items (2 macro-pin spacing violations), slack, electrical and parasitics open or failed as above; DRC and clocks did not finish in the session. Last whole run on P10b in both modes: 14 checks pass (equiv, gatesim, bench, coverage, mutants, placement, grid, parasitics, corners, power and more); size, rtl, routing, drc, slack, clocks, electrical and sdc open in `signoff/pending` | P15 (`82757d5` placed, `8ffdb85` routed); `signoff run signoff/cdlr.toml --record` on P10b, `53cfd40` | **not signed off** |
+| sign-off | P15, `--only` groups: placement, grid and macros pass, LVS passes every item, routing passes 5 of 6 items (2 macro-pin spacing violations), slack, electrical and parasitics open or failed as above; DRC and clocks did not finish in the session. Last whole run on P10b in both modes: 14 checks pass (equiv, gatesim, bench, coverage, mutants, placement, grid, parasitics, corners, power and more); the pending rows now cover rtl, routing, drc, slack, clocks, electrical and parasitics | P15 (`82757d5` placed, `8ffdb85` routed); `signoff run signoff/cdlr.toml --record` on P10b, `53cfd40` | **not signed off** |
 
 ## Open items
 
