@@ -100,6 +100,8 @@ decks (drc, lvs) and timing (slack, clocks, electrical, parasitics)::
               at 139.072 177.216 um, inst:u_prm.u_macro and u_bnd.rdata[0] at 165.802 177.216 um
    FAIL  lvs          7 of 8 items passed, 391 s
          fail pending/*: nothing fails under the pending row cdlr:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 3677 s
+         fail pending/*: nothing fails under the pending row cdlr:drc: remove the row
    OPEN  slack        33 of 36 items passed, 2614 s
          fail setup/func/SS: -0.001874 ns (at least 0), u_seq.u_rlb.tap_offset[88]_reg/QN
               to u_seq.u_box_front.s00_window[212]_reg/D; 6 of 82015 endpoints miss
@@ -110,7 +112,12 @@ decks (drc, lvs) and timing (slack, clocks, electrical, parasitics)::
    FAIL  parasitics   0 of 3 items passed, 2610 s
          fail SS: 37 of 229606 loaded nets have no or partial parasitics
 
-LVS finds every pin on its net, so its pending row is removed. The routing
+LVS finds every pin on its net, so its pending row is removed. DRC ran
+the deck's 258 rules on 166 of the die's 828 windows (the sample that the
+command draws) and found no judged violation, with 123,352 markers in 18
+rules that stock blocks break too (the largest are via enclosure rules
+V4.M5.AUX.2 to V7.M8.AUX.2, M1.S.2, LIG.S.4-5 and M4.S.5), so the DRC
+pending row is removed as well. The routing
 check finds only the router's two macro-pin violations. The 37 nets
 without whole parasitics are the clones' output nets, which the cloning
 stage named as their drivers: the SPEF's internal nodes of such a net read
@@ -121,10 +128,10 @@ window paths that ``581d96a`` restructures.
 What failed or went unchecked
 -----------------------------
 
-* DRC and the clocks check had not finished when
-  this record was written (DRC had read 133 of the die's 714 windows after
-  55 minutes on 2 jobs), so they still stand on P10b. No whole sign-off run
-  and no ``--record`` ran on P15.
+* The clocks check did not finish and wrote no report, so it still stands
+  on P10b. DRC finished after this record was first written (61 minutes on
+  2 jobs) and judged a sample of 166 of 828 windows, not the whole die. No
+  whole sign-off run and no ``--record`` ran on P15.
 * P15 is P14's RTL (``82757d5``). The twelve line-buffer rows, the 256-tap
   tree, the separated macro pairs and the box front's window pick are not
   in it.

@@ -101,11 +101,11 @@ typical-only Liberty and are estimates.
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); in P16 `issue_column[2]` (fanout 2, removed in `581d96a`) and `u_cdef.s01_damping[0]` (fanout 4) start 20 of the 100 worst SS paths, which all lie within a few ps, and the check fails | `make check-cloning` on P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: met at SS and TT, -2.1 ps at FF on 2 of 80,337 endpoints (scan inputs of `u_box_front.line0`); P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | P15; P10c at `4ac7cdb` | **missed** |
 | slew, capacitance, fanout | sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
-| routing | P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off's routing check on P15: 5 of 6 items pass, the sixth is these 2 M4 spacing violations, every net routed with no open or short; LVS passes (7 of 8 items, the eighth is its stale pending row), DRC not finished when this was written | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** by 2 violations |
+| routing | P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off's routing check on P15: 5 of 6 items pass, the sixth is these 2 M4 spacing violations, every net routed with no open or short; LVS passes (7 of 8 items, the eighth is its stale pending row); DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** by 2 violations |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (37,211 flops) of the final netlist passes on P10c (110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `make check-outline` passes on P10c | P10b at `53cfd40`, P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
-| sign-off | P15, `--only` groups: placement, grid and macros pass, LVS passes every item, routing passes 5 of 6 items (2 macro-pin spacing violations), slack, electrical and parasitics open or failed as above; DRC and clocks did not finish in the session. Last whole run on P10b in both modes: 14 checks pass (equiv, gatesim, bench, coverage, mutants, placement, grid, parasitics, corners, power and more); the pending rows now cover rtl, routing, drc, slack, clocks, electrical and parasitics | P15 (`82757d5` placed, `8ffdb85` routed); `signoff run signoff/cdlr.toml --record` on P10b, `53cfd40` | **not signed off** |
+| sign-off | P15, `--only` groups: placement, grid and macros pass, LVS passes every item, DRC finds no judged violation in its 166 sampled windows, routing passes 5 of 6 items (2 macro-pin spacing violations), slack, electrical and parasitics open or failed as above; the clocks check did not finish. Last whole run on P10b in both modes: 14 checks pass (equiv, gatesim, bench, coverage, mutants, placement, grid, parasitics, corners, power and more); the pending rows now cover rtl, routing, slack, clocks, electrical and parasitics | P15 (`82757d5` placed, `8ffdb85` routed); `signoff run signoff/cdlr.toml --record` on P10b, `53cfd40` | **not signed off** |
 
 ## Open items
 
