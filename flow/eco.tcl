@@ -46,12 +46,52 @@ if {[llength $eco_removals]} {
 }
 print_slack [format "after removing %d hold buffers" [llength $eco_removals]]
 
+# SLEW AND CAPACITANCE
+# In run P15 sign-off read 11 pins up to 12 ps over the slow corner's slew
+# limit that this session's parasitics put just inside it, so the repair
+# keeps a margin. Resized and new cells are released for legalization, and
+# every net on them is routed again.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10 -cap_margin 10
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched [$net getName]
+        }
+    }
+    incr repaired
+}
+print_slack [format "after repairing slew and capacitance at %d cells" $repaired]
+
+# SETUP BY THRESHOLD VOLTAGE
+# An SLVT cell has the outline and pins of its LVT twin, so a swap leaves
+# the routed wires as they are. In run P10 the worst routed SS path ran from
+# u_seq.issue_entry[4]_reg through a chain of nine OA221 cells into lane
+# stage s00, with no hold buffer on it. The margin covers the drift of the
+# ECO's routing (+0.1 ps here, -1.9 ps in sign-off in run P15).
+repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp
+print_slack "after threshold-voltage swaps"
+
 # HOLD AT THE PIN
 # Each endpoint that misses hold gets a buffer in front of its own pin, so
 # no other load of the net is delayed. An endpoint without the setup slack
 # for another buffer is left and reported. The endpoints are named before
 # the first insertion, since an edit leaves the found paths invalid.
-set hold_margin 5.0
+# The margin covers the drift of the ECO's own routing, which in run P15
+# took FF hold from +5.0 ps here to -2.1 ps in sign-off. Hold comes after
+# the swaps, which took FF hold from +10.0 to +6.0 ps on P15's database.
+set hold_margin 10.0
 set setup_reserve 40.0
 set buffer_cell BUFx2_ASAP7_75t_L
 set added 0
@@ -92,15 +132,6 @@ dict for {name slack} $skipped {
     puts [format "hold left at %s: setup slack %.1f ps is below the %.0f ps reserve" $name $slack $setup_reserve]
 }
 
-# SETUP BY THRESHOLD VOLTAGE
-# An SLVT cell has the outline and pins of its LVT twin, so a swap leaves
-# the routed wires as they are. In run P10 the worst routed SS path ran from
-# u_seq.issue_entry[4]_reg through a chain of nine OA221 cells into lane
-# stage s00, with no hold buffer on it.
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down -skip_last_gasp
-print_slack "after threshold-voltage swaps"
-
 # LEGALIZATION
 global_connect
 detailed_placement
@@ -138,6 +169,7 @@ set summary [open $report_dir/eco_edit.rpt w]
 puts $summary "hold_buffers_removed [llength $eco_removals]"
 puts $summary "hold_buffers_added $added"
 puts $summary "hold_endpoints_left [dict size $skipped]"
+puts $summary "cells_repaired $repaired"
 puts $summary "nets_rerouted $rerouted"
 close $summary
 
