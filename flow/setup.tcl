@@ -7,12 +7,7 @@ set_thread_count $threads
 # LIBERTY
 # SS times setup and FF times hold. The fakeram masters have a single
 # typical view, which serves both corners under its own derate in the SDC.
-# The timing views are written with one corner loaded at a time, since with
-# both loaded the fast view takes the slow clock-to-output delays.
 set corner_tags {ss SS ff FF}
-if {[info exists ::env(VIEW_CORNER)]} {
-    set corner_tags [list $::env(VIEW_CORNER) [dict get $corner_tags $::env(VIEW_CORNER)]]
-}
 define_corners {*}[dict keys $corner_tags]
 foreach vt {LVT SLVT} {
     foreach {corner tag} $corner_tags {

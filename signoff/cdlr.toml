@@ -102,3 +102,8 @@ reason = "commit buffer held stable from the request toggle until its acknowledg
 scheme = "qualified"
 from = ["u_cdc.status_word*"]
 reason = "status word held stable from the status toggle until its acknowledge; the APB side loads it only when the synchronized toggle differs from its acknowledge"
+
+# Outline of the RTL freeze at 581d96a: 807 rows of core, die 355.536 x 222.210 um.
+[[goal]]
+figure = "die_area_um2"
+max = 79004

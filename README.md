@@ -26,8 +26,8 @@ The whole sign-off last ran on P10b of the earlier, vertical-only RTL
 (`runs/signoff.csv`), and the hand-off views were written from it by
 `make handoff`.
 
-Since then the RTL has changed, so the RTL freeze of `4c9ce86` no longer
-holds and the next freeze is open:
+Since then the RTL has changed, and it is frozen again at `581d96a`
+(below). The changes since the freeze of `4c9ce86`:
 
 * Horizontal edges and crossings were specified, reviewed (findings H-R1 to
   H-R8 in `doc/design_review.rst`), modelled bit-exact against the
@@ -90,15 +90,15 @@ typical-only Liberty and are estimates.
 | about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 197,536 synthesized at `581d96a` (CI's synthesis), 200,623 at `c56e5e8` (P16, twelve line-buffer rows), 197,497 at `82757d5` (P14); sign-off's count not run on them; P10b: 1.605e+05 by sign-off's count | CI run of `581d96a`; P16, P14; `signoff run --only size` on P10b's synthesized netlist, `53cfd40` | within the ceiling |
 | coverage 90% of lines and branches | 99.95% lines, 99.46% branches | `make test` in the CI run of `82757d5` | met |
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20); the four survivors are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
-| 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +5.7 ps (TNS 0) in P16; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
+| 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +3.4 ps (TNS 0) in P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
 | 1.0 GHz at SS after routing | P15: -2.4 ps at global routing after its repair, -74.1 ps extracted after detailed routing (154 endpoints, all into the box front's `s00_window`), +0.1 ps after the ECO's 330 SLVT swaps on the same SPEF; sign-off's slack check on P15's final database: setup -1.9 ps on 6 of 82,015 endpoints (-7.4 ps in all, `u_rlb.tap_offset[88]` into `s00_window[212]`) in both modes; the window paths are restructured in `581d96a`, not yet placed; paths through fakerams are estimates | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
-| stage balance within 150 ps of the block's worst SS path | placed, ideal clocks: 13 of 24 unit stages within 150 ps of the worst path (+5.7 ps) in P16, 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
-| outline 1.6:1, start utilization 53% | the core follows the netlist until the next freeze: 348.6 x 217.9 um at 52.96% for the netlist of `581d96a`, 349.5 x 218.4 um for P16's; P10c: 53.19% at the start, 60.68% on the final database | CI run of `581d96a`; P16 at `c56e5e8`; `make check-outline` on P10c, `4ac7cdb` | met at the start; outline to be declared at the next freeze |
+| stage balance within 150 ps of the block's worst SS path | placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
+| outline 1.6:1, start utilization 53% | declared at the freeze of `581d96a`: core 348.624 x 217.890 um (807 rows), die 355.536 x 222.210 um (79,003.7 um2), 52.96% of that netlist's area at the start; P10c: 53.19% at the start, 60.68% on the final database | P17 floorplan at `a948c70`; `make check-outline` on P10c, `4ac7cdb` | met at the start; declared |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 1,929 of 203,968 cells (0.95%) on the final database | `make check-slvt` on P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
 | clock insertion 350 ps, skew 80 ps | 256-tap tree with placement parasitics: `clk` 343.9 ps and 64.0 ps, `pclk` 205.0 and 33.0 ps (P16); C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): not finished when this was written | `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; the 256-tap tree not routed |
-| register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); in P16 `issue_column[2]` (fanout 2, removed in `581d96a`) and `u_cdef.s01_damping[0]` (fanout 4) start 20 of the 100 worst SS paths, which all lie within a few ps, and the check fails | `make check-cloning` on P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
+| register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P17's cloning report, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: met at SS and TT, -2.1 ps at FF on 2 of 80,337 endpoints (scan inputs of `u_box_front.line0`); P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | P15; P10c at `4ac7cdb` | **missed** |
 | slew, capacitance, fanout | sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
 | routing | P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off's routing check on P15: 5 of 6 items pass, the sixth is these 2 M4 spacing violations, every net routed with no open or short; LVS passes (7 of 8 items, the eighth is its stale pending row); DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** by 2 violations |
@@ -196,12 +196,13 @@ of the project's own checks stand there under keys without a colon.
   assertions off until the first reset is written out in six units
   (`cdlr_dir_search`, `cdlr_link_rx`, `cdlr_out`, `cdlr_seq`,
   `cdlr_seq_box`, `cdlr_seq_cdef`); one small module would serve them all.
-* **RTL freeze open.** The freeze of `4c9ce86` was lifted for horizontal
-  edges and crossings, the re-staged lane and the select copies. The bench,
-  coverage and mutants pass at `581d96a` (CI run), whose box-front window
-  pick answers P15's worst routed paths; it has not been placed, and the
-  cloning check still fails on P16. The freeze and its outline at 53% wait
-  for a placement of that RTL.
+* **RTL frozen at `581d96a` with two Part-1 targets missed.** The bench,
+  coverage and mutants pass there (CI run), and P17 placed it at +3.4 ps.
+  The outline is declared in `flow/settings.tcl` (`core_rows`) and as a
+  `die_area_um2` goal in `signoff/cdlr.toml`. Stage balance (10 of 24 stages
+  within 150 ps at P17's placement) and the cloning check
+  (`u_cdef.s01_damping[1]`) are missed on the frozen RTL. Later RTL changes
+  name the report, review finding or failing test that calls for them.
 * **Horizontal edges and crossings.** Built in every unit, with grids of up
   to eight tile rows accepted. All 13 runs of `make bench-grid` pass
   bit-exact at `422a64d`, `workload_grid` with rules H3 and H5. The runs
