@@ -364,7 +364,7 @@ first. Each stage uses the thread count of ``flow/settings.tcl``.
      - script
      - writes
    * - ``cts``
-     - ``flow/scan_stitch.tcl``, ``flow/clone.tcl``, ``flow/cts.tcl``, ``flow/clock_gates.tcl``, ``flow/clock_trunk.tcl``
+     - ``flow/scan_stitch.tcl``, ``flow/clone.tcl``, ``flow/cts.tcl``, ``flow/clock_gates.tcl``, ``flow/clock_trunk.tcl``, ``flow/scan_order.tcl``
      - ``build/cdlr/cts/4_1_scan.odb``, ``4_2_clone.odb``, ``4_3_cts.odb``
    * - ``route``
      - ``flow/global_route.tcl``, ``flow/detail_route.tcl``
@@ -424,6 +424,35 @@ The ports lie close together on the south edge, so the nets from a port to
 the far end of its strip can be long. The stage therefore repairs slew and
 capacitance before the final legalization. ``scan_chains.rpt`` has one line
 for each chain with its clock, length and first and last flop.
+
+The stitching order follows location only, while the clock gates are split
+and the taps placed later, in the clock tree stage. In run P16 a chain
+changed clock gate at 63% of its hops and tap at 26%. A scan hop is the
+shortest path in the block, about 28 ps of clock to QN at FF and a micron
+of wire, which leaves about 17 ps of hold before skew. The OCV of two gates
+that the flops do not share takes about 7 ps of that, and hold repair keeps
+a margin of 10 ps, so P16's repair put 11,330 buffers on scan inputs.
+
+The clock tree stage therefore orders every chain again once the padding
+buffers are in (``flow/scan_order.tcl``):
+
+* A chain keeps its flops, its first flop and its ports, so lengths and
+  domains stay as stitched. Register clones keep their original's scan
+  input.
+* Its flops are grouped by tap. A group is cut where two of its flops lie
+  more than 400 places apart in the stitched order (``scan_revisit``), so
+  that a tap which the chain passes on its way north and again on its way
+  south is visited twice.
+* The groups follow each other in the order of their mean place, with the
+  groups of the first and last flops at the ends. Within a group the next
+  flop is the nearest one, and a hop that leaves the current clock gate
+  counts 6 um more (``scan_gate_penalty``).
+* No chain ends on a synchronizer's first stage, as in stitching.
+
+``scan_order.rpt`` gives each chain's gate and tap changes and the length of
+its hops before and after. On P16's database the gate changes went from
+25,004 to 7,497, the tap changes from 10,185 to 683, and the hops from 57.6
+to 92.9 mm in all (run H1).
 
 Register cloning
 ^^^^^^^^^^^^^^^^

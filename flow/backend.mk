@@ -35,7 +35,7 @@ check-cloning: $(CLONE_DB)
 
 # CLOCK TREE
 $(HASH_DIR)/cts.sha: $(CLONE_DB) FORCE
-	$(call stamp,cts,$(CLONE_DB) flow/cts.tcl flow/clock_gates.tcl flow/clock_trunk.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+	$(call stamp,cts,$(CLONE_DB) flow/cts.tcl flow/clock_gates.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
 
 $(CTS_DB): $(HASH_DIR)/cts.sha
 	$(call openroad_stage,flow/cts.tcl,$(CLONE_DB),$@)

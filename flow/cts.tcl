@@ -120,6 +120,30 @@ puts "buffers added in front of early branches: $balance_buffers"
 global_connect
 detailed_placement
 
+# SCAN ORDER
+# The chains are stitched by location before the gates are split and the
+# taps placed, and in run P16 63% of their hops changed clock gate. A scan
+# hop has about 17 ps of hold at FF before skew, which the repair margin and
+# the OCV of two gates that the flops do not share (about 7 ps) use up, so
+# hold repair gave 11,330 buffers to scan inputs. Each chain keeps its flops
+# and its first flop and is walked again tap by tap and gate by gate (run H1).
+source [file dirname [info script]]/scan_order.tcl
+set report [open $::env(REPORT_DIR)/scan_order.rpt w]
+puts $report "chain length gates_before gates_after taps_before taps_after hops_before_um hops_after_um"
+set unloaded {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lassign [scan_chain $block $chain] entry members beside
+    set order [scan_order $members [expr {$scan_gate_penalty * [$block getDbUnitsPerMicron]}] $scan_revisit]
+    lassign [scan_hops $members] gates_before taps_before length_before
+    lassign [scan_hops $order] gates_after taps_after length_after
+    puts $report [format "%d %d %d %d %d %d %.0f %.0f" $chain [llength $members] \
+        $gates_before $gates_after $taps_before $taps_after $length_before $length_after]
+    lappend unloaded {*}[scan_restitch $chain $entry $members $beside $order]
+}
+close $report
+puts [read [open $::env(REPORT_DIR)/scan_order.rpt]]
+puts "buffers left without loads by the new order and removed: [scan_remove_unloaded $unloaded]"
+
 # HANGING THE SRAMS
 # Each macro gets a buffer of its own beside its clock pin, fed from the
 # buffer of the free clock tree whose output arrival, with the wire to the

@@ -124,6 +124,7 @@ puts "test enables moved onto scan_en: $moved"
 # chain, west to east. Each strip runs north in its western half and back
 # south in its eastern half, in bands of eight rows walked alternately east
 # and west, so both ends of a chain lie near the south edge and its ports.
+# The clock tree stage orders each chain's flops again by tap and clock gate.
 set band_height [expr {round(8 * 0.27 * $dbu)}]
 
 proc center {inst} {

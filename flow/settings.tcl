@@ -49,6 +49,8 @@ set gate_group_size 16                ;# registers below one clock gate
 set gate_group_span 20                ;# um on either side of a gate's group
 set sram_advance_ps 30.0              ;# SRAM clock ahead of the registers' mean
 set sram_rounds 3                     ;# measured corrections of the SRAM feeds
+set scan_gate_penalty 6.0             ;# um added to a scan hop that leaves its clock gate
+set scan_revisit 400                  ;# chain places between two visits of one tap
 
 # PLACEMENT
 # The placer's target density. At the platform's 0.60 the cells filled 0.58
