@@ -559,3 +559,13 @@ own.
      -
      - 32,353.3 synthesized (200,623 cells)
      - :doc:`P15_route`
+   * - H1
+     - P16's cloned database, clock tree stage of ``46a5679`` (scan chains ordered by tap and clock gate)
+     - clock tree
+     - -1.16 after the tree
+     -
+     - +9.58 after the tree (3,200 buffers, against P16's 12,856)
+     -
+     -
+     - as P16
+     - :doc:`H1_hold_buffers`
