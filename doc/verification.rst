@@ -1660,7 +1660,8 @@ Scan shift simulation
 ---------------------
 
 ``make check-scan`` runs ``scripts/scan_shift.py`` on the database written by
-the scan stitch stage (``build/cdlr/cts/4_1_scan.odb``), or on any database
+the clock tree stage (``build/cdlr/cts/4_3_cts.odb``), which orders the
+stitched chains again by tap and clock gate, or on any database
 or gate-level netlist given as ``SCAN_NETLIST``, such as
 ``build/cdlr/final/cdlr.v``. OpenROAD writes a database out as Verilog first.
 

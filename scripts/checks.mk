@@ -2,7 +2,7 @@ CHECK_DIR ?= build/checks
 SLVT_DB ?= $(FINAL_DB)
 OUTLINE_DB ?= $(PLACE_DIR)/2_1_floorplan.odb
 OUTLINE_LATER_DB ?=
-SCAN_NETLIST ?= $(SCAN_DB)
+SCAN_NETLIST ?= $(CTS_DB)
 
 .PHONY: check-slvt check-outline check-scan
 
@@ -17,7 +17,8 @@ check-outline: $(OUTLINE_DB) $(OUTLINE_LATER_DB)
 		$(if $(OUTLINE_LATER_DB),--later $(OUTLINE_LATER_DB))
 
 # SCAN SHIFT
-# Takes the stitched database, or a netlist such as build/cdlr/final/cdlr.v.
+# Takes the clock tree stage database, which holds the final chain order,
+# or a netlist such as build/cdlr/final/cdlr.v.
 check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON_EXE) scripts/scan_shift.py $(SCAN_NETLIST) --work $(CHECK_DIR)/scan_shift \
