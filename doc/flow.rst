@@ -569,9 +569,13 @@ and the latest at 553.1 ps at SS, against 548.5 and 587.8 with the M5
 estimate used before, and 493.3 and 536.0 from P10's extracted parasitics
 (sign-off's own arrivals). It is still about 20 ps pessimistic.
 
-The trunk, node and tap nets carry a non-default rule with double spacing
-on M6 and M7 (0.064 um). M6 and M7 have a width table that allows only
-0.032 um and then 0.16 um, so the width stays at the minimum.
+The tree's nets carry no non-default rule. With double spacing on M6 and
+M7 on all 386 of them, global routing in run P17 did not converge: four
+rounds of 50 iterations each ended with the router dropping the rule on one
+tap net. On P18's tree it converged in four iterations with no rule, and
+with the rule left on the trunk and node nets it had not converged after 28
+iterations. Crosstalk on the clock nets is not analysed by the flow or by
+sign-off.
 
 Trunk
 """""

@@ -82,23 +82,11 @@ puts [format "clk trunk: %d buffers to the centre at (%.1f, %.1f) um, %d nodes, 
     [expr {[lindex $plan 1] / double([$block getDbUnitsPerMicron])}] [llength $node_nets] [llength $tap_nets] \
     [tcl::mathfunc::min {*}$tap_loads] [tcl::mathfunc::max {*}$tap_loads]]
 
-# Double spacing on the trunk, node and tap nets in the clock layers. M6 and
-# M7 allow only the widths of their width table (0.032 um, then 0.16 um), so
-# the width stays at the minimum on every layer.
-set ndr_spacing {}
-set ndr_width {}
-foreach layer [[$db getTech] getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    set width [expr {double([$layer getWidth]) / [$block getDbUnitsPerMicron]}]
-    set spacing [expr {double([$layer getSpacing]) / [$block getDbUnitsPerMicron]}]
-    if {[$layer getName] in $clock_layers} { set spacing [expr {2 * $spacing}] }
-    lappend ndr_width [$layer getName] $width
-    lappend ndr_spacing [$layer getName] $spacing
-}
-create_ndr -name clock_trunk -spacing $ndr_spacing -width $ndr_width
-foreach net [concat $trunk_nets $node_nets $tap_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The tree's nets get no non-default rule. With double spacing on M6 and M7
+# on its 386 nets, global routing in run P17 ran four rounds of 50
+# iterations, each ending with GRT-0273 on one tap net, and was stopped.
+# Without any rule it ended with no overflow after four iterations, and with
+# the rule on the trunk and node nets only it had not ended after 28.
 global_connect
 detailed_placement
 
