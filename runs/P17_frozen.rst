@@ -77,3 +77,90 @@ round ending with GRT-0273 on one tap net of the tree::
 P15, with P14's tree of 16 taps, needed one such round. The run was
 stopped after 87 minutes of global routing, so ``make signoff`` ended
 there and nothing after the clock tree was built.
+
+P18: the tree with the scan chains ordered by tap
+-------------------------------------------------
+
+P18 ran the clock tree stage of ``d425d2a`` (run H1's scan order) on P17's
+cloned database, by hand, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P17
+     - P18
+   * - hold buffers of the tree stage
+     - 11,880
+     - 2,628
+   * - hold after repair (ps)
+     - -3.5 (RSZ-0064)
+     - +10.0
+   * - setup after repair (ps)
+     - +0.01
+     - +0.04
+   * - ``clk`` insertion and skew (ps)
+     - 341.2 and 60.5
+     - 341.3 and 60.6
+   * - ``pclk`` insertion and skew (ps)
+     - 193.7 and 24.0
+     - 193.7 and 24.0
+
+Its global routing repeated P17's rounds (GRT-0273 on tap nets) and was
+stopped in its third round.
+
+Global routing without the tree's non-default rule
+--------------------------------------------------
+
+Three probes ran pin access and global routing alone, with the flow's
+layer adjustments and ``-allow_congestion``, on the trees above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - clock nets with the rule
+     - result
+   * - P17
+     - all 386 (trunk, 84 nodes, 256 taps)
+     - 13 rounds of 10 iterations, 35 nets' rules dropped by GRT-0273,
+       stopped
+   * - P18
+     - trunk and nodes (130)
+     - no end after 34 iterations, stopped
+   * - P18
+     - none
+     - no overflow after 4 iterations, 2,082,695 um, 18 minutes
+
+The last probe's congestion report::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1220955        628026           51.44%             0 /  0 /  0
+   M3             2251644        902376           40.08%             0 /  0 /  0
+   M4             1897074        717297           37.81%             0 /  0 /  0
+   M5             1894586        218456           11.53%             0 /  0 /  0
+   M6             1459618        332370           22.77%             0 /  0 /  0
+   M7             1482644         24419            1.65%             0 /  0 /  0
+
+``4d11547`` therefore gives the tree's nets no rule. Why the rule stalls
+the router on this tree, and not on P14's 16 taps, was not traced, nor was
+the trunk routed with the rule alone.
+
+P19
+---
+
+P19 takes P17's cloned database through the flow of ``4d11547`` stage by
+stage (clock tree with the scan order and no rule, global routing,
+detailed routing, ECO, final stage), by hand, since the freeze's settings
+change every stage's inputs for ``make``. It was started at the end of the
+session, and its figures are not in this record.
+
+What failed or went unchecked
+-----------------------------
+
+* ``make signoff`` as one command did not end: global routing was stopped,
+  so no routed figure, sign-off result or project check after the tree
+  comes from P17.
+* P18 and P19 are hand-run stage chains on P17's databases, not ``make``
+  runs from an empty build folder.
+* The trunk's crosstalk without a rule is not analysed.

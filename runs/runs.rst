@@ -569,3 +569,33 @@ own.
      -
      - as P16
      - :doc:`H1_hold_buffers`
+   * - P17
+     - ``a948c70`` from an empty build folder by ``make signoff`` (the frozen RTL of ``581d96a``), ECO script of ``2c45a80``
+     - clock tree; global routing stopped after 87 minutes without converging
+     - +3.4 at placement, -29.2 at cloning, +0.01 after the tree
+     - 0 at placement
+     - -3.5 after the tree (11,880 buffers)
+     - not converged (GRT-0273 a round)
+     -
+     - 32,572.2 synthesized (197,536 cells)
+     - :doc:`P17_frozen`
+   * - P18
+     - P17's cloned database, clock tree stage of ``d425d2a`` (scan order by tap)
+     - clock tree; global routing stopped
+     - +0.04 after the tree
+     -
+     - +10.0 after the tree (2,628 buffers)
+     - not converged (GRT-0273 a round)
+     -
+     - as P17
+     - :doc:`P17_frozen`
+   * - P19
+     - P17's cloned database through the stages of ``4d11547`` (no rule on the tree's nets)
+     - running when the records were written
+     -
+     -
+     -
+     -
+     -
+     - as P17
+     - :doc:`P17_frozen`

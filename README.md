@@ -73,7 +73,13 @@ the platform's 51 ohm/um and added 8,241 buffers for hold misses that
 global-route parasitics did not show. With the tree's M6 and M7 estimate,
 P15 read -2.4 ps after global routing's repair and routed clean but for
 two macro pins in 17 passes of one session. P16 took the next RTL
-(`c56e5e8`) through the clock tree.
+(`c56e5e8`) through the clock tree. P17 ran `make signoff` on the frozen
+RTL from an empty build folder and placed it at +3.4 ps, but its global
+routing did not converge with the tree's non-default rule and was stopped
+(`runs/P17_frozen.rst`). Run H1 found that 88% of the tree stage's hold
+buffers sat on scan hops between taps, and the tree stage now orders the
+chains by tap and clock gate (P18: 2,628 hold buffers against P17's
+11,880).
 
 ## Targets and measured results
 
@@ -91,17 +97,17 @@ typical-only Liberty and are estimates.
 | coverage 90% of lines and branches | 99.95% lines, 99.46% branches | `make test` in the CI run of `82757d5` | met |
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20); the four survivors are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +3.4 ps (TNS 0) in P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
-| 1.0 GHz at SS after routing | P15: -2.4 ps at global routing after its repair, -74.1 ps extracted after detailed routing (154 endpoints, all into the box front's `s00_window`), +0.1 ps after the ECO's 330 SLVT swaps on the same SPEF; sign-off's slack check on P15's final database: setup -1.9 ps on 6 of 82,015 endpoints (-7.4 ps in all, `u_rlb.tap_offset[88]` into `s00_window[212]`) in both modes; the window paths are restructured in `581d96a`, not yet placed; paths through fakerams are estimates | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
+| 1.0 GHz at SS after routing | the ECO of `2c45a80` swaps to a 10 ps margin (+10.0 ps on P15's routed database before the ECO's routing, in a trial that was not routed further); P15: -2.4 ps at global routing after its repair, -74.1 ps extracted after detailed routing (154 endpoints, all into the box front's `s00_window`), +0.1 ps after the ECO's 330 SLVT swaps on the same SPEF; sign-off's slack check on P15's final database: setup -1.9 ps on 6 of 82,015 endpoints (-7.4 ps in all, `u_rlb.tap_offset[88]` into `s00_window[212]`) in both modes; the window paths are restructured in `581d96a`, not yet placed; paths through fakerams are estimates | ECO trial on P15's database; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
 | stage balance within 150 ps of the block's worst SS path | placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
 | outline 1.6:1, start utilization 53% | declared at the freeze of `581d96a`: core 348.624 x 217.890 um (807 rows), die 355.536 x 222.210 um (79,003.7 um2), 52.96% of that netlist's area at the start; P10c: 53.19% at the start, 60.68% on the final database | P17 floorplan at `a948c70`; `make check-outline` on P10c, `4ac7cdb` | met at the start; declared |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 1,929 of 203,968 cells (0.95%) on the final database | `make check-slvt` on P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | 256-tap tree with placement parasitics: `clk` 343.9 ps and 64.0 ps, `pclk` 205.0 and 33.0 ps (P16); C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): not finished when this was written | `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; the 256-tap tree not routed |
+| clock insertion 350 ps, skew 80 ps | 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.2 ps and 60.5 ps, `pclk` 193.7 and 24.0 ps (P17; P18 with the scan order 341.3 and 60.6 ps), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): not finished when this was written | `scripts/clock_report.tcl` on P17's and P18's trees (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; the 256-tap tree not routed |
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P17's cloning report, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
-| hold at every corner | P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: met at SS and TT, -2.1 ps at FF on 2 of 80,337 endpoints (scan inputs of `u_box_front.line0`); P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | P15; P10c at `4ac7cdb` | **missed** |
-| slew, capacitance, fanout | sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
-| routing | P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off's routing check on P15: 5 of 6 items pass, the sixth is these 2 M4 spacing violations, every net routed with no open or short; LVS passes (7 of 8 items, the eighth is its stale pending row); DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P15 (`82757d5` placed, `8ffdb85` routed) | **missed** by 2 violations |
+| hold at every corner | the ECO of `2c45a80` now repairs hold to +10 ps after its SLVT swaps (on P15's routed database: SS +21.2, FF +10.0 ps before the ECO's routing, 2,476 pin buffers; not yet routed or signed off); P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: met at SS and TT, -2.1 ps at FF on 2 of 80,337 endpoints (scan inputs of `u_box_front.line0`); P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | ECO trial on P15's database; P15; P10c at `4ac7cdb` | **missed** |
+| slew, capacitance, fanout | the ECO of `2c45a80` repairs slew and capacitance at a 10% margin on the routed parasitics (50 cells on P15's database, not yet routed or signed off); sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
+| routing | P17 and P18 (256-tap tree with a non-default rule on its 386 nets): global routing did not converge, each round of 50 iterations ending with the router dropping the rule of one tap net, and was stopped; a probe on P18's tree without the rule ended with no overflow after 4 iterations (2,082,695 um), so `4d11547` drops the rule; P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off's routing check on P15: 5 of 6 items pass, the sixth is these 2 M4 spacing violations, every net routed with no open or short; LVS passes (7 of 8 items, the eighth is its stale pending row); DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P17 and P18 at `a948c70` and `d425d2a`, probe on P18; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (37,211 flops) of the final netlist passes on P10c (110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `make check-outline` passes on P10c | P10b at `53cfd40`, P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
@@ -221,6 +227,12 @@ of the project's own checks stand there under keys without a colon.
   failed on the segment that was not held, so no passing run covers a piece
   after a crossing (verification plan, Grid runs with multi-row grids
   allowed).
+* **Global routing with the 256-tap tree.** The non-default rule on the
+  tree's nets kept global routing from converging on P17 and P18, and
+  `4d11547` leaves the tree without it (a probe on P18's tree then routed
+  with no overflow in four iterations). Why the rule stalls the router on
+  this tree but not on P14's was not traced. P19, the first run with the
+  change, had not been routed when this was written.
 * **Global placement** converges since `bfc46f5` (density penalty growth
   1.03): P16 ended at iteration 778 at 10% overflow.
 * **Setup after routing.** P15 lost 72 ps from global routing to the
