@@ -572,9 +572,9 @@ estimate used before, and 493.3 and 536.0 from P10's extracted parasitics
 The tree's nets carry no non-default rule. With double spacing on M6 and
 M7 on all 386 of them, global routing in run P17 did not converge: four
 rounds of 50 iterations each ended with the router dropping the rule on one
-tap net. On P18's tree it converged in four iterations with no rule, and
-with the rule left on the trunk and node nets it had not converged after 28
-iterations. Crosstalk on the clock nets is not analysed by the flow or by
+tap net. On P18's tree it converged in four iterations with no rule. With
+the rule left on the trunk and node nets, its first round of 50 iterations
+also ended by dropping the rule of a node net. Crosstalk on the clock nets is not analysed by the flow or by
 sign-off.
 
 Trunk

@@ -85,8 +85,9 @@ puts [format "clk trunk: %d buffers to the centre at (%.1f, %.1f) um, %d nodes, 
 # The tree's nets get no non-default rule. With double spacing on M6 and M7
 # on its 386 nets, global routing in run P17 ran four rounds of 50
 # iterations, each ending with GRT-0273 on one tap net, and was stopped.
-# Without any rule it ended with no overflow after four iterations, and with
-# the rule on the trunk and node nets only it had not ended after 28.
+# Without any rule it ended with no overflow after four iterations. With the
+# rule on the trunk and node nets only, the first round of 50 also ended by
+# dropping the rule of a node net.
 global_connect
 detailed_placement
 

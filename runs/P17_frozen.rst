@@ -127,7 +127,7 @@ layer adjustments and ``-allow_congestion``, on the trees above:
        stopped
    * - P18
      - trunk and nodes (130)
-     - no end after 34 iterations, stopped
+     - 50 iterations, then GRT-0273 on a node net, stopped
    * - P18
      - none
      - no overflow after 4 iterations, 2,082,695 um, 18 minutes
