@@ -152,8 +152,24 @@ P19
 P19 takes P17's cloned database through the flow of ``4d11547`` stage by
 stage (clock tree with the scan order and no rule, global routing,
 detailed routing, ECO, final stage), by hand, since the freeze's settings
-change every stage's inputs for ``make``. It was started at the end of the
-session, and its figures are not in this record.
+change every stage's inputs for ``make``. Its tree stage gave the figures
+of P18 (2,628 hold buffers, 341.3 and 60.6 ps), since the rule does not
+enter placement parasitics. Global routing ended without overflow after 4
+extra iterations, at 2,082,936 um (P15: 2,153,408 um)::
+
+   Total         10206521       2823471           27.66%             0 /  0 /  0
+   worst slack max -57.29     (before repair)
+   tns max -3616.71
+   worst slack min -12.14
+   worst slack max -0.46      (after repair)
+   worst slack min -12.14
+
+Setup repair took setup from -57.3 to -0.5 ps. Hold repair works from
+placement estimates, which show no miss, so it added 2 buffers and the
+-12.1 ps of global-route parasitics stayed, on shift paths of the line
+buffer (``u_rlb.line_row[3067]`` to ``line_row[2787]``). The ECO repairs
+hold at the pins on the routed parasitics. Detailed routing started at
+23:22 and had not ended when this record was written.
 
 What failed or went unchecked
 -----------------------------

@@ -591,11 +591,11 @@ own.
      - :doc:`P17_frozen`
    * - P19
      - P17's cloned database through the stages of ``4d11547`` (no rule on the tree's nets)
-     - running when the records were written
-     -
-     -
-     -
-     -
+     - detailed routing (running when the records were written)
+     - -57.3 at global routing before its repair, -0.46 after it
+     - -3,616.7 before, -0.46 after
+     - -12.1 at global routing (2,628 buffers in the tree's stage)
+     - none at global routing (4 iterations)
      -
      - as P17
      - :doc:`P17_frozen`

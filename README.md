@@ -107,7 +107,7 @@ typical-only Liberty and are estimates.
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P17's cloning report, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | the ECO of `2c45a80` now repairs hold to +10 ps after its SLVT swaps (on P15's routed database: SS +21.2, FF +10.0 ps before the ECO's routing, 2,476 pin buffers; not yet routed or signed off); P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: met at SS and TT, -2.1 ps at FF on 2 of 80,337 endpoints (scan inputs of `u_box_front.line0`); P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | ECO trial on P15's database; P15; P10c at `4ac7cdb` | **missed** |
 | slew, capacitance, fanout | the ECO of `2c45a80` repairs slew and capacitance at a 10% margin on the routed parasitics (50 cells on P15's database, not yet routed or signed off); sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
-| routing | P17 and P18 (256-tap tree with a non-default rule on its 386 nets): global routing did not converge, each round of 50 iterations ending with the router dropping the rule of one tap net, and was stopped; a probe on P18's tree without the rule ended with no overflow after 4 iterations (2,082,695 um), so `4d11547` drops the rule; P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off's routing check on P15: 5 of 6 items pass, the sixth is these 2 M4 spacing violations, every net routed with no open or short; LVS passes (7 of 8 items, the eighth is its stale pending row); DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P17 and P18 at `a948c70` and `d425d2a`, probe on P18; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
+| routing | P17 and P18 (256-tap tree with a non-default rule on its 386 nets): global routing did not converge, each round of 50 iterations ending with the router dropping the rule of one tap net, and was stopped; a probe on P18's tree without the rule ended with no overflow after 4 iterations (2,082,695 um), so `4d11547` drops the rule, and P19 with it routed globally with no overflow in 4 iterations (2,082,936 um); P15: global routing with no overflow (2,153,408 um); the first routing session ended with 2 violations after 17 passes (84,646 after its first pass of 30 minutes, 9,930 after the second, 24.6 GB at peak), the ECO's session with the same 2 (M4 spacing at the top read-data pin of a lower stacked macro, fixed in the floorplan of `08f2754` for later runs); sign-off's routing check on P15: 5 of 6 items pass, the sixth is these 2 M4 spacing violations, every net routed with no open or short; LVS passes (7 of 8 items, the eighth is its stale pending row); DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P17 and P18 at `a948c70` and `d425d2a`, probe on P18, P19 at `4d11547`; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (37,211 flops) of the final netlist passes on P10c (110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `make check-outline` passes on P10c | P10b at `53cfd40`, P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
@@ -232,7 +232,9 @@ of the project's own checks stand there under keys without a colon.
   `4d11547` leaves the tree without it (a probe on P18's tree then routed
   with no overflow in four iterations). Why the rule stalls the router on
   this tree but not on P14's was not traced. P19, the first run with the
-  change, had not been routed when this was written.
+  change, routed globally with no overflow in four iterations (2,082,936
+  um, setup -0.46 ps and hold -12.1 ps after its repair); its detailed
+  routing had not ended when this was written.
 * **Global placement** converges since `bfc46f5` (density penalty growth
   1.03): P16 ended at iteration 778 at 10% overflow.
 * **Setup after routing.** P15 lost 72 ps from global routing to the
