@@ -168,8 +168,13 @@ Setup repair took setup from -57.3 to -0.5 ps. Hold repair works from
 placement estimates, which show no miss, so it added 2 buffers and the
 -12.1 ps of global-route parasitics stayed, on shift paths of the line
 buffer (``u_rlb.line_row[3067]`` to ``line_row[2787]``). The ECO repairs
-hold at the pins on the routed parasitics. Detailed routing started at
-23:22 and had not ended when this record was written.
+hold at the pins on the routed parasitics. Detailed routing's first pass
+took 36.6 minutes and 21.8 GB (P15: 29.8 minutes and 22 GB)::
+
+   pass offset mode violations minutes memory_gb
+   0 0 ALL 83144 36.6 21.8
+
+The later passes had not ended when this record was written.
 
 What failed or went unchecked
 -----------------------------

@@ -233,8 +233,9 @@ of the project's own checks stand there under keys without a colon.
   with no overflow in four iterations). Why the rule stalls the router on
   this tree but not on P14's was not traced. P19, the first run with the
   change, routed globally with no overflow in four iterations (2,082,936
-  um, setup -0.46 ps and hold -12.1 ps after its repair); its detailed
-  routing had not ended when this was written.
+  um, setup -0.46 ps and hold -12.1 ps after its repair); the first pass of its
+  detailed routing left 83,144 violations in 36.6 minutes (P15: 84,646),
+  and the later passes had not ended when this was written.
 * **Global placement** converges since `bfc46f5` (density penalty growth
   1.03): P16 ended at iteration 778 at 10% overflow.
 * **Setup after routing.** P15 lost 72 ps from global routing to the
