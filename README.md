@@ -217,7 +217,8 @@ of the project's own checks stand there under keys without a colon.
   direction search and link fill do not keep up between segments.
 * **Test time.** `.ci/run` passed on clean clones of `82757d5` in 1,076 s
   and of `581d96a` in 1,171 s, beside flow runs, within the aim of 20
-  minutes. The bench runs took 188 s in sign-off's bench check of the
+  minutes. On `89af9e4` it passed in 1,559 s beside a detailed-routing run
+  on 8 threads, over that aim. The bench runs took 188 s in sign-off's bench check of the
   latter, on a machine loaded with routing and sign-off runs.
 * **Stall bound H3.** `workload_grid` now commits the four frames together,
   so that every segment is held as H3 asks, and the line buffer has twelve
