@@ -21,7 +21,8 @@ Placement ended at +3.4 ps with ideal clocks and no negative slack
    stages 24, outside 14
 
 The stage balance puts 10 of 24 unit stages within 150 ps of the worst
-path. The cloning stage copied 5 registers into 14 clones and read
+path. ``P17_place.png`` is the placed layout (``flow/picture.py`` on the
+report stage's DEF), with the eight macros in the northwest. The cloning stage copied 5 registers into 14 clones and read
 -29.2 ps before and after cloning, with the scan chains stitched. Its
 check fails on one lane register::
 

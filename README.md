@@ -76,7 +76,7 @@ two macro pins in 17 passes of one session. P16 took the next RTL
 (`c56e5e8`) through the clock tree. P17 ran `make signoff` on the frozen
 RTL from an empty build folder and placed it at +3.4 ps, but its global
 routing did not converge with the tree's non-default rule and was stopped
-(`runs/P17_frozen.rst`). Run H1 found that 88% of the tree stage's hold
+(`runs/P17_frozen.rst`, placed layout in `runs/P17_place.png`). Run H1 found that 88% of the tree stage's hold
 buffers sat on scan hops between taps, and the tree stage now orders the
 chains by tap and clock gate (P18: 2,628 hold buffers against P17's
 11,880).
