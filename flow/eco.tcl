@@ -7,7 +7,10 @@ set_dont_use $dont_use_cells
 
 set eco_dir $::env(ECO_DIR)
 set report_dir $::env(REPORT_DIR)
-read_spef $eco_dir/routed.spef
+# Each corner reads the SPEF for itself, as in the planning session.
+foreach corner {ss ff} {
+    read_spef -name routed_$corner -corner $corner $eco_dir/routed.spef
+}
 source $eco_dir/plan.tcl
 
 set block [ord::get_db_block]

@@ -18,7 +18,12 @@ write_spef $eco_dir/routed.spef
 # timing straight after extraction read setup +153.2 ps and hold -70.3 ps at
 # SS, and the same SPEF read back gave -34.9 and -8.7 ps, as the routed
 # reports do.
-read_spef $eco_dir/routed.spef
+# Each corner reads the SPEF for itself: read once with both corners
+# defined, run P15's ECO judged FF hold at +5.0 ps where sign-off, one
+# corner at a time, read -2.1 ps.
+foreach corner {ss ff} {
+    read_spef -name routed_$corner -corner $corner $eco_dir/routed.spef
+}
 
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
