@@ -1,0 +1,90 @@
+P20: make signoff from an empty build folder, frozen RTL
+========================================================
+
+P20 runs ``make signoff`` as one command from an empty build folder on a
+new machine, 8 threads. It started on ``b876526``; before any stage that
+reads them had begun, the checkout was moved to ``3c196ef``, whose only
+change is the ECO stages' reading of the routed SPEF once for each corner
+(``flow/eco_plan.tcl``, ``flow/eco.tcl``). Every stage therefore ran the
+files of ``3c196ef``: the RTL of ``581d96a``, the scan order of run H1 and
+a tree without a non-default rule (``4d11547``).
+
+Stage times (wall clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 9
+   * - floorplan, scan flops, power grid
+     - 4
+   * - global placement
+     - 3
+   * - electrical repair
+     - 14
+   * - setup repair at placement
+     - 31
+   * - detailed placement, scan stitching, cloning
+     - 4
+   * - clock tree with its repairs
+     - 18
+   * - global routing (12 of them pin access) with its repairs
+     - 33
+
+Placement, cloning and the tree
+-------------------------------
+
+The stages up to global routing repeat P17 to P19 figure for figure, as
+they should with the same files at a pinned thread count:
+
+* synthesis 197,536 cells; core 807 rows, 52.96% at the start
+  (``scripts/check_outline.py`` passes both items);
+* placed SS worst slack +3.4 ps, TNS 0 (``flow/report.tcl`` on
+  ``3_4_place.odb``, run beside the make); stage balance 10 of 24 unit
+  stages within 150 ps, 14 outside;
+* cloning stage: 5 registers into 14 clones, -29.2 ps before and after;
+  ``scripts/check_cloning.py`` fails on
+  ``u_seq.g_lane[0].u_lane/u_cdef.s01_damping[1]_reg`` (lane_parameter,
+  fanout 5, 5 paths);
+* tree stage: 2,628 hold buffers, setup +0.02 ps and hold +9.83 ps after
+  its repairs; ``scripts/clock_report.tcl`` on ``4_3_cts.odb``: ``clk``
+  37,297 sinks, insertion 341.3 ps, skew 60.6 ps, SRAM clock pins 280.7 to
+  290.4 ps; ``pclk`` 2,238 sinks, 193.7 and 24.0 ps;
+* scan shift (``scripts/scan_shift.py`` on ``4_3_cts.odb``): 39,513 flops
+  on 16 chains, PASS in 159 s;
+* global routing: no overflow after 3 extra iterations, 2,082,936 um;
+  setup -57.29 ps before its repair and -0.46 ps after, hold -12.14 ps
+  (TNS -250.2 ps), which the ECO repairs at the pins.
+
+Sign-off's function and size checks
+-----------------------------------
+
+``signoff run signoff/cdlr.toml --only design,bench,coverage,mutants,size,goals``
+on P20's synthesized netlist, 4 jobs, beside the make::
+
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  bench        16 of 16 items passed, 226 s
+   PASS  coverage     3 of 3 items passed, 324 s
+   PASS  mutants      2 of 2 items passed, 809 s
+   ERROR goals        8 of 9 items passed, 0 s
+         error die_area_um2: this run measured no figure die_area_um2
+
+Sign-off counts 197,503 logic cells and 39,513 registers; lines 99.95%,
+branches 99.46%, mutants 96.7% of all and 85.0% in control; lane
+efficiency 0.9809, latency 16 for each unit type. The goals error is the
+run's: the die area is measured only from a layout, which an ``--only``
+run of these groups does not read.
+
+Detailed routing
+----------------
+
+The first pass took 33.9 minutes and 21.5 GB and left 83,144 violations,
+as P19's (P15: 84,646)::
+
+   pass offset mode violations minutes memory_gb
+   0 0 ALL 83144 33.9 21.5
+
+The later passes had not ended when this part was written.
