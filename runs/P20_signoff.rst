@@ -32,6 +32,8 @@ Stage times (wall clock):
      - 18
    * - global routing (12 of them pin access) with its repairs
      - 33
+   * - detailed routing, first session
+     - 78
 
 Placement, cloning and the tree
 -------------------------------
@@ -81,10 +83,23 @@ run of these groups does not read.
 Detailed routing
 ----------------
 
-The first pass took 33.9 minutes and 21.5 GB and left 83,144 violations,
-as P19's (P15: 84,646)::
+The first routing session ended with no violation after 4 passes and
+76.4 minutes, at 24.4 GB at most (``reports/route_passes.rpt`` and
+``reports/route.rpt``)::
 
    pass offset mode violations minutes memory_gb
    0 0 ALL 83144 33.9 21.5
+   1 0 DRC 9001 35.5 24.4
+   2 -1 DRC 154 6.5 24.4
+   3 -2 DRC 0 0.5 24.4
 
-The later passes had not ended when this part was written.
+   all_nets_routed 1
+   stop_reason {no violation left}
+   router_violations 0
+   drc_violations 0
+   antenna_violations 0
+
+This is the first routed layout of the project without a router
+violation: P15's two M4 spacing violations at the top read-data pin of a
+lower stacked macro do not recur with the pairs 1.08 um apart
+(``08f2754``).

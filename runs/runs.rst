@@ -601,11 +601,11 @@ own.
      - :doc:`P17_frozen`
    * - P20
      - ``3c196ef`` from an empty build folder by ``make signoff`` (started on ``b876526``; the ECO files changed before their stage)
-     - detailed routing (running when the records were written)
+     - detailed routing, no violation after 4 passes in 76.4 minutes; ECO running when the records were written
      - +3.4 at placement, -29.2 at cloning, +0.02 after the tree, -57.3 at global routing before its repair, -0.46 after it
      - 0 at placement, -0.46 after global routing's repair
      - +9.83 after the tree (2,628 buffers), -12.1 at global routing
      - none at global routing (3 iterations)
-     - 83,144 after the first pass
+     - 0 after 4 passes (83,144 after the first)
      - 32,572.2 synthesized (197,536 cells)
      - :doc:`P20_signoff`
