@@ -9,7 +9,7 @@ set eco_dir $::env(ECO_DIR)
 set report_dir $::env(REPORT_DIR)
 # Each corner reads the SPEF for itself, as in the planning session.
 foreach corner {ss ff} {
-    read_spef -name routed_$corner -corner $corner $eco_dir/routed.spef
+    read_spef -corner $corner $eco_dir/routed.spef
 }
 source $eco_dir/plan.tcl
 
@@ -82,9 +82,19 @@ print_slack [format "after repairing slew and capacitance at %d cells" $repaired
 # u_seq.issue_entry[4]_reg through a chain of nine OA221 cells into lane
 # stage s00, with no hold buffer on it. The margin covers the drift of the
 # ECO's routing (+0.1 ps here, -1.9 ps in sign-off in run P15).
-repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down -skip_last_gasp
-print_slack "after threshold-voltage swaps"
+# The swaps run only when an SS endpoint lies within the margin. When
+# repair_timing found nothing to repair (RSZ-0098, on P20's first routed
+# database read without wire parasitics), the first insert_buffer below
+# stopped with signal 11 in the global router's addDirtyNet; a session
+# without that call inserted the same buffer.
+set setup_margin 10.0
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    print_slack "after threshold-voltage swaps"
+} else {
+    print_slack "no threshold-voltage swaps, setup SS above the margin"
+}
 
 # HOLD AT THE PIN
 # Each endpoint that misses hold gets a buffer in front of its own pin, so

@@ -20,9 +20,13 @@ write_spef $eco_dir/routed.spef
 # reports do.
 # Each corner reads the SPEF for itself: read once with both corners
 # defined, run P15's ECO judged FF hold at +5.0 ps where sign-off, one
-# corner at a time, read -2.1 ps.
+# corner at a time, read -2.1 ps. On P20's first routed database the
+# reading once gave FF hold -35.8 ps and the reading for each corner -38.9
+# ps, with SS unchanged (-19.6 ps setup). The reads keep the default
+# parasitics name: under a name of their own (-name) the scenes took none
+# of them, and SS setup read +78.3 ps without wire loads.
 foreach corner {ss ff} {
-    read_spef -name routed_$corner -corner $corner $eco_dir/routed.spef
+    read_spef -corner $corner $eco_dir/routed.spef
 }
 
 set ss [sta::find_scene ss]
