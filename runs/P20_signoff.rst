@@ -103,3 +103,39 @@ This is the first routed layout of the project without a router
 violation: P15's two M4 spacing violations at the top read-data pin of a
 lower stacked macro do not recur with the pairs 1.08 um apart
 (``08f2754``).
+
+ECO: two faults of the first attempt
+------------------------------------
+
+The first ECO attempt (files of ``3c196ef``) stopped ``make signoff``
+8 minutes into its edit session, at 04:04, with signal 11 in
+``grt::GlobalRouter::addDirtyNet``, called by the first
+``insert_buffer`` of the hold repair at the pins. Two faults lay behind
+it, each found by a probe session on P20's first routed database:
+
+* ``3c196ef`` read the routed SPEF once for each corner under a name of
+  its own (``read_spef -name routed_ss -corner ss``). No scene then took
+  those parasitics: SS setup read +78.3 ps, with a clock network delay of
+  157.6 ps at a launch pin where it is 330.3 ps with the wires, and a
+  session that read the SPEF for FF alone read the same +78.3 ps at SS.
+  Read for each corner under the default name, the database reads::
+
+     reading                      setup SS   hold SS   hold FF  (ps)
+     once, both corners defined      -19.6     -11.6     -35.8
+     once for each corner            -19.6     -11.6     -38.9
+     once for each, -name            +78.3     -26.3     -23.9
+
+  The reading for each corner puts FF hold 3.1 ps below the single
+  reading, the direction of P15's gap to sign-off (ECO +5.0 ps, sign-off
+  -2.1 ps). ``90f4d17`` reads it so, without ``-name``.
+* With nothing to repair at the margin (RSZ-0098), the Vt-swap call of
+  ``repair_timing`` left the session in a state in which
+  ``insert_buffer`` crashes. Probes with the same database and no SPEF:
+  ``repair_design`` then ``insert_buffer`` ran, ``insert_buffer`` alone
+  ran, and ``repair_timing`` then ``insert_buffer`` crashed, with or
+  without ``repair_design`` first. ``90f4d17`` calls the swaps only when
+  SS setup lies below the 10 ps margin.
+
+``make signoff`` was then started again in the same checkout and build
+folder at ``90f4d17``; the stamps of the stages before the ECO matched, so
+it went on from the ECO's planning stage.

@@ -24,7 +24,12 @@ of `82757d5`, routed by the flow of `8ffdb85` with the ECO, fillers and GDS
 passes, and sign-off's LVS, placement, grid and macros checks pass on it.
 The whole sign-off last ran on P10b of the earlier, vertical-only RTL
 (`runs/signoff.csv`), and the hand-off views were written from it by
-`make handoff`.
+`make handoff`. Run P20 (`runs/P20_signoff.rst`) takes the frozen RTL by
+`make signoff` from an empty build folder: it routed globally with no
+overflow and in detail with no violation after four passes, the first
+routed layout of the project without a router violation; its first ECO
+attempt stopped on two faults of the ECO stage, fixed in `90f4d17`, and
+`make signoff` went on from the ECO.
 
 Since then the RTL has changed, and it is frozen again at `581d96a`
 (below). The changes since the freeze of `4c9ce86`:
@@ -180,7 +185,16 @@ of the project's own checks stand there under keys without a colon.
   the RTL's assertions for their unit's first reset. No RTL state was found
   unreset.
 * **Back-end scripts not yet run to the end.** `make signoff` has not run
-  as one command. P15 ran global routing, routing, ECO and final stage by
+  to its end as one command. P20 ran it from an empty build folder through
+  the first routing session; its ECO stopped (signal 11 in the global
+  router, and a parasitics reading that no scene took), and after the fix
+  the same command went on from the ECO's planning stage in the same build
+  folder. P20 took 3 hours 14 minutes on 8 threads from an empty
+  folder to the end of its first routing session (9 minutes of synthesis,
+  52 of floorplan and placement, 4 of scan stitching and cloning, 18 of the tree, 33 of global and
+  78 of detailed routing); the ECO, its routing session, the final stage,
+  the views and sign-off's run come on top, so a machine session of eight
+  hours holds about one run from empty. P15 ran global routing, routing, ECO and final stage by
   make on P14's databases, and sign-off's layout, deck and timing groups
   with `--only`. The ECO stage repeats the global routing stage's layer
   adjustments and the first routing stage's gcell doubling instead of
@@ -218,7 +232,8 @@ of the project's own checks stand there under keys without a colon.
 * **Test time.** `.ci/run` passed on clean clones of `82757d5` in 1,076 s
   and of `581d96a` in 1,171 s, beside flow runs, within the aim of 20
   minutes. On `89af9e4` it passed in 1,559 s beside a detailed-routing run
-  on 8 threads, over that aim. The bench runs took 188 s in sign-off's bench check of the
+  on 8 threads, over that aim, and on `b876526` in 1,269 s on a new
+  machine beside P20's placement. The bench runs took 188 s in sign-off's bench check of the
   latter, on a machine loaded with routing and sign-off runs.
 * **Stall bound H3.** `workload_grid` now commits the four frames together,
   so that every segment is held as H3 asks, and the line buffer has twelve
@@ -232,11 +247,10 @@ of the project's own checks stand there under keys without a colon.
   tree's nets kept global routing from converging on P17 and P18, and
   `4d11547` leaves the tree without it (a probe on P18's tree then routed
   with no overflow in four iterations). Why the rule stalls the router on
-  this tree but not on P14's was not traced. P19, the first run with the
-  change, routed globally with no overflow in four iterations (2,082,936
-  um, setup -0.46 ps and hold -12.1 ps after its repair); the first pass of its
-  detailed routing left 83,144 violations in 36.6 minutes (P15: 84,646),
-  and the later passes had not ended when this was written.
+  this tree but not on P14's was not traced. P19 and P20, with the
+  change, routed globally with no overflow (2,082,936 um, setup -0.46 ps
+  and hold -12.1 ps after its repair), and P20's detailed routing ended
+  with no violation after four passes (83,144 after the first).
 * **Global placement** converges since `bfc46f5` (density penalty growth
   1.03): P16 ended at iteration 778 at 10% overflow.
 * **Setup after routing.** P15 lost 72 ps from global routing to the
