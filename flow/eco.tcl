@@ -108,8 +108,30 @@ set hold_margin 10.0
 set setup_reserve 40.0
 set buffer_cell BUFx2_ASAP7_75t_L
 set added 0
+set undone 0
 set skipped {}
-for {set round 1} {$round <= 6} {incr round} {
+# An endpoint with less setup slack than the reserve gets its buffer on
+# trial: the buffer is taken out again when the endpoint's SS setup slack
+# then falls below the setup margin. In P20's first ECO, which skipped such
+# endpoints outright, FF hold stayed at -8.6 ps on 11 of them (setup
+# slack 21 to 38 ps).
+# insert_buffer appends a number to the name that it is given, and
+# remove_buffers with a name that matches nothing removes every buffer, so
+# the buffer is found as the driver of the endpoint's net and taken out in
+# the database.
+proc undo_hold_buffer {load} {
+    set out_net [$load getNet]
+    set buffer [[$out_net getFirstOutput] getInst]
+    if {![string match eco_hold_* [$buffer getName]]} {
+        error "the driver of [$load getName] is [$buffer getName], not a hold buffer of this stage"
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    $load disconnect
+    $load connect $in_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+}
+for {set round 1} {$round <= 10} {incr round} {
     set ends [find_timing_paths -path_delay min -scenes {ss ff} -group_path_count 20000 -endpoint_path_count 1 \
         -slack_max $hold_margin]
     set names [lmap path_end $ends {get_full_name [get_property $path_end endpoint]}]
@@ -120,10 +142,6 @@ for {set round 1} {$round <= 6} {incr round} {
             continue
         }
         set setup_slack [get_property $pin slack_max]
-        if {$setup_slack ne "INF" && $setup_slack < $setup_reserve} {
-            dict set skipped $name $setup_slack
-            continue
-        }
         set iterm [sta::sta_to_db_pin $pin]
         set box [$iterm getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -133,6 +151,15 @@ for {set round 1} {$round <= 6} {incr round} {
             -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
             -buffer_name eco_hold_$added -net_name eco_hold_net_$added
         incr added
+        if {$setup_slack ne "INF" && $setup_slack < $setup_reserve} {
+            set setup_after [get_property $pin slack_max]
+            if {$setup_after < $setup_margin} {
+                undo_hold_buffer $iterm
+                incr undone
+                dict set skipped $name [list $setup_slack $setup_after [get_property $pin slack_min]]
+                continue
+            }
+        }
         incr placed_round
     }
     puts [format "hold round %d: %d endpoints within %.0f ps, %d buffers" $round [llength $ends] $hold_margin $placed_round]
@@ -140,9 +167,20 @@ for {set round 1} {$round <= 6} {incr round} {
         break
     }
 }
-print_slack [format "after %d hold buffers at pins" $added]
-dict for {name slack} $skipped {
-    puts [format "hold left at %s: setup slack %.1f ps is below the %.0f ps reserve" $name $slack $setup_reserve]
+print_slack [format "after %d hold buffers at pins (%d of them taken out again)" $added $undone]
+dict for {name figures} $skipped {
+    lassign $figures before after hold
+    puts [format "hold left at %s: %.1f ps; a buffer took its setup slack from %.1f to %.1f ps" \
+        $name $hold $before $after]
+}
+
+# SETUP AFTER HOLD
+# Hold buffers on endpoints below the reserve cost setup; the swaps run
+# again where SS setup then lies below the margin.
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    print_slack "after threshold-voltage swaps behind the hold buffers"
 }
 
 # LEGALIZATION
@@ -180,7 +218,8 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/conge
 
 set summary [open $report_dir/eco_edit.rpt w]
 puts $summary "hold_buffers_removed [llength $eco_removals]"
-puts $summary "hold_buffers_added $added"
+puts $summary "hold_buffers_added [expr {$added - $undone}]"
+puts $summary "hold_buffers_taken_out $undone"
 puts $summary "hold_endpoints_left [dict size $skipped]"
 puts $summary "cells_repaired $repaired"
 puts $summary "nets_rerouted $rerouted"
