@@ -112,9 +112,11 @@ set undone 0
 set skipped {}
 # An endpoint with less setup slack than the reserve gets its buffer on
 # trial: the buffer is taken out again when the endpoint's SS setup slack
-# then falls below the setup margin. In P20's first ECO, which skipped such
-# endpoints outright, FF hold stayed at -8.6 ps on 11 of them (setup
-# slack 21 to 38 ps).
+# then turns negative, and the swaps after the loop restore the margin. In
+# P20's first ECO, which skipped such endpoints outright, FF hold stayed at
+# -8.6 ps on 11 of them (setup slack 21 to 38 ps); taking the buffer out
+# below the 10 ps margin instead left -0.7 ps at u_seq.slot_lines[0]_reg/D,
+# whose buffer gave 8.9 ps of setup slack.
 # insert_buffer appends a number to the name that it is given, and
 # remove_buffers with a name that matches nothing removes every buffer, so
 # the buffer is found as the driver of the endpoint's net and taken out in
@@ -153,7 +155,7 @@ for {set round 1} {$round <= 10} {incr round} {
         incr added
         if {$setup_slack ne "INF" && $setup_slack < $setup_reserve} {
             set setup_after [get_property $pin slack_max]
-            if {$setup_after < $setup_margin} {
+            if {$setup_after < 0.0} {
                 undo_hold_buffer $iterm
                 incr undone
                 dict set skipped $name [list $setup_slack $setup_after [get_property $pin slack_min]]

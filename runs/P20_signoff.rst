@@ -138,4 +138,26 @@ it, each found by a probe session on P20's first routed database:
 
 ``make signoff`` was then started again in the same checkout and build
 folder at ``90f4d17``; the stamps of the stages before the ECO matched, so
-it went on from the ECO's planning stage.
+it went on from the ECO's planning stage. The plan found 28 failing SS
+endpoints (-19.6 ps, TNS -217.3 ps) and no hold buffer on their worst
+paths to remove. The edit session read::
+
+   routed: setup SS -19.6 ps, hold SS -11.6 ps, hold FF -38.9 ps
+   after repairing slew and capacitance at 57 cells: setup SS -19.6 ps, ...
+   after threshold-voltage swaps: setup SS 10.4 ps, hold SS -11.6 ps, hold FF -38.9 ps
+   hold round 1: 2083 endpoints within 10 ps, 2076 buffers
+   ...
+   hold round 6: 13 endpoints within 10 ps, 2 buffers
+   after 2792 hold buffers at pins: setup SS 10.4 ps, hold SS 20.6 ps, hold FF -8.6 ps
+
+Eleven endpoints were left without a buffer because their setup slack (21
+to 38 ps) lay below the 40 ps reserve, and FF hold stayed at -8.6 ps. The
+session was stopped before its routing, and ``4d6dd51`` gives such
+endpoints their buffer on trial: it is taken out again only when the
+endpoint's SS setup slack then falls below the 10 ps margin, the loop runs
+up to 10 rounds, and the Vt swaps run again after it where setup needs
+them. A probe showed why the trial buffer is found by its load and taken
+out in the database: ``insert_buffer -buffer_name eco_hold_7`` named the
+cell ``eco_hold_716355``, and ``remove_buffers eco_hold_7`` then removed
+all 18,629 buffers of the design. ``make signoff`` went on from the edit
+session at ``4d6dd51``.
