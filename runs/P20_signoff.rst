@@ -161,3 +161,55 @@ out in the database: ``insert_buffer -buffer_name eco_hold_7`` named the
 cell ``eco_hold_716355``, and ``remove_buffers eco_hold_7`` then removed
 all 18,629 buffers of the design. ``make signoff`` went on from the edit
 session at ``4d6dd51``.
+
+The rule of ``4d6dd51`` took a buffer out below the 10 ps margin and left
+FF hold at -0.7 ps on ``u_seq.slot_lines[0]_reg/D``, whose buffer gave 8.9
+ps of setup slack; that session too was stopped before its routing, and
+``6a55aaf`` takes a trial buffer out only when the endpoint's setup turns
+negative. Its edit session, from which ``make signoff`` went on::
+
+   after threshold-voltage swaps: setup SS 10.4 ps, hold SS -11.6 ps, hold FF -38.9 ps
+   hold round 1: 2083 endpoints within 10 ps, 2083 buffers
+   hold round 2: 418 endpoints within 10 ps, 414 buffers
+   hold round 3: 189 endpoints within 10 ps, 185 buffers
+   hold round 4: 96 endpoints within 10 ps, 92 buffers
+   hold round 5: 31 endpoints within 10 ps, 27 buffers
+   hold round 6: 7 endpoints within 10 ps, 2 buffers
+   hold round 7: 5 endpoints within 10 ps, 0 buffers
+   after 2808 hold buffers at pins (5 of them taken out again): setup SS 4.4 ps, hold SS 20.6 ps, hold FF 0.8 ps
+   after threshold-voltage swaps behind the hold buffers: setup SS 10.4 ps, hold SS 20.6 ps, hold FF 0.8 ps
+
+It keeps 2,803 hold buffers (57 cells were repaired for slew and
+capacitance before them). Five endpoints keep less than the 10 ps hold
+margin, since a buffer there would take their setup slack negative: the
+worst, ``u_seq.slot_lines[2]_reg/D``, has 0.8 ps at FF. The ECO's routing
+can move FF hold by a few ps either way (P15: -7.1 ps to sign-off, with
+the SPEF read once), so these five are the likeliest hold misses of the
+final database.
+
+Sign-off's layout and clock checks on the first routed database
+---------------------------------------------------------------
+
+While the ECO ran, ``signoff run signoff/cdlr.toml -D final=FOLDER --only
+placement,macros,grid,routing,antenna,clocks -j 4`` judged the first
+routed database (``5_2_route.odb``, before the ECO) from a folder of its
+own::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 121 s
+   PASS  grid         7 of 7 items passed, 214 s
+   PASS  macros       15 of 15 items passed, 894 s
+   FAIL  clocks       16 of 17 items passed, 2685 s
+         fail pending/*: nothing fails under the pending row cdlr:clocks: remove the row
+   FAIL  routing      6 of 7 items passed, 4157 s
+         fail pending/*: nothing fails under the pending row cdlr:routing: remove the row
+   figures: die_area_um2=79004 core_area_um2=75962 cell_area_um2=35656 wire_length_um=1.67e+06
+
+Every item of the routing and clocks checks passes; only their pending
+rows fail, so both rows are removed. The clocks check finished for the
+first time since P10b: clock-pin slew 47.4 ps at TT (limit 60), mean
+``clk`` arrival 297.7 ps at SS, 253.5 ps at TT and 233.1 ps at FF, port
+registers within 26.0 ps of the mean, and a skew figure of 80.2 ps in
+sign-off's own measure. The ECO changes no clock net, but its routing
+session routes again the nets that it touched, so the two checks still
+have to run on the final database.

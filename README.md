@@ -102,21 +102,21 @@ typical-only Liberty and are estimates.
 | coverage 90% of lines and branches | 99.95% lines, 99.46% branches (sign-off's coverage check passes) | `signoff run --only ...,coverage,...` on the frozen RTL, P20 at `3c196ef` | met |
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +3.4 ps (TNS 0) in P20 and P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
-| 1.0 GHz at SS after routing | the ECO of `2c45a80` swaps to a 10 ps margin (+10.0 ps on P15's routed database before the ECO's routing, in a trial that was not routed further); P15: -2.4 ps at global routing after its repair, -74.1 ps extracted after detailed routing (154 endpoints, all into the box front's `s00_window`), +0.1 ps after the ECO's 330 SLVT swaps on the same SPEF; sign-off's slack check on P15's final database: setup -1.9 ps on 6 of 82,015 endpoints (-7.4 ps in all, `u_rlb.tap_offset[88]` into `s00_window[212]`) in both modes; the window paths are restructured in `581d96a`, not yet placed; paths through fakerams are estimates | ECO trial on P15's database; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** |
+| 1.0 GHz at SS after routing | P20 (the frozen RTL): -19.6 ps extracted after the first routing session (28 endpoints, TNS -217.3 ps), +10.4 ps after the ECO's 57 slew repairs and its Vt swaps, in the ECO's session before its routing; the ECO's routing, final stage and sign-off's slack check had not ended when this was written; P15 (P14's RTL): sign-off's slack check on its final database read setup -1.9 ps on 6 of 82,015 endpoints; paths through fakerams are estimates | P20 at `6a55aaf` (ECO edit session); P15 (`82757d5` placed, `8ffdb85` routed) | **missed** (not signed off) |
 | stage balance within 150 ps of the block's worst SS path | placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
 | outline 1.6:1, start utilization 53% | declared at the freeze of `581d96a`: core 348.624 x 217.890 um (807 rows), die 355.536 x 222.210 um (79,003.7 um2), 52.96% of that netlist's area at the start; P10c: 53.19% at the start, 60.68% on the final database | P17 floorplan at `a948c70`; `make check-outline` on P10c, `4ac7cdb` | met at the start; declared |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 1,929 of 203,968 cells (0.95%) on the final database | `make check-slvt` on P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): not finished when this was written | `scripts/clock_report.tcl` on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; the 256-tap tree not routed |
+| clock insertion 350 ps, skew 80 ps | sign-off's clocks check passes every item on P20's first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | `scripts/clock_report.tcl` on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; on P20's routed tree sign-off's clocks check passes and its skew figure is 80.2 ps |
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
-| hold at every corner | the ECO of `2c45a80` now repairs hold to +10 ps after its SLVT swaps (on P15's routed database: SS +21.2, FF +10.0 ps before the ECO's routing, 2,476 pin buffers; not yet routed or signed off); P15 after the ECO, extracted: SS +9.8 ps, FF +5.0 ps in the flow (274 pin buffers); sign-off on P15: met at SS and TT, -2.1 ps at FF on 2 of 80,337 endpoints (scan inputs of `u_box_front.line0`); P10c: met at SS, -2.1 ps at TT and -6.4 ps at FF on one endpoint | ECO trial on P15's database; P15; P10c at `4ac7cdb` | **missed** |
-| slew, capacitance, fanout | the ECO of `2c45a80` repairs slew and capacitance at a 10% margin on the routed parasitics (50 cells on P15's database, not yet routed or signed off); sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass; P10c: 17 pins over the slew limit at SS, worst 0.3422 ns against 0.32; capacitance and fanout pass | sign-off on P15; P10c at `4ac7cdb` | **missed** |
-| routing | P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; the ECO's routing, DRC, LVS and sign-off's routing check on it had not run when this was written; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P20 at `3c196ef`; P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** (not yet signed off) |
+| hold at every corner | P20: FF hold -38.9 ps and SS -11.6 ps extracted after the first routing session (read for each corner; -35.8 ps at FF read once), FF +0.8 ps and SS +20.6 ps after the ECO's 2,803 hold buffers at the pins, five endpoints under the 10 ps margin where a buffer would break setup; not yet routed or signed off; P15: sign-off met hold at SS and TT and read -2.1 ps at FF on 2 of 80,337 endpoints | P20 at `6a55aaf` (ECO edit session); P15 | **missed** (not signed off) |
+| slew, capacitance, fanout | P20's ECO repaired slew and capacitance at a 10% margin on 57 cells of the routed design, not yet routed or signed off; sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass | P20 at `6a55aaf` (ECO edit session); sign-off on P15 | **missed** (not signed off) |
+| routing | P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing, DRC and LVS had not run on P20 when this was written; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P20 at `3c196ef`; P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** (not yet signed off) |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (39,513 flops) of the tree stage's database passes on P20 (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) | P20 at `3c196ef`; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
-| sign-off | P15, `--only` groups: placement, grid and macros pass, LVS passes every item, DRC finds no judged violation in its 166 sampled windows, routing passes 5 of 6 items (2 macro-pin spacing violations), slack, electrical and parasitics open or failed as above; the clocks check did not finish. Last whole run on P10b in both modes: 14 checks pass (equiv, gatesim, bench, coverage, mutants, placement, grid, parasitics, corners, power and more); the pending rows now cover rtl, routing, slack, clocks, electrical and parasitics | P15 (`82757d5` placed, `8ffdb85` routed); `signoff run signoff/cdlr.toml --record` on P10b, `53cfd40` | **not signed off** |
+| sign-off | P20 (`--only` groups so far): design, bench, coverage, mutants and size pass on its synthesis; placement, grid and macros pass on its first routed database, and routing and clocks pass every item there (their pending rows removed); its final database had not been judged when this was written. P15, `--only` groups: placement, grid and macros pass, LVS passes every item, DRC finds no judged violation in its 166 sampled windows, routing passes 5 of 6 items (2 macro-pin spacing violations), slack, electrical and parasitics open or failed as above; the clocks check did not finish. Last whole run on P10b in both modes: 14 checks pass (equiv, gatesim, bench, coverage, mutants, placement, grid, parasitics, corners, power and more); the sign-off checks' pending rows now cover rtl, slack, electrical and parasitics | P20 at `3c196ef` (synthesis and first routed database); P15 (`82757d5` placed, `8ffdb85` routed); `signoff run signoff/cdlr.toml --record` on P10b, `53cfd40` | **not signed off** |
 
 ## Open items
 
