@@ -99,8 +99,9 @@ The first routing session ended with no violation after 4 passes and
    drc_violations 0
    antenna_violations 0
 
-This is the first routed layout of the project without a router
-violation: P15's two M4 spacing violations at the top read-data pin of a
+``P20_route.png`` is this database (``flow/picture.py`` on a DEF written
+from ``5_2_route.odb`` by ``write_def``, beside the make). This is the
+first routed layout of the project without a router violation: P15's two M4 spacing violations at the top read-data pin of a
 lower stacked macro do not recur with the pairs 1.08 um apart
 (``08f2754``).
 

@@ -15,10 +15,12 @@ The specification, interface, unit notes, verification plan, flow and review
 table are in `doc/` (reStructuredText, start at `doc/index.rst`). Flow runs
 are recorded in `runs/`.
 
-![Routed layout of run P15 (P14's placement of 82757d5, routed by 8ffdb85)](runs/P15_route.png)
+![First routed layout of run P20 (the frozen RTL by make signoff at 3c196ef), before its ECO](runs/P20_route.png)
 
-The design is **not signed off**. The picture is run P15, the first routed
-layout with horizontal edges and crossings: P14's placement and clock tree
+The design is **not signed off**. The picture is run P20's first routed
+database of the frozen RTL, with no router violation, before its ECO
+(`flow/picture.py` on a DEF written from `5_2_route.odb`). Run P15 was the
+first routed layout with horizontal edges and crossings: P14's placement and clock tree
 of `82757d5`, routed by the flow of `8ffdb85` with the ECO, fillers and GDS
 (`runs/P15_route.rst`). Detailed routing ended with 2 violations after 17
 passes, and sign-off's LVS, placement, grid and macros checks pass on it.
