@@ -5,9 +5,13 @@ P20 runs ``make signoff`` as one command from an empty build folder on a
 new machine, 8 threads. It started on ``b876526``; before any stage that
 reads them had begun, the checkout was moved to ``3c196ef``, whose only
 change is the ECO stages' reading of the routed SPEF once for each corner
-(``flow/eco_plan.tcl``, ``flow/eco.tcl``). Every stage therefore ran the
-files of ``3c196ef``: the RTL of ``581d96a``, the scan order of run H1 and
-a tree without a non-default rule (``4d11547``).
+(``flow/eco_plan.tcl``, ``flow/eco.tcl``). Every stage up to the first
+routing session therefore ran the files of ``3c196ef``: the RTL of
+``581d96a``, the scan order of run H1 and a tree without a non-default
+rule (``4d11547``). The ECO stage failed or was stopped three times, and
+after each fix ``make signoff`` was started again in the same checkout and
+build folder, so the stages from the ECO on ran the files of ``6a55aaf``
+(below). P20 is thus not one uninterrupted command.
 
 Stage times (wall clock):
 

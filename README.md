@@ -152,7 +152,13 @@ of the project's own checks stand there under keys without a colon.
   design globally again and runs the detailed router in a session of its
   own. On P15 it took SS setup from -74.1 to +0.1 ps and FF hold from
   -6.9 to +5.0 ps on the first routed SPEF (274 pin buffers, 330 swaps);
-  sign-off's reading of the result is in the table.
+  sign-off's reading of the result is in the table. On P20 three faults
+  of the stage showed: the SPEF read under a name of its own reached no
+  scene, `repair_timing` with nothing to repair left `insert_buffer` to
+  crash, and endpoints below the setup reserve kept their hold misses
+  (`runs/P20_signoff.rst`); after the fixes its edit session reached setup
+  SS +10.4 ps and FF hold +0.8 ps with 2,803 pin buffers, and its routing
+  session had not ended when this was written.
 * **Clock tree.** The clock-tree stage flattens the clock gates and splits
   them into copies of at most 16 registers within 20 um, builds a trunk from
   the `clk` pin to the centre of the sinks and a four-way tap tree to 256
