@@ -240,8 +240,9 @@ of the project's own checks stand there under keys without a colon.
 * **Test time.** `.ci/run` passed on clean clones of `82757d5` in 1,076 s
   and of `581d96a` in 1,171 s, beside flow runs, within the aim of 20
   minutes. On `89af9e4` it passed in 1,559 s beside a detailed-routing run
-  on 8 threads, over that aim, and on `b876526` in 1,269 s on a new
-  machine beside P20's placement. The bench runs took 188 s in sign-off's bench check of the
+  on 8 threads, over that aim, on `b876526` in 1,269 s on a new
+  machine beside P20's placement, and on `e74f04b` in 1,710 s beside P20's
+  ECO routing session and sign-off's layout checks. The bench runs took 188 s in sign-off's bench check of the
   latter, on a machine loaded with routing and sign-off runs.
 * **Stall bound H3.** `workload_grid` now commits the four frames together,
   so that every segment is held as H3 asks, and the line buffer has twelve
