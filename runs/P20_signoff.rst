@@ -192,6 +192,19 @@ can move FF hold by a few ps either way (P15: -7.1 ps to sign-off, with
 the SPEF read once), so these five are the likeliest hold misses of the
 final database.
 
+The ECO's routing session started at 05:35. It removed the wires of 21,604
+nets with a pin on a worker edge, besides the 2,034 nets that the edits
+touched, and its first pass, which routes the nets without wires, left
+46,836 violations in 22.6 minutes at 23.6 GB::
+
+   pass offset mode violations minutes memory_gb
+   0 0 INCR 46836 22.6 23.6
+
+Its second pass was half done (32,429 violations at 50%) when this record
+was written; the session, the final stage, the GDS, the views and
+sign-off's whole run on the final database go on in the same build folder
+past it and are not in the records.
+
 Sign-off's layout and clock checks on the first routed database
 ---------------------------------------------------------------
 
@@ -218,3 +231,22 @@ registers within 26.0 ps of the mean, and a skew figure of 80.2 ps in
 sign-off's own measure. The ECO changes no clock net, but its routing
 session routes again the nets that it touched, so the two checks still
 have to run on the final database.
+
+What failed or went unchecked
+-----------------------------
+
+* ``make signoff`` did not run as one uninterrupted command: its ECO stage
+  failed or was stopped three times and was started again after each fix
+  in the same build folder.
+* No final database of P20 had been written when this record was made, so
+  no DRC, LVS, slack, electrical, parasitics, rtl, equiv or gatesim result
+  and no whole sign-off run stand on it, nor the project's routed stage
+  balance, SLVT and outline reports of the final database.
+* Five endpoints keep less than the 10 ps hold margin at FF after the ECO
+  (0.8 ps at worst in its edit session).
+* Sign-off's skew figure on the first routed database is 80.2 ps, above the
+  80 ps that the clock target asks, while ``scripts/clock_report.tcl`` has
+  measured only the tree stage's database.
+* The ECO's ``repair_design`` warns EST-0027 (wire-load models for the nets
+  that it changes); its 10% slew margin has not been compared with
+  sign-off's reading on P20.

@@ -158,7 +158,8 @@ of the project's own checks stand there under keys without a colon.
   crash, and endpoints below the setup reserve kept their hold misses
   (`runs/P20_signoff.rst`); after the fixes its edit session reached setup
   SS +10.4 ps and FF hold +0.8 ps with 2,803 pin buffers, and its routing
-  session had not ended when this was written.
+  session (first pass 46,836 violations in 22.6 minutes) had not ended
+  when this was written.
 * **Clock tree.** The clock-tree stage flattens the clock gates and splits
   them into copies of at most 16 registers within 20 um, builds a trunk from
   the `clk` pin to the centre of the sinks and a four-way tap tree to 256
