@@ -88,13 +88,17 @@ print_slack [format "after repairing slew and capacitance at %d cells" $repaired
 # stopped with signal 11 in the global router's addDirtyNet; a session
 # without that call inserted the same buffer.
 set setup_margin 10.0
-if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < $setup_margin} {
+proc swap_vt {label} {
+    global setup_margin
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] >= $setup_margin} {
+        print_slack "no threshold-voltage swaps $label, setup SS above the margin"
+        return
+    }
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-    print_slack "after threshold-voltage swaps"
-} else {
-    print_slack "no threshold-voltage swaps, setup SS above the margin"
+    print_slack "after threshold-voltage swaps $label"
 }
+swap_vt "before hold repair"
 
 # HOLD AT THE PIN
 # Each endpoint that misses hold gets a buffer in front of its own pin, so
@@ -179,11 +183,7 @@ dict for {name figures} $skipped {
 # SETUP AFTER HOLD
 # Hold buffers on endpoints below the reserve cost setup; the swaps run
 # again where SS setup then lies below the margin.
-if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-        -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-    print_slack "after threshold-voltage swaps behind the hold buffers"
-}
+swap_vt "behind the hold buffers"
 
 # LEGALIZATION
 global_connect

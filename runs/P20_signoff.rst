@@ -250,3 +250,6 @@ What failed or went unchecked
 * The ECO's ``repair_design`` warns EST-0027 (wire-load models for the nets
   that it changes); its 10% slew margin has not been compared with
   sign-off's reading on P20.
+* ``flow/eco.tcl`` after ``d87afcc`` calls the two Vt-swap passes through
+  one procedure; that form was run only against stand-in commands in
+  ``tclsh``, not in an ECO session, which ran ``6a55aaf``.

@@ -165,14 +165,16 @@ of the project's own checks stand there under keys without a colon.
   the `clk` pin to the centre of the sinks and a four-way tap tree to 256
   taps that drive the gates and the groups of free registers directly, and
   hangs the SRAM clock pins 30 ps ahead of the registers' mean
-  (`runs/C5_clock_insertion.rst`). On P16 it gives 343.9 ps of insertion
-  and 64.0 ps of skew with placement parasitics, and 12,856 hold buffers
-  against P14's 10,543 with the 16-tap tree; the cause of the rise has not
-  been traced, and the tree has not been routed.
-* **Stage balance** (requirement 5). At P16's placement 13 of the 24 unit
-  stages lie within 150 ps of the worst path. The others are short by
-  design. The re-staged lane has been routed only in P15, where the stage
-  report was not run.
+  (`runs/C5_clock_insertion.rst`). On P16 it gave 343.9 ps of insertion
+  and 64.0 ps of skew with placement parasitics and 12,856 hold buffers,
+  which run H1 traced to scan hops between taps; with the chains ordered
+  by tap, P20 gives 341.3 and 60.6 ps with 2,628 hold buffers, and
+  sign-off's clocks check passes every item on P20's routed tree (its skew
+  figure 80.2 ps).
+* **Stage balance** (requirement 5). At the frozen RTL's placement (P20,
+  as P17) 10 of the 24 unit stages lie within 150 ps of the worst path,
+  13 at P16's. The others are short by design. The routed stage report has
+  not run on a final database of the frozen RTL.
 * **RTL against the final netlist.** Sign-off's rtl check pairs registers
   by name. On P10b's final netlist 1,159 of 39,067 registers and 20 of 855
   SRAM inputs (`u_band_y1` address and enables) fail it, because synthesis
