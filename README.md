@@ -29,9 +29,10 @@ The whole sign-off last ran on P10b of the earlier, vertical-only RTL
 `make handoff`. Run P20 (`runs/P20_signoff.rst`) takes the frozen RTL by
 `make signoff` from an empty build folder: it routed globally with no
 overflow and in detail with no violation after four passes, the first
-routed layout of the project without a router violation; its first ECO
-attempt stopped on two faults of the ECO stage, fixed in `90f4d17`, and
-`make signoff` went on from the ECO.
+routed layout of the project without a router violation; its ECO stage
+failed or was stopped three times (fixed in `90f4d17`, `4d6dd51` and
+`6a55aaf`), and `make signoff` went on from the ECO after each fix; its
+final database had not been written when this was written.
 
 Since then the RTL has changed, and it is frozen again at `581d96a`
 (below). The changes since the freeze of `4c9ce86`:
