@@ -115,7 +115,7 @@ typical-only Liberty and are estimates.
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P20: FF hold -38.9 ps and SS -11.6 ps extracted after the first routing session (read for each corner; -35.8 ps at FF read once), FF +0.8 ps and SS +20.6 ps after the ECO's 2,803 hold buffers at the pins, five endpoints under the 10 ps margin where a buffer would break setup; not yet routed or signed off; P15: sign-off met hold at SS and TT and read -2.1 ps at FF on 2 of 80,337 endpoints | P20 at `6a55aaf` (ECO edit session); P15 | **missed** (not signed off) |
 | slew, capacitance, fanout | P20's ECO repaired slew and capacitance at a 10% margin on 57 cells of the routed design, not yet routed or signed off; sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass | P20 at `6a55aaf` (ECO edit session); sign-off on P15 | **missed** (not signed off) |
-| routing | P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing, DRC and LVS had not run on P20 when this was written; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P20 at `3c196ef`; P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** (not yet signed off) |
+| routing | P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; DRC and LVS had not run on P20 when this was written; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P20 at `3c196ef`; P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** (not yet signed off) |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (39,513 flops) of the tree stage's database passes on P20 (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) | P20 at `3c196ef`; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
@@ -159,8 +159,8 @@ of the project's own checks stand there under keys without a colon.
   crash, and endpoints below the setup reserve kept their hold misses
   (`runs/P20_signoff.rst`); after the fixes its edit session reached setup
   SS +10.4 ps and FF hold +0.8 ps with 2,803 pin buffers, and its routing
-  session (first pass 46,836 violations in 22.6 minutes) had not ended
-  when this was written.
+  session ended with no violation after 4 passes (84.4 minutes); the final
+  stage and sign-off on it had not run when this was written.
 * **Clock tree.** The clock-tree stage flattens the clock gates and splits
   them into copies of at most 16 registers within 20 um, builds a trunk from
   the `clk` pin to the centre of the sinks and a four-way tap tree to 256
