@@ -186,7 +186,7 @@ ci: test unit checks early
 # SIGN-OFF
 # The command judges the final views, and the project's own scripts cover
 # what it does not measure. Every script runs even when the command fails.
-OWN_CHECKS := check-slvt check-outline check-clock check-cloning routed-reports xcheck
+OWN_CHECKS := check-slvt check-outline check-clock check-clock-routed check-cloning routed-reports xcheck
 OWN_CHECKS_ARGS := SCAN_NETLIST=$(FINAL_DIR)/cdlr.v OUTLINE_LATER_DB=$(FINAL_DB)
 
 xcheck:

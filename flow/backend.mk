@@ -12,7 +12,7 @@ ECO_DB := $(ROUTE_DIR)/5_5_eco.odb
 FINAL_DB := $(FINAL_DIR)/cdlr.odb
 FINAL_GDS := $(FINAL_DIR)/cdlr.gds
 
-.PHONY: cts route route-clean eco final check-cloning check-clock backend-checks
+.PHONY: cts route route-clean eco final check-cloning check-clock check-clock-routed backend-checks
 
 # SCAN CHAINS
 $(HASH_DIR)/scan_stitch.sha: $(PLACED_DB) FORCE
@@ -44,6 +44,13 @@ cts: $(CTS_DB)
 
 check-clock: $(CTS_DB)
 	$(call openroad_stage,scripts/clock_report.tcl,$(CTS_DB),none)
+
+# The same measure on the final database with its extracted parasitics.
+check-clock-routed: $(FINAL_DB)
+	@mkdir -p $(ROUTED_REPORT_DIR)
+	SPEF=$(FINAL_DIR)/cdlr.spef $(STAGE_ENV) REPORT_DIR=$(ROUTED_REPORT_DIR) IN_DB=$(FINAL_DB) OUT_DB=none \
+		$(OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_report_routed.log 2>&1 \
+		|| (tail -30 $(LOG_DIR)/clock_report_routed.log; exit 1)
 
 # ROUTING
 $(HASH_DIR)/global_route.sha: $(CTS_DB) FORCE

@@ -4,10 +4,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source [file dirname [info script]]/../flow/parasitics.tcl
 
-# Clock wires are estimated on the layers that the tree was built for, in
-# place of the platform's 51 ohm/um.
-set_wire_rc -clock -layers $clock_wire_layers
-estimate_parasitics -placement
+# PARASITICS
+# A routed database comes with its extracted SPEF, read for each corner
+# under the default name. Without one, clock wires are estimated on the
+# layers that the tree was built for, in place of the platform's 51 ohm/um.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(SPEF)
+    }
+    report_parasitic_annotation
+    set parasitics "extracted from $::env(SPEF)"
+} else {
+    set_wire_rc -clock -layers $clock_wire_layers
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
 report_worst_slack -max
 report_clock_latency -scenes ss -digits 1
 
@@ -18,6 +29,7 @@ set skew_limit 80.0
 # Late arrival of the rising edge at every register and SRAM clock pin at SS,
 # which is the slower of the two corners at every pin.
 set report [open $::env(REPORT_DIR)/clock.rpt w]
+puts $report "parasitics $parasitics"
 set failures {}
 foreach clock {clk pclk} {
     set arrivals {}
