@@ -189,21 +189,44 @@ proc scan_hops {order} {
 # RESTITCHING
 # Every member's scan input, and its clones', moves to the QN net of its new
 # predecessor. The scan_out path moves from the old last flop to the new one.
+# Repair may have put buffers on the old last flop's QN net that drive
+# functional loads as well as the way to scan_out, so only the part of the
+# path that serves scan_out alone moves: from the port back through buffers
+# whose output net has no other load. Moving a shared buffer's input would
+# hand its functional loads to the new last flop (run P20, where this moved
+# load_slew12895 and changed two registers' next states).
+proc scan_loads {net} {
+    set loads [llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { incr loads }
+    }
+    return $loads
+}
+
 proc scan_restitch {chain entry members beside order} {
     set old_last [lindex $members end]
     set new_last [lindex $order end]
     if {$old_last ne $new_last} {
-        set out_net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
-        set input ""
-        while {$input eq ""} {
-            set driver [scan_driver $out_net]
+        set old_net [[$old_last findITerm QN] getNet]
+        set term [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+        set net [$term getNet]
+        while {$net ne $old_net && [scan_loads $net] == 1} {
+            set driver [scan_driver $net]
             if {$driver eq "" || ![scan_is_buffer $driver]} { error "scan_out\[$chain\] is not buffered" }
-            set in_net [[$driver findITerm A] getNet]
-            if {$in_net eq [[$old_last findITerm QN] getNet]} { set input [$driver findITerm A] }
-            set out_net $in_net
+            set term [$driver findITerm A]
+            set net [$term getNet]
         }
-        $input disconnect
-        $input connect [[$new_last findITerm QN] getNet]
+        # The net where the move starts lies on the way from the old last flop.
+        set upstream $net
+        while {$upstream ne $old_net} {
+            set driver [scan_driver $upstream]
+            if {$driver eq "" || ![scan_is_buffer $driver]} {
+                error "scan_out\[$chain\] does not reach [$old_last getName] through buffers"
+            }
+            set upstream [[$driver findITerm A] getNet]
+        }
+        $term disconnect
+        $term connect [[$new_last findITerm QN] getNet]
     }
     set old_nets {}
     set net $entry
