@@ -62,8 +62,11 @@ output_ns = [0.0, 0.4]
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 [[allow]]
 what = "constant_output"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awcache", "axi_awprot", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
-reason = "bursts start on 16-byte beats, carry the fixed cache and protection attributes of the AXI4 write master, and cover one output line of at most 44 bytes, so the burst length fits in three bits"
+# The low address bits and the high burst-length bits are registers without
+# reset that load zero, which synthesis keeps since 8273b44, so they are not
+# constant in the netlist and are not listed.
+names = ["axi_awcache", "axi_awprot"]
+reason = "the write master carries the fixed cache and protection attributes of AXI4"
 
 [[allow]]
 what = "unread_input"
