@@ -212,6 +212,132 @@ The final stage, the GDS, the views and sign-off's whole run on the final
 database go on in the same build folder past this record and are not in
 it.
 
+The final database and sign-off's whole run
+--------------------------------------------
+
+The session that ran the ECO's routing ended while the views were being
+written. ``make signoff`` was started again in the same checkout (at
+``6a55aaf``'s files) and build folder on 2026-12-24; its stamps matched up
+to the final stage, so it wrote the three timing views (one corner a
+session), ran ``signoff run signoff/cdlr.toml -j 8`` and then the project's
+own checks. That sign-off run read the pending rows of ``6a55aaf``::
+
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  design       14 of 14 items passed, 105 s
+   FAIL  structure    6 of 7 items passed, 136 s
+         fail listed: 9 [[allow]] names that match no finding: constant_output axi_awaddr[0], ...
+   PASS  bench        16 of 16 items passed, 280 s
+   PASS  coverage     3 of 3 items passed, 496 s
+   FAIL  equiv        5 of 6 items passed, 1088 s
+         fail registers: 2 of 39736 registers' next states differ from the synthesised netlist:
+              u_dir.u_dir_core.s06_low_b[13]_reg, u_dir.u_dir_core.s06_low_b[15]_reg
+   FAIL  gatesim      13 of 24 items passed, 1196 s
+         fail final/test=workload: ... AXI slave: byte 1000008301: wrote 58, expected 59 (cycle 7376)
+         fail final/test=basic8, final/test=basic10: alike
+   PASS  mutants      2 of 2 items passed, 1397 s
+   OPEN  rtl          5 of 6 items passed, 1799 s
+         fail registers: 2 of 41661 registers' next states differ from the RTL (the same two)
+   ERROR power        0 of 1 items passed, 3703 s
+         error run: the workload test=workload fails on the final netlist
+   ERROR ir           0 of 1 items passed, 3703 s   (the same)
+   FAIL  electrical   16 of 17 items passed, 3441 s
+         fail pending/*: nothing fails under the pending row cdlr:electrical: remove the row
+   FAIL  parasitics   3 of 4 items passed, 3445 s
+         fail pending/*: nothing fails under the pending row cdlr:parasitics: remove the row
+   FAIL  slack        36 of 37 items passed, 3453 s
+         fail pending/*: nothing fails under the pending row cdlr:slack: remove the row
+   PASS  corners      11 of 11 items passed, 3453 s
+   PASS  drc          3 of 3 items passed, 3771 s
+   PASS  exceptions   3 of 3 items passed, 6154 s
+   PASS  constrained  19 of 19 items passed, 6156 s
+   FAIL  clocks       16 of 17 items passed, 6156 s
+         fail pending/*: nothing fails under the pending row cdlr:clocks: remove the row
+   PASS  sdc          23 of 23 items passed, 6156 s
+   PASS  placement    4 of 4 items passed, 6167 s
+   PASS  crossings    6 of 6 items passed, 6354 s
+   PASS  grid         7 of 7 items passed, 6480 s
+   PASS  lvs          7 of 7 items passed, 6833 s
+   PASS  macros       15 of 15 items passed, 6947 s
+   FAIL  routing      6 of 7 items passed, 8165 s
+         fail pending/*: nothing fails under the pending row cdlr:routing: remove the row
+   PASS  goals        9 of 9 items passed, 0 s
+   FAIL  record       11 of 23 items passed, 0 s   (figures against P10b's record)
+   SIGNOFF FAIL cdlr (not signed off): 16 passed; failed: gatesim, equiv, structure, routing,
+         power, ir, parasitics, slack, clocks, electrical, record; open: rtl
+   figures: setup_slack_ns=0.004995 hold_slack_ns=0.003051 timed_endpoints=1.6671e+05
+         cell_area_um2=35864 wire_length_um=1.6722e+06 die_area_um2=79004
+
+Slack, electrical, parasitics, routing and clocks pass every item on the
+final database; they fail only on their pending rows (the routing and
+clocks rows were already removed on main). Setup at SS is +5.0 ps and the
+worst hold +3.1 ps (at FF), paths through the fakerams being estimates. A
+probe session on the same database with the SPEF read for each corner read
+the same: setup SS +5.0 ps on ``u_seq.u_box_front.u_box.s01_middle_square[63]_reg/D``,
+hold SS +22.0 ps, hold FF +3.1 ps on ``u_seq.slot_lines[2]_reg/D``, one of the
+five endpoints that the ECO left below its 10 ps margin. Its 107
+unannotated drivers are SRAM read-data outputs without a load. DRC judges
+its sample and finds no violation, LVS passes every item.
+
+The final netlist is not the synthesised function. Walking the input cone
+of ``u_dir.u_dir_core.s06_low_b[13]_reg`` and ``[15]_reg`` in the saved
+database of every stage showed the change in the clock tree stage: in
+``4_2_clone.odb`` the buffer ``load_slew12895`` (put in by repair) is driven
+by ``u_dir.u_dir_core.s05_cost_b[12]_reg/QN`` and drives the adder's
+``MAJx2`` as well as the way to ``scan_out``; in ``4_3_cts.odb`` its input is
+``u_dir.u_dir_core.s03_square_a[11]_reg/QN``. The scan reorder of
+``flow/scan_order.tcl`` moved the input of the first buffer behind the old
+last flop of a chain to the new last flop, and with it the buffer's
+functional loads. Nothing of the layout's stages reads the function, and
+the project's scan-shift check passes, since the chains themselves are
+whole. ``c333d66`` moves only the part of the scan_out path that serves
+scan_out alone; run P21 takes it through the flow (``runs/P21_scan_fix.rst``).
+The equiv, rtl and gatesim failures and the power and ir errors stand on
+this defect.
+
+The structure check failed because since ``8273b44`` synthesis keeps the
+registers without reset that load zero, so ``axi_awaddr[3:0]`` and
+``axi_awlen[7:3]`` are flops and no longer constant outputs;
+``8a9e539`` lists only ``axi_awcache`` and ``axi_awprot``, and ``signoff run
+--only structure`` on P20's final folder then passes 7 of 7 items. The
+record check compares with ``runs/signoff.csv``, which still holds P10b; no
+``--record`` ran on P20, whose netlist fails gatesim.
+
+The project's own checks after it::
+
+   PASS SLVT 5873 of 222806 cells, 2.64% against at most 28%
+   all outline checks passed (57.86% on the final database, +4.90 points)
+   check-clock on the tree stage's database: passes (341.3 and 60.6 ps, placement estimates)
+   FAIL cloning: u_seq.g_lane[0].u_lane/u_cdef.s01_damping[1]_reg (lane_parameter, fanout 5, 5 paths)
+   routed stage balance: block worst SS +5.0 ps, 17 of 24 stages within 150 ps
+   XCHECK PASS
+   PASS scan shift, 16 chains (39,513 flops, final netlist, 225 s)
+
+On the routed database the stage balance reads 17 of 24 stages within 150
+ps of the worst path (10 of 24 at placement); outside lie ``lane/s15``
+(197.8 ps from it), ``u_box_front/s02`` (234.6), ``s06`` (221.5), ``s07``
+(155.0), ``u_combine/s14`` (323.2) and ``u_wiener/s04`` (223.0) and ``s05``
+(187.0).
+
+Clock tree on the routed database
+"""""""""""""""""""""""""""""""""
+
+``scripts/clock_report.tcl`` reads extracted parasitics since ``64c93c7``
+(``make check-clock-routed``). On P20's final database it reads ``clk``
+insertion 375.5 ps at ``u_seq.front_cdef_lines[15]_reg/CLK`` and skew 102.3 ps,
+the earliest pin being the SRAM ``u_band_y1.u_macro/clk`` at 273.2 ps (the
+SRAMs are fed 30 ps ahead of the registers' mean); ``pclk`` 186.5 and 27.7
+ps. With placement estimates the same database reads 341.3 and 60.6 ps. Per
+sink the extracted arrival is 11.2 ps later on average (-13.7 to +52.4 ps);
+the late sinks lie under the gates of one region (``cg_copy_2323`` to
+``cg_copy_2410``), which share their upper branch. On the latest path the
+extracted delay exceeds the estimate by 22.3 ps at ``clkbuf_node_1_3``, whose
+input net ``clknet_node_1`` runs 172.9 um on M6 and M7 with 54 vias; its
+SPEF segments sum 2,858 ohm, where the estimate's M6 and M7 values give
+about 2,100 ohm for that length. The clock gate's stage adds 12.4 ps more
+than estimated. This was read from two probe sessions on the final
+database, not corrected in the flow. Sign-off's
+clocks check, with its own measure, passes every item on this database.
+
 Sign-off's layout and clock checks on the first routed database
 ---------------------------------------------------------------
 
@@ -245,15 +371,14 @@ What failed or went unchecked
 * ``make signoff`` did not run as one uninterrupted command: its ECO stage
   failed or was stopped three times and was started again after each fix
   in the same build folder.
-* No final database of P20 had been written when this record was made, so
-  no DRC, LVS, slack, electrical, parasitics, rtl, equiv or gatesim result
-  and no whole sign-off run stand on it, nor the project's routed stage
-  balance, SLVT and outline reports of the final database.
+* P20's final netlist does not keep the synthesised function (the scan
+  reorder defect above), so it cannot be signed off whatever its timing;
+  no ``--record`` ran on it.
 * Five endpoints keep less than the 10 ps hold margin at FF after the ECO
-  (0.8 ps at worst in its edit session).
-* Sign-off's skew figure on the first routed database is 80.2 ps, above the
-  80 ps that the clock target asks, while ``scripts/clock_report.tcl`` has
-  measured only the tree stage's database.
+  (3.1 ps at worst on the final database).
+* The routed tree misses the clock target: 375.5 ps insertion and 102.3 ps
+  skew from extracted parasitics (sign-off's own skew figure on the first
+  routed database: 80.2 ps).
 * The ECO's ``repair_design`` warns EST-0027 (wire-load models for the nets
   that it changes); its 10% slew margin has not been compared with
   sign-off's reading on P20.

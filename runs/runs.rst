@@ -601,11 +601,21 @@ own.
      - :doc:`P17_frozen`
    * - P20
      - ``3c196ef`` from an empty build folder by ``make signoff`` (started on ``b876526``; the ECO files changed before their stage)
-     - detailed routing, no violation after 4 passes in 76.4 minutes; ECO edit session (third attempt); its routing session ended with no violation after 4 passes (84.4 minutes); the final stage was running when the records were written
-     - +3.4 at placement, -29.2 at cloning, +0.02 after the tree, -57.3 at global routing before its repair, -0.46 after it, -19.6 extracted after routing, +10.4 in the ECO's edit session
-     - 0 at placement, -0.46 after global routing's repair, -217.3 extracted after routing
-     - +9.83 after the tree (2,628 buffers), -12.1 at global routing, FF -38.9 extracted after routing, FF +0.8 in the ECO's edit session (2,803 pin buffers)
+     - sign-off's whole run on the final database (SIGNOFF FAIL: equiv, gatesim from the scan reorder defect); detailed routing, no violation after 4 passes in 76.4 minutes; ECO (third attempt) and its routing session, no violation after 4 passes (84.4 minutes)
+     - +3.4 at placement, -29.2 at cloning, +0.02 after the tree, -57.3 at global routing before its repair, -0.46 after it, -19.6 extracted after routing, +10.4 in the ECO's edit session, +5.0 by sign-off on the final database
+     - 0 at placement, -0.46 after global routing's repair, -217.3 extracted after routing, 0 on the final database
+     - +9.83 after the tree (2,628 buffers), -12.1 at global routing, FF -38.9 extracted after routing, FF +0.8 in the ECO's edit session (2,803 pin buffers), FF +3.1 by sign-off on the final database
      - none at global routing (3 iterations)
      - 0 after 4 passes (83,144 after the first)
      - 32,572.2 synthesized (197,536 cells)
      - :doc:`P20_signoff`
+   * - P21
+     - ``c333d66`` (scan reorder fix) from P20's cloned database
+     - detailed routing (running when the records were written)
+     - +0.02 after the tree, -57.3 at global routing before its repair, -0.46 after it
+     - -0.46 after global routing's repair
+     - +9.83 after the tree (2,628 buffers), -12.1 at global routing
+     - none at global routing
+     -
+     - as P20
+     - :doc:`P21_scan_fix`

@@ -31,8 +31,15 @@ The whole sign-off last ran on P10b of the earlier, vertical-only RTL
 overflow and in detail with no violation after four passes, the first
 routed layout of the project without a router violation; its ECO stage
 failed or was stopped three times (fixed in `90f4d17`, `4d6dd51` and
-`6a55aaf`), and `make signoff` went on from the ECO after each fix; its
-final database had not been written when this was written.
+`6a55aaf`), and `make signoff` went on from the ECO after each fix. On its
+final database sign-off's slack (setup +5.0 ps, hold +3.1 ps), electrical,
+parasitics, routing, clocks, DRC, LVS and 11 more checks pass, but the
+netlist is not the synthesised function: the clock tree stage's scan
+reorder had moved a shared buffer's input, so equiv and gatesim fail and
+power and ir cannot run. `c333d66` fixes the reorder; run P21
+(`runs/P21_scan_fix.rst`) takes it from the tree stage, whose netlist passes
+sign-off's equiv and rtl checks, and was in detailed routing when this was
+written.
 
 Since then the RTL has changed, and it is frozen again at `581d96a`
 (below). The changes since the freeze of `4c9ce86`:
@@ -97,7 +104,7 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | 16 of 16 bench items pass, `grid2x2_10` among them (2x2, 2x3, 8x1 and 1x1 grids); 13 of the 13 runs of `make bench-grid` pass bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); datapath harness 12,992 lines bit-exact, front cases of every segment kind bit-exact; gatesim not run on the new RTL (22 of 22 on P10b's netlists) | CI run of `82757d5`; `make bench-grid` at `422a64d`; `make unit` at `82757d5`; sign-off on P10b at `53cfd40` | met on RTL |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | 16 of 16 bench items pass, `grid2x2_10` among them (2x2, 2x3, 8x1 and 1x1 grids); 13 of the 13 runs of `make bench-grid` pass bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); datapath harness 12,992 lines bit-exact, front cases of every segment kind bit-exact; sign-off's gatesim on P20's final netlist passes 13 of 24 items and fails `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes (22 of 22 on P10b's netlists) | CI run of `82757d5`; `make bench-grid` at `422a64d`; `make unit` at `82757d5`; sign-off on P20 (`6a55aaf`'s flow) and P10b at `53cfd40` | met on RTL; the last final netlist fails |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
 | one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held, worst excess 58, 157 and 155 clocks for vertical, crossing and piece against 64, 244 and 192, with twelve line-buffer rows (a piece after a crossing took 210 clocks at eleven) | CI run of `82757d5`; `workload` and `make bench-grid` at `422a64d` | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
@@ -105,21 +112,21 @@ typical-only Liberty and are estimates.
 | coverage 90% of lines and branches | 99.95% lines, 99.46% branches (sign-off's coverage check passes) | `signoff run --only ...,coverage,...` on the frozen RTL, P20 at `3c196ef` | met |
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +3.4 ps (TNS 0) in P20 and P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
-| 1.0 GHz at SS after routing | P20 (the frozen RTL): -19.6 ps extracted after the first routing session (28 endpoints, TNS -217.3 ps), +10.4 ps after the ECO's 57 slew repairs and its Vt swaps, in the ECO's session before its routing; the ECO's routing, final stage and sign-off's slack check had not ended when this was written; P15 (P14's RTL): sign-off's slack check on its final database read setup -1.9 ps on 6 of 82,015 endpoints; paths through fakerams are estimates | P20 at `6a55aaf` (ECO edit session); P15 (`82757d5` placed, `8ffdb85` routed) | **missed** (not signed off) |
-| stage balance within 150 ps of the block's worst SS path | placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
+| 1.0 GHz at SS after routing | P20 (the frozen RTL): sign-off's slack check passes every item on the final database in both modes, setup +5.0 ps at SS (`u_seq.u_box_front.u_box.s01_middle_square[63]_reg/D`); -19.6 ps extracted after the first routing session, +10.4 ps in the ECO's edit session; P20's final netlist fails equiv and gatesim (scan reorder defect, fixed in `c333d66`), so this is not a signed figure; paths through fakerams are estimates | P20, `make signoff` at `6a55aaf`'s flow (whole sign-off run on its final database) | met on P20's final database, not signed off |
+| stage balance within 150 ps of the block's worst SS path | routed, extracted: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
 | outline 1.6:1, start utilization 53% | declared at the freeze of `581d96a`: core 348.624 x 217.890 um (807 rows), die 355.536 x 222.210 um (79,003.7 um2), 52.96% of that netlist's area at the start; P10c: 53.19% at the start, 60.68% on the final database | P17 floorplan at `a948c70`; `make check-outline` on P10c, `4ac7cdb` | met at the start; declared |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
-| SLVT at most 28% of cells | 1,929 of 203,968 cells (0.95%) on the final database | `make check-slvt` on P10c, `4ac7cdb` | met |
+| SLVT at most 28% of cells | 5,873 of 222,806 cells (2.64%) on P20's final database; P10c 1,929 of 203,968 (0.95%) | `make check-slvt` on P20 (`6a55aaf`'s flow); P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | sign-off's clocks check passes every item on P20's first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | `scripts/clock_report.tcl` on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | met with placement parasitics; on P20's routed tree sign-off's clocks check passes and its skew figure is 80.2 ps |
+| clock insertion 350 ps, skew 80 ps | routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | `scripts/clock_report.tcl` on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed** on the routed database (met with placement estimates; sign-off's clocks check passes) |
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
-| hold at every corner | P20: FF hold -38.9 ps and SS -11.6 ps extracted after the first routing session (read for each corner; -35.8 ps at FF read once), FF +0.8 ps and SS +20.6 ps after the ECO's 2,803 hold buffers at the pins, five endpoints under the 10 ps margin where a buffer would break setup; not yet routed or signed off; P15: sign-off met hold at SS and TT and read -2.1 ps at FF on 2 of 80,337 endpoints | P20 at `6a55aaf` (ECO edit session); P15 | **missed** (not signed off) |
-| slew, capacitance, fanout | P20's ECO repaired slew and capacitance at a 10% margin on 57 cells of the routed design, not yet routed or signed off; sign-off on P15: 11 pins over the slew limit at SS in both modes, worst 0.3321 ns against 0.32; capacitance and fanout pass | P20 at `6a55aaf` (ECO edit session); sign-off on P15 | **missed** (not signed off) |
-| routing | P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; DRC and LVS had not run on P20 when this was written; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P20 at `3c196ef`; P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | **missed** (not yet signed off) |
-| scan, four-state run, cloning, outline | scan shift through 16 chains (39,513 flops) of the tree stage's database passes on P20 (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) | P20 at `3c196ef`; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
+| hold at every corner | P20: sign-off's slack check passes every hold item on the final database, worst +3.1 ps at FF (`u_seq.slot_lines[2]_reg/D`, one of the five endpoints that the ECO left under its 10 ps margin where a buffer would break setup); -38.9 ps at FF after the first routing session, before the ECO's 2,803 hold buffers at the pins; P15: -2.1 ps at FF | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
+| slew, capacitance, fanout | sign-off's electrical check passes every item on P20's final database in both modes (the ECO repaired 57 cells at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
+| routing | P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
+| scan, four-state run, cloning, outline | scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes in P20's `make signoff` | P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
-| sign-off | P20 (`--only` groups so far): design, bench, coverage, mutants and size pass on its synthesis; placement, grid and macros pass on its first routed database, and routing and clocks pass every item there (their pending rows removed); its final database had not been judged when this was written. P15, `--only` groups: placement, grid and macros pass, LVS passes every item, DRC finds no judged violation in its 166 sampled windows, routing passes 5 of 6 items (2 macro-pin spacing violations), slack, electrical and parasitics open or failed as above; the clocks check did not finish. Last whole run on P10b in both modes: 14 checks pass (equiv, gatesim, bench, coverage, mutants, placement, grid, parasitics, corners, power and more); the sign-off checks' pending rows now cover rtl, slack, electrical and parasitics | P20 at `3c196ef` (synthesis and first routed database); P15 (`82757d5` placed, `8ffdb85` routed); `signoff run signoff/cdlr.toml --record` on P10b, `53cfd40` | **not signed off** |
+| sign-off | P20, whole run on its final database (`make signoff`, `6a55aaf`'s flow): SIGNOFF FAIL, 16 checks pass (size, design, bench, coverage, mutants, corners, DRC, LVS, exceptions, constrained, sdc, placement, crossings, grid, macros, goals) and slack, electrical, parasitics, routing and clocks pass every item (failing only on pending rows, now removed); equiv and rtl find 2 registers of `u_dir_core` changed and gatesim fails 3 tests, from the scan reorder defect that `c333d66` fixes (P21's tree-stage netlist passes equiv and rtl), power and ir cannot run for it; structure failed on a constant-output list that `8a9e539` corrects (`--only structure` on P20's final folder then passes); record compares with P10b's figures and was not rewritten | P20 (`runs/P20_signoff.rst`); P21 at `c333d66` (tree stage); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off** |
 
 ## Open items
 
@@ -159,8 +166,9 @@ of the project's own checks stand there under keys without a colon.
   crash, and endpoints below the setup reserve kept their hold misses
   (`runs/P20_signoff.rst`); after the fixes its edit session reached setup
   SS +10.4 ps and FF hold +0.8 ps with 2,803 pin buffers, and its routing
-  session ended with no violation after 4 passes (84.4 minutes); the final
-  stage and sign-off on it had not run when this was written.
+  session ended with no violation after 4 passes (84.4 minutes), and
+  sign-off's slack and electrical checks pass every item on the final
+  database (setup +5.0 ps, hold +3.1 ps at FF).
 * **Clock tree.** The clock-tree stage flattens the clock gates and splits
   them into copies of at most 16 registers within 20 um, builds a trunk from
   the `clk` pin to the centre of the sinks and a four-way tap tree to 256
@@ -171,19 +179,33 @@ of the project's own checks stand there under keys without a colon.
   which run H1 traced to scan hops between taps; with the chains ordered
   by tap, P20 gives 341.3 and 60.6 ps with 2,628 hold buffers, and
   sign-off's clocks check passes every item on P20's routed tree (its skew
-  figure 80.2 ps).
+  figure 80.2 ps on the first routed database). From extracted parasitics
+  the same tree reads 375.5 and 102.3 ps (`make check-clock-routed` on P20's
+  final database): the upper branch nets of one region read more
+  resistance than the M6 and M7 estimate gives, so the tree's balancing,
+  done on estimates, does not see it (`runs/P20_signoff.rst`). The tree
+  stage has not been changed for it.
+* **Scan reorder.** The tree stage's reorder of the scan chains moved the
+  input of the first buffer behind a chain's old last flop to its new last
+  flop; in P20 that buffer, put in by repair, also drove an adder input of
+  `u_dir_core`, so the final netlist changed two registers' next states,
+  which sign-off's equiv, rtl and gatesim checks found and the project's
+  scan-shift check, which sees only the chains, did not. `c333d66` moves
+  only the part of the path that serves `scan_out` alone.
 * **Stage balance** (requirement 5). At the frozen RTL's placement (P20,
   as P17) 10 of the 24 unit stages lie within 150 ps of the worst path,
-  13 at P16's. The others are short by design. The routed stage report has
-  not run on a final database of the frozen RTL.
+  13 at P16's; on P20's final database, with extracted parasitics, 17 of
+  24. The others are short by design.
 * **RTL against the final netlist.** Sign-off's rtl check pairs registers
   by name. On P10b's final netlist 1,159 of 39,067 registers and 20 of 855
   SRAM inputs (`u_band_y1` address and enables) fail it, because synthesis
   removed registers without reset that load a constant under an enable and
   the flops of copied sign bits. Synthesis now keeps them (run S4), and on
-  its unplaced netlist the check passes in full; no layout of that
-  synthesis has been built yet. Sign-off's equiv check, which compares the
-  synthesized netlist with the final one, passes on P10b.
+  its unplaced netlist the check passes in full. On P20's final netlist
+  only the two registers that the scan reorder changed fail it, and on
+  P21's tree-stage netlist with the reorder fixed it passes every item,
+  as does the equiv check, which compares the synthesized netlist with the
+  later one.
 * **Mutants.** In the CI run of `82757d5` the draw caught 29 of 30 and 17
   of 20 in control logic. Each of the four survivors has an answer outside
   the bench: the control bench reads `LATENCY` with every monitor bit
@@ -195,13 +217,15 @@ of the project's own checks stand there under keys without a colon.
 * **Gate-level simulation from random starts** passes on P10b's netlists
   (22 of 22 items). The bench's AXI slave waits for the power-up reset and
   the RTL's assertions for their unit's first reset. No RTL state was found
-  unreset.
+  unreset. On P20's final netlist gatesim passes 13 of 24 items; its
+  `workload`, `basic8` and `basic10` tests write wrong samples from every
+  start, from the scan reorder defect above.
 * **Back-end scripts not yet run to the end.** `make signoff` has not run
   to its end as one command. P20 ran it from an empty build folder through
   the first routing session; its ECO stopped (signal 11 in the global
   router, and a parasitics reading that no scene took), and after the fix
   the same command went on from the ECO's planning stage in the same build
-  folder. P20 took 3 hours 14 minutes on 8 threads from an empty
+  folder, and once more from the views after a machine session ended. P20 took 3 hours 14 minutes on 8 threads from an empty
   folder to the end of its first routing session (9 minutes of synthesis,
   52 of floorplan and placement, 4 of scan stitching and cloning, 18 of the tree, 33 of global and
   78 of detailed routing); the ECO, its routing session, the final stage,
