@@ -611,11 +611,11 @@ own.
      - :doc:`P20_signoff`
    * - P21
      - ``c333d66`` (scan reorder fix) from P20's cloned database
-     - detailed routing (running when the records were written)
+     - detailed routing, no violation after 4 passes in 96.4 minutes; ECO edit session (setup SS +10.1, FF hold +0.9, 2,837 pin buffers); its routing session stopped on DRT-1231 in its second repair pass
      - +0.02 after the tree, -57.3 at global routing before its repair, -0.46 after it
      - -0.46 after global routing's repair
      - +9.83 after the tree (2,628 buffers), -12.1 at global routing
      - none at global routing
-     -
+     - 0 after 4 passes (82,431 after the first)
      - as P20
      - :doc:`P21_scan_fix`

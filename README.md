@@ -38,8 +38,9 @@ netlist is not the synthesised function: the clock tree stage's scan
 reorder had moved a shared buffer's input, so equiv and gatesim fail and
 power and ir cannot run. `c333d66` fixes the reorder; run P21
 (`runs/P21_scan_fix.rst`) takes it from the tree stage, whose netlist passes
-sign-off's equiv and rtl checks, and was in detailed routing when this was
-written.
+sign-off's equiv, rtl and gatesim checks; it routed without violation, but
+its ECO's routing session stopped on DRT-1231 (a flop's D pin without an
+access point), so it has no final database.
 
 Since then the RTL has changed, and it is frozen again at `581d96a`
 (below). The changes since the freeze of `4c9ce86`:
@@ -126,7 +127,7 @@ typical-only Liberty and are estimates.
 | scan, four-state run, cloning, outline | scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes in P20's `make signoff` | P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | met |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
-| sign-off | P20, whole run on its final database (`make signoff`, `6a55aaf`'s flow): SIGNOFF FAIL, 16 checks pass (size, design, bench, coverage, mutants, corners, DRC, LVS, exceptions, constrained, sdc, placement, crossings, grid, macros, goals) and slack, electrical, parasitics, routing and clocks pass every item (failing only on pending rows, now removed); equiv and rtl find 2 registers of `u_dir_core` changed and gatesim fails 3 tests, from the scan reorder defect that `c333d66` fixes (P21's tree-stage netlist passes equiv and rtl), power and ir cannot run for it; structure failed on a constant-output list that `8a9e539` corrects (`--only structure` on P20's final folder then passes); record compares with P10b's figures and was not rewritten | P20 (`runs/P20_signoff.rst`); P21 at `c333d66` (tree stage); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off** |
+| sign-off | P20, whole run on its final database (`make signoff`, `6a55aaf`'s flow): SIGNOFF FAIL, 16 checks pass (size, design, bench, coverage, mutants, corners, DRC, LVS, exceptions, constrained, sdc, placement, crossings, grid, macros, goals) and slack, electrical, parasitics, routing and clocks pass every item (failing only on pending rows, now removed); equiv and rtl find 2 registers of `u_dir_core` changed and gatesim fails 3 tests, from the scan reorder defect that `c333d66` fixes (P21's tree-stage netlist passes equiv, rtl and gatesim, 24 of 24), power and ir cannot run for it; structure failed on a constant-output list that `8a9e539` corrects (`--only structure` on P20's final folder then passes); record compares with P10b's figures and was not rewritten | P20 (`runs/P20_signoff.rst`); P21 at `c333d66` (`--only equiv,rtl` and `--only gatesim` on its tree-stage netlist); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off** |
 
 ## Open items
 
