@@ -318,6 +318,10 @@ ps of the worst path (10 of 24 at placement); outside lie ``lane/s15``
 (155.0), ``u_combine/s14`` (323.2) and ``u_wiener/s04`` (223.0) and ``s05``
 (187.0).
 
+``P20_final.png`` is the final stage's picture of the final database
+(written by ``flow/picture.py`` in that stage, with the fill cells; the
+README keeps the first routed database's picture, where the wires show).
+
 Clock tree on the routed database
 """""""""""""""""""""""""""""""""
 
