@@ -181,7 +181,7 @@ unit: $(UNIT_TARGETS)
 # The bench, the unit tests and the flow to global placement share no files,
 # so .ci/run makes them side by side with -j, and any part that fails fails
 # the run.
-ci: test unit checks early
+ci: test unit checks early bench-extra
 
 # SIGN-OFF
 # The command judges the final views, and the project's own scripts cover

@@ -47,6 +47,47 @@ def _grid8x8(bitdepth):
                  luma_unit_size=64, chroma_shift=1, cdef_bits=3, alternate=True)]
 
 
+# LINK ORDERS OF THE STALL RUNS
+# A segment is named ("v", edge, stripe) or ("h", edge, piece). The link
+# takes one segment of each running frame in turn, so these per-frame orders
+# put segments of given kinds behind one another on the link. The segments
+# that an order leaves out follow in the model's order.
+def _crossing_piece_orders():
+    # 192x192, tile columns at 0, 64 and 128, a tile row at 128: the crossings
+    # of stripe 2 alternate with the V V piece 1 of the next stream, and the
+    # F V and V F pieces, the full vertical segments and the 8-row last
+    # stripe follow.
+    crossing = [("v", 0, 2), ("v", 1, 2)]
+    piece = ("h", 0, 1)
+    rest = [("h", 0, 0), ("h", 0, 2), ("v", 0, 1), ("v", 1, 1), ("v", 0, 0), ("v", 1, 0), ("v", 0, 3), ("v", 1, 3)]
+    return [[crossing[0], piece, crossing[1]] + rest,
+            [piece, crossing[0], crossing[1]] + rest,
+            [crossing[0], piece, crossing[1]] + rest]
+
+
+def _vertical_piece_orders():
+    # 256x192, tile columns at 0 and 128, a tile row at 128: full vertical
+    # segments of one stream alternate with pieces of the other whose right
+    # end is a superblock boundary (V S piece 2, F S piece 0).
+    return [[("v", 0, 1), ("h", 0, 2), ("v", 0, 0), ("h", 0, 0)],
+            [("h", 0, 2), ("v", 0, 1), ("h", 0, 0), ("v", 0, 0)]]
+
+
+def segment_name(segment):
+    return ("h", segment.edge, segment.piece) if segment.orient else ("v", segment.edge, segment.stripe)
+
+
+def ordered_segments(frame):
+    """The frame's segments in its link order."""
+    model_order = segments.segments(frame)
+    order = getattr(frame, "segment_order", None) or []
+    rank = {name: n for n, name in enumerate(order)}
+    missing = set(order) - {segment_name(segment) for segment in model_order}
+    if missing:
+        raise ValueError(f"the link order names segments that the frame does not have: {sorted(missing)}")
+    return sorted(model_order, key=lambda segment: rank.get(segment_name(segment), len(order)))
+
+
 # CASES
 # A case is a seed and its frames. A unit size, chroma shift, cdef_bits or
 # damping left out is drawn from the frame's seed. A frame marked extreme
@@ -110,6 +151,20 @@ CASES = {
              order=order)
         for n, order in enumerate(sender.crossing_orders())
     ]),
+    "wide8192": (0x8192, [
+        dict(stream=0, width=8192, height=128, bitdepth=10, tile_starts=[0], tile_row_starts=[0, 64],
+             units_mode="none", luma_unit_size=64, chroma_shift=1, cdef_bits=3),
+    ]),
+    "stall_crossing": (0x5C3, [
+        dict(stream=stream, width=192, height=192, bitdepth=8, tile_starts=[0, 64, 128], tile_row_starts=[0, 128],
+             luma_unit_size=64, chroma_shift=1, cdef_bits=3, segment_order=order)
+        for stream, order in enumerate(_crossing_piece_orders())
+    ]),
+    "stall_piece10": (0x5C10, [
+        dict(stream=stream, width=256, height=192, bitdepth=10, tile_starts=[0, 128], tile_row_starts=[0, 128],
+             luma_unit_size=64, chroma_shift=1, cdef_bits=3, segment_order=order)
+        for stream, order in enumerate(_vertical_piece_orders())
+    ]),
     "workload_grid": (0x3012, [
         dict(stream=stream, width=512, height=256, bitdepth=8, tile_starts=[64 * i for i in range(8)],
              tile_row_starts=[0, 128], luma_unit_size=64, chroma_shift=1, cdef_bits=3)
@@ -119,7 +174,8 @@ CASES = {
 
 # These cases are too large to keep in the repository, so the model's make
 # target writes them before a run.
-GENERATED = ("grid3x5_8", "grid3x5_10", "grid8x8_8", "grid8x8_10", "crossing_orders", "workload_grid")
+GENERATED = ("grid3x5_8", "grid3x5_10", "grid8x8_8", "grid8x8_10", "crossing_orders", "workload_grid", "wide8192",
+             "stall_crossing", "stall_piece10")
 
 # CONTEXT REGISTERS
 FRAME_SIZE = 0x00
@@ -252,7 +308,9 @@ def build_case(name):
         order = spec.pop("order", None)
         extreme = spec.pop("extreme", False)
         variance_edge = spec.pop("variance_edge", False)
+        segment_order = spec.pop("segment_order", None)
         frame = Frame(seed + n, serial=n, **spec)
+        frame.segment_order = segment_order
         if extreme:
             apply_extremes(frame, spec["cdef_bits"])
         if variance_edge:
@@ -270,7 +328,7 @@ def write_case(out_dir, name):
     files["meta"].append(f"{len(frames):08x}")
     for frame in frames:
         apb = [f"{address:03x}{data:08x}" for address, data in context_writes(frame)]
-        flits = [f"{flit:048x}" for segment in segments.segments(frame) for flit in segments.segment_flits(segment)]
+        flits = [f"{flit:048x}" for segment in ordered_segments(frame) for flit in segments.segment_flits(segment)]
         tdn = [f"{event:02x}" for event in tile_events(frame, frame.order)]
         exp = [f"{address:010x}{data:032x}{mask:04x}" for address, data, mask in segments.expected_lines(frame)]
         files["meta"] += [f"{len(apb):08x}", f"{len(flits):08x}", f"{len(tdn):08x}",

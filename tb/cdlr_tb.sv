@@ -1205,9 +1205,9 @@ module cdlr_tb;
   // W beat, and each one's clocks beyond its own output samples are held to
   // the stall bound of its kind.
   //
-  // The stall rule asks for each segment to be held before the output of the
-  // one ahead of it starts, which two slots never allow. It is read as held
-  // before that output ends, and a segment that was not fails the run.
+  // The stall rule asks for each segment to be full, with its tiles done,
+  // before the segment ahead of it writes its last byte, and a segment that
+  // was not fails the run.
   //
   // The rule also asks for a run in which every segment is held in time, so
   // the streams start together: every context is written before the first
@@ -1216,7 +1216,9 @@ module cdlr_tb;
   // follow each other. Started one context apart, frame 0 ran a segment ahead,
   // and a short segment of its last stripe came between two full ones of the
   // others, behind which two slots cannot refill in time.
-  task automatic run_workload_grid();
+  // The stall runs (figures = 0) take the same measure on a chosen link
+  // order of a few frames, without the workload's figures and efficiency.
+  task automatic run_workload_grid(input bit figures);
     longint busy;
     longint pixels;
     real efficiency;
@@ -1236,7 +1238,8 @@ module cdlr_tb;
     longint worst [0:2];
     int count [0:2];
     bit seen [0:MAX_KEYS-1];
-    reg_write(REG_LATENCY_ARM, 32'h1);
+    if (figures)
+      reg_write(REG_LATENCY_ARM, 32'h1);
 
     // Streams in step
     for (int f = 0; f < frame_total; f++)
@@ -1251,15 +1254,17 @@ module cdlr_tb;
     busy = u_monitor.last_beat_cycle - u_monitor.first_beat_cycle + 1;
     pixels = out_bytes_8 + out_bytes_10 / 2;
     efficiency = real'(pixels) / (real'(busy) * cdlr_pkg::LANES);  // the stated ratio at LANES = 1
-    $display("FIGURE lanes %0d", cdlr_pkg::LANES);
-    $display("FIGURE out_pixels %0d", pixels);
-    $display("FIGURE busy_cycles %0d", busy);
-    report_latency();
-    $display("lane efficiency %0.4f", efficiency);
     if (u_monitor.first_beat_cycle < 0 || pixels == 0)
       fail("the workload wrote nothing");
-    else if (efficiency < EFFICIENCY_MIN)
-      fail($sformatf("lane efficiency %0.4f below %0.2f", efficiency, EFFICIENCY_MIN));
+    if (figures) begin
+      $display("FIGURE lanes %0d", cdlr_pkg::LANES);
+      $display("FIGURE out_pixels %0d", pixels);
+      $display("FIGURE busy_cycles %0d", busy);
+      report_latency();
+      $display("lane efficiency %0.4f", efficiency);
+      if (efficiency < EFFICIENCY_MIN)
+        fail($sformatf("lane efficiency %0.4f below %0.2f", efficiency, EFFICIENCY_MIN));
+    end
 
     // Segments in the order of their last beat
     key_count = 0;
@@ -1314,8 +1319,9 @@ module cdlr_tb;
       if (excess > bound) begin
         over = over + 1;
         if (over <= 8)
-          $display("  segment %0d of frame %0d (%s): %0d clocks over its %0d samples, bound %0d", key % 2048, key / 2048,
-                   kind == 2 ? "horizontal" : kind == 1 ? "crossing" : "vertical", excess, samples, bound);
+          $display("  segment %0d of frame %0d (%s): %0d clocks over its %0d samples, bound %0d; last beat at cycle %0d, %0d after the segment before it",
+                   key % 2048, key / 2048, kind == 2 ? "horizontal" : kind == 1 ? "crossing" : "vertical", excess, samples,
+                   bound, last_beat, last_beat - previous_beat);
       end
     end
     $display("stall excess: vertical %0d segments, worst %0d; crossing %0d, worst %0d; horizontal %0d, worst %0d",
@@ -1689,17 +1695,26 @@ module cdlr_tb;
     int drain_wait;
     int w_ready_run;
     logic [31:0] data;
+    bit skid;
     f = 0;
     s = fr_stream[f];
     w_ready_run = u_memory.w_ready_pct;
-    for (int pass = 0; pass < 2; pass++) begin
+
+    // rst_wskid runs the second pass alone, stopping W right after the first
+    // beat of a four-beat burst, so that the second beat stays offered and the
+    // third waits behind it inside the block. W returns about 300 cycles into
+    // the drain, when neither of the beats behind the offered one may carry
+    // strobes (the monitor's check of new beats during the core reset).
+    skid = test_name == "rst_wskid";
+    for (int pass = skid ? 1 : 0; pass < 2; pass++) begin
       commit_frame(f);
 
       // Mid-traffic: bursts outstanding and a burst half sent. On the second
       // pass W is stopped from the cycle that sees this, so the burst stays half sent.
       waited = 0;
       forever begin
-        while (!mid_burst() && waited < IDLE_LIMIT) begin
+        while (!(mid_burst() && (!skid || (u_monitor.beats_in_burst == 1 && u_monitor.w_burst_beats() == 4)))
+               && waited < IDLE_LIMIT) begin
           @(posedge clk);
           waited = waited + 1;
         end
@@ -1710,7 +1725,7 @@ module cdlr_tb;
         if (pass == 1)
           u_memory.w_ready_pct = 0;
         #(period_ns * 0.3);
-        if (mid_burst())
+        if (mid_burst() && (!skid || u_monitor.beats_in_burst == 1))
           break;
         u_memory.w_ready_pct = w_ready_run;
       end
@@ -1753,7 +1768,7 @@ module cdlr_tb;
 
       // Release W well after the 64 cycles that follow rst_n
       if (pass == 1) begin
-        while (cycle < reset_rise + 120)
+        while (cycle < reset_rise + (skid ? 292 : 120))
           next_cycle();
         u_memory.w_ready_pct = w_ready_run;
       end
@@ -2020,6 +2035,22 @@ module cdlr_tb;
     end else if (test_name == "latency_grid") begin
       case_name = "latency_grid";
       tdn_mode = TDN_AFTER;
+    end else if (test_name == "wide8192") begin
+      case_name = "wide8192";
+      tdn_mode = TDN_START;
+    end else if (test_name == "stall_crossing" || test_name == "stall_piece10") begin
+      case_name = test_name;
+      tdn_mode = TDN_START;
+      u_memory.b_latency_min = 20;
+      u_memory.b_latency_max = 20;
+    end else if (test_name == "rst_wskid") begin
+      case_name = "basic10";
+      tdn_mode = TDN_START;
+      free_slot_check = 1'b0;
+      u_memory.aw_ready_pct = 70;
+      u_memory.w_ready_pct = 60;
+      u_memory.b_latency_min = 80;
+      u_memory.b_latency_max = 120;
     end else if (test_name == "gaps") begin
       case_name = "basic10";
       tdn_mode = TDN_RANDOM;
@@ -2078,8 +2109,10 @@ module cdlr_tb;
     else if (test_name == "errors_grid")
       run_errors_grid();
     else if (test_name == "workload_grid")
-      run_workload_grid();
-    else if (test_name == "rst_core")
+      run_workload_grid(1'b1);
+    else if (test_name == "stall_crossing" || test_name == "stall_piece10")
+      run_workload_grid(1'b0);
+    else if (test_name == "rst_core" || test_name == "rst_wskid")
       run_rst_core();
     else if (test_name == "rst_apb")
       run_rst_apb();

@@ -55,6 +55,13 @@ module tb_axi_monitor (
   int w_ring_head = 0;
   int w_ring_tail = 0;
 
+  // Length of the burst that W is sending, 0 before its address is taken
+  function automatic int w_burst_beats();
+    if (aw_ring_tail - aw_ring_head > w_ring_tail - w_ring_head)
+      return aw_len_ring[(aw_ring_head + w_ring_tail - w_ring_head) % RING];
+    return 0;
+  endfunction
+
   // DRAIN TRACKING
   logic w_offer_before_drain = 1'b0;
   logic w_offering = 1'b0;
