@@ -60,7 +60,7 @@ module cdlr_dir_search
   logic [12:0] unused_col;
   logic [12:0] unused_row;
   logic [6:0]  unused_lines;
-  logic [12:0] unused_height;
+  logic [13:0] unused_height;
   logic        unused_first;
   logic        unused_last;
   logic        unused_orient;

@@ -192,7 +192,7 @@ module cdlr_seq
   logic [3:0][12:0] slot_edge_col;
   logic [3:0][12:0] slot_first_row;
   logic [3:0][6:0]  slot_lines;
-  logic [3:0][12:0] slot_plane_height;
+  logic [3:0][13:0] slot_plane_height;
   logic [3:0]       slot_first_stripe;
   logic [3:0]       slot_last_stripe;
   logic [3:0][1:0]  slot_avail_begin;   // CDEF window rows line+r in [begin, end) lie in the plane, lines counted from the fetch base
@@ -213,7 +213,7 @@ module cdlr_seq
     logic [12:0] edge_col;
     logic [12:0] first_row;
     logic [6:0]  lines;
-    logic [12:0] plane_height;
+    logic [13:0] plane_height;
     logic        first_stripe;
     logic        last_stripe;
     logic        orient;
@@ -263,13 +263,13 @@ module cdlr_seq
       slot_crossing_rows[g] <= crossing_rows;
       slot_avail_begin[g] <= ({1'b0, slot_first_row[g]} + 14'(slot_fetch_base[g]) >= 14'd2) ? 2'd0
                            : 2'(14'd2 - {1'b0, slot_first_row[g]} - 14'(slot_fetch_base[g]));
-      slot_avail_end[g] <= {2'b00, slot_plane_height[g]} + 15'd2 - {2'b00, slot_first_row[g]} - 15'(slot_fetch_base[g]);
+      slot_avail_end[g] <= {1'b0, slot_plane_height[g]} + 15'd2 - {2'b00, slot_first_row[g]} - 15'(slot_fetch_base[g]);
     end
 
     always_ff @(posedge clk) begin
       if (reset_seen && !rst && slot_state[g / 2] == SLOT_RUN) begin
         a_slot_geometry: assert (slot_lines[g] == lines && slot_first_row[g] == first_row && slot_edge_col[g] == edge_col
-                                 && slot_avail_end[g] == {2'b00, plane_height} + 15'd2 - {2'b00, first_row} - 15'(fetch_base));
+                                 && slot_avail_end[g] == {1'b0, plane_height} + 15'd2 - {2'b00, first_row} - 15'(fetch_base));
       end
     end
   end

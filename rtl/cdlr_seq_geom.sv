@@ -8,7 +8,7 @@ module cdlr_seq_geom
   output logic [12:0] edge_col,      // edge across the band: X or Y in luma, Xc or Yc in chroma
   output logic [12:0] first_row,     // band base along the band: Ys (Ysc) or Bs
   output logic [6:0]  lines,         // output lines: Hs (Hsc) or x1 - x0
-  output logic [12:0] plane_height,  // plane extent along the band: height or width
+  output logic [13:0] plane_height,  // plane extent along the band: height or width (8192 at most)
   output logic        first_stripe,  // first line clamps: first stripe or a left frame-edge end
   output logic        last_stripe,   // last line clamps: last stripe or a right frame-edge end
   output logic        orient,
@@ -147,7 +147,7 @@ module cdlr_seq_geom
       edge_col = chroma ? {1'b0, luma_row[12:1]} : luma_row;
       first_row = piece_col + 13'($signed(first_block));
       lines = end_out - first_out;
-      plane_height = chroma ? width[13:1] : width[12:0];
+      plane_height = chroma ? {1'b0, width[13:1]} : width;
       first_stripe = left_frame;
       last_stripe = right_frame;
       cdef_lines = 7'(8'(last_cdef) - 8'(first_cdef) + 8'd1);
@@ -161,7 +161,7 @@ module cdlr_seq_geom
       edge_col = chroma ? {1'b0, luma_col[12:1]} : luma_col;
       first_row = chroma ? luma_first[13:1] : luma_first[12:0];
       lines = chroma ? {1'b0, luma_lines[6:1]} : luma_lines;
-      plane_height = chroma ? height[13:1] : height[12:0];
+      plane_height = chroma ? {1'b0, height[13:1]} : height;
       first_stripe = (desc.stripe == 7'd0);
       last_stripe = (stripe_bottom >= height);
       cdef_lines = lines;

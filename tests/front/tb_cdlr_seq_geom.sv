@@ -2,7 +2,7 @@
 module tb_cdlr_seq_geom;
   import cdlr_pkg::*;
 
-  localparam int WIDTH = 245;
+  localparam int WIDTH = 246;
   localparam int MAX_VECTORS = 100000;
 
   logic [WIDTH-1:0] vectors [MAX_VECTORS];
@@ -16,7 +16,7 @@ module tb_cdlr_seq_geom;
   logic [12:0] edge_col;
   logic [12:0] first_row;
   logic [6:0] lines;
-  logic [12:0] plane_height;
+  logic [13:0] plane_height;
   logic first_stripe;
   logic last_stripe;
   logic orient;
@@ -63,8 +63,8 @@ module tb_cdlr_seq_geom;
   logic vector_orient;
   logic [2:0] vector_edge;
   logic [6:0] vector_index;
-  logic [81:0] expected;
-  logic [81:0] got;
+  logic [82:0] expected;
+  logic [82:0] got;
 
   int count;
   int errors = 0;

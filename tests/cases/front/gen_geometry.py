@@ -136,7 +136,7 @@ def vertical(edge, k, plane, grid):
     }
 
 
-OUTPUT_WIDTHS = [("edge_col", 13), ("first_row", 13), ("lines", 7), ("plane_height", 13), ("first_stripe", 1),
+OUTPUT_WIDTHS = [("edge_col", 13), ("first_row", 13), ("lines", 7), ("plane_height", 14), ("first_stripe", 1),
                  ("last_stripe", 1), ("orient", 1), ("crossing", 1), ("cdef_lines", 7), ("context_begin", 2),
                  ("context_end", 2), ("fetch_base", 3), ("block_cols", 4), ("blocks", 5), ("split", 4),
                  ("crossing_rows", 5)]
@@ -145,7 +145,8 @@ OUTPUT_WIDTHS = [("edge_col", 13), ("first_row", 13), ("lines", 7), ("plane_heig
 def pack(fields):
     word, shift = 0, 0
     for value, width in fields:
-        value &= (1 << width) - 1
+        if not 0 <= value < 1 << width:
+            raise ValueError(f"{value} does not fit a field of {width} bits")
         word |= value << shift
         shift += width
     return word | MARKER << shift, shift + 4
