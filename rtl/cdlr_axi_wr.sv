@@ -185,10 +185,13 @@ module cdlr_axi_wr (
     end
   end
 
+  // A beat that waits in the skid register has not been offered yet, so once
+  // the drain has begun it leaves with zero data and strobes like every beat
+  // taken after that.
   always_ff @(posedge gclk) begin
     if (w_move) begin
-      axi_wdata <= w_skid_valid ? w_skid_data : send_data;
-      axi_wstrb <= w_skid_valid ? w_skid_strb : send_strb;
+      axi_wdata <= w_skid_valid ? w_skid_data & {128{!drain_req}} : send_data;
+      axi_wstrb <= w_skid_valid ? w_skid_strb & {16{!drain_req}} : send_strb;
       axi_wlast <= w_skid_valid ? w_skid_last : send_last;
     end else if (send_beat) begin
       w_skid_data <= send_data;
