@@ -216,7 +216,11 @@ through the transposer rather than as a burst:
   its first line's tile column, and is full after the group that ends it.
   As the drain of a full tile starts, the tile's registers are copied, and
   the tile is read into the row registers one word for each group that
-  holds a column of it. Each row goes to the issue registers as one burst:
+  holds a column of it, and a complete row moves to the hold registers.
+  The first word of a row is read only while the hold registers are empty,
+  so the reads run one row ahead and a row's reads take four clocks; they wait
+  while a link write to ``u_prm`` does (``prm_yield``). Each row goes from
+  the hold registers to the issue registers as one burst:
   one beat at 8 bits, two at 10 bits from the 16-byte aligned tile column,
   with strobes on the piece's columns only. A 10-bit row that starts 16
   bytes below a 4 KB boundary is split there as any line is. The next row's

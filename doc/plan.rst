@@ -1188,13 +1188,20 @@ strobes on their columns only.
   lines every group would wait about ``D`` clocks, 775 clocks on a full
   piece (design review, H-R1). Six lines serve up to ``D`` = 25, and a
   larger ``D`` needs a seventh.
-* A complete tile is read row by row, four words for each beat at 8 bits and
-  two at 10 bits, into the existing beat packing. Each row is one burst: 1
-  beat at 8 bits and 2 at 10 bits. Bases and strides are multiples of 16, so
-  an 8-bit burst never crosses 4 KB, and a 10-bit burst is split into two
+* A complete tile is read row by row, four words a row, into row registers
+  and from them into hold registers, from which the existing beat packing
+  takes it. The reads run one row ahead of the hold registers, so a row's
+  reads take four clocks of the port; in the bench run ``stall_piece10`` the
+  issue took a 10-bit row every five clocks (its burst address, then two
+  beats), and the drain of a piece's last tile, 14 or 22 rows, adds that
+  much a row to the piece. Each row is one burst: 1 beat at 8 bits and 2 at
+  10 bits. Bases and strides are multiples of 16, so an 8-bit burst never
+  crosses 4 KB, and a 10-bit burst is split into two
   one-beat bursts when it starts 16 bytes below a 4 KB boundary.
 * ``u_prm`` serves, in priority order, the slot-start read, the transposer's
-  write, its read and the link's write. A row word that loses the port to
+  write, its read and the link's write, except that the transposer holds its
+  reads back while a link write to ``u_prm`` waits, since a drain keeps the
+  port busy in every clock. A row word that loses the port to
   the slot-start read (eight reads a segment) is written later from the held
   lines: the write pointer may lag the arriving rows by up to eight, and the
   group is freed only after its last word (design review, H-R7). This costs

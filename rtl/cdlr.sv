@@ -182,6 +182,7 @@ module cdlr
   logic [7:0]            out_prm_addr;
   logic [63:0]           out_prm_wdata;
   logic                  out_prm_grant;
+  logic                  out_prm_yield;
 
   cdlr_link_rx u_link (
     .clk              (clk),
@@ -206,6 +207,7 @@ module cdlr
     .out_prm_addr     (out_prm_addr),
     .out_prm_wdata    (out_prm_wdata),
     .out_prm_grant    (out_prm_grant),
+    .out_prm_yield    (out_prm_yield),
     .mem_ce           (mem_ce),
     .mem_we           (mem_we),
     .mem_addr         (mem_addr),
@@ -403,6 +405,7 @@ module cdlr
     .prm_wdata   (out_prm_wdata),
     .prm_grant   (out_prm_grant),
     .prm_rdata   (mem_rdata_narrow[MEM_PRM - 4]),
+    .prm_yield   (out_prm_yield),
     .seg_written (seg_written),
     .seg_stream  (seg_stream)
   );

@@ -32,6 +32,7 @@ module cdlr_link_rx
   input  logic [7:0] out_prm_addr,
   input  logic [63:0] out_prm_wdata,
   output logic out_prm_grant,
+  output logic out_prm_yield,           // the head of the write queue waits for u_prm
 
   // memory ports
   output logic [MEMS-1:0] mem_ce,
@@ -436,8 +437,10 @@ module cdlr_link_rx
   // MEMORY PORTS
   // Readers always win. A write to a memory that is read in this cycle waits
   // in the write register. On u_prm the slot-start read of the sequencer
-  // comes first, then the output transposer's write or read, then the link.
+  // comes first, then the output transposer's write or read, then the link;
+  // the transposer holds its reads back while a link write to u_prm waits.
   assign out_prm_grant = out_prm_req && !seq_rd_en[MEM_PRM];
+  assign out_prm_yield = write_valid && write_mem == 3'(MEM_PRM);
 
   always_comb begin
     for (int m = 0; m < MEMS; m++) begin

@@ -32,6 +32,7 @@ module cdlr_out
   output logic [63:0] prm_wdata,
   input  logic prm_grant,
   input  logic [63:0] prm_rdata,
+  input  logic prm_yield,              // a link write waits for u_prm
 
   output logic seg_written,
   output logic [1:0] seg_stream
@@ -486,7 +487,7 @@ module cdlr_out
   logic take_last;
   logic [1:0] take_stream;
   logic head_ready;               // the head line is a vertical line ready to go
-  logic row_ready;                // a row of a transposed tile is ready to go
+  logic row_ready;                // a row of a transposed tile is held, ready to go
   logic take_row;
 
   // The head line is selected by a one-hot register, which keeps an index
@@ -610,8 +611,8 @@ module cdlr_out
   logic [1:0] tile_full;          // closed, and its drain has not started
   logic write_clear;
   logic drain_active;
-  logic [4:0] read_row;
-  logic [2:0] read_issued;        // words of the row read or passed over
+  logic [4:0] read_row;           // row whose words are read
+  logic reads_done;               // every word of the tile read or passed over
   logic fill_open;
   logic fill_buffer;
   logic drain_buffer;
@@ -748,8 +749,7 @@ module cdlr_out
   // then follow the drain of the old tile row by row, so that the next
   // plane's first tile need not wait for a whole drain.
   assign tile_opens = !fill_open && head_group.found && !tile_full[fill_buffer] && addr_ready[head_index];
-  assign write_clear = !(drain_active && drain_buffer == fill_buffer) || read_row > write_row
-                    || (read_row == write_row && read_issued[2]);
+  assign write_clear = !(drain_active && drain_buffer == fill_buffer) || read_row > write_row || reads_done;
   assign write_request = head_group.found && fill_open && row_held && write_clear;
   assign write_last_row = write_row == head_group.last_row;
   assign group_free = write_request && prm_grant && write_last_row;
@@ -804,18 +804,27 @@ module cdlr_out
   // DRAIN
   // A full tile's registers are copied as its drain starts, and the tile is
   // read row by row into the row registers, one word for each group that
-  // holds a column of the tile. Each row goes out as one burst. The words of
-  // other groups are passed over without a read, because their bytes carry
-  // no strobe, which shortens the rows of a partial tile.
+  // holds a column of the tile. The words of other groups are passed over
+  // without a read, because their bytes carry no strobe, which shortens the
+  // rows of a partial tile. A complete row moves to the hold registers, from
+  // which the issue takes it as one burst. The reads run one row ahead of the
+  // row registers: the first word of a row is read only while the hold
+  // registers are empty, so the row before it has moved on by the time that
+  // word lands, and a row takes four clocks of the port.
   logic [1:0] read_word;
   logic read_live;
   logic read_request;
   logic read_skip;
+  logic read_step;
+  logic read_final;               // read_row is the tile's last row
   logic read_pending;
+  logic skip_pending;
   logic [1:0] read_pending_word;
   logic [2:0] row_words;          // words of the row in the row registers
   logic [3:0][63:0] row_data;
-  logic row_advance;
+  logic [4:0] land_row;           // row in the row registers
+  logic land_final;
+  logic row_move;
   logic [39:0] row_addr;
   logic [20:0] row_addr_low;
   logic row_addr_step;
@@ -823,22 +832,30 @@ module cdlr_out
   logic [31:0][7:0] row_bytes;
   logic [31:0] row_mask;
   logic row_bd10;
-  logic row_last;
   logic [15:0] row_columns;
   logic drain_starts;
   logic [1:0] row_stream;
   logic [15:0] row_stride;
   logic [4:0] row_count;
   logic row_tile_last;
-  logic row_final;                // the row is the tile's last
+  logic hold_valid;
+  logic [3:0][63:0] hold_data;
+  logic [15:0] hold_columns;
+  logic hold_bd10;
+  logic [39:4] hold_addr;
+  logic [1:0] hold_stream;
+  logic hold_last;
 
   assign drain_starts = !drain_active && tile_full[drain_buffer];
-  assign row_final = read_row == row_count - 5'd1;
-  assign read_live = drain_active && !read_issued[2];
-  assign read_request = !write_request && read_live && |row_columns[4 * read_word +: 4];
+  assign read_final = read_row == row_count - 5'd1;
+  assign land_final = land_row == row_count - 5'd1;
+  assign read_live = drain_active && !reads_done && (read_word != 2'd0 || !hold_valid);
+  // A link write that waits for u_prm goes ahead of the reads.
+  assign read_request = !write_request && !prm_yield && read_live && |row_columns[4 * read_word +: 4];
   assign read_skip = read_live && !(|row_columns[4 * read_word +: 4]);
-  assign row_ready = drain_active && row_words[2] && row_addr_ok;
-  assign row_advance = take_row;
+  assign read_step = (read_request && prm_grant) || read_skip;
+  assign row_move = row_words[2] && row_addr_ok && (!hold_valid || take_row);
+  assign row_ready = hold_valid;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -847,23 +864,22 @@ module cdlr_out
       drain_buffer <= 1'b0;
       read_row <= '0;
       read_word <= '0;
-      read_issued <= '0;
+      reads_done <= 1'b0;
       read_pending <= 1'b0;
+      skip_pending <= 1'b0;
       row_words <= '0;
+      land_row <= '0;
       row_addr_ok <= 1'b0;
       row_addr_step <= 1'b0;
+      hold_valid <= 1'b0;
     end else begin
       read_pending <= read_request && prm_grant;
-      if (row_advance) begin
-        read_issued <= '0;
-      end else if ((read_request && prm_grant) || read_skip) begin
-        read_word <= read_word + 2'd1;
-        read_issued <= read_issued + 3'd1;
-      end
-      if (row_advance) begin
-        row_words <= '0;
-      end else begin
-        row_words <= row_words + 3'(read_pending) + 3'(read_skip);
+      skip_pending <= read_skip;
+      row_words <= (row_move ? 3'd0 : row_words) + 3'(read_pending) + 3'(skip_pending);
+      if (row_move) begin
+        hold_valid <= 1'b1;
+      end else if (take_row) begin
+        hold_valid <= 1'b0;
       end
 
       for (int b = 0; b < 2; b++) begin
@@ -875,27 +891,42 @@ module cdlr_out
       end
 
       // The next row's address is the last one plus the stride, added in
-      // two halves over two clocks while the row's words are read.
-      row_addr_step <= row_advance && !row_final;
+      // two halves over two clocks after the row moves on.
+      row_addr_step <= row_move && !land_final;
       if (drain_starts) begin
         row_addr_ok <= 1'b1;
-      end else if (row_advance) begin
+      end else if (row_move) begin
         row_addr_ok <= 1'b0;
       end else if (row_addr_step) begin
         row_addr_ok <= 1'b1;
       end
 
       if (drain_starts) begin
-        drain_active <= 1'b1;
         read_row <= '0;
         read_word <= '0;
-      end else if (row_advance) begin
-        if (row_final) begin
-          drain_active <= 1'b0;
-          drain_buffer <= !drain_buffer;
-        end else begin
-          read_row <= read_row + 5'd1;
+        reads_done <= 1'b0;
+        land_row <= '0;
+      end else begin
+        if (read_step) begin
+          read_word <= read_word + 2'd1;
+          if (read_word == 2'd3) begin
+            if (read_final) begin
+              reads_done <= 1'b1;
+            end else begin
+              read_row <= read_row + 5'd1;
+            end
+          end
         end
+        if (row_move) begin
+          land_row <= land_row + 5'd1;
+        end
+      end
+
+      if (drain_starts) begin
+        drain_active <= 1'b1;
+      end else if (row_move && land_final) begin
+        drain_active <= 1'b0;
+        drain_buffer <= !drain_buffer;
       end
     end
   end
@@ -915,30 +946,44 @@ module cdlr_out
       row_columns <= tile_columns[drain_buffer];
       row_bd10 <= tile_bd10[drain_buffer];
       row_tile_last <= tile_last[drain_buffer];
-    end else if (row_advance) begin
+    end else if (row_move) begin
       row_addr_low <= 21'(row_addr[19:0]) + 21'(row_stride);
     end else if (row_addr_step) begin
       row_addr <= {row_addr[39:20] + 20'(row_addr_low[20]), row_addr_low[19:0]};
     end
+    if (row_move) begin
+      hold_data <= row_data;
+      hold_columns <= row_columns;
+      hold_bd10 <= row_bd10;
+      hold_addr <= row_addr[39:4];
+      hold_stream <= row_stream;
+      hold_last <= row_tile_last && land_final;
+    end
   end
 
-  // Row bytes, in the layout of the frame buffer
-  assign row_last = row_tile_last && row_final;
+  // A word of the next row lands only when the row before it moves on in the
+  // same clock or has moved already.
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && row_words[2] && (read_pending || skip_pending)) begin
+      a_row_overrun: assert (row_move);
+    end
+  end
 
+  // Row bytes of the held row, in the layout of the frame buffer
   always_comb begin
     row_bytes = '0;
     row_mask = '0;
     for (int c = 0; c < 16; c++) begin
       logic [9:0] sample;
-      sample = 10'(row_data[c / 4] >> (16 * (c % 4)));
-      if (row_bd10) begin
+      sample = 10'(hold_data[c / 4] >> (16 * (c % 4)));
+      if (hold_bd10) begin
         row_bytes[2*c] = sample[7:0];
         row_bytes[2*c+1] = {6'd0, sample[9:8]};
-        row_mask[2*c] = row_columns[c];
-        row_mask[2*c+1] = row_columns[c];
+        row_mask[2*c] = hold_columns[c];
+        row_mask[2*c+1] = hold_columns[c];
       end else begin
         row_bytes[c] = sample[7:0];
-        row_mask[c] = row_columns[c];
+        row_mask[c] = hold_columns[c];
       end
     end
   end
@@ -956,7 +1001,7 @@ module cdlr_out
     prm_wdata = write_word;
   end
 
-  assign transpose_busy = |tile_full || fill_open || drain_active || read_pending;
+  assign transpose_busy = |tile_full || fill_open || drain_active || read_pending || skip_pending || hold_valid;
 
   // ISSUE
   logic [511:0] issue_bytes;
@@ -979,8 +1024,8 @@ module cdlr_out
   // A tile row is one beat at 8 bits and two at 10 bits from an aligned
   // address.
   assign line_beats = 3'((7'(take_addr[3:0]) + 7'(take_bytes) + 7'd15) >> 4);
-  assign next_beats = head_ready ? line_beats : row_bd10 ? 3'd2 : 3'd1;
-  assign next_addr = head_ready ? take_addr[39:4] : row_addr[39:4];
+  assign next_beats = head_ready ? line_beats : hold_bd10 ? 3'd2 : 3'd1;
+  assign next_addr = head_ready ? take_addr[39:4] : hold_addr;
   assign page_room = 9'd256 - 9'(next_addr[11:4]);
 
   // The issue registers are free in the next cycle when the line in them
@@ -1026,8 +1071,8 @@ module cdlr_out
       end else begin
         issue_bytes <= {256'd0, row_bytes};
         issue_mask <= {32'd0, row_mask};
-        issue_last <= row_last;
-        issue_stream <= row_stream;
+        issue_last <= hold_last;
+        issue_stream <= hold_stream;
       end
       issue_addr <= {next_addr, 4'd0};
       issue_beats <= next_beats;

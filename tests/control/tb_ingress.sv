@@ -27,6 +27,7 @@ module tb_ingress;
   logic [7:0] out_prm_addr = 0;
   logic [63:0] out_prm_wdata = 0;
   logic out_prm_grant;
+  logic out_prm_yield;
   logic [MEMS-1:0] mem_ce, mem_we;
   logic [MEMS-1:0][7:0] mem_addr;
   logic [3:0][127:0] mem_wdata_wide;

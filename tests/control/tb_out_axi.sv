@@ -39,6 +39,7 @@ module tb_out_axi;
   logic prm_req, prm_we, prm_grant;
   logic [7:0] prm_addr;
   logic [63:0] prm_wdata, prm_rdata;
+  logic prm_yield = 0;
 
   cdlr_out u_out (.rst(out_rst), .*);
   cdlr_axi_wr u_axi (.*);
@@ -73,7 +74,11 @@ module tb_out_axi;
       else prm_reads++;
     end
     if (prm_req && steal) prm_waits++;
+    if (prm_yield && prm_req && !prm_we)
+      fail("transposer read of u_prm while a link write waits for it");
     #1;
+    // A link write waits for u_prm in about one clock of twenty.
+    prm_yield = $urandom_range(19) == 0;
     if (steal_left > 1) begin
       steal_left--;
       steal_addr = steal_addr + 8'd1;
