@@ -56,20 +56,24 @@ Direction search
 
 For a full slot that has not been searched, ``cdlr_dir_search`` reads the
 luma 8x8 blocks of band rows 2 to ``Hs+1`` and band columns 2 to 17 from the
-slot's luma memory, block ``b = 2*br + bc`` in order, and runs
-``cdlr_dir_core`` on each. A block with ``bc`` = 0 takes 8 reads (word ``h`` =
-0), one with ``bc`` = 1 takes 16. It stores ``{var_log, var_nonzero, dir}``
-for each block in ``dir_result[slot][b]`` and raises ``dir_done[slot]`` after
-the last block. ``slot_free`` clears it. The older full slot is searched
-first.
+slot's luma memory, block ``b = 2*br + bc`` in order, and runs one of its two
+``cdlr_dir_core`` instances on each: even blocks on ``u_dir_core``, odd blocks
+on ``u_dir_core_b``, each with its own block registers. A block with ``bc`` =
+0 takes 8 reads (word ``h`` = 0), one with ``bc`` = 1 takes 16. It stores
+``{var_log, var_nonzero, dir}`` for each block in ``dir_result[slot][b]`` and
+raises ``dir_done[slot]`` after the last block of both cores. ``slot_free``
+clears it. The older full slot is searched first.
 
-Reads of the next block overlap the core's run. The core registers block row
-``r`` in the ``r``-th clock from ``start`` (row 0 in the clock of ``start``),
-and the refill of row ``r`` lands at least two clocks later. The bit depth is
-registered from the slot's context, which cannot change while the stream is
-active. Holding the whole block until ``done`` instead would cost about 12
-clocks a block, and a segment's 16 blocks would then take longer than its
-1,152 output clocks.
+A core registers block row ``r`` in the ``r``-th clock from ``start`` (row
+0 in the clock of ``start``), so the reads of a block overlap the runs of
+both cores, and only its launch waits for its core to be free. A slot's
+blocks then take about ``DIR_II`` / 2 clocks each: in a probe of the bench
+run ``stall_crossing`` a crossing's 24 blocks took 748 clocks from the start
+of the search to ``dir_done`` and 16 blocks 388, against the 1,392 and 928
+of one core. That lets a crossing held behind a V V piece, whose slot is
+full only about 1,200 clocks before the piece ends, start before the piece
+ends (interface, rule H3). The bit depth is registered from the slot's context, which cannot
+change while the stream is active.
 
 Parameter registers
 -------------------

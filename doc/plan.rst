@@ -637,8 +637,9 @@ flits take 523 clocks at the link's full rate, so with a lead-in starting
 about 26 V lines (182 clocks) before the current segment ends, about 450 of
 the segment's 1,152 clocks remain. The 16 luma blocks then need one result
 every 28 clocks. At one block every ``DIR_II`` clocks (58 in the package),
-one direction core takes 928 clocks, so ``cdlr_dir_search`` needs at least
-three cores working on different blocks, or the lanes wait for directions.
+one direction core takes 928 clocks and the two cores of ``cdlr_dir_search``
+about 390, so at that rate it needs at least three cores working on
+different blocks, or the lanes wait for directions.
 The sustained workload measures this.
 
 At 3 or 4 lanes, lines of 22 and 14 samples no longer divide evenly, and the
@@ -1414,11 +1415,12 @@ changes into U and V lose 35 clocks each, and a piece after a crossing
 missed rule H3 (210 clocks against 192 in ``workload_grid``). The twelfth
 row (about 410 flops) lets the next job start one line earlier.
 
-Direction search handles up to 24 blocks a slot with its one core, 1,392
-clocks at ``DIR_II`` = 58. At ``LANES`` = 1 the slot refills in at most 580
-link clocks after it is freed, about 100 clocks before the other slot's
-output ends, so search and refill take 1,972 of the 2,187 clocks the other
-slot's 2,304-clock output leaves.
+Direction search handles up to 24 blocks a slot with its two cores, about
+750 clocks at ``DIR_II`` = 58 (1,392 on one core). At ``LANES`` = 1 the slot
+refills in at most 580 link clocks after it is freed, so search and refill
+take about 1,330 clocks, within the 2,187 that the other slot's 2,304-clock
+output leaves and within the about 1,755 that a V V piece leaves between the
+slot's release and its own last beat.
 
 Scoreboard
 ^^^^^^^^^^

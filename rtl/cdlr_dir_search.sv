@@ -1,4 +1,5 @@
-// CDEF direction search of the luma 8x8 blocks of each assembled segment.
+// CDEF direction search of the luma 8x8 blocks of each assembled segment, on
+// two direction cores: even blocks go to core 0 and odd blocks to core 1.
 module cdlr_dir_search
   import cdlr_pkg::*;
 (
@@ -33,14 +34,17 @@ module cdlr_dir_search
   logic [7:0]        capture_columns;   // block columns that the word fills
   logic [7:0][11:0]  capture_source;    // one-hot word sample of each block column
   logic [7:0][9:0]   column_data;
-  logic [63:0][9:0]  block;
-  logic              core_start;
-  logic              core_busy;
-  logic [4:0]        core_block;
-  logic              core_done;
-  logic [2:0]        core_dir;
-  logic              core_var_nonzero;
-  logic [3:0]        core_var_log;
+  logic              capture_core;      // core whose block registers take the captured word
+  logic [1:0][63:0][9:0] block;
+  logic [1:0]        core_start;
+  logic [1:0]        core_busy;
+  logic [1:0]        core_free;
+  logic [1:0][4:0]   core_block;
+  logic [1:0]        core_done;
+  logic [1:0][2:0]   core_dir;
+  logic [1:0]        core_var_nonzero;
+  logic [1:0][3:0]   core_var_log;
+  logic              target;            // core of the block being read, block_index[0]
   logic [1:0]        candidate;
   logic              pick;
   logic              bd10;
@@ -117,7 +121,7 @@ module cdlr_dir_search
 
   // CLOCK GATE
   always_ff @(posedge clk) begin
-    clock_en <= rst | (state != IDLE) | (|candidate) | core_busy | capture_valid;
+    clock_en <= rst | (state != IDLE) | (|candidate) | (|core_busy) | capture_valid;
   end
 
   cdlr_icg u_icg (
@@ -138,20 +142,26 @@ module cdlr_dir_search
           dir_done[s] <= 1'b0;
         end
       end
-      if (state == DRAIN && !core_busy && !core_start) begin
+      if (state == DRAIN && core_free == 2'b11) begin
         dir_done[slot] <= 1'b1;
       end
     end
   end
 
   // READ SEQUENCE
+  // A core registers block row r in the r-th clock from its start, so the
+  // reads of its next block may overlap its run, as they overlap the other
+  // core's; only the launch waits for the core to be free.
+  assign core_free = ~core_busy & ~core_start;
+  assign target = block_index[0];
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       state <= IDLE;
       capture_valid <= 1'b0;
-      core_start <= 1'b0;
+      core_start <= 2'b00;
     end else begin
-      core_start <= 1'b0;
+      core_start <= 2'b00;
       capture_valid <= (state == READ);
       capture_slot <= slot;
       case (state)
@@ -181,9 +191,9 @@ module cdlr_dir_search
           end
         end
         LAUNCH: begin
-          if (!core_busy && !core_start && !capture_valid) begin
-            core_start <= 1'b1;
-            core_block <= block_index;
+          if (core_free[target] && !capture_valid) begin
+            core_start[target] <= 1'b1;
+            core_block[target] <= block_index;
             if (block_index == block_count) begin
               state <= DRAIN;
             end else begin
@@ -193,7 +203,7 @@ module cdlr_dir_search
           end
         end
         DRAIN: begin
-          if (!core_busy && !core_start) begin
+          if (core_free == 2'b11) begin
             state <= IDLE;
           end
         end
@@ -282,6 +292,7 @@ module cdlr_dir_search
   // third clock of a slot, long before block 16.
   always_ff @(posedge gclk) begin
     capture_rows <= (state == READ) ? 8'd1 << read_row : 8'd0;
+    capture_core <= target;
     for (int j = 0; j < 8; j++) begin
       capture_source[j] <= column_source(kind, read_half, j);
       capture_columns[j] <= |column_source(kind, read_half, j);
@@ -303,48 +314,73 @@ module cdlr_dir_search
     end
   end
 
+  // The two block register sets are written apart, because Icarus takes a
+  // variable index only in the last packed dimension.
   always_ff @(posedge gclk) begin
     for (int r = 0; r < 8; r++) begin
       for (int j = 0; j < 8; j++) begin
-        if (capture_rows[r] && capture_columns[j]) begin
-          block[8 * r + j] <= column_data[j];
+        if (!capture_core && capture_rows[r] && capture_columns[j]) begin
+          block[0][8 * r + j] <= column_data[j];
+        end
+        if (capture_core && capture_rows[r] && capture_columns[j]) begin
+          block[1][8 * r + j] <= column_data[j];
         end
       end
     end
   end
 
-  // DIRECTION CORE
+  // DIRECTION CORES
+  // The slot does not change until both cores are done, so it selects the
+  // results of either.
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      core_busy <= 1'b0;
-    end else if (core_start) begin
-      core_busy <= 1'b1;
-    end else if (core_done) begin
-      core_busy <= 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (rst) begin
+        core_busy[k] <= 1'b0;
+      end else if (core_start[k]) begin
+        core_busy[k] <= 1'b1;
+      end else if (core_done[k]) begin
+        core_busy[k] <= 1'b0;
+      end
     end
   end
 
   cdlr_dir_core u_dir_core (
     .clk        (gclk),
     .rst        (rst),
-    .start      (core_start),
-    .block      (block),
+    .start      (core_start[0]),
+    .block      (block[0]),
     .bd10       (bd10),
     .transposed (transposed),
-    .done       (core_done),
-    .dir        (core_dir),
-    .var_nonzero(core_var_nonzero),
-    .var_log    (core_var_log)
+    .done       (core_done[0]),
+    .dir        (core_dir[0]),
+    .var_nonzero(core_var_nonzero[0]),
+    .var_log    (core_var_log[0])
+  );
+
+  cdlr_dir_core u_dir_core_b (
+    .clk        (gclk),
+    .rst        (rst),
+    .start      (core_start[1]),
+    .block      (block[1]),
+    .bd10       (bd10),
+    .transposed (transposed),
+    .done       (core_done[1]),
+    .dir        (core_dir[1]),
+    .var_nonzero(core_var_nonzero[1]),
+    .var_log    (core_var_log[1])
   );
 
   // The slot is decoded by a case because Icarus takes a variable index only
-  // in the last packed dimension.
+  // in the last packed dimension. Core 0 finishes even blocks and core 1 odd
+  // ones, so the two never write one entry.
   always_ff @(posedge gclk) begin
-    if (core_done) begin
-      case (slot)
-        1'b0: dir_result[0][core_block] <= {core_var_log, core_var_nonzero, core_dir};
-        1'b1: dir_result[1][core_block] <= {core_var_log, core_var_nonzero, core_dir};
-      endcase
+    for (int k = 0; k < 2; k++) begin
+      if (core_done[k]) begin
+        case (slot)
+          1'b0: dir_result[0][core_block[k]] <= {core_var_log[k], core_var_nonzero[k], core_dir[k]};
+          1'b1: dir_result[1][core_block[k]] <= {core_var_log[k], core_var_nonzero[k], core_dir[k]};
+        endcase
+      end
     end
   end
 
