@@ -125,8 +125,12 @@ $(REPORT_DIR)/timing.rpt: $(HASH_DIR)/reports.sha
 	@mkdir -p $(REPORT_DIR)
 	$(call openroad_stage,flow/report.tcl,$(PLACED_DB),none)
 	cp $(LOG_DIR)/report.log $(REPORT_DIR)/report.log
-	$(PYTHON_EXE) flow/stage_balance.py $(REPORT_DIR)/lane_endpoints.rpt $(REPORT_DIR)/timing.rpt > $(REPORT_DIR)/stage_balance.rpt
-	@cat $(REPORT_DIR)/timing.rpt $(REPORT_DIR)/stage_balance.rpt
+	@status=0; $(PYTHON_EXE) flow/stage_balance.py $(REPORT_DIR)/lane_endpoints.rpt $(REPORT_DIR)/timing.rpt \
+		> $(REPORT_DIR)/stage_balance.rpt || status=$$?; \
+	cat $(REPORT_DIR)/timing.rpt $(REPORT_DIR)/stage_balance.rpt; \
+	if [ $$status -eq 1 ]; then \
+		echo "placed stage balance missed; the flow goes on, and make routed-reports decides on the routed database"; \
+	elif [ $$status -ne 0 ]; then exit $$status; fi
 
 reports: $(REPORT_DIR)/timing.rpt
 

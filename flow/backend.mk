@@ -12,7 +12,7 @@ ECO_DB := $(ROUTE_DIR)/5_5_eco.odb
 FINAL_DB := $(FINAL_DIR)/cdlr.odb
 FINAL_GDS := $(FINAL_DIR)/cdlr.gds
 
-.PHONY: cts route route-clean eco final check-cloning check-clock check-clock-routed backend-checks
+.PHONY: cts route route-clean eco final check-cloning check-clock check-clock-routed backend-checks routed-reports
 
 # SCAN CHAINS
 $(HASH_DIR)/scan_stitch.sha: $(PLACED_DB) FORCE
@@ -133,12 +133,15 @@ backend-checks: check-cloning check-clock
 # Slow-corner setup and the stage balance from extracted parasitics.
 ROUTED_REPORT_DIR := $(REPORT_DIR)/routed
 
-$(ROUTED_REPORT_DIR)/timing.rpt: $(FINAL_DB) flow/report.tcl flow/stage_balance.py
+$(ROUTED_REPORT_DIR)/timing.rpt: $(FINAL_DB) flow/report.tcl
 	@mkdir -p $(ROUTED_REPORT_DIR)
 	SPEF=$(FINAL_DIR)/cdlr.spef $(STAGE_ENV) REPORT_DIR=$(ROUTED_REPORT_DIR) IN_DB=$(FINAL_DB) OUT_DB=none \
 		$(OPENROAD) flow/report.tcl > $(LOG_DIR)/report_routed.log 2>&1 \
 		|| (tail -30 $(LOG_DIR)/report_routed.log; exit 1)
-	$(PYTHON_EXE) flow/stage_balance.py $(ROUTED_REPORT_DIR)/lane_endpoints.rpt $@ > $(ROUTED_REPORT_DIR)/stage_balance.rpt
-	@cat $@ $(ROUTED_REPORT_DIR)/stage_balance.rpt
 
+# The stage balance is judged on every call, so that a miss fails each time
+# rather than only when the report is written.
 routed-reports: $(ROUTED_REPORT_DIR)/timing.rpt
+	@status=0; $(PYTHON_EXE) flow/stage_balance.py $(ROUTED_REPORT_DIR)/lane_endpoints.rpt $< \
+		> $(ROUTED_REPORT_DIR)/stage_balance.rpt || status=$$?; \
+	cat $< $(ROUTED_REPORT_DIR)/stage_balance.rpt; exit $$status

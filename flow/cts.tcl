@@ -167,7 +167,8 @@ set arrivals [lmap pin [all_registers -clock clk -clock_pins] {arrival_ps $pin}]
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "mean register arrival at SS %.1f ps" $target]
 
-# The new buffer and its wire are estimated from the BUFx12 delay at SS and
+# The new buffer and its wire are estimated from the delay at SS of the flow's
+# clock buffer (BUFx16f, clock_buffer in flow/settings.tcl) and
 # the Elmore delay of an M6 or M7 wire (half its resistance times its
 # capacitance per um squared), which is close enough to choose a feed. The
 # clock report measures the result.
