@@ -100,8 +100,9 @@ Link ingress
 ``cdlr_link_rx`` registers every flit, then queues it in a four-entry FIFO
 and a head register. ``lnk_ready`` is a register that reserves room for the
 flit that can arrive while it is high. It is low in reset, while both slots
-are taken and no segment is open, and for one cycle when the link has been
-idle, because the gated clock must start before a flit is taken.
+are taken and no segment is open, and while the link is idle; it rises by the
+second cycle of an offer, because the gated clock must start before a flit is
+taken, so the sender raises ``lnk_valid`` without waiting for ``lnk_ready``.
 
 The edge and stripe check of a flit runs as it enters the FIFO, which keeps
 one more bit an entry for it, and the kind, stream and open-segment checks

@@ -874,8 +874,8 @@ This section lists what each datapath unit changes for horizontal-edge and
 crossing segments, whose geometry and derivations are in the block
 specification (section Horizontal edges and crossings). A horizontal job is
 a vertical job on transposed data, so most units only take new job fields.
-The geometry and the direction search are built, and the rest is specified
-only (Build status, at the end of this section).
+Every unit change of this section is built (Build status, at the end of
+this section).
 
 Job fields
 ^^^^^^^^^^
@@ -1187,13 +1187,12 @@ for horizontal edges and crossings):
   the delay stages and the pass-0 transposition into ``s10_a0`` and
   ``s10_b0``.
 
-Checked only by the vertical regression (``make unit-datapath`` and the
-top-level bench at ``MULTI_ROW`` = 0):
+Checked at the top level only:
 
 * ``cdlr_seq``: ``orient`` of every line descriptor, from the output
-  front's job. The datapath testbench does not compare it, and with
-  ``MULTI_ROW`` at 0 the top-level bench sees only 0. In the copy, the
-  bench's monitor checked every burst of a piece as a tile row.
+  front's job. The datapath testbench does not compare it; the top-level
+  bench's monitor checks every burst of a piece as a tile row
+  (``grid2x2_10`` in the bench and the runs of ``make bench-grid``).
 
 ``a_band_range`` of ``cdlr_seq`` is checked on every segment of the cases
 above and has not been seen to fail.
@@ -1228,23 +1227,8 @@ own column registers (about 85 more than the shared ones, once synthesis
 has dropped the shared registers that no centre read), the issue columns
 and two tag bits, and in cells the column trees of a window for each unit,
 the window cut and substitution and the second write source of the pass-0
-arrays. The whole block has not been synthesized with this RTL.
+arrays.
 
-The CDEF word of blocks 16 to 23 (``u_prm`` word 7) is still zero at the
-CDEF front, because ``prm_cdef_blocks`` is 64 bits. A piece with more than 8
-block columns and a crossing's outer blocks then take apply 0, and the
-piece bench skips those blocks in its frames. The 96-bit register belongs to
-``cdlr_param_regs``.
-
-Not built:
-
-* ``cdlr_seq`` and ``cdlr_pkg``: the orientation in the line descriptor,
-  which ``cdlr_out`` needs to tell a piece's line (a column from ``row``
-  down) from a vertical line. The sequencer drives every field of
-  ``line_desc`` but ``orient``.
-* ``cdlr_seq_box``: the pass-0 read of a piece at ``LANES`` = 2, whose held
-  read (``g_read_pair``) takes no pairs. ``a_pairs_lanes`` fails there.
-* The stage-balance and
-  timing figures of the lane have not been measured with the added selects
-  (window and pass-0 transposition, the box units' window cut and
-  substitution).
+Not built: the pass-0 read of a piece in ``cdlr_seq_box`` at ``LANES`` = 2,
+whose held read (``g_read_pair``) takes no pairs; ``a_pairs_lanes`` fails
+there. The block is built at ``LANES`` = 1.

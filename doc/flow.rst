@@ -285,7 +285,7 @@ Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
 M9 0.114 um, because pdngen's default arrays break the layout rules there.
 The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and
 8.9e-3 ohm per square for them. Signals are routed on M2 to M7 and the clock
-on M4 to M7, so nothing but supply straps uses M8 and M9.
+on M6 and M7, so nothing but supply straps uses M8 and M9.
 
 Placement
 ---------

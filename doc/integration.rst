@@ -553,8 +553,8 @@ For each frame of a stream ``s``:
    format and tile grid, CDEF strengths, the three plane bases and the
    strides. Bases and strides must be multiples of 16.
 2. Write ``s`` to ``COMMIT`` (``0x010``). PSLVERR means that the core is in
-   reset, a commit is in flight, the stream is still active or the grid has
-   more than one tile row, and nothing has changed.
+   reset, a commit is in flight, the stream is still active or the frame is
+   larger than 8192 by 8184, and nothing has changed.
 3. Poll ``STATUS`` (``0x004``) until bit 8 is 0 and bit ``4+s`` is 1, within
    eight ``pclk`` cycles of the write. Only then may the tile cores send the
    frame's tile-done events and link flits.
@@ -573,16 +573,20 @@ Border link
 The tile cores must keep to the sender contract of :doc:`interface`, or
 segments can deadlock in the block's two slots:
 
-* all flits of one segment are sent back to back, and only after the tiles
+* all flits of one segment are sent back to back (no flit of another
+  segment between them; idle cycles are allowed), and only after the tiles
   that the segment reads have finished,
+* the words of a segment may come in any order, the flit with ``last`` set
+  at the end,
 * tile-done events never wait for the link,
 * a stream sends no event or flit of a new frame before ``STATUS`` shows
   that frame's commit,
 * every word of a segment is sent once.
 
 A full 64-row vertical segment is 523 flits. ``lnk_ready`` depends only on
-state inside the block and can stay low for one cycle when flits resume
-after the link has been idle.
+state inside the block. It is low while the link is idle and rises by the
+second cycle of an offer, so the sender raises ``lnk_valid`` without waiting
+for ``lnk_ready``.
 
 AXI fabric
 ----------
@@ -668,10 +672,6 @@ mutants, placement, the grid and power. Nine stay open, each in
 
 Limitations of this revision:
 
-* Horizontal-edge segments and tile-grid crossings are being specified now
-  and are not built. A commit of a grid with more than one tile row gets
-  PSLVERR, and a flit of a horizontal-edge segment is dropped with
-  ``FLIT_ERR``. The design review's R5, R6 and R12 apply to that function.
 * The block has one lane. It writes one sample a clock, with a lane
   efficiency of 0.980 on the sustained workload (48,384 samples in 49,390
   cycles, sign-off on P10b).

@@ -9,14 +9,11 @@ the segment geometry.
 Scope of this revision
 ----------------------
 
-This revision of the block processes vertical-edge segments that lie inside
-one tile row. Tile grids of 1 to 8 columns and one row are supported. A commit
-of a grid with more than one tile row is refused with PSLVERR, and a flit of a
-horizontal-edge segment is dropped with the ``FLIT_ERR`` interrupt. Horizontal
-edges and tile-grid crossings are specified in the block specification and
-are not built yet. What they change at the ports and registers is specified
-in the section Horizontal edges and crossings at the end of this document,
-and the testbench rules H1 to H10 there apply once they are built.
+This revision of the block processes vertical-edge segments, horizontal-edge
+pieces and tile-grid crossings on tile grids of 1x1 to 8x8. The section
+Horizontal edges and crossings at the end of this document adds what those
+segments bring to the ports and registers, and its testbench rules H1 to H10
+apply with the rest of this document.
 
 Ports
 -----
@@ -46,7 +43,7 @@ sampled at the rising edge.
      - in
      - 1
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 50 to 100 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -171,9 +168,11 @@ Each flit writes one word of one of the segment memories.
      - addr
      - word address inside the segment's region of the memory that ``kind`` selects
 
-Word addresses are confined to the segment's region: U, V and parameter
-words use ``addr[6:0]``, boundary words ``addr[5:0]``. ``lnk_ready`` can stay
-low for one cycle when flits resume after the link has been idle.
+Word addresses are confined to the segment's region: U and V words use
+``addr[6:0]``, parameter words ``addr[3:0]``, boundary words ``addr[5:0]``.
+``lnk_ready`` is low while the link is idle and rises by the second cycle of
+an offer, so the sender raises ``lnk_valid`` without waiting for
+``lnk_ready``.
 
 The payload is ``lnk_data[159:0]``. A band word uses samples 0 to 11, an
 interior or boundary word samples 0 to 5, and a parameter word the bits
@@ -266,14 +265,18 @@ A flit is dropped, and sets ``FLIT_ERR`` in ``IRQ_STATUS``, when:
 * its kind is 6 or 7,
 * it opens a segment of a stream that is not active (no frame committed and
   not yet complete),
-* it opens a segment with ``orient`` = 1, an edge at or beyond the last tile
-  column, or a stripe at or beyond the stripe count of the frame,
+* it opens a segment whose ``edge`` or ``stripe`` field lies outside the
+  ranges that the segment table gives for the committed grid (section
+  Horizontal edges and crossings, Segments),
 * it carries another identity while a segment is open (the open segment
   stays open and waits for its own flits).
 
 The block holds two segment slots. A slot is taken when a segment opens and
 is freed when the sequencer has read it for the last time. While both slots
-are taken and no segment is open, ``lnk_ready`` is low.
+are taken and no segment is open, ``lnk_ready`` is low: it falls a few cycles
+after the flit that closes the second slot's segment is taken, and flits of a
+next segment taken meanwhile, at most four, wait in the link FIFO until a slot
+is freed.
 
 Sender contract
 ^^^^^^^^^^^^^^^
@@ -281,8 +284,11 @@ Sender contract
 These rules keep every buffered segment releasable without further link
 traffic (design review R1 and R4).
 
-* All flits of one segment, from every tile it reads, are sent back to back,
-  and only after those tiles have finished decoding.
+* All flits of one segment, from every tile it reads, are sent back to back
+  (no flit of another segment between them; idle cycles are allowed), and
+  only after those tiles have finished decoding.
+* The words of a segment may come in any order, the flit with ``last`` set
+  at the end.
 * Tile-done events are sent on their own port and never wait for the link. An
   event may reach the block after the data of the segments that need it.
 * A stream sends no tile-done event or flit of frame N+1 before ``STATUS``
@@ -362,7 +368,7 @@ names.
    * - 0x010
      - COMMIT
      - WO
-     - [1:0] stream; copies that stream's context registers into the core and makes the stream active
+     - [1:0] stream; copies that stream's context registers into the core and makes the stream active; reads 0
    * - 0x014
      - FRAME_COUNT
      - RO
@@ -374,13 +380,12 @@ names.
    * - 0x01C
      - LATENCY_ARM
      - WO
-     - any write clears LATENCY and arms the lane-0 monitor
+     - any write clears LATENCY and arms the lane-0 monitor; reads 0
 
 A write to COMMIT gets PSLVERR, and changes nothing, when the core is in
-reset, a commit is in flight, the stream is active, ``FRAME_SIZE`` holds a
-width above 8192 or a height above 8184, or the context asks for more than
-one tile row. The commit reaches the core within one ``pclk``
-cycle. ``STATUS[8]`` falls and ``STATUS[4+s]`` rises together within eight
+reset, a commit is in flight, the stream is active, or ``FRAME_SIZE`` holds a
+width above 8192 or a height above 8184. The commit reaches the core within
+one ``pclk`` cycle. ``STATUS[8]`` falls and ``STATUS[4+s]`` rises together within eight
 ``pclk`` cycles of the write, and software polls ``STATUS`` for that.
 
 .. list-table:: Stream context registers, base ``0x100 + 0x80*s``
@@ -397,16 +402,16 @@ cycle. ``STATUS[8]`` falls and ``STATUS[4+s]`` rises together within eight
      - [0] 10-bit; [6:4] tile columns - 1; [10:8] tile rows - 1; [13:12] ``cdef_damping_minus_3``
    * - 0x08
      - TILE_COL_A
-     - start of tile columns 1 to 4 in 64-sample units, 8 bits each, column 1 in [7:0]
+     - start of tile columns 1 to 4 in 64-sample units, 8 bits each, column 1 in [7:0]; entries beyond the grid are ignored
    * - 0x0C
      - TILE_COL_B
-     - tile columns 5 to 7
+     - tile columns 5 to 7; entries beyond the grid are ignored
    * - 0x10
      - TILE_ROW_A
-     - start of tile rows 1 to 4
+     - start of tile rows 1 to 4; entries beyond the grid are ignored
    * - 0x14
      - TILE_ROW_B
-     - tile rows 5 to 7
+     - tile rows 5 to 7; entries beyond the grid are ignored
    * - 0x18 to 0x24
      - CDEF_STR0 to 3
      - CDEF strength entries ``2j`` in [15:0] and ``2j+1`` in [31:16]; an entry holds [3:0] ``cdef_y_pri_strength``, [5:4] ``cdef_y_sec_strength`` as coded (3 means 4), [9:6] ``cdef_uv_pri_strength``, [11:10] ``cdef_uv_sec_strength`` as coded
@@ -441,12 +446,12 @@ Both resets are asserted asynchronously and act through reset synchronizers.
      - other domain and ports
    * - ``presetn`` alone
      - APB registers, IRQ_STATUS and IRQ_ENABLE return to reset values; ``apb_pready`` is low
-     - the core keeps its committed contexts and finishes its frames; completions during the reset are counted in the core and seen in ``FRAME_COUNT`` afterwards, but their DONE interrupt bits are lost; the commit handshake realigns without a commit, and a commit in flight may or may not take effect (STATUS shows which); until the first status word after the reset (about three ``pclk`` cycles) STATUS, FRAME_COUNT and LATENCY read 0, ``STATUS[8]`` reads 1 and a COMMIT gets PSLVERR
+     - the core keeps its committed contexts and finishes its frames; completions during the reset are counted in the core and seen in ``FRAME_COUNT`` afterwards, but their DONE interrupt bits are lost; the commit handshake realigns without a commit, and a commit in flight may or may not take effect (STATUS shows which); until the first status word after the reset (at most five ``pclk`` cycles after ``presetn`` rises) STATUS, FRAME_COUNT and LATENCY read 0, ``STATUS[8]`` reads 1 and a COMMIT gets PSLVERR
    * - ``rst_n`` alone
      - the AXI master first finishes the W beats that it owes (with zero strobes) and takes every outstanding B response; then the whole core resets and stays in reset for 64 clk cycles after ``rst_n`` rises; every stream becomes inactive and both slots are freed
-     - ``lnk_ready`` and ``tdn_ready`` fall within four clk cycles of ``rst_n`` falling, at the start of the drain, and a transfer accepted in the first cycle of the reset is discarded; a commit in flight is dropped; ``STATUS[0]`` is 1; COMMIT gets PSLVERR; the context registers keep their values and must be committed again
+     - ``lnk_ready`` and ``tdn_ready`` fall within four clk cycles of ``rst_n`` falling, at the start of the drain, and a transfer accepted in the first cycle of the reset is discarded; a commit in flight is dropped; ``STATUS[0]`` is 1; COMMIT gets PSLVERR; the context registers keep their values and must be committed again; a frame completed less than four ``pclk`` cycles before ``rst_n`` falls may not set DONE
    * - both
-     - full reset, including the AXI master without draining
+     - full reset, including the AXI master without draining, whichever pin falls first; ``presetn`` falling during an ``rst_n`` drain ends the drain, so the AXI fabric must be reset with it
      - required at power-up and whenever the AXI fabric is reset; until the reset has passed the synchronizers, about four cycles of each clock after the pins fall, the outputs follow the registers' power-up state and ``axi_awvalid`` or ``axi_wvalid`` can be high, so the AXI fabric must be in reset over that time
 
 The core counts as in reset from the first clk edge that sees ``rst_n`` low,
@@ -465,10 +470,9 @@ would need a longer stretch.
 Horizontal edges and crossings
 ------------------------------
 
-This section is specified and not built. When it is built, a commit of any
-grid from 1x1 to 8x8 is accepted, the refusal of more than one tile row and
-the drop of ``orient`` = 1 flits go, and the rest of this document holds as
-written except where this section changes it. Segment geometry, the
+A commit of any grid from 1x1 to 8x8 is accepted, and the rest of this
+document holds as written except where this section changes it. Segment
+geometry, the
 derivations and the figures are in the block specification (section
 Horizontal edges and crossings).
 
@@ -516,9 +520,7 @@ A segment is identified by {stream, orient, edge, stripe} as before.
      - piece ``p`` (0 to ``W/64-1``)
      - tiles ``(e, c)`` and ``(e+1, c)``, ``c`` the tile column holding luma column ``64p``
 
-A flit that opens a segment is dropped with ``FLIT_ERR`` when its ``edge``
-or ``stripe`` field lies outside the ranges of this table for the committed
-grid. The other drop rules of Segment order and errors stay. A frame has
+A frame has
 ``(C-1)*S + (R-1)*W/64`` segments, with ``S = ceil((H+8)/64)``.
 
 Words of a horizontal-edge segment
@@ -648,8 +650,8 @@ any order.
 Verification rules
 ^^^^^^^^^^^^^^^^^^
 
-The testbench checks these at the ports once horizontal edges and crossings
-are built, at ``LANES`` = 1, for 8-bit and 10-bit content.
+The testbench checks these at the ports, at ``LANES`` = 1, for 8-bit and
+10-bit content.
 
 * **H1.** Every byte that the reference model puts in the frame buffer for
   the bands of every kind is written exactly once with its value, on the
@@ -661,9 +663,9 @@ are built, at ``LANES`` = 1, for 8-bit and 10-bit content.
   the segment data gives identical frame-buffer contents, and no AW of a
   segment is accepted before the last of its two or four tile-done events has
   been accepted.
-* **H3.** Stall bound. In a run where every segment is held in the block
-  before the output of the segment before it starts and the AXI slave is
-  always ready, let ``L`` be the clock of a segment's last W beat and ``N``
+* **H3.** Stall bound. In a run where every segment is full, with its tiles
+  done, before the segment ahead of it writes its last byte and the AXI slave
+  is always ready, let ``L`` be the clock of a segment's last W beat and ``N``
   its output samples. For consecutive segments the excess
   ``L - L_before - N`` is at most 64 clocks for a vertical segment, 244
   (64 plus the crossing bound of 180) for a crossing segment and 192 (64

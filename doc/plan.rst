@@ -11,12 +11,11 @@ the final samples to the frame buffer over AXI4. It is one flat ASAP7 hard
 macro, ``cdlr``, closed at 1.0 GHz, with about 50,000 cells and eight SRAM
 macros. Ports and registers are specified in :doc:`interface`.
 
-This revision builds vertical-edge segments inside one tile row. Horizontal-edge
-segments and tile-grid crossings are specified in full in the section
-Horizontal edges and crossings at the end of this document, with their port
-behaviour in :doc:`interface` and their unit changes in :doc:`datapath` and
-:doc:`control`. They are not built yet, and none of their figures has been
-measured.
+This revision builds vertical-edge segments, horizontal-edge pieces and
+tile-grid crossings on grids of up to 8x8 tiles. Pieces and crossings are
+specified in the section Horizontal edges and crossings at the end of this
+document, with their port behaviour in :doc:`interface` and their unit
+changes in :doc:`datapath` and :doc:`control`.
 
 Arithmetic
 ----------
@@ -761,11 +760,9 @@ Clock and IR budgets
 Horizontal edges and crossings
 ------------------------------
 
-This section is specified but not built. In the built revision a commit of a
-grid with more than one tile row is refused, and a flit of a horizontal-edge
-segment is dropped. Everything below is written so that the units can be
-changed from it, and it reuses the vertical-edge mechanisms wherever they
-serve. What is seen at the ports is in :doc:`interface` (section Horizontal
+This section specifies the horizontal-edge pieces and crossings that the
+block builds. It reuses the vertical-edge mechanisms wherever they serve.
+What is seen at the ports is in :doc:`interface` (section Horizontal
 edges and crossings), and the changes to each unit are in :doc:`datapath`
 and :doc:`control` under the same heading.
 

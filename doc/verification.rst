@@ -598,14 +598,8 @@ Readings of the specification
 
 The bench marks each of these with a comment where it applies.
 
-* H3 asks for a run in which every segment is held in the block before the
-  output of the segment before it starts. With two slots the next segment
-  can only enter when the one before the current one leaves, which is about
-  when the current one starts its output, so no run can meet that. We take
-  it as the sustained condition of the crossing count: full and released
-  before the segment ahead of it ends.
-* The same sentence of H3 ("In a run where every segment is held in the
-  block before the output of the segment before it starts") makes the held
+* H3 asks for a run in which every segment is full, with its tiles done,
+  before the segment ahead of it writes its last byte. That makes the held
   segments a property of the run, that is, of the stimulus. The sender
   contract leaves the order of segments free, so the bench chooses one that
   holds them: ``workload_grid`` writes the four stream contexts first and
