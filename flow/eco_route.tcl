@@ -59,9 +59,13 @@ puts "wires removed from $cleared nets with a pin on a worker edge"
 # DETAILED ROUTING
 # The router runs in a session of its own, without the timing data of the
 # edits, which in run P10 took the edit session past the machine's memory.
-# Access points are read from the database, where the edit session's pin
-# access left them current.
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -no_pin_access -single_step_dr
+# It finds the access points itself, for the placement that it routes. In
+# run P21, reading those that the edit session's pin access had stored, it
+# stopped in its second repair pass on a flop's D pin without an access
+# point (DRT-1231); the cause was not traced, and stored access points that
+# do not match the router's own are one suspect. The first routing session
+# reads those of the global routing stage, found on the same placement.
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -single_step_dr
 
 # SEARCH AND REPAIR
 # A design with wires starts over at the router's iteration 0, whose three
