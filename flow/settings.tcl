@@ -4,7 +4,7 @@ set threads 8
 # FLOORPLAN
 set core_utilization 0.53
 set core_aspect 1.6
-set core_rows 807                     ;# outline of the RTL freeze at 581d96a
+set core_rows 827                     ;# outline of the RTL with the port mends of 86724af
 set core_margin_y 2.16
 set macro_west_offset 12.0
 set macro_channel 10.0

@@ -106,7 +106,7 @@ scheme = "qualified"
 from = ["u_cdc.status_word*"]
 reason = "status word held stable from the status toggle until its acknowledge; the APB side loads it only when the synchronized toggle differs from its acknowledge"
 
-# Outline of the RTL freeze at 581d96a: 807 rows of core, die 355.536 x 222.210 um.
+# Outline of the RTL with the port mends (86724af): 827 rows of core, die 364.176 x 227.610 um.
 [[goal]]
 figure = "die_area_um2"
-max = 79004
+max = 82891
