@@ -1971,8 +1971,8 @@ module cdlr_tb;
       case_name = "errors";
       tdn_mode = TDN_START;
       free_slot_check = 1'b0;
-    end else if (test_name == "rst_core") begin
-      case_name = "basic8";
+    end else if (test_name == "rst_core" || test_name == "rst_wskid") begin
+      case_name = test_name == "rst_core" ? "basic8" : "basic10";
       tdn_mode = TDN_START;
       free_slot_check = 1'b0;
       u_memory.aw_ready_pct = 70;
@@ -2043,14 +2043,6 @@ module cdlr_tb;
       tdn_mode = TDN_START;
       u_memory.b_latency_min = 20;
       u_memory.b_latency_max = 20;
-    end else if (test_name == "rst_wskid") begin
-      case_name = "basic10";
-      tdn_mode = TDN_START;
-      free_slot_check = 1'b0;
-      u_memory.aw_ready_pct = 70;
-      u_memory.w_ready_pct = 60;
-      u_memory.b_latency_min = 80;
-      u_memory.b_latency_max = 120;
     end else if (test_name == "gaps") begin
       case_name = "basic10";
       tdn_mode = TDN_RANDOM;
