@@ -220,7 +220,8 @@ through the transposer rather than as a burst:
   holds a column of it, and a complete row moves to the hold registers.
   The first word of a row is read only while the hold registers are empty,
   so the reads run one row ahead and a row's reads take four clocks; they wait
-  while a link write to ``u_prm`` does (``prm_yield``). Each row goes from
+  while a link write to ``u_prm`` does, from the clock after it reaches the
+  head of the link's write queue (``prm_yield``). Each row goes from
   the hold registers to the issue registers as one burst:
   one beat at 8 bits, two at 10 bits from the 16-byte aligned tile column,
   with strobes on the piece's columns only. A 10-bit row that starts 16

@@ -32,7 +32,7 @@ module cdlr_link_rx
   input  logic [7:0] out_prm_addr,
   input  logic [63:0] out_prm_wdata,
   output logic out_prm_grant,
-  output logic out_prm_yield,           // the head of the write queue waits for u_prm
+  output logic out_prm_yield,           // registered: the head of the write queue is a u_prm write
 
   // memory ports
   output logic [MEMS-1:0] mem_ce,
@@ -438,9 +438,21 @@ module cdlr_link_rx
   // Readers always win. A write to a memory that is read in this cycle waits
   // in the write register. On u_prm the slot-start read of the sequencer
   // comes first, then the output transposer's write or read, then the link;
-  // the transposer holds its reads back while a link write to u_prm waits.
+  // the transposer holds its reads back while a link write to u_prm waits,
+  // from the clock after it reaches the head of the write queue.
   assign out_prm_grant = out_prm_req && !seq_rd_en[MEM_PRM];
-  assign out_prm_yield = write_valid && write_mem == 3'(MEM_PRM);
+
+  // The yield is registered: formed in the same clock, the write queue's
+  // head select and memory compare ran through the transposer's request and
+  // this grant into u_prm's write data (1,663 ps at SS in run P22's first
+  // placement). It then lasts one clock past the write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_prm_yield <= 1'b0;
+    end else begin
+      out_prm_yield <= write_valid && write_mem == 3'(MEM_PRM);
+    end
+  end
 
   always_comb begin
     for (int m = 0; m < MEMS; m++) begin

@@ -32,7 +32,7 @@ module cdlr_out
   output logic [63:0] prm_wdata,
   input  logic prm_grant,
   input  logic [63:0] prm_rdata,
-  input  logic prm_yield,              // a link write waits for u_prm
+  input  logic prm_yield,              // a link write waits for u_prm (a clock late)
 
   output logic seg_written,
   output logic [1:0] seg_stream
