@@ -42,8 +42,25 @@ sign-off's equiv, rtl and gatesim checks; it routed without violation, but
 its ECO's routing session stopped on DRT-1231 (a flop's D pin without an
 access point), so it has no final database.
 
-Since then the RTL has changed, and it is frozen again at `581d96a`
-(below). The changes since the freeze of `4c9ce86`:
+After P21 four defects at the ports were mended in the RTL, each with a
+bench run that fails on the RTL before its mend (`make bench-extra`):
+luma CDEF rows of the pieces of a frame 8192 wide were written as 0 (the
+plane extent along a band is now 14 bits; `wide8192`), a W beat waiting
+in the AXI master's skid register left the core reset's drain with its
+strobes (`rst_wskid`), a crossing held behind a V V piece stalled 556 clocks
+against H3's 244 (the direction search has a second core; `stall_crossing`),
+and 10-bit pieces ending in a full tile stalled 209 clocks against 192 (the
+transposer reads one row ahead; `stall_piece10`). `flow/stage_balance.py`
+now exits 1 while a stage lies outside 150 ps, so `make routed-reports` and
+`make signoff` fail on it. None of P20's or P21's figures below is of this
+RTL. Its synthesis grows the block by 12,961 cells, so the outline was
+declared again at 53% (`6bf65f7`), and its first placement showed a
+1,663 ps path through the transposer's new yield to link writes, which
+`6b8f423` registers. Run P22 (`runs/P22_port_mends.rst`) takes this RTL by
+`make signoff` from synthesis at `6b8f423`.
+
+The RTL was frozen at `581d96a` before those mends (below). The changes
+since the freeze of `4c9ce86`:
 
 * Horizontal edges and crossings were specified, reviewed (findings H-R1 to
   H-R8 in `doc/design_review.rst`), modelled bit-exact against the
@@ -105,17 +122,17 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | 16 of 16 bench items pass, `grid2x2_10` among them (2x2, 2x3, 8x1 and 1x1 grids); 13 of the 13 runs of `make bench-grid` pass bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); datapath harness 12,992 lines bit-exact, front cases of every segment kind bit-exact; sign-off's gatesim on P20's final netlist passes 13 of 24 items and fails `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes (22 of 22 on P10b's netlists) | CI run of `82757d5`; `make bench-grid` at `422a64d`; `make unit` at `82757d5`; sign-off on P20 (`6a55aaf`'s flow) and P10b at `53cfd40` | met on RTL; the last final netlist fails |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 4 of 4 (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`; each failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim last ran on P20's final netlist of the frozen RTL, 13 of 24 items, failing `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes (22 of 22 on P10b's netlists) | CI run of `6bf65f7` (1,446 s); `make bench-grid` at `6bf65f7`; sign-off on P20 (`6a55aaf`'s flow) and P10b at `53cfd40` | met on RTL; no final netlist of this RTL yet |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
-| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held, worst excess 58, 157 and 155 clocks for vertical, crossing and piece against 64, 244 and 192, with twelve line-buffer rows (a piece after a crossing took 210 clocks at eleven) | CI run of `82757d5`; `workload` and `make bench-grid` at `422a64d` | met |
+| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, and `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, where the RTL before the mends gave 556 for those crossings and 209 for those pieces | CI run of `6bf65f7` (sign-off's bench and `make bench-extra`); `make bench-grid` at `6bf65f7` | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
-| about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 197,536 synthesized (the frozen RTL); sign-off's size check passes with 197,503 logic cells by its count; 200,623 at `c56e5e8` (P16, twelve line-buffer rows); P10b: 1.605e+05 by sign-off's count | P20 at `3c196ef` (synthesis, and `signoff run --only design,bench,coverage,mutants,size` on it); P16; P10b at `53cfd40` | within the ceiling |
-| coverage 90% of lines and branches | 99.95% lines, 99.46% branches (sign-off's coverage check passes) | `signoff run --only ...,coverage,...` on the frozen RTL, P20 at `3c196ef` | met |
-| mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
+| about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 210,497 synthesized, the RTL with the port mends (P22; the second direction core adds most of the 12,961 over the frozen RTL); 197,536 synthesized on the frozen RTL, where sign-off's size check passes with 197,503 logic cells by its count; P10b: 1.605e+05 by sign-off's count | P22 at `17967c5` (synthesis); P20 at `3c196ef` (synthesis, and `signoff run --only design,bench,coverage,mutants,size` on it); P10b at `53cfd40` | within the ceiling |
+| coverage 90% of lines and branches | 100% lines, 99.54% branches on the RTL with the port mends (sign-off's coverage check passes); 99.95% and 99.46% on the frozen RTL | CI run of `6bf65f7`; P20 at `3c196ef` | met |
+| mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the RTL with the port mends (CI run of `6bf65f7`, survivors 17, 90, 95 and 96 as before) and on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +3.4 ps (TNS 0) in P20 and P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
 | 1.0 GHz at SS after routing | P20 (the frozen RTL): sign-off's slack check passes every item on the final database in both modes, setup +5.0 ps at SS (`u_seq.u_box_front.u_box.s01_middle_square[63]_reg/D`); -19.6 ps extracted after the first routing session, +10.4 ps in the ECO's edit session; P20's final netlist fails equiv and gatesim (scan reorder defect, fixed in `c333d66`), so this is not a signed figure; paths through fakerams are estimates | P20, `make signoff` at `6a55aaf`'s flow (whole sign-off run on its final database) | met on P20's final database, not signed off |
-| stage balance within 150 ps of the block's worst SS path | routed, extracted: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
-| outline 1.6:1, start utilization 53% | declared at the freeze of `581d96a`: core 348.624 x 217.890 um (807 rows), die 355.536 x 222.210 um (79,003.7 um2), 52.96% of that netlist's area at the start; P10c: 53.19% at the start, 60.68% on the final database | P17 floorplan at `a948c70`; `make check-outline` on P10c, `4ac7cdb` | met at the start; declared |
+| stage balance within 150 ps of the block's worst SS path | `flow/stage_balance.py` exits 1 while a stage lies outside, so `make routed-reports` and `make signoff` fail on the miss (`8683d6f`; `make unit-stage-balance` shows it on written reports); the mended RTL has no routed figure yet (P22); routed, extracted: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
+| outline 1.6:1, start utilization 53% | declared again for the mended RTL at `6bf65f7`: core 357.264 x 223.290 um (827 rows), die 364.176 x 227.610 um (82,890.1 um2), 53.04% of that netlist's area at the start (P22 floorplan); the outline of the freeze at `581d96a` (807 rows, die 79,003.7 um2) would start the mended RTL at 55.70%; P20: 52.96% at the start, 57.86% on its final database | P22 floorplan at `6bf65f7`; P20 at `3c196ef` and `6a55aaf`'s flow | met at the start; declared |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 5,873 of 222,806 cells (2.64%) on P20's final database; P10c 1,929 of 203,968 (0.95%) | `make check-slvt` on P20 (`6a55aaf`'s flow); P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
@@ -155,6 +172,11 @@ of the project's own checks stand there under keys without a colon.
   The two are M4 spacing at the top read-data pin of a lower macro of a
   stacked pair; the floorplan of `08f2754` keeps the pairs 1.08 um apart,
   and no run has routed it yet.
+* **DRT-1231 in the ECO's routing session.** P21's ECO routing stopped on
+  a flop's D pin without an access point. Its database is gone with its
+  machine and the cause was not traced; `6a895aa` lets that session's
+  router find its own access points instead of reading the edit session's,
+  which removes one suspect. No run has taken it through the ECO yet.
 * **ECO stage.** `make eco` removes the hold buffers on the worst paths to
   failing SS endpoints, puts a hold buffer in front of each endpoint pin
   that then misses hold, swaps setup-critical cells to SLVT, routes the
@@ -273,14 +295,15 @@ of the project's own checks stand there under keys without a colon.
   machine beside P20's placement, and on `e74f04b` in 1,710 s beside P20's
   ECO routing session and sign-off's layout checks. The bench runs took 188 s in sign-off's bench check of the
   latter, on a machine loaded with routing and sign-off runs.
-* **Stall bound H3.** `workload_grid` now commits the four frames together,
-  so that every segment is held as H3 asks, and the line buffer has twelve
-  rows, which brought a piece after a crossing from 210 to 183 clocks. That
-  order no longer occurs in the run (a crossing is followed by a piece with
-  a frame-edge end). The 183 clocks come from `248ad20`, whose run still
-  failed on the segment that was not held, so no passing run covers a piece
-  after a crossing (verification plan, Grid runs with multi-row grids
-  allowed).
+* **Stall bound H3.** `workload_grid` commits the four frames together, so
+  that every segment is held as H3 asks. The runs `stall_crossing` (crossings
+  behind V V pieces) and `stall_piece10` (10-bit pieces ending in a full tile
+  behind full vertical segments) hold the orders that broke H3 before the
+  direction search's second core and the transposer's early reads: crossings
+  at 157 clocks (556 before), pieces at 161 and 175 (209 before). A piece
+  right after a crossing does not occur in these runs; the 183 clocks of
+  `248ad20` are the last figure of that order, from a run that failed on a
+  segment that was not held.
 * **Global routing with the 256-tap tree.** The non-default rule on the
   tree's nets kept global routing from converging on P17 and P18, and
   `4d11547` leaves the tree without it (a probe on P18's tree then routed
@@ -305,15 +328,18 @@ the machine lacks. It runs:
 
 * `make test`: `signoff run signoff/cdlr.toml --only lock,design,bench,coverage,mutants`,
 * `make unit`: the model's tests, the arithmetic unit tests, the datapath
-  harness, the control-unit benches and the proofs of two mutants that are
-  equivalent at the ports (`tests/*/*.mk`),
+  harness, the control-unit benches, the proofs of two mutants that are
+  equivalent at the ports and the stage-balance script on written reports
+  (`tests/*/*.mk`),
 * `make checks`: synthesis, floorplan, scan swap, power grid and global
   placement, then `scripts/check_flow_log.py` (no unconstrained endpoint,
   no SDC name that matches nothing, every supply pin on a net, both grids in
   one piece) and `scripts/check_targets.py` (utilization, outline, keep-outs,
   pin sides, macro orientation, scan flops, routing layers and SLVT share
   against `flow/settings.tcl`),
-* `make early`: `signoff run --early` on the globally placed database.
+* `make early`: `signoff run --early` on the globally placed database,
+* `make bench-extra`: the bench runs `wide8192`, `rst_wskid`,
+  `stall_crossing` and `stall_piece10`, which sign-off's bench leaves out.
 
 At about 200,000 cells CI took 58 minutes at the landing before P6, far
 more than the 20 minutes that CI aims at; at P6's 160,264 cells synthesis
@@ -338,7 +364,8 @@ the whole run on P10b (commit `53cfd40`).
 The project's own checks beyond sign-off are `make check-outline`,
 `make check-slvt`, `make check-scan` (scan shift simulation),
 `make check-cloning`, `make check-clock`, `make routed-reports` (routed
-timing and stage balance), `make xcheck` (four-state run in Icarus) and
+timing, and the stage balance, which fails while a stage lies outside),
+`make xcheck` (four-state run in Icarus) and
 `make check-views` (the hand-off abstract against the final DEF, and each
 Liberty view against the netlists' ports).
 
