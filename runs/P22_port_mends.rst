@@ -41,3 +41,40 @@ runs on the same machine):
 
    * - stage
      - minutes
+   * - synthesis
+     - 11
+   * - floorplan, scan flops, power grid
+     - 3
+   * - global placement
+     - 4
+   * - electrical repair
+     - 10
+   * - setup repair at placement
+     - 28
+   * - detailed placement, scan stitching, cloning
+     - 5
+
+Synthesis and placement
+-----------------------
+
+* Synthesis: 210,186 cells; floorplan 827 rows at 53.00% of that
+  netlist's area.
+* After electrical repair: -240.3 ps at SS, worst at
+  ``u_out.line_ready_reg/D`` (from ``u_out.fill_count`` through the
+  transposer's row-held test and write request), then ``u_out.head_group``,
+  ``u_link.older_slot`` and ``slot_state`` (through the ``u_prm`` grant into
+  the link's write-queue completion) and ``u_out.tile_stride``, all within
+  -241 to -152 ps; no path through the yield is among them.
+* Setup repair: +10.16 ps. ``flow/report.tcl`` on ``3_4_place.odb`` (run
+  outside the make, placement estimates, ideal clocks): worst SS setup
+  +6.2 ps, TNS 0.
+* Stage balance at placement (``flow/stage_balance.py`` on that report):
+  11 of 24 unit stages within 150 ps of the worst path, 13 outside, among
+  them ``u_cdef/s03`` and ``s04``, ``u_combine/s13`` and ``s14``,
+  ``u_wiener/s02``, ``s04`` and ``s05``; the script exits 1, as it now
+  must (P20 placed: 10 of 24).
+* Cloning: 5 registers into 14 clones; the stage's worst slack went from
+  -3.8 to -12.4 ps; ``scripts/check_cloning.py`` fails on
+  ``u_seq.front_plane[1]_reg`` (slot_select, fanout 22 after cloning, 16 of
+  the 100 worst paths). ``u_cdef.s01_damping[1]``, the register that failed
+  the check on the frozen RTL, starts none of them.
