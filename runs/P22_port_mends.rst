@@ -78,3 +78,18 @@ Synthesis and placement
   ``u_seq.front_plane[1]_reg`` (slot_select, fanout 22 after cloning, 16 of
   the 100 worst paths). ``u_cdef.s01_damping[1]``, the register that failed
   the check on the frozen RTL, starts none of them.
+
+Clock tree
+----------
+
+The tree stage took 16 minutes: 521 clock gates split into 3,056 copies,
+666 moved onto their upper gate's clock, a trunk of 3 buffers to the
+centre of the sinks at (200.8, 106.6) um, 84 nodes and 256 taps of 14 to
+15 sinks, and 3,095 hold buffers (P20: 2,628). ``scripts/clock_report.tcl``
+on ``4_3_cts.odb`` (placement estimates, run outside the make) reads
+``clk`` 39,995 sinks, insertion 363.3 ps at
+``u_seq.u_param_regs.prm_cdef_blocks[136]_reg/CLK`` against the target of
+350, skew 64.1 ps, SRAM clock pins 299.2 to 312.8 ps, and ``pclk`` 184.9
+and 24.7 ps, so ``make check-clock`` fails on insertion. P20's tree in the
+807-row outline read 341.3 ps; the tree was not changed for the larger
+outline.

@@ -136,7 +136,7 @@ typical-only Liberty and are estimates.
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 5,873 of 222,806 cells (2.64%) on P20's final database; P10c 1,929 of 203,968 (0.95%) | `make check-slvt` on P20 (`6a55aaf`'s flow); P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | `scripts/clock_report.tcl` on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed** on the routed database (met with placement estimates; sign-off's clocks check passes) |
+| clock insertion 350 ps, skew 80 ps | the mended RTL in its larger outline (P22, tree stage, placement estimates): `clk` 363.3 ps insertion and 64.1 ps skew over 39,995 sinks, SRAM clock pins 299.2 to 312.8 ps, `pclk` 184.9 and 24.7 ps, 3,095 hold buffers in the tree stage; frozen RTL, routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | `scripts/clock_report.tcl` on P22's tree (`6b8f423`) and on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed**: on the mended RTL with placement estimates, and on the frozen RTL's routed database (sign-off's clocks check passed there) |
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; on the mended RTL (P22) the check fails on `u_seq.front_plane[1]` (slot_select, fanout 22 after cloning), which starts 16 of the 100 worst SS paths, and the cloning stage took the worst slack from -3.8 to -12.4 ps, while `u_cdef.s01_damping[1]` starts none; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P22's cloning report, `6b8f423`, and on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P20: sign-off's slack check passes every hold item on the final database, worst +3.1 ps at FF (`u_seq.slot_lines[2]_reg/D`, one of the five endpoints that the ECO left under its 10 ps margin where a buffer would break setup); -38.9 ps at FF after the first routing session, before the ECO's 2,803 hold buffers at the pins; P15: -2.1 ps at FF | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
 | slew, capacitance, fanout | sign-off's electrical check passes every item on P20's final database in both modes (the ECO repaired 57 cells at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
