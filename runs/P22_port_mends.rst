@@ -93,3 +93,19 @@ on ``4_3_cts.odb`` (placement estimates, run outside the make) reads
 and 24.7 ps, so ``make check-clock`` fails on insertion. P20's tree in the
 807-row outline read 341.3 ps; the tree was not changed for the larger
 outline.
+
+The tree stage's netlist (``write_verilog`` without the tap cells, beside a
+link to ``4_3_cts.odb``) passes sign-off's ``equiv`` (6 of 7 items, 136 s)
+and ``rtl`` (7 of 8 items, 1,185 s), each failing only on its pending row,
+which names P20's final netlist (``--only equiv,rtl -D final=FOLDER``, 2
+jobs, beside global routing). ``rtl`` notes that 105 of 130,338 compare
+points, the AXI master's ``aw_skid_addr`` among them, rest on 20,000 random
+cycles rather than a proof.
+
+Global routing
+--------------
+
+Global routing ended with no overflow after 3 extra iterations, 2,128,796
+um (P20: 2,082,936 um), SS setup -40.99 ps before its repair and +0.02 ps
+after it (524 buffers in 263 nets, 16 more), hold -12.95 ps; it took about
+35 minutes.
