@@ -358,6 +358,11 @@ whole sign-off on the result
 followed by the project's own scripts. Each flow stage writes its own
 database and runs again only when the content of its inputs changes.
 
+`runs/F2_macro_tracks.tcl` is run F2's move of the macros onto the M4
+tracks on a globally routed database, which the floorplan now makes itself;
+it stays outside the build and CI and runs at `e5a0067`. No other ECO or
+metal-change script of an earlier layout is in the tree.
+
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote in
 the whole run on P10b (commit `53cfd40`).
 
