@@ -109,3 +109,13 @@ Global routing ended with no overflow after 3 extra iterations, 2,128,796
 um (P20: 2,082,936 um), SS setup -40.99 ps before its repair and +0.02 ps
 after it (524 buffers in 263 nets, 16 more), hold -12.95 ps; it took about
 35 minutes.
+
+Sign-off's ``gatesim`` on the same tree-stage netlist (``--only gatesim``, 2
+jobs, beside detailed routing) passes 24 of 24 tests in 2,659 s, failing
+only on its pending row.
+
+Detailed routing
+----------------
+
+The first routing session's first pass left 85,906 violations in 33.6
+minutes at 22.8 GB (P20: 83,144).
