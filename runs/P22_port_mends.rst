@@ -117,5 +117,28 @@ only on its pending row.
 Detailed routing
 ----------------
 
-The first routing session's first pass left 85,906 violations in 33.6
-minutes at 22.8 GB (P20: 83,144).
+The first routing session ended with no violation after 4 passes, every
+net routed and no antenna violation in the flow's check
+(``reports/route_passes.rpt``)::
+
+   pass offset mode violations minutes memory_gb
+   0 0 ALL 85906 33.6 22.8
+   1 0 DRC 9207 35.6 24.1
+   2 -1 DRC 205 5.9 24.5
+   3 -2 DRC 0 0.5 24.5
+
+75.6 minutes in all (P20: 76.4, 83,144 after the first pass), beside a CI
+run and the gatesim check. ``runs/P22_route.png`` is ``flow/picture.py`` on
+a DEF written from ``5_2_route.odb``.
+
+What ran and what did not
+-------------------------
+
+When this record was written the ECO stage (planning, edit session and its
+routing session, which now finds its own access points) was running, and
+the final stage, the views, sign-off's whole run and the project's own
+checks had not run. The figures above of the placed database, the tree and
+the tree-stage netlist come from sessions run beside the make on copies or
+links of its stage databases; they alter nothing in the build. The
+cloning and clock checks already fail on P22's clone report and tree
+(above), and the stage-balance script exits 1 on its placed database.

@@ -621,11 +621,11 @@ own.
      - :doc:`P21_scan_fix`
    * - P22
      - ``6b8f423`` (the RTL with the port mends, outline of ``6bf65f7``), from synthesis
-     - detailed routing, first session (85,906 violations after the first pass)
+     - detailed routing, first session: no violation after 4 passes in 75.6 minutes; ECO running
      - +6.2 placed; +0.02 after global routing's repair (-40.99 before it)
      - 0 placed
      - -12.95 at global routing
      - none at global routing (2,128,796 um)
-     - running
+     - 0 after 4 passes (85,906 after the first)
      -
      - :doc:`P22_port_mends`

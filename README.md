@@ -15,11 +15,12 @@ The specification, interface, unit notes, verification plan, flow and review
 table are in `doc/` (reStructuredText, start at `doc/index.rst`). Flow runs
 are recorded in `runs/`.
 
-![First routed layout of run P20 (the frozen RTL by make signoff at 3c196ef), before its ECO](runs/P20_route.png)
+![First routed layout of run P22 (the RTL with the port mends, make signoff at 6b8f423), before its ECO](runs/P22_route.png)
 
-The design is **not signed off**. The picture is run P20's first routed
-database of the frozen RTL, with no router violation, before its ECO
-(`flow/picture.py` on a DEF written from `5_2_route.odb`). Run P15 was the
+The design is **not signed off**. The picture is run P22's first routed
+database of the RTL with the port mends (below), with no router violation
+after 4 passes, before its ECO (`flow/picture.py` on a DEF written from
+`5_2_route.odb`); P20's of the frozen RTL is `runs/P20_route.png`. Run P15 was the
 first routed layout with horizontal edges and crossings: P14's placement and clock tree
 of `82757d5`, routed by the flow of `8ffdb85` with the ECO, fillers and GDS
 (`runs/P15_route.rst`). Detailed routing ended with 2 violations after 17
@@ -57,7 +58,10 @@ RTL. Its synthesis grows the block by 12,961 cells, so the outline was
 declared again at 53% (`6bf65f7`), and its first placement showed a
 1,663 ps path through the transposer's new yield to link writes, which
 `6b8f423` registers. Run P22 (`runs/P22_port_mends.rst`) takes this RTL by
-`make signoff` from synthesis at `6b8f423`.
+`make signoff` from synthesis at `6b8f423`: placed at +6.2 ps, its tree
+stage's netlist passes sign-off's equiv, rtl and gatesim (24 of 24), and
+its first routing session ended with no violation after 4 passes; its ECO
+stage was running when this was written.
 
 The RTL was frozen at `581d96a` before those mends (below). The changes
 since the freeze of `4c9ce86`:
@@ -140,7 +144,7 @@ typical-only Liberty and are estimates.
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; on the mended RTL (P22) the check fails on `u_seq.front_plane[1]` (slot_select, fanout 22 after cloning), which starts 16 of the 100 worst SS paths, and the cloning stage took the worst slack from -3.8 to -12.4 ps, while `u_cdef.s01_damping[1]` starts none; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P22's cloning report, `6b8f423`, and on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P20: sign-off's slack check passes every hold item on the final database, worst +3.1 ps at FF (`u_seq.slot_lines[2]_reg/D`, one of the five endpoints that the ECO left under its 10 ps margin where a buffer would break setup); -38.9 ps at FF after the first routing session, before the ECO's 2,803 hold buffers at the pins; P15: -2.1 ps at FF | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
 | slew, capacitance, fanout | sign-off's electrical check passes every item on P20's final database in both modes (the ECO repaired 57 cells at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
-| routing | P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
+| routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; its ECO had not run when this was written; P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P22 at `6b8f423` (first routing session); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes again in P20's `make signoff` | P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | on P20's final database the ir and power checks could not run, since the workload fails on its netlist (scan reorder defect); on P10b ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P20 (`6a55aaf`'s flow) and on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | ir met on P10b, not judged on the frozen RTL |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
