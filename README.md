@@ -248,7 +248,9 @@ of the project's own checks stand there under keys without a colon.
   `workload`, `basic8` and `basic10` tests write wrong samples from every
   start, from the scan reorder defect above.
 * **Back-end scripts not yet run to the end.** `make signoff` has not run
-  to its end as one command. P20 ran it from an empty build folder through
+  to its end as one command. P22 runs it from synthesis on the RTL with the
+  port mends (stopped twice before its tree stage, for the outline and the
+  yield path) and had routed without violation when this was written. P20 ran it from an empty build folder through
   the first routing session; its ECO stopped (signal 11 in the global
   router, and a parasitics reading that no scene took), and after the fix
   the same command went on from the ECO's planning stage in the same build
@@ -272,7 +274,10 @@ of the project's own checks stand there under keys without a colon.
   stripe rule's side-sample pick written twice (`cdlr_seq_stripe` and the
   box front's `window_pick` function), the bit-by-bit AND-OR reduction
   written in three select trees of the line buffer and the box front, and
-  rows of the router's repair schedule. A package function for the stripe
+  rows of the router's repair schedule, and the duplicates tool marks as
+  boilerplate the two direction-core instances of `cdlr_dir_search`, which
+  a generate loop would serve at the cost of the name `u_dir_core`. A
+  package function for the stripe
   pick and one for the reduction would serve both places; the change would
   need the unit, datapath and bench runs again.
 * **Repeated check enable.** The simulation-only flag that holds the
