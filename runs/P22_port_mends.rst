@@ -131,11 +131,32 @@ net routed and no antenna violation in the flow's check
 run and the gatesim check. ``runs/P22_route.png`` is ``flow/picture.py`` on
 a DEF written from ``5_2_route.odb``.
 
+ECO
+---
+
+The plan read the first routed database with its extracted parasitics at
+setup SS -29.5 ps (TNS -160.3 ps), hold SS -28.6 ps and FF -57.1 ps. The
+edit session (``reports/eco_edit.rpt`` and its log)::
+
+   after repairing slew and capacitance at 26 cells: setup SS -29.5 ps, hold SS -28.6 ps, hold FF -57.1 ps
+   after threshold-voltage swaps before hold repair: setup SS 10.3 ps, hold SS -28.6 ps, hold FF -57.1 ps
+   hold round 1: 2659 endpoints within 10 ps, 2659 buffers
+   ...
+   hold round 9: 2 endpoints within 10 ps, 0 buffers
+   after 4842 hold buffers at pins (2 of them taken out again): setup SS 1.7 ps, hold SS 21.4 ps, hold FF 9.8 ps
+   after threshold-voltage swaps behind the hold buffers: setup SS 10.3 ps, hold SS 21.4 ps, hold FF 9.8 ps
+
+Two endpoints keep less than the 10 ps hold margin, ``u_out.head_group[12]``
+(9.8 ps) and ``u_out.issue_bytes[177]`` (9.9 ps), where a buffer would break
+setup. P20's edit session put 2,803 pin buffers and P21's 2,837; the edits
+are estimates from the edit session's parasitics until the ECO's routing
+session and extraction judge them.
+
 What ran and what did not
 -------------------------
 
-When this record was written the ECO stage (planning, edit session and its
-routing session, which now finds its own access points) was running, and
+When this record was written the ECO's routing session (which now finds
+its own access points) was running, and
 the final stage, the views, sign-off's whole run and the project's own
 checks had not run. The figures above of the placed database, the tree and
 the tree-stage netlist come from sessions run beside the make on copies or

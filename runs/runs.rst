@@ -621,7 +621,7 @@ own.
      - :doc:`P21_scan_fix`
    * - P22
      - ``6b8f423`` (the RTL with the port mends, outline of ``6bf65f7``), from synthesis
-     - detailed routing, first session: no violation after 4 passes in 75.6 minutes; ECO running
+     - detailed routing, first session: no violation after 4 passes in 75.6 minutes; ECO edit session (setup SS +10.3, FF hold +9.8, 4,842 pin buffers); its routing session running
      - +6.2 placed; +0.02 after global routing's repair (-40.99 before it)
      - 0 placed
      - -12.95 at global routing

@@ -60,8 +60,10 @@ declared again at 53% (`6bf65f7`), and its first placement showed a
 `6b8f423` registers. Run P22 (`runs/P22_port_mends.rst`) takes this RTL by
 `make signoff` from synthesis at `6b8f423`: placed at +6.2 ps, its tree
 stage's netlist passes sign-off's equiv, rtl and gatesim (24 of 24), and
-its first routing session ended with no violation after 4 passes; its ECO
-stage was running when this was written.
+its first routing session ended with no violation after 4 passes, and
+its ECO edit session reached setup SS +10.3 ps and FF hold +9.8 ps with
+4,842 pin buffers (estimates before the ECO's routing); that routing
+session was running when this was written.
 
 The RTL was frozen at `581d96a` before those mends (below). The changes
 since the freeze of `4c9ce86`:
