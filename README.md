@@ -128,13 +128,13 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 4 of 4 (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`; each failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim last ran on P20's final netlist of the frozen RTL, 13 of 24 items, failing `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes (22 of 22 on P10b's netlists) | CI run of `6bf65f7` (1,446 s); `make bench-grid` at `6bf65f7`; sign-off on P20 (`6a55aaf`'s flow) and P10b at `53cfd40` | met on RTL; no final netlist of this RTL yet (P22's tree-stage netlist passes sign-off's equiv, rtl and gatesim, 24 of 24) |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 4 of 4 (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`; each failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim last ran on P20's final netlist of the frozen RTL, 13 of 24 items, failing `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes (22 of 22 on P10b's netlists) | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7`; sign-off on P20 (`6a55aaf`'s flow) and P10b at `53cfd40` | met on RTL; no final netlist of this RTL yet (P22's tree-stage netlist passes sign-off's equiv, rtl and gatesim, 24 of 24) |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
-| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, and `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, where the RTL before the mends gave 556 for those crossings and 209 for those pieces | CI run of `6bf65f7` (sign-off's bench and `make bench-extra`); `make bench-grid` at `6bf65f7` | met |
+| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, and `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, where the RTL before the mends gave 556 for those crossings and 209 for those pieces | CI runs of `6bf65f7` and `ebca2b9` (sign-off's bench and `make bench-extra`, same figures); `make bench-grid` at `6bf65f7` | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
 | about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 210,186 synthesized, the RTL with the port mends (P22 at `6b8f423`; 210,497 at `17967c5`, the second direction core adding most of the 12,961 over the frozen RTL); sign-off's size check passes at `17967c5` (2.1049e+05 by its count); 197,536 synthesized on the frozen RTL, where sign-off's size check passes with 197,503 logic cells by its count; P10b: 1.605e+05 by sign-off's count | P22 at `6b8f423` and `17967c5` (synthesis, `--only size`); P20 at `3c196ef` (synthesis, and `signoff run --only design,bench,coverage,mutants,size` on it); P10b at `53cfd40` | within the ceiling |
-| coverage 90% of lines and branches | 100% lines, 99.54% branches on the RTL with the port mends (sign-off's coverage check passes); 99.95% and 99.46% on the frozen RTL | CI run of `6bf65f7`; P20 at `3c196ef` | met |
-| mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the RTL with the port mends (CI run of `6bf65f7`, survivors 17, 90, 95 and 96 as before) and on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
+| coverage 90% of lines and branches | 100% lines, 99.54% branches on the RTL with the port mends (sign-off's coverage check passes); 99.95% and 99.46% on the frozen RTL | CI runs of `6bf65f7` and `ebca2b9`; P20 at `3c196ef` | met |
+| mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the RTL with the port mends (CI runs of `6bf65f7` and `ebca2b9`, survivors 17, 90, 95 and 96 as before) and on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +6.2 ps (TNS 0) in P22, the RTL with the port mends (`flow/report.tcl` on its placed database; +10.16 ps at the end of setup repair); +3.4 ps (TNS 0) in P20 and P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P22 at `6b8f423`; P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
 | 1.0 GHz at SS after routing | P20 (the frozen RTL): sign-off's slack check passes every item on the final database in both modes, setup +5.0 ps at SS (`u_seq.u_box_front.u_box.s01_middle_square[63]_reg/D`); -19.6 ps extracted after the first routing session, +10.4 ps in the ECO's edit session; P20's final netlist fails equiv and gatesim (scan reorder defect, fixed in `c333d66`), so this is not a signed figure; paths through fakerams are estimates | P20, `make signoff` at `6a55aaf`'s flow (whole sign-off run on its final database) | met on P20's final database, not signed off |
 | stage balance within 150 ps of the block's worst SS path | `flow/stage_balance.py` exits 1 while a stage lies outside, so `make routed-reports` and `make signoff` fail on the miss (`8683d6f`; `make unit-stage-balance` shows it on written reports); the mended RTL, placed with ideal clocks: 11 of 24 unit stages within 150 ps of the worst path (+6.2 ps), P22; routed, extracted on the frozen RTL: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P22 at `6b8f423` (placed); P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
@@ -146,7 +146,7 @@ typical-only Liberty and are estimates.
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; on the mended RTL (P22) the check fails on `u_seq.front_plane[1]` (slot_select, fanout 22 after cloning), which starts 16 of the 100 worst SS paths, and the cloning stage took the worst slack from -3.8 to -12.4 ps, while `u_cdef.s01_damping[1]` starts none; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P22's cloning report, `6b8f423`, and on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P20: sign-off's slack check passes every hold item on the final database, worst +3.1 ps at FF (`u_seq.slot_lines[2]_reg/D`, one of the five endpoints that the ECO left under its 10 ps margin where a buffer would break setup); -38.9 ps at FF after the first routing session, before the ECO's 2,803 hold buffers at the pins; P15: -2.1 ps at FF | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
 | slew, capacitance, fanout | sign-off's electrical check passes every item on P20's final database in both modes (the ECO repaired 57 cells at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
-| routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; its ECO had not run when this was written; P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P22 at `6b8f423` (first routing session); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
+| routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; its ECO's routing session had not ended when this was written; P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P22 at `6b8f423` (first routing session); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes again in P20's `make signoff` | P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | on P20's final database the ir and power checks could not run, since the workload fails on its netlist (scan reorder defect); on P10b ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P20 (`6a55aaf`'s flow) and on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | ir met on P10b, not judged on the frozen RTL |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
