@@ -128,9 +128,9 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 4 of 4 (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`; each failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim last ran on P20's final netlist of the frozen RTL, 13 of 24 items, failing `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes (22 of 22 on P10b's netlists) | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7`; sign-off on P20 (`6a55aaf`'s flow) and P10b at `53cfd40` | met on RTL; no final netlist of this RTL yet (P22's tree-stage netlist passes sign-off's equiv, rtl and gatesim, 24 of 24) |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 4 of 4 (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`; each failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim last ran on P20's final netlist of the frozen RTL, 13 of 24 items, failing `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes (22 of 22 on P10b's netlists) | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures); sign-off on P20 (`6a55aaf`'s flow) and P10b at `53cfd40` | met on RTL; no final netlist of this RTL yet (P22's tree-stage netlist passes sign-off's equiv, rtl and gatesim, 24 of 24) |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
-| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, and `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, where the RTL before the mends gave 556 for those crossings and 209 for those pieces | CI runs of `6bf65f7` and `ebca2b9` (sign-off's bench and `make bench-extra`, same figures); `make bench-grid` at `6bf65f7` | met |
+| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, and `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, where the RTL before the mends gave 556 for those crossings and 209 for those pieces | CI runs of `6bf65f7` and `ebca2b9` (sign-off's bench and `make bench-extra`, same figures); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures) | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
 | about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 210,186 synthesized, the RTL with the port mends (P22 at `6b8f423`; 210,497 at `17967c5`, the second direction core adding most of the 12,961 over the frozen RTL); sign-off's size check passes at `17967c5` (2.1049e+05 by its count); 197,536 synthesized on the frozen RTL, where sign-off's size check passes with 197,503 logic cells by its count; P10b: 1.605e+05 by sign-off's count | P22 at `6b8f423` and `17967c5` (synthesis, `--only size`); P20 at `3c196ef` (synthesis, and `signoff run --only design,bench,coverage,mutants,size` on it); P10b at `53cfd40` | within the ceiling |
 | coverage 90% of lines and branches | 100% lines, 99.54% branches on the RTL with the port mends (sign-off's coverage check passes); 99.95% and 99.46% on the frozen RTL | CI runs of `6bf65f7` and `ebca2b9`; P20 at `3c196ef` | met |
