@@ -9,6 +9,7 @@ FIRST_ROUTE_DB := $(ROUTE_DIR)/5_2_route.odb
 ECO_DIR := $(BUILD)/eco
 ECO_EDIT_DB := $(ROUTE_DIR)/5_4_eco_edit.odb
 ECO_DB := $(ROUTE_DIR)/5_5_eco.odb
+MEND_DB := $(ROUTE_DIR)/5_6_mend.odb
 FINAL_DB := $(FINAL_DIR)/cdlr.odb
 FINAL_GDS := $(FINAL_DIR)/cdlr.gds
 
@@ -97,19 +98,38 @@ $(ECO_DB): $(HASH_DIR)/eco_route.sha
 	$(call openroad_stage,flow/eco_route.tcl,$(ECO_EDIT_DB),$@)
 	@cat $(REPORT_DIR)/eco_route.rpt
 
-eco: $(ECO_DB)
+# MEND
+# The last ECO round reads the routed database's own extraction: the plan
+# names the nets whose wires miss a pin, and the mend session swaps
+# threshold voltages where SS setup lies within the margin and routes those
+# nets again.
+$(HASH_DIR)/mend_plan.sha: $(ECO_DB) FORCE
+	$(call stamp,mend_plan,$(ECO_DB) flow/mend_plan.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(ECO_DIR)/mend_nets.tcl: $(HASH_DIR)/mend_plan.sha
+	$(call openroad_stage,flow/mend_plan.tcl,$(ECO_DB),none)
+	@cat $(REPORT_DIR)/mend_plan.rpt
+
+$(HASH_DIR)/eco_mend.sha: $(ECO_DIR)/mend_nets.tcl FORCE
+	$(call stamp,eco_mend,$(ECO_DB) $(ECO_DIR)/mend_nets.tcl flow/eco_mend.tcl flow/route_passes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+
+$(MEND_DB): $(HASH_DIR)/eco_mend.sha
+	$(call openroad_stage,flow/eco_mend.tcl,$(ECO_DB),$@)
+	@cat $(REPORT_DIR)/mend.rpt
+
+eco: $(MEND_DB)
 
 route-clean: eco
 
 # FINAL DATABASE
 # The final stage writes the database, DEF, netlist and SPEF next to each
 # other, and the GDS is streamed from that DEF.
-$(HASH_DIR)/finish.sha: $(ECO_DB) FORCE
-	$(call stamp,finish,$(ECO_DB) flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+$(HASH_DIR)/finish.sha: $(MEND_DB) FORCE
+	$(call stamp,finish,$(MEND_DB) flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
 
 $(FINAL_DB): $(HASH_DIR)/finish.sha
 	@mkdir -p $(FINAL_DIR)
-	$(call openroad_stage,flow/finish.tcl,$(ECO_DB),$@)
+	$(call openroad_stage,flow/finish.tcl,$(MEND_DB),$@)
 
 $(FINAL_GDS): $(FINAL_DB) flow/def2gds.py
 	klayout -zz -r flow/def2gds.py -rd def_file=$(FINAL_DIR)/cdlr.def -rd gds_file=$@ \
