@@ -370,9 +370,11 @@ first. Each stage uses the thread count of ``flow/settings.tcl``.
      - ``flow/global_route.tcl``, ``flow/detail_route.tcl``
      - ``build/cdlr/route/5_1_grt.odb``, ``5_2_route.odb``
    * - ``eco``
-     - ``flow/eco_plan.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``
-     - ``build/cdlr/eco/routed.spef``, ``plan.tcl`` and
-       ``build/cdlr/route/5_4_eco_edit.odb``, ``5_5_eco.odb``
+     - ``flow/eco_plan.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``,
+       ``flow/mend_plan.tcl``, ``flow/eco_mend.tcl``
+     - ``build/cdlr/eco/routed.spef``, ``plan.tcl``, ``mend.spef``,
+       ``mend_nets.tcl`` and ``build/cdlr/route/5_4_eco_edit.odb``,
+       ``5_5_eco.odb``, ``5_6_mend.odb``
    * - ``final``
      - ``flow/finish.tcl``, ``flow/def2gds.py``
      - ``build/cdlr/final/cdlr.odb``, ``.def``, ``.v``, ``.spef`` and
@@ -851,7 +853,23 @@ left and the nets whose wires were removed. ``eco_route_passes.rpt`` lists
 each pass with its offset, rip-up mode, violation count, minutes and the
 session's peak memory, and ``eco_route.rpt`` gives the stop reason and the
 final violation and antenna counts. The router's last violations are in
-``eco_drc.rpt``. The final stage reads ``5_5_eco.odb``.
+``eco_drc.rpt``.
+
+The mend is the last ECO round, on the database that the ECO's routing
+session leaves. ``flow/mend_plan.tcl`` extracts it, reads the SPEF for each
+corner and names each net whose extracted wires miss a load pin, from
+OpenSTA's annotation report (a driver without loads, such as an unread SRAM
+output, is left). ``flow/eco_mend.tcl`` reads that SPEF, removes those
+nets' wires, routes the design globally again, makes threshold-voltage swaps
+where SS setup lies within the 10 ps margin (and stops on an outline change
+or on hold below zero), and runs the detailed router, which routes only the
+nets without wires in its first pass. ``mend_plan.rpt`` and ``mend.rpt``
+give the slack before and after the swaps, the nets routed again and the
+router's result. In run P22 the edit session's slew repair had resized a
+flop on a leaf clock net whose wires it kept, since it removes the wires of
+signal nets only, and sign-off's SS setup lay 15.9 ps below the edit
+session's reading; the mend routed that net again and took SS setup from
+-5.6 to +10.0 ps with four swaps. The final stage reads ``5_6_mend.odb``.
 
 Hand-off views
 ^^^^^^^^^^^^^^

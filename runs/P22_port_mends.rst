@@ -152,14 +152,149 @@ setup. P20's edit session put 2,803 pin buffers and P21's 2,837; the edits
 are estimates from the edit session's parasitics until the ECO's routing
 session and extraction judge them.
 
-What ran and what did not
--------------------------
+ECO routing
+-----------
 
-When this record was written the ECO's routing session (which now finds
-its own access points) was running, and
-the final stage, the views, sign-off's whole run and the project's own
-checks had not run. The figures above of the placed database, the tree and
-the tree-stage netlist come from sessions run beside the make on copies or
-links of its stage databases; they alter nothing in the build. The
-cloning and clock checks already fail on P22's clone report and tree
-(above), and the stage-balance script exits 1 on its placed database.
+The ECO's routing session was the first run of ``6a895aa`` (the router
+finds its own access points). The machine session in which it started
+ended during it; ``make signoff`` was started again in the same checkout,
+moved to ``5e1082b`` (only documents and ``signoff/pending`` changed), and
+went on from that session. It removed the wires of the 22,743 nets with a
+pin on a worker edge and ended with no violation after 5 passes, every net
+routed and no antenna violation in the flow's check
+(``reports/eco_route_passes.rpt``)::
+
+   pass offset mode violations minutes memory_gb
+   0 0 INCR 49441 14.6 25.2
+   1 0 DRC 11913 33.7 26.5
+   2 -1 DRC 156 6.6 26.5
+   3 -2 DRC 1 0.5 26.5
+   4 -3 DRC 0 0.0 26.5
+
+55.4 minutes in all. No DRT-1231 showed, where P21's session with the
+stored access points stopped on it; one run does not show that the stored
+access points were its cause.
+
+Sign-off's first whole run
+--------------------------
+
+The final stage (4 minutes), the GDS, the picture and the views of the
+three corners (9 minutes) followed, and ``signoff run signoff/cdlr.toml -j
+8`` ran on that final database (the checkout had no ``../shared`` beside
+it, so the lock was not compared). It was stopped after 2 hours 34 minutes,
+during its routing check, once the mend below was written; the checks that
+had ended::
+
+   PASS  size, structure, design, placement, bench (16 of 16), coverage,
+         mutants, crossings, grid, electrical (16 of 16), corners, drc
+         (171 of 851 windows), exceptions, constrained, clocks (16 of 16),
+         sdc, macros
+   FAIL  equiv, gatesim (24 of 24 tests), rtl, power: only on their pending
+         rows, which named P20's scan reorder defect
+   FAIL  parasitics: cg_gclk_2637 has partial parasitics at SS, TT and FF
+   FAIL  lvs: cg_gclk_2637 open, u_seq.u_rlb.line_row[1704]_reg/CLK on M1
+         at (196.371, 129.990) um does not reach cg_copy_2637/GCLK
+   FAIL  slack: setup func SS -5.6 ps, u_out.head_index[0]_reg/QN to
+         u_out.head_group[12]_reg/D, 1 of 88,746 endpoints
+   OPEN  ir: VSS 2.11% (14.8 mV) against 2%, VDD 1.65%
+
+Two faults of the layout and one miss of the grid:
+
+* The open clock net. The ECO's slew repair (``repair_design`` in
+  ``flow/eco.tcl``) resized ``u_seq.u_rlb.line_row[1704]_reg`` from SDFHx1
+  to SDFHx2. The edit session removes the wires of the nets of resized
+  cells, but only of signal nets, so the leaf clock net ``cg_gclk_2637``
+  kept its wires, which no longer reach the new cell's CLK pin. The flow's
+  own checks after routing (``design_is_routed``, the router's violations)
+  do not see an open pin on a net that has wires.
+* The setup miss. The path ends in three hold buffers of the edit session
+  (``u_out.head_group[12]`` kept 9.8 ps of FF hold there), and the edit
+  session read the endpoint at +10.3 ps on its estimates for the new
+  wires.
+* The drop on VSS lies at four clock tap buffers (``clkbuf_tap_1_3_0_0`` to
+  ``_3``, BUFx16f) placed together at (167.6, 172.3) um in a channel
+  between SRAMs, where the row-edge cells beside them read the same drop.
+  The grid was not changed for the larger netlist (M5 and M6 straps every
+  5.4 um, M7 every 10.8 um, the M8 and M9 mesh every 21.6 um, the M9
+  straps as pins).
+
+Mend
+----
+
+``391937a`` adds a mend stage on the ECO's routed database, ahead of the
+final stage (``flow/mend_plan.tcl``, ``flow/eco_mend.tcl``), and ``make
+eco`` ran it in a second checkout at that commit with the same build
+folder. The plan extracts the database and names each net whose extracted
+wires miss a load pin (OpenSTA's annotation report); on P22's database it
+named ``cg_gclk_2637`` alone (106 drivers without parasitics have no
+load: unread SRAM outputs and unread ports) and read setup SS -5.6 ps, hold
+SS +21.1 ps and FF +5.3 ps, as sign-off did. The mend session
+(``reports/mend.rpt``)::
+
+   routed: setup SS -5.6 ps, hold SS 21.1 ps, hold FF 5.3 ps
+   after global routing: setup SS -5.6 ps, hold SS 21.1 ps, hold FF 5.3 ps
+   after 4 threshold-voltage swaps: setup SS 10.0 ps, hold SS 21.1 ps, hold FF 5.3 ps
+   open_nets_cleared 1
+   pass 0 INCR: 0 violations, 7.7 minutes, 29.4 GB
+
+It took 35 minutes (plan 6). Its first two attempts stopped on faults of
+the new scripts, each mended before the next: ``get_ports -of_objects`` on
+a net (STA-0100) in the plan, and in the mend session the swaps without a
+global routing in the session (signal 11 in the global router's
+``addDirtyNet``, called by ``swapMaster``, as in P20's ECO) and a
+``findMaster`` call on the block instead of the database. The defect in
+``flow/eco.tcl`` that left the net open is not mended, so that ``make``
+rebuilds this layout; the mend stage finds such nets in any run.
+
+Sign-off's second whole run and the own checks
+----------------------------------------------
+
+``make final views`` then wrote the final database from ``5_6_mend.odb``
+(in the second checkout, moved to ``1f5a182``, whose ``signoff/pending``
+no longer holds the rows of P20's scan reorder defect), and
+``signoff run signoff/cdlr.toml -j 12 --record`` started at 12:02 beside
+the project's own checks. The checks that had ended when this record was
+written (elapsed seconds)::
+
+   PASS  lock 0, size 48, design 82, structure 104, bench 182 (16 of 16),
+         coverage 403, equiv 435 (6 of 6), mutants 898, gatesim 1430
+         (24 of 24), rtl 1791 (7 of 7), drc 1810 (171 of 851 windows),
+         lvs 3050 (7 of 7), grid 3163, power 3852, placement 4025,
+         crossings 4026, electrical 4371 (16 of 16), parasitics 4385
+         (3 of 3), slack 4393 (36 of 36), corners 4393
+
+Worst slacks in sign-off's timing reports: setup +10.0 ps at SS
+(``u_seq.u_box_front.u_box.s01_middle_square[61]_reg/D``), hold +5.3 ps at
+FF (``u_seq.u_rlb.line_row[2889]_reg/SI``), in both modes. The lvs and
+parasitics checks pass every item, so the mend closed the open net, and
+the slack check passes, so it closed the setup miss. The exceptions,
+constrained, clocks, sdc, ir, macros, routing, goals and record checks
+had not ended; in the first whole run exceptions, constrained, clocks, sdc
+and macros passed and ir failed on VSS (2.11%), and the mend does not
+change the grid. The run's verdict is therefore not known here, and
+``runs/signoff.csv`` was not renewed.
+
+The own checks (``make -k check-slvt check-outline check-clock
+check-clock-routed check-cloning routed-reports xcheck check-scan`` on the
+mended final database; exit 2):
+
+* ``check-slvt``: 6,070 of 238,858 cells SLVT (2.54%), PASS.
+* ``check-outline``: 53.00% at the start, 58.09% on the final database,
+  PASS.
+* ``check-clock`` (tree stage, placement estimates): ``clk`` 363.3 ps and
+  64.1 ps, FAIL on insertion.
+* ``check-clock-routed`` (extracted): ``clk`` 425.9 ps insertion at
+  ``u_seq.g_lane[0].u_lane/s00_cdef_window[132]_reg/CLK`` and 117.9 ps
+  skew, SRAM clock pins 308.0 to 357.0 ps; ``pclk`` 184.9 and 32.7 ps;
+  FAIL on both (P20's final database: 375.5 and 102.3 ps).
+* ``check-cloning``: FAIL on ``u_seq.front_plane[1]_reg``, as above.
+* ``routed-reports``: worst SS setup +10.0 ps, TNS 0; stage balance 16 of
+  24 unit stages within 150 ps, outside ``lane/s15`` (157.8 ps from the
+  worst), ``u_box_front/s02`` (232.9) and ``s06`` (162.2), ``u_cdef/s04``
+  (156.1), ``u_combine/s13`` (170.5) and ``s14`` (381.5), ``u_wiener/s04``
+  (232.5) and ``s05`` (223.6); FAIL.
+* ``xcheck``: PASS. ``check-scan``: 42,211 flops on 16 chains shift, PASS
+  (336 s).
+
+``runs/P22_final.png`` is ``flow/picture.py`` on the mended final DEF
+(fillers over the whole core); ``runs/P22_route.png`` shows the wires.

@@ -20,7 +20,8 @@ are recorded in `runs/`.
 The design is **not signed off**. The picture is run P22's first routed
 database of the RTL with the port mends (below), with no router violation
 after 4 passes, before its ECO (`flow/picture.py` on a DEF written from
-`5_2_route.odb`); P20's of the frozen RTL is `runs/P20_route.png`. Run P15 was the
+`5_2_route.odb`); its final database, filled, is `runs/P22_final.png`, and
+P20's of the frozen RTL is `runs/P20_route.png`. Run P15 was the
 first routed layout with horizontal edges and crossings: P14's placement and clock tree
 of `82757d5`, routed by the flow of `8ffdb85` with the ECO, fillers and GDS
 (`runs/P15_route.rst`). Detailed routing ended with 2 violations after 17
@@ -58,12 +59,20 @@ RTL. Its synthesis grows the block by 12,961 cells, so the outline was
 declared again at 53% (`6bf65f7`), and its first placement showed a
 1,663 ps path through the transposer's new yield to link writes, which
 `6b8f423` registers. Run P22 (`runs/P22_port_mends.rst`) takes this RTL by
-`make signoff` from synthesis at `6b8f423`: placed at +6.2 ps, its tree
-stage's netlist passes sign-off's equiv, rtl and gatesim (24 of 24), and
-its first routing session ended with no violation after 4 passes, and
-its ECO edit session reached setup SS +10.3 ps and FF hold +9.8 ps with
-4,842 pin buffers (estimates before the ECO's routing); that routing
-session was running when this was written.
+`make signoff` from synthesis at `6b8f423`: placed at +6.2 ps, routed
+with no violation, and its ECO's routing session ended with no violation
+and no DRT-1231. Sign-off's first whole run on its final database found
+one open clock net (the ECO's slew repair resized a flop and kept the old
+wires of its clock net), SS setup -5.6 ps at one endpoint, and a static
+drop of 2.11% on VSS against 2%. The mend stage of `391937a` routes such
+nets again from the routed database's own extraction and swaps threshold
+voltages. On the mended final database sign-off's second whole run passes
+lvs, parasitics, slack (setup +10.0 ps at SS, hold +5.3 ps at FF), equiv,
+rtl, gatesim (24 of 24), drc, electrical, power and 11 more checks; its
+ir, routing, clocks and six other checks had not ended when this was
+written, and ir is expected to fail as in the first run (the grid is
+unchanged). The project's own clock, cloning and stage-balance checks
+fail on it (below).
 
 The RTL was frozen at `581d96a` before those mends (below). The changes
 since the freeze of `4c9ce86`:
@@ -128,7 +137,7 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 4 of 4 (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`; each failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim last ran on P20's final netlist of the frozen RTL, 13 of 24 items, failing `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes (22 of 22 on P10b's netlists) | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures); sign-off on P20 (`6a55aaf`'s flow) and P10b at `53cfd40` | met on RTL; no final netlist of this RTL yet (P22's tree-stage netlist passes sign-off's equiv, rtl and gatesim, 24 of 24) |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 4 of 4 (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`; each failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim passes 24 of 24 items on P22's mended final netlist, and equiv and rtl pass every item there; on P20's final netlist of the frozen RTL gatesim failed `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures); sign-off's second whole run on P22 (`391937a`'s flow) | met on RTL and on P22's final netlist |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
 | one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, and `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, where the RTL before the mends gave 556 for those crossings and 209 for those pieces | CI runs of `6bf65f7` and `ebca2b9` (sign-off's bench and `make bench-extra`, same figures); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures) | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
@@ -136,21 +145,21 @@ typical-only Liberty and are estimates.
 | coverage 90% of lines and branches | 100% lines, 99.54% branches on the RTL with the port mends (sign-off's coverage check passes); 99.95% and 99.46% on the frozen RTL | CI runs of `6bf65f7` and `ebca2b9`; P20 at `3c196ef` | met |
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the RTL with the port mends (CI runs of `6bf65f7` and `ebca2b9`, survivors 17, 90, 95 and 96 as before) and on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +6.2 ps (TNS 0) in P22, the RTL with the port mends (`flow/report.tcl` on its placed database; +10.16 ps at the end of setup repair); +3.4 ps (TNS 0) in P20 and P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P22 at `6b8f423`; P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
-| 1.0 GHz at SS after routing | P20 (the frozen RTL): sign-off's slack check passes every item on the final database in both modes, setup +5.0 ps at SS (`u_seq.u_box_front.u_box.s01_middle_square[63]_reg/D`); -19.6 ps extracted after the first routing session, +10.4 ps in the ECO's edit session; P20's final netlist fails equiv and gatesim (scan reorder defect, fixed in `c333d66`), so this is not a signed figure; paths through fakerams are estimates | P20, `make signoff` at `6a55aaf`'s flow (whole sign-off run on its final database) | met on P20's final database, not signed off |
-| stage balance within 150 ps of the block's worst SS path | `flow/stage_balance.py` exits 1 while a stage lies outside, so `make routed-reports` and `make signoff` fail on the miss (`8683d6f`; `make unit-stage-balance` shows it on written reports); the mended RTL, placed with ideal clocks: 11 of 24 unit stages within 150 ps of the worst path (+6.2 ps), P22; routed, extracted on the frozen RTL: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P22 at `6b8f423` (placed); P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
-| outline 1.6:1, start utilization 53% | declared again for the mended RTL at `6bf65f7`: core 357.264 x 223.290 um (827 rows), die 364.176 x 227.610 um (82,890.1 um2), 53.04% of that netlist's area at the start, 53.00% with the netlist of `6b8f423` (P22 floorplans); the outline of the freeze at `581d96a` (807 rows, die 79,003.7 um2) would start the mended RTL at 55.70%; P20: 52.96% at the start, 57.86% on its final database | P22 floorplan at `6bf65f7`; P20 at `3c196ef` and `6a55aaf`'s flow | met at the start; declared |
+| 1.0 GHz at SS after routing | P22 (the RTL with the port mends): sign-off's slack check passes all 36 items on the mended final database, setup +10.0 ps at SS (`u_seq.u_box_front.u_box.s01_middle_square[61]_reg/D`) in both modes; on the first final database it failed at -5.6 ps (`u_out.head_group[12]_reg/D`), which four threshold-voltage swaps of the mend stage recovered; -29.5 ps extracted after the first routing session, +10.3 ps in the ECO's edit session; P20 (the frozen RTL): +5.0 ps on its final database; paths through fakerams are estimates | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database; the whole run's verdict not yet known |
+| stage balance within 150 ps of the block's worst SS path | `flow/stage_balance.py` exits 1 while a stage lies outside, so `make routed-reports` and `make signoff` fail on the miss (`8683d6f`; `make unit-stage-balance` shows it on written reports); the mended RTL, routed, extracted (P22's mended final database, `make routed-reports`): 16 of 24 unit stages within 150 ps of the worst path (+10.0 ps), outside lie `lane/s15`, `u_box_front/s02` and `s06`, `u_cdef/s04`, `u_combine/s13` and `s14`, `u_wiener/s04` and `s05` (156.1 to 381.5 ps from it); placed with ideal clocks: 11 of 24 unit stages within 150 ps of the worst path (+6.2 ps), P22; routed, extracted on the frozen RTL: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P22 at `6b8f423` (placed) and `391937a`'s flow (routed); P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
+| outline 1.6:1, start utilization 53% | declared again for the mended RTL at `6bf65f7`: core 357.264 x 223.290 um (827 rows), die 364.176 x 227.610 um (82,890.1 um2), 53.04% of that netlist's area at the start, 53.00% with the netlist of `6b8f423` (P22 floorplans), 58.09% on P22's mended final database (`make check-outline` passes both items); the outline of the freeze at `581d96a` (807 rows, die 79,003.7 um2) would start the mended RTL at 55.70%; P20: 52.96% at the start, 57.86% on its final database | P22 floorplan at `6bf65f7`; P20 at `3c196ef` and `6a55aaf`'s flow | met at the start; declared |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
-| SLVT at most 28% of cells | 5,873 of 222,806 cells (2.64%) on P20's final database; P10c 1,929 of 203,968 (0.95%) | `make check-slvt` on P20 (`6a55aaf`'s flow); P10c, `4ac7cdb` | met |
+| SLVT at most 28% of cells | 6,070 of 238,858 cells (2.54%) on P22's mended final database; 5,873 of 222,806 cells (2.64%) on P20's final database; P10c 1,929 of 203,968 (0.95%) | `make check-slvt` on P22 (`391937a`'s flow) and P20 (`6a55aaf`'s flow); P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | the mended RTL in its larger outline (P22, tree stage, placement estimates): `clk` 363.3 ps insertion and 64.1 ps skew over 39,995 sinks, SRAM clock pins 299.2 to 312.8 ps, `pclk` 184.9 and 24.7 ps, 3,095 hold buffers in the tree stage; frozen RTL, routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | `scripts/clock_report.tcl` on P22's tree (`6b8f423`) and on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed**: on the mended RTL with placement estimates, and on the frozen RTL's routed database (sign-off's clocks check passed there) |
+| clock insertion 350 ps, skew 80 ps | the mended RTL in its larger outline, routed, extracted (P22's mended final database, `make check-clock-routed`): `clk` 425.9 ps insertion and 117.9 ps skew, SRAM clock pins 308.0 to 357.0 ps, `pclk` 184.9 and 32.7 ps; sign-off's clocks check passed every item on P22's first final database; the same tree with placement estimates (P22, tree stage): `clk` 363.3 ps insertion and 64.1 ps skew over 39,995 sinks, SRAM clock pins 299.2 to 312.8 ps, `pclk` 184.9 and 24.7 ps, 3,095 hold buffers in the tree stage; frozen RTL, routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | `make check-clock-routed` on P22 (`391937a`'s flow); `scripts/clock_report.tcl` on P22's tree (`6b8f423`) and on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed**: on the mended RTL with placement estimates, and on the frozen RTL's routed database (sign-off's clocks check passed there) |
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; on the mended RTL (P22) the check fails on `u_seq.front_plane[1]` (slot_select, fanout 22 after cloning), which starts 16 of the 100 worst SS paths, and the cloning stage took the worst slack from -3.8 to -12.4 ps, while `u_cdef.s01_damping[1]` starts none; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P22's cloning report, `6b8f423`, and on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
-| hold at every corner | P20: sign-off's slack check passes every hold item on the final database, worst +3.1 ps at FF (`u_seq.slot_lines[2]_reg/D`, one of the five endpoints that the ECO left under its 10 ps margin where a buffer would break setup); -38.9 ps at FF after the first routing session, before the ECO's 2,803 hold buffers at the pins; P15: -2.1 ps at FF | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
-| slew, capacitance, fanout | sign-off's electrical check passes every item on P20's final database in both modes (the ECO repaired 57 cells at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P20, `6a55aaf`'s flow (whole sign-off run) | met on P20's final database, not signed off |
-| routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; its ECO's routing session had not ended when this was written; P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P22 at `6b8f423` (first routing session); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
-| scan, four-state run, cloning, outline | scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes again in P20's `make signoff` | P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
-| IR drop 2% a rail, port budgets after the tree | on P20's final database the ir and power checks could not run, since the workload fails on its netlist (scan reorder defect); on P10b ir passes (static, ideal supplies on the M9 pins); registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off on P20 (`6a55aaf`'s flow) and on P10b, `53cfd40`; sdc alone on P10b's files with the SDC of this change | ir met on P10b, not judged on the frozen RTL |
+| hold at every corner | P22: sign-off's slack check passes every hold item on the mended final database, worst +5.3 ps at FF (`u_seq.u_rlb.line_row[2889]_reg/SI`); FF -57.1 ps after the first routing session, before the ECO's 4,842 hold buffers at the pins; P20: +3.1 ps at FF on its final database | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
+| slew, capacitance, fanout | sign-off's electrical check passes all 16 items on P22's mended final database and on P20's (the ECO repairs at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
+| routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; the ECO's routing session with no violation after 5 passes (55.4 minutes), the mend's with none after 1; on the mended final database sign-off's drc (171 of 851 windows), lvs and parasitics checks pass every item (lvs found the open clock net on the first final database); its routing check had not ended when this was written; P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P22 at `6b8f423` (first routing session), `5e1082b` (ECO routing) and `391937a` (mend, second whole sign-off run); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
+| scan, four-state run, cloning, outline | scan shift through 16 chains (42,211 flops) passes on P22's mended final netlist (336 s), and `make xcheck` passes in the same own checks; scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes again in P20's `make signoff` | P22 at `391937a`'s flow; P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
+| IR drop 2% a rail, port budgets after the tree | P22's first final database: static drop 2.11% (14.8 mV) on VSS and 1.65% on VDD (sign-off's ir check, ideal supplies on the M9 pins), worst at four BUFx16f clock taps together in a channel between SRAMs; on P20's final database the ir and power checks could not run (scan reorder defect); on P10b ir passes; registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off's first whole run on P22 (`5e1082b`'s flow); P10b, `53cfd40` | **missed** on VSS (P22) |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
-| sign-off | P20, whole run on its final database (`make signoff`, `6a55aaf`'s flow): SIGNOFF FAIL, 16 checks pass (size, design, bench, coverage, mutants, corners, DRC, LVS, exceptions, constrained, sdc, placement, crossings, grid, macros, goals) and slack, electrical, parasitics, routing and clocks pass every item (failing only on pending rows, now removed); equiv and rtl find 2 registers of `u_dir_core` changed and gatesim fails 3 tests, from the scan reorder defect that `c333d66` fixes (P21's tree-stage netlist passes equiv, rtl and gatesim, 24 of 24), power and ir cannot run for it; structure failed on a constant-output list that `8a9e539` corrects (`--only structure` on P20's final folder then passes); record compares with P10b's figures and was not rewritten | P20 (`runs/P20_signoff.rst`); P21 at `c333d66` (`--only equiv,rtl` and `--only gatesim` on its tree-stage netlist); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off** |
+| sign-off | P22, second whole run on the mended final database (`signoff run signoff/cdlr.toml -j 12 --record`, `1f5a182`'s files): 20 checks pass (lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid, power, placement, crossings, electrical, parasitics, slack, corners); exceptions, constrained, clocks, sdc, ir, macros, routing, goals and record had not ended when this was written; P22's first whole run, on the final database before the mend, failed lvs and parasitics (one open clock net), slack (-5.6 ps) and ir (VSS 2.11%), and passed exceptions, constrained, clocks, sdc and macros; P20's final netlist failed equiv and gatesim (scan reorder defect) | P22 (`runs/P22_port_mends.rst`); P20 (`runs/P20_signoff.rst`); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off**: ir fails on VSS in the first run, and the second run's verdict is not known |
 
 ## Open items
 
@@ -179,10 +188,12 @@ of the project's own checks stand there under keys without a colon.
   stacked pair; the floorplan of `08f2754` keeps the pairs 1.08 um apart,
   and no run has routed it yet.
 * **DRT-1231 in the ECO's routing session.** P21's ECO routing stopped on
-  a flop's D pin without an access point. Its database is gone with its
-  machine and the cause was not traced; `6a895aa` lets that session's
-  router find its own access points instead of reading the edit session's,
-  which removes one suspect. No run has taken it through the ECO yet.
+  a flop's D pin without an access point; its database is gone and the
+  cause was not traced. `6a895aa` lets that session's router find its own
+  access points instead of reading the edit session's; P22's ECO routing
+  session, the first with it, ended with no violation after 5 passes and no
+  DRT-1231. One run does not show that the stored access points were the
+  cause.
 * **ECO stage.** `make eco` removes the hold buffers on the worst paths to
   failing SS endpoints, puts a hold buffer in front of each endpoint pin
   that then misses hold, swaps setup-critical cells to SLVT, routes the
@@ -197,7 +208,24 @@ of the project's own checks stand there under keys without a colon.
   SS +10.4 ps and FF hold +0.8 ps with 2,803 pin buffers, and its routing
   session ended with no violation after 4 passes (84.4 minutes), and
   sign-off's slack and electrical checks pass every item on the final
-  database (setup +5.0 ps, hold +3.1 ps at FF).
+  database (setup +5.0 ps, hold +3.1 ps at FF). On P22 the edit session's
+  slew repair resized a flop on the leaf clock net `cg_gclk_2637` (SDFHx1
+  to SDFHx2) and kept that net's wires, because it removes the wires of
+  signal nets only, so the new CLK pin was left open; sign-off's lvs and
+  parasitics checks found it, which the flow's own routing checks do not.
+  The defect in `flow/eco.tcl` is not mended, so that `make` rebuilds P22's
+  layout. The mend stage (`391937a`, `make eco`) extracts the ECO's routed
+  database, routes every net whose extracted wires miss a pin again and
+  swaps threshold voltages where SS setup lies within 10 ps: on P22 it
+  routed that net again and took SS setup from -5.6 ps (the edit session
+  had read +10.3 ps) to +10.0 ps with four swaps, hold unchanged.
+* **Static IR drop** (requirement: 2% a rail). On P22's final database
+  sign-off's ir check reads 2.11% (14.8 mV) on VSS and 1.65% on VDD, so the
+  check fails and stands in `signoff/pending`. The worst points are four
+  clock tap buffers (BUFx16f) placed together at (167.6, 172.3) um in a
+  channel between SRAMs. The grid was not changed for the larger netlist;
+  a denser feed of the macro channels, or tap buffers spread apart, needs
+  a new layout.
 * **Clock tree.** The clock-tree stage flattens the clock gates and splits
   them into copies of at most 16 registers within 20 um, builds a trunk from
   the `clk` pin to the centre of the sinks and a four-way tap tree to 256
@@ -250,9 +278,14 @@ of the project's own checks stand there under keys without a colon.
   `workload`, `basic8` and `basic10` tests write wrong samples from every
   start, from the scan reorder defect above.
 * **Back-end scripts not yet run to the end.** `make signoff` has not run
-  to its end as one command. P22 runs it from synthesis on the RTL with the
+  to its end as one command. P22 ran it from synthesis on the RTL with the
   port mends (stopped twice before its tree stage, for the outline and the
-  yield path) and had routed without violation when this was written. P20 ran it from an empty build folder through
+  yield path, and ended once by a machine session during the ECO's
+  routing) to the end of its first whole sign-off run, which failed; the
+  mend stage was then written and run by `make eco`, and the final
+  stage, the views and sign-off's second whole run were started by hand
+  (`make final views`, then `signoff run ... --record` beside the own
+  checks). P20 ran it from an empty build folder through
   the first routing session; its ECO stopped (signal 11 in the global
   router, and a parasitics reading that no scene took), and after the fix
   the same command went on from the ECO's planning stage in the same build
@@ -265,7 +298,9 @@ of the project's own checks stand there under keys without a colon.
   make on P14's databases, and sign-off's layout, deck and timing groups
   with `--only`. The ECO stage repeats the global routing stage's layer
   adjustments and the first routing stage's gcell doubling instead of
-  sharing them.
+  sharing them, and the mend stage repeats both and the opening lines of
+  the ECO's planning and edit sessions (the duplicates tool lists them);
+  sharing them would change the stamps of the stages that P22 ran.
 * **Repeated arithmetic helpers.** The 3:2 compressor and Booth-digit
   functions are written once in each arithmetic unit (Wiener filter,
   self-guided combination, CDEF filter, direction search, box front, output
