@@ -241,7 +241,11 @@ of the project's own checks stand there under keys without a colon.
   final database): the upper branch nets of one region read more
   resistance than the M6 and M7 estimate gives, so the tree's balancing,
   done on estimates, does not see it (`runs/P20_signoff.rst`). The tree
-  stage has not been changed for it.
+  stage has not been changed for it. On the mended RTL in its 827-row
+  outline (P22) the tree reads 363.3 and 64.1 ps with estimates and 425.9
+  and 117.9 ps extracted on the mended final database, against 350 and
+  80 ps, while sign-off's clocks check passed every item on P22's first
+  final database.
 * **Scan reorder.** The tree stage's reorder of the scan chains moved the
   input of the first buffer behind a chain's old last flop to its new last
   flop; in P20 that buffer, put in by repair, also drove an adder input of
