@@ -180,8 +180,8 @@ Sign-off's first whole run
 
 The final stage (4 minutes), the GDS, the picture and the views of the
 three corners (9 minutes) followed, and ``signoff run signoff/cdlr.toml -j
-8`` ran on that final database (the checkout had no ``../shared`` beside
-it, so the lock was not compared). It was stopped after 2 hours 34 minutes,
+8`` ran on that final database (its lock check found no locked limits
+beside that checkout, so the limits were not compared). It was stopped after 2 hours 34 minutes,
 during its routing check, once the mend below was written; the checks that
 had ended::
 
