@@ -219,9 +219,12 @@ through the transposer rather than as a burst:
   the tile is read into the row registers one word for each group that
   holds a column of it, and a complete row moves to the hold registers.
   The first word of a row is read only while the hold registers are empty,
-  so the reads run one row ahead and a row's reads take four clocks; they wait
-  while a link write to ``u_prm`` does, from the clock after it reaches the
-  head of the link's write queue (``prm_yield``). Each row goes from
+  so the reads run one row ahead and a row's reads take four clocks. A link
+  write to ``u_prm`` at the head of the link's write queue raises
+  ``prm_yield`` a clock later and takes the port in a clock that the
+  transposer leaves free, as a 10-bit drain does once a row. After it has
+  lost the port to the transposer six times in a row (``YIELD_WAIT``), the
+  reads wait until it has written. Each row goes from
   the hold registers to the issue registers as one burst:
   one beat at 8 bits, two at 10 bits from the 16-byte aligned tile column,
   with strobes on the piece's columns only. A 10-bit row that starts 16

@@ -1197,9 +1197,12 @@ strobes on their columns only.
   crosses 4 KB, and a 10-bit burst is split into two
   one-beat bursts when it starts 16 bytes below a 4 KB boundary.
 * ``u_prm`` serves, in priority order, the slot-start read, the transposer's
-  write, its read and the link's write, except that the transposer holds its
-  reads back while a link write to ``u_prm`` waits, since a drain keeps the
-  port busy in every clock. A row word that loses the port to
+  write, its read and the link's write. A waiting link write takes a clock
+  that the transposer leaves free: a 10-bit drain leaves one in each row, so
+  the write costs it nothing. An 8-bit drain keeps the port busy in every
+  clock, so the transposer holds its reads back for a link write that has
+  lost the port six times in a row, which costs that drain one clock a
+  write and bounds the link's wait. A row word that loses the port to
   the slot-start read (eight reads a segment) is written later from the held
   lines: the write pointer may lag the arriving rows by up to eight, and the
   group is freed only after its last word (design review, H-R7). This costs

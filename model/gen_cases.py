@@ -73,6 +73,45 @@ def _vertical_piece_orders():
             [("h", 0, 2), ("v", 0, 1), ("h", 0, 0), ("v", 0, 0)]]
 
 
+# WORD ORDERS INSIDE A SEGMENT
+# The model sends a segment's words in the order of the interface's word
+# tables, parameter words first. A frame's word_order changes that:
+# ("params_after", n) sends the parameter words together after the first n
+# other words, and ("shuffle", seed) sends the words in an order drawn from
+# the seed and the segment's place on the link.
+def arranged_words(word_order, index):
+    if word_order is None:
+        return None
+    kind, value = word_order
+    if kind == "params_after":
+        def arrange(words):
+            params = [word for word in words if word[0] == segments.KIND_PRM]
+            rest = [word for word in words if word[0] != segments.KIND_PRM]
+            return rest[:value] + params + rest[value:]
+        return arrange
+    if kind == "shuffle":
+        def arrange(words):
+            order = np.random.default_rng([value, index]).permutation(len(words))
+            return [words[n] for n in order]
+        return arrange
+    raise ValueError(f"unknown word order {word_order!r}")
+
+
+def frame_flits(frame):
+    """Every flit of the frame, in its link order and word order."""
+    word_order = getattr(frame, "word_order", None)
+    return [flit for index, segment in enumerate(ordered_segments(frame))
+            for flit in segments.segment_flits(segment, arranged_words(word_order, index))]
+
+
+def _alternating_piece_orders():
+    # 256x192 as above: the link alternates a full vertical segment of one
+    # stream and a piece of the other (stream 0's verticals with stream 1's
+    # pieces, then the reverse), so each piece follows a vertical segment.
+    return [[("v", 0, 1), ("v", 0, 0), ("h", 0, 2), ("h", 0, 0)],
+            [("h", 0, 2), ("h", 0, 0), ("v", 0, 1), ("v", 0, 0)]]
+
+
 def segment_name(segment):
     return ("h", segment.edge, segment.piece) if segment.orient else ("v", segment.edge, segment.stripe)
 
@@ -165,6 +204,17 @@ CASES = {
              luma_unit_size=64, chroma_shift=1, cdef_bits=3, segment_order=order)
         for stream, order in enumerate(_vertical_piece_orders())
     ]),
+    "stall_piece10_mid": (0x5C11, [
+        dict(stream=stream, width=256, height=192, bitdepth=10, tile_starts=[0, 128], tile_row_starts=[0, 128],
+             luma_unit_size=64, chroma_shift=1, cdef_bits=3, segment_order=order, word_order=("params_after", 80))
+        for stream, order in enumerate(_alternating_piece_orders())
+    ]),
+    "stall_words10": (0x5C12, [
+        dict(stream=stream, width=256, height=192, bitdepth=10, tile_starts=[0, 128], tile_row_starts=[0, 128],
+             luma_unit_size=64, chroma_shift=1, cdef_bits=3, segment_order=order,
+             word_order=("shuffle", 0x5C12 + stream))
+        for stream, order in enumerate(_alternating_piece_orders())
+    ]),
     "workload_grid": (0x3012, [
         dict(stream=stream, width=512, height=256, bitdepth=8, tile_starts=[64 * i for i in range(8)],
              tile_row_starts=[0, 128], luma_unit_size=64, chroma_shift=1, cdef_bits=3)
@@ -175,7 +225,7 @@ CASES = {
 # These cases are too large to keep in the repository, so the model's make
 # target writes them before a run.
 GENERATED = ("grid3x5_8", "grid3x5_10", "grid8x8_8", "grid8x8_10", "crossing_orders", "workload_grid", "wide8192",
-             "stall_crossing", "stall_piece10")
+             "stall_crossing", "stall_piece10", "stall_piece10_mid", "stall_words10")
 
 # CONTEXT REGISTERS
 FRAME_SIZE = 0x00
@@ -309,8 +359,10 @@ def build_case(name):
         extreme = spec.pop("extreme", False)
         variance_edge = spec.pop("variance_edge", False)
         segment_order = spec.pop("segment_order", None)
+        word_order = spec.pop("word_order", None)
         frame = Frame(seed + n, serial=n, **spec)
         frame.segment_order = segment_order
+        frame.word_order = word_order
         if extreme:
             apply_extremes(frame, spec["cdef_bits"])
         if variance_edge:
@@ -328,7 +380,7 @@ def write_case(out_dir, name):
     files["meta"].append(f"{len(frames):08x}")
     for frame in frames:
         apb = [f"{address:03x}{data:08x}" for address, data in context_writes(frame)]
-        flits = [f"{flit:048x}" for segment in ordered_segments(frame) for flit in segments.segment_flits(segment)]
+        flits = [f"{flit:048x}" for flit in frame_flits(frame)]
         tdn = [f"{event:02x}" for event in tile_events(frame, frame.order)]
         exp = [f"{address:010x}{data:032x}{mask:04x}" for address, data, mask in segments.expected_lines(frame)]
         files["meta"] += [f"{len(apb):08x}", f"{len(flits):08x}", f"{len(tdn):08x}",

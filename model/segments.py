@@ -365,8 +365,13 @@ def flit_header(kind, stream, segment, last, addr):
             | (segment.field << 16) | (last << 15) | addr)
 
 
-def segment_flits(segment):
+def segment_flits(segment, arrange=None):
+    """The segment's flits. arrange, if given, returns the words in another
+    sending order; the last of them carries last, as the sender contract
+    allows any order of a segment's words."""
     words = segment_words(segment)
+    if arrange is not None:
+        words = arrange(words)
     flits = []
     for n, (kind, addr, payload) in enumerate(words):
         last = 1 if n == len(words) - 1 else 0

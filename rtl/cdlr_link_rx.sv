@@ -437,9 +437,10 @@ module cdlr_link_rx
   // MEMORY PORTS
   // Readers always win. A write to a memory that is read in this cycle waits
   // in the write register. On u_prm the slot-start read of the sequencer
-  // comes first, then the output transposer's write or read, then the link;
-  // the transposer holds its reads back while a link write to u_prm waits,
-  // from the clock after it reaches the head of the write queue.
+  // comes first, then the output transposer's write or read, then the link.
+  // A link write to u_prm that waits at the head of the write queue raises
+  // out_prm_yield a clock later, and the transposer holds its reads back for
+  // it once it has lost the port six times in a row (cdlr_out, YIELD_WAIT).
   assign out_prm_grant = out_prm_req && !seq_rd_en[MEM_PRM];
 
   // The yield is registered: formed in the same clock, the write queue's

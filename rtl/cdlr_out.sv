@@ -811,6 +811,17 @@ module cdlr_out
   // row registers: the first word of a row is read only while the hold
   // registers are empty, so the row before it has moved on by the time that
   // word lands, and a row takes four clocks of the port.
+  //
+  // A link write to u_prm that waits (prm_yield) takes the port in a clock in
+  // which the transposer does not ask for it. A 10-bit drain leaves such a
+  // clock in every row, as a row takes five clocks at the port and four
+  // reads, so the write costs the drain nothing. The reads hold back for it
+  // only after it has lost the port YIELD_WAIT times in a row, which bounds
+  // the link's wait where the drain uses every clock (8 bits) to one row and
+  // costs that drain one clock a write.
+  localparam int YIELD_WAIT = 6;
+  logic [2:0] yield_wait;         // clocks the waiting link write has lost the port
+  logic yield_due;
   logic [1:0] read_word;
   logic read_live;
   logic read_request;
@@ -850,8 +861,8 @@ module cdlr_out
   assign read_final = read_row == row_count - 5'd1;
   assign land_final = land_row == row_count - 5'd1;
   assign read_live = drain_active && !reads_done && (read_word != 2'd0 || !hold_valid);
-  // A link write that waits for u_prm goes ahead of the reads.
-  assign read_request = !write_request && !prm_yield && read_live && |row_columns[4 * read_word +: 4];
+  assign yield_due = yield_wait == 3'(YIELD_WAIT);
+  assign read_request = !write_request && !(prm_yield && yield_due) && read_live && |row_columns[4 * read_word +: 4];
   assign read_skip = read_live && !(|row_columns[4 * read_word +: 4]);
   assign read_step = (read_request && prm_grant) || read_skip;
   assign row_move = row_words[2] && row_addr_ok && (!hold_valid || take_row);
@@ -872,7 +883,13 @@ module cdlr_out
       row_addr_ok <= 1'b0;
       row_addr_step <= 1'b0;
       hold_valid <= 1'b0;
+      yield_wait <= '0;
     end else begin
+      if (!prm_yield || !prm_req) begin
+        yield_wait <= '0;
+      end else if (!yield_due) begin
+        yield_wait <= yield_wait + 3'd1;
+      end
       read_pending <= read_request && prm_grant;
       skip_pending <= read_skip;
       row_words <= (row_move ? 3'd0 : row_words) + 3'(read_pending) + 3'(skip_pending);

@@ -2038,7 +2038,8 @@ module cdlr_tb;
     end else if (test_name == "wide8192") begin
       case_name = "wide8192";
       tdn_mode = TDN_START;
-    end else if (test_name == "stall_crossing" || test_name == "stall_piece10") begin
+    end else if (test_name == "stall_crossing" || test_name == "stall_piece10" ||
+             test_name == "stall_piece10_mid" || test_name == "stall_words10") begin
       case_name = test_name;
       tdn_mode = TDN_START;
       u_memory.b_latency_min = 20;
@@ -2102,7 +2103,8 @@ module cdlr_tb;
       run_errors_grid();
     else if (test_name == "workload_grid")
       run_workload_grid(1'b1);
-    else if (test_name == "stall_crossing" || test_name == "stall_piece10")
+    else if (test_name == "stall_crossing" || test_name == "stall_piece10" ||
+             test_name == "stall_piece10_mid" || test_name == "stall_words10")
       run_workload_grid(1'b0);
     else if (test_name == "rst_core" || test_name == "rst_wskid")
       run_rst_core();

@@ -15,8 +15,11 @@ bench-grid: model-cases
 # (wide8192), a W beat that waits inside the block when the core reset
 # begins (rst_wskid), and the stall bound H3 of a crossing behind a V V
 # piece (stall_crossing) and of 10-bit pieces behind full vertical segments
-# (stall_piece10). CI runs them beside sign-off's bench.
-EXTRA_RUNS := +test=wide8192 +test=rst_wskid +test=stall_crossing +test=stall_piece10
+# (stall_piece10), the latter also with each segment's parameter words sent
+# after its first 80 other words (stall_piece10_mid) and with its words in a
+# drawn order (stall_words10). CI runs them beside sign-off's bench.
+EXTRA_RUNS := +test=wide8192 +test=rst_wskid +test=stall_crossing +test=stall_piece10 +test=stall_piece10_mid \
+	+test=stall_words10
 
 bench-extra: model-cases
 	BENCH_OUT=build/bench_extra BENCH_JOBS=4 tests/bench/run_bench.sh $(EXTRA_RUNS)

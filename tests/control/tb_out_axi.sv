@@ -54,6 +54,11 @@ module tb_out_axi;
   int prm_writes = 0;
   int prm_reads = 0;
   int prm_waits = 0;
+  localparam int YIELD_READS = 7;
+  logic link_wait = 0;
+  logic link_next;
+  int link_reads = 0;
+  int link_writes = 0;
 
   assign prm_grant = prm_req && !steal;
 
@@ -74,11 +79,30 @@ module tb_out_axi;
       else prm_reads++;
     end
     if (prm_req && steal) prm_waits++;
-    if (prm_yield && prm_req && !prm_we)
-      fail("transposer read of u_prm while a link write waits for it");
+    // LINK WRITES
+    // A link write to u_prm comes in about one clock of twenty and takes the
+    // port in a clock that neither the transposer nor the slot-start read
+    // takes. prm_yield follows it a clock late, as cdlr_link_rx registers it.
+    // The transposer's reads may go ahead of a waiting write YIELD_READS
+    // times at most (its YIELD_WAIT losses and the clock before the yield)
+    // before the transposer leaves the port free, to the write or to a
+    // slot-start read that comes first.
+    link_next = link_wait;
+    if (!prm_req)
+      link_reads = 0;
+    if (link_wait && !prm_req && !steal) begin
+      link_next = 0;
+      link_writes++;
+    end else if (link_wait && prm_grant && !prm_we) begin
+      link_reads++;
+      if (link_reads > YIELD_READS)
+        fail($sformatf("%0d transposer reads of u_prm went ahead of a waiting link write", link_reads));
+    end
+    if (!link_next && $urandom_range(19) == 0)
+      link_next = 1;
     #1;
-    // A link write waits for u_prm in about one clock of twenty.
-    prm_yield = $urandom_range(19) == 0;
+    prm_yield = link_wait;
+    link_wait = link_next;
     if (steal_left > 1) begin
       steal_left--;
       steal_addr = steal_addr + 8'd1;
@@ -554,8 +578,8 @@ module tb_out_axi;
     if (seg_count - segments_before != 7) fail($sformatf("%s: %0d segments written, expected 7", name,
                                                          seg_count - segments_before));
     check_bursts = 0;
-    $display("%s: %0d bursts as the model gives them, %0d u_prm writes, %0d reads, %0d waits", name,
-             bursts_matched, prm_writes, prm_reads, prm_waits);
+    $display("%s: %0d bursts as the model gives them, %0d u_prm writes, %0d reads, %0d waits, %0d link writes",
+             name, bursts_matched, prm_writes, prm_reads, prm_waits, link_writes);
   endtask
 
   int lines_sent;
