@@ -280,6 +280,7 @@ module cdlr_seq
   // after every change of the front's job.
   logic [3:0][1:0]  front_order;
   logic [3:0][1:0]  front_plane;
+  logic [3:0]       front_chroma;     // front_plane != 0, kept in a register of its own
   logic [3:0][2:0]  front_job;
   logic [3:0]       front_match;
   logic [3:0]       front_match_slot;
@@ -317,20 +318,32 @@ module cdlr_seq
       if (rst) begin
         front_order[f] <= 2'd0;
         front_plane[f] <= 2'd0;
+        front_chroma[f] <= 1'b0;
         front_job[f] <= 3'd0;
       end else if (front_next[f]) begin
         front_job[f] <= front_job[f] + 3'd1;
         if (front_plane[f] == 2'd2) begin
           front_plane[f] <= 2'd0;
+          front_chroma[f] <= 1'b0;
           front_order[f] <= front_order[f] + 2'd1;
         end else begin
           front_plane[f] <= front_plane[f] + 2'd1;
+          front_chroma[f] <= 1'b1;
         end
       end
     end
 
+    // The chroma flag fans out to the CDEF front's plane geometry, which in
+    // run P22's placement started 16 of the 100 worst SS paths from
+    // front_plane through a decode and its buffer tree.
+    always_ff @(posedge clk) begin
+      if (reset_seen && !rst) begin
+        a_front_chroma: assert (front_chroma[f] == (front_plane[f] != 2'd0));
+      end
+    end
+
     // Job registers
-    assign geometry = {front_match_slot[f], front_plane[f] != 2'd0};
+    assign geometry = {front_match_slot[f], front_chroma[f]};
 
     always_ff @(posedge gclk) begin
       if (rst) begin
@@ -492,6 +505,7 @@ module cdlr_seq
     .job_valid       (front_valid[CDEF_F]),
     .job_slot        (cdef_slot),
     .job_plane       (front_plane[CDEF_F]),
+    .job_chroma      (front_chroma[CDEF_F]),
     .job_lines       (front_cdef_lines[CDEF_F]),
     .job_out_lines   (front_lines[CDEF_F]),
     .job_context_begin(front_context_begin[CDEF_F]),

@@ -11,6 +11,7 @@ module cdlr_seq_cdef
   input  logic                               job_valid,
   input  logic                               job_slot,
   input  logic [1:0]                         job_plane,
+  input  logic                               job_chroma,       // job_plane != 0, from a register
   input  logic [6:0]                         job_lines,        // CDEF lines, context lines included
   input  logic [6:0]                         job_out_lines,
   input  logic [1:0]                         job_context_begin,
@@ -79,7 +80,7 @@ module cdlr_seq_cdef
   logic       cross_line;             // the current line is a crossing row
   logic [4:0] base;                   // window column of position 0: 0 on crossing rows, else 6
 
-  assign chroma = (job_plane != 2'd0);
+  assign chroma = job_chroma;
 
   // BAND ROW FETCH
   // A band row is fetched into the staging row and pushed into the five-row window when the line

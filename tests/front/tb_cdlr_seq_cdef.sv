@@ -83,6 +83,7 @@ module tb_cdlr_seq_cdef;
     .job_valid        (job_valid),
     .job_slot         (1'b0),
     .job_plane        (job_plane),
+    .job_chroma       (job_plane != 2'd0),
     .job_lines        (job_lines),
     .job_out_lines    (job_out_lines),
     .job_context_begin(job_context_begin),
