@@ -60,16 +60,27 @@ proc ct_buffer {name master x y input} {
 # for taps (the children of the last level of nodes) drive the wire to the
 # tree builder's first buffer at the centroid of the tap's sinks, which the
 # builder adds in any case. Returns the tap nets and the node nets.
+# A wire to a child node longer than node_repeat_span um gets a repeater
+# halfway. In run P22 the 180 um wire from the centre to the northeast
+# node, routed on M5 and M6, took 78.8 ps with 238 ps of slew at its end,
+# the largest share of the 425.9 ps insertion after routing.
 proc ct_build {plan node_master tap_master input path} {
     lassign $plan x y children
     set taps {}
     set nodes {}
     set index 0
+    set span [expr {$::node_repeat_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
     foreach child $children {
         set grandchildren [lindex $child 2]
         if {[llength $grandchildren]} {
             set net [ct_buffer node${path}_$index $node_master $x $y $input]
             lappend nodes $net
+            lassign $child child_x child_y
+            if {abs($child_x - $x) + abs($child_y - $y) > $span} {
+                set net [ct_buffer repeat${path}_$index $node_master \
+                    [expr {($x + $child_x) / 2}] [expr {($y + $child_y) / 2}] $net]
+                lappend nodes $net
+            }
             lassign [ct_build $child $node_master $tap_master $net ${path}_$index] child_taps child_nodes
             lappend taps {*}$child_taps
             lappend nodes {*}$child_nodes

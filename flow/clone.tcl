@@ -80,7 +80,7 @@ set steering_classes {
         u_seq.issue_* u_seq.g_lane*.issue_*
     }
     slot_select {
-        u_seq.front_slot* u_seq.front_plane* u_seq.cdef_slot_copy* u_seq.out_slot_copy*
+        u_seq.front_slot* u_seq.front_plane* u_seq.front_chroma* u_seq.cdef_slot_copy* u_seq.out_slot_copy*
     }
     ab_read {
         u_seq.rd_base* u_seq.rd_edge* u_seq.rd_line0* u_seq.rd_line1*

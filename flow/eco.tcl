@@ -80,14 +80,13 @@ print_slack [format "after repairing slew and capacitance at %d cells" $repaired
 # An SLVT cell has the outline and pins of its LVT twin, so a swap leaves
 # the routed wires as they are. In run P10 the worst routed SS path ran from
 # u_seq.issue_entry[4]_reg through a chain of nine OA221 cells into lane
-# stage s00, with no hold buffer on it. The margin covers the drift of the
-# ECO's routing (+0.1 ps here, -1.9 ps in sign-off in run P15).
-# The swaps run only when an SS endpoint lies within the margin. When
+# stage s00, with no hold buffer on it. The margin is eco_setup_margin
+# (settings.tcl). The swaps run only when an SS endpoint lies within the margin. When
 # repair_timing found nothing to repair (RSZ-0098, on P20's first routed
 # database read without wire parasitics), the first insert_buffer below
 # stopped with signal 11 in the global router's addDirtyNet; a session
 # without that call inserted the same buffer.
-set setup_margin 10.0
+set setup_margin $eco_setup_margin
 proc swap_vt {label} {
     global setup_margin
     if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] >= $setup_margin} {

@@ -60,7 +60,7 @@ puts [lindex $lines end]
 # where the ECO's edit session, on its estimates for the new wires, read
 # +10.3 ps; that path ends in three hold buffers. The margin is the edit
 # session's.
-set setup_margin 10.0
+set setup_margin $eco_setup_margin
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]

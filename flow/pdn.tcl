@@ -10,10 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 reach M5 and M6 straps, which climb through M7 to the
 # M8 and M9 mesh. The block's supply pins are the M9 straps.
+# The M5 straps lie 2.7 um apart. At 5.4 um, run P22's final database
+# dropped 2.11% on VSS in sign-off's ir check, at four BUFx16f clock
+# buffers side by side on two rows, whose current runs along the 18 nm
+# rails to the next strap. The same database with its grid drawn again at
+# 2.7 um dropped 1.33% in the same check's script (1.25% with the M6 straps
+# at 2.7 um as well).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0

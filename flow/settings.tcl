@@ -28,6 +28,13 @@ set supply_pin_layer M9
 # of the clock. Farther off, the misses are long RTL paths, and at about
 # 200,000 cells an unbounded repair_timing does not end within a run.
 set setup_repair_window -150
+# Threshold-voltage swaps on the routed database (ECO and mend) lift SS setup
+# to this margin. Requirement 5 measures each lane stage's worst path from
+# the block's worst path, and on run P22's final database (+10.0 ps after
+# the swaps to 10 ps) three stages lay 156 to 162 ps from it. The margin
+# also covers the drift of the ECO's routing (+0.1 ps in run P10, -1.9 ps
+# in run P15, -15.9 ps in run P22 before the mend).
+set eco_setup_margin 30.0
 
 # ROUTING
 # Memory in detailed routing follows the worker size, not the thread
@@ -43,6 +50,7 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_spacing 150                 ;# um between trunk buffers
 set node_buffer BUFx16f_ASAP7_75t_SL
 set tap_levels 4                      ;# four branches a level, 256 taps
+set node_repeat_span 80               ;# um of wire to a child node without a repeater
 set tap_buffer BUFx16f_ASAP7_75t_SL   ;# drives its gates directly
 set clock_buffer BUFx16f_ASAP7_75t_SL ;# free-register groups, pclk tree, padding
 set clock_gate ICGx5_ASAP7_75t_SL
