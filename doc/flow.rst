@@ -259,7 +259,7 @@ Power grid
    * - M5
      - vertical straps
      - 0.12
-     - 5.4
+     - 2.7
    * - M5 over the macros
      - straps on the fakeram M4 supply rails
      - 0.12
@@ -280,6 +280,15 @@ Power grid
      - vertical mesh, the block's supply pins
      - 1.6
      - 21.6
+
+The M5 straps were 5.4 um apart up to run P22. On P22's final database
+sign-off's ir check read 2.11% on VSS (1.65% on VDD) against 2%, at four
+BUFx16f tap buffers side by side on two rows beside a row end, whose
+current runs along the 18 nm rails to the next strap. A probe outside the
+tree drew that database's grid again and ran the check's script on it
+once more: 1.33% on VSS and 1.25% on VDD with M5 at 2.7 um, 1.60% on VSS
+at 3.6 um, and 1.25% on VSS with M6 at 2.7 um as well. The strap pairs cover
+about 12% of M5 at 2.7 um.
 
 Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
 M9 0.114 um, because pdngen's default arrays break the layout rules there.
@@ -561,8 +570,11 @@ Clock wires
 The platform estimates clock wires at 51 ohm/um. The global router applies
 the clock layer range (``clock_layers``, M6 and M7) to clock nets that
 reach no register pin, so every clock net between two buffers (trunk, tap
-tree and the builder's upper levels) is routed there. No routed run has
-used this setting yet. The stage and
+tree and the builder's upper levels) should be routed there. On P22's
+first routed database they were not: the trunk's last net ran 98.7 of its
+104 um on M5, the net to the northeast node 77 of 180 um, and the global
+router's guides of those nets lie on M5 as well. Why the router left the
+range was not traced. The stage and
 ``scripts/clock_report.tcl`` therefore estimate clock wires with
 ``set_wire_rc -clock -layers {M6 M7}``, about 12 ohm/um and 0.16 fF/um.
 Leaf nets are short and load-dominated, so their real layer matters little.
@@ -631,7 +643,11 @@ give 256 taps of 12 or 13 sinks, about 29 fF of pins and 15 fF of wire on
 each tap buffer. A node lies at the centre of its four children's box. It
 holds four buffers side by side, one for each child, so that each drives
 one arm (about 130 um from the centre, then 65, 32 and 16 um). The tap
-buffers stand beside the last nodes and drive their gates directly.
+buffers stand beside the last nodes and drive their gates directly. An arm
+to a child node longer than ``node_repeat_span`` (80 um) has a BUFx16f
+repeater halfway: in P22 the 180 um arm from the centre to the northeast
+node took 78.8 ps with 238 ps of slew at its end, extracted, on the path to
+the latest register (425.9 ps).
 
 * Every trunk, node and tap buffer is BUFx16f (SLVT). On P14's tree the
   swap of the BUFx24 nodes and taps to BUFx16f brought every tap's output
@@ -819,9 +835,12 @@ SPEF.
   BUFx2 in front of its own pin, in up to six rounds, as long
   as its setup slack is at least 40 ps. The endpoints left are listed in the
   log.
-* SS setup misses are given to ``repair_timing`` with threshold-voltage
-  swaps only. An SLVT cell has the outline and pins of its LVT twin, so its
-  wires stay valid.
+* SS setup below ``eco_setup_margin`` (30 ps) is given to ``repair_timing``
+  with threshold-voltage swaps only. An SLVT cell has the outline and pins
+  of its LVT twin, so its wires stay valid. Up to P22 the margin was 10 ps;
+  the ECO's routing then drifted -15.9 ps, and three lane stages lay 156
+  to 162 ps from the block's worst path (+10.0 ps), against requirement
+  5's 150 ps, on P22's final database.
 * Only the new cells are legalized, the wires of every net whose pins
   changed are removed, pin access is found again, and the design is routed
   globally again with the global routing stage's layer adjustments, because
@@ -861,7 +880,7 @@ corner and names each net whose extracted wires miss a load pin, from
 OpenSTA's annotation report (a driver without loads, such as an unread SRAM
 output, is left). ``flow/eco_mend.tcl`` reads that SPEF, removes those
 nets' wires, routes the design globally again, makes threshold-voltage swaps
-where SS setup lies within the 10 ps margin (and stops on an outline change
+where SS setup lies within ``eco_setup_margin`` (and stops on an outline change
 or on hold below zero), and runs the detailed router, which routes only the
 nets without wires in its first pass. ``mend_plan.rpt`` and ``mend.rpt``
 give the slack before and after the swaps, the nets routed again and the

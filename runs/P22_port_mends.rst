@@ -253,8 +253,9 @@ Sign-off's second whole run and the own checks
 (in the second checkout, moved to ``1f5a182``, whose ``signoff/pending``
 no longer holds the rows of P20's scan reorder defect), and
 ``signoff run signoff/cdlr.toml -j 12 --record`` started at 12:02 beside
-the project's own checks. The checks that had ended when this record was
-written (elapsed seconds)::
+the project's own checks. The machine session ended during the run, after
+its corners check, and ended the run with it. The checks that had ended
+(elapsed seconds)::
 
    PASS  lock 0, size 48, design 82, structure 104, bench 182 (16 of 16),
          coverage 403, equiv 435 (6 of 6), mutants 898, gatesim 1430
@@ -269,10 +270,11 @@ FF (``u_seq.u_rlb.line_row[2889]_reg/SI``), in both modes. The lvs and
 parasitics checks pass every item, so the mend closed the open net, and
 the slack check passes, so it closed the setup miss. The exceptions,
 constrained, clocks, sdc, ir, macros, routing, goals and record checks
-had not ended; in the first whole run exceptions, constrained, clocks, sdc
+never ran; in the first whole run exceptions, constrained, clocks, sdc
 and macros passed and ir failed on VSS (2.11%), and the mend does not
-change the grid. The run's verdict is therefore not known here, and
-``runs/signoff.csv`` was not renewed.
+change the grid. The run has no verdict, and ``runs/signoff.csv`` was not
+renewed. The next layout (P23) takes the RTL and flow changes that
+followed, so this run was not started again.
 
 The own checks (``make -k check-slvt check-outline check-clock
 check-clock-routed check-cloning routed-reports xcheck check-scan`` on the

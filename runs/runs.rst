@@ -621,7 +621,7 @@ own.
      - :doc:`P21_scan_fix`
    * - P22
      - ``6b8f423`` (the RTL with the port mends, outline of ``6bf65f7``), from synthesis; ECO routing from ``5e1082b``; mend stage ``391937a``
-     - detailed routing, no violation after 4 passes (75.6 minutes); ECO edit session (4,842 pin buffers) and its routing session, no violation after 5 passes (55.4 minutes, no DRT-1231); sign-off's first whole run: one open clock net, SS setup -5.6 ps, VSS drop 2.11%; mend: the net routed again, 4 swaps, 0 violations; sign-off's second whole run: see the record
+     - detailed routing, no violation after 4 passes (75.6 minutes); ECO edit session (4,842 pin buffers) and its routing session, no violation after 5 passes (55.4 minutes, no DRT-1231); sign-off's first whole run: one open clock net, SS setup -5.6 ps, VSS drop 2.11%; mend: the net routed again, 4 swaps, 0 violations; sign-off's second whole run ended by the end of a machine session after 20 passing checks, without ir, routing, clocks and six others
      - +6.2 placed; +0.02 after global routing's repair (-40.99 before it); -29.5 extracted after routing; +10.3 in the ECO's edit session; -5.6 by sign-off on the first final database; +10.0 in the mend (extracted)
      - 0 placed; -160.3 extracted after routing; -5.6 by sign-off on the first final database; 0 in the mend
      - -12.95 at global routing; FF -57.1 extracted after routing; FF +9.8 in the ECO's edit session; FF +5.3 extracted after the ECO's routing
