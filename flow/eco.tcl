@@ -53,7 +53,9 @@ print_slack [format "after removing %d hold buffers" [llength $eco_removals]]
 # In run P15 sign-off read 11 pins up to 12 ps over the slow corner's slew
 # limit that this session's parasitics put just inside it, so the repair
 # keeps a margin. Resized and new cells are released for legalization, and
-# every net on them is routed again.
+# every net on them, clock nets included, is routed again. In run P22 the
+# repair resized a flop on a leaf clock net whose wires were kept, and the
+# new cell's clock pin was left open.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -68,7 +70,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             lappend touched [$net getName]
         }
     }

@@ -137,9 +137,9 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 4 of 4 (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`; each failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim passes 24 of 24 items on P22's mended final netlist, and equiv and rtl pass every item there; on P20's final netlist of the frozen RTL gatesim failed `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures); sign-off's second whole run on P22 (`391937a`'s flow) | met on RTL and on P22's final netlist |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 6 of 6 at `a2d54b6` (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`, `stall_piece10_mid`, `stall_words10`; each but `stall_words10` failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim passes 24 of 24 items on P22's mended final netlist, and equiv and rtl pass every item there; on P20's final netlist of the frozen RTL gatesim failed `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures); sign-off's second whole run on P22 (`391937a`'s flow) | met on RTL and on P22's final netlist |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
-| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, and `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, where the RTL before the mends gave 556 for those crossings and 209 for those pieces | CI runs of `6bf65f7` and `ebca2b9` (sign-off's bench and `make bench-extra`, same figures); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures) | met |
+| one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, and `stall_piece10_mid` (parameter words in the middle of each segment) 58, 157 and 191, where the RTL before the mends gave 556 for those crossings and 209 and 208 for those pieces; `workload_grid` and the stall runs give the same figures at `a2d54b6` (the 30 bench, extra and grid runs, outside CI) | CI runs of `6bf65f7` and `ebca2b9` (sign-off's bench and `make bench-extra`, same figures); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures) | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
 | about 160,000 cells (locked ceiling 320,000, which sign-off takes 1.5 times, 480,000, buffers and ties aside) | 210,186 synthesized, the RTL with the port mends (P22 at `6b8f423`; 210,497 at `17967c5`, the second direction core adding most of the 12,961 over the frozen RTL); sign-off's size check passes at `17967c5` (2.1049e+05 by its count); 197,536 synthesized on the frozen RTL, where sign-off's size check passes with 197,503 logic cells by its count; P10b: 1.605e+05 by sign-off's count | P22 at `6b8f423` and `17967c5` (synthesis, `--only size`); P20 at `3c196ef` (synthesis, and `signoff run --only design,bench,coverage,mutants,size` on it); P10b at `53cfd40` | within the ceiling |
 | coverage 90% of lines and branches | 100% lines, 99.54% branches on the RTL with the port mends (sign-off's coverage check passes); 99.95% and 99.46% on the frozen RTL | CI runs of `6bf65f7` and `ebca2b9`; P20 at `3c196ef` | met |
@@ -213,12 +213,14 @@ of the project's own checks stand there under keys without a colon.
   to SDFHx2) and kept that net's wires, because it removes the wires of
   signal nets only, so the new CLK pin was left open; sign-off's lvs and
   parasitics checks found it, which the flow's own routing checks do not.
-  The defect in `flow/eco.tcl` is not mended, so that `make` rebuilds P22's
-  layout. The mend stage (`391937a`, `make eco`) extracts the ECO's routed
+  The edit session now removes the wires of the clock nets of resized
+  cells as well; P22 ran the ECO before that change, at `5e1082b`'s flow.
+  The mend stage (`391937a`, `make eco`) extracts the ECO's routed
   database, routes every net whose extracted wires miss a pin again and
-  swaps threshold voltages where SS setup lies within 10 ps: on P22 it
-  routed that net again and took SS setup from -5.6 ps (the edit session
-  had read +10.3 ps) to +10.0 ps with four swaps, hold unchanged.
+  swaps threshold voltages where SS setup lies within its margin (10 ps
+  then, 30 ps now): on P22 it routed that net again and took SS setup from
+  -5.6 ps (the edit session had read +10.3 ps) to +10.0 ps with four swaps,
+  hold unchanged.
 * **Static IR drop** (requirement: 2% a rail). On P22's final database
   sign-off's ir check reads 2.11% (14.8 mV) on VSS and 1.65% on VDD, so the
   check fails and stands in `signoff/pending`. The worst points are four
@@ -350,7 +352,17 @@ of the project's own checks stand there under keys without a colon.
   behind V V pieces) and `stall_piece10` (10-bit pieces ending in a full tile
   behind full vertical segments) hold the orders that broke H3 before the
   direction search's second core and the transposer's early reads: crossings
-  at 157 clocks (556 before), pieces at 161 and 175 (209 before). A piece
+  at 157 clocks (556 before), pieces at 161 and 175 (209 before).
+  `stall_piece10_mid` sends each segment's parameter words after its first
+  80 other words, on a link that alternates vertical segments of one stream
+  and pieces of the other; its pieces end 191 clocks after the segment
+  ahead, against 208 before the transposer gave a waiting `u_prm` write
+  only the drain's free clock (`29fe5ca`). `stall_words10` draws each
+  segment's word order (191 before and after). At 10 bits the drain of a
+  piece's last tile leaves one clock of the bound of 192; probes outside the
+  tree with the parameter words after 40, 100 and 120 words and with four
+  other drawn orders gave 191 each, and 8-bit pieces with the parameter
+  words after 80 words 180. A piece
   right after a crossing does not occur in these runs; the 183 clocks of
   `248ad20` are the last figure of that order, from a run that failed on a
   segment that was not held.
@@ -389,7 +401,8 @@ the machine lacks. It runs:
   against `flow/settings.tcl`),
 * `make early`: `signoff run --early` on the globally placed database,
 * `make bench-extra`: the bench runs `wide8192`, `rst_wskid`,
-  `stall_crossing` and `stall_piece10`, which sign-off's bench leaves out.
+  `stall_crossing`, `stall_piece10`, `stall_piece10_mid` and
+  `stall_words10`, which sign-off's bench leaves out.
 
 At about 200,000 cells CI took 58 minutes at the landing before P6, far
 more than the 20 minutes that CI aims at; at P6's 160,264 cells synthesis
