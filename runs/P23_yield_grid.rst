@@ -1,0 +1,80 @@
+P23: the transposer's yield, the chroma flag and the flow changes for IR, clock and balance
+============================================================================================
+
+P23 takes the RTL of ``a2d54b6`` (the transposer gives a waiting ``u_prm``
+link write the drain's free clock, and each front's chroma flag is a
+register of its own) and the flow of ``7228ceb`` (M5 straps every 2.7 um,
+repeaters on clock-tree arms longer than 80 um, threshold-voltage swaps to
+30 ps in the ECO and the mend, ``front_chroma`` in the cloning stage's
+slot-select class) by ``make signoff SIGNOFF_JOBS=8`` in an empty build
+folder of its own, 8 threads. The checkout moved to ``215f5e8`` during
+the placement stages, before the ECO: only ``flow/eco.tcl`` among the
+stage inputs changed (the edit session also removes the wires of clock
+nets on resized cells).
+
+Stage times (wall clock, from the databases' times; CI ran beside the
+placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - minutes
+   * - synthesis (started 15:07)
+     - 15:18
+     - 11
+   * - floorplan, scan flops, power grid
+     - 15:25
+     - 4
+   * - global placement
+     - 15:30
+     - 5
+   * - electrical repair
+     - 15:40
+     - 10
+   * - setup repair, detailed placement
+     - 16:07
+     - 27
+   * - scan stitching, cloning
+     - 16:12
+     - 5
+   * - clock tree
+     - 16:31
+     - 19
+
+Synthesis and placement
+-----------------------
+
+* Synthesis: 210,627 cells (P22: 210,186), 39,060.6 um² with the macros;
+  the floorplan starts at 53.04% in the 827-row outline.
+* After electrical repair: -472.9 ps at SS, worst from
+  ``u_out.fill_count[0]`` through the transposer's write request and the
+  ``u_prm`` grant into ``u_prm``'s write data, over five wire buffers
+  (``report_checks`` on ``3_2_repair.odb`` outside the make); P22 read
+  -240.3 ps there, worst at ``u_out.line_ready``.
+* Setup repair: +9.88 ps after its first pass, +10.24 ps at its end.
+  ``flow/report.tcl`` on ``3_4_place.odb`` (outside the make, placement
+  estimates, ideal clocks): worst SS setup +2.8 ps, TNS 0; stage balance
+  11 of 24 unit stages within 150 ps (P22: 11).
+* Cloning (``reports/cloning.rpt``): worst SS slack -28.5 ps before and
+  after, 2 registers into 9 clones. ``scripts/check_cloning.py`` fails on
+  ``u_seq.front_plane[4]_reg`` (the output front's plane, bit 0; fanout 4,
+  3 of the 100 worst SS paths). No path of the 100 starts at
+  ``front_plane[1]`` or at the new ``front_chroma`` (P22: 16 from
+  ``front_plane[1]``; P20: 5 from ``u_cdef.s01_damping[1]``). The reset
+  register ``u_rst.core_rst`` starts 25 of them.
+
+Clock tree
+----------
+
+The tree stage took 19 minutes: a trunk of 3 buffers to the centre at
+(201.7, 106.3) um, 94 nodes (84 and 10 repeaters) and 256 taps of 14 to 15
+sinks, and 3,210 hold buffers (P22: 3,095); after its repairs setup +0.04
+ps and hold +9.37 ps. ``scripts/clock_report.tcl`` on ``4_3_cts.odb``
+(placement estimates, outside the make): ``clk`` 39,997 sinks, insertion
+375.3 ps at ``u_link.write_entry[250]_reg/CLK``, skew 63.2 ps, SRAM clock
+pins 312.0 to 327.7 ps; ``pclk`` 181.3 and 19.2 ps. P22's tree without
+the repeaters read 363.3 and 64.1 ps on the same estimate; the estimate
+takes every clock wire on M6 and M7, where the repeaters only add a
+buffer's delay.

@@ -18,61 +18,40 @@ are recorded in `runs/`.
 ![First routed layout of run P22 (the RTL with the port mends, make signoff at 6b8f423), before its ECO](runs/P22_route.png)
 
 The design is **not signed off**. The picture is run P22's first routed
-database of the RTL with the port mends (below), with no router violation
-after 4 passes, before its ECO (`flow/picture.py` on a DEF written from
-`5_2_route.odb`); its final database, filled, is `runs/P22_final.png`, and
-P20's of the frozen RTL is `runs/P20_route.png`. Run P15 was the
-first routed layout with horizontal edges and crossings: P14's placement and clock tree
-of `82757d5`, routed by the flow of `8ffdb85` with the ECO, fillers and GDS
-(`runs/P15_route.rst`). Detailed routing ended with 2 violations after 17
-passes, and sign-off's LVS, placement, grid and macros checks pass on it.
-The whole sign-off last ran on P10b of the earlier, vertical-only RTL
-(`runs/signoff.csv`), and the hand-off views were written from it by
-`make handoff`. Run P20 (`runs/P20_signoff.rst`) takes the frozen RTL by
-`make signoff` from an empty build folder: it routed globally with no
-overflow and in detail with no violation after four passes, the first
-routed layout of the project without a router violation; its ECO stage
-failed or was stopped three times (fixed in `90f4d17`, `4d6dd51` and
-`6a55aaf`), and `make signoff` went on from the ECO after each fix. On its
-final database sign-off's slack (setup +5.0 ps, hold +3.1 ps), electrical,
-parasitics, routing, clocks, DRC, LVS and 11 more checks pass, but the
-netlist is not the synthesised function: the clock tree stage's scan
-reorder had moved a shared buffer's input, so equiv and gatesim fail and
-power and ir cannot run. `c333d66` fixes the reorder; run P21
-(`runs/P21_scan_fix.rst`) takes it from the tree stage, whose netlist passes
-sign-off's equiv, rtl and gatesim checks; it routed without violation, but
-its ECO's routing session stopped on DRT-1231 (a flop's D pin without an
-access point), so it has no final database.
+database (`flow/picture.py` on a DEF written from `5_2_route.odb`); its
+final database, filled, is `runs/P22_final.png`.
 
-After P21 four defects at the ports were mended in the RTL, each with a
-bench run that fails on the RTL before its mend (`make bench-extra`):
-luma CDEF rows of the pieces of a frame 8192 wide were written as 0 (the
-plane extent along a band is now 14 bits; `wide8192`), a W beat waiting
-in the AXI master's skid register left the core reset's drain with its
-strobes (`rst_wskid`), a crossing held behind a V V piece stalled 556 clocks
-against H3's 244 (the direction search has a second core; `stall_crossing`),
-and 10-bit pieces ending in a full tile stalled 209 clocks against 192 (the
-transposer reads one row ahead; `stall_piece10`). `flow/stage_balance.py`
-now exits 1 while a stage lies outside 150 ps, so `make routed-reports` and
-`make signoff` fail on it. None of P20's or P21's figures below is of this
-RTL. Its synthesis grows the block by 12,961 cells, so the outline was
-declared again at 53% (`6bf65f7`), and its first placement showed a
-1,663 ps path through the transposer's new yield to link writes, which
-`6b8f423` registers. Run P22 (`runs/P22_port_mends.rst`) takes this RTL by
-`make signoff` from synthesis at `6b8f423`: placed at +6.2 ps, routed
-with no violation, and its ECO's routing session ended with no violation
-and no DRT-1231. Sign-off's first whole run on its final database found
-one open clock net (the ECO's slew repair resized a flop and kept the old
-wires of its clock net), SS setup -5.6 ps at one endpoint, and a static
-drop of 2.11% on VSS against 2%. The mend stage of `391937a` routes such
-nets again from the routed database's own extraction and swaps threshold
-voltages. On the mended final database sign-off's second whole run passes
-lvs, parasitics, slack (setup +10.0 ps at SS, hold +5.3 ps at FF), equiv,
-rtl, gatesim (24 of 24), drc, electrical, power and 11 more checks; its
-ir, routing, clocks and six other checks had not ended when this was
-written, and ir is expected to fail as in the first run (the grid is
-unchanged). The project's own clock, cloning and stage-balance checks
-fail on it (below).
+Status at this commit:
+
+* RTL: the frozen RTL of `581d96a` with the four port mends (plane extent
+  of 14 bits for frames 8192 wide, the AXI master's skid register in the
+  core reset's drain, a second direction-search core, the transposer's
+  reads a row ahead), the transposer's yield to a waiting `u_prm` link
+  write only after six lost clocks (`29fe5ca`), and a registered chroma
+  flag per sequencer front (`a2d54b6`). Each mend has a bench run that
+  fails on the RTL before it (`make bench-extra`, below), and the
+  stage-balance script fails while a stage lies outside 150 ps.
+* Layout: run P23 (`runs/P23_yield_grid.rst`) takes that RTL with the
+  flow of `7228ceb` (M5 supply straps every 2.7 um for the IR drop,
+  repeaters on clock-tree arms longer than 80 um, threshold-voltage swaps
+  to 30 ps of SS setup in the ECO and the mend) by `make signoff` from an
+  empty build folder. It had placed, built its clock tree and routed
+  globally with no overflow, and was in detailed routing, when this was
+  written; no figure of its routed database is in the table yet.
+* The last layout with a final database is P22 (`runs/P22_port_mends.rst`),
+  the RTL with the port mends before `29fe5ca` and `a2d54b6`. On its
+  mended final database sign-off's second whole run passed 20 checks
+  (slack, lvs, drc, equiv, gatesim and 15 more) before a machine session
+  ended it; its first whole run had failed ir on VSS (2.11%), where the
+  same database with its grid drawn again at the new pitch read 1.33%
+  (a probe outside the tree). The project's own clock, cloning and
+  stage-balance checks fail on P22.
+* The whole sign-off last ran to its end, with `--record`, on P10b of the
+  vertical-only RTL (`runs/signoff.csv`), where it failed; the hand-off
+  views were written from that run.
+
+Earlier layouts (P15 to P21, with the frozen RTL and before it) are in
+`runs/runs.rst` and their records.
 
 The RTL was frozen at `581d96a` before those mends (below). The changes
 since the freeze of `4c9ce86`:
