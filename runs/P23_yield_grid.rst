@@ -78,3 +78,15 @@ pins 312.0 to 327.7 ps; ``pclk`` 181.3 and 19.2 ps. P22's tree without
 the repeaters read 363.3 and 64.1 ps on the same estimate; the estimate
 takes every clock wire on M6 and M7, where the repeaters only add a
 buffer's delay.
+
+Global routing
+--------------
+
+Global routing ended with no overflow after 2 extra iterations, 2,142,136
+um (P22: 2,128,796 um; M5 at 12.6% of its resources after the denser
+straps, M7 at 1.8%), SS setup -48.79 ps and hold -20.57 ps before its
+repair, -3.48 ps (TNS -4.01 ps) and -20.57 ps after it; the stage took
+about 50 minutes. Of the 97 trunk, node and repeater nets of the clock
+tree, 5 have more M5 guides than M4 guides, that is M5 beyond their pins'
+via stacks (a script on ``5_1_grt.odb`` outside the make); P22's routed
+trunk and node nets ran long stretches on M5.
