@@ -90,3 +90,31 @@ about 50 minutes. Of the 97 trunk, node and repeater nets of the clock
 tree, 5 have more M5 guides than M4 guides, that is M5 beyond their pins'
 via stacks (a script on ``5_1_grt.odb`` outside the make); P22's routed
 trunk and node nets ran long stretches on M5.
+
+Detailed routing
+----------------
+
+The first routing session ended with no violation after 7 passes, every
+net routed and no antenna violation in the flow's check
+(``reports/route_passes.rpt``)::
+
+   pass offset mode violations minutes memory_gb
+   0 0 ALL 93252 35.5 23.3
+   1 0 DRC 11581 38.1 25.4
+   2 -1 DRC 207 6.3 25.4
+   3 -2 DRC 9 0.5 25.4
+   4 -3 DRC 1 0.1 25.4
+   5 -4 DRC 1 0.0 25.4
+   6 -5 DRC 0 0.3 25.4
+
+About 81 minutes in all (P22: 75.6 minutes, 85,906 after the first pass).
+``runs/P23_route.png`` is ``flow/picture.py`` on a DEF written from
+``5_2_route.odb`` outside the make.
+
+ECO
+---
+
+The plan read the first routed database with its extracted parasitics at
+setup SS -24.4 ps (TNS -159.4 ps, 19 failing endpoints), hold SS -11.0 ps
+and FF -39.7 ps (P22: -29.5, -28.6 and -57.1 ps). The edit session was
+running when this record was last written.

@@ -15,11 +15,11 @@ The specification, interface, unit notes, verification plan, flow and review
 table are in `doc/` (reStructuredText, start at `doc/index.rst`). Flow runs
 are recorded in `runs/`.
 
-![First routed layout of run P22 (the RTL with the port mends, make signoff at 6b8f423), before its ECO](runs/P22_route.png)
+![First routed layout of run P23 (make signoff at 7228ceb), before its ECO](runs/P23_route.png)
 
-The design is **not signed off**. The picture is run P22's first routed
-database (`flow/picture.py` on a DEF written from `5_2_route.odb`); its
-final database, filled, is `runs/P22_final.png`.
+The design is **not signed off**. The picture is run P23's first routed
+database (`flow/picture.py` on a DEF written from `5_2_route.odb`, outside
+the make); P22's final database, filled, is `runs/P22_final.png`.
 
 Status at this commit:
 
@@ -35,9 +35,10 @@ Status at this commit:
   flow of `7228ceb` (M5 supply straps every 2.7 um for the IR drop,
   repeaters on clock-tree arms longer than 80 um, threshold-voltage swaps
   to 30 ps of SS setup in the ECO and the mend) by `make signoff` from an
-  empty build folder. It had placed, built its clock tree and routed
-  globally with no overflow, and was in detailed routing, when this was
-  written; no figure of its routed database is in the table yet.
+  empty build folder. It placed at +2.8 ps, routed globally with no
+  overflow and in detail with no violation after 7 passes, and read SS
+  setup -24.4 ps and FF hold -39.7 ps extracted; its ECO was running when
+  this was written, so no sign-off figure of it is in the table yet.
 * The last layout with a final database is P22 (`runs/P22_port_mends.rst`),
   the RTL with the port mends before `29fe5ca` and `a2d54b6`. On its
   mended final database sign-off's second whole run passed 20 checks
