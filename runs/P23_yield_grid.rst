@@ -116,5 +116,46 @@ ECO
 
 The plan read the first routed database with its extracted parasitics at
 setup SS -24.4 ps (TNS -159.4 ps, 19 failing endpoints), hold SS -11.0 ps
-and FF -39.7 ps (P22: -29.5, -28.6 and -57.1 ps). The edit session was
-running when this record was last written.
+and FF -39.7 ps (P22: -29.5, -28.6 and -57.1 ps). The edit session
+(``reports/eco_edit.rpt`` and its log)::
+
+   after repairing slew and capacitance at 45 cells: setup SS -24.4 ps, hold SS -11.0 ps, hold FF -39.7 ps
+   after threshold-voltage swaps before hold repair: setup SS -1.4 ps, hold SS -11.0 ps, hold FF -39.7 ps
+   hold round 1: 2124 endpoints within 10 ps, 2124 buffers
+   ...
+   hold round 8: 0 endpoints within 10 ps, 0 buffers
+   after 2990 hold buffers at pins (0 of them taken out again): setup SS -1.4 ps, hold SS 25.1 ps, hold FF 10.0 ps
+   after threshold-voltage swaps behind the hold buffers: setup SS -1.4 ps, hold SS 25.1 ps, hold FF 10.0 ps
+
+The swaps to the new 30 ps margin took 198 endpoints below it, swapped
+437 cells and stopped at -1.4 ps (RSZ-0062) on ``u_prm.u_macro/wd_in[48]``:
+the path from the transposer's write request through the ``u_prm`` grant
+into the macro's write data, the path that led after electrical repair,
+where swaps alone do not reach. The margin's aim, the block's worst path
+closer to the lane stages, is therefore not met in the edit session, and
+the path is an estimate (fakeram timing views are typical only). The
+session removed the wires of 2,132 nets, clock nets of resized cells
+among them.
+
+ECO routing, mend and final stage
+---------------------------------
+
+The ECO's routing session removed the wires of 23,196 nets with a pin on a
+worker edge and ended with no violation after 4 passes, every net routed,
+no antenna violation in the flow's check (``reports/eco_route_passes.rpt``)::
+
+   pass offset mode violations minutes memory_gb
+   0 0 INCR 51187 17.6 25.4
+   1 0 DRC 12825 33.5 26.6
+   2 -1 DRC 199 6.0 26.6
+   3 -2 DRC 0 0.5 26.6
+
+The mend's plan extracted that database: setup SS +6.4 ps, hold SS +25.0
+ps and FF +5.2 ps, and no net whose wires miss a load pin (P22: one, the
+open clock net). The mend session made 11 threshold-voltage swaps, which
+left SS setup at +6.4 ps (below the 30 ps margin, the same path class),
+and had no net to route (``reports/mend.rpt``). The final stage wrote
+``final/cdlr.odb`` at 20:15; the views and sign-off's whole run followed
+in the same ``make signoff``, and ``signoff run --only ir`` was started
+beside them with its own output folder. None of them had ended when this
+record was last written.

@@ -36,9 +36,12 @@ Status at this commit:
   repeaters on clock-tree arms longer than 80 um, threshold-voltage swaps
   to 30 ps of SS setup in the ECO and the mend) by `make signoff` from an
   empty build folder. It placed at +2.8 ps, routed globally with no
-  overflow and in detail with no violation after 7 passes, and read SS
-  setup -24.4 ps and FF hold -39.7 ps extracted; its ECO was running when
-  this was written, so no sign-off figure of it is in the table yet.
+  overflow and in detail with no violation after 7 passes; after the ECO
+  (no violation after 4 passes) and the mend its extracted database reads
+  SS setup +6.4 ps, hold +25.0 ps at SS and +5.2 ps at FF, with no open
+  net. Its final database was written, and sign-off's whole run on it had
+  not ended when this was written, so no sign-off figure of P23 is in the
+  table yet.
 * The last layout with a final database is P22 (`runs/P22_port_mends.rst`),
   the RTL with the port mends before `29fe5ca` and `a2d54b6`. On its
   mended final database sign-off's second whole run passed 20 checks
