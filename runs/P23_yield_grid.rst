@@ -159,3 +159,20 @@ and had no net to route (``reports/mend.rpt``). The final stage wrote
 in the same ``make signoff``, and ``signoff run --only ir`` was started
 beside them with its own output folder. None of them had ended when this
 record was last written.
+
+Routed timing and stage balance
+-------------------------------
+
+``flow/report.tcl`` on the final database with its SPEF and
+``flow/stage_balance.py`` on its reports (the commands of ``make
+routed-reports``, run by hand beside sign-off with another report folder):
+worst SS setup +6.4 ps, TNS 0; 14 of 24 unit stages within 150 ps of it,
+outside ``lane/s15`` (203.6 ps from the worst), ``u_box_front/s02``
+(244.1) and ``s06`` (181.8), ``u_cdef/s03`` (155.7) and ``s04`` (197.5),
+``u_combine/s13`` (170.0) and ``s14`` (370.2), ``u_wiener/s02`` (170.7),
+``s04`` (226.5) and ``s05`` (238.0). That is worse than P22 (16 of 24) and
+P20 (17 of 24): the swaps did not lift the block's worst path past +6.4
+ps, and the short stages read more slack than in P22 (``u_cdef/s04``
+203.9 ps against 166.1). The 30 ps margin does not serve requirement 5 on
+this layout. The routed clock report was started again after a first try
+that could not find the Liberty files (relative path), and had not ended.
