@@ -129,7 +129,7 @@ typical-only Liberty and are estimates.
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the RTL with the port mends (CI runs of `6bf65f7` and `ebca2b9`, survivors 17, 90, 95 and 96 as before) and on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +6.2 ps (TNS 0) in P22, the RTL with the port mends (`flow/report.tcl` on its placed database; +10.16 ps at the end of setup repair); +3.4 ps (TNS 0) in P20 and P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P22 at `6b8f423`; P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
 | 1.0 GHz at SS after routing | P22 (the RTL with the port mends): sign-off's slack check passes all 36 items on the mended final database, setup +10.0 ps at SS (`u_seq.u_box_front.u_box.s01_middle_square[61]_reg/D`) in both modes; on the first final database it failed at -5.6 ps (`u_out.head_group[12]_reg/D`), which four threshold-voltage swaps of the mend stage recovered; -29.5 ps extracted after the first routing session, +10.3 ps in the ECO's edit session; P20 (the frozen RTL): +5.0 ps on its final database; paths through fakerams are estimates | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database; the whole run's verdict not yet known |
-| stage balance within 150 ps of the block's worst SS path | `flow/stage_balance.py` exits 1 while a stage lies outside, so `make routed-reports` and `make signoff` fail on the miss (`8683d6f`; `make unit-stage-balance` shows it on written reports); the mended RTL, routed, extracted (P22's mended final database, `make routed-reports`): 16 of 24 unit stages within 150 ps of the worst path (+10.0 ps), outside lie `lane/s15`, `u_box_front/s02` and `s06`, `u_cdef/s04`, `u_combine/s13` and `s14`, `u_wiener/s04` and `s05` (156.1 to 381.5 ps from it); placed with ideal clocks: 11 of 24 unit stages within 150 ps of the worst path (+6.2 ps), P22; routed, extracted on the frozen RTL: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P22 at `6b8f423` (placed) and `391937a`'s flow (routed); P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
+| stage balance within 150 ps of the block's worst SS path | `flow/stage_balance.py` exits 1 while a stage lies outside, so `make routed-reports` and `make signoff` fail on the miss (`8683d6f`; `make unit-stage-balance` shows it on written reports); P23 (RTL of `a2d54b6`, flow of `7228ceb`), routed, extracted, by the routed-reports commands run by hand: 14 of 24 unit stages within 150 ps of the worst path (+6.4 ps), worse than P22 and P20 below; the mended RTL, routed, extracted (P22's mended final database, `make routed-reports`): 16 of 24 unit stages within 150 ps of the worst path (+10.0 ps), outside lie `lane/s15`, `u_box_front/s02` and `s06`, `u_cdef/s04`, `u_combine/s13` and `s14`, `u_wiener/s04` and `s05` (156.1 to 381.5 ps from it); placed with ideal clocks: 11 of 24 unit stages within 150 ps of the worst path (+6.2 ps), P22; routed, extracted on the frozen RTL: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P23 at `7228ceb` (final database, `runs/P23_yield_grid.rst`); P22 at `6b8f423` (placed) and `391937a`'s flow (routed); P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
 | outline 1.6:1, start utilization 53% | declared again for the mended RTL at `6bf65f7`: core 357.264 x 223.290 um (827 rows), die 364.176 x 227.610 um (82,890.1 um2), 53.04% of that netlist's area at the start, 53.00% with the netlist of `6b8f423` (P22 floorplans), 58.09% on P22's mended final database (`make check-outline` passes both items); the outline of the freeze at `581d96a` (807 rows, die 79,003.7 um2) would start the mended RTL at 55.70%; P20: 52.96% at the start, 57.86% on its final database | P22 floorplan at `6bf65f7`; P20 at `3c196ef` and `6a55aaf`'s flow | met at the start; declared |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 6,070 of 238,858 cells (2.54%) on P22's mended final database; 5,873 of 222,806 cells (2.64%) on P20's final database; P10c 1,929 of 203,968 (0.95%) | `make check-slvt` on P22 (`391937a`'s flow) and P20 (`6a55aaf`'s flow); P10c, `4ac7cdb` | met |
