@@ -192,7 +192,8 @@ there a break of the rule shows only as wrong bytes.
 Runs
 ----
 
-The bench has eleven runs, selected by ``+test=NAME``. ``+case=NAME`` and
+The bench of the table below and ``grid2x2_10`` (see Grid runs) are the runs
+that sign-off's bench check makes, selected by ``+test=NAME``. ``+case=NAME`` and
 ``+seed=N`` override a run's case and random seed, for debugging only. The
 AXI slave answers each burst after a B latency drawn from the stated range,
 counted from the later of its address and its last data beat. Responses are
@@ -246,6 +247,11 @@ returned in address order, so a held response also holds those behind it.
      - next flit always offered
      - all at commit
      - 70%, 60% (0% through part of the second reset), 80 to 120
+   * - ``rst_transpose``
+     - grid2x2_8
+     - next flit always offered
+     - all at commit
+     - 70%, 60%, 80 to 120
    * - ``rst_apb``
      - basic10
      - next flit always offered
@@ -392,6 +398,20 @@ The interface notes count the 64-cycle stretch from the end of a drain that
 outlasts ``rst_n``. The bench also accepts a count from ``rst_n`` rising, and
 the RTL's ready ports rise about 69 cycles after the drain. The frame is then
 committed a third time and must complete bit-exact.
+
+rst_transpose
+^^^^^^^^^^^^^
+
+The first reset of ``rst_core`` alone, in the first frame of ``grid2x2_8``,
+which has a horizontal edge. ``rst_n`` falls 0.3 cycles after the clock that
+takes the address of a burst writing one row of a horizontal band's
+16-column tile in the band's first line (one beat at 8 bits, two at 10).
+The output transposes such a tile and writes it row by row, so the tile's
+other rows are still to come when the reset falls. The checks of the first
+reset of ``rst_core`` apply, and the frame, committed again, must then
+complete bit-exact. An output unit that still takes itself for draining a
+tile after the reset holds the link and fails the run on the bench's
+watchdog.
 
 rst_apb
 ^^^^^^^
@@ -1258,6 +1278,14 @@ the tree, and the two proofs build theirs under ``build/proof`` in every run:
        0, built with the bench as ``control.mk`` builds it
      - fails, ``ERROR LATENCY shows the inverted monitor, 00f8fdfe``; the
        bench as it was before passes on the same copy
+   * - ``rst_transpose``
+     - copy of ``cdlr_out.sv`` in ``/var/cache`` whose reset leaves
+       ``drain_active`` as it was, built as ``tests/bench/run_bench.sh``
+       builds the bench
+     - fails, the RTL's assertion ``a_row_overrun``; with that assertion
+       also taken out of the copy, the bench's watchdog (no port transfer for
+       20,000 cycles, ``lnk_ready`` 0 with 1,978 of 3,078 flits taken);
+       ``rst_core`` passes on both copies
    * - ``make unit-proof-drain``
      - the same proof with the drain request taken from a free input
        (``FREE_DRAIN``) instead of the reset control

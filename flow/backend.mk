@@ -102,9 +102,9 @@ $(ECO_DB): $(HASH_DIR)/eco_route.sha
 # The last ECO round reads the routed database's own extraction: the plan
 # names the nets whose wires miss a pin, and the mend session swaps
 # threshold voltages where SS setup lies within the margin and routes those
-# nets again.
+# nets again, with every net that the swaps leave without wires.
 $(HASH_DIR)/mend_plan.sha: $(ECO_DB) FORCE
-	$(call stamp,mend_plan,$(ECO_DB) flow/mend_plan.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+	$(call stamp,mend_plan,$(ECO_DB) flow/mend_plan.tcl flow/open_nets.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
 
 $(ECO_DIR)/mend_nets.tcl: $(HASH_DIR)/mend_plan.sha
 	$(call openroad_stage,flow/mend_plan.tcl,$(ECO_DB),none)
@@ -123,9 +123,10 @@ route-clean: eco
 
 # FINAL DATABASE
 # The final stage writes the database, DEF, netlist and SPEF next to each
-# other, and the GDS is streamed from that DEF.
+# other, and fails when a loaded net of that SPEF misses a pin
+# (reports/final_open_nets.rpt). The GDS is streamed from that DEF.
 $(HASH_DIR)/finish.sha: $(MEND_DB) FORCE
-	$(call stamp,finish,$(MEND_DB) flow/finish.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+	$(call stamp,finish,$(MEND_DB) flow/finish.tcl flow/open_nets.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
 
 $(FINAL_DB): $(HASH_DIR)/finish.sha
 	@mkdir -p $(FINAL_DIR)

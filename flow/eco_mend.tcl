@@ -7,8 +7,8 @@ set_dont_use $dont_use_cells
 
 # The mend session reads the SPEF of the mend plan, once for each corner,
 # makes threshold-voltage swaps where SS setup lies within the margin,
-# removes the wires of the open nets that the plan names, and routes them
-# again, all other wires staying as they are.
+# removes the wires of the open nets that the plan names, and routes every
+# net that is then without wires, all other wires staying as they are.
 set eco_dir $::env(ECO_DIR)
 set report_dir $::env(REPORT_DIR)
 foreach corner {ss ff} {
@@ -55,11 +55,12 @@ lappend lines [slack_line "after global routing"]
 puts [lindex $lines end]
 
 # SETUP BY THRESHOLD VOLTAGE
-# An SLVT cell has the outline and pins of its LVT twin, so the swaps keep
-# every wire. In run P22 sign-off read -5.6 ps at u_out.head_group[12]
-# where the ECO's edit session, on its estimates for the new wires, read
-# +10.3 ps; that path ends in three hold buffers. The margin is the edit
-# session's.
+# An SLVT cell has the outline and pins of its LVT twin, but the swaps that
+# repair_timing makes in a session with global routing remove the detailed
+# wires of every net on a swapped cell (in a probe on the flow scripts' gcd,
+# routed, 367 swaps left wires on the 2 of its 441 nets that no swapped cell
+# touched; odb's swapMaster alone removed none). Those nets are routed again
+# below. The margin is the edit session's.
 set setup_margin $eco_setup_margin
 set masters {}
 foreach inst [$block getInsts] {
@@ -91,11 +92,25 @@ if {$hold_ss < 0 || $hold_ff < 0} {
     error "the swaps leave hold below zero: [lindex $lines end]"
 }
 
+# NETS WITHOUT WIRES
+# Every net with more than one pin and no wire: the cleared open nets and
+# the nets of the swapped cells.
+set unwired {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unwired [$net getName]
+    }
+}
+lappend lines [format "nets without wires: %d" [llength $unwired]]
+puts [lindex $lines end]
+
 # DETAILED ROUTING
 # The router routes only the nets without wires in its first pass and
 # repairs what that leaves, with the gcells doubled as in both routing
-# stages before it.
-if {$cleared} {
+# stages before it. Whether or not it runs, every net must have wires at the
+# end.
+if {[llength $unwired]} {
     set_thread_count $route_threads
     set gcell_grid [$block getGCellGrid]
     set gcell_x [$gcell_grid getGridX]
@@ -108,11 +123,11 @@ if {$cleared} {
     detailed_route -output_drc $report_dir/mend_drc.rpt -verbose 1 -single_step_dr
     source [file dirname [info script]]/route_passes.tcl
     lassign [route_passes INCR $report_dir/mend_route_passes.rpt] pass violations stop_reason
-    set routed [design_is_routed -verbose]
     set antenna_violations [check_antennas -report_file $report_dir/mend_antenna.rpt]
 } else {
-    lassign {0 0 "no net to route" 1 0} pass violations stop_reason routed antenna_violations
+    lassign {0 0 "no net to route" 0} pass violations stop_reason antenna_violations
 }
+set routed [design_is_routed -verbose]
 
 set summary [open $report_dir/mend.rpt w]
 foreach line $lines {
@@ -120,6 +135,7 @@ foreach line $lines {
 }
 puts $summary "vt_swaps $swapped"
 puts $summary "open_nets_cleared $cleared"
+puts $summary "nets_without_wires [llength $unwired]"
 puts $summary "all_nets_routed $routed"
 puts $summary "repair_passes $pass"
 puts $summary "stop_reason {$stop_reason}"

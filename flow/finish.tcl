@@ -30,3 +30,20 @@ write_spef $final_dir/cdlr.spef
 if {![file exists $final_dir/cdlr.spef]} {
     error "no SPEF was written, so the database holds no routing"
 }
+
+# OPEN NETS
+# No loaded net of the final database may miss a pin in its extraction.
+# The list goes to reports/final_open_nets.rpt.
+foreach corner {ss ff} {
+    read_spef -corner $corner $final_dir/cdlr.spef
+}
+source [file dirname [info script]]/open_nets.tcl
+lassign [open_nets] open_list unloaded
+set report [open $::env(REPORT_DIR)/final_open_nets.rpt w]
+puts $report "open_nets [llength $open_list] {$open_list}"
+puts $report "unloaded_drivers_unannotated $unloaded"
+close $report
+if {[llength $open_list]} {
+    file rename -force $::env(OUT_DB) $::env(OUT_DB).open
+    error "[llength $open_list] nets of the final database miss a pin in its extraction: [lrange $open_list 0 9]"
+}

@@ -24,45 +24,11 @@ set slack_line [format "routed: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f 
 puts $slack_line
 
 # OPEN NETS
-# A pin that the extracted network does not reach is listed by the
-# annotation report, under the driver of its net. In run P22 the ECO's
-# slew repair resized a flop (SDFHx1 to SDFHx2) on the leaf clock net
-# cg_gclk_2637, whose wires the edit session kept, since it reroutes only
-# signal nets; the new CLK pin was left unconnected. Every listed driver
-# whose net has a load is taken; a driver without loads (unread SRAM
-# outputs) has nothing to reach. The report must show both of its sections.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set text [sta::redirect_string_end]
-if {[regexp -all -line {^Found \d+ (unannotated|partially unannotated) drivers\.$} $text] != 2} {
-    error "the annotation report does not have its two sections:\n$text"
-}
-set open_nets {}
-set unloaded 0
-foreach line [split $text \n] {
-    if {![regexp {^ (\S.*)$} $line -> name]} {
-        continue
-    }
-    # A driver is a cell's output pin or an input port, whose net is the
-    # port's own.
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-        set net [get_nets -quiet -of_objects $pin]
-        set db_net [expr {$net eq "" ? "NULL" : [sta::sta_to_db_net $net]}]
-        set loads [expr {$net eq "" ? 0 : [llength [sta::net_load_pins $net]]}]
-    } elseif {[set bterm [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
-        set db_net [$bterm getNet]
-        set loads [expr {$db_net eq "NULL" ? 0 : [llength [$db_net getITerms]] + [llength [$db_net getBTerms]] - 1}]
-    } else {
-        error "driver $name of the annotation report is not in the design"
-    }
-    if {$loads == 0} {
-        incr unloaded
-        continue
-    }
-    lappend open_nets [$db_net getName]
-}
-set open_nets [lsort -unique $open_nets]
+# The ECO's edit session reroutes only signal nets, so a cell that its slew
+# repair resizes on a leaf clock net can be left with a pin that no wire
+# reaches.
+source [file dirname [info script]]/open_nets.tcl
+lassign [open_nets] open_nets unloaded
 
 set plan [open $eco_dir/mend_nets.tcl w]
 puts $plan "# Written by flow/mend_plan.tcl: nets whose extracted wires miss a pin."

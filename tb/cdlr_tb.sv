@@ -1680,9 +1680,36 @@ module cdlr_tb;
            && axi_awvalid === 1'b0 && axi_wvalid === 1'b0;
   endfunction
 
+  // A burst that writes one row of a horizontal band's 16-column tile (one
+  // beat at 8 bits, two at 10) in the band's first line. The output's
+  // transpose drains such a tile row by row, so when that row is on AW the
+  // tile's other rows are still to come.
+  task automatic first_band_row(input logic [39:0] address, input logic [7:0] len, output logic hit);
+    int f;
+    int plane;
+    int row;
+    int column;
+    int kind;
+    int edge_index;
+    int field;
+    int span_first;
+    int span_end;
+    int tile_start;
+    hit = 1'b0;
+    u_monitor.locate_active(longint'(address), 1'b0, f, plane, row, column, kind, edge_index, field, span_first,
+                            span_end, tile_start);
+    if (f < 0 || kind != u_monitor.KIND_HORIZONTAL || int'(len) != (u_monitor.geo_bd10[f] ? 1 : 0))
+      return;
+    hit = row == (u_monitor.geo_row_start[f][edge_index + 1] >> (plane == 0 ? 0 : 1)) - (plane == 0 ? 11 : 7);
+  endtask
+
   // The first reset is held until the drain has ended. The second one is a
   // short pulse while W is held back, so the drain outlasts both rst_n and
   // the 64 cycles after it, and the core must stay in reset until it ends.
+  // rst_transpose runs the first pass alone, in a frame with horizontal
+  // edges, from the cycle that takes the address of a horizontal band's
+  // first row: the reset then falls while the output transposes that tile,
+  // and the whole frame after it must still be written.
   task automatic run_rst_core();
     int f;
     int s;
@@ -1696,6 +1723,8 @@ module cdlr_tb;
     int w_ready_run;
     logic [31:0] data;
     bit skid;
+    bit transpose;
+    logic hit;
     f = 0;
     s = fr_stream[f];
     w_ready_run = u_memory.w_ready_pct;
@@ -1706,13 +1735,29 @@ module cdlr_tb;
     // the drain, when neither of the beats behind the offered one may carry
     // strobes (the monitor's check of new beats during the core reset).
     skid = test_name == "rst_wskid";
-    for (int pass = skid ? 1 : 0; pass < 2; pass++) begin
+    transpose = test_name == "rst_transpose";
+    for (int pass = skid ? 1 : 0; pass < (transpose ? 1 : 2); pass++) begin
       commit_frame(f);
 
       // Mid-traffic: bursts outstanding and a burst half sent. On the second
       // pass W is stopped from the cycle that sees this, so the burst stays half sent.
       waited = 0;
-      forever begin
+      if (transpose) begin
+        hit = 1'b0;
+        while (!hit && waited < CYCLE_LIMIT) begin
+          @(posedge clk);
+          waited = waited + 1;
+          if (axi_awvalid === 1'b1 && axi_awready === 1'b1)
+            first_band_row(axi_awaddr, axi_awlen, hit);
+        end
+        if (!hit) begin
+          fail("rst_transpose: no burst of a horizontal band's first row");
+          finish_run();
+        end
+        $display("rst_transpose: first band row at %h on AW at cycle %0d", axi_awaddr, cycle);
+        #(period_ns * 0.3);
+      end
+      while (!transpose) begin
         while (!(mid_burst() && (!skid || (u_monitor.beats_in_burst == 1 && u_monitor.w_burst_beats() == 4)))
                && waited < IDLE_LIMIT) begin
           @(posedge clk);
@@ -1971,8 +2016,8 @@ module cdlr_tb;
       case_name = "errors";
       tdn_mode = TDN_START;
       free_slot_check = 1'b0;
-    end else if (test_name == "rst_core" || test_name == "rst_wskid") begin
-      case_name = test_name == "rst_core" ? "basic8" : "basic10";
+    end else if (test_name == "rst_core" || test_name == "rst_wskid" || test_name == "rst_transpose") begin
+      case_name = test_name == "rst_core" ? "basic8" : test_name == "rst_wskid" ? "basic10" : "grid2x2_8";
       tdn_mode = TDN_START;
       free_slot_check = 1'b0;
       u_memory.aw_ready_pct = 70;
@@ -2106,7 +2151,7 @@ module cdlr_tb;
     else if (test_name == "stall_crossing" || test_name == "stall_piece10" ||
              test_name == "stall_piece10_mid" || test_name == "stall_words10")
       run_workload_grid(1'b0);
-    else if (test_name == "rst_core" || test_name == "rst_wskid")
+    else if (test_name == "rst_core" || test_name == "rst_wskid" || test_name == "rst_transpose")
       run_rst_core();
     else if (test_name == "rst_apb")
       run_rst_apb();
