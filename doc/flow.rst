@@ -837,7 +837,8 @@ SPEF.
   log.
 * SS setup below ``eco_setup_margin`` (30 ps) is given to ``repair_timing``
   with threshold-voltage swaps only. An SLVT cell has the outline and pins
-  of its LVT twin, so its wires stay valid. Up to P22 the margin was 10 ps;
+  of its LVT twin, but the swaps remove the wires of the swapped cells'
+  nets, which the ECO's routing session then routes with the others. Up to P22 the margin was 10 ps;
   the ECO's routing then drifted -15.9 ps, and three lane stages lay 156
   to 162 ps from the block's worst path (+10.0 ps), against requirement
   5's 150 ps, on P22's final database.
@@ -879,16 +880,16 @@ session leaves. ``flow/mend_plan.tcl`` extracts it, reads the SPEF for each
 corner and names each net whose extracted wires miss a load pin, from
 OpenSTA's annotation report (a driver without loads, such as an unread SRAM
 output, is left). ``flow/eco_mend.tcl`` reads that SPEF, removes those
-nets' wires, routes the design globally again, makes threshold-voltage swaps
-where SS setup lies within ``eco_setup_margin`` (and stops on an outline change
-or on hold below zero), and runs the detailed router, which routes only the
-nets without wires in its first pass. ``mend_plan.rpt`` and ``mend.rpt``
-give the slack before and after the swaps, the nets routed again and the
-router's result. In run P22 the edit session's slew repair had resized a
-flop on a leaf clock net whose wires it kept, since it removes the wires of
-signal nets only, and sign-off's SS setup lay 15.9 ps below the edit
-session's reading; the mend routed that net again and took SS setup from
--5.6 to +10.0 ps with four swaps. The final stage reads ``5_6_mend.odb``.
+nets' wires, routes the design globally again and makes threshold-voltage
+swaps where SS setup lies within ``eco_setup_margin`` (and stops on an
+outline change or on hold below zero). The swaps that ``repair_timing``
+makes there remove the detailed wires of every net on a swapped cell, so
+the session then lists every net with more than one pin and no wire and,
+if there is one, runs the detailed router, which routes only the nets
+without wires in its first pass. ``design_is_routed`` must pass at the end
+either way. ``mend_plan.rpt`` and ``mend.rpt`` give the slack before and
+after the swaps, the nets cleared, the nets without wires and the router's
+result. The final stage reads ``5_6_mend.odb``.
 
 Hand-off views
 ^^^^^^^^^^^^^^
@@ -897,7 +898,11 @@ Hand-off views
 ``build/cdlr/final/cdlr.odb``, the database that sign-off reads, with its
 DEF, netlist (fillers and taps left out) and SPEF. Decap cells are not
 used, because placed after routing they can break spacing to the wires
-over them.
+over them. The stage then reads its SPEF back at both corners and fails
+when a loaded net misses a pin in it (``flow/open_nets.tcl``, the mend
+plan's reading of OpenSTA's annotation report): the list is in
+``reports/final_open_nets.rpt`` and the database is renamed to
+``cdlr.odb.open``, so that make does not take it for built.
 
 ``flow/def2gds.py`` streams the DEF with KLayout, using the platform's
 ``asap7.lyt`` for its layer map and the kit's cell GDS for the cell layouts.

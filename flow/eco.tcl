@@ -79,8 +79,10 @@ foreach inst [$block getInsts] {
 print_slack [format "after repairing slew and capacitance at %d cells" $repaired]
 
 # SETUP BY THRESHOLD VOLTAGE
-# An SLVT cell has the outline and pins of its LVT twin, so a swap leaves
-# the routed wires as they are. In run P10 the worst routed SS path ran from
+# An SLVT cell has the outline and pins of its LVT twin, but repair_timing's
+# swaps remove the detailed wires of the swapped cells' nets, which the
+# ECO's routing session routes again with the other nets without wires
+# (flow/eco_route.tcl). In run P10 the worst routed SS path ran from
 # u_seq.issue_entry[4]_reg through a chain of nine OA221 cells into lane
 # stage s00, with no hold buffer on it. The margin is eco_setup_margin
 # (settings.tcl). The swaps run only when an SS endpoint lies within the margin. When
