@@ -902,7 +902,13 @@ over them. The stage then reads its SPEF back at both corners and fails
 when a loaded net misses a pin in it (``flow/open_nets.tcl``, the mend
 plan's reading of OpenSTA's annotation report): the list is in
 ``reports/final_open_nets.rpt`` and the database is renamed to
-``cdlr.odb.open``, so that make does not take it for built.
+``cdlr.odb.open``, so that make does not take it for built. ``make
+unit-open-nets`` runs that reading and the mend's listing of nets without
+wires on the flow scripts' gcd design, which the stock flow routes in
+``build/cdlr/open_nets``: no open net on the routed database, every net of
+the swapped cells without wires and named by the reading after
+``repair_timing``'s swaps (the reading must fail there where none is
+expected), and none once the detailed router has run.
 
 ``flow/def2gds.py`` streams the DEF with KLayout, using the platform's
 ``asap7.lyt`` for its layer map and the kit's cell GDS for the cell layouts.

@@ -111,7 +111,7 @@ $(ECO_DIR)/mend_nets.tcl: $(HASH_DIR)/mend_plan.sha
 	@cat $(REPORT_DIR)/mend_plan.rpt
 
 $(HASH_DIR)/eco_mend.sha: $(ECO_DIR)/mend_nets.tcl FORCE
-	$(call stamp,eco_mend,$(ECO_DB) $(ECO_DIR)/mend_nets.tcl flow/eco_mend.tcl flow/route_passes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
+	$(call stamp,eco_mend,$(ECO_DB) $(ECO_DIR)/mend_nets.tcl flow/eco_mend.tcl flow/open_nets.tcl flow/route_passes.tcl flow/parasitics.tcl $(FLOW_COMMON) $(SDC_FUNC))
 
 $(MEND_DB): $(HASH_DIR)/eco_mend.sha
 	$(call openroad_stage,flow/eco_mend.tcl,$(ECO_DB),$@)

@@ -93,15 +93,9 @@ if {$hold_ss < 0 || $hold_ff < 0} {
 }
 
 # NETS WITHOUT WIRES
-# Every net with more than one pin and no wire: the cleared open nets and
-# the nets of the swapped cells.
-set unwired {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unwired [$net getName]
-    }
-}
+# The cleared open nets and the nets of the swapped cells.
+source [file dirname [info script]]/open_nets.tcl
+set unwired [nets_without_wires $block]
 lappend lines [format "nets without wires: %d" [llength $unwired]]
 puts [lindex $lines end]
 

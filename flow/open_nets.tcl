@@ -39,3 +39,18 @@ proc open_nets {} {
     }
     return [list [lsort -unique $nets] $unloaded]
 }
+
+# NETS WITHOUT WIRES
+# The names of the nets with more than one pin and no detailed wire:
+# repair_timing's swaps in a session with global routing remove the wires
+# of every net on a swapped cell.
+proc nets_without_wires {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}

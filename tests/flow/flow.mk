@@ -17,3 +17,36 @@ unit-stage-balance:
 		fi; \
 		echo "stage balance on lane_$$name.rpt: exit $$status as expected"; \
 	done
+
+# OPEN NETS
+# tests/flow/open_nets.tcl on the flow scripts' gcd design, which the stock
+# flow routes here in a folder of its own: the routed database must read no
+# open net, the swaps must leave the swapped cells' nets without wires and
+# the reading must then name them (and fail where none is expected), and
+# the detailed router must route them again.
+OPEN_NETS_DIR := $(BUILD)/open_nets
+OPEN_NETS_GCD := $(OPEN_NETS_DIR)/orfs/results/asap7/gcd/base
+OPEN_NETS_RUN := FLOW_HOME=$(FLOW_HOME) GCD_RESULTS=$(abspath $(OPEN_NETS_GCD)) SCRATCH=$(abspath $(OPEN_NETS_DIR)) \
+	openroad -exit -no_init tests/flow/open_nets.tcl
+
+.PHONY: unit-open-nets
+
+unit-open-nets:
+	@rm -rf $(OPEN_NETS_DIR) && mkdir -p $(OPEN_NETS_DIR)/orfs
+	@$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=./designs/asap7/gcd/config.mk WORK_HOME=$(abspath $(OPEN_NETS_DIR))/orfs \
+		NUM_CORES=2 route > $(OPEN_NETS_DIR)/orfs.log 2>&1 || (tail -20 $(OPEN_NETS_DIR)/orfs.log; exit 1)
+	@test -s $(OPEN_NETS_GCD)/5_2_route.odb
+	@STEP=check DB=$(abspath $(OPEN_NETS_GCD))/5_2_route.odb OPEN=0 $(OPEN_NETS_RUN) > $(OPEN_NETS_DIR)/routed.log 2>&1 \
+		|| (tail -5 $(OPEN_NETS_DIR)/routed.log; exit 1)
+	@STEP=edit $(OPEN_NETS_RUN) > $(OPEN_NETS_DIR)/edit.log 2>&1 || (tail -5 $(OPEN_NETS_DIR)/edit.log; exit 1)
+	@STEP=check DB=$(abspath $(OPEN_NETS_DIR))/swapped.odb OPEN=some $(OPEN_NETS_RUN) > $(OPEN_NETS_DIR)/swapped.log 2>&1 \
+		|| (tail -5 $(OPEN_NETS_DIR)/swapped.log; exit 1)
+	@status=0; STEP=check DB=$(abspath $(OPEN_NETS_DIR))/swapped.odb OPEN=0 $(OPEN_NETS_RUN) \
+		> $(OPEN_NETS_DIR)/swapped_bad.log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ]; then echo "open nets: the reading passed a database with open nets"; exit 1; fi; \
+		echo "open nets: the reading fails on swapped.odb where no open net is expected, as expected" \
+		>> $(OPEN_NETS_DIR)/swapped_bad.log
+	@STEP=check DB=$(abspath $(OPEN_NETS_DIR))/rerouted.odb OPEN=0 $(OPEN_NETS_RUN) > $(OPEN_NETS_DIR)/rerouted.log 2>&1 \
+		|| (tail -5 $(OPEN_NETS_DIR)/rerouted.log; exit 1)
+	@grep -h "^open nets:" $(OPEN_NETS_DIR)/routed.log $(OPEN_NETS_DIR)/edit.log $(OPEN_NETS_DIR)/swapped.log \
+		$(OPEN_NETS_DIR)/swapped_bad.log $(OPEN_NETS_DIR)/rerouted.log

@@ -398,8 +398,10 @@ the machine lacks. It runs:
 * `make test`: `signoff run signoff/cdlr.toml --only lock,design,bench,coverage,mutants`,
 * `make unit`: the model's tests, the arithmetic unit tests, the datapath
   harness, the control-unit benches, the proofs of two mutants that are
-  equivalent at the ports and the stage-balance script on written reports
-  (`tests/*/*.mk`),
+  equivalent at the ports, the stage-balance script on written reports and
+  the open-net reading of the mend and the final stage on the flow
+  scripts' gcd design, routed by the stock flow, with and without the
+  threshold-voltage swaps' missing wires (`make unit-open-nets`) (`tests/*/*.mk`),
 * `make checks`: synthesis, floorplan, scan swap, power grid and global
   placement, then `scripts/check_flow_log.py` (no unconstrained endpoint,
   no SDC name that matches nothing, every supply pin on a net, both grids in
@@ -456,7 +458,7 @@ Tools the project needs, all used where they are installed:
 | Icarus Verilog 13 | the four-state run |
 | KLayout with its Python module | layout picture and GDS stream |
 | Python 3 with NumPy and pytest | the reference model and its tests |
-| the ASAP7 platform of OpenROAD-flow-scripts | cells and fakeram views |
+| the ASAP7 platform of OpenROAD-flow-scripts | cells and fakeram views; its gcd design and flow for `make unit-open-nets` |
 
 The design is flat, so sign-off has one level and the project has no
 flat-timing script.
