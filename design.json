@@ -80,7 +80,6 @@
       "+test=late_tdn",
       "+test=errors",
       "+test=rst_core",
-      "+test=rst_transpose",
       "+test=rst_apb",
       "+test=axi_bp",
       "+test=gaps",

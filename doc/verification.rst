@@ -192,8 +192,7 @@ there a break of the rule shows only as wrong bytes.
 Runs
 ----
 
-The bench of the table below and ``grid2x2_10`` (see Grid runs) are the runs
-that sign-off's bench check makes, selected by ``+test=NAME``. ``+case=NAME`` and
+The bench has eleven runs, selected by ``+test=NAME``. ``+case=NAME`` and
 ``+seed=N`` override a run's case and random seed, for debugging only. The
 AXI slave answers each burst after a B latency drawn from the stated range,
 counted from the later of its address and its last data beat. Responses are
@@ -247,11 +246,6 @@ returned in address order, so a held response also holds those behind it.
      - next flit always offered
      - all at commit
      - 70%, 60% (0% through part of the second reset), 80 to 120
-   * - ``rst_transpose``
-     - grid2x2_8
-     - next flit always offered
-     - all at commit
-     - 70%, 60%, 80 to 120
    * - ``rst_apb``
      - basic10
      - next flit always offered
@@ -402,7 +396,10 @@ committed a third time and must complete bit-exact.
 rst_transpose
 ^^^^^^^^^^^^^
 
-The first reset of ``rst_core`` alone, in the first frame of ``grid2x2_8``,
+A run of ``make bench-extra``, outside sign-off's bench, which takes at
+most 12 runs and has 12. It makes the first reset of ``rst_core`` alone
+(the AXI slave's rates and latencies of ``rst_core``), in the first frame
+of ``grid2x2_8``,
 which has a horizontal edge. ``rst_n`` falls 0.3 cycles after the clock that
 takes the address of a burst writing one row of a horizontal band's
 16-column tile in the band's first line (one beat at 8 bits, two at 10).

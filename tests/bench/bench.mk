@@ -17,9 +17,11 @@ bench-grid: model-cases
 # piece (stall_crossing) and of 10-bit pieces behind full vertical segments
 # (stall_piece10), the latter also with each segment's parameter words sent
 # after its first 80 other words (stall_piece10_mid) and with its words in a
-# drawn order (stall_words10). CI runs them beside sign-off's bench.
+# drawn order (stall_words10), and a core reset while the output transposes
+# a horizontal band's tile (rst_transpose), which sign-off's bench, at its
+# limit of 12 runs, cannot take. CI runs them beside sign-off's bench.
 EXTRA_RUNS := +test=wide8192 +test=rst_wskid +test=stall_crossing +test=stall_piece10 +test=stall_piece10_mid \
-	+test=stall_words10
+	+test=stall_words10 +test=rst_transpose
 
 bench-extra: model-cases
 	BENCH_OUT=build/bench_extra BENCH_JOBS=4 tests/bench/run_bench.sh $(EXTRA_RUNS)

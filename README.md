@@ -410,8 +410,9 @@ the machine lacks. It runs:
   against `flow/settings.tcl`),
 * `make early`: `signoff run --early` on the globally placed database,
 * `make bench-extra`: the bench runs `wide8192`, `rst_wskid`,
-  `stall_crossing`, `stall_piece10`, `stall_piece10_mid` and
-  `stall_words10`, which sign-off's bench leaves out.
+  `stall_crossing`, `stall_piece10`, `stall_piece10_mid`, `stall_words10`
+  and `rst_transpose`, which sign-off's bench, at its limit of 12 runs,
+  leaves out.
 
 At about 200,000 cells CI took 58 minutes at the landing before P6, far
 more than the 20 minutes that CI aims at; at P6's 160,264 cells synthesis
