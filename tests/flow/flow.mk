@@ -20,7 +20,8 @@ unit-stage-balance:
 
 # OPEN NETS
 # tests/flow/open_nets.tcl on the flow scripts' gcd design, which the stock
-# flow routes here in a folder of its own: the routed database must read no
+# flow routes here in a folder of its own, in a make of its own without this
+# make's flags (under -k -j its floorplan's side files were not found): the routed database must read no
 # open net, the swaps must leave the swapped cells' nets without wires and
 # the reading must then name them (and fail where none is expected), and
 # the detailed router must route them again.
@@ -33,8 +34,9 @@ OPEN_NETS_RUN := FLOW_HOME=$(FLOW_HOME) GCD_RESULTS=$(abspath $(OPEN_NETS_GCD)) 
 
 unit-open-nets:
 	@rm -rf $(OPEN_NETS_DIR) && mkdir -p $(OPEN_NETS_DIR)/orfs
-	@$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=./designs/asap7/gcd/config.mk WORK_HOME=$(abspath $(OPEN_NETS_DIR))/orfs \
-		NUM_CORES=2 route > $(OPEN_NETS_DIR)/orfs.log 2>&1 || (tail -20 $(OPEN_NETS_DIR)/orfs.log; exit 1)
+	@env -u MAKEFLAGS -u MFLAGS make -C $(FLOW_HOME) DESIGN_CONFIG=./designs/asap7/gcd/config.mk \
+		WORK_HOME=$(abspath $(OPEN_NETS_DIR))/orfs NUM_CORES=2 route > $(OPEN_NETS_DIR)/orfs.log 2>&1 \
+		|| (tail -20 $(OPEN_NETS_DIR)/orfs.log; exit 1)
 	@test -s $(OPEN_NETS_GCD)/5_2_route.odb
 	@STEP=check DB=$(abspath $(OPEN_NETS_GCD))/5_2_route.odb OPEN=0 $(OPEN_NETS_RUN) > $(OPEN_NETS_DIR)/routed.log 2>&1 \
 		|| (tail -5 $(OPEN_NETS_DIR)/routed.log; exit 1)
