@@ -169,5 +169,10 @@ routing session ended with no violation after 4 passes, P23's counts, in
 
 The mend's plan extracted it at SS setup +6.4 ps, hold SS +25.0 ps and FF
 +5.2 ps, with no open net, as in P23. The mend, the final database and
-the views were under way when this record was last written; sign-off has
-not run on P24b.
+the views were under way when the machine session ended; the machine was
+replaced before the next one, and P24b's build folder was lost with it.
+Sign-off never ran on P24b. P23's mend, from the same plan figures, made
+11 threshold-voltage swaps and, with no open net in its plan, did not
+route; a clean build of ``dcac655`` (P23's mend, P24b's ECO) elsewhere then
+failed sign-off's routing, lvs and parasitics checks on 40 open nets, whose
+cause run P25 gives (``runs/P25_open_nets.rst``).

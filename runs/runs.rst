@@ -651,7 +651,7 @@ own.
      - :doc:`P24_sized_eco`
    * - P24b
      - ``86f8b93`` (ECO without the sizing) from P24's first routed database and ECO plan
-     - mend's plan; mend, final database and views under way at this row's commit
+     - mend's plan; mend, final database and views lost with the machine
      - as P23: -1.4 in the ECO's edit session; +6.4 extracted after the ECO's routing
      - as P23
      - as P23: FF +10.0 in the ECO's edit session; FF +5.2 extracted after the ECO's routing
@@ -659,3 +659,13 @@ own.
      - ECO routing 0 after 4 passes (51,187 after the first)
      - as P24
      - :doc:`P24_sized_eco`
+   * - P25
+     - ``dcac655`` from synthesis; ``d20eeb1`` (the mend routes every net without wires, the final stage's open-net check) from the clock tree on
+     - detailed routing under way at this row's commit
+     - as P23 to the tree stage
+     - as P23
+     - as P23 (3,210 tree hold buffers)
+     - none at global routing (2,142,136 um)
+     -
+     - as P23 (210,627 cells)
+     - :doc:`P25_open_nets`

@@ -44,11 +44,22 @@ Status at this commit:
   also sized cells up where the swaps left SS setup below the margin; that
   read +28.5 ps in the edit session and -43.9 ps after the ECO's routing,
   so `86f8b93` takes it out again, and P24's mend stopped on DRT-1231.
-  Run P24b repeats the ECO without the sizing from P24's first routed
+  Run P24b repeated the ECO without the sizing from P24's first routed
   database: its ECO routing ended with no violation after 4 passes and the
   mend's plan read SS setup +6.4 ps, hold +25.0 ps at SS and +5.2 ps at
-  FF with no open net, P23's figures. Its mend, final database and views
-  were under way when this was written; sign-off has not run on it.
+  FF with no open net, P23's figures; its build folder was lost with the
+  machine before its mend ended, and sign-off never ran on it.
+* Open nets: a clean build of `dcac655` (this flow before the mend's
+  change below) elsewhere failed sign-off's routing, lvs and parasitics
+  checks on 40 open nets. The mend's threshold-voltage swaps remove the
+  wires of every net on a swapped cell, and the mend routed only when its
+  plan had cleared an open net (`runs/P25_open_nets.rst`). The mend now
+  routes every net left without wires, and the final stage fails when a
+  loaded net of its extraction misses a pin; `make unit-open-nets` shows
+  both on the flow scripts' gcd design in CI. Run P25 (`dcac655`, then
+  `d20eeb1` from the clock tree on) was in detailed routing when this was
+  written, so no layout of this flow has a final database or a sign-off
+  figure yet.
 * The last layout with a final database judged by sign-off is P22
   (`runs/P22_port_mends.rst`), the RTL with the port mends before
   `29fe5ca` and `a2d54b6`. On its mended final database sign-off's second
@@ -145,11 +156,11 @@ typical-only Liberty and are estimates.
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; P23 and P24, which repeats it (registered chroma flag, `a2d54b6`): the check fails on `u_seq.front_plane[4]` (fanout 4), which starts 3 of the 100 worst SS paths at the clone stage (-28.5 ps before and after cloning), and no path starts at `front_plane[1]`; on the mended RTL (P22) the check fails on `u_seq.front_plane[1]` (slot_select, fanout 22 after cloning), which starts 16 of the 100 worst SS paths, and the cloning stage took the worst slack from -3.8 to -12.4 ps, while `u_cdef.s01_damping[1]` starts none; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P23's cloning report, `7228ceb`, on P22's, `6b8f423`, and on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P22: sign-off's slack check passes every hold item on the mended final database, worst +5.3 ps at FF (`u_seq.u_rlb.line_row[2889]_reg/SI`); FF -57.1 ps after the first routing session, before the ECO's 4,842 hold buffers at the pins; P20: +3.1 ps at FF on its final database | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
 | slew, capacitance, fanout | sign-off's electrical check passes all 16 items on P22's mended final database and on P20's (the ECO repairs at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
-| routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; the ECO's routing session with no violation after 5 passes (55.4 minutes), the mend's with none after 1; on the mended final database sign-off's drc (171 of 851 windows), lvs and parasitics checks pass every item (lvs found the open clock net on the first final database); its routing check never ran (the run ended with a machine session); P23: global routing with no overflow (2,142,136 um), first session no violation after 7 passes, ECO routing no violation after 4, never judged by sign-off; P24 repeats P23's first routing at 14 threads in 57 minutes against 81, its ECO routing (with the sizing) no violation after 5 passes, and its mend's routing stopped on DRT-1231 (a scan-enable pin without an access point); P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too) | P22 at `6b8f423` (first routing session), `5e1082b` (ECO routing) and `391937a` (mend, second whole sign-off run); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
+| routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; the ECO's routing session with no violation after 5 passes (55.4 minutes), the mend's with none after 1; on the mended final database sign-off's drc (171 of 851 windows), lvs and parasitics checks pass every item (lvs found the open clock net on the first final database); its routing check never ran (the run ended with a machine session); P23: global routing with no overflow (2,142,136 um), first session no violation after 7 passes, ECO routing no violation after 4, never judged by sign-off; P24 repeats P23's first routing at 14 threads in 57 minutes against 81, its ECO routing (with the sizing) no violation after 5 passes, and its mend's routing stopped on DRT-1231 (a scan-enable pin without an access point); P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too); a clean build of `dcac655` elsewhere: sign-off's routing, lvs and parasitics checks failed on 40 open nets, left without wires by the mend's threshold-voltage swaps, which the mend now routes (`d20eeb1`, `runs/P25_open_nets.rst`), not yet on a layout | P22 at `6b8f423` (first routing session), `5e1082b` (ECO routing) and `391937a` (mend, second whole sign-off run); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (42,211 flops) passes on P22's mended final netlist (336 s), and `make xcheck` passes in the same own checks; scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes again in P20's `make signoff` | P22 at `391937a`'s flow; P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
-| IR drop 2% a rail, port budgets after the tree | P23, P24 and P24b draw the M5 straps every 2.7 um (`7228ceb`); sign-off has not yet read any of them; a probe outside the tree that drew P22's final database's grid again at that pitch read 1.33% on VSS and 1.25% on VDD; P22's first final database: static drop 2.11% (14.8 mV) on VSS and 1.65% on VDD (sign-off's ir check, ideal supplies on the M9 pins), worst at four BUFx16f clock taps together in a channel between SRAMs; on P20's final database the ir and power checks could not run (scan reorder defect); on P10b ir passes; registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off's first whole run on P22 (`5e1082b`'s flow); P10b, `53cfd40` | **missed** on VSS (P22) |
+| IR drop 2% a rail, port budgets after the tree | P23, P24, P24b and P25 draw the M5 straps every 2.7 um (`7228ceb`); sign-off has not yet read any of them; a probe outside the tree that drew P22's final database's grid again at that pitch read 1.33% on VSS and 1.25% on VDD; P22's first final database: static drop 2.11% (14.8 mV) on VSS and 1.65% on VDD (sign-off's ir check, ideal supplies on the M9 pins), worst at four BUFx16f clock taps together in a channel between SRAMs; on P20's final database the ir and power checks could not run (scan reorder defect); on P10b ir passes; registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off's first whole run on P22 (`5e1082b`'s flow); P10b, `53cfd40` | **missed** on VSS (P22) |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
-| sign-off | P22, second whole run on the mended final database (`signoff run signoff/cdlr.toml -j 12 --record`, `1f5a182`'s files): 20 checks pass (lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid, power, placement, crossings, electrical, parasitics, slack, corners); exceptions, constrained, clocks, sdc, ir, macros, routing, goals and record never ran, as a machine session ended the run; P22's first whole run, on the final database before the mend, failed lvs and parasitics (one open clock net), slack (-5.6 ps) and ir (VSS 2.11%), and passed exceptions, constrained, clocks, sdc and macros; P20's final netlist failed equiv and gatesim (scan reorder defect); P23: `make signoff` had started sign-off's whole run on the final database when its machine was replaced, so it has no verdict; P24 has no final database; P24b's (the mend's plan: +6.4 ps, no open net) was under way when this was written | P22 (`runs/P22_port_mends.rst`); P20 (`runs/P20_signoff.rst`); P23 (`runs/P23_yield_grid.rst`); P24 (`runs/P24_sized_eco.rst`); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off**: ir failed on VSS in P22's first run, P22's second run ended without a verdict, P23 and P24 never judged |
+| sign-off | P22, second whole run on the mended final database (`signoff run signoff/cdlr.toml -j 12 --record`, `1f5a182`'s files): 20 checks pass (lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid, power, placement, crossings, electrical, parasitics, slack, corners); exceptions, constrained, clocks, sdc, ir, macros, routing, goals and record never ran, as a machine session ended the run; P22's first whole run, on the final database before the mend, failed lvs and parasitics (one open clock net), slack (-5.6 ps) and ir (VSS 2.11%), and passed exceptions, constrained, clocks, sdc and macros; P20's final netlist failed equiv and gatesim (scan reorder defect); P23: `make signoff` had started sign-off's whole run on the final database when its machine was replaced, so it has no verdict; P24 has no final database; P24b's build folder was lost with its machine before its mend ended; a clean build of `dcac655` elsewhere failed sign-off's routing, lvs and parasitics checks on 40 open nets that the mend's swaps left (`runs/P25_open_nets.rst`); P25, with the mend that routes them, was in detailed routing when this was written | P22 (`runs/P22_port_mends.rst`); P20 (`runs/P20_signoff.rst`); P23 (`runs/P23_yield_grid.rst`); P24 (`runs/P24_sized_eco.rst`); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off**: ir failed on VSS in P22's first run, P22's second run ended without a verdict, P23 and P24 never judged |
 
 ## Open items
 
@@ -210,15 +221,21 @@ of the project's own checks stand there under keys without a colon.
   swaps threshold voltages where SS setup lies within its margin (10 ps
   then, 30 ps now): on P22 it routed that net again and took SS setup from
   -5.6 ps (the edit session had read +10.3 ps) to +10.0 ps with four swaps,
-  hold unchanged.
+  hold unchanged. The swaps that `repair_timing` makes remove the wires of
+  every net on a swapped cell; the ECO's routing session routes them with
+  the other nets without wires, and the mend session routes every net
+  without wires that its swaps and its plan leave, and checks that every
+  net is routed. The final stage then reads its own SPEF back and fails
+  when a loaded net misses a pin (`reports/final_open_nets.rpt`).
 * **Static IR drop** (requirement: 2% a rail). On P22's final database
   sign-off's ir check reads 2.11% (14.8 mV) on VSS and 1.65% on VDD, so the
   check fails and stands in `signoff/pending`. The worst points are four
   clock tap buffers (BUFx16f) placed together at (167.6, 172.3) um in a
   channel between SRAMs, where the current runs along the 18 nm rails to
   the next M5 strap. The flow now draws the M5 straps every 2.7 um
-  (`7228ceb`); no run with that grid has reached sign-off yet (P23's
-  machine was replaced, P24 stopped in its mend).
+  (`7228ceb`); no run with that grid has reached sign-off yet (P23's and
+  P24b's machines were replaced, P24 stopped in its mend, P25 was under
+  way when this was written).
 * **Clock tree.** The clock-tree stage flattens the clock gates and splits
   them into copies of at most 16 registers within 20 um, builds a trunk from
   the `clk` pin to the centre of the sinks and a four-way tap tree to 256
@@ -283,7 +300,13 @@ of the project's own checks stand there under keys without a colon.
   streams' tile events mark nothing in a stream's done map (mutant 90,
   which inverts the mark of tile 37 of stream 1, a tile that no bench case
   gives stream 1), and `make unit-proof-drain` and `make unit-proof-param`
-  prove the other two equivalent at the ports.
+  prove the other two equivalent at the ports. A reset of the output unit
+  that leaves `drain_active` set passes every run of sign-off's bench,
+  none of which resets the core while the output transposes a horizontal
+  band's tile; `rst_transpose` in `make bench-extra` does, and fails on a
+  copy of the RTL with that fault (on the RTL's `a_row_overrun` assertion,
+  and without it on the bench's watchdog). Sign-off's bench takes at most
+  12 runs and has 12, so its mutant draw does not run `rst_transpose`.
 * **Gate-level simulation from random starts** passes on P10b's netlists
   (22 of 22 items). The bench's AXI slave waits for the power-up reset and
   the RTL's assertions for their unit's first reset. No RTL state was found
