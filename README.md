@@ -138,7 +138,7 @@ typical-only Liberty and are estimates.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 6 of 6 at `a2d54b6` (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`, `stall_piece10_mid`, `stall_words10`; each but `stall_words10` failed on the RTL before its mend); 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim passes 24 of 24 items on P22's mended final netlist, and equiv and rtl pass every item there; on P20's final netlist of the frozen RTL gatesim failed `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures); sign-off's second whole run on P22 (`391937a`'s flow) | met on RTL and on P22's final netlist |
+| AV1 CDEF and loop restoration, bit-exact, 8-bit and 10-bit 4:2:0, four streams, vertical and horizontal edges and crossings, grids up to 8x8 | RTL with the port mends: sign-off's bench 16 of 16 items, `grid2x2_10` among them; `make bench-extra` 6 of 6 at `a2d54b6` (`wide8192` bit-exact on a frame 8192 wide, `rst_wskid`, `stall_crossing`, `stall_piece10`, `stall_piece10_mid`, `stall_words10`; each but `stall_words10` failed on the RTL before its mend), 7 of 7 with `rst_transpose` (a core reset while the output transposes a horizontal band's tile) in the CI run of `9bd44c0`; 13 of the 13 runs of `make bench-grid` bit-exact (2x2, 3x5 and 8x8 grids at 8 and 10 bits, 1x8 and 8x1, reversed and shuffled events, all 24 orders at a crossing, errors, `workload_grid`); `make unit` passes (datapath harness 12,992 lines bit-exact, front cases of every segment kind, geometry 30,171 vectors with the 8192x8184 grid); sign-off's gatesim passes 24 of 24 items on P22's mended final netlist, and equiv and rtl pass every item there; on P20's final netlist of the frozen RTL gatesim failed `workload`, `basic8` and `basic10` from the scan reorder defect that `c333d66` fixes | CI runs of `6bf65f7` (1,446 s) and `ebca2b9` (1,469 s, with `6b8f423`'s registered yield); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures); sign-off's second whole run on P22 (`391937a`'s flow) | met on RTL and on P22's final netlist |
 | lanes 1 to 4, set from the trial synthesis | LANES = 1 (220,146 cells; 257,788 at LANES = 2) | S1, `f9b91a4` | set |
 | one output sample a lane a clock (lane efficiency at least 0.95), stall bound H3 | vertical workload 0.9809 (48,384 samples in 49,326 cycles); grid workload `workload_grid` 0.9616 (307,248 samples in 319,525 cycles), rule H5 met; rule H3 met with every segment held: `workload_grid` worst excess 58, 157 and 144 clocks for vertical, crossing and piece against 64, 244 and 192; `stall_crossing` (crossings behind V V pieces) 58, 157 and 161, `stall_piece10` (10-bit pieces behind full vertical segments) 58, 157 and 175, and `stall_piece10_mid` (parameter words in the middle of each segment) 58, 157 and 191, where the RTL before the mends gave 556 for those crossings and 209 and 208 for those pieces; `workload_grid` and the stall runs give the same figures at `a2d54b6` (the 30 bench, extra and grid runs, outside CI) | CI runs of `6bf65f7` and `ebca2b9` (sign-off's bench and `make bench-extra`, same figures); `make bench-grid` at `6bf65f7` and `46a6f5c` (same figures) | met |
 | latency at most 28 cycles, equal for the three unit types | 16, 16, 16 on the re-staged lane, also after a second arm in mid-traffic; P10b's netlists (24) were equal under gatesim, the re-staged netlists are not simulated yet | bench at `28164cf`; sign-off on P10b, `53cfd40` | met on RTL |
@@ -375,8 +375,8 @@ of the project's own checks stand there under keys without a colon.
   minutes. On `89af9e4` it passed in 1,559 s beside a detailed-routing run
   on 8 threads, over that aim, on `b876526` in 1,269 s on a new
   machine beside P20's placement, and on `e74f04b` in 1,710 s beside P20's
-  ECO routing session and sign-off's layout checks. On `a730f6e` it passed in about 1,160 s (wall clock from its start to its end) beside sign-off's second whole run on P22, on `7228ceb` in 1,344 s beside P23's placement, on `b42b100` in 1,358 s beside P23's ECO on `8eb760f` in 1,492 s beside P24's setup repair and on `783b906` in 1,907 s beside P24b's final stages. The bench runs took 188 s in sign-off's bench check of the
-  latter, on a machine loaded with routing and sign-off runs.
+  ECO routing session and sign-off's layout checks. On `a730f6e` it passed in about 1,160 s (wall clock from its start to its end) beside sign-off's second whole run on P22, on `7228ceb` in 1,344 s beside P23's placement, on `b42b100` in 1,358 s beside P23's ECO on `8eb760f` in 1,492 s beside P24's setup repair and on `783b906` in 1,907 s beside P24b's final stages; on `9bd44c0` it passed in 3,929 s held to 5 of the 15 cores (`taskset`) beside P25's tree stage, global routing and detailed routing, with `make unit-open-nets` and `rst_transpose` in it. The bench runs took 89 s in sign-off's bench check of the
+  latter.
 * **Stall bound H3.** `workload_grid` commits the four frames together, so
   that every segment is held as H3 asks. The runs `stall_crossing` (crossings
   behind V V pieces) and `stall_piece10` (10-bit pieces ending in a full tile
