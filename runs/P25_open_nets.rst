@@ -80,8 +80,27 @@ the 15 cores).
    * - global routing (CI beside it)
      - 21:03
      - 50
+   * - detailed routing (CI beside it to 22:29)
+     - 23:03
+     - 120
 
-Up to global routing P25 repeats P23 and P24: the cloning report (worst
--28.5 ps before and after), 3,210 hold buffers in the tree stage, and
-global routing without overflow at 2,142,136 um. Detailed routing was
-under way when this record was written.
+Up to the first routed database P25 repeats P23 and P24: the cloning
+report (worst -28.5 ps before and after), 3,210 hold buffers in the tree
+stage, global routing without overflow at 2,142,136 um, and detailed
+routing with no violation after 7 passes and P24's counts
+(``reports/route_passes.rpt``), in 120 minutes against P24's 57 with CI
+on 5 of the cores::
+
+   pass offset mode violations minutes memory_gb
+   0 0 ALL 93252 57.7 25.4
+   1 0 DRC 11581 51.3 27.5
+   2 -1 DRC 207 7.5 27.5
+   3 -2 DRC 9 0.8 27.5
+   4 -3 DRC 1 0.2 27.5
+   5 -4 DRC 1 0.0 27.5
+   6 -5 DRC 0 0.5 27.5
+
+The ECO's plan and edit session were under way when this record was
+written; the ECO's routing, the mend with its new routing of the nets
+without wires, the final stage with its open-net check, the views and
+sign-off's whole run follow in the same ``make signoff``.

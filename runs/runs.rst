@@ -661,11 +661,11 @@ own.
      - :doc:`P24_sized_eco`
    * - P25
      - ``dcac655`` from synthesis; ``d20eeb1`` (the mend routes every net without wires, the final stage's open-net check) from the clock tree on
-     - detailed routing under way at this row's commit
+     - first routed database (detailed routing, no violation after 7 passes, 120 minutes with CI beside it); ECO under way at this row's commit
      - as P23 to the tree stage
      - as P23
      - as P23 (3,210 tree hold buffers)
      - none at global routing (2,142,136 um)
-     -
+     - 0 after 7 passes (93,252 after the first)
      - as P23 (210,627 cells)
      - :doc:`P25_open_nets`
