@@ -100,7 +100,9 @@ on 5 of the cores::
    5 -4 DRC 1 0.0 27.5
    6 -5 DRC 0 0.5 27.5
 
-The ECO's plan and edit session were under way when this record was
-written; the ECO's routing, the mend with its new routing of the nets
+The ECO's edit session (ended 23:45) repeats P23's: 2,990 hold buffers at
+pins, 45 cells repaired for slew and capacitance, 2,132 nets rerouted
+(``reports/eco_edit.rpt``). The ECO's routing was in its first pass when
+this record was last written; it, the mend with its new routing of the nets
 without wires, the final stage with its open-net check, the views and
 sign-off's whole run follow in the same ``make signoff``.

@@ -661,7 +661,7 @@ own.
      - :doc:`P24_sized_eco`
    * - P25
      - ``dcac655`` from synthesis; ``d20eeb1`` (the mend routes every net without wires, the final stage's open-net check) from the clock tree on
-     - first routed database (detailed routing, no violation after 7 passes, 120 minutes with CI beside it); ECO under way at this row's commit
+     - first routed database (detailed routing, no violation after 7 passes, 120 minutes with CI beside it); ECO edit session (2,990 pin buffers, as P23); ECO routing under way at this row's commit
      - as P23 to the tree stage
      - as P23
      - as P23 (3,210 tree hold buffers)

@@ -20,11 +20,12 @@ unit-stage-balance:
 
 # OPEN NETS
 # tests/flow/open_nets.tcl on the flow scripts' gcd design, which the stock
-# flow routes here in a folder of its own, in a make of its own without this
-# make's flags (under -k -j its floorplan's side files were not found): the routed database must read no
-# open net, the swaps must leave the swapped cells' nets without wires and
-# the reading must then name them (and fail where none is expected), and
-# the detailed router must route them again.
+# flow routes here in a folder of its own, in a make of its own without
+# this make's flags (under -k -j its floorplan's side files were not
+# found). The routed database must read no open net, the swaps must leave
+# the swapped cells' nets without wires and the reading must then name them
+# (and fail where none is expected), and the detailed router must route
+# them again.
 OPEN_NETS_DIR := $(BUILD)/open_nets
 OPEN_NETS_GCD := $(OPEN_NETS_DIR)/orfs/results/asap7/gcd/base
 OPEN_NETS_RUN := FLOW_HOME=$(FLOW_HOME) GCD_RESULTS=$(abspath $(OPEN_NETS_GCD)) SCRATCH=$(abspath $(OPEN_NETS_DIR)) \
