@@ -57,10 +57,9 @@ puts [lindex $lines end]
 # SETUP BY THRESHOLD VOLTAGE
 # An SLVT cell has the outline and pins of its LVT twin, but the swaps that
 # repair_timing makes in a session with global routing remove the detailed
-# wires of every net on a swapped cell (in a probe on the flow scripts' gcd,
-# routed, 367 swaps left wires on the 2 of its 441 nets that no swapped cell
-# touched; odb's swapMaster alone removed none). Those nets are routed again
-# below. The margin is the edit session's.
+# wires of every net on a swapped cell (make unit-open-nets shows it on the
+# stock flow's gcd). Those nets are routed again below. The margin is the
+# edit session's.
 set setup_margin $eco_setup_margin
 set masters {}
 foreach inst [$block getInsts] {

@@ -333,9 +333,9 @@ module cdlr_seq
       end
     end
 
-    // The chroma flag fans out to the CDEF front's plane geometry, which in
-    // run P22's placement started 16 of the 100 worst SS paths from
-    // front_plane through a decode and its buffer tree.
+    // The chroma flag is a register of its own, so the CDEF front's plane
+    // geometry reads one flop rather than a decode of front_plane; it always
+    // equals that decode.
     always_ff @(posedge clk) begin
       if (reset_seen && !rst) begin
         a_front_chroma: assert (front_chroma[f] == (front_plane[f] != 2'd0));
