@@ -568,14 +568,16 @@ Clock wires
 """""""""""
 
 The platform estimates clock wires at 51 ohm/um. The global router applies
-the clock layer range (``clock_layers``, M6 and M7) to clock nets that
-reach no register pin, so every clock net between two buffers (trunk, tap
-tree and the builder's upper levels) should be routed there. On P22's
-first routed database they were not: the trunk's last net ran 98.7 of its
-104 um on M5, the net to the northeast node 77 of 180 um, and the global
-router's guides of those nets lie on M5 as well. Why the router left the
-range was not traced. The stage and
-``scripts/clock_report.tcl`` therefore estimate clock wires with
+the clock layer range (``clock_layers``, M6 and M7) to the clock nets, but
+its default layer assignment does not hold every segment to it: on the
+tree of P22 to P26 the trunk's last net runs about 98 of its 102 um on M5
+in the global router's guides, and the detailed router follows them. The
+global routing stage, the ECO and the mend therefore route with
+``-resistance_aware``, which in a probe on P26's tree left no run longer
+than 2.3 um on M2 to M5 on any of the tree's 97 trunk, node and repeater
+nets (8 without it), with no overflow and 0.2% less wire
+(``runs/P26_signoff.rst``). The stage and
+``scripts/clock_report.tcl`` estimate clock wires with
 ``set_wire_rc -clock -layers {M6 M7}``, about 12 ohm/um and 0.16 fF/um.
 Leaf nets are short and load-dominated, so their real layer matters little.
 On P10's tree this estimate reads the registers' mean arrival at 513.8 ps
@@ -717,9 +719,12 @@ The tree builder would give the macros a tree of their own, so their clock
 pins are taken off before the tree is built. Each macro then gets a BUFx16f
 of its own beside its clock pin, fed from the buffer of the free tree
 (the last node level, a tap, a group buffer or a padding buffer, never
-behind a gate) whose output arrival, with an estimate of the new wire and
-buffer, comes closest to the target. A feed on the trunk or an upper node
-would load an arm above 16 to 256 taps. Each macro is then measured and
+behind a gate, within ``sram_feed_span`` um of the clock pin) whose output
+arrival, with an estimate of the new wire and buffer, comes closest to the
+target. A feed on the trunk or an upper node would load an arm above 16 to
+256 taps, and a far feed puts its long wire on the arm above four taps:
+without the span, third-level arms fed SRAM buffers up to 100 um away
+(176 um of wire on one arm in P26). Each macro is then measured and
 fed again from the buffer that the estimate, corrected by its last
 measured error, brings closest to the target, for three rounds
 (``sram_rounds``), and the feed that measured closest is kept. The target
@@ -787,8 +792,8 @@ and writes ``congestion.rpt``. Timing is read with global-route parasitics,
 and where setup or hold fails the stage repairs it and routes the changed
 nets again incrementally.
 
-The detailed router runs on 8 threads (``route_threads``), which leaves the
-shared machine's other jobs their cores. It keeps every worker of a batch in
+The detailed router runs on 14 threads (``route_threads``), one core short
+of the machine's 15. It keeps every worker of a batch in
 memory until the batch ends, and at the global router's 0.57 um gcells its
 first pass grew by about 20 GB for each tenth of its work (run F1). Both
 routing sessions therefore double the gcell pitch before they start (probe

@@ -206,12 +206,16 @@ if {![llength $feeds]} {
 set sram_target [expr {$target - $sram_advance_ps}]
 puts [format "SRAM clock target at SS %.1f ps" $sram_target]
 
+# A feed lies within sram_feed_span um of the macro's clock pin. A farther
+# feed, chosen for an early arrival that its long wire then delays, hangs
+# that wire on an arm of the tree above four taps and slows them.
 proc nearest_feed {feeds pin_x pin_y target offset} {
-    global buffer_ps wire_ps_per_um2 dbu
+    global buffer_ps wire_ps_per_um2 dbu sram_feed_span
     set best ""
     foreach feed $feeds {
         lassign $feed buffer x y arrival
         set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        if {$distance > $sram_feed_span} continue
         set estimate [expr {$arrival + $buffer_ps + $wire_ps_per_um2 * $distance * $distance + $offset}]
         if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
             set best [list $buffer $estimate]
@@ -227,6 +231,9 @@ foreach pin $sram_pins {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign [nearest_feed $feeds $pin_x $pin_y $sram_target 0.0] feed estimate
+    if {$feed eq ""} {
+        error "no tree buffer within $sram_feed_span um of [[$pin getInst] getName]/clk"
+    }
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
     [$buffer findITerm A] connect [[$feed findITerm Y] getNet]
     set leaf_net [odb::dbNet_create $block "clknet_sram_$index"]

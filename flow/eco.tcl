@@ -212,14 +212,14 @@ foreach name [lsort -unique $touched] {
 # The routed database keeps no global routes, and the incremental router
 # stops on the first removed buffer (GRT-0703 in run P10), so the edited
 # design is routed globally again, with the global routing stage's layer
-# adjustments, to give every net its guides. Pin access comes first, as in
-# that stage: the router in run P10 found no access point on pins moved to a
-# new hold buffer (DRT-1231).
+# adjustments and resistance-aware layer assignment, to give every net its
+# guides. Pin access comes first, as in that stage: the router in run P10
+# found no access point on pins moved to a new hold buffer (DRT-1231).
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $report_dir/congestion_eco.rpt
 
 set summary [open $report_dir/eco_edit.rpt w]
 puts $summary "hold_buffers_removed [llength $eco_removals]"

@@ -43,14 +43,15 @@ foreach name $mend_open_nets {
 
 # GUIDES
 # The routed database keeps no global routes, so the design is routed
-# globally again with the global routing stage's layer adjustments, to give
-# the cleared nets their guides. This comes before the swaps: with no
-# global routing in the session, the first swap stopped it with signal 11
-# in the global router's addDirtyNet, called by swapMaster.
+# globally again with the global routing stage's layer adjustments and
+# resistance-aware layer assignment, to give the cleared nets their guides.
+# This comes before the swaps: with no global routing in the session, the
+# first swap stopped it with signal 11 in the global router's addDirtyNet,
+# called by swapMaster.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_mend.rpt
+global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $report_dir/congestion_mend.rpt
 lappend lines [slack_line "after global routing"]
 puts [lindex $lines end]
 

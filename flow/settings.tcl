@@ -59,6 +59,7 @@ set gate_group_size 16                ;# registers below one clock gate
 set gate_group_span 20                ;# um on either side of a gate's group
 set sram_advance_ps 30.0              ;# SRAM clock ahead of the registers' mean
 set sram_rounds 3                     ;# measured corrections of the SRAM feeds
+set sram_feed_span 50                 ;# um from an SRAM clock pin to the buffer that feeds it
 set scan_gate_penalty 6.0             ;# um added to a scan hop that leaves its clock gate
 set scan_revisit 400                  ;# chain places between two visits of one tap
 

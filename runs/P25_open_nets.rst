@@ -102,7 +102,6 @@ on 5 of the cores::
 
 The ECO's edit session (ended 23:45) repeats P23's: 2,990 hold buffers at
 pins, 45 cells repaired for slew and capacitance, 2,132 nets rerouted
-(``reports/eco_edit.rpt``). The ECO's routing was in its first pass when
-this record was last written; it, the mend with its new routing of the nets
-without wires, the final stage with its open-net check, the views and
-sign-off's whole run follow in the same ``make signoff``.
+(``reports/eco_edit.rpt``). The machine that held the build folder was
+replaced during the ECO's routing, so P25 has no final database; run P26
+(``runs/P26_signoff.rst``) takes the same flow from an empty build folder.

@@ -661,7 +661,7 @@ own.
      - :doc:`P24_sized_eco`
    * - P25
      - ``dcac655`` from synthesis; ``d20eeb1`` (the mend routes every net without wires, the final stage's open-net check) from the clock tree on
-     - first routed database (detailed routing, no violation after 7 passes, 120 minutes with CI beside it); ECO edit session (2,990 pin buffers, as P23); ECO routing under way at this row's commit
+     - first routed database (detailed routing, no violation after 7 passes, 120 minutes with CI beside it); ECO edit session (2,990 pin buffers, as P23); the build folder was lost with its machine during the ECO's routing
      - as P23 to the tree stage
      - as P23
      - as P23 (3,210 tree hold buffers)
@@ -669,3 +669,13 @@ own.
      - 0 after 7 passes (93,252 after the first)
      - as P23 (210,627 cells)
      - :doc:`P25_open_nets`
+   * - P26
+     - ``9bbafa1`` (P25's flow at ``d20eeb1`` and later comments) from synthesis
+     - first routed database (no violation after 7 passes, 88 minutes); ECO edit session (2,990 pin buffers); ECO routing no violation after 4 passes; mend under way at this row's commit
+     - as P23 to the first routed database (-24.4 extracted); +6.4 extracted after the ECO's routing
+     - as P23
+     - as P23 (3,210 tree hold buffers); FF +5.2 extracted after the ECO's routing
+     - none at global routing (2,142,136 um)
+     - 0 after 7 passes (93,252 after the first); ECO routing 0 after 4 passes (51,187 after the first)
+     - as P23 (210,627 cells)
+     - :doc:`P26_signoff`
