@@ -56,11 +56,23 @@ Status at this commit:
   plan had cleared an open net (`runs/P25_open_nets.rst`). The mend now
   routes every net left without wires, and the final stage fails when a
   loaded net of its extraction misses a pin; `make unit-open-nets` shows
-  both on the flow scripts' gcd design in CI. Run P25 (`dcac655`, then
-  `d20eeb1` from the clock tree on) repeats P24 to its first routed
-  database (no violation after 7 passes) and its ECO edit session, and was
-  in the ECO's routing when this was written, so no layout of this flow has a final database or a sign-off
-  figure yet.
+  both on the flow scripts' gcd design in CI. Run P25 lost its build
+  folder with its machine in the ECO's routing. Run P26
+  (`runs/P26_signoff.rst`, `9bbafa1` from an empty build folder) repeats
+  P23 to P25 to the figure through its ECO routing (no violation after 4
+  passes) and the mend's plan (SS setup +6.4 ps, hold +25.0 ps at SS and
+  +5.2 ps at FF extracted, no open net); its mend, final stage and
+  sign-off's routing, lvs, parasitics and ir checks were under way when
+  this was written.
+* Clock tree: on P26 the routed tree's extra delay comes from the global
+  router, which ran 8 of the tree's 97 upper nets partly on M4 and M5
+  (the trunk's last net 98.6 of 102.4 um on M5), and from SRAM clock feeds
+  hung on third-level arms 80 to 100 um away. `b8a325c` routes globally
+  with `-resistance_aware` and keeps feeds within 50 um; probes of the
+  tree and global routing stages on P26's databases read 389.4 ps latest
+  and a 60.8 ps spread with global-route parasitics, against P26's 429.5
+  and 93.3 (438.6 and 114.8 extracted after its first routing). No layout
+  carries those two changes yet.
 * The last layout with a final database judged by sign-off is P22
   (`runs/P22_port_mends.rst`), the RTL with the port mends before
   `29fe5ca` and `a2d54b6`. On its mended final database sign-off's second
@@ -153,7 +165,7 @@ typical-only Liberty and are estimates.
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 6,070 of 238,858 cells (2.54%) on P22's mended final database; 5,873 of 222,806 cells (2.64%) on P20's final database; P10c 1,929 of 203,968 (0.95%) | `make check-slvt` on P22 (`391937a`'s flow) and P20 (`6a55aaf`'s flow); P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | P24 (P23's tree, repeaters on tree arms over 80 um), first routed database, extracted: `clk` 438.6 ps insertion and 114.8 ps skew, SRAM clock pins 323.8 to 358.9 ps, `pclk` 177.5 and 23.5 ps (`scripts/clock_report.tcl` by hand), worse than P20 below; the same tree in its tree stage with placement estimates (P23 and P24): `clk` 375.3 ps insertion and 63.2 ps skew, SRAM clock pins 312.0 to 327.7 ps, `pclk` 181.3 and 19.2 ps; the mended RTL in its larger outline, routed, extracted (P22's mended final database, `make check-clock-routed`): `clk` 425.9 ps insertion and 117.9 ps skew, SRAM clock pins 308.0 to 357.0 ps, `pclk` 184.9 and 32.7 ps; sign-off's clocks check passed every item on P22's first final database; the same tree with placement estimates (P22, tree stage): `clk` 363.3 ps insertion and 64.1 ps skew over 39,995 sinks, SRAM clock pins 299.2 to 312.8 ps, `pclk` 184.9 and 24.7 ps, 3,095 hold buffers in the tree stage; frozen RTL, routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | `scripts/clock_report.tcl` on P24's first routed database (`8eb760f`) and P23's tree (`7228ceb`); `make check-clock-routed` on P22 (`391937a`'s flow); `scripts/clock_report.tcl` on P22's tree (`6b8f423`) and on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed**: on the mended RTL, routed (P24) and with placement estimates, and on the frozen RTL's routed database (sign-off's clocks check passed there) |
+| clock insertion 350 ps, skew 80 ps | P26 (P23's tree and flow), first routed database, extracted: `clk` 438.6 ps latest and 114.8 ps between the earliest and the latest register or SRAM clock pin (a probe outside the tree, P24's figures); the flow of `b8a325c` (global routing with `-resistance_aware`, SRAM feeds within 50 um), not yet laid out, reads 389.4 and 60.8 ps with global-route parasitics in a probe of its tree and global routing stages on P26's cloned database (P26's own global routing: 429.5 and 93.3); P24 (P23's tree, repeaters on tree arms over 80 um), first routed database, extracted: `clk` 438.6 ps insertion and 114.8 ps skew, SRAM clock pins 323.8 to 358.9 ps, `pclk` 177.5 and 23.5 ps (`scripts/clock_report.tcl` by hand), worse than P20 below; the same tree in its tree stage with placement estimates (P23 and P24): `clk` 375.3 ps insertion and 63.2 ps skew, SRAM clock pins 312.0 to 327.7 ps, `pclk` 181.3 and 19.2 ps; the mended RTL in its larger outline, routed, extracted (P22's mended final database, `make check-clock-routed`): `clk` 425.9 ps insertion and 117.9 ps skew, SRAM clock pins 308.0 to 357.0 ps, `pclk` 184.9 and 32.7 ps; sign-off's clocks check passed every item on P22's first final database; the same tree with placement estimates (P22, tree stage): `clk` 363.3 ps insertion and 64.1 ps skew over 39,995 sinks, SRAM clock pins 299.2 to 312.8 ps, `pclk` 184.9 and 24.7 ps, 3,095 hold buffers in the tree stage; frozen RTL, routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | probes of P26 (`9bbafa1`) and of `b8a325c`'s stages on P26's databases (`runs/P26_signoff.rst`); `scripts/clock_report.tcl` on P24's first routed database (`8eb760f`) and P23's tree (`7228ceb`); `make check-clock-routed` on P22 (`391937a`'s flow); `scripts/clock_report.tcl` on P22's tree (`6b8f423`) and on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed**: on the mended RTL, routed (P24) and with placement estimates, and on the frozen RTL's routed database (sign-off's clocks check passed there) |
 | register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; P23 and P24, which repeats it (registered chroma flag, `a2d54b6`): the check fails on `u_seq.front_plane[4]` (fanout 4), which starts 3 of the 100 worst SS paths at the clone stage (-28.5 ps before and after cloning), and no path starts at `front_plane[1]`; on the mended RTL (P22) the check fails on `u_seq.front_plane[1]` (slot_select, fanout 22 after cloning), which starts 16 of the 100 worst SS paths, and the cloning stage took the worst slack from -3.8 to -12.4 ps, while `u_cdef.s01_damping[1]` starts none; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P23's cloning report, `7228ceb`, on P22's, `6b8f423`, and on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P22: sign-off's slack check passes every hold item on the mended final database, worst +5.3 ps at FF (`u_seq.u_rlb.line_row[2889]_reg/SI`); FF -57.1 ps after the first routing session, before the ECO's 4,842 hold buffers at the pins; P20: +3.1 ps at FF on its final database | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
 | slew, capacitance, fanout | sign-off's electrical check passes all 16 items on P22's mended final database and on P20's (the ECO repairs at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
@@ -263,6 +275,11 @@ of the project's own checks stand there under keys without a colon.
   node and repeater nets carry more than 10 um on M4 or M5 (the third
   trunk net 95 of its 102 um), and three third-level arms (by the nets'
   names) run 122 to 197 um where the plan gives about 32 (`runs/P24_sized_eco.rst`).
+  P26 repeats those figures; the global router put those runs on M4 and
+  M5, and the long arms carry SRAM clock feeds. The flow now routes
+  globally with `-resistance_aware` and keeps the feeds within 50 um of
+  the SRAM clock pins (`b8a325c`, probes in `runs/P26_signoff.rst`), not
+  yet laid out.
 * **Scan reorder.** The tree stage's reorder of the scan chains moved the
   input of the first buffer behind a chain's old last flop to its new last
   flop; in P20 that buffer, put in by repair, also drove an adder input of
