@@ -205,6 +205,42 @@ The mend's plan read P23's figures on the extracted ECO database: setup SS
 +6.4 ps, hold SS +25.0 ps and FF +5.2 ps, no open net
 (``reports/mend_plan.rpt``).
 
-The mend, the final stage and the sign-off checks were under way when this
-record was committed.
+The mend session made P23's 11 threshold-voltage swaps (setup SS stays at
++6.4 ps) and then listed 40 nets without wires: the nets of the 11 swapped
+cells, by a probe that compares the masters of the ECO and mend databases.
+They are the count of the open nets in the clean build of ``dcac655``
+elsewhere, and they include every net that report names (``net8780``,
+``_012459_``, ``_012460_``, ``_012194_``, ``_052613_``, ``_052786_``,
+``u_seq.g_ab_single.next_source[3]``, ``u_seq.cdef_bnd_rd_en``). The mend
+routed them with no violation after 4 passes, every net routed, no antenna
+violation in the flow's check (``reports/mend.rpt``)::
+
+   vt_swaps 11
+   open_nets_cleared 0
+   nets_without_wires 40
+   all_nets_routed 1
+   repair_passes 4
+   stop_reason {no violation left}
+   router_violations 0
+
+The final stage wrote ``final/cdlr.odb`` at 08:08, its SPEF at 08:11 and
+the GDS at 08:14 (``runs/P26_final.png`` is its picture). Its reading of
+its own SPEF at SS and FF found no loaded net that misses a pin
+(``reports/final_open_nets.rpt``: ``open_nets 0``; 107 drivers without a
+load carry no parasitics, as in the mend's plan).
+
+Sign-off
+--------
+
+The whole sign-off of ``make signoff`` takes longer than this session had
+left (P20's ended after 8,165 s), so ``make signoff`` was stopped at the
+start of the views, and these ran on the final database, each with an
+output folder of its own, from 08:16:
+
+* ``signoff run signoff/cdlr.toml --only routing,lvs,parasitics,antenna
+  --out build/signoff/opens -j 8``
+* ``signoff run signoff/cdlr.toml --only ir --out build/signoff/ir -j 2``
+* ``make check-clock-routed``, then ``make routed-reports``
+
+SIGNOFF_RESULTS
 
