@@ -15,12 +15,11 @@ The specification, interface, unit notes, verification plan, flow and review
 table are in `doc/` (reStructuredText, start at `doc/index.rst`). Flow runs
 are recorded in `runs/`.
 
-![First routed layout of run P23 (make signoff at 7228ceb), before its ECO](runs/P23_route.png)
+![Final database of run P26 (make signoff at 9bbafa1)](runs/P26_final.png)
 
-The design is **not signed off**. The picture is run P23's first routed
-database (`flow/picture.py` on a DEF written from `5_2_route.odb`, outside
-the make), which run P24 repeats to the figure; P22's final database,
-filled, is `runs/P22_final.png`.
+The design is **not signed off**. The picture is run P26's final database
+(`reports/cdlr_route.png` of its final stage); run P23's first routed
+database is `runs/P23_route.png`, P22's final database `runs/P22_final.png`.
 
 Status at this commit:
 
