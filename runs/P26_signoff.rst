@@ -242,5 +242,22 @@ output folder of its own, from 08:16:
 * ``signoff run signoff/cdlr.toml --only ir --out build/signoff/ir -j 2``
 * ``make check-clock-routed``, then ``make routed-reports``
 
+The project's own checks on the final database with its SPEF:
+
+* ``make check-clock-routed`` fails: ``clk`` insertion 438.1 ps at
+  ``u_seq.u_rlb.tap_offset[265]_reg/CLK`` and skew 120.0 ps (earliest
+  ``u_intr1``'s clock pin at 318.1 ps; SRAM clock pins 318.1 to 354.0 ps),
+  against 350 and 80, and against P20's 375.5 and 102.3; ``pclk`` 177.0
+  and 22.5 ps.
+* ``make routed-reports`` fails on stage balance: SS setup +6.4 ps, TNS 0,
+  14 of 24 unit stages within 150 ps of the worst path, P23's list and
+  figures (``lane/s15`` 203.6, ``u_box_front/s02`` 244.2 and ``s06``
+  181.8, ``u_cdef/s03`` 155.7 and ``s04`` 197.5, ``u_combine/s13`` 170.0
+  and ``s14`` 370.2, ``u_wiener/s02`` 170.7, ``s04`` 226.5 and ``s05``
+  238.0 ps from it), against P20's 17 of 24.
+* ``make check-cloning`` on P26's cloning report fails on
+  ``u_seq.front_plane[4]_reg`` (fanout 4), which starts 3 of the 100 worst
+  SS paths, as in P23 (P20: 5 of the 100).
+
 SIGNOFF_RESULTS
 

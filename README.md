@@ -159,13 +159,13 @@ typical-only Liberty and are estimates.
 | mutants 85% of all, 70% in control | 96.7% (29 of 30), 85% in control (17 of 20), sign-off's mutants check passes on the RTL with the port mends (CI runs of `6bf65f7` and `ebca2b9`, survivors 17, 90, 95 and 96 as before) and on the frozen RTL (P20 at `3c196ef`); the four survivors of `82757d5` are answered outside the bench: the control bench reads `LATENCY` with every monitor bit inverted, `tb_ctrl` checks that other streams' tile events mark nothing in a stream's map (mutant 90, tile 37 of stream 1), and two proofs in `make unit` | `make test` in the CI run of `82757d5`; `make unit` at `982af3c` | met |
 | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | +6.2 ps (TNS 0) in P22, the RTL with the port mends (`flow/report.tcl` on its placed database; +10.16 ps at the end of setup repair); +3.4 ps (TNS 0) in P20 and P17, the frozen RTL; P16 +5.7 ps; P14 +2.1 ps; P12 before the density fix and the bounded repair pass -95.9 ps | P22 at `6b8f423`; P20 at `3c196ef`; P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5`; P12 at `d0e7e10` | met |
 | 1.0 GHz at SS after routing | P22 (the RTL with the port mends): sign-off's slack check passes all 36 items on the mended final database, setup +10.0 ps at SS (`u_seq.u_box_front.u_box.s01_middle_square[61]_reg/D`) in both modes; on the first final database it failed at -5.6 ps (`u_out.head_group[12]_reg/D`), which four threshold-voltage swaps of the mend stage recovered; -29.5 ps extracted after the first routing session, +10.3 ps in the ECO's edit session; P20 (the frozen RTL): +5.0 ps on its final database; paths through fakerams are estimates | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database; that run ended with a machine session before its verdict; P23's final database reads +6.4 ps extracted (`flow/report.tcl` by hand, at `7228ceb`), never judged by sign-off (its machine was replaced); P24's ECO with sizing (`c3a554e`) read -43.9 ps after its routing and has no final database |
-| stage balance within 150 ps of the block's worst SS path | `flow/stage_balance.py` exits 1 while a stage lies outside, so `make routed-reports` and `make signoff` fail on the miss (`8683d6f`; `make unit-stage-balance` shows it on written reports); P23 (RTL of `a2d54b6`, flow of `7228ceb`), routed, extracted, by the routed-reports commands run by hand: 14 of 24 unit stages within 150 ps of the worst path (+6.4 ps), worse than P22 and P20 below; the mended RTL, routed, extracted (P22's mended final database, `make routed-reports`): 16 of 24 unit stages within 150 ps of the worst path (+10.0 ps), outside lie `lane/s15`, `u_box_front/s02` and `s06`, `u_cdef/s04`, `u_combine/s13` and `s14`, `u_wiener/s04` and `s05` (156.1 to 381.5 ps from it); placed with ideal clocks: 11 of 24 unit stages within 150 ps of the worst path (+6.2 ps), P22; routed, extracted on the frozen RTL: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P23 at `7228ceb` (final database, `runs/P23_yield_grid.rst`); P22 at `6b8f423` (placed) and `391937a`'s flow (routed); P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
+| stage balance within 150 ps of the block's worst SS path | `flow/stage_balance.py` exits 1 while a stage lies outside, so `make routed-reports` and `make signoff` fail on the miss (`8683d6f`; `make unit-stage-balance` shows it on written reports); P26 (`9bbafa1`), final database, extracted, `make routed-reports`: 14 of 24, P23's list and figures (+6.4 ps worst); P23 (RTL of `a2d54b6`, flow of `7228ceb`), routed, extracted, by the routed-reports commands run by hand: 14 of 24 unit stages within 150 ps of the worst path (+6.4 ps), worse than P22 and P20 below; the mended RTL, routed, extracted (P22's mended final database, `make routed-reports`): 16 of 24 unit stages within 150 ps of the worst path (+10.0 ps), outside lie `lane/s15`, `u_box_front/s02` and `s06`, `u_cdef/s04`, `u_combine/s13` and `s14`, `u_wiener/s04` and `s05` (156.1 to 381.5 ps from it); placed with ideal clocks: 11 of 24 unit stages within 150 ps of the worst path (+6.2 ps), P22; routed, extracted on the frozen RTL: 17 of 24 unit stages within 150 ps of the worst path (+5.0 ps) on P20's final database (`make routed-reports`), outside lie `lane/s15`, `u_box_front/s02`, `s06`, `s07`, `u_combine/s14`, `u_wiener/s04` and `s05` (155.0 to 323.2 ps from it); placed, ideal clocks: 10 of 24 unit stages within 150 ps of the worst path (+3.4 ps) in P20 and P17, the frozen RTL, 13 of 24 in P16 and 15 of 24 in P14; outside lie short stages of the CDEF filter, Wiener filter, box front and combination and the output register | P23 at `7228ceb` (final database, `runs/P23_yield_grid.rst`); P22 at `6b8f423` (placed) and `391937a`'s flow (routed); P20 at `6a55aaf`'s flow (routed) and `3c196ef` (placed); P17 at `a948c70`; P16 at `c56e5e8`; P14 at `82757d5` | **missed** |
 | outline 1.6:1, start utilization 53% | declared again for the mended RTL at `6bf65f7`: core 357.264 x 223.290 um (827 rows), die 364.176 x 227.610 um (82,890.1 um2), 53.04% of that netlist's area at the start, 53.00% with the netlist of `6b8f423` (P22 floorplans), 58.09% on P22's mended final database (`make check-outline` passes both items); the outline of the freeze at `581d96a` (807 rows, die 79,003.7 um2) would start the mended RTL at 55.70%; P20: 52.96% at the start, 57.86% on its final database | P22 floorplan at `6bf65f7`; P20 at `3c196ef` and `6a55aaf`'s flow | met at the start; declared |
 | pins: link west, AXI4 east, tile-done and APB south, `clk` at the southwest corner | as specified, every macro signal pin on an M4 track | `make checks` on P6's global placement, `3e93d1a` | met |
 | SLVT at most 28% of cells | 6,070 of 238,858 cells (2.54%) on P22's mended final database; 5,873 of 222,806 cells (2.64%) on P20's final database; P10c 1,929 of 203,968 (0.95%) | `make check-slvt` on P22 (`391937a`'s flow) and P20 (`6a55aaf`'s flow); P10c, `4ac7cdb` | met |
 | power on M8 and M9, signals M1 to M7 | grid from the M1 and M2 rails to the M8 and M9 mesh, pins on M9; signals routed on M2 to M7, every net routed (1,783,291 um globally); sign-off's grid check passes | P10 and sign-off on P10b, `53cfd40` | met |
-| clock insertion 350 ps, skew 80 ps | P26 (P23's tree and flow), first routed database, extracted: `clk` 438.6 ps latest and 114.8 ps between the earliest and the latest register or SRAM clock pin (a probe outside the tree, P24's figures); the flow of `b8a325c` (global routing with `-resistance_aware`, SRAM feeds within 50 um), not yet laid out, reads 389.4 and 60.8 ps with global-route parasitics in a probe of its tree and global routing stages on P26's cloned database (P26's own global routing: 429.5 and 93.3); P24 (P23's tree, repeaters on tree arms over 80 um), first routed database, extracted: `clk` 438.6 ps insertion and 114.8 ps skew, SRAM clock pins 323.8 to 358.9 ps, `pclk` 177.5 and 23.5 ps (`scripts/clock_report.tcl` by hand), worse than P20 below; the same tree in its tree stage with placement estimates (P23 and P24): `clk` 375.3 ps insertion and 63.2 ps skew, SRAM clock pins 312.0 to 327.7 ps, `pclk` 181.3 and 19.2 ps; the mended RTL in its larger outline, routed, extracted (P22's mended final database, `make check-clock-routed`): `clk` 425.9 ps insertion and 117.9 ps skew, SRAM clock pins 308.0 to 357.0 ps, `pclk` 184.9 and 32.7 ps; sign-off's clocks check passed every item on P22's first final database; the same tree with placement estimates (P22, tree stage): `clk` 363.3 ps insertion and 64.1 ps skew over 39,995 sinks, SRAM clock pins 299.2 to 312.8 ps, `pclk` 184.9 and 24.7 ps, 3,095 hold buffers in the tree stage; frozen RTL, routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | probes of P26 (`9bbafa1`) and of `b8a325c`'s stages on P26's databases (`runs/P26_signoff.rst`); `scripts/clock_report.tcl` on P24's first routed database (`8eb760f`) and P23's tree (`7228ceb`); `make check-clock-routed` on P22 (`391937a`'s flow); `scripts/clock_report.tcl` on P22's tree (`6b8f423`) and on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed**: on the mended RTL, routed (P24) and with placement estimates, and on the frozen RTL's routed database (sign-off's clocks check passed there) |
-| register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; P23 and P24, which repeats it (registered chroma flag, `a2d54b6`): the check fails on `u_seq.front_plane[4]` (fanout 4), which starts 3 of the 100 worst SS paths at the clone stage (-28.5 ps before and after cloning), and no path starts at `front_plane[1]`; on the mended RTL (P22) the check fails on `u_seq.front_plane[1]` (slot_select, fanout 22 after cloning), which starts 16 of the 100 worst SS paths, and the cloning stage took the worst slack from -3.8 to -12.4 ps, while `u_cdef.s01_damping[1]` starts none; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P23's cloning report, `7228ceb`, on P22's, `6b8f423`, and on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
+| clock insertion 350 ps, skew 80 ps | P26 (P23's tree and flow), final database, extracted (`make check-clock-routed`, FAIL): `clk` 438.1 ps insertion and 120.0 ps skew, SRAM clock pins 318.1 to 354.0 ps, `pclk` 177.0 and 22.5 ps; its first routed database 438.6 and 114.8 ps (a probe outside the tree, P24's figures); the flow of `b8a325c` (global routing with `-resistance_aware`, SRAM feeds within 50 um), not yet laid out, reads 389.4 and 60.8 ps with global-route parasitics in a probe of its tree and global routing stages on P26's cloned database (P26's own global routing: 429.5 and 93.3); P24 (P23's tree, repeaters on tree arms over 80 um), first routed database, extracted: `clk` 438.6 ps insertion and 114.8 ps skew, SRAM clock pins 323.8 to 358.9 ps, `pclk` 177.5 and 23.5 ps (`scripts/clock_report.tcl` by hand), worse than P20 below; the same tree in its tree stage with placement estimates (P23 and P24): `clk` 375.3 ps insertion and 63.2 ps skew, SRAM clock pins 312.0 to 327.7 ps, `pclk` 181.3 and 19.2 ps; the mended RTL in its larger outline, routed, extracted (P22's mended final database, `make check-clock-routed`): `clk` 425.9 ps insertion and 117.9 ps skew, SRAM clock pins 308.0 to 357.0 ps, `pclk` 184.9 and 32.7 ps; sign-off's clocks check passed every item on P22's first final database; the same tree with placement estimates (P22, tree stage): `clk` 363.3 ps insertion and 64.1 ps skew over 39,995 sinks, SRAM clock pins 299.2 to 312.8 ps, `pclk` 184.9 and 24.7 ps, 3,095 hold buffers in the tree stage; frozen RTL, routed, extracted: `clk` 375.5 ps insertion and 102.3 ps skew (`pclk` 186.5 and 27.7 ps) on P20's final database by `make check-clock-routed` (`64c93c7`), against 341.3 and 60.6 ps from placement estimates of the same tree; sign-off's clocks check passes every item on P20's final database and on its first routed database (clock-pin slew 47.4 ps at TT against 60, port registers within 26.0 ps of the mean; its own skew figure 80.2 ps, mean `clk` arrival 297.7 ps at SS); 256-tap tree with placement parasitics on the frozen RTL: `clk` 341.3 ps and 60.6 ps, `pclk` 193.7 and 24.0 ps in P20 (`make signoff` from an empty build; P17 341.2 and 60.5 ps before the scan order), with 11,880 hold buffers in the tree stage, 2,628 with the scan chains ordered by tap (P18, run H1); P16 343.9 and 64.0 ps; C5 on P14's placement 345.9 and 66.6 ps; P14's 16-tap tree 376.0 and 70.5 ps; sign-off's clocks check on P15 (16-tap tree, routed): did not finish | probes of P26 (`9bbafa1`) and of `b8a325c`'s stages on P26's databases (`runs/P26_signoff.rst`); `scripts/clock_report.tcl` on P24's first routed database (`8eb760f`) and P23's tree (`7228ceb`); `make check-clock-routed` on P22 (`391937a`'s flow); `scripts/clock_report.tcl` on P22's tree (`6b8f423`) and on P20's tree (`3c196ef`), P17's and P18's (`a948c70`, `d425d2a`); `make check-clock` on P16 at `c56e5e8`; C5 at `d0ade80`; P14, P15 | **missed**: on the mended RTL, routed (P24) and with placement estimates, and on the frozen RTL's routed database (sign-off's clocks check passed there) |
+| register cloning (requirement 6) | steering registers cloned from placed timing and select copies in the RTL; P23 and P24 and P26, which repeat it (registered chroma flag, `a2d54b6`): the check fails on `u_seq.front_plane[4]` (fanout 4), which starts 3 of the 100 worst SS paths at the clone stage (-28.5 ps before and after cloning), and no path starts at `front_plane[1]`; on the mended RTL (P22) the check fails on `u_seq.front_plane[1]` (slot_select, fanout 22 after cloning), which starts 16 of the 100 worst SS paths, and the cloning stage took the worst slack from -3.8 to -12.4 ps, while `u_cdef.s01_damping[1]` starts none; the cloning stage no longer costs slack (P16: -0.4 ps before and after, P14: -11.7 to -32.6 ps); on the frozen RTL (P20 and P17) the check fails on `u_cdef.s01_damping[1]` (fanout 5), which starts 5 of the 100 worst SS paths at the clone stage (-29.2 ps before and after cloning; the worst start at the output unit's `head_index` and `write_row`); in P16 `issue_column[2]` and `u_cdef.s01_damping[0]` started 20 | `scripts/check_cloning.py` on P23's cloning report, `7228ceb`, on P22's, `6b8f423`, and on P20's cloning report, `3c196ef`, and P17's, `a948c70`; P16 at `c56e5e8`; C3 at `faba067` passed | **missed** |
 | hold at every corner | P22: sign-off's slack check passes every hold item on the mended final database, worst +5.3 ps at FF (`u_seq.u_rlb.line_row[2889]_reg/SI`); FF -57.1 ps after the first routing session, before the ECO's 4,842 hold buffers at the pins; P20: +3.1 ps at FF on its final database | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
 | slew, capacitance, fanout | sign-off's electrical check passes all 16 items on P22's mended final database and on P20's (the ECO repairs at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
 | routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; the ECO's routing session with no violation after 5 passes (55.4 minutes), the mend's with none after 1; on the mended final database sign-off's drc (171 of 851 windows), lvs and parasitics checks pass every item (lvs found the open clock net on the first final database); its routing check never ran (the run ended with a machine session); P23: global routing with no overflow (2,142,136 um), first session no violation after 7 passes, ECO routing no violation after 4, never judged by sign-off; P24 repeats P23's first routing at 14 threads in 57 minutes against 81, its ECO routing (with the sizing) no violation after 5 passes, and its mend's routing stopped on DRT-1231 (a scan-enable pin without an access point); P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too); a clean build of `dcac655` elsewhere: sign-off's routing, lvs and parasitics checks failed on 40 open nets, left without wires by the mend's threshold-voltage swaps, which the mend now routes (`d20eeb1`, `runs/P25_open_nets.rst`), not yet on a layout | P22 at `6b8f423` (first routing session), `5e1082b` (ECO routing) and `391937a` (mend, second whole sign-off run); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
