@@ -259,5 +259,22 @@ The project's own checks on the final database with its SPEF:
   ``u_seq.front_plane[4]_reg`` (fanout 4), which starts 3 of the 100 worst
   SS paths, as in P23 (P20: 5 of the 100).
 
-SIGNOFF_RESULTS
+Sign-off's checks on the final database::
+
+   FAIL  ir           2 of 3 items passed, 2649 s
+         fail pending/*: nothing fails under the pending row cdlr:ir: remove the row
+         note: static, with ideal supplies: VDD over its 17 pin shapes on M9; VSS over its 17 pin shapes on M9
+   N/A   antenna      the kit has no antenna rules
+   PASS  lvs          7 of 7 items passed, 3094 s
+   PASS  parasitics   3 of 3 items passed, 3759 s
+
+The ir check's own logs read a worst static drop of 7.22 mV (1.03%) on VDD
+and 8.67 mV (1.24%) on VSS against 2%: the first sign-off figure of the M5
+straps every 2.7 um. Every ir item passes and only its pending row fails,
+so the row is removed. The power figures behind it rest on the fakerams'
+typical-only views and are estimates. lvs and parasitics pass every item:
+no open net is left. The routing check and ``--only slack,clocks,electrical``
+were still running when this record was last committed; the other checks
+of the whole run (bench, equiv, gatesim, rtl, drc, grid, macros and the
+rest) did not run on P26, and no hand-off view was written from it.
 

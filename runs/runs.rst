@@ -671,7 +671,7 @@ own.
      - :doc:`P25_open_nets`
    * - P26
      - ``9bbafa1`` (P25's flow at ``d20eeb1`` and later comments) from synthesis
-     - first routed database (no violation after 7 passes, 88 minutes); ECO edit session (2,990 pin buffers); ECO routing no violation after 4 passes; mend under way at this row's commit
+     - first routed database (no violation after 7 passes, 88 minutes); ECO edit session (2,990 pin buffers); ECO routing no violation after 4 passes; mend routed the 40 nets its 11 swaps left without wires; final database; sign-off's lvs, parasitics and ir pass (VSS 1.24%), routing, slack, clocks and electrical under way, the rest not run
      - as P23 to the first routed database (-24.4 extracted); +6.4 extracted after the ECO's routing
      - as P23
      - as P23 (3,210 tree hold buffers); FF +5.2 extracted after the ECO's routing

@@ -60,9 +60,13 @@ Status at this commit:
   (`runs/P26_signoff.rst`, `9bbafa1` from an empty build folder) repeats
   P23 to P25 to the figure through its ECO routing (no violation after 4
   passes) and the mend's plan (SS setup +6.4 ps, hold +25.0 ps at SS and
-  +5.2 ps at FF extracted, no open net); its mend, final stage and
-  sign-off's routing, lvs, parasitics and ir checks were under way when
-  this was written.
+  +5.2 ps at FF extracted, no open net). Its mend routed the 40 nets that
+  its 11 swaps left without wires (the nets of the open-net report), its
+  final stage read no open net, and on its final database sign-off's lvs
+  and parasitics checks pass every item and its ir check passes every
+  item (VDD 1.03%, VSS 1.24%; its pending row is removed). Its routing,
+  slack, clocks and electrical checks were still running, and the rest of
+  the whole sign-off did not run, when this was written.
 * Clock tree: on P26 the routed tree's extra delay comes from the global
   router, which ran 8 of the tree's 97 upper nets partly on M4 and M5
   (the trunk's last net 98.6 of 102.4 um on M5), and from SRAM clock feeds
@@ -170,7 +174,7 @@ typical-only Liberty and are estimates.
 | slew, capacitance, fanout | sign-off's electrical check passes all 16 items on P22's mended final database and on P20's (the ECO repairs at a 10% margin; neither Liberty nor the SDC limits fanout); P15: 11 pins over the slew limit | P22, sign-off's second whole run (`391937a`'s flow); P20, `6a55aaf`'s flow | met on P22's mended final database |
 | routing | P22, the RTL with the port mends in its 827-row outline: global routing with no overflow (2,128,796 um), and the first detailed-routing session with no violation after 4 passes in 75.6 minutes at 24.5 GB (85,906 after the first pass), every net routed, no antenna violation in the flow's check; the ECO's routing session with no violation after 5 passes (55.4 minutes), the mend's with none after 1; on the mended final database sign-off's drc (171 of 851 windows), lvs and parasitics checks pass every item (lvs found the open clock net on the first final database); its routing check never ran (the run ended with a machine session); P23: global routing with no overflow (2,142,136 um), first session no violation after 7 passes, ECO routing no violation after 4, never judged by sign-off; P24 repeats P23's first routing at 14 threads in 57 minutes against 81, its ECO routing (with the sizing) no violation after 5 passes, and its mend's routing stopped on DRT-1231 (a scan-enable pin without an access point); P20, the frozen RTL by `make signoff` from an empty build: global routing with no overflow after 3 iterations (2,082,936 um), and the first detailed-routing session with no violation after 4 passes in 76.4 minutes at 24.4 GB (83,144 after the first pass), every net routed, no antenna violation in the flow's check; sign-off's routing check passes every item on that database; the ECO's routing session also ended with no violation after 4 passes; on the final database sign-off's routing, DRC (its sampled windows) and LVS checks pass every item; P17 and P18 (the tree with a non-default rule on its 386 nets): global routing did not converge, so `4d11547` drops the rule; P15: 2 M4 spacing violations at the top read-data pin of a lower stacked macro, which the floorplan of `08f2754` removes, as P20 shows; sign-off on P15: routing 5 of 6 items (those 2), LVS passes, DRC finds no judged violation in the 166 of 828 windows that it samples (123,352 markers in 18 rules that stock blocks break too); a clean build of `dcac655` elsewhere: sign-off's routing, lvs and parasitics checks failed on 40 open nets, left without wires by the mend's threshold-voltage swaps, which the mend now routes (`d20eeb1`, `runs/P25_open_nets.rst`), not yet on a layout | P22 at `6b8f423` (first routing session), `5e1082b` (ECO routing) and `391937a` (mend, second whole sign-off run); P20 at `3c196ef` and `6a55aaf`'s flow (final database); P17, P18 at `a948c70`, `d425d2a`; P15 (`82757d5` placed, `8ffdb85` routed) | met on P20's final database, not signed off |
 | scan, four-state run, cloning, outline | scan shift through 16 chains (42,211 flops) passes on P22's mended final netlist (336 s), and `make xcheck` passes in the same own checks; scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes again in P20's `make signoff` | P22 at `391937a`'s flow; P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
-| IR drop 2% a rail, port budgets after the tree | P23, P24, P24b and P25 draw the M5 straps every 2.7 um (`7228ceb`); sign-off has not yet read any of them; a probe outside the tree that drew P22's final database's grid again at that pitch read 1.33% on VSS and 1.25% on VDD; P22's first final database: static drop 2.11% (14.8 mV) on VSS and 1.65% on VDD (sign-off's ir check, ideal supplies on the M9 pins), worst at four BUFx16f clock taps together in a channel between SRAMs; on P20's final database the ir and power checks could not run (scan reorder defect); on P10b ir passes; registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | sign-off's first whole run on P22 (`5e1082b`'s flow); P10b, `53cfd40` | **missed** on VSS (P22) |
+| IR drop 2% a rail, port budgets after the tree | P26 (`9bbafa1`, M5 straps every 2.7 um), final database: sign-off's ir check passes every item, worst static drop 1.03% (7.22 mV) on VDD and 1.24% (8.67 mV) on VSS, power from the fakerams' typical-only views (estimate); a probe outside the tree that drew P22's final database's grid again at that pitch read 1.33% on VSS and 1.25% on VDD; P22's first final database: static drop 2.11% (14.8 mV) on VSS and 1.65% on VDD (sign-off's ir check, ideal supplies on the M9 pins), worst at four BUFx16f clock taps together in a channel between SRAMs; on P20's final database the ir and power checks could not run (scan reorder defect); on P10b ir passes; registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | `signoff run --only ir` on P26's final database (`9bbafa1`); sign-off's first whole run on P22 (`5e1082b`'s flow); P10b, `53cfd40` | met on P26 (missed on VSS on P22) |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
 | sign-off | P22, second whole run on the mended final database (`signoff run signoff/cdlr.toml -j 12 --record`, `1f5a182`'s files): 20 checks pass (lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid, power, placement, crossings, electrical, parasitics, slack, corners); exceptions, constrained, clocks, sdc, ir, macros, routing, goals and record never ran, as a machine session ended the run; P22's first whole run, on the final database before the mend, failed lvs and parasitics (one open clock net), slack (-5.6 ps) and ir (VSS 2.11%), and passed exceptions, constrained, clocks, sdc and macros; P20's final netlist failed equiv and gatesim (scan reorder defect); P23: `make signoff` had started sign-off's whole run on the final database when its machine was replaced, so it has no verdict; P24 has no final database; P24b's build folder was lost with its machine before its mend ended; a clean build of `dcac655` elsewhere failed sign-off's routing, lvs and parasitics checks on 40 open nets that the mend's swaps left (`runs/P25_open_nets.rst`); P25, with the mend that routes them, was in the ECO's routing when this was written | P22 (`runs/P22_port_mends.rst`); P20 (`runs/P20_signoff.rst`); P23 (`runs/P23_yield_grid.rst`); P24 (`runs/P24_sized_eco.rst`); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off**: ir failed on VSS in P22's first run, P22's second run ended without a verdict, P23 and P24 never judged |
 
