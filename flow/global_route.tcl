@@ -26,7 +26,8 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # be reached. The clock layers M6 and M7 bind the router's layer assignment
 # only loosely: without -resistance_aware it runs some trunk and node nets
 # of the tree on M4 and M5 for most of their length, which the tree's
-# estimate on M6 and M7 does not see; with it they stay on M6 and M7.
+# estimate on M6 and M7 does not see; with it, on P26's tree, none of them
+# had a run longer than 2.3 um below M6.
 pin_access
 global_route -congestion_iterations 50 -resistance_aware \
     -congestion_report_file $report_dir/congestion.rpt \

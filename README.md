@@ -176,7 +176,7 @@ typical-only Liberty and are estimates.
 | scan, four-state run, cloning, outline | scan shift through 16 chains (42,211 flops) passes on P22's mended final netlist (336 s), and `make xcheck` passes in the same own checks; scan shift through 16 chains (39,513 flops) passes on P20's final netlist (225 s) and its tree stage's database (159 s), on P10c's final netlist (37,211 flops, 110 s); `make xcheck` passes on the merged RTL (BENCH PASS, 2.2 s); `scripts/check_outline.py` passes on P20's floorplan (807 rows, 52.96%) and its final database (57.86%); `make xcheck` passes again in P20's `make signoff` | P22 at `391937a`'s flow; P20 at `3c196ef` and `6a55aaf`'s flow; P10c at `4ac7cdb`; xcheck at `82757d5` | met where run |
 | IR drop 2% a rail, port budgets after the tree | P26 (`9bbafa1`, M5 straps every 2.7 um), final database: sign-off's ir check passes every item, worst static drop 1.03% (7.22 mV) on VDD and 1.24% (8.67 mV) on VSS, power from the fakerams' typical-only views (estimate); a probe outside the tree that drew P22's final database's grid again at that pitch read 1.33% on VSS and 1.25% on VDD; P22's first final database: static drop 2.11% (14.8 mV) on VSS and 1.65% on VDD (sign-off's ir check, ideal supplies on the M9 pins), worst at four BUFx16f clock taps together in a channel between SRAMs; on P20's final database the ir and power checks could not run (scan reorder defect); on P10b ir passes; registers on port paths pass the clocks check; sign-off's sdc check passes in both modes, with the scan ports timed in functional mode at the shift mode's share of the period (40%) | `signoff run --only ir` on P26's final database (`9bbafa1`); sign-off's first whole run on P22 (`5e1082b`'s flow); P10b, `53cfd40` | met on P26 (missed on VSS on P22) |
 | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes) | written from P10b's final database by `make handoff`; `make check-views` passes (17 items); the manifest names sign-off's FAIL on P10b; `doc/integration.rst` gives pins, clocks, power and open items | `make handoff HANDOFF_RUN=P10b` at `093200f` | delivered from an unsigned run |
-| sign-off | P22, second whole run on the mended final database (`signoff run signoff/cdlr.toml -j 12 --record`, `1f5a182`'s files): 20 checks pass (lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid, power, placement, crossings, electrical, parasitics, slack, corners); exceptions, constrained, clocks, sdc, ir, macros, routing, goals and record never ran, as a machine session ended the run; P22's first whole run, on the final database before the mend, failed lvs and parasitics (one open clock net), slack (-5.6 ps) and ir (VSS 2.11%), and passed exceptions, constrained, clocks, sdc and macros; P20's final netlist failed equiv and gatesim (scan reorder defect); P23: `make signoff` had started sign-off's whole run on the final database when its machine was replaced, so it has no verdict; P24 has no final database; P24b's build folder was lost with its machine before its mend ended; a clean build of `dcac655` elsewhere failed sign-off's routing, lvs and parasitics checks on 40 open nets that the mend's swaps left (`runs/P25_open_nets.rst`); P25, with the mend that routes them, was in the ECO's routing when this was written | P22 (`runs/P22_port_mends.rst`); P20 (`runs/P20_signoff.rst`); P23 (`runs/P23_yield_grid.rst`); P24 (`runs/P24_sized_eco.rst`); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off**: ir failed on VSS in P22's first run, P22's second run ended without a verdict, P23 and P24 never judged |
+| sign-off | P26 (`9bbafa1`), final database, checks run alone with `--only`: lvs (7 of 7), parasitics (3 of 3) and ir (3 items; only its stale pending row failed, now removed) pass; routing, slack, clocks and electrical had not ended at `18cc56f`, and the other checks of the whole run did not run on P26; P22, second whole run on the mended final database (`signoff run signoff/cdlr.toml -j 12 --record`, `1f5a182`'s files): 20 checks pass (lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl, drc, lvs, grid, power, placement, crossings, electrical, parasitics, slack, corners); exceptions, constrained, clocks, sdc, ir, macros, routing, goals and record never ran, as a machine session ended the run; P22's first whole run, on the final database before the mend, failed lvs and parasitics (one open clock net), slack (-5.6 ps) and ir (VSS 2.11%), and passed exceptions, constrained, clocks, sdc and macros; P20's final netlist failed equiv and gatesim (scan reorder defect); P23: `make signoff` had started sign-off's whole run on the final database when its machine was replaced, so it has no verdict; P24 has no final database; P24b's build folder was lost with its machine before its mend ended; a clean build of `dcac655` elsewhere failed sign-off's routing, lvs and parasitics checks on 40 open nets that the mend's swaps left (`runs/P25_open_nets.rst`); P25, with the mend that routes them, was in the ECO's routing when this was written | P22 (`runs/P22_port_mends.rst`); P20 (`runs/P20_signoff.rst`); P23 (`runs/P23_yield_grid.rst`); P24 (`runs/P24_sized_eco.rst`); `signoff run signoff/cdlr.toml --record` last on P10b, `53cfd40` | **not signed off**: ir failed on VSS in P22's first run, P22's second run ended without a verdict, P23 and P24 never judged |
 
 ## Open items
 
